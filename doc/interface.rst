@@ -1,0 +1,484 @@
+Spearfish-PRS interface
+=======================
+
+This note defines what is seen at the ports and registers of ``prs_top`` and at the
+ports of the hardened tile ``prs_tile``. The bench and the reference model are written
+from it. Sizes are given for ``CONTEXTS = 4``. Byte ``k`` of any bus is bits
+``[8k+7:8k]``, and byte 0 is the first byte on the wire.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1,062.5 MHz (941 ps).
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous. Synchronized inside the block.
+   * - ``s_axi_aclk``
+     - in
+     - AXI clock, 531.25 MHz. Divided from ``clk`` outside the block, so its rising
+       edges coincide with every other rising edge of ``clk``.
+   * - ``s_axi_aresetn``
+     - in
+     - AXI reset, active low, synchronous to ``s_axi_aclk``.
+
+Minimum reset lengths:
+
+* ``rst_n`` must stay low for at least 8 cycles of ``clk``. The synchronizer takes 2
+  cycles, the registered reset to the tiles takes 2 more, and every flop behind a clock
+  gate needs 2 edges with the gate forced open.
+* ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
+
+A core reset alone clears every context, queue, window, lane, counter and the BIST
+controller, and sets the registers in the core domain to their reset values
+(``parse_enable`` is cleared). Packets in flight are lost and no header vector leaves
+for them. The SRAM contents are kept. The receive bus is ignored while the core is in
+reset and during the first cycle after it. While the AXI side sees the core in reset,
+``s_axi_awready`` and ``s_axi_arready`` are low, and a transfer that was already
+accepted is answered with SLVERR. A table write that was answered SLVERR may or may
+not have reached the tables.
+
+An AXI reset alone returns the AXI slave to idle and drops any transfer in progress
+without a response. A register or table write that the core has already taken is
+completed in all four banks, and its response is discarded. Parsing goes on.
+
+After either reset ends, the first access may start in the first AXI cycle.
+
+Receive bus
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``rx_valid``
+     - in
+     - The beat is valid. Data and flags are ignored when it is low.
+   * - ``rx_data[1023:0]``
+     - in
+     - 128 bytes, four 32-byte segments. Segment ``i`` is bytes ``32i`` to ``32i+31``.
+   * - ``rx_sop[3:0]``
+     - in
+     - A packet starts at the first byte of segment ``i``.
+   * - ``rx_eop[3:0]``
+     - in
+     - A packet ends inside segment ``i``.
+
+The bus has no backpressure. ``rx_valid`` may be low inside a packet, and between a
+start in segment 3 and the rest of that packet. A legal packet is at least 64 bytes
+long, so a legal beat holds at most two starts.
+
+Window rules:
+
+* A start in segment 0, 1 or 2 takes its 64-byte window from segments ``s`` and
+  ``s+1`` of the same beat.
+* A start in segment 3 keeps that segment, and its window is completed by segment 0
+  of the next valid beat. Invalid beats in between change nothing.
+* A start whose end flag is in the same segment is a runt. It is dropped and counted
+  in ``DROP_RUNT``, and it opens no packet.
+* Starts after the second in one beat are dropped and counted in ``DROP_EXTRA_START``.
+* A start while a packet is open counts in ``ERR_FRAMING``, closes the open packet and
+  is taken as a normal start. An end flag with no open packet counts in
+  ``ERR_FRAMING`` and is ignored.
+* Every window holds 64 valid bytes.
+
+At most two windows are formed in one cycle. A window completed from a held segment 3
+is older than the windows of the beat that completes it, and within a beat the lower
+segment is older.
+
+Header-vector ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``hv0_valid``
+     - out
+     - A header vector is on ``hv0_data``.
+   * - ``hv0_data[207:0]``
+     - out
+     - Header vector. Zero when ``hv0_valid`` is low.
+   * - ``hv1_valid``
+     - out
+     - A header vector is on ``hv1_data``. Never high unless ``hv0_valid`` is high.
+   * - ``hv1_data[207:0]``
+     - out
+     - Header vector. Zero when ``hv1_valid`` is low.
+
+Vectors leave in the order in which their windows were dispatched. When both ports are
+valid, port 0 carries the older packet. A dropped window never gives a vector.
+
+.. list-table:: Header vector
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[191:0]``
+     - ``vector``
+     - Extracted bytes, appended in order from byte 0. Bytes not written are zero.
+   * - ``[199:192]``
+     - ``state``
+     - Parse state when the parse ended.
+   * - ``[203:200]``
+     - ``lookups``
+     - Lookups performed (results received, hits and misses).
+   * - ``[206:204]``
+     - ``end``
+     - 0 final state, 1 miss, 2 offset past the window, 3 lookup limit.
+   * - ``[207]``
+     - ``truncated``
+     - An extraction did not fit in the 24 bytes of ``vector``.
+
+Parse rules
+-----------
+
+A window is parsed in a context. It starts with ``state = START_STATE``,
+``offset = START_OFFSET``, no lookups and an empty vector.
+
+1. If ``offset > 62`` the parse ends with ``end = 2``.
+2. Otherwise the key is ``{state, window[offset], window[offset+1]}``: key byte 0 is
+   the state, key byte 1 the window byte at the offset and key byte 2 the next one.
+3. The lookup returns a hit and an action word, or a miss. Either counts as a lookup.
+4. On a miss the parse ends with ``end = 1``. The state is left as it was.
+5. On a hit, ``length`` bytes starting at window byte ``offset + extract_offset`` are
+   appended to the vector. Window bytes past byte 63 read as zero. Bytes that do not fit
+   in 24 bytes are lost, and ``truncated`` is set. Then ``state = next_state`` and
+   ``offset = offset + shift``.
+6. The parse ends with ``end = 0`` if ``final`` is set, else with ``end = 3`` if the
+   lookup count has reached the limit, else it continues at step 1.
+
+The lookup limit is ``MAX_LOOKUPS``, taken as 1 when it is 0 and as 8 when it is over 8.
+``START_STATE``, ``START_OFFSET`` and ``MAX_LOOKUPS`` are read when a window is loaded
+into its context.
+
+Lookup tables
+-------------
+
+Each of the four banks emulates a 32-entry TCAM over the 24-bit key. Match SRAM ``j``
+(``j`` = 0, 1, 2) has 256 words of 32 bits, and bit ``e`` of word ``v`` is set when
+entry ``e`` accepts the value ``v`` in key byte ``j``. An entry matches when its bit is
+set in all three words that the key addresses. The lowest matching entry wins and
+selects its action word. No matching entry is a miss.
+
+.. list-table:: Action word (32x46 SRAM)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``next_state``
+     - State after this lookup.
+   * - ``[13:8]``
+     - ``shift``
+     - Bytes added to the offset.
+   * - ``[19:14]``
+     - ``extract_offset``
+     - First byte to extract, counted from the current offset.
+   * - ``[23:20]``
+     - ``length``
+     - Bytes to extract, 0 to 8. Values over 8 are taken as 8.
+   * - ``[24]``
+     - ``final``
+     - The parse ends after this lookup.
+   * - ``[45:25]``
+     - reserved
+     - Written as zero, not used.
+
+To write a ternary entry (``value``, ``mask``) for key byte ``j``, software sets bit
+``e`` in every word ``v`` of match SRAM ``j`` with ``v & mask == value & mask``, and
+clears it in the others.
+
+Tables are written through the AXI port. One AXI write updates the same word in all
+four banks. Each bank is written in a cycle in which the lookup allocator has left it
+idle. After 8 cycles of waiting, the remaining banks are held idle for one cycle and
+written then, so a table write finishes within 16 core cycles of its acceptance by the
+core. The write response is sent after all four banks hold the word.
+
+A lookup that overlaps a table write may see the old or the new word, independently in
+each bank. To change an entry that is in use, software first clears the entry's bit in
+one match word, which disables it, then rewrites its action word and other match words,
+and sets the bit last. Each step is complete in all banks when its response arrives.
+
+AXI4-Lite port
+--------------
+
+The slave has 32-bit data and a 16-bit byte address. It has no ``AxPROT`` inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[15:0]``
+     - in, out, in
+     - Write address channel.
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - Write data channel.
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - Write response channel.
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[15:0]``
+     - in, out, in
+     - Read address channel.
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - Read data channel.
+
+The slave handles one transfer at a time. A write is taken when both ``AW`` and ``W``
+are valid. When a write and a read are both waiting in the same cycle, the write goes
+first. The slave raises ``awready`` and ``wready`` together for one cycle when it takes
+a write, and ``arready`` for one cycle when it takes a read. It keeps every ready low
+until the response of the previous transfer has been taken.
+
+Responses are OKAY (0) or SLVERR (2). SLVERR is returned, with no effect, for an
+address outside the map, a read of a write-only address, a write to a read-only
+address, a write whose ``wstrb`` is not ``4'b1111``, an address that is not a multiple
+of 4, a table write while BIST runs or waits to run, and a transfer open while the
+core enters reset. A read with SLVERR returns zero data.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x50525331``.
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - ``[0]`` ``parse_enable`` (reset 0). ``[1]`` ``bist_start``: writing 1 starts BIST;
+       reads as 0.
+   * - ``0x0008``
+     - ``PARSE_CFG``
+     - RW
+     - ``[7:0]`` ``START_STATE`` (reset 0), ``[13:8]`` ``START_OFFSET`` (reset 12),
+       ``[19:16]`` ``MAX_LOOKUPS`` (reset 4). Other bits read as 0.
+   * - ``0x000C``
+     - ``STATUS``
+     - RO
+     - ``[0]`` BIST busy, ``[1]`` BIST done, ``[2]`` BIST fail, ``[3]`` a context is
+       busy, ``[4]`` a table write is in progress.
+   * - ``0x0010``
+     - ``BIST_FAIL_MAP``
+     - RO
+     - Bit ``4b+j`` is set when BIST found a fault in bank ``b``, SRAM ``j`` (``j`` = 3
+       is the action SRAM).
+   * - ``0x0040``
+     - ``RX_STARTS``
+     - RO
+     - Starts seen on valid beats, runts and extra starts included.
+   * - ``0x0044``
+     - ``WINDOWS``
+     - RO
+     - Windows dispatched to a context.
+   * - ``0x0048``
+     - ``DROP_NO_CONTEXT``
+     - RO
+     - Windows dropped because no tile had a free context.
+   * - ``0x004C``
+     - ``DROP_DISABLED``
+     - RO
+     - Windows dropped because ``parse_enable`` was clear.
+   * - ``0x0050``
+     - ``DROP_RUNT``
+     - RO
+     - Runt starts dropped.
+   * - ``0x0054``
+     - ``DROP_EXTRA_START``
+     - RO
+     - Starts dropped because two starts came before them in the beat.
+   * - ``0x0058``
+     - ``ERR_FRAMING``
+     - RO
+     - Starts inside an open packet and ends outside one.
+   * - ``0x005C``
+     - ``VECTORS``
+     - RO
+     - Header vectors delivered.
+   * - ``0x0060``
+     - ``LOOKUPS``
+     - RO
+     - Lookups granted to a bank.
+   * - ``0x0064``
+     - ``END_MISS``
+     - RO
+     - Vectors delivered with ``end = 1``.
+   * - ``0x0068``
+     - ``END_OVERRUN``
+     - RO
+     - Vectors delivered with ``end = 2``.
+   * - ``0x006C``
+     - ``END_LIMIT``
+     - RO
+     - Vectors delivered with ``end = 3``.
+   * - ``0x1000`` to ``0x13FC``
+     - ``MATCH0``
+     - WO
+     - Match SRAM 0 (key byte 0, the state), word ``(address - 0x1000) / 4``.
+   * - ``0x1400`` to ``0x17FC``
+     - ``MATCH1``
+     - WO
+     - Match SRAM 1 (key byte 1).
+   * - ``0x1800`` to ``0x1BFC``
+     - ``MATCH2``
+     - WO
+     - Match SRAM 2 (key byte 2).
+   * - ``0x2000`` to ``0x207C``
+     - ``ACTION``
+     - WO
+     - Action word ``(address - 0x2000) / 4``, bits ``[24:0]``. Bits ``[31:25]`` of
+       the data are ignored and the reserved SRAM bits are written as zero.
+
+Counters are 32 bits, wrap, and are cleared by a core reset. Counter and status reads
+return the value in the core domain at the time the core takes the read.
+
+Memory BIST
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``test_mode``
+     - in
+     - When high as ``rst_n`` is released, BIST starts after reset. Held low in
+       functional use.
+   * - ``mbist_done``
+     - out
+     - The last BIST has finished. Cleared by a core reset and when BIST starts.
+   * - ``mbist_fail``
+     - out
+     - The last BIST found a fault. Valid while ``mbist_done`` is high, else 0.
+
+BIST runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
+solid data on all 16 SRAMs at once. Starting BIST clears ``parse_enable``, so new
+windows are dropped and counted in ``DROP_DISABLED``. BIST waits until every context
+has retired and no table write is in progress, then runs, and leaves every SRAM at
+zero: every lookup then misses until the tables are written again. A ``bist_start``
+written while BIST runs is ignored. A table write during BIST, or while it waits, is
+answered SLVERR. Register and counter accesses go on during BIST.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable, 0 in functional use. Also opens every clock gate.
+   * - ``scan_in[11:0]``
+     - in
+     - Chain inputs. Chains 0 to 7 pass chain ``i`` of each tile in turn, chains 8 to
+       10 hold the top's ``core_clk`` flops, chain 11 its ``axi_clk`` flops.
+   * - ``scan_out[11:0]``
+     - out
+     - Chain outputs. Zero in functional use.
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The chains are stitched
+after placement. The reset synchronizer's flops are not on a chain.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two windows in one cycle
+     - The older goes to the next tile in round-robin order that has a free context, the
+       younger to the next such tile after it. A window that finds no tile is dropped.
+   * - Two vectors retire in one cycle
+     - They come from different tiles. Port 0 carries the older one.
+   * - Table write against a lookup
+     - The lookup sees the old or the new word in each bank. The write finishes within
+       16 core cycles.
+   * - AXI read and write in the same cycle
+     - The write goes first.
+   * - BIST against traffic
+     - New windows are dropped while BIST is pending or running; windows already in
+       contexts finish and retire before BIST starts.
+   * - BIST against AXI
+     - Table writes get SLVERR; register reads and writes go on.
+   * - Core reset in mid-transfer
+     - The open AXI transfer gets SLVERR.
+   * - AXI reset in mid-transfer
+     - No response. A write that the core has taken completes in all banks.
+
+Tile ports (``prs_tile``)
+-------------------------
+
+The tile is a hardened partition, instantiated eight times. All its signal pins sit on
+the spine edge. ``C`` is ``CONTEXTS`` and ``K`` is 3 (context index width).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Core clock; synchronous reset, active low, registered in the top.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - Eight scan chains. ``scan_out`` is zero in the RTL.
+   * - ``wake``
+     - in
+     - Opens the tile's root clock gate one cycle ahead of a load.
+   * - ``win0_data[511:0]``, ``win1_data[511:0]``
+     - in
+     - The two broadcast windows.
+   * - ``load0[C-1:0]``, ``load1[C-1:0]``
+     - in
+     - One-hot: load window 0 or window 1 into that context in this cycle. The two
+       never name the same context.
+   * - ``cfg_start_state[7:0]``, ``cfg_start_offset[5:0]``, ``cfg_max_lookups[3:0]``
+     - in
+     - Parse settings, read on a load. ``cfg_max_lookups`` is already clamped to 1..8.
+   * - ``req_valid``, ``req_ctx[K-1:0]``, ``req_key[23:0]``
+     - out
+     - Lookup request, straight from the request register. Only with a credit.
+   * - ``req_credit``
+     - in
+     - One queue entry was freed in the top. The tile starts with 4 credits.
+   * - ``res_valid``, ``res_ctx[K-1:0]``, ``res_hit``, ``res_action[24:0]``
+     - in
+     - Lookup result, registered into the result register.
+   * - ``ctx_done[C-1:0]``
+     - out
+     - The context has ended its parse and waits for retire.
+   * - ``ret_valid``, ``ret_ctx[K-1:0]``
+     - in
+     - Retire this context. Its vector is on ``hv_data`` in the next cycle, and the
+       context is free from that cycle on.
+   * - ``hv_data[207:0]``
+     - out
+     - Header vector of the retired context, one cycle after ``ret_valid``; zero in
+       every other cycle.
