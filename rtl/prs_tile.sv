@@ -1,0 +1,231 @@
+// Hardened parser tile with CONTEXTS parse contexts sharing one lookup port.
+module prs_tile #(
+  parameter int CONTEXTS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]          scan_in,       // chains are stitched after placement
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]          scan_out,
+  input  logic                wake,
+  input  logic [511:0]        win0_data,
+  input  logic [511:0]        win1_data,
+  input  logic [CONTEXTS-1:0] load0,
+  input  logic [CONTEXTS-1:0] load1,
+  input  logic [7:0]          cfg_start_state,
+  input  logic [5:0]          cfg_start_offset,
+  input  logic [3:0]          cfg_max_lookups,
+  output logic                req_valid,
+  output logic [2:0]          req_ctx,
+  output logic [23:0]         req_key,
+  input  logic                req_credit,
+  input  logic                res_valid,
+  input  logic [2:0]          res_ctx,
+  input  logic                res_hit,
+  input  logic [24:0]         res_action,
+  output logic [CONTEXTS-1:0] ctx_done,
+  input  logic                ret_valid,
+  input  logic [2:0]          ret_ctx,
+  output logic [207:0]        hv_data
+);
+
+  logic                       reset_n;       // tile copy of the registered reset
+  logic                       root_enable;
+  logic                       root_clk;
+
+  logic [CONTEXTS-1:0][511:0] window;
+  logic [CONTEXTS-1:0][191:0] vector;
+  logic [CONTEXTS-1:0][7:0]   state;
+  logic [CONTEXTS-1:0][5:0]   offset;
+  logic [CONTEXTS-1:0][3:0]   lookups;
+  logic [CONTEXTS-1:0][4:0]   fill;
+  logic [CONTEXTS-1:0]        truncated;
+  logic [CONTEXTS-1:0][1:0]   end_code;
+  logic [CONTEXTS-1:0]        last_lookup;
+  logic [CONTEXTS-1:0]        idle;
+  logic [CONTEXTS-1:0]        ready;
+  logic [CONTEXTS-1:0]        waiting;
+  logic [CONTEXTS-1:0]        done;
+
+  logic [CONTEXTS-1:0]        issue;
+  logic [6:0]                 field_offset;
+  logic [511:0]               selected_window;
+  logic [5:0]                 selected_offset;
+  logic [2:0]                 credit_count;
+
+  logic [CONTEXTS-1:0]        result_select;
+  logic [2:0]                 result_context;
+  logic                       result_hit;
+  logic                       continue_parse;
+  logic [1:0]                 result_end_code;
+  logic [7:0]                 next_state;
+  logic [5:0]                 shift;
+  logic [4:0]                 next_fill;
+  logic                       fill_overflow;
+  logic [CONTEXTS-1:0]        extract_pending;
+  logic [191:0]               insert_data;
+
+  logic [CONTEXTS-1:0]        retire;
+
+  assign scan_out = '0;
+
+  // RESET AND ROOT CLOCK GATE
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+    root_enable <= wake | ~&idle | ~reset_n;
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  // CONTEXTS
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
+    tile_context u_context (
+      .clk              (root_clk),
+      .reset_n          (reset_n),
+      .scan_en          (scan_en),
+      .win0_data        (win0_data),
+      .win1_data        (win1_data),
+      .load0            (load0[c]),
+      .load1            (load1[c]),
+      .cfg_start_state  (cfg_start_state),
+      .cfg_start_offset (cfg_start_offset),
+      .cfg_max_lookups  (cfg_max_lookups),
+      .issue            (issue[c]),
+      .result           (result_select[c]),
+      .result_hit       (result_hit),
+      .continue_parse   (continue_parse),
+      .result_end_code  (result_end_code),
+      .next_state       (next_state),
+      .next_offset      (field_offset[5:0]),
+      .next_fill        (next_fill),
+      .fill_overflow    (fill_overflow),
+      .write            (extract_pending[c]),
+      .insert_data      (insert_data),
+      .retire           (retire[c]),
+      .window           (window[c]),
+      .vector           (vector[c]),
+      .state            (state[c]),
+      .offset           (offset[c]),
+      .lookups          (lookups[c]),
+      .fill             (fill[c]),
+      .truncated        (truncated[c]),
+      .end_code         (end_code[c]),
+      .last_lookup      (last_lookup[c]),
+      .idle             (idle[c]),
+      .ready            (ready[c]),
+      .waiting          (waiting[c]),
+      .done             (done[c])
+    );
+  end
+
+  // A context is reported done only after its last append has reached the vector.
+  assign ctx_done = done & ~extract_pending;
+
+  // KEY ISSUE
+  key_issue #(
+    .CONTEXTS (CONTEXTS)
+  ) u_key_issue (
+    .clk             (root_clk),
+    .reset_n         (reset_n),
+    .req_credit      (req_credit),
+    .ready           (ready),
+    .window          (window),
+    .offset          (offset),
+    .state           (state),
+    .result_hit      (result_hit),
+    .result_select   (result_select),
+    .result_context  (result_context),
+    .next_state      (next_state),
+    .shift           (shift),
+    .continue_parse  (continue_parse),
+    .issue           (issue),
+    .field_offset    (field_offset),
+    .selected_window (selected_window),
+    .selected_offset (selected_offset),
+    .credit_count    (credit_count),
+    .req_valid       (req_valid),
+    .req_ctx         (req_ctx),
+    .req_key         (req_key)
+  );
+
+  // RESULT APPLY
+  result_apply #(
+    .CONTEXTS (CONTEXTS)
+  ) u_result_apply (
+    .clk             (root_clk),
+    .reset_n         (reset_n),
+    .res_valid       (res_valid),
+    .res_ctx         (res_ctx),
+    .res_hit         (res_hit),
+    .res_action      (res_action),
+    .fill            (fill),
+    .last_lookup     (last_lookup),
+    .selected_window (selected_window),
+    .selected_offset (selected_offset),
+    .field_offset    (field_offset),
+    .result_select   (result_select),
+    .result_context  (result_context),
+    .result_hit      (result_hit),
+    .continue_parse  (continue_parse),
+    .result_end_code (result_end_code),
+    .next_state      (next_state),
+    .shift           (shift),
+    .next_fill       (next_fill),
+    .fill_overflow   (fill_overflow),
+    .extract_pending (extract_pending),
+    .insert_data     (insert_data)
+  );
+
+  // RETIRE PORT
+  retire_port #(
+    .CONTEXTS (CONTEXTS)
+  ) u_retire_port (
+    .clk       (root_clk),
+    .ret_valid (ret_valid),
+    .ret_ctx   (ret_ctx),
+    .vector    (vector),
+    .state     (state),
+    .lookups   (lookups),
+    .end_code  (end_code),
+    .truncated (truncated),
+    .retire    (retire),
+    .hv_data   (hv_data)
+  );
+
+  // CHECKS
+  logic [CONTEXTS-1:0] result_target;
+  logic [CONTEXTS-1:0] retire_target;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      result_target[c] = res_ctx == 3'(c);
+      retire_target[c] = ret_ctx == 3'(c);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) !(|{load0, load1}) || root_enable)
+    else $error("load strobe while the root clock gate is closed");
+
+  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1)))
+    else $error("load strobes name more than one context");
+
+  assert property (@(posedge clk) disable iff (!reset_n) !(|((load0 | load1) & ~idle)))
+    else $error("load into a busy context");
+
+  assert property (@(posedge clk) disable iff (!reset_n) !res_valid || |(result_target & waiting))
+    else $error("result for a context that waits for none");
+
+  assert property (@(posedge clk) disable iff (!reset_n) !ret_valid || |(retire_target & ctx_done))
+    else $error("retire of a context that is not done");
+
+  assert property (@(posedge clk) disable iff (!reset_n) credit_count <= 3'd4)
+    else $error("request credit count out of range");
+
+endmodule

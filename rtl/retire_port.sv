@@ -1,0 +1,37 @@
+// Header vector output register, loaded on a retire command.
+module retire_port #(
+  parameter int CONTEXTS = 4
+) (
+  input  logic                       clk,
+  input  logic                       ret_valid,
+  input  logic [2:0]                 ret_ctx,
+  input  logic [CONTEXTS-1:0][191:0] vector,
+  input  logic [CONTEXTS-1:0][7:0]   state,
+  input  logic [CONTEXTS-1:0][3:0]   lookups,
+  input  logic [CONTEXTS-1:0][1:0]   end_code,
+  input  logic [CONTEXTS-1:0]        truncated,
+  output logic [CONTEXTS-1:0]        retire,
+  output logic [207:0]               hv_data
+);
+
+  logic [207:0] record;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      retire[c] = ret_valid & (ret_ctx == 3'(c));
+    end
+  end
+
+  // The record is zero unless a context retires, so the register clears itself.
+  always_comb begin
+    record = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      record = record | (retire[c] ? {truncated[c], 1'b0, end_code[c], lookups[c], state[c], vector[c]} : 208'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hv_data <= record;
+  end
+
+endmodule
