@@ -1,0 +1,180 @@
+Spearfish-PRS integration notes
+===============================
+
+``prs_top`` is one hard block per 800GbE port, in ASAP7, with eight hardened parser
+tiles inside. These notes give what chip integration needs around it. Ports and
+registers are defined in *Spearfish-PRS interface*, and the derivations are in
+*Spearfish-PRS design plan*. Figures marked as estimates come from the plan and are
+replaced by layout and power results as they land.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Functional
+     - Shift
+   * - ``clk``
+     - ``core_clk``
+     - 1,062.5 MHz (941 ps)
+     - 100 MHz (10 ns)
+   * - ``s_axi_aclk``
+     - ``axi_clk``
+     - 531.25 MHz (1,882 ps)
+     - 100 MHz (10 ns)
+
+``s_axi_aclk`` must be divided from the same source as ``clk`` outside the block, with
+its rising edges on every other rising edge of ``clk`` at the block's pins. The block
+times the two as related clocks and has no synchronizer between them, so they must
+never be driven from unrelated sources. Any offset between them at the pins comes out
+of the paths between the two clocks, which get one core period in the worst phase.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Minimum low time
+   * - ``rst_n``
+     - active low, asynchronous assertion, synchronized inside
+     - 8 ``clk`` cycles, with ``clk`` running
+   * - ``s_axi_aresetn``
+     - active low, synchronous to ``s_axi_aclk``
+     - 2 ``s_axi_aclk`` cycles
+
+Either reset may be asserted alone. A core reset clears the parser but keeps the table
+contents. An AXI reset alone leaves parsing running. The first AXI access may start in
+the first AXI cycle after either reset ends. The core reset ends two ``clk`` edges after
+``rst_n`` rises, and the receive bus is ignored until one cycle after that. ``rst_n`` must be released with
+``test_mode`` low in functional use, because ``test_mode`` high at release starts BIST.
+
+Port timing
+-----------
+
+Budgets are the delay outside the block, counted from the mean clock arrival at the
+block's port registers, so the block's clock insertion delay is not part of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside
+     - Driver or load assumed
+   * - ``rx_valid``, ``rx_data``, ``rx_sop``, ``rx_eop``
+     - west
+     - ``core_clk``
+     - 376 ps input
+     - ``BUFx4_ASAP7_75t_R`` driver
+   * - ``hv0_*``, ``hv1_*``
+     - east
+     - ``core_clk``
+     - 424 ps output
+     - 20 fF
+   * - ``s_axi_*``
+     - east
+     - ``axi_clk``
+     - 941 ps input and output
+     - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
+   * - ``test_mode``, ``scan_*``, ``mbist_*``
+     - east
+     - both
+     - 3.0 ns at 10 ns in shift
+     - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
+
+``test_mode`` and ``scan_en`` are held at 0 in functional use and are constants in the
+functional mode's timing.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Block outline
+     - about 415 x 216 um (estimate)
+   * - Tiles
+     - eight, 96.3 x 57.8 um each (estimate), two rows of four facing a central spine
+   * - Spine
+     - about 415 x 100 um (estimate), holding the top's logic and the 16 SRAMs
+   * - West edge of the spine
+     - ``clk``, ``rst_n`` and the receive bus, 1,035 pins on M4 and M6
+   * - East edge of the spine
+     - header-vector ports, AXI4-Lite with ``s_axi_aclk`` and ``s_axi_aresetn``, test
+       ports, 562 pins on M4 and M6
+   * - North and south edges
+     - no signal pins
+   * - Routing layers
+     - M1 to M7 for signals, M8 and M9 for power only
+
+The receive bus should arrive from a MAC placed west of the block and the header
+vectors should leave toward the match-action pipeline to the east, because the budgets
+above assume those neighbours.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Supply
+     - one VDD and one VSS, no power domains
+   * - Bumps
+     - VDD and VSS each at 50 um pitch over the whole block, about 32 of each
+       (estimate)
+   * - Static IR drop
+     - at most 3% per rail at 1.25 times full-load power, of which the block takes
+       2.4% at full load (top 2.0%, each tile 0.4%)
+   * - SRAM power at full load, for IR
+     - 68 mW (12 x 5 mW and 4 x 2 mW, all read every cycle)
+   * - Standard-cell power at full load
+     - pending the first power run on the routed netlist
+   * - Idle and quarter-rate power
+     - at most 15% and 40% of full load
+
+Full load is 64-byte packets at line rate with three-level headers. All eight tiles
+switch together at line rate, so the load steps with the traffic. The bumps must be
+placed over the whole outline, since the IR figures assume feed points at every bump
+site and none at the edges only.
+
+Scan and BIST
+-------------
+
+.. list-table:: Scan chains (lengths are estimates)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in[7:0]`` to ``scan_out[7:0]``, through the eight tiles in turn
+     - ``clk``
+     - about 3,250
+   * - ``scan_in[10:8]`` to ``scan_out[10:8]``, the top's core flops
+     - ``clk``
+     - about 2,400
+   * - ``scan_in[11]`` to ``scan_out[11]``, the AXI slave
+     - ``s_axi_aclk``
+     - about 200
+
+Scan is full, with muxed-D flops. In shift, both clocks run at 10 ns and ``scan_en``
+is 1, which also opens every clock gate. The scan flops have only an inverted output,
+so the data inverts along each chain, and pattern tools must take the chain contents
+from the final netlist. ``scan_out`` is 0 in functional use. The reset synchronizer's
+flops are not on a chain.
+
+Memory BIST covers all 16 SRAMs with a March C- test. It is started by writing
+``bist_start`` in ``CTRL`` or by releasing ``rst_n`` with ``test_mode`` high. It takes
+about 2,600 core cycles (estimate) after every context has retired, and reports on
+``mbist_done`` and ``mbist_fail``. BIST leaves every SRAM at zero, so software must
+reload the tables and set ``parse_enable`` before traffic is parsed again.

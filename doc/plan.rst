@@ -1,0 +1,926 @@
+Spearfish-PRS design plan
+=========================
+
+Spearfish-PRS is the ingress header parser of one 800GbE switch port. It takes the
+MAC's 1,024-bit segmented receive bus at 1,062.5 MHz, cuts a 64-byte window at every
+packet start, walks each window through a programmable parse graph and delivers one
+208-bit header vector per packet on two output ports, in arrival order. The switch
+carries 64 copies, one per port.
+
+The block is built in ASAP7 as a top level (``prs_top``) that holds eight hardened
+copies of one parser tile (``prs_tile``), four replicated lookup banks with 16 SRAMs in
+all, and the shared logic. Ports, registers, formats and the outcome of requests that
+meet are defined in *Spearfish-PRS interface*. This plan is the specification of how
+the block is built: its units, pipeline, memories, clocks, resets, floorplan, power and
+verification.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock (``core_clk`` on ``clk``)
+     - 1,062.5 MHz, 941 ps
+   * - AXI clock (``axi_clk`` on ``s_axi_aclk``)
+     - 531.25 MHz, 1,882 ps, related to ``core_clk``
+   * - Sign-off corner
+     - SS, 0.63 V, 100 C with OCV for setup; hold also at FF
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Sustained throughput
+     - at least 1.2 three-lookup packets per cycle
+   * - Lookup round trip
+     - at most 7 cycles without contention, planned 5
+   * - Contexts per tile (``CONTEXTS``)
+     - planned 4, accepted 4 to 5
+   * - Size (estimate)
+     - about 24,000 placed instances per tile and 17,000 in the top's own logic,
+       209,000 in all, plus 16 SRAMs
+
+Data flow
+---------
+
+Data moves west to east along a central spine, and the tiles hang off the spine on
+both sides.
+
+1. **Ingress** (``rx_ingress``). The receive beat is registered at the west pins and
+   packet framing is tracked for each 32-byte segment. A window that starts in segment
+   0, 1 or 2 is cut from its own beat. A start in segment 3 keeps its 32 bytes in a
+   held register, which loads on valid beats only, and the window is completed by the
+   next valid beat. An idle beat therefore neither corrupts nor delays a window. At
+   most two windows leave per cycle.
+2. **Dispatch** (``dispatch``). Each window is given to the next tile in round-robin
+   order that has a free context, with an allocation sequence number. The top keeps the
+   busy map of all contexts (set on load, cleared on retire), so no free-context signal
+   returns from the tiles. A window that finds no free context is dropped and counted.
+   The tile's ``wake`` is raised one cycle ahead of its load.
+3. **Window broadcast**. Both windows go out on two 512-bit buses to all eight tiles,
+   with one load strobe per context. A repeater stage at the middle of the spine is
+   allowed. The load strobes and ``wake`` pass the same repeater stages as the data.
+4. **Parse** (in each tile). A loaded context forms a 24-bit key from its state and
+   the 16-bit field at its offset, issues a lookup, and on each result extracts up to
+   8 bytes into its vector, moves its offset and takes the next state. When the parse
+   ends, the context raises ``ctx_done``.
+5. **Lookup** (``lookup_xbar`` and four ``tcam_bank``). Requests from the eight tiles
+   cross an 8-to-4 crossbar to four identical banks. Any bank serves any tile. Up to
+   four requests from four different tiles are granted each cycle, in round-robin
+   order. A tile gets at most one grant per cycle because it takes at most one result
+   per cycle.
+6. **Retire** (``retire``). The top retires contexts in allocation order, up to two per
+   cycle from two different tiles. The tile drives the vector on ``hv_data`` in the
+   cycle after ``ret_valid``. Two 208-bit retire lanes run east along the spine with
+   one merge stage per tile column and end in the ``hv0`` and ``hv1`` output registers.
+   The retire command to column ``c`` (column 0 at the west end) is delayed by ``c``
+   cycles, so the vectors retired in one cycle travel east as one wave and leave
+   together, in order. A context's busy bit clears when its delayed command reaches
+   the tile.
+7. **Configuration** (``axi_regs`` on ``axi_clk``, ``cfg_ctrl``, ``counters`` and
+   ``mbist`` on ``core_clk``). The AXI4-Lite slave writes the tables into all four
+   banks, reads counters and status, and starts BIST.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - ``prs_top``
+     - ``rx_ingress``
+     - pin registers, framing per segment, held segment, two window cutters
+   * - ``prs_top``
+     - ``dispatch``
+     - context busy map, round-robin tile pick, sequence numbers, drop counts, ``wake``
+       and load strobes
+   * - ``prs_top``
+     - ``lookup_xbar``
+     - request queues with credits (one per tile), 8-to-4 allocator, key muxes,
+       return muxes
+   * - ``prs_top``
+     - ``tcam_bank`` (x4)
+     - three ``sram_256x32``, one ``sram_32x46``, AND, priority encoder, table-write
+       port, BIST mux
+   * - ``prs_top``
+     - ``retire``
+     - allocation-order scheduler, delayed retire commands, two retire lanes, ``hv``
+       output registers
+   * - ``prs_top``
+     - ``axi_regs``, ``cfg_ctrl``, ``counters``, ``mbist``
+     - AXI4-Lite slave, table-write engine and ``parse_enable``, event counters, March
+       test of all 16 SRAMs
+   * - ``prs_tile``
+     - ``win_capture``
+     - window select into the loaded context
+   * - ``prs_tile``
+     - ``context`` (x ``CONTEXTS``)
+     - 512-bit window, 192-bit vector, state, offset, lookup count, status
+   * - ``prs_tile``
+     - ``key_issue``
+     - context pick, 16-bit field select, request register, credit count
+   * - ``prs_tile``
+     - ``result_apply``
+     - result register, next state and offset, 8-byte extract, vector append
+   * - ``prs_tile``
+     - ``retire_port``
+     - vector output register, loaded on the retire command
+
+Kit cells appear only inside the wrappers ``sram_256x32`` (fakeram7_256x32),
+``sram_32x46`` (fakeram_32x46), ``clock_gate`` (ICG cell with test enable),
+``reset_sync`` and ``sync_cell``.
+
+Lookup loop
+-----------
+
+The round trip from a tile's request register to its result register is at most 7
+cycles without contention. We plan 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register or macro input
+     - Place
+   * - 0
+     - request register (key, context)
+     - tile
+   * - 1
+     - head of the tile's request queue (credit based, depth at least 3)
+     - spine, crossbar
+   * - 2
+     - allocation and key mux done, match SRAM address sampled (three 256x32)
+     - bank
+   * - 3
+     - AND of the three match vectors and priority encode, action SRAM address sampled
+       (32x46)
+     - bank
+   * - 4
+     - action word, hit and tag registered, return mux
+     - spine
+   * - 5
+     - result register
+     - tile
+
+The next key is formed from the result register and the context's window in the same
+cycle, so an uncontended context issues every 6 cycles. The two cycles under the limit
+are kept as a margin and are spent only where placement shows that a stage cannot
+close, because every added cycle costs three cycles of context time per packet.
+
+An assertion in the tile checks the round trip on every uncontended lookup. The
+testbench sees only the ports, so it measures the difference in latency between
+packets of two and three lookups and subtracts the one key-forming cycle.
+
+Throughput
+----------
+
+The target is 1.2 three-lookup packets per cycle. Line rate with 64-byte packets is
+800 Gb/s over 84 bytes per packet on the line, 1.19 Gpackets/s, which is 1.12 packets
+per cycle at 1,062.5 MHz.
+
+Four banks serve at most 4 lookups per cycle, so the banks bound the block at
+4 / 3 = 1.33 packets per cycle. They are 90% busy at 1.2 and 84% busy at line rate.
+
+The other bound is the number of contexts. By Little's law the throughput is the
+number of contexts divided by the time that a packet holds one.
+
+.. list-table:: Context hold time, three lookups
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Load strobe through the window repeater, first key
+     - 3
+   * - Three lookups of 6 cycles (5-cycle loop and key forming)
+     - 18
+   * - ``ctx_done``, retire pick and the delayed retire command (column 0 to 3)
+     - 3 to 4 on average
+   * - Uncontended total
+     - about 24 to 25
+   * - Crossbar wait, about one cycle per lookup at 90% bank load
+     - 3
+   * - Total under load
+     - about 27
+
+.. list-table:: Throughput bound of the contexts
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - Contexts in the block
+     - Little's law
+     - Bound
+   * - 4
+     - 32
+     - 32 / 27 = 1.19
+     - contexts, just under 1.2
+   * - 5
+     - 40
+     - 40 / 27 = 1.48
+     - banks, 1.33
+
+Four contexts are marginal. Each loop cycle spent from the margin adds 3 cycles per
+packet, so at the 7-cycle limit four contexts would reach only about 32 / 33 = 0.97,
+under line rate. For this reason the loop is held at 5 cycles (DR-05).
+
+``CONTEXTS`` is chosen at the first synthesis from two facts. Among the values 4 and
+5 for which the saturate run sustains at least 1,200 packets per kcycle and the
+workload run at line rate drops nothing, we take the one whose tile comes nearest
+24,000 cells. If only 5 passes, 5 is used and the planned sizes are corrected.
+
+.. list-table:: Choice of CONTEXTS (entered from the first synthesis and saturate run)
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - Tile cells after synthesis
+     - Saturate run (packets per kcycle)
+     - Workload run drops
+   * - 4
+     - pending
+     - pending
+     - pending
+   * - 5
+     - pending
+     - pending
+     - pending
+
+Contexts retire in allocation order, so a long parse at the head holds every younger
+context. At line rate a packet that loops to 8 lookups holds the head about 30 extra
+cycles, and about 31 later windows find no context and are dropped (DR-10). We keep the
+context as the unit of retire. ``MAX_LOOKUPS`` bounds the parse in hardware, dropped
+windows are counted in ``DROP_NO_CONTEXT``, and the mixed run reports the drop count.
+
+Memories
+--------
+
+Each bank emulates a 32-entry TCAM over the 24-bit key with three 256x32 match SRAMs
+and one 32x46 action SRAM.
+
+* Match SRAM ``j`` is addressed by key byte ``j``. Bit ``e`` of the word read is set
+  when entry ``e`` accepts that byte value.
+* The three words are ANDed into the match vector. The lowest set bit wins, and its
+  index addresses the action SRAM in the next cycle. An all-zero vector is a miss.
+* The action word holds next state, shift, extract offset, length and final. The rest
+  of its 46 bits are reserved and written as zero.
+
+An SRAM is enabled only in a cycle with a granted lookup, a table write or BIST. The
+kit's model drives X on its output when not enabled, so read data is used only in the
+cycle after an enable, and every register that takes it is loaded only then. The SRAM
+clocks come from the bank's gated clock.
+
+Table writes
+~~~~~~~~~~~~
+
+One AXI write updates the same word in all four banks. The core's write engine
+(``cfg_ctrl``) takes the request from the AXI side and writes each bank in a cycle that
+the allocator leaves idle. A match SRAM can be written in any cycle with no grant to its
+bank. An action SRAM is read one cycle after the grant, so it is written in the cycle
+after a grant cycle that left its bank idle.
+
+Under lookup load the idle cycles can fail to come. Headers of eight lookups at line
+rate keep every bank busy, and a plain wait for an idle cycle would then never end and
+hang the AXI port (DR-12). The engine therefore counts the cycles it has waited. After
+8 cycles it tells the allocator to hold the banks that are still unwritten idle for one
+cycle, and writes them then. A write thus finishes within 16 core cycles of its
+acceptance by the core, and the write response is sent once all four banks hold the
+word. At line rate with three-lookup headers each bank is idle in about 16% of cycles,
+so most writes finish without a forced idle cycle, and a forced one costs at most four
+lookup slots.
+
+A lookup that overlaps a table write may see the old or the new word, independently in
+each bank. The interface note gives the order in which software changes a live entry.
+
+BIST and parse_enable
+~~~~~~~~~~~~~~~~~~~~~
+
+BIST overwrites the tables, so it must never run under live lookups (DR-14).
+``parse_enable`` (``CTRL`` bit 0) is cleared by a core reset and when BIST starts.
+While it is clear, dispatch drops every new window and counts it in
+``DROP_DISABLED``. BIST then waits until every context has retired and no table write
+is in progress, and only then runs. A table write while BIST waits or runs is answered
+SLVERR. The March test ends with every SRAM at zero, so every lookup misses until
+software reloads the tables and sets ``parse_enable`` again.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Feeds
+   * - ``core_clk``
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - every register but the AXI slave, the 16 SRAMs, the tiles
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 1,882 ps
+     - 10 ns
+     - ``axi_regs`` only
+
+``axi_clk`` is divided from ``core_clk`` outside the block, and its rising edges
+coincide with every other rising edge of ``clk`` at the ports. The two clocks are timed
+as related clocks. In the worst phase a path between them gets one core period, and
+every transfer between them is a handshake that works in either phase, so no
+synchronizer and no timing exception sits on those paths.
+
+``core_clk`` enters on the west edge. One tree feeds the spine's registers, the 16
+SRAMs and the eight tile clock pins, each at the middle of its tile's spine edge. Each
+tile builds its own tree, and the top balances against the latency that the tile's
+timing view gives. Flat timing across both levels is the judge. The ``axi_clk`` tree is
+balanced against ``core_clk`` for the transfers between them.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``,
+both clocks run at 10 ns and ``scan_en`` is 1, which also opens every clock gate.
+
+Resets
+------
+
+Functional flops use synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. Only the reset synchronizer (``reset_sync``) uses asynchronous
+assertion. ``rst_n`` enters it and asserts the core reset at once, and the release
+takes two ``core_clk`` edges. The tiles get a registered, synchronous reset from the
+top. ``s_axi_aresetn`` is synchronous to ``axi_clk`` at the port and needs no
+synchronizer. Data registers that no control output depends on have no reset.
+
+Every clock gate's enable is forced on while its domain's reset is asserted, so a
+synchronous reset reaches the flops behind a gate that was closed when reset began
+(DR-01).
+
+What one reset alone does
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain sees the other's reset state through a register, which is a timed path
+because the clocks are related.
+
+* **Core reset alone.** Every context, queue, window, lane, counter and the BIST
+  controller is cleared, the core registers take their reset values and
+  ``parse_enable`` is cleared. Packets in flight are lost. The SRAMs keep their
+  contents. The AXI slave sees the core in reset, holds ``awready`` and ``arready`` low
+  and answers a transfer that it has already accepted with SLVERR, so no write is lost
+  silently (DR-02).
+* **AXI reset alone.** The slave returns to idle and drops the open transfer without a
+  response. A register or table write that the core has already taken is finished in
+  all four banks and its response is discarded, so the four replicated banks never
+  differ (DR-13). The core takes no new request until both ends of the handshake are
+  idle. Parsing goes on.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+*Spearfish-PRS interface* requires ``rst_n`` low for at least 8 ``clk`` cycles and
+``s_axi_aresetn`` low for at least 2 ``s_axi_aclk`` cycles. The lengths come from the
+longest chain that a reset must clear.
+
+.. list-table:: rst_n, in core cycles
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - Synchronizer. The assertion is asynchronous, and the first edge may fall inside
+       the setup window of the flops that the synchronized reset feeds, so the top's
+       flops are certain to be reset from the second edge.
+     - 2
+   * - Two reset registers along the spine to the tiles. The tile's free-running flops
+       and its gate enable registers take the reset at the fourth edge.
+     - 2
+   * - Tile root gate forced open. The flops behind it, among them the enable registers
+       of the context gates, take the reset at the fifth edge.
+     - 1
+   * - Context and inner gates forced open. Their flops take the reset at the sixth
+       edge.
+     - 1
+   * - Total
+     - 6
+
+Eight cycles leave two edges in hand, so a repeater stage can be added to the reset
+path after placement without changing the interface.
+
+For ``s_axi_aresetn`` the first ``axi_clk`` edge resets the slave and forces its gate
+enables on, and the second reaches the flops behind them. The core side registers the
+AXI reset state at a core edge and clears its end of the handshake at the next one.
+Both fall within the same two AXI cycles, which hold four core edges.
+
+Clock gating
+------------
+
+Gates sit at three levels, and the top's data registers are gated as well.
+
+* **Tile.** One gate at the tile's clock root, enabled by ``wake``, a busy context or a
+  pending retire. The tile asserts that no load strobe arrives while this gate is
+  closed (DR-08).
+* **Context.** One gate for each context's window and vector registers.
+* **Bank.** One gate for each bank's pipeline and SRAM clocks.
+* **Top data.** The held segment and window registers on valid, the repeaters, each
+  retire-lane stage and the ``hv`` registers on lane valid, each request-queue entry on
+  push, and each counter on its event.
+
+Only the pin registers and the control state run free. A gate near the clock root sees
+the clock early, so its enable comes straight from a register placed beside it.
+
+.. list-table:: Gated-flop share (estimate, DR-07)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Gated
+   * - Tiles, 8 x about 3,250
+     - 26,000
+     - all
+   * - Top data registers (held segment, windows, repeaters, retire lanes, ``hv``,
+       queues, bank pipelines, counters)
+     - about 5,800
+     - all
+   * - Top receive pin registers
+     - about 1,030
+     - none
+   * - Top control
+     - about 500
+     - none
+   * - Total
+     - about 33,300
+     - about 95%
+
+Without the top's data gates the share would be about 80%, under the 90% target.
+
+Scan and memory BIST
+--------------------
+
+We use full scan with muxed-D flops (``SDFHx1``), with separate chains for each clock,
+stitched by location after the first global placement. ``SDFHx1`` has only an inverted
+output, so the chains invert from flop to flop. The reset synchronizer's flops are not
+on a chain. ``scan_en`` reaches the test enable of every clock gate.
+
+.. list-table:: Scan chains (lengths are estimates)
+   :header-rows: 1
+
+   * - Top chain
+     - Clock
+     - Contents
+     - Length
+   * - 0 to 7
+     - ``core_clk``
+     - chain ``i`` of each tile in turn, about 400 flops per tile
+     - about 3,250
+   * - 8 to 10
+     - ``core_clk``
+     - the top's core flops
+     - about 2,400
+   * - 11
+     - ``axi_clk``
+     - the AXI slave
+     - about 200
+
+At 10 ns a full load of the longest chain takes about 33 us.
+
+Memory BIST (``mbist``) runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. Ten
+operations on 256 words take about 2,600 core cycles, 2.4 us, after the wait for the
+contexts to retire. The 32x46 SRAMs finish earlier. Each SRAM has its own compare, and
+a fault in bank ``b``, SRAM ``j`` sets bit ``4b + j`` of ``BIST_FAIL_MAP``. BIST is
+started by ``bist_start`` or by releasing ``rst_n`` with ``test_mode`` high, and reports
+on ``mbist_done``, ``mbist_fail`` and ``STATUS``.
+
+Floorplan
+---------
+
+The outline follows the data flow. Two rows of four tiles face the spine, which runs
+west to east. The receive bus enters on the spine's west edge. The header-vector ports,
+AXI and test ports leave on its east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Tile
+     - 5:3, about 96.3 x 57.8 um, 52% utilization after routing (estimate)
+   * - Tile pins
+     - 1,345 for ``CONTEXTS = 4``, all on the spine edge, on M3 and M5
+   * - Channels between tiles
+     - 10 um (at most 12)
+   * - Spine
+     - about 415 x 100 um (estimate, confirmed by global routing)
+   * - Block
+     - about 415 x 216 um (estimate)
+
+Tile size
+~~~~~~~~~
+
+The tile holds about 24,000 placed instances. About 3,250 of them are scan flops of
+0.365 um² (``SDFHx1``), and the rest average about 0.082 um², close to a ``NAND2x1``.
+That is about 2,890 um² of cells, which at 52% needs 5,560 um². A 5:3 rectangle of that
+area is 96.3 x 57.8 um (214 rows of 0.27 um). The instance count already includes
+scan, the clock tree and repair buffers, so utilization after synthesis reads about 7
+to 10 points lower. 52% is low for ASAP7 because the window byte muxes are bound by
+wiring, not by cells.
+
+Tile pins
+~~~~~~~~~
+
+The tile has 1,345 signal pins for ``CONTEXTS = 4`` (1,024 of them for the two
+windows and 208 for ``hv_data``), and 1,348 for 5. They all sit on the long edge that
+faces the spine, on the vertical layers M3 and M5. We keep 2 um clear at each end,
+which leaves 92.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch
+     - Tracks on 92.3 um
+     - Pins on every third track
+   * - M3
+     - 0.036 um
+     - 2,563
+     - 854 at 0.108 um
+   * - M5
+     - 0.048 um
+     - 1,922
+     - 641 at 0.144 um
+   * - Total
+     -
+     -
+     - 1,495
+
+The pins use 90% of that, which leaves two free tracks beside every pin for the top's
+wires to reach it. The lookup group (``req_*``, ``req_credit`` and ``res_*``, 59 pins)
+sits at the west end of the edge in the tile's own orientation, and the clock pin at
+the middle.
+
+Orientation
+~~~~~~~~~~~
+
+North tiles are placed R0 and south tiles MX, so every pin edge faces the spine. Tiles
+in the west half are also flipped about the vertical axis, so that their lookup group
+faces the banks in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column (west to east)
+     - North row
+     - South row
+   * - 0, 1
+     - MY
+     - R180
+   * - 2, 3
+     - R0
+     - MX
+
+Spine
+~~~~~
+
+The spine width follows from the SRAM row and the buses that run along it.
+
+The four banks sit in the spine along the middle two tile columns, where the longest
+tile-to-bank distance is about two tile widths. A 256x32 SRAM is 8.36 x 42 um and a
+32x46 is 6.08 x 11.2 um, both with their pins on one long side on M4. They stand with
+the long side north-south, pins facing the bank logic, in one row 42 um tall. The 16
+macros take 125 um of the 202 um of those two columns, so the banks are spread over
+that width rather than packed. Packed, 68 mW of SRAM in one 100 um square would
+overload the bumps above it (DR-06).
+
+The SRAMs block M1 to M4, so over the SRAM row only M6 carries east-west wires. The
+busiest cut is at the middle of the spine.
+
+.. list-table:: East-west wires at the middle of the spine (estimate)
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - Window bits not carried over the tiles (1,024 less 2 x 300)
+     - 424
+   * - Retire lanes, 2 x 209
+     - 418
+   * - Requests and results of the tiles on the far side of their banks, 4 x 58
+     - 232
+   * - Table-write and configuration buses
+     - about 80
+   * - Total
+     - about 1,150
+
+Giving long buses half of the M4 and M6 tracks beside the SRAM row (about 18 wires per
+um) and half of the M6 tracks over it (about 8 per um), the spine needs
+42 + (1,150 - 328) / 18.2 = 87 um. We plan 100 um, which leaves about 15% for the bank
+logic, the crossbar and congestion. The figure is confirmed by global routing on the
+first placed top.
+
+Channels of 10 um carry no signals, since every tile pin faces the spine. They hold a
+halo at each tile edge and the top's M7 straps between the tiles. The block is
+4 x 96.3 + 3 x 10 = 415 um wide and 2 x 57.8 + 100 = 216 um tall.
+
+The receive registers sit at the west end beside their pins. The retire lanes, the
+``hv`` registers, the AXI slave, the counters and the BIST controller sit toward the
+east end, next to their pins.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - Tile
+     - M1 to M6, with a third of the M6 tracks left free for the top
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - Top
+     - M1 to M7
+     - M5 to M7 mesh over the SRAMs, M7 straps to the tiles, M8 and M9 under the bumps
+
+The window buses run east on M4 and M6 in the spine, and on the free third of each
+tile's M6 tracks, in bands parallel to its spine edge. That third is 300 tracks of
+0.064 um in a 57.8 um tile, 600 over both rows. Taps drop to the tile pins on M5 and M7.
+
+Block pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West (spine)
+     - ``clk``, ``rst_n``, ``rx_valid``, ``rx_data``, ``rx_sop``, ``rx_eop``
+     - 1,035
+   * - East (spine)
+     - ``hv0_*``, ``hv1_*``, ``s_axi_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - 562
+
+The spine's west edge is 100 um. On the horizontal layers M4 and M6, with pins on every
+third track, it holds 694 + 520 = 1,214 pins, so the receive bus takes 85% of it.
+
+Power
+-----
+
+Grid
+~~~~
+
+The tile's grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6. The
+top has wide M8 and M9 straps under the bumps, at a finer pitch over the banks, M7
+straps down to the tiles' M6 pins, and an M5, M6 and M7 mesh over the SRAMs, whose
+supply pins are on M4. VDD and VSS bumps sit at 50 um pitch each over the whole block,
+about 32 of each. The sign-off IR run is fed at the bump sites, never over all straps.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% static drop per rail at 1.25 times full-load power, so 2.4% at the
+full-load workload. The drops of the two levels add, so we share the 2.4% out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at full load
+     - At 0.7 V (typical corner)
+   * - Top
+     - 2.0%
+     - 14 mV
+   * - Each tile
+     - 0.4%
+     - 2.8 mV
+   * - Sum
+     - 2.4%
+     - 16.8 mV
+
+The banks are the hot spot, so the top's drop is first estimated on the placed
+floorplan with the SRAM power below.
+
+SRAM power for IR
+~~~~~~~~~~~~~~~~~
+
+For IR, a 256x32 takes 5 mW and a 32x46 takes 2 mW when read every cycle, and either
+takes 0.2 mW when disabled. Full load is defined with all banks busy, so every SRAM is
+taken as read every cycle: 12 x 5 + 4 x 2 = 68 mW.
+
+The sign-off macro power setting adds to what the Liberty view already gives. For each
+macro we take the smallest power of its instances in the sign-off power report of the
+full-load workload, and set the difference. Taking the smallest keeps every instance at
+or above its figure.
+
+.. list-table:: Macro power setting (entered from the first sign-off power run)
+   :header-rows: 1
+
+   * - Macro
+     - Figure for IR
+     - Liberty view at full load
+     - Setting (difference)
+   * - fakeram7_256x32
+     - 5.0 mW
+     - pending
+     - pending
+   * - fakeram_32x46
+     - 2.0 mW
+     - pending
+     - pending
+
+Standard-cell power
+~~~~~~~~~~~~~~~~~~~
+
+Power is taken at the typical corner with the activity of the testbench's workloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - Idle (clock running, no packets), against full load
+     - at most 15%
+   * - Quarter of the full-load packet rate, against full load
+     - at most 40%
+   * - SLVT instances
+     - at most 28%
+   * - Flops behind clock gates
+     - at least 90%
+   * - SRAM enables outside BIST
+     - only in a cycle with a granted lookup or table write
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, so insertion
+delay does not come out of them (DR-11). The receive registers at the west end and the
+``hv`` and AXI registers at the east end must therefore stay within the clock check's
+window around that mean, and the tree treats them as one balanced group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Left inside, after 30 ps uncertainty
+   * - ``rx_*``
+     - ``core_clk``
+     - 376 ps input
+     - 535 ps
+   * - ``hv*``
+     - ``core_clk``
+     - 424 ps output
+     - 487 ps
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 941 ps input and output
+     - 911 ps
+   * - all, in ``shift``
+     - both
+     - 3.0 ns input and output
+     - 6.97 ns
+
+Tile ports
+~~~~~~~~~~
+
+A path between a top register and a tile register crosses the tile's edge once. The
+tile's limits hold every port at an outside budget of at least 470 ps, so a path of one
+core period is split into 470 ps outside and 441 ps inside after uncertainty. The tile
+flow derives the budget of each group from the placed top and enters it here.
+
+.. list-table:: Tile port budgets (entered by the tile flow)
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Far end in the top
+     - Budget outside
+     - Left inside
+   * - ``win0_data``, ``win1_data``, ``load0``, ``load1``, ``wake``
+     - in
+     - window repeater
+     - pending
+     - pending
+   * - ``cfg_*``
+     - in
+     - ``PARSE_CFG`` register
+     - pending
+     - pending
+   * - ``req_valid``, ``req_ctx``, ``req_key``
+     - out
+     - request queue
+     - pending
+     - pending
+   * - ``req_credit``
+     - in
+     - request queue
+     - pending
+     - pending
+   * - ``res_*``
+     - in
+     - return mux register
+     - pending
+     - pending
+   * - ``ctx_done``
+     - out
+     - retire scheduler
+     - pending
+     - pending
+   * - ``ret_valid``, ``ret_ctx``
+     - in
+     - delayed retire command
+     - pending
+     - pending
+   * - ``hv_data``
+     - out
+     - retire-lane stage of the column
+     - pending
+     - pending
+   * - ``rst_n``, ``scan_*``
+     - in, out
+     - reset register, scan chain
+     - pending
+     - pending
+
+Verification
+------------
+
+The interface note and a Python reference model come before the RTL. The model
+(``model/``) takes the receive stream, the AXI writes and the table contents, and gives
+the expected header vectors, counters and responses. The self-checking testbench is
+written from the interface note by someone other than the RTL's author. It drives the
+receive bus and AXI, checks every header vector and response against the model, and
+checks order on both ports. All runs together stay under 40 seconds in the simulator.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks and figures
+   * - ``workload``
+     - 64-byte packets at line rate, three-level headers
+     - no drops, every vector; activity for full-load power
+   * - ``saturate``
+     - windows offered beyond what the block can take
+     - ``FIGURE sustained_packets_per_kcycle``, at least 1,200
+   * - ``latency``
+     - lone packets of two and three lookups on a quiet link
+     - ``FIGURE lookup_round_trip_cycles``, at most 7
+   * - ``quarter``
+     - a quarter of the full-load packet rate
+     - activity for quarter-rate power, tiles woken from idle
+   * - ``idle``
+     - clock running, no packets, then a burst
+     - activity for idle power, first window after idle kept
+   * - ``mixed``
+     - line rate, 1 to 8 lookups per packet
+     - drop count in ``DROP_NO_CONTEXT``, every vector
+   * - ``tablewrite``
+     - table writes under saturating traffic and under eight-lookup headers at line
+       rate
+     - write done within 16 core cycles, each vector against the table version in
+       force, lookup rate
+   * - ``resets``
+     - each reset alone, both together, at minimum length, from a random start, in
+       each cycle of a transfer between the clocks
+     - outcome of each reset, SLVERR or no response, four banks equal, access in the
+       first cycle after each reset
+   * - ``errors``
+     - runts, extra starts, framing errors, ``rx_valid`` gaps inside packets and after a
+       segment-3 start, offset overrun, lookup limit, bad AXI accesses
+     - drop and error counters, ``end`` codes, SLVERR cases
+   * - ``axi``
+     - every register, reads and writes in the same cycle, slow ``bready`` and
+       ``rready``
+     - register map, reset values, write first, ready timing
+   * - ``bist``
+     - BIST from ``CTRL`` under traffic and during a table write, and from
+       ``test_mode``
+     - ``DROP_DISABLED``, wait for retire, SLVERR on table writes, fail map, every
+       lookup misses afterwards
+   * - ``order``
+     - retires from every pair of columns in one cycle
+     - allocation order on both ports, port 0 older
+
+The project's own scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - Scan shift simulation
+     - a pattern through every chain of the final netlists in ``shift``, with the
+       expected length and inversion
+   * - Four-state reset simulation
+     - the final netlist from X with resets at minimum length, no control output
+       unknown afterwards
+   * - Flat timing
+     - the top and the eight tiles flat with their parasitics, at the slow and fast
+       corners
+   * - Power ratios
+     - idle and quarter-rate power against full load
+   * - Gated-flop and SLVT shares
+     - counted on the final netlists of both levels
+   * - Floorplan checks
+     - utilization, keep-outs, pin sides, macro orientation, chains and routing
+       layers, on the placed design
+   * - IR summed
+     - the top's drop plus a tile's drop, at most 2.4%
