@@ -85,8 +85,13 @@ block's port registers, so the block's clock insertion delay is not part of them
      - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
    * - ``test_mode``, ``scan_*``, ``mbist_*``
      - east
+     - ``core_clk``
+     - 470 ps input and output
+     - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
+   * - every port, in shift
      - both
-     - 3.0 ns at 10 ns in shift
+     - both
+     - 3.0 ns input and output at 10 ns
      - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
 
 ``test_mode`` and ``scan_en`` are held at 0 in functional use and are constants in the

@@ -771,6 +771,10 @@ window around that mean, and the tree treats them as one balanced group.
      - ``axi_clk``
      - 941 ps input and output
      - 911 ps
+   * - ``test_mode``, ``scan_*``, ``mbist_*``
+     - ``core_clk``
+     - 470 ps input and output
+     - 441 ps
    * - all, in ``shift``
      - both
      - 3.0 ns input and output
@@ -779,10 +783,10 @@ window around that mean, and the tree treats them as one balanced group.
 Tile ports
 ~~~~~~~~~~
 
-A path between a top register and a tile register crosses the tile's edge once. The
-tile's limits hold every port at an outside budget of at least 470 ps, so a path of one
-core period is split into 470 ps outside and 441 ps inside after uncertainty. The tile
-flow derives the budget of each group from the placed top and enters it here.
+A path between a top register and a tile register crosses the tile's edge once, and
+its core period is split between the two levels. The tile's own constraints set the
+outside share of each port group from the placed top, and the top must then meet that
+share on its side. The split enters here once the tile flow has derived it.
 
 .. list-table:: Tile port budgets (entered by the tile flow)
    :header-rows: 1
