@@ -1,0 +1,274 @@
+// In-order retire of finished contexts onto the two header-vector lanes.
+module retire #(
+  parameter int CONTEXTS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // ALLOCATION ORDER
+  input  logic [1:0]            alloc_valid,
+  input  logic [5:0]            alloc0,           // {tile, context}
+  input  logic [5:0]            alloc1,
+
+  // TILES
+  input  logic [8*CONTEXTS-1:0] ctx_done_all,
+  output logic [7:0]            ret_valid_all,
+  output logic [23:0]           ret_ctx_all,
+  input  logic [1663:0]         hv_data_all,
+
+  // HEADER-VECTOR PORTS
+  output logic                  hv0_valid,
+  output logic [207:0]          hv0_data,
+  output logic                  hv1_valid,
+  output logic [207:0]          hv1_data,
+
+  // EVENTS
+  output logic [1:0]            ev_vectors,
+  output logic [1:0]            ev_end_miss,
+  output logic [1:0]            ev_end_overrun,
+  output logic [1:0]            ev_end_limit
+);
+
+  localparam int C     = CONTEXTS;
+  localparam int DEPTH = 8 * C;
+  localparam int PW    = $clog2(DEPTH);
+
+  function automatic logic [PW-1:0] advance(input logic [PW-1:0] index, input logic [1:0] step);
+    logic [PW:0] sum;
+    sum = {1'b0, index} + (PW+1)'(step);
+    if (sum >= (PW+1)'(DEPTH)) begin
+      sum = sum - (PW+1)'(DEPTH);
+    end
+    return sum[PW-1:0];
+  endfunction
+
+  // ORDER QUEUE
+  logic [PW-1:0] write_index;
+  logic [PW-1:0] read_index;
+  logic [PW:0]   count;
+  logic [5:0]    order [DEPTH];
+  logic [PW-1:0] write_next;
+
+  assign write_next = advance(write_index, 2'd1);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order
+    logic       write0;
+    logic       write1;
+    logic       entry_clk;
+    logic [5:0] entry;
+
+    assign write0 = alloc_valid[0] & (write_index == PW'(i));
+    assign write1 = alloc_valid[1] & (write_next == PW'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write0 | write1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write0 ? alloc0 : alloc1;
+    end
+
+    assign order[i] = entry;
+  end
+
+  // DONE FLAGS
+  logic [C-1:0] done [8];
+
+  for (genvar t = 0; t < 8; t++) begin : g_done
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done[t] <= '0;
+      end else begin
+        done[t] <= ctx_done_all[C*t +: C];
+      end
+    end
+  end
+
+  // RETIRE PICK
+  logic [5:0] head0;
+  logic [5:0] head1;
+  logic [7:0] head0_row;
+  logic [7:0] head1_row;
+  logic       head0_done;
+  logic       head1_done;
+  logic [1:0] take;
+
+  assign head0 = order[read_index];
+  assign head1 = order[advance(read_index, 2'd1)];
+
+  assign head0_row  = 8'(done[head0[5:3]]);
+  assign head1_row  = 8'(done[head1[5:3]]);
+  assign head0_done = head0_row[head0[2:0]];
+  assign head1_done = head1_row[head1[2:0]];
+
+  assign take[0] = (count != '0) & head0_done;
+  assign take[1] = take[0] & (count > (PW+1)'(1)) & head1_done & (head1[5:3] != head0[5:3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      write_index <= advance(write_index, {1'b0, alloc_valid[0]} + {1'b0, alloc_valid[1]});
+      read_index  <= advance(read_index, {1'b0, take[0]} + {1'b0, take[1]});
+      count       <= count + (PW+1)'(alloc_valid[0]) + (PW+1)'(alloc_valid[1]) - (PW+1)'(take[0])
+                     - (PW+1)'(take[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count <= (PW+1)'(DEPTH)) else $error("retire order queue overflow");
+    end
+  end
+
+  // COMMAND WAVE
+  // Stage s drives the retire commands of column s and the lane merge of column s-1, so that
+  // vectors retired together reach the output registers in the same cycle.
+  logic [1:0] wave_valid [6];
+  logic [5:0] wave_slot  [5][2];           // {tile, context} per lane
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 6; s++) begin
+        wave_valid[s] <= '0;
+      end
+    end else begin
+      wave_valid[0] <= take;
+      for (int s = 1; s < 6; s++) begin
+        wave_valid[s] <= wave_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wave_slot[0][0] <= head0;
+    wave_slot[0][1] <= head1;
+    for (int s = 1; s < 5; s++) begin
+      wave_slot[s] <= wave_slot[s-1];
+    end
+  end
+
+  // RETIRE COMMANDS
+  for (genvar t = 0; t < 8; t++) begin : g_command
+    localparam int COLUMN = t % 4;
+
+    logic lane0_here;
+    logic lane1_here;
+
+    assign lane0_here = wave_valid[COLUMN][0] & (wave_slot[COLUMN][0][5:3] == 3'(t));
+    assign lane1_here = wave_valid[COLUMN][1] & (wave_slot[COLUMN][1][5:3] == 3'(t));
+
+    assign ret_valid_all[t]       = lane0_here | lane1_here;
+    assign ret_ctx_all[3*t +: 3]  = lane0_here ? wave_slot[COLUMN][0][2:0] : wave_slot[COLUMN][1][2:0];
+  end
+
+  // LANE MERGE
+  logic [207:0] lane [4][2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_lane
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic         stage_clk;
+      logic [207:0] vector;
+      logic [207:0] stage;
+
+      assign vector = wave_slot[c+1][j][5] ? hv_data_all[208*(c+4) +: 208] : hv_data_all[208*c +: 208];
+
+      clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (wave_valid[c+1][j] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      if (c == 0) begin : g_first
+        always_ff @(posedge stage_clk) begin
+          stage <= vector;
+        end
+      end else begin : g_next
+        logic from_column;
+
+        assign from_column = wave_slot[c+1][j][4:3] == 2'(c);
+
+        always_ff @(posedge stage_clk) begin
+          stage <= from_column ? vector : lane[c-1][j];
+        end
+      end
+
+      assign lane[c][j] = stage;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  logic [1:0] leave;
+  logic       out0_clk;
+  logic       out1_clk;
+
+  assign leave = wave_valid[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hv0_valid <= 1'b0;
+      hv1_valid <= 1'b0;
+    end else begin
+      hv0_valid <= leave[0];
+      hv1_valid <= leave[1];
+    end
+  end
+
+  // The gates also open in the cycle after a vector so that the data returns to zero.
+  clock_gate u_out0_gate (
+    .clk         (clk),
+    .enable      (leave[0] | hv0_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out0_clk)
+  );
+
+  clock_gate u_out1_gate (
+    .clk         (clk),
+    .enable      (leave[1] | hv1_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out1_clk)
+  );
+
+  always_ff @(posedge out0_clk) begin
+    hv0_data <= leave[0] ? lane[3][0] : '0;
+  end
+
+  always_ff @(posedge out1_clk) begin
+    hv1_data <= leave[1] ? lane[3][1] : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!hv1_valid || hv0_valid) else $error("vector on port 1 without port 0");
+    end
+  end
+
+  // EVENTS
+  logic [2:0] end0;
+  logic [2:0] end1;
+
+  assign end0 = lane[3][0][206:204];
+  assign end1 = lane[3][1][206:204];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_vectors     <= '0;
+      ev_end_miss    <= '0;
+      ev_end_overrun <= '0;
+      ev_end_limit   <= '0;
+    end else begin
+      ev_vectors     <= 2'(leave[0]) + 2'(leave[1]);
+      ev_end_miss    <= 2'(leave[0] & (end0 == 3'd1)) + 2'(leave[1] & (end1 == 3'd1));
+      ev_end_overrun <= 2'(leave[0] & (end0 == 3'd2)) + 2'(leave[1] & (end1 == 3'd2));
+      ev_end_limit   <= 2'(leave[0] & (end0 == 3'd3)) + 2'(leave[1] & (end1 == 3'd3));
+    end
+  end
+
+endmodule
