@@ -39,24 +39,158 @@ module cfg_ctrl (
   input  logic [15:0]  bist_fail_map
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{clk, rst_n, scan_en, hs_req, hs_write, hs_addr, hs_wdata, contexts_busy, counter_values,
-                    table_write_done, bist_busy, mbist_done, mbist_fail, bist_fail_map};
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam logic [31:0] ID_VALUE = 32'h5052_5331;
 
-  assign hs_ack              = 1'b0;
-  assign hs_rdata            = '0;
-  assign hs_err              = 1'b0;
-  assign parse_enable        = 1'b0;
-  assign cfg_start_state     = '0;
-  assign cfg_start_offset    = 6'd12;
-  assign cfg_max_lookups     = 4'd4;
-  assign table_write_pending = '0;
-  assign table_write_hold    = '0;
-  assign table_write_select  = '0;
-  assign table_write_address = '0;
-  assign table_write_data    = '0;
-  assign bist_request        = 1'b0;
+  logic        armed;                     // hs_req seen low since reset
+  logic        take;
+  logic        write_busy;
+  logic        bist_pending;
+  logic [1:0]  settle;
+  logic        bist_any;
+  logic [2:0]  wait_count;
+  logic [3:0]  max_lookups;               // as written, clamped on the way out
+
+  // ADDRESS DECODE
+  logic        is_register;
+  logic        is_counter;
+  logic        is_match;
+  logic        is_action;
+  logic        is_table;
+  logic        read_only;
+  logic        error;
+  logic        bist_start;
+  logic [31:0] read_data;
+
+  assign is_register = hs_addr[15:5] == '0 && hs_addr[4:2] <= 3'd4;
+  assign is_counter  = hs_addr[15:7] == '0 && hs_addr[6] && hs_addr[5:2] < 4'd12;
+  assign is_match    = hs_addr[15:12] == 4'b0001 && hs_addr[11:10] != 2'b11;
+  assign is_action   = hs_addr[15:7] == 9'b0_0100_0000;
+  assign is_table    = is_match | is_action;
+  assign read_only   = is_counter | (is_register & hs_addr[4:2] != 3'd1 & hs_addr[4:2] != 3'd2);
+  assign bist_any    = bist_pending | bist_busy;
+
+  assign error = ~(is_register | is_counter | is_table) |
+                 (hs_write & read_only) |
+                 (~hs_write & is_table) |
+                 (hs_write & is_table & bist_any);
+
+  // READ MUX
+  always_comb begin
+    read_data = '0;
+    if (is_counter) begin
+      for (int i = 0; i < 12; i++) begin
+        if (hs_addr[5:2] == 4'(i)) begin
+          read_data = counter_values[32*i +: 32];
+        end
+      end
+    end else begin
+      case (hs_addr[4:2])
+        3'd0:    read_data = ID_VALUE;
+        3'd1:    read_data = {31'd0, parse_enable};
+        3'd2:    read_data = {12'd0, max_lookups, 2'd0, cfg_start_offset, cfg_start_state};
+        3'd3:    read_data = {27'd0, write_busy, contexts_busy, mbist_fail, mbist_done, bist_any};
+        default: read_data = {16'd0, bist_fail_map};
+      endcase
+    end
+  end
+
+  // HANDSHAKE
+  assign take = hs_req & ~hs_ack & ~write_busy & armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed  <= 1'b0;
+      hs_ack <= 1'b0;
+    end else begin
+      armed <= armed | ~hs_req;
+      if (hs_ack && !hs_req) begin
+        hs_ack <= 1'b0;
+      end else if (take) begin
+        hs_ack <= error | ~(hs_write & is_table);
+      end else if (write_busy && (table_write_pending & ~table_write_done) == '0) begin
+        hs_ack <= 1'b1;
+      end
+    end
+  end
+
+  // ACCESS REGISTERS
+  // Address and data are kept here because an AXI reset may drop hs_req before the table write ends.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (~rst_n | take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    hs_err              <= error;
+    hs_rdata            <= error ? '0 : read_data;
+    table_write_select  <= is_action ? 2'd3 : hs_addr[11:10];
+    table_write_address <= hs_addr[9:2];
+    table_write_data    <= hs_wdata;
+  end
+
+  // CONFIGURATION REGISTERS
+  assign bist_start = take & ~error & hs_write & hs_addr[15:2] == 14'd1 & hs_wdata[1] & ~bist_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parse_enable     <= 1'b0;
+      cfg_start_state  <= 8'd0;
+      cfg_start_offset <= 6'd12;
+      max_lookups      <= 4'd4;
+    end else if (take && !error && hs_write) begin
+      if (hs_addr[15:2] == 14'd1) begin
+        parse_enable <= hs_wdata[0] & ~bist_start;
+      end
+      if (hs_addr[15:2] == 14'd2) begin
+        cfg_start_state  <= hs_wdata[7:0];
+        cfg_start_offset <= hs_wdata[13:8];
+        max_lookups      <= hs_wdata[19:16];
+      end
+    end
+  end
+
+  assign cfg_max_lookups = max_lookups == 4'd0 ? 4'd1 : (max_lookups > 4'd8 ? 4'd8 : max_lookups);
+
+  // TABLE WRITE ENGINE
+  // The crossbar registers the hold once more, so it is raised here after seven waiting cycles and takes
+  // effect after eight.
+  assign write_busy = |table_write_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_write_pending <= '0;
+      table_write_hold    <= '0;
+      wait_count          <= '0;
+    end else if (take && !error && hs_write && is_table) begin
+      table_write_pending <= 4'hf;
+      wait_count          <= '0;
+    end else begin
+      table_write_pending <= table_write_pending & ~table_write_done;
+      table_write_hold    <= wait_count == 3'd6 ? table_write_pending & ~table_write_done : '0;
+      wait_count          <= wait_count + 3'(write_busy);
+    end
+  end
+
+  // BIST START
+  // Windows that dispatch took just before parse_enable fell show in contexts_busy a few cycles late, so the
+  // start waits three cycles before it trusts contexts_busy.
+  assign bist_request = bist_pending & settle == 2'd3 & ~contexts_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_pending <= 1'b0;
+      settle       <= '0;
+    end else if (bist_start) begin
+      bist_pending <= 1'b1;
+      settle       <= '0;
+    end else begin
+      bist_pending <= bist_pending & ~bist_request;
+      settle       <= settle + 2'(bist_pending && settle != 2'd3);
+    end
+  end
 
 endmodule

@@ -22,13 +22,52 @@ module counters (
   output logic [383:0] counter_values    // counter i is at 0x40 + 4i
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{clk, rst_n, scan_en, ev_rx_starts, ev_windows, ev_drop_no_context, ev_drop_disabled,
-                    ev_drop_runt, ev_drop_extra_start, ev_err_framing, ev_vectors, ev_end_miss, ev_end_overrun,
-                    ev_end_limit, ev_lookups};
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int COUNTERS = 12;
 
-  assign counter_values = '0;
+  logic [28:0] events;
+  logic [2:0]  event_count [COUNTERS];
+
+  // EVENT REGISTERS
+  // The events come from both ends of the spine, so they are registered here before they reach a gate enable.
+  always_ff @(posedge clk) begin
+    events <= {ev_end_limit, ev_end_overrun, ev_end_miss, ev_lookups, ev_vectors, ev_err_framing,
+               ev_drop_extra_start, ev_drop_runt, ev_drop_disabled, ev_drop_no_context, ev_windows, ev_rx_starts};
+  end
+
+  assign event_count[0]  = events[2:0];
+  assign event_count[1]  = {1'b0, events[4:3]};
+  assign event_count[2]  = {1'b0, events[6:5]};
+  assign event_count[3]  = {1'b0, events[8:7]};
+  assign event_count[4]  = events[11:9];
+  assign event_count[5]  = events[14:12];
+  assign event_count[6]  = events[17:15];
+  assign event_count[7]  = {1'b0, events[19:18]};
+  assign event_count[8]  = events[22:20];
+  assign event_count[9]  = {1'b0, events[24:23]};
+  assign event_count[10] = {1'b0, events[26:25]};
+  assign event_count[11] = {1'b0, events[28:27]};
+
+  // COUNTERS
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clk;
+    logic [31:0] count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (event_count[i] != 3'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'(event_count[i]);
+      end
+    end
+
+    assign counter_values[32*i +: 32] = count;
+  end
 
 endmodule

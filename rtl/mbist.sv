@@ -21,20 +21,81 @@ module mbist (
   input  logic [15:0] bist_mismatch
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{clk, rst_n, test_mode, bist_request, bist_mismatch};
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic       first_cycle;
+  logic       start;
+  logic       running;
+  logic [1:0] draining;                   // compare results still on their way
+  logic [2:0] element;                    // 0 to 5, as in w0; r0 w1; r1 w0; r0 w1; r1 w0; r0
+  logic       phase;                      // 0 read, 1 write
+  logic       down;
+  logic       step;
+  logic       last_address;
+  logic       turn;
+  logic       finish;
 
-  assign bist_busy          = 1'b0;
-  assign mbist_done         = 1'b0;
-  assign mbist_fail         = 1'b0;
-  assign bist_fail_map      = '0;
-  assign bist_active        = 1'b0;
-  assign bist_enable        = 1'b0;
-  assign bist_action_enable = 1'b0;
-  assign bist_write         = 1'b0;
-  assign bist_address       = '0;
-  assign bist_data          = 1'b0;
+  // START
+  assign start = bist_request | (first_cycle & test_mode);
+
+  // MARCH SEQUENCE
+  // Element 0 only writes and element 5 only reads, so phase stays at 1 and 0 there.
+  assign down         = element == 3'd3 || element == 3'd4;
+  assign step         = phase | element == 3'd5;
+  assign last_address = down ? bist_address == 8'd0 : bist_address == 8'd255;
+  assign turn         = element == 3'd2 || element == 3'd4;
+  assign finish       = element == 3'd5 && last_address;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      element      <= '0;
+      bist_address <= '0;
+      phase        <= 1'b1;
+    end else if (running) begin
+      phase <= ~step | (element == 3'd0 && !last_address);
+      if (step) begin
+        element <= element + 3'(last_address);
+        if (!(last_address && turn)) begin
+          bist_address <= down ? bist_address - 8'd1 : bist_address + 8'd1;
+        end
+      end
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_cycle   <= 1'b1;
+      running       <= 1'b0;
+      draining      <= '0;
+      mbist_done    <= 1'b0;
+      bist_fail_map <= '0;
+    end else begin
+      first_cycle <= 1'b0;
+      draining    <= {draining[0], running & step & finish};
+      if (start) begin
+        running       <= 1'b1;
+        mbist_done    <= 1'b0;
+        bist_fail_map <= '0;
+      end else begin
+        if (running && step && finish) begin
+          running <= 1'b0;
+        end
+        if (draining[1]) begin
+          mbist_done <= 1'b1;
+        end
+        if (bist_active) begin
+          bist_fail_map <= bist_fail_map | bist_mismatch;
+        end
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign bist_active        = running | |draining;
+  assign bist_busy          = bist_active;
+  assign bist_enable        = running;
+  assign bist_action_enable = running & bist_address[7:5] == 3'd0;
+  assign bist_write         = phase;
+  assign bist_data          = phase ^ ~element[0];
+  assign mbist_fail         = mbist_done & |bist_fail_map;
 
 endmodule

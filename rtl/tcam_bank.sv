@@ -31,18 +31,163 @@ module tcam_bank (
   output logic [3:0]  bist_mismatch
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{clk, rst_n, scan_en, lookup_wake, lookup_valid, lookup_key, lookup_tag, table_write_pending,
-                    table_write_select, table_write_address, table_write_data, bist_active, bist_enable,
-                    bist_action_enable, bist_write, bist_address, bist_data};
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        bank_clk;
 
-  assign result_valid     = 1'b0;
-  assign result_tag       = '0;
-  assign result_hit       = 1'b0;
-  assign result_action    = '0;
-  assign table_write_done = 1'b0;
-  assign bist_mismatch    = '0;
+  logic        match_valid;               // match words on the SRAM outputs
+  logic [5:0]  match_tag;
+  logic        action_valid;              // action word on the SRAM output
+  logic [5:0]  action_tag;
+  logic        action_hit;
+
+  logic [31:0] match_word [3];
+  logic [31:0] match_vector;
+  logic        hit;
+  logic [4:0]  entry;
+  logic        action_read;
+  logic [45:0] action_word;
+
+  logic [2:0]  match_write;
+  logic        action_write;
+  logic        write_allowed;
+
+  logic [2:0]  match_enable;
+  logic        match_write_enable;
+  logic [7:0]  match_address [3];
+  logic [31:0] match_write_data;
+  logic        action_enable;
+  logic        action_write_enable;
+  logic [4:0]  action_address;
+  logic [45:0] action_write_data;
+
+  logic        bist_match_read;
+  logic        bist_action_read;
+  logic        bist_expect;
+
+  // BANK CLOCK GATE
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (~rst_n | lookup_wake | match_valid | action_valid | result_valid | table_write_pending | bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  // TABLE WRITE SLOT
+  // A match SRAM is free when no lookup is granted this cycle, the action SRAM when no hit reads it.
+  // The done flag blocks a second write while the pending bit is still on its way back.
+  assign write_allowed = table_write_pending & ~table_write_done;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      match_write[j] = write_allowed & ~lookup_valid & (table_write_select == 2'(j));
+    end
+  end
+
+  assign action_write = write_allowed & ~action_read & (table_write_select == 2'd3);
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      table_write_done <= 1'b0;
+    end else begin
+      table_write_done <= |match_write | action_write;
+    end
+  end
+
+  // MATCH SRAMS
+  // Lookups and table writes never occur during BIST, so the BIST select sits off the key path.
+  assign match_write_enable = ~lookup_valid & (~bist_active | bist_write);
+  assign match_write_data   = bist_active ? {32{bist_data}} : table_write_data;
+
+  for (genvar j = 0; j < 3; j++) begin : g_match
+    assign match_enable[j]  = lookup_valid | match_write[j] | bist_enable;
+    assign match_address[j] = lookup_valid ? lookup_key[8*j +: 8] : (bist_active ? bist_address : table_write_address);
+
+    sram_256x32 u_sram (
+      .clk        (bank_clk),
+      .enable     (match_enable[j]),
+      .write      (match_write_enable),
+      .address    (match_address[j]),
+      .write_data (match_write_data),
+      .read_data  (match_word[j])
+    );
+  end
+
+  // AND AND PRIORITY ENCODE
+  assign match_vector = match_word[0] & match_word[1] & match_word[2];
+  assign hit          = |match_vector;
+
+  always_comb begin
+    entry = '0;
+    for (int e = 31; e >= 0; e--) begin
+      if (match_vector[e]) begin
+        entry = 5'(e);
+      end
+    end
+  end
+
+  // ACTION SRAM
+  assign action_read         = match_valid & hit;
+  assign action_enable       = action_read | action_write | bist_action_enable;
+  assign action_write_enable = ~action_read & (~bist_active | bist_write);
+  assign action_address      = action_read ? entry : (bist_active ? bist_address[4:0] : table_write_address[4:0]);
+  assign action_write_data   = bist_active ? {46{bist_data}} : {21'd0, table_write_data[24:0]};
+
+  sram_32x46 u_action (
+    .clk        (bank_clk),
+    .enable     (action_enable),
+    .write      (action_write_enable),
+    .address    (action_address),
+    .write_data (action_write_data),
+    .read_data  (action_word)
+  );
+
+  // LOOKUP PIPELINE
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      match_valid  <= 1'b0;
+      action_valid <= 1'b0;
+      action_hit   <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      match_valid  <= lookup_valid;
+      action_valid <= match_valid;
+      action_hit   <= action_read;
+      result_valid <= action_valid;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    match_tag     <= lookup_tag;
+    action_tag    <= match_tag;
+    result_tag    <= action_tag;
+    result_hit    <= action_hit;
+    result_action <= action_hit ? action_word[24:0] : 25'd0;
+  end
+
+  // BIST COMPARE
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      bist_match_read  <= 1'b0;
+      bist_action_read <= 1'b0;
+    end else begin
+      bist_match_read  <= bist_enable & ~bist_write;
+      bist_action_read <= bist_action_enable & ~bist_write;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    bist_expect <= bist_data;
+    for (int j = 0; j < 3; j++) begin
+      bist_mismatch[j] <= bist_match_read & |(match_word[j] ^ {32{bist_expect}});
+    end
+    bist_mismatch[3] <= bist_action_read & |(action_word ^ {46{bist_expect}});
+  end
+
+  // SRAM ENABLE RULE
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|match_enable) || lookup_valid || |match_write || bist_active);
+      assert (!action_enable || action_read || action_write || bist_active);
+    end
+  end
 
 endmodule
