@@ -1,0 +1,46 @@
+include = "signoff/prs_top.limits.toml"
+design = "designs/prs_top.json"
+related_clocks = [["core_clk", "axi_clk"]]
+patience = 4
+
+[files]
+synth = "build/prs_top/1_synth.v"
+def = "build/prs_top/final.def"
+gds = "build/prs_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "prs_tile"
+lef = "build/prs_tile/views/prs_tile.lef"
+gds = "build/prs_tile/final.gds"
+lib = { slow = "build/prs_tile/views/prs_tile_SS.lib", typical = "build/prs_tile/views/prs_tile_TT.lib", fast = "build/prs_tile/views/prs_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset from outside the block, into reset_sync"
+
+[power]
+workload = "test=workload"
