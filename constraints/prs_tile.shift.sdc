@@ -19,12 +19,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # SPINE INTERFACE
-# Budgets count from the mean clock arrival at the tile's registers. Inputs
-# come from spine registers up to two tile widths away, outputs end at spine
-# registers behind the request queue, retire lane and scheduler logic.
+# Scan inputs and outputs pass through the spine between tiles, so each side
+# gets less than a third of the 10 ns shift cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 330 $data_inputs
+set_input_delay {*}$outside -max 3000 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 560 [all_outputs]
+set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
