@@ -45,7 +45,6 @@ module cfg_ctrl (
   logic        take;
   logic        write_busy;
   logic        bist_pending;
-  logic [1:0]  settle;
   logic        bist_any;
   logic [2:0]  wait_count;
   logic [3:0]  max_lookups;               // as written, clamped on the way out
@@ -176,20 +175,15 @@ module cfg_ctrl (
   end
 
   // BIST START
-  // Windows that dispatch took just before parse_enable fell show in contexts_busy a few cycles late, so the
-  // start waits three cycles before it trusts contexts_busy.
-  assign bist_request = bist_pending & settle == 2'd3 & ~contexts_busy;
+  // Dispatch marks a context busy in the cycle it takes a window, so contexts_busy already covers every window
+  // taken before parse_enable fell.
+  assign bist_request = bist_pending & ~contexts_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_pending <= 1'b0;
-      settle       <= '0;
-    end else if (bist_start) begin
-      bist_pending <= 1'b1;
-      settle       <= '0;
     end else begin
-      bist_pending <= bist_pending & ~bist_request;
-      settle       <= settle + 2'(bist_pending && settle != 2'd3);
+      bist_pending <= bist_start | (bist_pending & contexts_busy);
     end
   end
 

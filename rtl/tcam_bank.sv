@@ -185,7 +185,9 @@ module tcam_bank (
   // SRAM ENABLE RULE
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(|match_enable) || lookup_valid || |match_write || bist_active);
+      for (int j = 0; j < 3; j++) begin
+        assert (!match_enable[j] || lookup_valid || match_write[j] || bist_active);
+      end
       assert (!action_enable || action_read || action_write || bist_active);
     end
   end
