@@ -1,0 +1,59 @@
+# CLOCKS
+create_clock -name core_clk -period 941 [get_ports clk]
+create_clock -name axi_clk -period 1882 -waveform {0 941} [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their cells get 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# MODE
+# Scan shift is timed in its own mode, so functional timing holds scan_en low
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports hv*]
+
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set axi_ref [at_mean_arrival axi_clk]
+
+# RECEIVE BUS
+set rx_ports [get_ports rx_*]
+set_input_delay {*}$core_ref -max 376 $rx_ports
+set_input_delay {*}$core_ref -min 0 $rx_ports
+
+# HEADER VECTORS
+set hv_ports [get_ports hv*]
+set_output_delay {*}$core_ref -max 424 $hv_ports
+set_output_delay {*}$core_ref -min 0 $hv_ports
+
+# AXI4-LITE
+set axi_inputs [get_ports {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* s_axi_aresetn} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} -filter "direction == output"]
+set_input_delay {*}$axi_ref -max 941 $axi_inputs
+set_input_delay {*}$axi_ref -min 0 $axi_inputs
+set_output_delay {*}$axi_ref -max 941 $axi_outputs
+set_output_delay {*}$axi_ref -min 0 $axi_outputs
+
+# TEST AND STATUS
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports {mbist_done mbist_fail scan_out*}]
+set_input_delay {*}$core_ref -max 470 $test_inputs
+set_input_delay {*}$core_ref -min 0 $test_inputs
+set_output_delay {*}$core_ref -max 470 $test_outputs
+set_output_delay {*}$core_ref -min 0 $test_outputs
+
+# CORE RESET
+set_input_delay {*}$core_ref -max 470 [get_ports rst_n]
+set_input_delay {*}$core_ref -min 0 [get_ports rst_n]
+# rst_n is asynchronous and only enters reset_sync, whose second stage absorbs any
+# arrival, so the path is bounded to one core period and hold is not checked
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

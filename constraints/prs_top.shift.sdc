@@ -1,0 +1,45 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports clk]
+create_clock -name axi_clk -period 10000 [get_ports s_axi_aclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their cells get 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# MODE
+# Shift mode holds every scan flop on its scan input and every clock gate open
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set axi_ref [at_mean_arrival axi_clk]
+
+# PORTS
+set data_inputs [get_ports -filter "direction == input" {rx_* test_mode scan_in* rst_n}]
+set_input_delay {*}$core_ref -max 3000 $data_inputs
+set_input_delay {*}$core_ref -min 0 $data_inputs
+set data_outputs [get_ports -filter "direction == output" {hv* mbist_* scan_out*}]
+set_output_delay {*}$core_ref -max 3000 $data_outputs
+set_output_delay {*}$core_ref -min 0 $data_outputs
+
+set axi_inputs [get_ports -filter "direction == input" {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r* s_axi_aresetn}]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
+set_input_delay {*}$axi_ref -max 3000 $axi_inputs
+set_input_delay {*}$axi_ref -min 0 $axi_inputs
+set_output_delay {*}$axi_ref -max 3000 $axi_outputs
+set_output_delay {*}$axi_ref -min 0 $axi_outputs
+
+# CORE RESET
+# rst_n is asynchronous and only enters reset_sync, whose second stage absorbs any
+# arrival, so the path is bounded and hold is not checked
+set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,62 @@
+ifeq ($(LEVEL),prs_top)
+
+# MACROS
+# The tile is a hardened block, read by its abstract and timing views.
+TILE_VIEWS ?= build/prs_tile/views
+SRAMS := fakeram7_256x32 fakeram_32x46
+SRAM_LEFS := $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+SRAM_LIBS := $(foreach ram,$(SRAMS),$(LIB_DIR)/$(ram).lib)
+EXTRA_LEFS := $(SRAM_LEFS) $(TILE_VIEWS)/prs_tile.lef
+EXTRA_LIBS_SS := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_SS.lib
+EXTRA_LIBS_TT := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_TT.lib
+EXTRA_LIBS_FF := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_FF.lib
+BLACKBOXES := prs_tile
+
+$(BUILD)/1_synth.stamp: $(TILE_VIEWS)/prs_tile_SS.lib
+$(BUILD)/2_floorplan.stamp: $(TILE_VIEWS)/prs_tile.lef
+$(BUILD)/4_scan.stamp $(BUILD)/5_gpl.stamp: $(wildcard flow/top/scan_*.tcl)
+
+# FLOORPLAN
+# Channels between tiles, spine height and the gaps inside a bank are derived
+# in the plan's floorplan section.
+TILE_CHANNEL ?= 10
+SPINE_HEIGHT ?= 100
+BANK_LOGIC_GAP ?= 8
+BANK_BACK_GAP ?= 2
+MACRO_HALO ?= 1
+
+# POWER GRID
+BUMP_PITCH ?= 50
+BUMP_STRAP_WIDTH ?= 1.6
+M7_PITCH ?= 10.8
+
+# PLACEMENT
+PLACE_DENSITY ?= 0.50
+
+export TILE_CHANNEL SPINE_HEIGHT BANK_LOGIC_GAP BANK_BACK_GAP MACRO_HALO
+export BUMP_PITCH BUMP_STRAP_WIDTH M7_PITCH PLACE_DENSITY
+
+# IR ESTIMATE
+# Static drop on the placed top, fed at the bumps, with the SRAMs read every
+# cycle and every tile at its full-load power.
+IR_SCALE ?= 1.25
+IR_BUMP_SIZE ?= 0
+SRAM_256X32_MW ?= 5.0
+SRAM_32X46_MW ?= 2.0
+TILE_MW ?= 40
+CELL_ACTIVITY ?= 0.15
+IR_INPUT ?= $(BUILD)/6_dpl
+
+export IR_SCALE IR_BUMP_SIZE SRAM_256X32_MW SRAM_32X46_MW TILE_MW CELL_ACTIVITY
+
+.PHONY: ir
+ir: $(BUILD)/ir/ir.rpt
+
+$(BUILD)/ir/ir.rpt: $(IR_INPUT).odb scripts/ir_estimate.tcl scripts/ir_map.py
+	@mkdir -p $(BUILD)/ir $(LOGS)
+	@echo "IR estimate of $(LEVEL)"
+	@INPUT=$(IR_INPUT) OUTPUT=$(BUILD)/ir/ir CORNER=TT \
+	 $(PNR_RUN) scripts/ir_estimate.tcl > $(LOGS)/ir.log 2>&1 || { tail -30 $(LOGS)/ir.log; exit 1; }
+	python3 scripts/ir_map.py $(BUILD)/ir/ir $(BUILD)/ir/ir_map.png
+
+endif
