@@ -40,19 +40,38 @@ module lookup_xbar (
   logic [7:0]  head_valid;
   logic [7:0]  grant;
 
-  logic [3:0]  pending;                  // banks still to take a table write
-  logic [3:0]  hold;                     // banks kept idle for a table write
+  logic [3:0]  available;                // banks not held for a table write
   logic [2:0]  pointer;                  // round-robin start tile
 
-  // TABLE WRITE FLAGS
-  // Both come across the spine from the configuration controller, so they are registered here first.
+  // BANK ORDER
+  // Banks that still need the table write come last, so idle cycles fall on them. The flags come across the
+  // spine from the configuration controller, so the order is worked out before the register, off the grant path.
+  logic [3:0] preferred;
+  logic [1:0] position_next [BANKS];
+  logic [1:0] position [BANKS];
+
+  assign preferred = ~table_write_hold & ~table_write_pending;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      position_next[b] = '0;
+      for (int c = 0; c < BANKS; c++) begin
+        if (preferred[b]) begin
+          position_next[b] = position_next[b] + 2'(preferred[c] && c < b);
+        end else begin
+          position_next[b] = position_next[b] + 2'(preferred[c] || (!table_write_hold[c] && c < b));
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
-      hold    <= '0;
+      available <= 4'hf;
+      position  <= '{2'd0, 2'd1, 2'd2, 2'd3};
     end else begin
-      pending <= table_write_pending;
-      hold    <= table_write_hold;
+      available <= ~table_write_hold;
+      position  <= position_next;
     end
   end
 
@@ -101,28 +120,6 @@ module lookup_xbar (
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!req_valid_all[t] || fill[t] != 3'(DEPTH) || grant[t]);
-      end
-    end
-  end
-
-  // BANK ORDER
-  // Banks that still need the table write come last, so idle cycles fall on them.
-  logic [3:0] available;
-  logic [3:0] preferred;
-  logic [1:0] position [BANKS];
-
-  assign available = ~hold;
-  assign preferred = available & ~pending;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      position[b] = '0;
-      for (int c = 0; c < BANKS; c++) begin
-        if (preferred[b]) begin
-          position[b] = position[b] + 2'(preferred[c] && c < b);
-        end else begin
-          position[b] = position[b] + 2'(preferred[c] || (available[c] && c < b));
-        end
       end
     end
   end
