@@ -32,25 +32,20 @@ module retire #(
 
   localparam int C     = CONTEXTS;
   localparam int DEPTH = 8 * C;
-  localparam int PW    = $clog2(DEPTH);
-
-  function automatic logic [PW-1:0] advance(input logic [PW-1:0] index, input logic [1:0] step);
-    logic [PW:0] sum;
-    sum = {1'b0, index} + (PW+1)'(step);
-    if (sum >= (PW+1)'(DEPTH)) begin
-      sum = sum - (PW+1)'(DEPTH);
-    end
-    return sum[PW-1:0];
-  endfunction
+  localparam int CW    = $clog2(DEPTH + 1);
 
   // ORDER QUEUE
-  logic [PW-1:0] write_index;
-  logic [PW-1:0] read_index;
-  logic [PW:0]   count;
-  logic [5:0]    order [DEPTH];
-  logic [PW-1:0] write_next;
+  // The read and write positions are one-hot, so the head mux is an AND-OR tree and the
+  // retire pick closes in one cycle.
+  logic [DEPTH-1:0] write_at;
+  logic [DEPTH-1:0] write_after;
+  logic [DEPTH-1:0] read_at;
+  logic [DEPTH-1:0] read_after;
+  logic [CW-1:0]    count;
+  logic [5:0]       order [DEPTH];
 
-  assign write_next = advance(write_index, 2'd1);
+  assign write_after = {write_at[DEPTH-2:0], write_at[DEPTH-1]};
+  assign read_after  = {read_at[DEPTH-2:0], read_at[DEPTH-1]};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_order
     logic       write0;
@@ -58,8 +53,8 @@ module retire #(
     logic       entry_clk;
     logic [5:0] entry;
 
-    assign write0 = alloc_valid[0] & (write_index == PW'(i));
-    assign write1 = alloc_valid[1] & (write_next == PW'(i));
+    assign write0 = alloc_valid[0] & write_at[i];
+    assign write1 = alloc_valid[1] & write_after[i];
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -97,8 +92,14 @@ module retire #(
   logic       head1_done;
   logic [1:0] take;
 
-  assign head0 = order[read_index];
-  assign head1 = order[advance(read_index, 2'd1)];
+  always_comb begin
+    head0 = '0;
+    head1 = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head0 = head0 | (order[i] & {6{read_at[i]}});
+      head1 = head1 | (order[i] & {6{read_after[i]}});
+    end
+  end
 
   assign head0_row  = 8'(done[head0[5:3]]);
   assign head1_row  = 8'(done[head1[5:3]]);
@@ -106,24 +107,31 @@ module retire #(
   assign head1_done = head1_row[head1[2:0]];
 
   assign take[0] = (count != '0) & head0_done;
-  assign take[1] = take[0] & (count > (PW+1)'(1)) & head1_done & (head1[5:3] != head0[5:3]);
+  assign take[1] = take[0] & (count > CW'(1)) & head1_done & (head1[5:3] != head0[5:3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index  <= '0;
-      count       <= '0;
+      write_at <= DEPTH'(1);
+      read_at  <= DEPTH'(1);
+      count    <= '0;
     end else begin
-      write_index <= advance(write_index, {1'b0, alloc_valid[0]} + {1'b0, alloc_valid[1]});
-      read_index  <= advance(read_index, {1'b0, take[0]} + {1'b0, take[1]});
-      count       <= count + (PW+1)'(alloc_valid[0]) + (PW+1)'(alloc_valid[1]) - (PW+1)'(take[0])
-                     - (PW+1)'(take[1]);
+      if (alloc_valid[1]) begin
+        write_at <= {write_at[DEPTH-3:0], write_at[DEPTH-1:DEPTH-2]};
+      end else if (alloc_valid[0]) begin
+        write_at <= write_after;
+      end
+      if (take[1]) begin
+        read_at <= {read_at[DEPTH-3:0], read_at[DEPTH-1:DEPTH-2]};
+      end else if (take[0]) begin
+        read_at <= read_after;
+      end
+      count <= count + CW'(alloc_valid[0]) + CW'(alloc_valid[1]) - CW'(take[0]) - CW'(take[1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count <= (PW+1)'(DEPTH)) else $error("retire order queue overflow");
+      assert (count <= CW'(DEPTH)) else $error("retire order queue overflow");
     end
   end
 
