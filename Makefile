@@ -27,8 +27,8 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 # twin SDFH takes the scan swap, and gates and latches are only instantiated.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
-# Per level: RTL, top-level macros and blocks, flow folder
-RTL_FILES   ?= $(wildcard rtl/*.sv)
+# Per level: RTL as the design description lists it, macros, flow folder
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(LEVEL).json'))['files']))")
 EXTRA_LEFS  ?=
 EXTRA_LIBS_SS ?=
 EXTRA_LIBS_FF ?=
@@ -73,13 +73,13 @@ LEVEL_SETTINGS := $(wildcard $(FLOW_DIR)/*.mk $(FLOW_DIR)/settings.tcl)
 STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES)
 
 # SYNTHESIS
-$(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(LEVEL_SETTINGS) FORCE
+$(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk Makefile $(LEVEL_SETTINGS) FORCE
 	$(update_stamp)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@mkdir -p $(LOGS)
 	@echo "synthesis of $(LEVEL)"
-	@SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	@SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(BUILD) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	 SYNTH_LIBS="$(LIBS_SS) $(EXTRA_LIBS_SS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS)" \
 	 SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
 	 $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
@@ -105,6 +105,32 @@ $(eval $(call layout_stage,2_floorplan.odb,3_pdn))
 $(eval $(call layout_stage,3_pdn.odb,4_scan))
 $(eval $(call layout_stage,4_scan.odb,5_gpl))
 $(eval $(call layout_stage,5_gpl.odb,6_dpl))
+
+# VIEWS
+# Abstract and timing views of the placed block for the level above. Each
+# corner is written in a session of its own, so that no view takes another
+# corner's delays.
+VIEWS := $(BUILD)/views
+ABSTRACT_FROM ?= 6_dpl
+
+abstract: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_TT.lib $(VIEWS)/$(LEVEL)_FF.lib
+
+$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_SS.lib
+
+$(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/$(ABSTRACT_FROM).odb flow/common/abstract.tcl $(SDC_FUNC)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "views of $(LEVEL) at $*"
+	@CORNER=$* INPUT=$(BUILD)/$(ABSTRACT_FROM) VIEWS=$(VIEWS) \
+	 $(PNR_RUN) flow/common/abstract.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+# EQUIVALENCE
+# CI proves the netlist of the last stage that it runs against the RTL.
+EQ_STAGE ?= 5_gpl
+SCAN_OUTPUTS ?= scan_out
+CLOCK_PORTS ?= clk
+
+eqcheck: $(BUILD)/$(EQ_STAGE).odb
+	$(call eqcheck_recipe,$(BUILD)/$(EQ_STAGE).v)
 
 clean:
 	rm -rf $(BUILD)

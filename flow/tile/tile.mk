@@ -1,11 +1,11 @@
 ifeq ($(LEVEL),prs_tile)
 
 # OUTLINE
-# 5:3 outline, width a multiple of 1.728 um and height of 4.32 um, so that the
-# site, M3, M5 and M7 grids (and rows, M4 and M6 tracks) repeat across the
-# mirrored copies in the top. Sizes are derived in the tile's floorplan note.
-TILE_WIDTH  ?= 115.776
-TILE_HEIGHT ?= 69.12
+# 5:3 outline for 52% utilization after routing (README.rst). The width is a
+# multiple of 0.432 um so that sites and the M3 and M5 pin tracks repeat from
+# copy to copy, and the core height is a whole number of rows.
+TILE_WIDTH  ?= 90.288
+TILE_HEIGHT ?= 54.0
 CORE_MARGIN ?= 1.08
 
 # M6 is shared with the top's window and lookup buses in bands parallel to
