@@ -12,13 +12,11 @@ module key_issue #(
   input  logic                       result_hit,
   input  logic [CONTEXTS-1:0]        result_select,
   input  logic [2:0]                 result_context,
+  input  logic [5:0]                 next_offset,
   input  logic [7:0]                 next_state,
-  input  logic [5:0]                 shift,
   input  logic                       continue_parse,
   output logic [CONTEXTS-1:0]        issue,
-  output logic [6:0]                 field_offset,
   output logic [511:0]               selected_window,
-  output logic [5:0]                 selected_offset,
   output logic [2:0]                 credit_count,
   output logic                       req_valid,
   output logic [2:0]                 req_ctx,
@@ -33,9 +31,10 @@ module key_issue #(
   logic [CONTEXTS-1:0] after_pick;
   logic [2:0]          pick_index;
   logic [CONTEXTS-1:0] select;
+  logic [5:0]          picked_offset;
   logic [7:0]          picked_state;
+  logic [5:0]          field_offset;
   logic [7:0]          key_state;
-  logic [5:0]          addend;
   logic [519:0]        padded_window;
   logic [15:0]         field;
   logic                credit_available;
@@ -82,21 +81,20 @@ module key_issue #(
 
   always_comb begin
     selected_window = '0;
-    selected_offset = '0;
+    picked_offset = '0;
     picked_state = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       selected_window = selected_window | (select[c] ? window[c] : 512'd0);
-      selected_offset = selected_offset | (select[c] ? offset[c] : 6'd0);
+      picked_offset = picked_offset | (pick[c] ? offset[c] : 6'd0);
       picked_state = picked_state | (pick[c] ? state[c] : 8'd0);
     end
   end
 
   // KEY
-  assign addend = result_hit ? shift : 6'd0;
-  assign field_offset = {1'b0, selected_offset} + {1'b0, addend};
+  assign field_offset = result_hit ? next_offset : picked_offset;
   assign key_state = result_hit ? next_state : picked_state;
   assign padded_window = {8'd0, selected_window};
-  assign field = padded_window[{1'b0, field_offset[5:0], 3'd0} +: 16];
+  assign field = padded_window[{1'b0, field_offset, 3'd0} +: 16];
 
   // ISSUE
   assign credit_available = credit_count != 3'd0;

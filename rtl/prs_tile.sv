@@ -47,12 +47,10 @@ module prs_tile #(
   logic [CONTEXTS-1:0]        idle;
   logic [CONTEXTS-1:0]        ready;
   logic [CONTEXTS-1:0]        waiting;
-  logic [CONTEXTS-1:0]        done;
 
   logic [CONTEXTS-1:0]        issue;
-  logic [6:0]                 field_offset;
+  logic [5:0]                 next_offset;
   logic [511:0]               selected_window;
-  logic [5:0]                 selected_offset;
   logic [2:0]                 credit_count;
 
   logic [CONTEXTS-1:0]        result_select;
@@ -61,7 +59,6 @@ module prs_tile #(
   logic                       continue_parse;
   logic [1:0]                 result_end_code;
   logic [7:0]                 next_state;
-  logic [5:0]                 shift;
   logic [4:0]                 next_fill;
   logic                       fill_overflow;
   logic [CONTEXTS-1:0]        extract_pending;
@@ -103,7 +100,7 @@ module prs_tile #(
       .continue_parse   (continue_parse),
       .result_end_code  (result_end_code),
       .next_state       (next_state),
-      .next_offset      (field_offset[5:0]),
+      .next_offset      (next_offset),
       .next_fill        (next_fill),
       .fill_overflow    (fill_overflow),
       .write            (extract_pending[c]),
@@ -121,12 +118,9 @@ module prs_tile #(
       .idle             (idle[c]),
       .ready            (ready[c]),
       .waiting          (waiting[c]),
-      .done             (done[c])
+      .done             (ctx_done[c])
     );
   end
-
-  // A context is reported done only after its last append has reached the vector.
-  assign ctx_done = done & ~extract_pending;
 
   // KEY ISSUE
   key_issue #(
@@ -142,13 +136,11 @@ module prs_tile #(
     .result_hit      (result_hit),
     .result_select   (result_select),
     .result_context  (result_context),
+    .next_offset     (next_offset),
     .next_state      (next_state),
-    .shift           (shift),
     .continue_parse  (continue_parse),
     .issue           (issue),
-    .field_offset    (field_offset),
     .selected_window (selected_window),
-    .selected_offset (selected_offset),
     .credit_count    (credit_count),
     .req_valid       (req_valid),
     .req_ctx         (req_ctx),
@@ -165,18 +157,17 @@ module prs_tile #(
     .res_ctx         (res_ctx),
     .res_hit         (res_hit),
     .res_action      (res_action),
+    .offset          (offset),
     .fill            (fill),
     .last_lookup     (last_lookup),
     .selected_window (selected_window),
-    .selected_offset (selected_offset),
-    .field_offset    (field_offset),
     .result_select   (result_select),
     .result_context  (result_context),
     .result_hit      (result_hit),
+    .next_offset     (next_offset),
     .continue_parse  (continue_parse),
     .result_end_code (result_end_code),
     .next_state      (next_state),
-    .shift           (shift),
     .next_fill       (next_fill),
     .fill_overflow   (fill_overflow),
     .extract_pending (extract_pending),

@@ -8,18 +8,17 @@ module result_apply #(
   input  logic [2:0]               res_ctx,
   input  logic                     res_hit,
   input  logic [24:0]              res_action,
+  input  logic [CONTEXTS-1:0][5:0] offset,
   input  logic [CONTEXTS-1:0][4:0] fill,
   input  logic [CONTEXTS-1:0]      last_lookup,
   input  logic [511:0]             selected_window,
-  input  logic [5:0]               selected_offset,
-  input  logic [6:0]               field_offset,
   output logic [CONTEXTS-1:0]      result_select,
   output logic [2:0]               result_context,
   output logic                     result_hit,
+  output logic [5:0]               next_offset,
   output logic                     continue_parse,
   output logic [1:0]               result_end_code,
   output logic [7:0]               next_state,
-  output logic [5:0]               shift,
   output logic [4:0]               next_fill,
   output logic                     fill_overflow,
   output logic [CONTEXTS-1:0]      extract_pending,
@@ -31,21 +30,24 @@ module result_apply #(
   localparam logic [1:0] END_OVERRUN = 2'd2;
   localparam logic [1:0] END_LIMIT = 2'd3;
 
-  logic         result_valid;
-  logic         hit;
-  logic [24:0]  action;
-  logic [5:0]   extract_offset;
-  logic [3:0]   length;
+  logic [CONTEXTS-1:0] target;
+  logic [5:0]   target_offset;
+  logic [4:0]   target_fill;
+  logic         target_last;
+  logic [3:0]   target_length;
+  logic [5:0]   target_fill_sum;
+
+  logic [6:0]   advanced_offset;
   logic         final_state;
   logic         limit_reached;
-  logic         past_window;
-  logic [3:0]   clamped_length;
-  logic [4:0]   current_fill;
-  logic [5:0]   fill_sum;
   logic [6:0]   extract_start;
+  logic [3:0]   length;
+  logic [4:0]   current_fill;
+  logic         past_window;
+
   logic [575:0] padded_window;
   logic [127:0] extract_pair;
-  logic [127:0] pair;                    // stage two
+  logic [127:0] pair;
   logic [2:0]   lane;
   logic [3:0]   pair_length;
   logic [4:0]   position;
@@ -54,37 +56,50 @@ module result_apply #(
   logic [191:0] widened;
 
   // RESULT REGISTER
+  // A waiting context's offset, fill and lookup count do not change, so the sums that the
+  // next key and the extract need are formed from the port a cycle ahead.
+  always_comb begin
+    target_offset = '0;
+    target_fill = '0;
+    target_last = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      target[c] = res_valid & (res_ctx == 3'(c));
+      target_offset = target_offset | (target[c] ? offset[c] : 6'd0);
+      target_fill = target_fill | (target[c] ? fill[c] : 5'd0);
+      target_last = target_last | (target[c] & last_lookup[c]);
+    end
+  end
+
+  assign target_length = res_action[23:20] > 4'd8 ? 4'd8 : res_action[23:20];
+  assign target_fill_sum = {1'b0, target_fill} + {2'd0, target_length};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      result_valid <= 1'b0;
+      result_select <= '0;
+      result_hit <= 1'b0;
     end else begin
-      result_valid <= res_valid;
+      result_select <= target;
+      result_hit <= res_valid & res_hit;
     end
     result_context <= res_ctx;
-    hit <= res_hit;
-    action <= res_action;
+    next_state <= res_action[7:0];
+    final_state <= res_action[24];
+    limit_reached <= target_last;
+    advanced_offset <= {1'b0, target_offset} + {1'b0, res_action[13:8]};
+    extract_start <= {1'b0, target_offset} + {1'b0, res_action[19:14]};
+    length <= target_length;
+    current_fill <= target_fill;
+    fill_overflow <= target_fill_sum > 6'd24;
+    next_fill <= target_fill_sum > 6'd24 ? 5'd24 : target_fill_sum[4:0];
   end
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      result_select[c] = result_valid & (result_context == 3'(c));
-    end
-  end
-
-  assign result_hit = result_valid & hit;
-  assign next_state = action[7:0];
-  assign shift = action[13:8];
-  assign extract_offset = action[19:14];
-  assign length = action[23:20];
-  assign final_state = action[24];
 
   // PARSE RULES
-  assign limit_reached = |(result_select & last_lookup);
-  assign past_window = field_offset > 7'd62;
+  assign next_offset = advanced_offset[5:0];
+  assign past_window = advanced_offset > 7'd62;
   assign continue_parse = result_hit & ~final_state & ~limit_reached & ~past_window;
 
   always_comb begin
-    if (!hit) begin
+    if (!result_hit) begin
       result_end_code = END_MISS;
     end else if (final_state) begin
       result_end_code = END_FINAL;
@@ -95,22 +110,8 @@ module result_apply #(
     end
   end
 
-  // FILL POSITION
-  always_comb begin
-    current_fill = '0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      current_fill = current_fill | (result_select[c] ? fill[c] : 5'd0);
-    end
-  end
-
-  assign clamped_length = length > 4'd8 ? 4'd8 : length;
-  assign fill_sum = {1'b0, current_fill} + {2'd0, clamped_length};
-  assign fill_overflow = fill_sum > 6'd24;
-  assign next_fill = fill_overflow ? 5'd24 : fill_sum[4:0];
-
   // EXTRACT STAGE ONE
   // Take the two 8-byte words that hold the first extracted byte; words past the window are zero.
-  assign extract_start = {1'b0, selected_offset} + {1'b0, extract_offset};
   assign padded_window = {64'd0, selected_window};
   assign extract_pair = extract_start[6] ? 128'd0 : padded_window[{1'b0, extract_start[5:3], 6'd0} +: 128];
 
@@ -122,7 +123,7 @@ module result_apply #(
     end
     pair <= extract_pair;
     lane <= extract_start[2:0];
-    pair_length <= clamped_length;
+    pair_length <= length;
     position <= current_fill;
   end
 

@@ -34,7 +34,7 @@ module tile_context (
   output logic         idle,
   output logic         ready,
   output logic         waiting,
-  output logic         done
+  output logic         done              // ended, with the vector final
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -44,6 +44,7 @@ module tile_context (
   localparam logic [1:0] END_OVERRUN = 2'd2;
 
   logic [1:0] status;
+  logic [1:0] status_next;
   logic [3:0] limit;
   logic       load;
   logic       start_past_window;
@@ -68,28 +69,38 @@ module tile_context (
   );
 
   // STATUS
+  always_comb begin
+    status_next = status;
+    if (load) begin
+      status_next = start_past_window ? DONE : READY;
+    end else if (result) begin
+      if (!continue_parse) begin
+        status_next = DONE;
+      end else begin
+        status_next = issue ? WAIT : READY;
+      end
+    end else if (issue) begin
+      status_next = WAIT;
+    end else if (retire) begin
+      status_next = IDLE;
+    end
+  end
+
+  // The done flag waits one more cycle after a hit, until the extract has written the vector.
+  // It is a register of its own because the spine leaves the output little time.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status <= IDLE;
-    end else if (load) begin
-      status <= start_past_window ? DONE : READY;
-    end else if (result) begin
-      if (!continue_parse) begin
-        status <= DONE;
-      end else begin
-        status <= issue ? WAIT : READY;
-      end
-    end else if (issue) begin
-      status <= WAIT;
-    end else if (retire) begin
-      status <= IDLE;
+      done <= 1'b0;
+    end else begin
+      status <= status_next;
+      done <= (status_next == DONE) & ~(result & result_hit);
     end
   end
 
   assign idle = status == IDLE;
   assign ready = status == READY;
   assign waiting = status == WAIT;
-  assign done = status == DONE;
 
   // PARSE STATE
   always_ff @(posedge clk) begin
