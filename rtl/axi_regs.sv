@@ -152,7 +152,7 @@ module axi_regs (
     .gated_clk   (reply_clk)
   );
 
-  // A core reset seen during the request overrides the acknowledge, so the answer is SLVERR.
+  // A core reset seen during the request overrides the acknowledge and gives SLVERR.
   always_ff @(posedge reply_clk) begin
     error       <= (state == TAKE) | core_in_reset | hs_err;
     s_axi_rdata <= ((state == REQUEST) & ~core_in_reset & ~hs_err) ? hs_rdata : '0;

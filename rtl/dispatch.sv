@@ -219,7 +219,7 @@ module dispatch #(
     .gated_clk   (win1_clk)
   );
 
-  // The cut windows were registered at the same edge as the pick, so they are taken here with it.
+  // The cut windows were registered at the same edge as the pick and are taken here with it.
   always_ff @(posedge win0_clk) begin
     win0_data <= cut0_data;
   end

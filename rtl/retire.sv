@@ -35,8 +35,8 @@ module retire #(
   localparam int CW    = $clog2(DEPTH + 1);
 
   // ORDER QUEUE
-  // The read and write positions are one-hot, so the head mux is an AND-OR tree and the
-  // retire pick closes in one cycle.
+  // Queue positions are one-hot to keep the head mux an AND-OR tree, because the retire pick
+  // and the position update must close in one cycle.
   logic [DEPTH-1:0] write_at;
   logic [DEPTH-1:0] write_after;
   logic [DEPTH-1:0] read_at;
@@ -136,8 +136,8 @@ module retire #(
   end
 
   // COMMAND WAVE
-  // Stage s drives the retire commands of column s and the lane merge of column s-1, so that
-  // vectors retired together reach the output registers in the same cycle.
+  // Stage s drives the retire commands of column s and the lane merge of column s-1. Vectors
+  // retired in one cycle then reach the output registers together.
   logic [1:0] wave_valid [6];
   logic [5:0] wave_slot  [5][2];           // {tile, context} per lane
 
@@ -229,7 +229,7 @@ module retire #(
     end
   end
 
-  // The gates also open in the cycle after a vector so that the data returns to zero.
+  // The gates also open in the cycle after a vector to return the data to zero.
   clock_gate u_out0_gate (
     .clk         (clk),
     .enable      (leave[0] | hv0_valid | ~rst_n),

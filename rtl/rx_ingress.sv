@@ -36,7 +36,7 @@ module rx_ingress (
   end
 
   // BUS OPEN AFTER RESET
-  // The beat sampled in the first cycle after reset must be ignored, so the bus opens two edges after release.
+  // The beat of the first cycle after reset must be ignored. The bus opens two edges after release.
   logic bus_armed;
   logic bus_open;
 
@@ -120,25 +120,26 @@ module rx_ingress (
   end
 
   // WINDOW CUT
-  logic [511:0] window_seg0;
-  logic [511:0] window_seg1;
-  logic [511:0] window_seg2;
+  logic [511:0] segment0_window;
+  logic [511:0] segment1_window;
+  logic [511:0] segment2_window;
   logic [511:0] window_held;
   logic [511:0] first_window;
   logic [511:0] second_window;
   logic         two_starts;
   logic         overflow;
 
-  assign window_seg0 = pin_data[511:0];
-  assign window_seg1 = pin_data[767:256];
-  assign window_seg2 = pin_data[1023:512];
+  assign segment0_window = pin_data[511:0];
+  assign segment1_window = pin_data[767:256];
+  assign segment2_window = pin_data[1023:512];
   assign window_held = {pin_data[255:0], held_data};
 
-  assign first_window  = start[0] ? window_seg0 : (start[1] ? window_seg1 : window_seg2);
-  assign second_window = (start[0] & start[1]) ? window_seg1 : window_seg2;
+  assign first_window  = start[0] ? segment0_window : (start[1] ? segment1_window : segment2_window);
+  assign second_window = (start[0] & start[1]) ? segment1_window : segment2_window;
   assign two_starts    = (start[0] & start[1]) | (start[0] & start[2]) | (start[1] & start[2]);
 
-  // A held window and two new ones cannot all leave, so the youngest is dropped as an extra start.
+  // Only two windows leave per cycle. A held window with two new starts drops the youngest start,
+  // which is counted as an extra start.
   assign overflow = complete & two_starts;
 
   assign cut_valid[0] = complete | start[0] | start[1] | start[2];
