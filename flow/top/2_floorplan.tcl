@@ -158,18 +158,38 @@ dict for {bank members} $banks {
     }
 }
 
-# KEEP-OUTS
-# The channels between tiles carry only supply straps, so no cell is placed there.
-for {set column 0} {$column < 3} {incr column} {
-    set x1 [expr {$column * $column_pitch + $tile_width}]
-    set x2 [expr {($column + 1) * $column_pitch}]
-    create_blockage -region [list $x1 0 $x2 $spine_low]
-    create_blockage -region [list $x1 $spine_high $x2 $block_height]
-}
-
+# TAPS
 set halo $::env(MACRO_HALO)
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo
+
+# CHANNELS
+# The channels between tiles carry only supply straps, so their rows and the
+# taps in them are removed and no cell can be placed there.
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+    set x1 [expr {round(($column * $column_pitch + $tile_width) * $dbu)}]
+    set x2 [expr {round(($column + 1) * $column_pitch * $dbu)}]
+    lappend channels [list $x1 0 $x2 [expr {round($spine_low * $dbu)}]]
+    lappend channels [list $x1 [expr {round($spine_high * $dbu)}] $x2 [expr {round($block_height * $dbu)}]]
+}
+proc in_channel {box channels} {
+    foreach channel $channels {
+        lassign $channel x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} { return 1 }
+    }
+    return 0
+}
+set removed 0
+foreach row [$block getRows] {
+    if {[in_channel [$row getBBox] $channels]} { odb::dbRow_destroy $row; incr removed }
+}
+foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [in_channel [$inst getBBox] $channels]} {
+        odb::dbInst_destroy $inst
+    }
+}
+puts "Removed $removed rows in the channels between tiles"
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,0 +1,28 @@
+set common [file join [file dirname [info script]] .. common]
+source $common/open.tcl
+source $common/report.tcl
+source [file join [file dirname [info script]] settings.tcl]
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+buffer_ports
+repair_design
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+
+# LEGALIZATION AND TIMING REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKPOINT
+estimate_parasitics -placement
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def
+write_verilog $::env(OUTPUT).v
+set faults [stage_report 6_dpl -grid -timing]
+source [file join [file dirname [info script]] scan_check.tcl]
+if {$faults + [scan_faults]} { exit 1 }
