@@ -50,7 +50,8 @@ Resets
 
 Either reset may be asserted alone. A core reset clears the parser but keeps the table
 contents. An AXI reset alone leaves parsing running. The first AXI access may start in
-the first AXI cycle after either reset ends. The core reset ends two ``clk`` edges after
+the first AXI cycle after either reset ends. After an AXI reset the slave holds back the
+core request for 12 AXI cycles, so the first transfer is answered no earlier than that. The core reset ends two ``clk`` edges after
 ``rst_n`` rises, and the receive bus is ignored until one cycle after that. ``rst_n`` must be released with
 ``test_mode`` low in functional use, because ``test_mode`` high at release starts BIST.
 
@@ -106,11 +107,11 @@ Floorplan
    * - Item
      - Figure
    * - Block outline
-     - about 415 x 216 um (estimate)
+     - 391.1 x 207.9 um
    * - Tiles
-     - eight, 96.3 x 57.8 um each (estimate), two rows of four facing a central spine
+     - eight, 90.288 x 54.0 um each, two rows of four facing a central spine
    * - Spine
-     - about 415 x 100 um (estimate), holding the top's logic and the 16 SRAMs
+     - 391.1 x 99.9 um, holding the top's logic and the 16 SRAMs
    * - West edge of the spine
      - ``clk``, ``rst_n`` and the receive bus, 1,035 pins on M4 and M6
    * - East edge of the spine
@@ -136,8 +137,9 @@ Power
    * - Supply
      - one VDD and one VSS, no power domains
    * - Bumps
-     - VDD and VSS each at 50 um pitch over the whole block, about 32 of each
-       (estimate)
+     - VDD and VSS each at 50 um pitch over the whole block, VDD at
+       (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's
+       lower left corner, 32 VDD and 28 VSS
    * - Static IR drop
      - at most 3% per rail at 1.25 times full-load power, of which the block takes
        2.4% at full load (top 2.0%, each tile 0.4%)
@@ -156,7 +158,7 @@ site and none at the edges only.
 Scan and BIST
 -------------
 
-.. list-table:: Scan chains (lengths are estimates)
+.. list-table:: Scan chains, as stitched after global placement
    :header-rows: 1
 
    * - Chains
@@ -164,13 +166,13 @@ Scan and BIST
      - Length
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``, through the eight tiles in turn
      - ``clk``
-     - about 3,250
+     - 3,376
    * - ``scan_in[10:8]`` to ``scan_out[10:8]``, the top's core flops
      - ``clk``
-     - about 2,400
+     - 2,908
    * - ``scan_in[11]`` to ``scan_out[11]``, the AXI slave
      - ``s_axi_aclk``
-     - about 200
+     - 90
 
 Scan is full, with muxed-D flops. In shift, both clocks run at 10 ns and ``scan_en``
 is 1, which also opens every clock gate. The scan flops have only an inverted output,
@@ -180,6 +182,6 @@ flops are not on a chain.
 
 Memory BIST covers all 16 SRAMs with a March C- test. It is started by writing
 ``bist_start`` in ``CTRL`` or by releasing ``rst_n`` with ``test_mode`` high. It takes
-about 2,600 core cycles (estimate) after every context has retired, and reports on
+2,562 core cycles (2.4 us) after every context has retired, and reports on
 ``mbist_done`` and ``mbist_fail``. BIST leaves every SRAM at zero, so software must
 reload the tables and set ``parse_enable`` before traffic is parsed again.

@@ -24,7 +24,7 @@ verification.
    * - AXI clock (``axi_clk`` on ``s_axi_aclk``)
      - 531.25 MHz, 1,882 ps, related to ``core_clk``
    * - Sign-off corner
-     - SS, 0.63 V, 100 C with OCV for setup; hold also at FF
+     - SS, 0.63 V, 100 C with OCV, and FF for hold
    * - Clock uncertainty
      - 30 ps setup, 8 ps hold
    * - Sustained throughput
@@ -33,9 +33,11 @@ verification.
      - at most 7 cycles without contention, planned 5
    * - Contexts per tile (``CONTEXTS``)
      - planned 4, accepted 4 to 5
-   * - Size (estimate)
+   * - Size, planned
      - about 24,000 placed instances per tile and 17,000 in the top's own logic,
        209,000 in all, plus 16 SRAMs
+   * - Size, first synthesis (``CONTEXTS = 4``)
+     - 11,285 cells per tile and 25,991 in the top's own logic, plus 16 SRAMs
 
 Data flow
 ---------
@@ -146,7 +148,7 @@ cycles without contention. We plan 5.
      - request register (key, context)
      - tile
    * - 1
-     - head of the tile's request queue (credit based, depth at least 3)
+     - head of the tile's request queue (4 entries, credit based)
      - spine, crossbar
    * - 2
      - allocation and key mux done, match SRAM address sampled (three 256x32)
@@ -167,9 +169,10 @@ cycle, so an uncontended context issues every 6 cycles. The two cycles under the
 are kept as a margin and are spent only where placement shows that a stage cannot
 close, because every added cycle costs three cycles of context time per packet.
 
-An assertion in the tile checks the round trip on every uncontended lookup. The
-testbench sees only the ports, so it measures the difference in latency between
-packets of two and three lookups and subtracts the one key-forming cycle.
+An assertion in the crossbar checks that a request granted in the cycle after its push
+reaches its tile three cycles later, which is the 5-cycle loop. The testbench sees only
+the ports, so it measures the difference in latency between packets of two and three
+lookups and subtracts the one key-forming cycle.
 
 Throughput
 ----------
@@ -225,7 +228,9 @@ under line rate. For this reason the loop is held at 5 cycles (DR-05).
 ``CONTEXTS`` is chosen at the first synthesis from two facts. Among the values 4 and
 5 for which the saturate run sustains at least 1,200 packets per kcycle and the
 workload run at line rate drops nothing, we take the one whose tile comes nearest
-24,000 cells. If only 5 passes, 5 is used and the planned sizes are corrected.
+24,000 cells. If only 5 passes, 5 is used and the planned sizes are corrected. Note that the first
+synthesis puts the tile at under half of 24,000 cells, so if both values pass, the rule
+picks the larger.
 
 .. list-table:: Choice of CONTEXTS (entered from the first synthesis and saturate run)
    :header-rows: 1
@@ -235,7 +240,7 @@ workload run at line rate drops nothing, we take the one whose tile comes neares
      - Saturate run (packets per kcycle)
      - Workload run drops
    * - 4
-     - pending
+     - 11,285
      - pending
      - pending
    * - 5
@@ -280,7 +285,8 @@ Under lookup load the idle cycles can fail to come. Headers of eight lookups at 
 rate keep every bank busy, and a plain wait for an idle cycle would then never end and
 hang the AXI port (DR-12). The engine therefore counts the cycles it has waited. After
 8 cycles it tells the allocator to hold the banks that are still unwritten idle for one
-cycle, and writes them then. A write thus finishes within 16 core cycles of its
+cycle, and writes them then. The hold flag crosses the spine through one register in the
+crossbar, so the engine raises it after seven cycles of waiting. A write thus finishes within 16 core cycles of its
 acceptance by the core, and the write response is sent once all four banks hold the
 word. At line rate with three-lookup headers each bank is idle in about 16% of cycles,
 so most writes finish without a forced idle cycle, and a forced one costs at most four
@@ -343,9 +349,10 @@ Resets
 Functional flops use synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. Only the reset synchronizer (``reset_sync``) uses asynchronous
 assertion. ``rst_n`` enters it and asserts the core reset at once, and the release
-takes two ``core_clk`` edges. The tiles get a registered, synchronous reset from the
-top. ``s_axi_aresetn`` is synchronous to ``axi_clk`` at the port and needs no
-synchronizer. Data registers that no control output depends on have no reset.
+takes two ``core_clk`` edges. The top passes the reset to the tiles through two
+registers, the second placed beside each tile, and each tile registers it once more.
+``s_axi_aresetn`` is synchronous to ``axi_clk`` at the port and needs no synchronizer.
+Data registers that no control output depends on have no reset.
 
 Every clock gate's enable is forced on while its domain's reset is asserted, so a
 synchronous reset reaches the flops behind a gate that was closed when reset began
@@ -360,50 +367,58 @@ because the clocks are related.
 * **Core reset alone.** Every context, queue, window, lane, counter and the BIST
   controller is cleared, the core registers take their reset values and
   ``parse_enable`` is cleared. Packets in flight are lost. The SRAMs keep their
-  contents. The AXI slave sees the core in reset, holds ``awready`` and ``arready`` low
-  and answers a transfer that it has already accepted with SLVERR, so no write is lost
-  silently (DR-02).
+  contents. The AXI slave sees the core in reset, takes no new transfer and answers a
+  transfer that it has already accepted with SLVERR, so no write is lost silently
+  (DR-02).
 * **AXI reset alone.** The slave returns to idle and drops the open transfer without a
   response. A register or table write that the core has already taken is finished in
   all four banks and its response is discarded, so the four replicated banks never
-  differ (DR-13). The core takes no new request until both ends of the handshake are
-  idle. Parsing goes on.
+  differ (DR-13). Parsing goes on.
+
+After an AXI reset the core may still be finishing the write it took, and its late
+acknowledge must not be taken for the answer to a new transfer. The slave therefore
+raises no request for 12 AXI cycles after the reset, which covers the 16 core cycles of
+the longest table write. A transfer can still be accepted in the first
+AXI cycle after the reset. It is answered after that hold.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
 *Spearfish-PRS interface* requires ``rst_n`` low for at least 8 ``clk`` cycles and
-``s_axi_aresetn`` low for at least 2 ``s_axi_aclk`` cycles. The lengths come from the
-longest chain that a reset must clear.
+``s_axi_aresetn`` low for at least 2 ``s_axi_aclk`` cycles.
 
-.. list-table:: rst_n, in core cycles
+The whole core must be in reset at once before any part of it leaves reset. A tile
+that took the reset late, while the top was already running again, would bring stale
+requests and credits to an empty request queue. ``rst_n`` must therefore stay low until
+the last flop in the tiles has taken the reset.
+
+.. list-table:: Core reset, edges of clk after rst_n falls
    :header-rows: 1
 
-   * - Step
-     - Edges
-   * - Synchronizer. The assertion is asynchronous, and the first edge may fall inside
-       the setup window of the flops that the synchronized reset feeds, so the top's
-       flops are certain to be reset from the second edge.
-     - 2
-   * - Two reset registers along the spine to the tiles. The tile's free-running flops
-       and its gate enable registers take the reset at the fourth edge.
-     - 2
-   * - Tile root gate forced open. The flops behind it, among them the enable registers
-       of the context gates, take the reset at the fifth edge.
-     - 1
-   * - Context and inner gates forced open. Their flops take the reset at the sixth
-       edge.
-     - 1
-   * - Total
-     - 6
+   * - Edge
+     - Takes the reset
+   * - 1
+     - possibly nothing, because the assertion is asynchronous and can fall inside the
+       setup window of the flops that the synchronized reset feeds
+   * - 2
+     - every top flop, gated ones included, and the first tile reset register
+   * - 3
+     - the reset register beside each tile
+   * - 4
+     - the tile's own reset register
+   * - 5
+     - the enable register of the tile's root gate, forced on
+   * - 6
+     - every flop behind the root gate and the context gates, whose enables follow the
+       tile's reset register directly
 
-Eight cycles leave two edges in hand, so a repeater stage can be added to the reset
-path after placement without changing the interface.
+Six edges are needed. Eight cycles leave two in hand, so a repeater stage can be added
+to the reset path after placement, and the two edges by which the synchronizer delays
+the release are further margin.
 
-For ``s_axi_aresetn`` the first ``axi_clk`` edge resets the slave and forces its gate
-enables on, and the second reaches the flops behind them. The core side registers the
-AXI reset state at a core edge and clears its end of the handshake at the next one.
-Both fall within the same two AXI cycles, which hold four core edges.
+``s_axi_aresetn`` is synchronous, so the first ``axi_clk`` edge at which it is low
+resets the slave's control flops, and the slave's two gates open with it. One cycle is
+enough, and the second is in hand.
 
 Clock gating
 ------------
@@ -422,30 +437,34 @@ Gates sit at three levels, and the top's data registers are gated as well.
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
 
-.. list-table:: Gated-flop share (estimate, DR-07)
+.. list-table:: Gated-flop share, counted on the synthesized netlists (DR-07)
    :header-rows: 1
 
-   * - Group
+   * - Level
      - Flops
-     - Gated
-   * - Tiles, 8 x about 3,250
-     - 26,000
-     - all
-   * - Top data registers (held segment, windows, repeaters, retire lanes, ``hv``,
-       queues, bank pipelines, counters)
-     - about 5,800
-     - all
-   * - Top receive pin registers
-     - about 1,030
-     - none
-   * - Top control
-     - about 500
-     - none
+     - Behind a gate
+     - Share
+   * - Tile, each
+     - 3,376
+     - 3,374
+     - 99.9%
+   * - Tiles, 8
+     - 27,008
+     - 26,992
+     - 99.9%
+   * - Top
+     - 8,816
+     - 7,227
+     - 82.0%
    * - Total
-     - about 33,300
-     - about 95%
+     - 35,824
+     - 34,219
+     - 95.5%
 
-Without the top's data gates the share would be about 80%, under the 90% target.
+The two free flops in each tile are its reset register and its root gate enable. The
+1,589 free flops of the top are the receive pin registers, the control state and the
+reset synchronizer. Without the top's data gates the share would be about 80%, under
+the 90% target. The project's own count on the final netlists is the judge.
 
 Scan and memory BIST
 --------------------
@@ -455,7 +474,7 @@ stitched by location after the first global placement. ``SDFHx1`` has only an in
 output, so the chains invert from flop to flop. The reset synchronizer's flops are not
 on a chain. ``scan_en`` reaches the test enable of every clock gate.
 
-.. list-table:: Scan chains (lengths are estimates)
+.. list-table:: Scan chains, as stitched after global placement
    :header-rows: 1
 
    * - Top chain
@@ -464,26 +483,27 @@ on a chain. ``scan_en`` reaches the test enable of every clock gate.
      - Length
    * - 0 to 7
      - ``core_clk``
-     - chain ``i`` of each tile in turn, about 400 flops per tile
-     - about 3,250
+     - chain ``i`` of each tile in turn, 422 flops per tile
+     - 3,376
    * - 8 to 10
      - ``core_clk``
      - the top's core flops
-     - about 2,400
+     - 2,908
    * - 11
      - ``axi_clk``
      - the AXI slave
-     - about 200
+     - 90
 
-At 10 ns a full load of the longest chain takes about 33 us.
+At 10 ns a full load of the longest chain takes 33.8 us.
 
 Memory BIST (``mbist``) runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. Ten
-operations on 256 words take about 2,600 core cycles, 2.4 us, after the wait for the
-contexts to retire. The 32x46 SRAMs finish earlier. Each SRAM has its own compare, and
-a fault in bank ``b``, SRAM ``j`` sets bit ``4b + j`` of ``BIST_FAIL_MAP``. BIST is
-started by ``bist_start`` or by releasing ``rst_n`` with ``test_mode`` high, and reports
-on ``mbist_done``, ``mbist_fail`` and ``STATUS``.
+r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. It
+makes one access per cycle, so the ten operations on 256 words take 2,560 core cycles
+(2.4 us), and two more cycles bring in the last compare. The 32x46 SRAMs take part at
+addresses 0 to 31 of each element. Each SRAM has its own compare, and a fault in bank
+``b``, SRAM ``j`` sets bit ``4b + j`` of ``BIST_FAIL_MAP``. BIST is started by
+``bist_start`` once no context is busy, or in the first cycle after reset when
+``test_mode`` is high, and reports on ``mbist_done``, ``mbist_fail`` and ``STATUS``.
 
 Floorplan
 ---------
@@ -498,66 +518,71 @@ AXI and test ports leave on its east edge.
    * - Item
      - Figure
    * - Tile
-     - 5:3, about 96.3 x 57.8 um, 52% utilization after routing (estimate)
+     - 5:3, 90.288 x 54.0 um, core margin 1.08 um
    * - Tile pins
      - 1,345 for ``CONTEXTS = 4``, all on the spine edge, on M3 and M5
    * - Channels between tiles
-     - 10 um (at most 12)
+     - 9.99 um (at most 12)
    * - Spine
-     - about 415 x 100 um (estimate, confirmed by global routing)
+     - 391.1 x 99.9 um
    * - Block
-     - about 415 x 216 um (estimate)
+     - 391.1 x 207.9 um
 
 Tile size
 ~~~~~~~~~
 
-The tile holds about 24,000 placed instances. About 3,250 of them are scan flops of
-0.365 um² (``SDFHx1``), and the rest average about 0.082 um², close to a ``NAND2x1``.
-That is about 2,890 um² of cells, which at 52% needs 5,560 um². A 5:3 rectangle of that
-area is 96.3 x 57.8 um (214 rows of 0.27 um). The instance count already includes
-scan, the clock tree and repair buffers, so utilization after synthesis reads about 7
-to 10 points lower. 52% is low for ASAP7 because the window byte muxes are bound by
-wiring, not by cells.
+The first synthesis of the tile gives 11,285 cells and 3,376 flops in 1,800.6 um².
+Scan flops (``SDFHx1``, 0.365 um² in place of 0.292), taps, the clock tree and repair
+buffers add to that. We size the core for about a third more, 2,376 um² of cells after
+routing, which at 52% needs 4,569 um². A 5:3 outline with a 1.08 um core margin gives
+90.288 x 54.0 um, with a core of 88.128 x 51.84 um (192 rows). The width is a multiple
+of 0.432 um, so that sites and the M3 and M5 pin tracks repeat from copy to copy.
+
+Detailed placement already holds 13,212 cells and 675 taps in 2,231.4 um², 48.8% of
+the core, and the clock tree and routing repair bring it near 52%. 52% is low for ASAP7
+because the window byte muxes are bound by wiring, not by cells.
 
 Tile pins
 ~~~~~~~~~
 
-The tile has 1,345 signal pins for ``CONTEXTS = 4`` (1,024 of them for the two
-windows and 208 for ``hv_data``), and 1,348 for 5. They all sit on the long edge that
-faces the spine, on the vertical layers M3 and M5. We keep 2 um clear at each end,
-which leaves 92.3 um.
+The tile has 1,345 pins for ``CONTEXTS = 4`` (1,024 of them for the two windows and
+208 for ``hv_data``), and 1,348 for 5. They all sit on the south edge of the tile in
+R0, on the vertical layers M3 and M5. Slots are every third M3 track and every second
+M5 track, inside the core margin and clear of the M5 supply straps and of the clock
+pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Track pitch
-     - Tracks on 92.3 um
-     - Pins on every third track
+     - Slot pitch
+     - Slots
    * - M3
      - 0.036 um
-     - 2,563
-     - 854 at 0.108 um
+     - 0.108 um
+     - 807
    * - M5
      - 0.048 um
-     - 1,922
-     - 641 at 0.144 um
+     - 0.096 um
+     - 804
    * - Total
      -
      -
-     - 1,495
+     - 1,611
 
-The pins use 90% of that, which leaves two free tracks beside every pin for the top's
-wires to reach it. The lookup group (``req_*``, ``req_credit`` and ``res_*``, 59 pins)
-sits at the west end of the edge in the tile's own orientation, and the clock pin at
-the middle.
+The 1,344 signal pins fill 83% of the slots and are spread evenly over them, so every
+pin keeps free tracks beside it for the top's wires. From west to east in R0 the pins
+run: lookup request and result, control and retire, both windows interleaved bit by
+bit, the header vector, and scan. The clock pin sits at the middle of the edge on M5.
 
 Orientation
 ~~~~~~~~~~~
 
 North tiles are placed R0 and south tiles MX, so every pin edge faces the spine. Tiles
 in the west half are also flipped about the vertical axis, so that their lookup group
-faces the banks in the middle.
+faces the banks in the middle. A mirrored tile is shifted by a few tracks so that its
+M5 pins land on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -575,15 +600,13 @@ faces the banks in the middle.
 Spine
 ~~~~~
 
-The spine width follows from the SRAM row and the buses that run along it.
+The spine height follows from the SRAM row and the buses that run along it.
 
-The four banks sit in the spine along the middle two tile columns, where the longest
-tile-to-bank distance is about two tile widths. A 256x32 SRAM is 8.36 x 42 um and a
-32x46 is 6.08 x 11.2 um, both with their pins on one long side on M4. They stand with
-the long side north-south, pins facing the bank logic, in one row 42 um tall. The 16
-macros take 125 um of the 202 um of those two columns, so the banks are spread over
-that width rather than packed. Packed, 68 mW of SRAM in one 100 um square would
-overload the bumps above it (DR-06).
+A 256x32 SRAM is 8.36 x 42 um and a 32x46 is 6.08 x 11.2 um, both with their pins on
+one long side on M4. They stand with the long side north-south, centred on the middle
+line of the spine. Each bank is two pairs of SRAMs with their pin edges facing a logic
+column 8 um wide, match 0 (MY), logic, match 1 (R0), then 2 um on, match 2 (MY), logic,
+action (R0). A bank is 49.2 um wide.
 
 The SRAMs block M1 to M4, so over the SRAM row only M6 carries east-west wires. The
 busiest cut is at the middle of the spine.
@@ -593,8 +616,8 @@ busiest cut is at the middle of the spine.
 
    * - Bus
      - Wires
-   * - Window bits not carried over the tiles (1,024 less 2 x 300)
-     - 424
+   * - Window bits not carried over the tiles (1,024 less 2 x 281)
+     - 462
    * - Retire lanes, 2 x 209
      - 418
    * - Requests and results of the tiles on the far side of their banks, 4 x 58
@@ -602,17 +625,25 @@ busiest cut is at the middle of the spine.
    * - Table-write and configuration buses
      - about 80
    * - Total
-     - about 1,150
+     - about 1,190
 
 Giving long buses half of the M4 and M6 tracks beside the SRAM row (about 18 wires per
 um) and half of the M6 tracks over it (about 8 per um), the spine needs
-42 + (1,150 - 328) / 18.2 = 87 um. We plan 100 um, which leaves about 15% for the bank
-logic, the crossbar and congestion. The figure is confirmed by global routing on the
-first placed top.
+42 + (1,190 - 328) / 18.2 = 89 um. We take 99.9 um (370 rows), which leaves about 10%
+for the bank logic, the crossbar and congestion. Global routing on the placed top
+confirms it.
 
-Channels of 10 um carry no signals, since every tile pin faces the spine. They hold a
-halo at each tile edge and the top's M7 straps between the tiles. The block is
-4 x 96.3 + 3 x 10 = 415 um wide and 2 x 57.8 + 100 = 216 um tall.
+The banks are spread over the middle two tile columns, where the longest tile-to-bank
+distance is about two tile widths. Packed, 68 mW of SRAM in one 100 um square would
+overload the bumps above it (DR-06). With the 90.288 um tile those two columns span
+190.6 um, while four banks of 49.2 um need 196.6 um. The bank row must therefore reach
+about 3 um into the outer columns, or the logic columns must narrow to about 6.5 um.
+The top floorplan has not yet been rebuilt with this tile.
+
+Channels of 9.99 um (185 sites) carry no signals, since every tile pin faces the spine.
+Their rows and taps are removed, so no cell is placed there, and they carry the top's
+supply straps. The block is 3 x 100.278 + 90.288 = 391.1 um wide and
+2 x 54.0 + 99.9 = 207.9 um tall.
 
 The receive registers sit at the west end beside their pins. The retire lanes, the
 ``hv`` registers, the AXI slave, the counters and the BIST controller sit toward the
@@ -628,15 +659,19 @@ Layers
      - Signals
      - Power
    * - Tile
-     - M1 to M6, with a third of the M6 tracks left free for the top
-     - M1 and M2 rails, M5 and M6 straps, pins on M6
+     - M2 to M6 (clock M4 to M6), with a third of M6 left free for the top
+     - M1 and M2 rails, M5 straps at 5.4 um, one M6 strap pair between each two bands,
+       pins on M6
    * - Top
-     - M1 to M7
-     - M5 to M7 mesh over the SRAMs, M7 straps to the tiles, M8 and M9 under the bumps
+     - M2 to M7 (clock M4 to M7)
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8 and M9 under the
+       bumps, a finer M5 to M7 mesh over the SRAMs
 
-The window buses run east on M4 and M6 in the spine, and on the free third of each
-tile's M6 tracks, in bands parallel to its spine edge. That third is 300 tracks of
-0.064 um in a 57.8 um tile, 600 over both rows. Taps drop to the tile pins on M5 and M7.
+The free third of the tile's M6 is eight bands parallel to the spine edge, at a pitch
+of 6.75 um and 2.25 um wide, with half bands at the two long edges so that a mirrored
+tile keeps the same bands. That is 281 tracks of 0.064 um in each tile, 562 over both
+rows. The window buses run east on M4 and M6 in the spine and in these bands, and taps
+drop to the tile pins on M5 and M7.
 
 Block pins
 ~~~~~~~~~~
@@ -655,8 +690,9 @@ Block pins
        ``scan_out``, ``mbist_done``, ``mbist_fail``
      - 562
 
-The spine's west edge is 100 um. On the horizontal layers M4 and M6, with pins on every
-third track, it holds 694 + 520 = 1,214 pins, so the receive bus takes 85% of it.
+The pins sit on M4 and M6 along the spine's edges, 2 um in from the spine's corners.
+That is 95.9 um of edge with 1,997 M4 and 1,498 M6 tracks, so the receive bus takes 30%
+of the tracks on the west edge.
 
 Power
 -----
@@ -664,11 +700,13 @@ Power
 Grid
 ~~~~
 
-The tile's grid uses M1 and M2 rails and M5 and M6 straps, with its pins on M6. The
-top has wide M8 and M9 straps under the bumps, at a finer pitch over the banks, M7
-straps down to the tiles' M6 pins, and an M5, M6 and M7 mesh over the SRAMs, whose
-supply pins are on M4. VDD and VSS bumps sit at 50 um pitch each over the whole block,
-about 32 of each. The sign-off IR run is fed at the bump sites, never over all straps.
+The tile's grid has M1 and M2 rails, M5 straps at 5.4 um, and an M6 strap pair between
+each two bands, which carries its supply pins. The top has 1.6 um M8 and M9 straps
+under the bumps, a second strap of each rail over the banks, M7 straps at 10.8 um that
+drop to the tiles' M6 pins, and a finer M5, M6 and M7 mesh over the SRAMs, whose supply
+pins are on M4. VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at
+(50 + 50i, 50 + 50j) um, 32 VDD and 28 VSS over the block. The sign-off IR run is fed at
+the bump sites, never over all straps.
 
 IR budget
 ~~~~~~~~~
@@ -784,63 +822,29 @@ Tile ports
 ~~~~~~~~~~
 
 A path between a top register and a tile register crosses the tile's edge once, and
-its core period is split between the two levels. The tile's own constraints set the
-outside share of each port group from the placed top, and the top must then meet that
-share on its side. The split enters here once the tile flow has derived it.
+its core period is split between the two levels. The tile's constraints give the split,
+counted like the top's from the mean clock arrival. Inputs come from spine registers up
+to two tile widths away, and outputs end at spine registers behind the request queue,
+the retire lanes and the retire scheduler, so outputs get the larger share outside.
+The top must meet the outside share on its side, and flat timing checks both together.
 
-.. list-table:: Tile port budgets (entered by the tile flow)
+.. list-table:: Tile port budgets
    :header-rows: 1
 
    * - Ports
-     - Dir
      - Far end in the top
-     - Budget outside
-     - Left inside
-   * - ``win0_data``, ``win1_data``, ``load0``, ``load1``, ``wake``
-     - in
-     - window repeater
-     - pending
-     - pending
-   * - ``cfg_*``
-     - in
-     - ``PARSE_CFG`` register
-     - pending
-     - pending
-   * - ``req_valid``, ``req_ctx``, ``req_key``
-     - out
-     - request queue
-     - pending
-     - pending
-   * - ``req_credit``
-     - in
-     - request queue
-     - pending
-     - pending
-   * - ``res_*``
-     - in
-     - return mux register
-     - pending
-     - pending
-   * - ``ctx_done``
-     - out
-     - retire scheduler
-     - pending
-     - pending
-   * - ``ret_valid``, ``ret_ctx``
-     - in
-     - delayed retire command
-     - pending
-     - pending
-   * - ``hv_data``
-     - out
-     - retire-lane stage of the column
-     - pending
-     - pending
-   * - ``rst_n``, ``scan_*``
-     - in, out
-     - reset register, scan chain
-     - pending
-     - pending
+     - Outside, max and min
+     - Left inside, after 30 ps uncertainty
+   * - inputs (``win*``, ``load*``, ``wake``, ``cfg_*``, ``req_credit``, ``res_*``,
+       ``ret_*``, ``rst_n``)
+     - window repeater, parse settings, request queue, return mux, retire command,
+       reset register
+     - 330 ps, 20 ps
+     - 581 ps
+   * - outputs (``req_*``, ``ctx_done``, ``hv_data``)
+     - request queue, retire scheduler, retire lane
+     - 560 ps, 0 ps
+     - 351 ps
 
 Verification
 ------------
