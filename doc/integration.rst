@@ -51,9 +51,10 @@ Resets
 Either reset may be asserted alone. A core reset clears the parser but keeps the table
 contents. An AXI reset alone leaves parsing running. The first AXI access may start in
 the first AXI cycle after either reset ends. After an AXI reset the slave holds back the
-core request for 12 AXI cycles, so the first transfer is answered no earlier than that. The core reset ends two ``clk`` edges after
-``rst_n`` rises, and the receive bus is ignored until one cycle after that. ``rst_n`` must be released with
-``test_mode`` low in functional use, because ``test_mode`` high at release starts BIST.
+core request for 12 AXI cycles, so the first transfer is answered no earlier than that.
+The core reset ends two ``clk`` edges after ``rst_n`` rises, and the receive bus is
+ignored until one cycle after that. ``rst_n`` must be released with ``test_mode`` low in
+functional use, because ``test_mode`` high at release starts BIST.
 
 Port timing
 -----------
@@ -89,6 +90,11 @@ block's port registers, so the block's clock insertion delay is not part of them
      - ``core_clk``
      - 470 ps input and output
      - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
+   * - ``rst_n``
+     - west
+     - none
+     - asynchronous, bounded to 941 ps into the synchronizer
+     - ``BUFx4_ASAP7_75t_R`` driver
    * - every port, in shift
      - both
      - both

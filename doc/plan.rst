@@ -10,9 +10,8 @@ carries 64 copies, one per port.
 The block is built in ASAP7 as a top level (``prs_top``) that holds eight hardened
 copies of one parser tile (``prs_tile``), four replicated lookup banks with 16 SRAMs in
 all, and the shared logic. Ports, registers, formats and the outcome of requests that
-meet are defined in *Spearfish-PRS interface*. This plan is the specification of how
-the block is built: its units, pipeline, memories, clocks, resets, floorplan, power and
-verification.
+meet are defined in *Spearfish-PRS interface*, and this plan specifies how the block
+is built and checked.
 
 .. list-table:: Main figures
    :header-rows: 1
@@ -228,9 +227,9 @@ under line rate. For this reason the loop is held at 5 cycles (DR-05).
 ``CONTEXTS`` is chosen at the first synthesis from two facts. Among the values 4 and
 5 for which the saturate run sustains at least 1,200 packets per kcycle and the
 workload run at line rate drops nothing, we take the one whose tile comes nearest
-24,000 cells. If only 5 passes, 5 is used and the planned sizes are corrected. Note that the first
-synthesis puts the tile at under half of 24,000 cells, so if both values pass, the rule
-picks the larger.
+24,000 cells. If only 5 passes, 5 is used and the planned sizes are corrected. Note
+that the first synthesis puts the tile at under half of 24,000 cells, so if both values
+pass, the rule picks the larger.
 
 .. list-table:: Choice of CONTEXTS (entered from the first synthesis and saturate run)
    :header-rows: 1
@@ -283,14 +282,14 @@ after a grant cycle that left its bank idle.
 
 Under lookup load the idle cycles can fail to come. Headers of eight lookups at line
 rate keep every bank busy, and a plain wait for an idle cycle would then never end and
-hang the AXI port (DR-12). The engine therefore counts the cycles it has waited. After
-8 cycles it tells the allocator to hold the banks that are still unwritten idle for one
+hang the AXI port (DR-12). The engine therefore counts the cycles it has waited. After 8
+cycles it tells the allocator to hold the banks that are still unwritten idle for one
 cycle, and writes them then. The hold flag crosses the spine through one register in the
-crossbar, so the engine raises it after seven cycles of waiting. A write thus finishes within 16 core cycles of its
-acceptance by the core, and the write response is sent once all four banks hold the
-word. At line rate with three-lookup headers each bank is idle in about 16% of cycles,
-so most writes finish without a forced idle cycle, and a forced one costs at most four
-lookup slots.
+crossbar, so the engine raises it after seven cycles of waiting. A write thus finishes
+within 16 core cycles of its acceptance by the core, and the write response is sent once
+all four banks hold the word. At line rate with three-lookup headers each bank is idle
+in about 16% of cycles, so most writes finish without a forced idle cycle, and a forced
+one costs at most four lookup slots.
 
 A lookup that overlaps a table write may see the old or the new word, independently in
 each bank. The interface note gives the order in which software changes a live entry.
@@ -572,9 +571,9 @@ pin.
      - 1,611
 
 The 1,344 signal pins fill 83% of the slots and are spread evenly over them, so every
-pin keeps free tracks beside it for the top's wires. From west to east in R0 the pins
-run: lookup request and result, control and retire, both windows interleaved bit by
-bit, the header vector, and scan. The clock pin sits at the middle of the edge on M5.
+pin keeps free tracks beside it for the top's wires. From west to east in R0 come the
+lookup request and result, control and retire, both windows interleaved bit by bit,
+the header vector and scan. The clock pin sits at the middle of the edge on M5.
 
 Orientation
 ~~~~~~~~~~~
@@ -813,6 +812,10 @@ window around that mean, and the tree treats them as one balanced group.
      - ``core_clk``
      - 470 ps input and output
      - 441 ps
+   * - ``rst_n``
+     - none
+     - bounded to 941 ps into the synchronizer, no hold check
+     -
    * - all, in ``shift``
      - both
      - 3.0 ns input and output
@@ -852,7 +855,7 @@ Verification
 The interface note and a Python reference model come before the RTL. The model
 (``model/``) takes the receive stream, the AXI writes and the table contents, and gives
 the expected header vectors, counters and responses. The self-checking testbench is
-written from the interface note by someone other than the RTL's author. It drives the
+written from the interface note, apart from the RTL. It drives the
 receive bus and AXI, checks every header vector and response against the model, and
 checks order on both ports. All runs together stay under 40 seconds in the simulator.
 
@@ -864,7 +867,7 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - Checks and figures
    * - ``workload``
      - 64-byte packets at line rate, three-level headers
-     - no drops, every vector; activity for full-load power
+     - no drops, every vector checked, and the activity for full-load power
    * - ``saturate``
      - windows offered beyond what the block can take
      - ``FIGURE sustained_packets_per_kcycle``, at least 1,200
