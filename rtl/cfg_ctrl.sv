@@ -162,15 +162,19 @@ module cfg_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_write_pending <= '0;
-      table_write_hold    <= '0;
-      wait_count          <= '0;
     end else if (take && !error && hs_write && is_table) begin
       table_write_pending <= 4'hf;
-      wait_count          <= '0;
     end else begin
       table_write_pending <= table_write_pending & ~table_write_done;
-      table_write_hold    <= wait_count == 3'd6 ? table_write_pending & ~table_write_done : '0;
-      wait_count          <= wait_count + 3'(write_busy);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_write_hold <= wait_count == 3'd6 ? table_write_pending & ~table_write_done : '0;
+    if (take) begin
+      wait_count <= '0;
+    end else begin
+      wait_count <= wait_count + 3'(write_busy);
     end
   end
 

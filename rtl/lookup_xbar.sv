@@ -66,13 +66,8 @@ module lookup_xbar (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      available <= 4'hf;
-      position  <= '{2'd0, 2'd1, 2'd2, 2'd3};
-    end else begin
-      available <= ~table_write_hold;
-      position  <= position_next;
-    end
+    available <= ~table_write_hold;
+    position  <= position_next;
   end
 
   // REQUEST QUEUES
@@ -101,19 +96,21 @@ module lookup_xbar (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_index       <= '0;
-        read_index        <= '0;
-        fill[t]           <= '0;
-        req_credit_all[t] <= 1'b0;
+        write_index <= '0;
+        read_index  <= '0;
+        fill[t]     <= '0;
       end else begin
-        write_index       <= write_index + 2'(req_valid_all[t]);
-        read_index        <= read_index + 2'(grant[t]);
-        fill[t]           <= fill[t] + 3'(req_valid_all[t]) - 3'(grant[t]);
-        req_credit_all[t] <= grant[t];
+        write_index <= write_index + 2'(req_valid_all[t]);
+        read_index  <= read_index + 2'(grant[t]);
+        fill[t]     <= fill[t] + 3'(req_valid_all[t]) - 3'(grant[t]);
       end
     end
 
-    assign head_valid[t]             = fill[t] != 3'd0;
+    always_ff @(posedge clk) begin
+      req_credit_all[t] <= grant[t];
+    end
+
+    assign head_valid[t]              = fill[t] != 3'd0;
     assign {head_ctx[t], head_key[t]} = entry[read_index];
 
     // A tile never pushes without a credit.
@@ -192,12 +189,14 @@ module lookup_xbar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer       <= '0;
-      lookup_grants <= '0;
+      pointer <= '0;
     end else begin
-      pointer       <= next_pointer;
-      lookup_grants <= grant_count;
+      pointer <= next_pointer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_grants <= grant_count;
   end
 
   // RETURN MUX
