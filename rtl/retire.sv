@@ -154,11 +154,18 @@ module retire #(
     end
   end
 
+  // Reset so that ret_ctx is never unknown at the tile pins.
   always_ff @(posedge clk) begin
-    wave_slot[0][0] <= head0;
-    wave_slot[0][1] <= head1;
-    for (int s = 1; s < 5; s++) begin
-      wave_slot[s] <= wave_slot[s-1];
+    if (!rst_n) begin
+      for (int s = 0; s < 5; s++) begin
+        wave_slot[s] <= '{default: '0};
+      end
+    end else begin
+      wave_slot[0][0] <= head0;
+      wave_slot[0][1] <= head1;
+      for (int s = 1; s < 5; s++) begin
+        wave_slot[s] <= wave_slot[s-1];
+      end
     end
   end
 
