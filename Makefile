@@ -48,7 +48,7 @@ export LEVEL BUILD THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE
 export LIBS_SS LIBS_FF LIBS_TT EXTRA_LEFS EXTRA_LIBS_SS EXTRA_LIBS_FF EXTRA_LIBS_TT
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: synth floorplan pdn scan gpl place abstract eqcheck clean FORCE
+.PHONY: synth floorplan pdn scan gpl place abstract eqcheck ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -131,6 +131,19 @@ CLOCK_PORTS ?= clk
 
 eqcheck: $(BUILD)/$(EQ_STAGE).odb
 	$(call eqcheck_recipe,$(BUILD)/$(EQ_STAGE).v)
+
+# CI
+# The quick sign-off groups of both levels, the tile through global placement
+# with its equivalence check, the views of the placed tile for the top, the
+# top through global placement, and the early constraint checks of both.
+ci:
+	signoff run signoff/prs_tile.toml --only lock,design,bench -j $(THREADS)
+	signoff run signoff/prs_top.toml --only lock,design,bench -j $(THREADS)
+	$(MAKE) gpl eqcheck LEVEL=prs_tile
+	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS)
+	$(MAKE) abstract LEVEL=prs_tile
+	$(MAKE) gpl eqcheck LEVEL=prs_top
+	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,9 +1,9 @@
 ifeq ($(LEVEL),prs_tile)
 
 # OUTLINE
-# 5:3 outline for 52% utilization after routing (README.rst). The width is a
-# multiple of 0.432 um so that sites and the M3 and M5 pin tracks repeat from
-# copy to copy, and the core height is a whole number of rows.
+# 5:3 outline for 52% utilization after routing (design plan, Tile size). The
+# width is a multiple of 0.432 um so that sites and the M3 and M5 pin tracks
+# repeat from copy to copy, and the core height is a whole number of rows.
 TILE_WIDTH  ?= 90.288
 TILE_HEIGHT ?= 54.0
 CORE_MARGIN ?= 1.08
