@@ -1,0 +1,969 @@
+`timescale 1ns/1ps
+
+module prs_tb;
+
+  // LIMITS
+  localparam int SCRIPT_DEPTH  = 8192;
+  localparam int SEGMENT_DEPTH = 8192;
+  localparam int WINDOW_DEPTH  = 8192;
+  localparam int CYCLE_LIMIT   = 40000;
+  localparam int SEARCH_DEPTH  = 128;
+  localparam int QUIET_CYCLES  = 200;
+  localparam int AXI_TIMEOUT   = 4000;
+  localparam int BIST_TIMEOUT  = 12000;
+  localparam int ERROR_LIMIT   = 40;
+
+  // SCRIPT OPERATIONS
+  localparam logic [7:0] OP_BEAT       = 8'd1;
+  localparam logic [7:0] OP_IDLE       = 8'd2;
+  localparam logic [7:0] OP_WRITE      = 8'd3;
+  localparam logic [7:0] OP_READ       = 8'd4;
+  localparam logic [7:0] OP_WRITE_READ = 8'd5;
+  localparam logic [7:0] OP_WAIT_BIST  = 8'd6;
+  localparam logic [7:0] OP_DRAIN      = 8'd7;
+  localparam logic [7:0] OP_MARK       = 8'd8;
+  localparam logic [7:0] OP_CORE_RESET = 8'd9;
+  localparam logic [7:0] OP_AXI_RESET  = 8'd10;
+  localparam logic [7:0] OP_CHECK      = 8'd11;
+  localparam logic [7:0] OP_END        = 8'd15;
+
+  localparam logic [7:0] FLAG_ASYNC        = 8'h04;
+  localparam logic [7:0] FLAG_SLOW_READY   = 8'h08;
+  localparam logic [7:0] FLAG_ANY_RESPONSE = 8'h10;
+  localparam logic [7:0] FLAG_MAY_ABORT    = 8'h20;
+  localparam logic [7:0] FLAG_CAPTURE      = 8'h40;
+
+  localparam int MARK_LOAD_START    = 1;
+  localparam int MARK_LOAD_END      = 2;
+  localparam int MARK_MEASURE_START = 3;
+  localparam int MARK_MEASURE_END   = 4;
+  localparam int MARK_GROUP_BEGIN   = 5;
+  localparam int MARK_GROUP_END     = 6;
+
+  // REGISTERS
+  localparam logic [15:0] REG_CTRL     = 16'h0004;
+  localparam logic [15:0] COUNTER_BASE = 16'h0040;
+  localparam int COUNTER_COUNT = 12;
+  localparam int C_WINDOWS         = 1;
+  localparam int C_DROP_NO_CONTEXT = 2;
+  localparam int C_DROP_DISABLED   = 3;
+  localparam int C_VECTORS         = 7;
+  localparam int C_LOOKUPS         = 8;
+  localparam int C_END_MISS        = 9;
+  localparam int C_END_OVERRUN     = 10;
+  localparam int C_END_LIMIT       = 11;
+
+  // DUT PORTS
+  logic           clk           = 1'b0;
+  logic           s_axi_aclk    = 1'b0;
+  logic           rst_n         = 1'b0;
+  logic           s_axi_aresetn = 1'b0;
+  logic           rx_valid      = 1'b0;
+  logic [1023:0]  rx_data       = '0;
+  logic [3:0]     rx_sop        = '0;
+  logic [3:0]     rx_eop        = '0;
+  logic           hv0_valid;
+  logic [207:0]   hv0_data;
+  logic           hv1_valid;
+  logic [207:0]   hv1_data;
+  logic           s_axi_awvalid = 1'b0;
+  logic           s_axi_awready;
+  logic [15:0]    s_axi_awaddr  = '0;
+  logic           s_axi_wvalid  = 1'b0;
+  logic           s_axi_wready;
+  logic [31:0]    s_axi_wdata   = '0;
+  logic [3:0]     s_axi_wstrb   = '0;
+  logic           s_axi_bvalid;
+  logic           s_axi_bready  = 1'b0;
+  logic [1:0]     s_axi_bresp;
+  logic           s_axi_arvalid = 1'b0;
+  logic           s_axi_arready;
+  logic [15:0]    s_axi_araddr  = '0;
+  logic           s_axi_rvalid;
+  logic           s_axi_rready  = 1'b0;
+  logic [31:0]    s_axi_rdata;
+  logic [1:0]     s_axi_rresp;
+  logic           test_mode     = 1'b0;
+  logic           mbist_done;
+  logic           mbist_fail;
+  logic           scan_en       = 1'b0;
+  logic [11:0]    scan_in       = '0;
+  logic [11:0]    scan_out;
+
+  prs_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .rx_valid      (rx_valid),
+    .rx_data       (rx_data),
+    .rx_sop        (rx_sop),
+    .rx_eop        (rx_eop),
+    .hv0_valid     (hv0_valid),
+    .hv0_data      (hv0_data),
+    .hv1_valid     (hv1_valid),
+    .hv1_data      (hv1_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .test_mode     (test_mode),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CASE DATA
+  logic [127:0] script     [SCRIPT_DEPTH];
+  logic [255:0] segments   [SEGMENT_DEPTH];
+  logic [215:0] expected   [WINDOW_DEPTH];
+  logic [415:0] alternates [WINDOW_DEPTH];
+
+  string test_name;
+  bit    has_alternates;
+  bit    allow_no_context;
+
+  // CLOCKS
+  real period_ns;
+  int  period_ps;
+  int  high_ps;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+
+    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
+    $readmemh({"tests/cases/", test_name, "_segments.hex"}, segments);
+    $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
+    has_alternates = test_name == "tablewrite" || test_name == "resets";
+    if (has_alternates)
+      $readmemh({"tests/cases/", test_name, "_alternates.hex"}, alternates);
+    allow_no_context = test_name == "saturate" || test_name == "mixed" ||
+                       test_name == "tablewrite" || test_name == "order";
+    test_mode = test_name == "bist";
+
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ERRORS
+  int errors = 0;
+
+  task automatic error(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  function automatic string describe(int index);
+    return $sformatf("window %0d (expected %h)", index, expected[index][207:0]);
+  endfunction
+
+  // SCOREBOARD
+  int  formed = 0;
+  int  pointer = 0;
+  int  formed_cycle [WINDOW_DEPTH];
+  int  latency      [WINDOW_DEPTH];
+  bit  drop_ok      [WINDOW_DEPTH];
+  bit  enable_known = 1'b0;
+  int  last_delivery = 0;
+  int  delivered_total = 0;
+  int  dropped_total = 0;
+  int  lost_total = 0;
+  int  grace_from = 0;
+  int  grace_to = 0;
+  int  grace_until = -1;
+
+  int  delivered_epoch = 0;
+  int  dropped_epoch = 0;
+  int  formed_epoch = 0;
+  int  lookups_epoch = 0;
+  int  end_count_epoch [4];
+  bit  disabled_epoch = 1'b0;
+
+  logic [2:0] version_mask = 3'b001;
+  logic [2:0] version_history [CYCLE_LIMIT + 1];
+  bit         group_on = 1'b0;
+  logic [2:0] group_version;
+
+  int dual_retires = 0;
+  int back_to_back = 0;
+  int last_dual = -10;
+
+  function automatic logic [2:0] versions_since(int first);
+    logic [2:0] seen = '0;
+    for (int at = first; at <= cycle && at <= CYCLE_LIMIT; at++)
+      seen |= version_history[at];
+    return seen;
+  endfunction
+
+  function automatic logic [2:0] version_of(int index, logic [207:0] vector);
+    logic [2:0] allowed;
+    logic [2:0] matched = '0;
+    if (!has_alternates)
+      return vector == expected[index][207:0] ? 3'b001 : 3'b000;
+    allowed = versions_since(formed_cycle[index]);
+    if (allowed[0] && vector == expected[index][207:0])
+      matched[0] = 1'b1;
+    if (allowed[1] && vector == alternates[index][207:0])
+      matched[1] = 1'b1;
+    if (allowed[2] && vector == alternates[index][415:208])
+      matched[2] = 1'b1;
+    return matched;
+  endfunction
+
+  task automatic skip(int index);
+    if (drop_ok[index]) begin
+      dropped_total++;
+      dropped_epoch++;
+    end else begin
+      error($sformatf("%s was dropped", describe(index)));
+    end
+  endtask
+
+  task automatic deliver(logic [207:0] vector, int port);
+    int found = -1;
+    logic [2:0] matched;
+    for (int index = pointer; index < formed && index < pointer + SEARCH_DEPTH; index++) begin
+      matched = version_of(index, vector);
+      if (matched != 0) begin
+        found = index;
+        break;
+      end
+    end
+
+    // A vector already in the output registers as a core reset starts may still leave.
+    if (found < 0 && cycle <= grace_until) begin
+      for (int index = grace_from; index < grace_to; index++) begin
+        if (version_of(index, vector) != 0) begin
+          $display("note cycle %0d: %s left as the core reset started", cycle, describe(index));
+          grace_from = index + 1;
+          lost_total--;
+          return;
+        end
+      end
+    end
+
+    if (found < 0) begin
+      if (pointer < formed)
+        error($sformatf("port %0d gave %h, which matches no window; next is %s",
+                        port, vector, describe(pointer)));
+      else
+        error($sformatf("port %0d gave %h with no window outstanding", port, vector));
+      return;
+    end
+
+    for (int index = pointer; index < found; index++)
+      skip(index);
+    pointer = found + 1;
+
+    delivered_total++;
+    delivered_epoch++;
+    lookups_epoch += int'(vector[203:200]);
+    end_count_epoch[vector[206:204] & 3'd3]++;
+    latency[found] = cycle - formed_cycle[found];
+    last_delivery = cycle;
+
+    if (group_on && expected[found][207:0] != alternates[found][415:208]) begin
+      if (group_version == 0)
+        group_version = matched;
+      else if ((group_version & matched) == 0)
+        error($sformatf("%s saw version %b after version %b in the same group", describe(found),
+                        matched, group_version));
+    end
+  endtask
+
+  task automatic form_windows(int count);
+    for (int window = 0; window < count; window++) begin
+      formed_cycle[formed] = cycle + 1;
+      drop_ok[formed] = allow_no_context || !enable_known;
+      if (!enable_known)
+        disabled_epoch = 1'b1;
+      formed++;
+      formed_epoch++;
+    end
+  endtask
+
+  task automatic disable_parsing();
+    enable_known = 1'b0;
+    disabled_epoch = 1'b1;
+    for (int index = formed - 1; index >= pointer && formed_cycle[index] + 8 > cycle; index--)
+      drop_ok[index] = 1'b1;
+  endtask
+
+  task automatic lose_windows();
+    grace_from = pointer;
+    grace_to = formed;
+    grace_until = cycle + 2;
+    lost_total += formed - pointer;
+    pointer = formed;
+    delivered_epoch = 0;
+    dropped_epoch = 0;
+    formed_epoch = 0;
+    lookups_epoch = 0;
+    end_count_epoch = '{default: 0};
+    disabled_epoch = 1'b0;
+    enable_known = 1'b0;
+  endtask
+
+  // OUTPUT MONITOR
+  bit monitor_on = 1'b0;
+  bit bist_done_seen = 1'b0;
+  int bist_rises = 0;
+
+  task automatic monitor();
+    if (!monitor_on)
+      return;
+
+    if (!hv0_valid && hv0_data != '0)
+      error($sformatf("hv0_data is %h while hv0_valid is low (rst_n %b)", hv0_data, rst_n));
+    if (!hv1_valid && hv1_data != '0)
+      error($sformatf("hv1_data is %h while hv1_valid is low (rst_n %b)", hv1_data, rst_n));
+    if (hv1_valid && !hv0_valid)
+      error("hv1_valid without hv0_valid");
+    if (scan_out != '0)
+      error("scan_out is not zero in functional use");
+
+    if (hv0_valid)
+      deliver(hv0_data, 0);
+    if (hv1_valid)
+      deliver(hv1_data, 1);
+    if (hv0_valid && hv1_valid) begin
+      dual_retires++;
+      if (last_dual == cycle - 1)
+        back_to_back++;
+      last_dual = cycle;
+    end
+
+    if (mbist_fail && !mbist_done)
+      error("mbist_fail is high while mbist_done is low");
+    if (mbist_done && !bist_done_seen) begin
+      bist_rises++;
+      if (mbist_fail)
+        error("BIST reported a fault");
+    end
+    bist_done_seen = mbist_done;
+  endtask
+
+  // AXI MASTER
+  logic [127:0] axi_queue [$];
+  logic [127:0] transfer;
+  bit  axi_busy = 1'b0;
+  bit  aw_open, w_open, ar_open, b_open, r_open;
+  int  transfer_start;
+  int  accept_cycle;
+  int  response_wait;
+  bit  response_seen;
+  int  transfers = 0;
+  bit  axi_reset_request = 1'b0;
+  int  axi_reset_length = 0;
+  int  axi_reset_left = 0;
+  int  core_reset_age = 0;
+
+  bit  hs_aw, hs_w, hs_b, hs_ar, hs_r;
+  bit  last_bvalid = 1'b0;
+  bit  last_rvalid = 1'b0;
+  logic [1:0]  last_bresp;
+  logic [1:0]  last_rresp;
+  logic [31:0] last_rdata;
+
+  logic [31:0] captured [COUNTER_COUNT];
+  int  write_time_idle = 0;
+  int  write_time_busy = 0;
+  int  busy_writes = 0;
+
+  function automatic bit transfer_is_write();
+    return transfer[127:120] == OP_WRITE || transfer[127:120] == OP_WRITE_READ;
+  endfunction
+
+  task automatic start_transfer();
+    logic [7:0]  op;
+    logic [15:0] address;
+    logic [31:0] data;
+    transfer = axi_queue.pop_front();
+    op = transfer[127:120];
+    address = transfer[111:96];
+    data = transfer[95:64];
+    axi_busy = 1'b1;
+    transfers++;
+    transfer_start = cycle;
+    response_wait = 0;
+    response_seen = 1'b0;
+    aw_open = op == OP_WRITE || op == OP_WRITE_READ;
+    w_open = aw_open;
+    ar_open = op == OP_READ || op == OP_WRITE_READ;
+    b_open = aw_open;
+    r_open = ar_open;
+
+    s_axi_awvalid = aw_open;
+    s_axi_wvalid = w_open;
+    s_axi_awaddr = aw_open ? address : 16'h0;
+    s_axi_wdata = aw_open ? data : 32'h0;
+    s_axi_wstrb = op == OP_WRITE ? transfer[3:0] : (aw_open ? 4'hF : 4'h0);
+    s_axi_arvalid = ar_open;
+    s_axi_araddr = ar_open ? address : 16'h0;
+    s_axi_bready = aw_open && !transfer[115];
+    s_axi_rready = ar_open && !transfer[115];
+
+    if (aw_open && transfer[6:4] != 0 && op == OP_WRITE)
+      version_mask |= transfer[6:4];
+    if (aw_open && address == REG_CTRL && (data[1] || !data[0]))
+      disable_parsing();
+  endtask
+
+  task automatic check_write_response();
+    logic [7:0] flags = transfer[119:112];
+    logic [15:0] address = transfer[111:96];
+    logic [31:0] data = transfer[95:64];
+    int elapsed;
+    if (flags & FLAG_ANY_RESPONSE) begin
+      if (s_axi_bresp != 2'd0 && s_axi_bresp != 2'd2)
+        error($sformatf("write to %h answered %0d", address, s_axi_bresp));
+    end else if (s_axi_bresp != flags[1:0]) begin
+      error($sformatf("write of %h to %h answered %0d, expected %0d", data, address,
+                      s_axi_bresp, flags[1:0]));
+    end
+
+    if (s_axi_bresp == 2'd0) begin
+      if (transfer[127:120] == OP_WRITE && transfer[6:4] != 0)
+        version_mask = transfer[6:4];
+      if (address == REG_CTRL && data[0] && !data[1])
+        enable_known = 1'b1;
+      if (address >= 16'h1000 && rst_n) begin
+        elapsed = response_wait;
+        if (flags & FLAG_ASYNC) begin
+          busy_writes++;
+          if (elapsed > write_time_busy)
+            write_time_busy = elapsed;
+        end else if (elapsed > write_time_idle) begin
+          write_time_idle = elapsed;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_read_response();
+    logic [7:0]  flags = transfer[119:112];
+    logic [15:0] address = transfer[111:96];
+    logic [31:0] value = transfer[95:64];
+    logic [31:0] mask = transfer[31:0];
+    logic [1:0]  response = flags[1:0];
+    if (transfer[127:120] == OP_WRITE_READ) begin
+      mask = '1;
+      value = transfer[31:0];
+      response = 2'd0;
+    end
+
+    if (flags & FLAG_CAPTURE) begin
+      if (s_axi_rresp != 2'd0)
+        error($sformatf("counter read at %h answered %0d", address, s_axi_rresp));
+      captured[transfer[35:32]] = s_axi_rdata;
+      return;
+    end
+
+    if (flags & FLAG_ANY_RESPONSE) begin
+      if (s_axi_rresp != 2'd0 && s_axi_rresp != 2'd2)
+        error($sformatf("read of %h answered %0d", address, s_axi_rresp));
+    end else if (s_axi_rresp != response) begin
+      error($sformatf("read of %h answered %0d, expected %0d", address, s_axi_rresp, response));
+    end
+
+    if (s_axi_rresp == 2'd2 && s_axi_rdata != 0)
+      error($sformatf("read of %h answered SLVERR with data %h", address, s_axi_rdata));
+    else if (s_axi_rresp == 2'd0 && (s_axi_rdata & mask) != (value & mask))
+      error($sformatf("read of %h gave %h, expected %h under mask %h", address, s_axi_rdata,
+                      value, mask));
+  endtask
+
+  // Just before a rising edge of s_axi_aclk: the handshakes that the edge will complete.
+  task automatic axi_sample();
+    hs_aw = s_axi_awvalid && s_axi_awready;
+    hs_w = s_axi_wvalid && s_axi_wready;
+    hs_ar = s_axi_arvalid && s_axi_arready;
+    hs_b = s_axi_bvalid && s_axi_bready;
+    hs_r = s_axi_rvalid && s_axi_rready;
+
+    if (!s_axi_aresetn) begin
+      last_bvalid = 1'b0;
+      last_rvalid = 1'b0;
+      return;
+    end
+
+    // handshake rules
+    if (s_axi_awready != s_axi_wready)
+      error("awready and wready differ");
+    if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+      error("awready without both awvalid and wvalid");
+    if (s_axi_arready && !s_axi_arvalid)
+      error("arready without arvalid");
+    if (s_axi_awready && s_axi_arready)
+      error("awready and arready together");
+    if (hs_ar && s_axi_awvalid && !hs_aw)
+      error("a read was taken ahead of a waiting write");
+    if ((s_axi_awready || s_axi_arready) && axi_busy && ((!aw_open && b_open) || (!ar_open && r_open)))
+      error("ready raised before the previous response was taken");
+    if (core_reset_age >= 4 && (s_axi_awready || s_axi_arready))
+      error("ready raised while the core is in reset");
+
+    if (last_bvalid && (!s_axi_bvalid || s_axi_bresp != last_bresp))
+      error("bvalid or bresp changed before the response was taken");
+    if (last_rvalid && (!s_axi_rvalid || s_axi_rresp != last_rresp || s_axi_rdata != last_rdata))
+      error("rvalid, rresp or rdata changed before the response was taken");
+    if (s_axi_bvalid && !(axi_busy && b_open && !aw_open && !w_open))
+      error("write response without an open write");
+    if (s_axi_rvalid && !(axi_busy && r_open && !ar_open))
+      error("read response without an open read");
+
+    if (s_axi_bvalid && !response_seen && axi_busy && b_open && !aw_open) begin
+      response_seen = 1'b1;
+      response_wait = cycle - 1 - accept_cycle;
+    end
+
+    last_bvalid = s_axi_bvalid && !hs_b;
+    last_rvalid = s_axi_rvalid && !hs_r;
+    last_bresp = s_axi_bresp;
+    last_rresp = s_axi_rresp;
+    last_rdata = s_axi_rdata;
+  endtask
+
+  // Just after a rising edge of s_axi_aclk: complete handshakes and drive the next ones.
+  task automatic axi_drive();
+    if (axi_reset_left > 0) begin
+      axi_reset_left--;
+      if (axi_reset_left > 0)
+        return;
+      s_axi_aresetn = 1'b1;
+    end
+    if (!s_axi_aresetn)
+      return;
+
+    if (axi_busy) begin
+      if (hs_aw) begin
+        aw_open = 1'b0;
+        s_axi_awvalid = 1'b0;
+        accept_cycle = cycle;
+      end
+      if (hs_w) begin
+        w_open = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (hs_ar) begin
+        ar_open = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (hs_b) begin
+        b_open = 1'b0;
+        s_axi_bready = 1'b0;
+        check_write_response();
+      end
+      if (hs_r) begin
+        r_open = 1'b0;
+        s_axi_rready = 1'b0;
+        check_read_response();
+      end
+
+      // slow ready: hold it low for a few cycles of valid
+      if (transfer[115]) begin
+        if (b_open && s_axi_bvalid && cycle - transfer_start > 6 + 2 * (transfers % 4))
+          s_axi_bready = 1'b1;
+        if (r_open && s_axi_rvalid && cycle - transfer_start > 6 + 2 * (transfers % 4))
+          s_axi_rready = 1'b1;
+      end
+
+      if (!(aw_open || w_open || ar_open || b_open || r_open))
+        axi_busy = 1'b0;
+      else if (cycle - transfer_start > AXI_TIMEOUT) begin
+        error($sformatf("no response to the transfer at %h", transfer[111:96]));
+        finish();
+      end
+    end
+
+    if (axi_reset_request) begin
+      axi_reset_request = 1'b0;
+      s_axi_aresetn = 1'b0;
+      axi_reset_left = axi_reset_length;
+      if (axi_busy && !(transfer[119:112] & FLAG_MAY_ABORT))
+        error($sformatf("AXI reset dropped a transfer to %h", transfer[111:96]));
+      axi_busy = 1'b0;
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      return;
+    end
+
+    if (!axi_busy && axi_queue.size() != 0)
+      start_transfer();
+  endtask
+
+  // SCRIPT EXECUTION
+  int  pc = 0;
+  int  idle_left = 0;
+  bit  waiting = 1'b0;
+  int  wait_start = 0;
+  int  bist_waits = 0;
+  int  core_reset_left = 0;
+  int  measure_cycle = 0;
+  int  measure_count = 0;
+  bit  measured = 1'b0;
+
+  task automatic drive_beat(logic [127:0] record);
+    rx_valid = record[112];
+    rx_sop = record[67:64];
+    rx_eop = record[71:68];
+    for (int segment = 0; segment < 4; segment++)
+      rx_data[256 * segment +: 256] = segments[record[16 * segment +: 16]];
+  endtask
+
+  task automatic drive_idle();
+    rx_valid = 1'b0;
+    rx_sop = '0;
+    rx_eop = '0;
+    rx_data = '0;
+  endtask
+
+  function automatic bit axi_quiet();
+    return !axi_busy && axi_queue.size() == 0 && !axi_reset_request && s_axi_aresetn;
+  endfunction
+
+  task automatic queue_counter_reads();
+    logic [127:0] read;
+    for (int counter = 0; counter < COUNTER_COUNT; counter++) begin
+      read = '0;
+      read[127:120] = OP_READ;
+      read[119:112] = FLAG_CAPTURE;
+      read[111:96] = COUNTER_BASE + 16'(4 * counter);
+      read[35:32] = 4'(counter);
+      axi_queue.push_back(read);
+    end
+  endtask
+
+  task automatic compare_counters();
+    int drops = int'(captured[C_DROP_NO_CONTEXT] + captured[C_DROP_DISABLED]);
+    if (captured[C_VECTORS] != delivered_epoch)
+      error($sformatf("VECTORS reads %0d, the bench saw %0d", captured[C_VECTORS], delivered_epoch));
+    if (captured[C_WINDOWS] != delivered_epoch)
+      error($sformatf("WINDOWS reads %0d, the bench saw %0d vectors", captured[C_WINDOWS],
+                      delivered_epoch));
+    if (captured[C_LOOKUPS] != lookups_epoch)
+      error($sformatf("LOOKUPS reads %0d, the vectors hold %0d", captured[C_LOOKUPS], lookups_epoch));
+    if (captured[C_END_MISS] != end_count_epoch[1])
+      error($sformatf("END_MISS reads %0d, the bench saw %0d", captured[C_END_MISS], end_count_epoch[1]));
+    if (captured[C_END_OVERRUN] != end_count_epoch[2])
+      error($sformatf("END_OVERRUN reads %0d, the bench saw %0d", captured[C_END_OVERRUN],
+                      end_count_epoch[2]));
+    if (captured[C_END_LIMIT] != end_count_epoch[3])
+      error($sformatf("END_LIMIT reads %0d, the bench saw %0d", captured[C_END_LIMIT], end_count_epoch[3]));
+    if (drops != dropped_epoch)
+      error($sformatf("DROP_NO_CONTEXT + DROP_DISABLED read %0d, the bench skipped %0d windows", drops,
+                      dropped_epoch));
+    if (!allow_no_context && captured[C_DROP_NO_CONTEXT] != 0)
+      error($sformatf("DROP_NO_CONTEXT reads %0d in a run without overload", captured[C_DROP_NO_CONTEXT]));
+    if (!disabled_epoch && captured[C_DROP_DISABLED] != 0)
+      error($sformatf("DROP_DISABLED reads %0d with parsing enabled", captured[C_DROP_DISABLED]));
+    if (formed_epoch != int'(captured[C_WINDOWS]) + drops)
+      error($sformatf("%0d windows formed, counters account for %0d", formed_epoch,
+                      int'(captured[C_WINDOWS]) + drops));
+    $display("CHECK cycle %0d: %0d vectors, %0d dropped, %0d lookups", cycle, delivered_epoch,
+             dropped_epoch, lookups_epoch);
+  endtask
+
+  // Returns 1 when the operation at pc has used up this cycle.
+  task automatic execute(output bit consumed);
+    logic [127:0] record = script[pc];
+    logic [7:0]   op = record[127:120];
+    logic [7:0]   flags = record[119:112];
+    logic [15:0]  argument = record[111:96];
+    consumed = 1'b1;
+
+    if (waiting && cycle - wait_start > (op == OP_WAIT_BIST ? BIST_TIMEOUT : AXI_TIMEOUT)) begin
+      error($sformatf("operation %0d (code %0d) did not complete", pc, op));
+      finish();
+    end
+
+    case (op)
+      OP_BEAT: begin
+        drive_beat(record);
+        form_windows(int'(record[73:72]));
+        pc++;
+      end
+
+      OP_IDLE: begin
+        if (idle_left == 0)
+          idle_left = int'(argument);
+        idle_left--;
+        if (idle_left == 0)
+          pc++;
+      end
+
+      OP_WRITE, OP_READ, OP_WRITE_READ: begin
+        if (!waiting) begin
+          axi_queue.push_back(record);
+          waiting = !(flags & FLAG_ASYNC);
+          wait_start = cycle;
+          consumed = waiting;
+          if (!waiting)
+            pc++;
+        end else if (axi_quiet()) begin
+          waiting = 1'b0;
+          consumed = 1'b0;
+          pc++;
+        end
+      end
+
+      OP_WAIT_BIST: begin
+        if (!waiting) begin
+          waiting = 1'b1;
+          wait_start = cycle;
+        end else if (bist_rises > bist_waits) begin
+          bist_waits++;
+          waiting = 1'b0;
+          consumed = 1'b0;
+          pc++;
+        end
+      end
+
+      OP_DRAIN: begin
+        if (!waiting) begin
+          waiting = 1'b1;
+          wait_start = cycle;
+        end
+        if (pointer == formed && axi_quiet()) begin
+          waiting = 1'b0;
+          consumed = 1'b0;
+          pc++;
+        end else if (cycle - wait_start >= QUIET_CYCLES && cycle - last_delivery >= QUIET_CYCLES) begin
+          for (int index = pointer; index < formed; index++)
+            skip(index);
+          pointer = formed;
+          waiting = 1'b0;
+          wait_start = cycle;
+        end
+      end
+
+      OP_CHECK: begin
+        if (!waiting) begin
+          queue_counter_reads();
+          waiting = 1'b1;
+          wait_start = cycle;
+        end else if (axi_quiet()) begin
+          compare_counters();
+          waiting = 1'b0;
+          consumed = 1'b0;
+          pc++;
+        end
+      end
+
+      OP_MARK: begin
+        mark(int'(argument));
+        consumed = 1'b0;
+        pc++;
+      end
+
+      OP_CORE_RESET: begin
+        rst_n = 1'b0;
+        core_reset_left = int'(argument);
+        lose_windows();
+        consumed = 1'b0;
+        pc++;
+      end
+
+      OP_AXI_RESET: begin
+        axi_reset_request = 1'b1;
+        axi_reset_length = int'(argument);
+        consumed = 1'b0;
+        pc++;
+      end
+
+      OP_END: begin
+        report();
+        finish();
+      end
+
+      default: begin
+        error($sformatf("unknown operation %h at %0d", record, pc));
+        finish();
+      end
+    endcase
+  endtask
+
+  task automatic mark(int code);
+    case (code)
+      MARK_LOAD_START:
+        $display("FIGURE load_start_ns %0d", $rtoi($realtime));
+      MARK_LOAD_END:
+        $display("FIGURE load_end_ns %0d", $rtoi($realtime));
+      MARK_MEASURE_START: begin
+        measure_cycle = cycle;
+        measure_count = delivered_total;
+      end
+      MARK_MEASURE_END: begin
+        $display("FIGURE sustained_packets_per_kcycle %0d",
+                 (delivered_total - measure_count) * 1000 / (cycle - measure_cycle));
+        measured = 1'b1;
+      end
+      MARK_GROUP_BEGIN: begin
+        group_on = 1'b1;
+        group_version = '0;
+      end
+      MARK_GROUP_END:
+        group_on = 1'b0;
+      default:
+        error($sformatf("unknown mark %0d", code));
+    endcase
+  endtask
+
+  // REPORTS
+  task automatic report_latency();
+    int reference [2][$];
+    int worst [4];
+    int round_trip = 0;
+    int lookups;
+    worst = '{default: 0};
+    for (int index = 0; index < formed; index++) begin
+      lookups = int'(expected[index][203:200]);
+      $display("latency window %0d: %0d lookups, %0d cycles", index, lookups, latency[index]);
+      if (expected[index][215:208] == 8'd2)
+        reference[0].push_back(latency[index]);
+      if (expected[index][215:208] == 8'd3)
+        reference[1].push_back(latency[index]);
+      if (expected[index][215:208] != 0 && latency[index] > worst[lookups])
+        worst[lookups] = latency[index];
+    end
+    if (reference[0].size() == 0 || reference[0].size() != reference[1].size()) begin
+      error("the latency run has no matching reference packets");
+      return;
+    end
+
+    // the n-th packet of each class went to the same tile
+    for (int pair = 0; pair < reference[0].size(); pair++)
+      if (reference[1][pair] - reference[0][pair] - 1 > round_trip)
+        round_trip = reference[1][pair] - reference[0][pair] - 1;
+
+    for (int index = 0; index < formed; index++) begin
+      lookups = int'(expected[index][203:200]);
+      if ((lookups == 2 || lookups == 3) && latency[index] > worst[lookups] + 2)
+        error($sformatf("%s took %0d cycles on a quiet link, %0d for a packet at segment 0",
+                        describe(index), latency[index], worst[lookups]));
+    end
+    $display("FIGURE lookup_round_trip_cycles %0d", round_trip);
+  endtask
+
+  task automatic report();
+    if (test_name == "latency")
+      report_latency();
+    if (test_name == "saturate" && !measured)
+      error("the saturate run measured nothing");
+    if (test_name == "mixed")
+      $display("FIGURE mixed_drops %0d", dropped_total);
+    if (test_name == "tablewrite") begin
+      $display("FIGURE table_write_response_cycles %0d", write_time_busy);
+      $display("table writes: %0d under load, slowest %0d cycles; slowest on a quiet block %0d cycles",
+               busy_writes, write_time_busy, write_time_idle);
+      if (busy_writes < 18)
+        error($sformatf("only %0d table writes completed under load", busy_writes));
+      if (write_time_busy > write_time_idle + 16)
+        error($sformatf("a table write under load took %0d cycles, %0d on a quiet block",
+                        write_time_busy, write_time_idle));
+    end
+    if (test_name == "order") begin
+      $display("FIGURE order_dual_retires %0d", dual_retires);
+      $display("FIGURE order_back_to_back_waves %0d", back_to_back);
+      if (dual_retires < 100 || back_to_back < 20)
+        error($sformatf("too few dual retires (%0d) or back-to-back waves (%0d)", dual_retires,
+                        back_to_back));
+    end
+    $display("windows %0d, delivered %0d, dropped %0d, lost in resets %0d, cycles %0d",
+             formed, delivered_total, dropped_total, lost_total, cycle);
+  endtask
+
+  task automatic finish();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // CYCLE LOOP
+  int  start_ticks = 0;
+  bit  running = 1'b0;
+
+  always @(negedge clk) begin
+    bit consumed;
+    version_history[cycle <= CYCLE_LIMIT ? cycle : CYCLE_LIMIT] = version_mask;
+    monitor();
+
+    if (cycle > CYCLE_LIMIT) begin
+      error("watchdog: the run did not finish");
+      finish();
+    end
+
+    // initial resets at their minimum lengths
+    if (!running) begin
+      start_ticks++;
+      if (start_ticks == 3)
+        s_axi_aresetn = 1'b1;
+      if (start_ticks == 8)
+        rst_n = 1'b1;
+      if (start_ticks == 12)
+        monitor_on = 1'b1;
+      if (start_ticks == 16)
+        running = 1'b1;
+    end else begin
+      if (start_ticks < 40) begin
+        start_ticks++;
+        if (start_ticks == 40)
+          test_mode = 1'b0;
+      end
+
+      if (core_reset_left > 0) begin
+        core_reset_left--;
+        if (core_reset_left == 0)
+          rst_n = 1'b1;
+      end
+      core_reset_age = rst_n ? 0 : core_reset_age + 1;
+
+      drive_idle();
+      consumed = 1'b0;
+      while (!consumed)
+        execute(consumed);
+    end
+
+    if (s_axi_aclk)
+      axi_drive();
+    else
+      axi_sample();
+  end
+
+endmodule
