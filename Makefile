@@ -115,7 +115,7 @@ ABSTRACT_FROM ?= 6_dpl
 
 abstract: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_TT.lib $(VIEWS)/$(LEVEL)_FF.lib
 
-$(VIEWS)/$(LEVEL).lef: $(VIEWS)/$(LEVEL)_SS.lib
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_TT.lib $(VIEWS)/$(LEVEL)_FF.lib: $(VIEWS)/$(LEVEL)_SS.lib
 
 $(VIEWS)/$(LEVEL)_%.lib: $(BUILD)/$(ABSTRACT_FROM).odb flow/common/abstract.tcl $(SDC_FUNC)
 	@mkdir -p $(VIEWS) $(LOGS)

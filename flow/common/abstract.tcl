@@ -1,13 +1,21 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
 
-read_db $::env(INPUT).odb
+# The placed block has no clock tree yet, and its bare clock nets would give
+# the views nanoseconds of clock slew. The slow session builds a tree for the
+# views alone, and the other corners read that same database.
+set views $::env(VIEWS)
+file mkdir $views
+set estimate [file join $views clock_estimate.odb]
+if {$corner eq "SS"} {
+  read_db $::env(INPUT).odb
+} else {
+  read_db $estimate
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The timing views leave out the drivers of the ports. A driver on the clock
 # port would add its delay to every arc, and the top times the real drivers.
-set views $::env(VIEWS)
-file mkdir $views
 set sdc_in [open $::env(SDC_FUNC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
@@ -21,9 +29,20 @@ read_constraints $sdc_copy
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# CLOCK TREE ESTIMATE
+if {$corner eq "SS"} {
+  clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+  detailed_placement
+  write_db $estimate
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
 # VIEWS
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   [file join $views $::env(LEVEL)_$corner.lib]
+
 # ABSTRACT
 # The layout is not routed yet, so the abstract reserves M1 to M5 over the
 # core and M6 between the bands. The band blockages themselves are dropped,
