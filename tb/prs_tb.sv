@@ -7,7 +7,6 @@ module prs_tb;
   localparam int SEGMENT_DEPTH = 8192;
   localparam int WINDOW_DEPTH  = 8192;
   localparam int CYCLE_LIMIT   = 40000;
-  localparam int SEARCH_DEPTH  = 128;
   localparam int QUIET_CYCLES  = 200;
   localparam int AXI_TIMEOUT   = 4000;
   localparam int BIST_TIMEOUT  = 12000;
@@ -211,6 +210,7 @@ module prs_tb;
   bit  disabled_epoch = 1'b0;
 
   logic [2:0] version_mask = 3'b001;
+  int         version_count [3];
   logic [2:0] version_history [CYCLE_LIMIT + 1];
   bit         group_on = 1'b0;
   logic [2:0] group_version;
@@ -253,7 +253,7 @@ module prs_tb;
   task automatic deliver(logic [207:0] vector, int port);
     int found = -1;
     logic [2:0] matched;
-    for (int index = pointer; index < formed && index < pointer + SEARCH_DEPTH; index++) begin
+    for (int index = pointer; index < formed; index++) begin
       matched = version_of(index, vector);
       if (matched != 0) begin
         found = index;
@@ -292,6 +292,8 @@ module prs_tb;
     end_count_epoch[vector[206:204] & 3'd3]++;
     latency[found] = cycle - formed_cycle[found];
     last_delivery = cycle;
+    if ($onehot(matched))
+      version_count[$clog2(matched)]++;
 
     if (group_on && expected[found][207:0] != alternates[found][415:208]) begin
       if (group_version == 0)
@@ -892,6 +894,10 @@ module prs_tb;
                busy_writes, write_time_busy, write_time_idle);
       if (busy_writes < 18)
         error($sformatf("only %0d table writes completed under load", busy_writes));
+      $display("table versions seen: %0d old, %0d disabled, %0d new", version_count[0],
+               version_count[1], version_count[2]);
+      if (version_count[0] == 0 || version_count[2] == 0)
+        error("the table changes were not seen in the vectors");
       if (write_time_busy > write_time_idle + 16)
         error($sformatf("a table write under load took %0d cycles, %0d on a quiet block",
                         write_time_busy, write_time_idle));

@@ -291,10 +291,12 @@ class Script:
         self.record(OP_WRITE, flags, address, data, strobe | version << 4)
 
     def read(self, address, mask=0xFFFFFFFF, asynchronous=False, slow=False,
-             any_response=False):
+             any_response=False, expect=None):
         if not asynchronous:
             self.blocking()
         response, data = self.block.read(address)
+        if expect is not None:
+            data = expect
         flags = response
         flags |= FLAG_ASYNC if asynchronous else 0
         flags |= FLAG_SLOW_READY if slow else 0
@@ -926,7 +928,10 @@ def run_bist():
         s.read(model.REG_STATUS, asynchronous=True, mask=0)
         s.write(model.REG_PARSE_CFG, RUN_CONFIG.word(), asynchronous=True)
 
-    traffic(400, hooks={200: start_bist})
+    def while_running(s):
+        s.read(model.REG_STATUS, mask=0x3, asynchronous=True, expect=0x1)
+
+    traffic(400, hooks={200: start_bist, 390: while_running})
     script.block.enabled = False
     script.wait_bist()
     script.drain()
