@@ -55,13 +55,6 @@ module dispatch #(
     end
   end
 
-  logic [7:0] tile_used;
-
-  for (genvar t = 0; t < 8; t++) begin : g_used
-    assign tile_used[t] = |busy[t];
-  end
-
-  assign contexts_busy = |tile_used;
 
   // ROUND-ROBIN PICK
   logic [2:0] next_tile;
@@ -154,6 +147,23 @@ module dispatch #(
           assert (!(clear && !busy[t][c])) else $error("retire of idle context %0d of tile %0d", c, t);
         end
       end
+    end
+  end
+
+  // ANY CONTEXT BUSY
+  // Registered for the long wire to the configuration block. The pick term keeps it high in the
+  // cycle after a load that parse_enable let through, and a release shows one cycle late.
+  logic [7:0] tile_used;
+
+  for (genvar t = 0; t < 8; t++) begin : g_used
+    assign tile_used[t] = |busy[t];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      contexts_busy <= 1'b0;
+    end else begin
+      contexts_busy <= (|tile_used) | send[0];
     end
   end
 
