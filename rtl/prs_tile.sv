@@ -201,22 +201,39 @@ module prs_tile #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(|{load0, load1}) || root_enable)
-    else $error("load strobe while the root clock gate is closed");
+  load_with_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !(|{load0, load1}) || root_enable
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1)))
-    else $error("load strobes name more than one context");
+  credit_with_gate_open: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !req_credit || root_enable
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(|((load0 | load1) & ~idle)))
-    else $error("load into a busy context");
+  load_one_context: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1))
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_n) !res_valid || |(result_target & waiting))
-    else $error("result for a context that waits for none");
+  load_into_idle: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !(|((load0 | load1) & ~idle))
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_n) !ret_valid || |(retire_target & ctx_done))
-    else $error("retire of a context that is not done");
+  result_for_waiting: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !res_valid || |(result_target & waiting)
+  );
 
-  assert property (@(posedge clk) disable iff (!reset_n) credit_count <= 3'd4)
-    else $error("request credit count out of range");
+  retire_of_done: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    !ret_valid || |(retire_target & ctx_done)
+  );
+
+  credit_in_range: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n)
+    credit_count <= 3'd4
+  );
 
 endmodule
