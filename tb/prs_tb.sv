@@ -213,6 +213,8 @@ module prs_tb;
   int         version_count [3];
   logic [2:0] version_history [CYCLE_LIMIT + 1];
   bit         group_on = 1'b0;
+  int         groups_new = 0;
+  int         groups_old = 0;
   logic [2:0] group_version;
 
   int dual_retires = 0;
@@ -402,6 +404,8 @@ module prs_tb;
   int  write_time_idle = 0;
   int  write_time_busy = 0;
   int  busy_writes = 0;
+  int  any_slverr = 0;
+  int  aborted = 0;
 
   function automatic bit transfer_is_write();
     return transfer[127:120] == OP_WRITE || transfer[127:120] == OP_WRITE_READ;
@@ -448,6 +452,7 @@ module prs_tb;
     logic [31:0] data = transfer[95:64];
     int elapsed;
     if (flags & FLAG_ANY_RESPONSE) begin
+      any_slverr += int'(s_axi_bresp == 2'd2);
       if (s_axi_bresp != 2'd0 && s_axi_bresp != 2'd2)
         error($sformatf("write to %h answered %0d", address, s_axi_bresp));
     end else if (s_axi_bresp != flags[1:0]) begin
@@ -493,6 +498,7 @@ module prs_tb;
     end
 
     if (flags & FLAG_ANY_RESPONSE) begin
+      any_slverr += int'(s_axi_rresp == 2'd2);
       if (s_axi_rresp != 2'd0 && s_axi_rresp != 2'd2)
         error($sformatf("read of %h answered %0d", address, s_axi_rresp));
     end else if (s_axi_rresp != response) begin
@@ -615,6 +621,7 @@ module prs_tb;
       axi_reset_left = axi_reset_length;
       if (axi_busy && !(transfer[119:112] & FLAG_MAY_ABORT))
         error($sformatf("AXI reset dropped a transfer to %h", transfer[111:96]));
+      aborted += int'(axi_busy);
       axi_busy = 1'b0;
       s_axi_awvalid = 1'b0;
       s_axi_wvalid = 1'b0;
@@ -838,8 +845,11 @@ module prs_tb;
         group_on = 1'b1;
         group_version = '0;
       end
-      MARK_GROUP_END:
+      MARK_GROUP_END: begin
         group_on = 1'b0;
+        groups_new += int'(group_version == 3'b100);
+        groups_old += int'(group_version == 3'b001);
+      end
       default:
         error($sformatf("unknown mark %0d", code));
     endcase
@@ -901,6 +911,14 @@ module prs_tb;
       if (write_time_busy > write_time_idle + 16)
         error($sformatf("a table write under load took %0d cycles, %0d on a quiet block",
                         write_time_busy, write_time_idle));
+    end
+    if (test_name == "resets") begin
+      $display("transfers cut by resets: %0d answered SLVERR, %0d dropped by an AXI reset", any_slverr,
+               aborted);
+      $display("table writes cut by an AXI reset: %0d landed in every bank, %0d in none", groups_new,
+               groups_old);
+      if (any_slverr == 0 || aborted == 0)
+        error("no transfer was cut by a core reset or an AXI reset");
     end
     if (test_name == "order") begin
       $display("FIGURE order_dual_retires %0d", dual_retires);
