@@ -40,10 +40,12 @@ module dispatch #(
   // BUSY MAP
   logic [C-1:0] busy [8];
   logic [7:0]   tile_free;
+  logic [C-1:0] first_free [8];           // lowest free context, one-hot
   logic [2:0]   lowest_free [8];
 
   for (genvar t = 0; t < 8; t++) begin : g_free
-    assign tile_free[t] = ~&busy[t];
+    assign tile_free[t]  = ~&busy[t];
+    assign first_free[t] = ~busy[t] & (busy[t] + C'(1));
 
     always_comb begin
       lowest_free[t] = '0;
@@ -129,8 +131,7 @@ module dispatch #(
       logic set;
       logic clear;
 
-      assign set   = (send[0] & older_tile[t] & (older_ctx == 3'(c)))
-                   | (send[1] & younger_tile[t] & (younger_ctx == 3'(c)));
+      assign set   = ((send[0] & older_tile[t]) | (send[1] & younger_tile[t])) & first_free[t][c];
       assign clear = ret_valid_all[t] & (ret_ctx_all[3*t +: 3] == 3'(c));
 
       always_ff @(posedge clk) begin
