@@ -24,8 +24,8 @@ shows at the ports, in *Spearfish-PRS interface*. Tests and run records cite the
        every context fills and every later window is dropped. A stale result valid in a
        bank does the same.
      - Every gate's enable is forced on while its domain's reset is asserted. The
-       minimum reset lengths cover the synchronizer, the reset registers to the tiles
-       and two edges through nested gates.
+       minimum reset lengths cover the synchronizer, the reset registers to the tiles,
+       the enable register of the tile's root gate and the first edge through it.
      - sign-off gatesim (random and all-ones starts), four-state reset simulation,
        ``resets`` run
    * - DR-02

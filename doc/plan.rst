@@ -240,8 +240,8 @@ pass, the rule picks the larger.
      - Workload run drops
    * - 4
      - 11,285
-     - pending
-     - pending
+     - 1,084
+     - 148 of 2,240
    * - 5
      - pending
      - pending
@@ -866,49 +866,54 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - Stimulus
      - Checks and figures
    * - ``workload``
-     - 64-byte packets at line rate, three-level headers
+     - 2,240 64-byte packets of three lookups at line rate
      - no drops, every vector checked, and the activity for full-load power
    * - ``saturate``
-     - windows offered beyond what the block can take
+     - 3,000 such packets, two starts in every beat
      - ``FIGURE sustained_packets_per_kcycle``, at least 1,200
    * - ``latency``
-     - lone packets of two and three lookups on a quiet link
+     - lone packets of two and three lookups on a quiet link, from each segment, and
+       segment-3 starts completed after gaps of 1, 2 and 5 beats
      - ``FIGURE lookup_round_trip_cycles``, at most 7
    * - ``quarter``
-     - a quarter of the full-load packet rate
+     - 560 packets at a quarter of line rate
      - activity for quarter-rate power, tiles woken from idle
    * - ``idle``
-     - clock running, no packets, then a burst
-     - activity for idle power, first window after idle kept
+     - 2,000 cycles without packets, then a burst
+     - activity for idle power, first windows after idle kept
    * - ``mixed``
-     - line rate, 1 to 8 lookups per packet
-     - drop count in ``DROP_NO_CONTEXT``, every vector
+     - 1,500 packets of mixed kinds, lengths and depths up to 8 lookups at line rate,
+       with ``rx_valid`` gaps
+     - every vector, ``FIGURE mixed_drops``
    * - ``tablewrite``
-     - table writes under saturating traffic and under eight-lookup headers at line
-       rate
-     - write done within 16 core cycles, each vector against the table version in
-       force, lookup rate
+     - live changes of one entry under saturating traffic of deep headers, then at
+       line rate
+     - vectors of both the old and the new entry, each against the table version in
+       force, ``FIGURE table_write_response_cycles``
    * - ``resets``
-     - each reset alone, both together, at minimum length, from a random start, in
-       each cycle of a transfer between the clocks
-     - outcome of each reset, SLVERR or no response, four banks equal, access in the
-       first cycle after each reset
+     - each reset alone in mid-traffic, a core reset in each cycle of a transfer, an
+       AXI reset in each cycle of a table write, both together, all at minimum length
+     - SLVERR or no response as specified, the four banks equal, the receive bus
+       ignored only in the first cycle, an access right after each reset
    * - ``errors``
-     - runts, extra starts, framing errors, ``rx_valid`` gaps inside packets and after a
-       segment-3 start, offset overrun, lookup limit, bad AXI accesses
+     - runts, extra starts, framing errors, offset overrun, lookup limit, refused AXI
+       accesses
      - drop and error counters, ``end`` codes, SLVERR cases
    * - ``axi``
-     - every register, reads and writes in the same cycle, slow ``bready`` and
-       ``rready``
+     - every register, refused accesses, reads and writes in the same cycle, slow
+       ``bready`` and ``rready``, counters through traffic
      - register map, reset values, write first, ready timing
    * - ``bist``
-     - BIST from ``CTRL`` under traffic and during a table write, and from
-       ``test_mode``
-     - ``DROP_DISABLED``, wait for retire, SLVERR on table writes, fail map, every
-       lookup misses afterwards
+     - BIST from ``test_mode`` at reset, then from ``CTRL`` under traffic, with table
+       writes and register accesses while it waits and runs
+     - ``DROP_DISABLED``, wait for retire, ``STATUS`` while running, SLVERR on table
+       writes, register accesses served, every lookup misses afterwards
    * - ``order``
-     - retires from every pair of columns in one cycle
-     - allocation order on both ports, port 0 older
+     - 2,600 packets of 1 to 8 lookups, so that retires come from every pair of
+       columns in one cycle
+     - allocation order on both ports, port 0 older, ``FIGURE order_dual_retires``
+
+Runs that fail on the current RTL stand in ``tb/pending`` with their figures.
 
 The project's own scripts cover what the sign-off command does not measure.
 
