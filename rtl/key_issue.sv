@@ -4,6 +4,7 @@ module key_issue #(
 ) (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
   input  logic                       req_credit,
   input  logic [CONTEXTS-1:0]        ready,
   input  logic [CONTEXTS-1:0][511:0] window,
@@ -39,6 +40,8 @@ module key_issue #(
   logic [15:0]         field;
   logic                credit_available;
   logic                issue_valid;
+  logic                request_enable;
+  logic                request_clk;
 
   // ROUND-ROBIN PICK
   assign preferred = ready & priority_mask;
@@ -116,7 +119,17 @@ module key_issue #(
   end
 
   // REQUEST REGISTER
-  always_ff @(posedge clk) begin
+  // The key is held between requests so that the long wires to the spine do not toggle.
+  assign request_enable = issue_valid | ~reset_n;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     req_ctx <= result_hit ? result_context : pick_index;
     req_key <= {field, key_state};
   end

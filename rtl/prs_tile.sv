@@ -128,6 +128,7 @@ module prs_tile #(
   ) u_key_issue (
     .clk             (root_clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .req_credit      (req_credit),
     .ready           (ready),
     .window          (window),
@@ -153,6 +154,7 @@ module prs_tile #(
   ) u_result_apply (
     .clk             (root_clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .res_valid       (res_valid),
     .res_ctx         (res_ctx),
     .res_hit         (res_hit),

@@ -4,6 +4,7 @@ module result_apply #(
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     scan_en,
   input  logic                     res_valid,
   input  logic [2:0]               res_ctx,
   input  logic                     res_hit,
@@ -45,6 +46,8 @@ module result_apply #(
   logic [4:0]   current_fill;
   logic         past_window;
 
+  logic         extract_enable;
+  logic         extract_clk;
   logic [575:0] padded_window;
   logic [127:0] extract_pair;
   logic [127:0] pair;
@@ -121,6 +124,18 @@ module result_apply #(
     end else begin
       extract_pending <= result_hit ? result_select : '0;
     end
+  end
+
+  assign extract_enable = result_hit | ~reset_n;
+
+  clock_gate u_extract_gate (
+    .clk         (clk),
+    .enable      (extract_enable),
+    .test_enable (scan_en),
+    .gated_clk   (extract_clk)
+  );
+
+  always_ff @(posedge extract_clk) begin
     pair <= extract_pair;
     lane <= extract_start[2:0];
     pair_length <= length;
