@@ -206,11 +206,11 @@ module prs_tb;
   int  dropped_epoch = 0;
   int  formed_epoch = 0;
   int  lookups_epoch = 0;
-  int  end_count_epoch [4];
+  int  end_count_epoch [4] = '{default: 0};
   bit  disabled_epoch = 1'b0;
 
   logic [2:0] version_mask = 3'b001;
-  int         version_count [3];
+  int         version_count [3] = '{default: 0};
   logic [2:0] version_history [CYCLE_LIMIT + 1];
   bit         group_on = 1'b0;
   int         groups_new = 0;
