@@ -348,13 +348,17 @@ module prs_tb;
     if (!monitor_on)
       return;
 
-    if (!hv0_valid && hv0_data != '0)
+    if ($isunknown({hv0_valid, hv1_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready,
+                    s_axi_rvalid, mbist_done, mbist_fail}))
+      error("a control output is unknown");
+
+    if (!hv0_valid && hv0_data !== '0)
       error($sformatf("hv0_data is %h while hv0_valid is low (rst_n %b)", hv0_data, rst_n));
-    if (!hv1_valid && hv1_data != '0)
+    if (!hv1_valid && hv1_data !== '0)
       error($sformatf("hv1_data is %h while hv1_valid is low (rst_n %b)", hv1_data, rst_n));
     if (hv1_valid && !hv0_valid)
       error("hv1_valid without hv0_valid");
-    if (scan_out != '0)
+    if (scan_out !== '0)
       error("scan_out is not zero in functional use");
 
     if (hv0_valid)
