@@ -97,6 +97,7 @@ module result_apply #(
   end
 
   // PARSE RULES
+  // Only a parse that goes on keeps its new offset, which is then at most 62.
   assign next_offset = advanced_offset[5:0];
   assign past_window = advanced_offset > 7'd62;
   assign continue_parse = result_hit & ~final_state & ~limit_reached & ~past_window;
@@ -114,7 +115,7 @@ module result_apply #(
   end
 
   // EXTRACT STAGE ONE
-  // Take the two 8-byte words that hold the first extracted byte; words past the window are zero.
+  // Take the two 8-byte words that hold the first extracted byte. Words past the window read as zero.
   assign padded_window = {64'd0, selected_window};
   assign extract_pair = extract_start[6] ? 128'd0 : padded_window[{1'b0, extract_start[5:3], 6'd0} +: 128];
 

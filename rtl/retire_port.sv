@@ -22,7 +22,7 @@ module retire_port #(
     end
   end
 
-  // The record is zero unless a context retires, so the register clears itself.
+  // The register clears itself because the record is zero unless a context retires.
   always_comb begin
     record = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
