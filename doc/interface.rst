@@ -149,8 +149,9 @@ A window is parsed in a context. It starts with ``state = START_STATE``,
 ``offset = START_OFFSET``, no lookups and an empty vector.
 
 1. If ``offset > 62`` the parse ends with ``end = 2``.
-2. Otherwise the key is ``{state, window[offset], window[offset+1]}``: key byte 0 is
-   the state, key byte 1 the window byte at the offset and key byte 2 the next one.
+2. Otherwise a 24-bit key is formed. Key byte 0 (bits ``[7:0]``) is the state, key
+   byte 1 (bits ``[15:8]``) is window byte ``offset`` and key byte 2 (bits ``[23:16]``)
+   is window byte ``offset + 1``.
 3. The lookup returns a hit and an action word, or a miss. Either counts as a lookup.
 4. On a miss the parse ends with ``end = 1``. The state is left as it was.
 5. On a hit, ``length`` bytes starting at window byte ``offset + extract_offset`` are
