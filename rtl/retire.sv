@@ -251,12 +251,22 @@ module retire #(
     .gated_clk   (out1_clk)
   );
 
+  // The data registers reset with the valid registers, because a vector in flight when the
+  // core reset begins must not stay on the ports.
   always_ff @(posedge out0_clk) begin
-    hv0_data <= leave[0] ? lane[3][0] : '0;
+    if (!rst_n) begin
+      hv0_data <= '0;
+    end else begin
+      hv0_data <= leave[0] ? lane[3][0] : '0;
+    end
   end
 
   always_ff @(posedge out1_clk) begin
-    hv1_data <= leave[1] ? lane[3][1] : '0;
+    if (!rst_n) begin
+      hv1_data <= '0;
+    end else begin
+      hv1_data <= leave[1] ? lane[3][1] : '0;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -72,26 +72,6 @@ module rx_ingress (
   assign runt      = ranked & eop;
   assign start     = ranked & ~eop;
 
-  // FRAMING
-  logic       packet_open;
-  logic [4:0] open_chain;
-  logic [3:0] framing_error;
-
-  assign open_chain[0] = packet_open;
-
-  for (genvar i = 0; i < 4; i++) begin : g_frame
-    assign framing_error[i] = sop[i] ? open_chain[i] : (eop[i] & ~open_chain[i]);
-    assign open_chain[i+1]  = ~eop[i] & (sop[i] | open_chain[i]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      packet_open <= 1'b0;
-    end else if (beat) begin
-      packet_open <= open_chain[4];
-    end
-  end
-
   // HELD SEGMENT 3
   logic         held_pending;
   logic         held_clk;
@@ -119,6 +99,40 @@ module rx_ingress (
     held_data <= pin_data[1023:768];
   end
 
+  // OPENING STARTS
+  // Only two windows leave per cycle. A held window with two new starts drops the younger start,
+  // which is counted as an extra start.
+  logic [2:1] overflow;
+  logic [3:0] opening;
+
+  assign overflow[1] = complete & start[0] & start[1];
+  assign overflow[2] = complete & start[2] & (start[0] | start[1]);
+  assign opening     = start & ~{1'b0, overflow, 1'b0};
+
+  // FRAMING
+  // A dropped start (runt, extra or overflow) takes its own end flag with it and leaves the
+  // framing state alone.
+  logic       packet_open;
+  logic [4:0] open_chain;
+  logic [3:0] lone_end;
+  logic [3:0] framing_error;
+
+  assign open_chain[0] = packet_open;
+  assign lone_end      = eop & ~sop;
+
+  for (genvar i = 0; i < 4; i++) begin : g_frame
+    assign framing_error[i] = opening[i] ? open_chain[i] : (lone_end[i] & ~open_chain[i]);
+    assign open_chain[i+1]  = opening[i] | (open_chain[i] & ~lone_end[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (beat) begin
+      packet_open <= open_chain[4];
+    end
+  end
+
   // WINDOW CUT
   logic [511:0] segment0_window;
   logic [511:0] segment1_window;
@@ -127,7 +141,6 @@ module rx_ingress (
   logic [511:0] first_window;
   logic [511:0] second_window;
   logic         two_starts;
-  logic         overflow;
 
   assign segment0_window = pin_data[511:0];
   assign segment1_window = pin_data[767:256];
@@ -137,10 +150,6 @@ module rx_ingress (
   assign first_window  = start[0] ? segment0_window : (start[1] ? segment1_window : segment2_window);
   assign second_window = (start[0] & start[1]) ? segment1_window : segment2_window;
   assign two_starts    = (start[0] & start[1]) | (start[0] & start[2]) | (start[1] & start[2]);
-
-  // Only two windows leave per cycle. A held window with two new starts drops the youngest start,
-  // which is counted as an extra start.
-  assign overflow = complete & two_starts;
 
   assign cut_valid[0] = complete | start[0] | start[1] | start[2];
   assign cut_valid[1] = complete ? (start[0] | start[1] | start[2]) : two_starts;
@@ -181,7 +190,7 @@ module rx_ingress (
     end else begin
       ev_rx_starts        <= 3'(sop[0]) + 3'(sop[1]) + 3'(sop[2]) + 3'(sop[3]);
       ev_drop_runt        <= 3'(runt[0]) + 3'(runt[1]) + 3'(runt[2]) + 3'(runt[3]);
-      ev_drop_extra_start <= 3'(extra[2]) + 3'(extra[3]) + 3'(overflow);
+      ev_drop_extra_start <= 3'(extra[2]) + 3'(extra[3]) + 3'(overflow[1]) + 3'(overflow[2]);
       ev_err_framing      <= 3'(framing_error[0]) + 3'(framing_error[1]) + 3'(framing_error[2])
                              + 3'(framing_error[3]);
     end
