@@ -1,6 +1,7 @@
 {
  "top": "prs_tile",
  "files": [
+  "rtl/prs_pkg.sv",
   "rtl/clock_gate.sv",
   "rtl/win_capture.sv",
   "rtl/tile_context.sv",

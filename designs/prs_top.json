@@ -1,6 +1,7 @@
 {
  "top": "prs_top",
  "files": [
+  "rtl/prs_pkg.sv",
   "rtl/clock_gate.sv",
   "rtl/sync_cell.sv",
   "rtl/reset_sync.sv",

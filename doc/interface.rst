@@ -40,7 +40,9 @@ A core reset alone clears every context, queue, window, lane, counter and the BI
 controller, and sets the registers in the core domain to their reset values
 (``parse_enable`` is cleared). Packets in flight are lost and no header vector leaves
 for them. The SRAM contents are kept. The receive bus is ignored while the core is in
-reset and during the first cycle after it. While the AXI side sees the core in reset,
+reset. After ``rst_n`` rises, the beats sampled at the first three rising edges of
+``clk`` at which ``rst_n`` is high are ignored, and the beat at the fourth such edge is
+the first one taken (two synchronizer stages and one registered reset). While the AXI side sees the core in reset,
 ``s_axi_awready`` and ``s_axi_arready`` are low, and a transfer that was already
 accepted is answered with SLVERR. A table write that was answered SLVERR may or may
 not have reached the tables.

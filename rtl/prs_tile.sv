@@ -1,6 +1,6 @@
 // Hardened parser tile with CONTEXTS parse contexts sharing one lookup port.
 module prs_tile #(
-  parameter int CONTEXTS = 4
+  parameter int CONTEXTS = prs_pkg::CONTEXTS
 ) (
   input  logic                clk,
   input  logic                rst_n,

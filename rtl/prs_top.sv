@@ -1,7 +1,5 @@
 // Spearfish-PRS header parser: ingress, eight parser tiles, lookup banks and configuration.
-module prs_top #(
-  parameter int CONTEXTS = 4
-) (
+module prs_top (
   // CLOCKS AND RESETS
   input  logic          clk,
   input  logic          rst_n,
@@ -50,7 +48,7 @@ module prs_top #(
   output logic [11:0]   scan_out
 );
 
-  localparam int C = CONTEXTS;
+  localparam int C = prs_pkg::CONTEXTS;
 
   // CORE RESET
   logic       core_rst_n;
@@ -213,9 +211,7 @@ module prs_top #(
       assign tile_scan_in = tile_scan_out[t-1];
     end
 
-    prs_tile #(
-      .CONTEXTS (C)
-    ) u_tile (
+    prs_tile u_tile (
       .clk              (clk),
       .rst_n            (tile_rst_n[t]),
       .scan_en          (scan_en),
