@@ -131,8 +131,16 @@ set logic_gap $::env(BANK_LOGIC_GAP)
 set back_gap $::env(BANK_BACK_GAP)
 set bank_low [expr {$column_pitch}]
 set bank_high [expr {2 * $column_pitch + $tile_width}]
-set bank_pitch [expr {($bank_high - $bank_low) / 4.0}]
 set spine_middle [expr {($spine_low + $spine_high) / 2.0}]
+
+# Banks are spread evenly over the two columns, or butt at the logic gap
+# where the columns are too narrow for that.
+set bank_width [expr {2 * $logic_gap + $back_gap}]
+foreach master_name {fakeram7_256x32 fakeram7_256x32 fakeram7_256x32 fakeram_32x46} {
+    set bank_width [expr {$bank_width + [um [[[ord::get_db] findMaster $master_name] getWidth]]}]
+}
+set bank_pitch [expr {max(($bank_high - $bank_low) / 4.0, $bank_width + $logic_gap)}]
+set bank_start [expr {($bank_low + $bank_high) / 2.0 - 2.0 * $bank_pitch}]
 
 dict for {bank members} $banks {
     set matches [lsort -index 1 [lsearch -all -inline -index 0 $members fakeram7_256x32]]
@@ -146,8 +154,7 @@ dict for {bank members} $banks {
         set master [[ord::get_db] findMaster [lindex $member 0]]
         lappend widths [um [$master getWidth]]
     }
-    set bank_width [expr {[tcl::mathop::+ {*}$widths] + 2 * $logic_gap + $back_gap}]
-    set x [expr {$bank_low + ($bank + 0.5) * $bank_pitch - $bank_width / 2.0}]
+    set x [expr {$bank_start + ($bank + 0.5) * $bank_pitch - $bank_width / 2.0}]
     foreach member $order width $widths orient {MY R0 MY R0} gap [list $logic_gap $back_gap $logic_gap 0] {
         set master [[ord::get_db] findMaster [lindex $member 0]]
         set height [um [$master getHeight]]

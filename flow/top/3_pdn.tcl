@@ -7,24 +7,27 @@ set block [ord::get_db_block]
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP STRAPS
-# VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j),
-# so each rail has an M9 and an M8 strap under every bump column and row.
+# Each rail has an M9 and an M8 strap under every column and row of its bumps.
+source [file join [file dirname [info script]] bumps.tcl]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set bump_pitch $::env(BUMP_PITCH)
 set bump_strap $::env(BUMP_STRAP_WIDTH)
-set bump_offset [expr {$bump_pitch / 2.0}]
 set bump_spacing [expr {$bump_pitch / 2.0 - $bump_strap}]
+set origin_x [bump_origin [expr {[$die dx] / double($dbu)}] $bump_pitch]
+set origin_y [bump_origin [expr {[$die dy] / double($dbu)}] $bump_pitch]
 
+# M8 is limited to 2 um, so the M9 straps under the bumps are the wide ones.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $bump_strap -pitch $bump_pitch \
-    -spacing $bump_spacing -offset $bump_offset -starts_with POWER
+set m9_width $::env(BUMP_M9_WIDTH)
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2.0 - $m9_width}] -offset $origin_x -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $bump_strap -pitch $bump_pitch \
-    -spacing $bump_spacing -offset $bump_offset -starts_with POWER
+    -spacing $bump_spacing -offset $origin_y -starts_with POWER
 
 # BANK STRAPS
-# The SRAM banks draw a third of the top's current from the middle of the spine,
-# so M9 over the bank columns and M8 over the SRAM row get a strap of each rail
-# between the bump straps.
-set dbu [$block getDbUnitsPerMicron]
+# The SRAM banks draw their current from the middle of the spine, so M9 over the
+# bank columns and M8 over the SRAM row get straps between the bump straps.
 set sram_low 1e9
 set sram_high -1e9
 set sram_bottom 1e9
@@ -37,20 +40,30 @@ foreach inst [$block getInsts] {
     set sram_bottom [expr {min($sram_bottom, [$box yMin] / double($dbu))}]
     set sram_top [expr {max($sram_top, [$box yMax] / double($dbu))}]
 }
+
+# On M9, extra straps sit halfway between the bump straps, at origin + pitch/4
+# + k * pitch/2, VDD for even k and VSS for odd k.
 set half [expr {$bump_pitch / 2.0}]
 set quarter [expr {$bump_pitch / 4.0}]
-set first_x [expr {ceil(($sram_low - $quarter) / $half) * $half + $quarter}]
-set column_count [expr {int(floor(($sram_high - $first_x) / $half)) + 1}]
-set first_y [expr {ceil(($sram_bottom - $quarter) / $half) * $half + $quarter}]
-set row_count [expr {int(floor(($sram_top - $first_y) / $half)) + 1}]
-set column_sets [expr {($column_count + 1) / 2}]
-set row_sets [expr {($row_count + 1) / 2}]
-set first_x_net [expr {int(round(($first_x - $quarter) / $half)) % 2 ? "POWER" : "GROUND"}]
-set first_y_net [expr {int(round(($first_y - $quarter) / $half)) % 2 ? "POWER" : "GROUND"}]
+set first [expr {ceil(($sram_low - $origin_x - $quarter) / $half)}]
+set last [expr {floor(($sram_high - $origin_x - $quarter) / $half)}]
 add_pdn_stripe -grid core -layer M9 -width $bump_strap -pitch $bump_pitch \
-    -spacing $bump_spacing -offset $first_x -starts_with $first_x_net -number_of_straps $column_sets
-add_pdn_stripe -grid core -layer M8 -width $bump_strap -pitch $bump_pitch \
-    -spacing $bump_spacing -offset $first_y -starts_with $first_y_net -number_of_straps $row_sets
+    -spacing $bump_spacing -offset [expr {$origin_x + $quarter + $first * $half}] \
+    -starts_with [expr {int($first) % 2 ? "GROUND" : "POWER"}] \
+    -number_of_straps [expr {int($last - $first) / 2 + 1}]
+
+# On M8, the SRAM row gets a strap every eighth of a pitch, four of the eight
+# of each rail, so that even the short action SRAM lies under both rails. Places
+# are counted in eighths from a VDD bump strap, and the bump straps take 0 and 4.
+set eighth [expr {$bump_pitch / 8.0}]
+foreach {net place} {VSS 1 VDD 2 VSS 3 VDD 5 VSS 6 VDD 7} {
+    set start [expr {$origin_y + $place * $eighth}]
+    set first [expr {ceil(($sram_bottom - $start) / $bump_pitch)}]
+    set last [expr {floor(($sram_top - $start) / $bump_pitch)}]
+    if {$last < $first} continue
+    add_pdn_stripe -grid core -layer M8 -width $bump_strap -pitch $bump_pitch -nets $net \
+        -offset [expr {$start + $first * $bump_pitch}] -number_of_straps [expr {int($last - $first) + 1}]
+}
 
 # CELL GRID
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -77,8 +90,8 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_32x46} -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 1.06 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -pitch 4.0 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.387 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -pitch 2.0 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

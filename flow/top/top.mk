@@ -27,32 +27,33 @@ MACRO_HALO ?= 1
 
 # POWER GRID
 BUMP_PITCH ?= 50
-BUMP_STRAP_WIDTH ?= 1.6
-M7_PITCH ?= 10.8
+BUMP_STRAP_WIDTH ?= 2.0
+BUMP_M9_WIDTH ?= 6.0
+M7_PITCH ?= 5.4
 
 # PLACEMENT
 PLACE_DENSITY ?= 0.50
 
 export TILE_CHANNEL SPINE_HEIGHT BANK_LOGIC_GAP BANK_BACK_GAP MACRO_HALO
-export BUMP_PITCH BUMP_STRAP_WIDTH M7_PITCH PLACE_DENSITY
+export BUMP_PITCH BUMP_STRAP_WIDTH BUMP_M9_WIDTH M7_PITCH PLACE_DENSITY
 
 # IR ESTIMATE
 # Static drop on the placed top, fed at the bumps, with the SRAMs read every
 # cycle and every tile at its full-load power.
 IR_SCALE ?= 1.25
-IR_BUMP_SIZE ?= 0
+IR_BUMP_SIZE ?= 10
 SRAM_256X32_MW ?= 5.0
 SRAM_32X46_MW ?= 2.0
-TILE_MW ?= 40
-CELL_ACTIVITY ?= 0.15
+TILE_INSTANCES ?= 24000
+CELL_ACTIVITY ?= 0.2
 IR_INPUT ?= $(BUILD)/6_dpl
 
-export IR_SCALE IR_BUMP_SIZE SRAM_256X32_MW SRAM_32X46_MW TILE_MW CELL_ACTIVITY
+export IR_SCALE IR_BUMP_SIZE SRAM_256X32_MW SRAM_32X46_MW TILE_INSTANCES CELL_ACTIVITY BUMP_PITCH
 
 .PHONY: ir
 ir: $(BUILD)/ir/ir.rpt
 
-$(BUILD)/ir/ir.rpt: $(IR_INPUT).odb scripts/ir_estimate.tcl scripts/ir_map.py
+$(BUILD)/ir/ir.rpt: $(IR_INPUT).odb scripts/ir_estimate.tcl scripts/ir_map.py flow/top/bumps.tcl
 	@mkdir -p $(BUILD)/ir $(LOGS)
 	@echo "IR estimate of $(LEVEL)"
 	@INPUT=$(IR_INPUT) OUTPUT=$(BUILD)/ir/ir CORNER=TT \

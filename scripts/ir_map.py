@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+import csv
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+SCALE = 2.0  # pixels per um
+GAP = 10
+
+
+def read_pins(path, nominal):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    x = np.array([float(row["X location"]) for row in rows])
+    y = np.array([float(row["Y location"]) for row in rows])
+    drop = np.abs(np.array([float(row["Voltage"]) for row in rows]) - nominal)
+    return x, y, drop
+
+
+def read_outline(path):
+    die, macros = None, []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.strip().split(",")
+            if fields[0] == "die":
+                die = (float(fields[1]), float(fields[2]))
+            else:
+                macros.append(tuple(float(value) for value in fields[1:5]))
+    return die, macros
+
+
+def colour(fraction):
+    # Blue, cyan, green, yellow, red
+    stops = np.array([[0, 0, 255], [0, 200, 255], [0, 200, 0], [255, 230, 0], [230, 0, 0]], float)
+    position = np.clip(fraction, 0.0, 1.0) * (len(stops) - 1)
+    low = np.floor(position).astype(int).clip(0, len(stops) - 2)
+    weight = (position - low)[..., None]
+    return (stops[low] * (1 - weight) + stops[low + 1] * weight).astype(np.uint8)
+
+
+# One rail: each supply pin as a dot from blue (no drop) to red (worst drop of
+# both rails), macros outlined in grey
+def panel(die, macros, pins, worst):
+    width, height = int(die[0] * SCALE) + 1, int(die[1] * SCALE) + 1
+    image = np.zeros((height, width, 3), np.uint8)
+    x, y, drop = pins
+    order = np.argsort(drop)
+    columns = (x[order] * SCALE).astype(int).clip(0, width - 1)
+    rows = (height - 1 - y[order] * SCALE).astype(int).clip(0, height - 1)
+    tints = colour(drop[order] / worst)
+    for dx in (-1, 0, 1):
+        for dy in (-1, 0, 1):
+            image[(rows + dy).clip(0, height - 1), (columns + dx).clip(0, width - 1)] = tints
+    grey = np.array([160, 160, 160], np.uint8)
+    for x1, y1, x2, y2 in macros:
+        c1, c2 = int(x1 * SCALE), min(int(x2 * SCALE), width - 1)
+        r1, r2 = height - 1 - min(int(y2 * SCALE), height - 1), height - 1 - int(y1 * SCALE)
+        image[r1, c1:c2 + 1] = grey
+        image[r2, c1:c2 + 1] = grey
+        image[r1:r2 + 1, c1] = grey
+        image[r1:r2 + 1, c2] = grey
+    return image
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header)
+                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: ir_map.py PREFIX OUT.png (reads PREFIX.VDD.csv, PREFIX.VSS.csv and PREFIX.macros.csv)")
+    prefix, out = sys.argv[1], sys.argv[2]
+    die, macros = read_outline(prefix + ".macros.csv")
+    rails = [read_pins(prefix + ".VDD.csv", 0.7), read_pins(prefix + ".VSS.csv", 0.0)]
+    worst = max(rail[2].max() for rail in rails)
+    panels = [panel(die, macros, rail, worst) for rail in rails]
+    spacer = np.full((GAP, panels[0].shape[1], 3), 255, np.uint8)
+    write_png(out, np.vstack([panels[0], spacer, panels[1]]))
+    print(f"{out}: worst drop {worst * 1e3:.2f} mV, red at that value")
+
+
+if __name__ == "__main__":
+    main()
