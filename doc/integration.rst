@@ -52,8 +52,8 @@ Either reset may be asserted alone. A core reset clears the parser but keeps the
 contents. An AXI reset alone leaves parsing running. The first AXI access may start in
 the first AXI cycle after either reset ends. After an AXI reset the slave holds back the
 core request for 12 AXI cycles, so the first transfer is answered no earlier than that.
-The core reset ends two ``clk`` edges after ``rst_n`` rises, and the receive bus is
-ignored until one cycle after that. ``rst_n`` must be released with ``test_mode`` low in
+After ``rst_n`` rises, the beats at the first three ``clk`` edges are ignored and the
+fourth is the first taken. ``rst_n`` must be released with ``test_mode`` low in
 functional use, because ``test_mode`` high at release starts BIST.
 
 Port timing
@@ -143,16 +143,19 @@ Power
    * - Supply
      - one VDD and one VSS, no power domains
    * - Bumps
-     - VDD and VSS each at 50 um pitch over the whole block, VDD at
-       (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the block's
-       lower left corner, 32 VDD and 28 VSS
+     - VDD and VSS each on a 50 um array over the whole block, VSS half a pitch off
+       VDD in x and y, the combined array centred on the block, 40 VDD and 32 VSS
+       (first VDD bump at 8.06, 3.95 um from the lower left corner)
    * - Static IR drop
      - at most 3% per rail at 1.25 times full-load power, of which the block takes
        2.4% at full load (top 2.0%, each tile 0.4%)
    * - SRAM power at full load, for IR
      - 68 mW (12 x 5 mW and 4 x 2 mW, all read every cycle)
-   * - Standard-cell power at full load
-     - pending the first power run on the routed netlist
+   * - Total power at full load
+     - about 212 mW (estimate, vectorless, with the tiles taken at 24,000 instances
+       each), pending the power run on the routed netlist
+   * - Static drop of the top at full load
+     - 1.78% on VDD and 1.83% on VSS (estimate on the placed top)
    * - Idle and quarter-rate power
      - at most 15% and 40% of full load
 
@@ -164,7 +167,7 @@ site and none at the edges only.
 Scan and BIST
 -------------
 
-.. list-table:: Scan chains, as stitched after global placement
+.. list-table:: Scan chains, as stitched at four contexts (the tile chains grow with five)
    :header-rows: 1
 
    * - Chains

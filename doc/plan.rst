@@ -31,7 +31,7 @@ is built and checked.
    * - Lookup round trip
      - at most 7 cycles without contention, planned 5
    * - Contexts per tile (``CONTEXTS``)
-     - planned 4, accepted 4 to 5
+     - 5, chosen at the first synthesis (accepted 4 to 5)
    * - Size, planned
      - about 24,000 placed instances per tile and 17,000 in the top's own logic,
        209,000 in all, plus 16 SRAMs
@@ -231,7 +231,7 @@ workload run at line rate drops nothing, we take the one whose tile comes neares
 that the first synthesis puts the tile at under half of 24,000 cells, so if both values
 pass, the rule picks the larger.
 
-.. list-table:: Choice of CONTEXTS (entered from the first synthesis and saturate run)
+.. list-table:: Choice of CONTEXTS
    :header-rows: 1
 
    * - ``CONTEXTS``
@@ -244,8 +244,14 @@ pass, the rule picks the larger.
      - 148 of 2,240
    * - 5
      - pending
-     - pending
-     - pending
+     - 1,270
+     - none
+
+Four contexts miss on both runs, as DR-05 foresaw, and five pass, so we use 5. It is
+set once in ``prs_pkg``, so the top instantiates the hardened tile without a parameter
+override. With five contexts the banks are the bound, and the saturate run reaches 95%
+of their 1.33 packets per cycle. The tile outline below was sized from the synthesis
+at four contexts.
 
 Contexts retire in allocation order, so a long parse at the head holds every younger
 context. At line rate a packet that loops to 8 lookups holds the head about 30 extra
@@ -436,7 +442,7 @@ Gates sit at three levels, and the top's data registers are gated as well.
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
 
-.. list-table:: Gated-flop share, counted on the synthesized netlists (DR-07)
+.. list-table:: Gated-flop share, counted on the synthesized netlists at four contexts (DR-07)
    :header-rows: 1
 
    * - Level
@@ -473,7 +479,7 @@ stitched by location after the first global placement. ``SDFHx1`` has only an in
 output, so the chains invert from flop to flop. The reset synchronizer's flops are not
 on a chain. ``scan_en`` reaches the test enable of every clock gate.
 
-.. list-table:: Scan chains, as stitched after global placement
+.. list-table:: Scan chains, as stitched after global placement at four contexts
    :header-rows: 1
 
    * - Top chain
@@ -519,7 +525,7 @@ AXI and test ports leave on its east edge.
    * - Tile
      - 5:3, 90.288 x 54.0 um, core margin 1.08 um
    * - Tile pins
-     - 1,345 for ``CONTEXTS = 4``, all on the spine edge, on M3 and M5
+     - 1,348 for ``CONTEXTS = 5``, all on the spine edge, on M3 and M5
    * - Channels between tiles
      - 9.99 um (at most 12)
    * - Spine
@@ -544,8 +550,8 @@ because the window byte muxes are bound by wiring, not by cells.
 Tile pins
 ~~~~~~~~~
 
-The tile has 1,345 pins for ``CONTEXTS = 4`` (1,024 of them for the two windows and
-208 for ``hv_data``), and 1,348 for 5. They all sit on the south edge of the tile in
+The tile has 1,348 pins for ``CONTEXTS = 5`` (1,024 of them for the two windows and
+208 for ``hv_data``), and had 1,345 for 4. They all sit on the south edge of the tile in
 R0, on the vertical layers M3 and M5. Slots are every third M3 track and every second
 M5 track, inside the core margin and clear of the M5 supply straps and of the clock
 pin.
@@ -570,7 +576,7 @@ pin.
      -
      - 1,611
 
-The 1,344 signal pins fill 83% of the slots and are spread evenly over them, so every
+The 1,347 signal pins fill 84% of the slots and are spread evenly over them, so every
 pin keeps free tracks beside it for the top's wires. From west to east in R0 come the
 lookup request and result, control and retire, both windows interleaved bit by bit,
 the header vector and scan. The clock pin sits at the middle of the edge on M5.
@@ -632,12 +638,13 @@ um) and half of the M6 tracks over it (about 8 per um), the spine needs
 for the bank logic, the crossbar and congestion. Global routing on the placed top
 confirms it.
 
-The banks are spread over the middle two tile columns, where the longest tile-to-bank
+The banks are spread along the middle of the spine, where the longest tile-to-bank
 distance is about two tile widths. Packed, 68 mW of SRAM in one 100 um square would
-overload the bumps above it (DR-06). With the 90.288 um tile those two columns span
-190.6 um, while four banks of 49.2 um need 196.6 um. The bank row must therefore reach
-about 3 um into the outer columns, or the logic columns must narrow to about 6.5 um.
-The top floorplan has not yet been rebuilt with this tile.
+overload the bumps above it (DR-06). With the 90.288 um tile the middle two columns
+span 190.6 um, while four banks of 49.2 um need 196.6 um, so the banks cannot be spread
+within them. They are placed side by side with 8 um between banks, which takes the
+row over 220.6 um (x from 85.3 to 305.9 um), about 15 um into each outer column. The
+SRAMs stand from y = 82.9 to 124.9 um, centred on the spine.
 
 Channels of 9.99 um (185 sites) carry no signals, since every tile pin faces the spine.
 Their rows and taps are removed, so no cell is placed there, and they carry the top's
@@ -700,12 +707,18 @@ Grid
 ~~~~
 
 The tile's grid has M1 and M2 rails, M5 straps at 5.4 um, and an M6 strap pair between
-each two bands, which carries its supply pins. The top has 1.6 um M8 and M9 straps
-under the bumps, a second strap of each rail over the banks, M7 straps at 10.8 um that
-drop to the tiles' M6 pins, and a finer M5, M6 and M7 mesh over the SRAMs, whose supply
-pins are on M4. VDD bumps sit at (25 + 50i, 25 + 50j) um and VSS bumps at
-(50 + 50i, 50 + 50j) um, 32 VDD and 28 VSS over the block. The sign-off IR run is fed at
-the bump sites, never over all straps.
+each two bands, which carries its supply pins.
+
+The top's grid is built from the bumps down. VDD and VSS bumps each sit on a 50 um
+array, VSS half a pitch off VDD in x and y, and the combined array is centred on the
+block. That gives 40 VDD and 32 VSS bumps over the 391.1 x 207.9 um block. Each rail
+has a 6 um M9 strap under every bump column and a 2 um M8 strap under every bump row.
+Over the banks, M9 gets a strap of each rail halfway between the bump straps, and the
+SRAM row gets M8 straps every 6.25 um, so that even the short action SRAM lies under
+both rails. Below that are M7 straps at 5.4 um, which also drop to the tiles' M6 pins,
+M6 straps at 5.4 um, M5 straps at 2.7 um, and a finer M5, M6 and M7 mesh over the
+SRAMs, whose supply pins are on M4. The sign-off IR run is fed at the bump sites, never
+over all straps.
 
 IR budget
 ~~~~~~~~~
@@ -729,8 +742,33 @@ full-load workload. The drops of the two levels add, so we share the 2.4% out.
      - 2.4%
      - 16.8 mV
 
-The banks are the hot spot, so the top's drop is first estimated on the placed
-floorplan with the SRAM power below.
+The banks are the hot spot, so the top's drop was first estimated on the placed
+floorplan, fed at the bump sites, with every SRAM read in every cycle, each tile at the
+top's power per instance for 24,000 instances, and a vectorless activity of 0.2.
+
+.. list-table:: Static drop of the placed top (estimate)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells of the top, at TT
+     - 22.5 mW
+   * - SRAMs
+     - 68.0 mW
+   * - Tiles
+     - 121.9 mW
+   * - Total at full load
+     - 212.4 mW
+   * - VDD worst drop at full load
+     - 12.5 mV (1.78%)
+   * - VSS worst drop at full load
+     - 12.8 mV (1.83%)
+
+The first grid dropped 5.6% on VDD and 14% on VSS. The centred bump array, the wide M9
+straps, the bank straps and M7 at 5.4 um brought that to 2.2% and 2.6%. The worst
+points were then single high-drive cells between the SRAMs, fed over the M2 rails from
+M5 straps 2.7 um away, and halving the M5 pitch brought both rails under the top's
+2.0%. The tiles' own drop has not been estimated yet.
 
 SRAM power for IR
 ~~~~~~~~~~~~~~~~~
