@@ -71,7 +71,7 @@ shows at the ports, in *Spearfish-PRS interface*. Tests and run records cite the
        packet, and at the 7-cycle limit four contexts fall under line rate.
      - The loop is held at 5 cycles. ``CONTEXTS`` is chosen at the first synthesis as
        the value in 4 to 5 nearest 24,000 cells per tile among those that sustain 1,200
-       packets per kcycle and drop nothing at line rate.
+       packets per kcycle and drop nothing at line rate. Only 5 passes, and 5 is used.
      - ``saturate`` and ``workload`` runs on the RTL, recorded with the first cell
        count, ``latency`` run, sign-off goals
    * - DR-06
