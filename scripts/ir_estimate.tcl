@@ -95,17 +95,20 @@ set worst {}
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $::env(OUTPUT).$net.vsrc \
         -voltage_file $::env(OUTPUT).$net.csv -error_file $::env(OUTPUT).$net.errors
-    set drop 0.0
-    set place ""
+    set nominal [expr {$net eq "VDD" ? $volts : 0.0}]
+    foreach kind {cells srams tiles} { dict set worst $net $kind {0.0 ""} }
     set file [open $::env(OUTPUT).$net.csv]
     gets $file
     while {[gets $file line] >= 0} {
         set fields [split $line ,]
-        set value [expr {abs([lindex $fields end] - ($net eq "VDD" ? $volts : 0.0))}]
-        if {$value > $drop} { set drop $value; set place [lrange $fields 0 end-1] }
+        set drop [expr {abs([lindex $fields end] - $nominal)}]
+        set master [[[$block findInst [lindex $fields 0]] getMaster] getName]
+        set kind [expr {$master eq "prs_tile" ? "tiles" : ([string match fakeram* $master] ? "srams" : "cells")}]
+        if {$drop > [lindex [dict get $worst $net $kind] 0]} {
+            dict set worst $net $kind [list $drop [lindex $fields 0]]
+        }
     }
     close $file
-    dict set worst $net [list $drop $place]
 }
 
 # REPORT
@@ -118,9 +121,15 @@ puts $out [format "%-40s %.1f mW (%s instances each)" "Tile power" [expr {$tile_
 puts $out [format "%-40s %.1f mW" "Total at full load" [expr {($cell_watts + $sram_total + $tile_total) * 1e3}]]
 puts $out [format "%-40s %s um, %s um wide, %.2f V" "Bump pitch per rail" $pitch $size $volts]
 foreach net {VDD VSS} {
-    lassign [dict get $worst $net] drop place
-    puts $out [format "%-40s %.2f mV (%.2f%%) at %s" "$net worst drop at full load" \
-        [expr {$drop * 1e3}] [expr {100.0 * $drop / $volts}] $place]
+    set drop 0.0
+    foreach kind {cells srams tiles} {
+        lassign [dict get $worst $net $kind] kind_drop where
+        set drop [expr {max($drop, $kind_drop)}]
+        puts $out [format "%-40s %.2f mV (%.2f%%) at %s" "$net worst drop, $kind" \
+            [expr {$kind_drop * 1e3}] [expr {100.0 * $kind_drop / $volts}] $where]
+    }
+    puts $out [format "%-40s %.2f mV (%.2f%%)" "$net worst drop at full load" \
+        [expr {$drop * 1e3}] [expr {100.0 * $drop / $volts}]]
     puts $out [format "%-40s %.2f mV (%.2f%%)" "$net worst drop at $scale x full load" \
         [expr {$scale * $drop * 1e3}] [expr {100.0 * $scale * $drop / $volts}]]
 }

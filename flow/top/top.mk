@@ -14,7 +14,8 @@ BLACKBOXES := prs_tile
 
 $(BUILD)/1_synth.stamp: $(TILE_VIEWS)/prs_tile_SS.lib
 $(BUILD)/2_floorplan.stamp: $(TILE_VIEWS)/prs_tile.lef
-$(BUILD)/4_scan.stamp $(BUILD)/5_gpl.stamp: $(wildcard flow/top/scan_*.tcl)
+$(BUILD)/3_pdn.stamp: flow/top/bumps.tcl
+$(BUILD)/5_gpl.stamp $(BUILD)/6_dpl.stamp: flow/top/scan_stitch.tcl flow/top/scan_check.tcl
 
 # FLOORPLAN
 # Channels between tiles, spine height and the gaps inside a bank are derived
