@@ -9,8 +9,10 @@ estimate_parasitics -placement
 # the buffer trees of high-fanout nets such as scan_en.
 buffer_ports
 repair_design
-repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
-repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+foreach flavor {R L SL} {
+  repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$flavor/L
+  repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$flavor/H
+}
 
 # LEGALIZATION AND TIMING REPAIR
 detailed_placement
