@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-# Parasitics are estimated from the platform's layer values.
 read_db $::env(INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] constraints.tcl]
