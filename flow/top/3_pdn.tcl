@@ -90,8 +90,8 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram_32x46} -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.387 -pitch 1.35 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -pitch 2.0 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch $::env(SRAM_M6_PITCH) -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -pitch $::env(SRAM_M7_PITCH) -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
