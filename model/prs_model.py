@@ -40,6 +40,9 @@ COUNTERS = {
 RESP_OKAY = 0
 RESP_SLVERR = 2
 
+# A third start in one beat is dropped and, like a runt, opens no packet.
+EXTRA_START_OPENS_PACKET = False
+
 
 # ACTIONS AND ENTRIES
 
@@ -275,12 +278,14 @@ class Ingress:
                 starts += 1
                 if starts > 2:
                     self.counters.add("DROP_EXTRA_START")
-                    continue
-                if eop >> index & 1:
-                    self.counters.add("DROP_RUNT")
+                    self.open = self.open or EXTRA_START_OPENS_PACKET
                     continue
                 if self.open:
                     self.counters.add("ERR_FRAMING")
+                    self.open = False
+                if eop >> index & 1:
+                    self.counters.add("DROP_RUNT")
+                    continue
                 self.open = True
                 if index < 3:
                     windows.append(segments[index] + segments[index + 1])

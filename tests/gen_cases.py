@@ -65,6 +65,9 @@ E_ARP = 1
 E_UDP = 5
 E_TCP = 6
 E_MPLS = 8
+E_PATTERN_FIRST = 9
+E_PATTERN_SECOND = 10
+E_PATTERN_LAST = 11
 E_OVERRUN = 12
 E_WRAP = 13
 E_VXLAN = 17
@@ -82,9 +85,11 @@ S_IPV4 = 2
 S_UDP = 3
 S_MPLS = 5
 S_TAIL = 9
+S_PATTERN = 0x50
 
 TTL = 0x40
 VXLAN_PORT = 4789
+PATTERN_KEY = (0xC3, 0x3C)
 
 VXLAN_OLD = Action(next_state=4, shift=14, extract_offset=6, length=8, final=True)
 VXLAN_NEW = Action(next_state=0x44, shift=0, extract_offset=14, length=8, final=True)
@@ -106,6 +111,9 @@ def parse_graph():
         E_SCTP_SHADOW: Entry((S_IPV4, 0x40, 0x84), (0xFF, 0xF0, 0xFF), Action(99, 0, 0, 1, True)),
         E_EDGE: exact(0x20, 0xEE, 0xFF, Action(0x21, 1, 0, 4, True)),
         E_MASKED_STATE: Entry((0x10, 0x22, 0x33), (0xFC, 0xFF, 0xFF), Action(0x30, 2, 0, 8, True)),
+        E_PATTERN_FIRST: exact(S_PATTERN, *PATTERN_KEY, Action(S_PATTERN + 1, 8, 0, 8)),
+        E_PATTERN_SECOND: exact(S_PATTERN + 1, *PATTERN_KEY, Action(S_PATTERN + 2, 8, 0, 8)),
+        E_PATTERN_LAST: exact(S_PATTERN + 2, *PATTERN_KEY, Action(S_PATTERN + 3, 8, 0, 8, True)),
         E_MPLS_MORE: exact(S_MPLS, 0x00, TTL, Action(S_MPLS, 4, 2, 4)),
         E_MPLS_BOTTOM: exact(S_MPLS, 0x01, TTL, Action(7, 4, 2, 4, True)),
     }
@@ -203,6 +211,14 @@ def tail(serial, length=64):
 
 def ipv6(serial, length=64):
     return pad(ethernet(0x86DD, serial) + bytes([0x60, 0, 0, 0, 0, 0x20, 0x11, 0x40]), length)
+
+
+def pattern(serial, offset, length=64):
+    """Random bytes, with the key of each of three lookups at offset, offset + 8 and offset + 16."""
+    body = bytearray(random.Random(serial).randbytes(length))
+    for key_offset in (offset, offset + 8, offset + 16):
+        body[key_offset:key_offset + 2] = bytes(PATTERN_KEY)
+    return bytes(body)
 
 
 def segments_of(packet):
@@ -768,6 +784,13 @@ def run_errors():
     first, second = segments_of(tcp(next_serial()))
     beat(0xB, 0x5, [noise(), first, second, noise()])
     framing_counters()
+    first, second = segments_of(tcp(next_serial()))
+    beat(0xD, 0x6, [first, second, noise(), noise()])
+    framing_counters()
+    beat(0xE, 0x6, [noise(), noise(), noise(), noise()])
+    framing_counters()
+    beat(0x7, 0x3, [noise(), noise(), noise(), noise()])
+    framing_counters()
     a = segments_of(udp_vxlan(next_serial()))
     b = segments_of(tcp(next_serial()))
     beat(0x5, 0x8, [a[0], a[1], b[0], b[1]])
@@ -965,6 +988,19 @@ def run_order():
     script = Script("order")
     script.setup(DEEP_CONFIG)
     rng = random.Random(12)
+
+    # random bytes in every window position of every context
+    serial = 100000
+    for offset, limit in ((0, 4), (24, 4), (40, 4), (0, 2)):
+        script.write(model.REG_PARSE_CFG, ParseConfig(S_PATTERN, offset, limit).word())
+        stream = Stream(script)
+        for _ in range(160):
+            stream.add(pattern(serial, offset), skip=rng.choice([0, 0, 1]))
+            serial += 1
+        play(script, stream.beats(), rate=0.5)
+        script.drain()
+    script.write(model.REG_PARSE_CFG, DEEP_CONFIG.word())
+
     stream = Stream(script)
     for serial in range(1, 2600):
         stream.add(order_packet(rng, serial), skip=rng.choice([0, 0, 0, 2]))

@@ -92,3 +92,7 @@ def test_receive_bus_windows_and_counters():
     ingress.beat(0x0, 0x3, segments[0:4])
     ingress.beat(0x5, 0x8, segments[0:4])
     assert counters["ERR_FRAMING"] == 2
+
+    ingress.beat(0x1, 0x0, segments[0:4])
+    assert ingress.beat(0x1, 0x1, segments[0:4]) == []
+    assert (counters["ERR_FRAMING"], counters["DROP_RUNT"], ingress.open) == (3, 2, False)
