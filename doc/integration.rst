@@ -113,11 +113,11 @@ Floorplan
    * - Item
      - Figure
    * - Block outline
-     - 391.1 x 207.9 um
+     - 422.2 x 217.6 um
    * - Tiles
-     - eight, 90.288 x 54.0 um each, two rows of four facing a central spine
+     - eight, 98.064 x 58.86 um each, two rows of four facing a central spine
    * - Spine
-     - 391.1 x 99.9 um, holding the top's logic and the 16 SRAMs
+     - 422.2 x 99.9 um, holding the top's logic and the 16 SRAMs
    * - West edge of the spine
      - ``clk``, ``rst_n`` and the receive bus, 1,035 pins on M4 and M6
    * - East edge of the spine
@@ -144,18 +144,18 @@ Power
      - one VDD and one VSS, no power domains
    * - Bumps
      - VDD and VSS each on a 50 um array over the whole block, VSS half a pitch off
-       VDD in x and y, the combined array centred on the block, 40 VDD and 32 VSS
-       (first VDD bump at 8.06, 3.95 um from the lower left corner)
+       VDD in x and y, the combined array centred on the block, 45 VDD and 32 VSS
+       (first VDD bump at 11.11, 8.81 um from the lower left corner)
    * - Static IR drop
      - at most 3% per rail at 1.25 times full-load power, of which the block takes
        2.4% at full load (top 2.0%, each tile 0.4%)
    * - SRAM power at full load, for IR
      - 68 mW (12 x 5 mW and 4 x 2 mW, all read every cycle)
    * - Total power at full load
-     - about 212 mW (estimate, vectorless, with the tiles taken at 24,000 instances
+     - about 184 mW (estimate, vectorless, with the tiles taken at 24,000 instances
        each), pending the power run on the routed netlist
    * - Static drop of the top at full load
-     - 1.78% on VDD and 1.83% on VSS (estimate on the placed top)
+     - 1.57% on VDD and 1.79% on VSS (estimate on the placed top)
    * - Idle and quarter-rate power
      - at most 15% and 40% of full load
 
@@ -167,7 +167,7 @@ site and none at the edges only.
 Scan and BIST
 -------------
 
-.. list-table:: Scan chains, as stitched at four contexts (the tile chains grow with five)
+.. list-table:: Scan chains, as stitched after global placement
    :header-rows: 1
 
    * - Chains
@@ -175,10 +175,10 @@ Scan and BIST
      - Length
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``, through the eight tiles in turn
      - ``clk``
-     - 3,376
+     - 4,112 to 4,120
    * - ``scan_in[10:8]`` to ``scan_out[10:8]``, the top's core flops
      - ``clk``
-     - 2,908
+     - 2,943
    * - ``scan_in[11]`` to ``scan_out[11]``, the AXI slave
      - ``s_axi_aclk``
      - 90

@@ -35,8 +35,10 @@ is built and checked.
    * - Size, planned
      - about 24,000 placed instances per tile and 17,000 in the top's own logic,
        209,000 in all, plus 16 SRAMs
-   * - Size, first synthesis (``CONTEXTS = 4``)
-     - 11,285 cells per tile and 25,991 in the top's own logic, plus 16 SRAMs
+   * - Size, synthesis (``CONTEXTS = 5``)
+     - 13,085 cells per tile and 25,851 in the top's own logic, plus 16 SRAMs
+   * - Size, detailed placement
+     - 15,984 per tile and 67,488 in the top, taps included, 195,360 in all
 
 Data flow
 ---------
@@ -243,15 +245,14 @@ pass, the rule picks the larger.
      - 1,084
      - 148 of 2,240
    * - 5
-     - pending
+     - 13,085
      - 1,270
      - none
 
 Four contexts miss on both runs, as DR-05 foresaw, and five pass, so we use 5. It is
 set once in ``prs_pkg``, so the top instantiates the hardened tile without a parameter
 override. With five contexts the banks are the bound, and the saturate run reaches 95%
-of their 1.33 packets per cycle. The tile outline below was sized from the synthesis
-at four contexts.
+of their 1.33 packets per cycle.
 
 Contexts retire in allocation order, so a long parse at the head holds every younger
 context. At line rate a packet that loops to 8 lookups holds the head about 30 extra
@@ -442,7 +443,7 @@ Gates sit at three levels, and the top's data registers are gated as well.
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
 
-.. list-table:: Gated-flop share, counted on the synthesized netlists at four contexts (DR-07)
+.. list-table:: Gated-flop share, counted on the synthesized netlists (DR-07)
    :header-rows: 1
 
    * - Level
@@ -450,24 +451,24 @@ the clock early, so its enable comes straight from a register placed beside it.
      - Behind a gate
      - Share
    * - Tile, each
-     - 3,376
-     - 3,374
+     - 4,116
+     - 4,114
      - 99.9%
    * - Tiles, 8
-     - 27,008
-     - 26,992
+     - 32,928
+     - 32,912
      - 99.9%
    * - Top
-     - 8,816
-     - 7,227
-     - 82.0%
+     - 8,921
+     - 7,275
+     - 81.5%
    * - Total
-     - 35,824
-     - 34,219
-     - 95.5%
+     - 41,849
+     - 40,187
+     - 96.0%
 
 The two free flops in each tile are its reset register and its root gate enable. The
-1,589 free flops of the top are the receive pin registers, the control state and the
+1,646 free flops of the top are the receive pin registers, the control state and the
 reset synchronizer. Without the top's data gates the share would be about 80%, under
 the 90% target. The project's own count on the final netlists is the judge.
 
@@ -479,7 +480,7 @@ stitched by location after the first global placement. ``SDFHx1`` has only an in
 output, so the chains invert from flop to flop. The reset synchronizer's flops are not
 on a chain. ``scan_en`` reaches the test enable of every clock gate.
 
-.. list-table:: Scan chains, as stitched after global placement at four contexts
+.. list-table:: Scan chains, as stitched after global placement
    :header-rows: 1
 
    * - Top chain
@@ -488,18 +489,18 @@ on a chain. ``scan_en`` reaches the test enable of every clock gate.
      - Length
    * - 0 to 7
      - ``core_clk``
-     - chain ``i`` of each tile in turn, 422 flops per tile
-     - 3,376
+     - chain ``i`` of each tile in turn, 514 or 515 flops per tile
+     - 4,112 to 4,120
    * - 8 to 10
      - ``core_clk``
      - the top's core flops
-     - 2,908
+     - 2,943
    * - 11
      - ``axi_clk``
      - the AXI slave
      - 90
 
-At 10 ns a full load of the longest chain takes 33.8 us.
+At 10 ns a full load of the longest chain takes 41.2 us.
 
 Memory BIST (``mbist``) runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. It
@@ -523,29 +524,31 @@ AXI and test ports leave on its east edge.
    * - Item
      - Figure
    * - Tile
-     - 5:3, 90.288 x 54.0 um, core margin 1.08 um
+     - 5:3, 98.064 x 58.86 um, core margin 1.08 um
    * - Tile pins
      - 1,348 for ``CONTEXTS = 5``, all on the spine edge, on M3 and M5
    * - Channels between tiles
      - 9.99 um (at most 12)
    * - Spine
-     - 391.1 x 99.9 um
+     - 422.2 x 99.9 um
    * - Block
-     - 391.1 x 207.9 um
+     - 422.2 x 217.6 um
 
 Tile size
 ~~~~~~~~~
 
-The first synthesis of the tile gives 11,285 cells and 3,376 flops in 1,800.6 um².
-Scan flops (``SDFHx1``, 0.365 um² in place of 0.292), taps, the clock tree and repair
-buffers add to that. We size the core for about a third more, 2,376 um² of cells after
-routing, which at 52% needs 4,569 um². A 5:3 outline with a 1.08 um core margin gives
-90.288 x 54.0 um, with a core of 88.128 x 51.84 um (192 rows). The width is a multiple
-of 0.432 um, so that sites and the M3 and M5 pin tracks repeat from copy to copy.
+Synthesis of the tile with five contexts gives 13,085 cells and 4,116 flops in
+2,145.9 um². Detailed placement adds about a quarter (scan flops, port buffers, taps
+and repair) and holds 15,246 cells and 738 taps in 2,658.2 um². The clock tree and
+routing repair add about 6% more, so we size the core for 2,822 um² of cells at 52%,
+5,427 um². A 5:3 outline with a 1.08 um core margin gives 98.064 x 58.86 um, with a
+core of 95.904 x 56.7 um (210 rows). The width is a multiple of 0.432 um, so that sites
+and the M3 and M5 pin tracks repeat from copy to copy. Detailed placement sits at 48.9%
+of that core.
 
-Detailed placement already holds 13,212 cells and 675 taps in 2,231.4 um², 48.8% of
-the core, and the clock tree and routing repair bring it near 52%. 52% is low for ASAP7
-because the window byte muxes are bound by wiring, not by cells.
+52% is low for ASAP7 because the window byte muxes are bound by wiring, not by cells.
+The planned 24,000 instances per tile is half again the placed count, so the outline
+follows the synthesis rather than the planned figure.
 
 Tile pins
 ~~~~~~~~~
@@ -566,17 +569,17 @@ pin.
    * - M3
      - 0.036 um
      - 0.108 um
-     - 807
+     - 879
    * - M5
      - 0.048 um
      - 0.096 um
-     - 804
+     - 875
    * - Total
      -
      -
-     - 1,611
+     - 1,754
 
-The 1,347 signal pins fill 84% of the slots and are spread evenly over them, so every
+The 1,347 signal pins fill 77% of the slots and are spread evenly over them, so every
 pin keeps free tracks beside it for the top's wires. From west to east in R0 come the
 lookup request and result, control and retire, both windows interleaved bit by bit,
 the header vector and scan. The clock pin sits at the middle of the edge on M5.
@@ -621,8 +624,8 @@ busiest cut is at the middle of the spine.
 
    * - Bus
      - Wires
-   * - Window bits not carried over the tiles (1,024 less 2 x 281)
-     - 462
+   * - Window bits not carried over the tiles (1,024 less 2 x 306)
+     - 412
    * - Retire lanes, 2 x 209
      - 418
    * - Requests and results of the tiles on the far side of their banks, 4 x 58
@@ -630,26 +633,25 @@ busiest cut is at the middle of the spine.
    * - Table-write and configuration buses
      - about 80
    * - Total
-     - about 1,190
+     - about 1,140
 
 Giving long buses half of the M4 and M6 tracks beside the SRAM row (about 18 wires per
 um) and half of the M6 tracks over it (about 8 per um), the spine needs
-42 + (1,190 - 328) / 18.2 = 89 um. We take 99.9 um (370 rows), which leaves about 10%
+42 + (1,140 - 328) / 18.2 = 87 um. We take 99.9 um (370 rows), which leaves about 13%
 for the bank logic, the crossbar and congestion. Global routing on the placed top
 confirms it.
 
 The banks are spread along the middle of the spine, where the longest tile-to-bank
 distance is about two tile widths. Packed, 68 mW of SRAM in one 100 um square would
-overload the bumps above it (DR-06). With the 90.288 um tile the middle two columns
-span 190.6 um, while four banks of 49.2 um need 196.6 um, so the banks cannot be spread
-within them. They are placed side by side with 8 um between banks, which takes the
-row over 220.6 um (x from 85.3 to 305.9 um), about 15 um into each outer column. The
-SRAMs stand from y = 82.9 to 124.9 um, centred on the spine.
+overload the bumps above it (DR-06). Four banks of 49.2 um with 8 um between them need
+220.6 um, while the middle two columns span 206.1 um, so the row reaches about 7 um
+into each outer column (x from 100.8 to 321.4 um). The SRAMs stand from y = 87.8 to
+129.8 um, centred on the spine.
 
 Channels of 9.99 um (185 sites) carry no signals, since every tile pin faces the spine.
 Their rows and taps are removed, so no cell is placed there, and they carry the top's
-supply straps. The block is 3 x 100.278 + 90.288 = 391.1 um wide and
-2 x 54.0 + 99.9 = 207.9 um tall.
+supply straps. The block is 3 x 108.054 + 98.064 = 422.2 um wide and
+2 x 58.86 + 99.9 = 217.6 um tall.
 
 The receive registers sit at the west end beside their pins. The retire lanes, the
 ``hv`` registers, the AXI slave, the counters and the BIST controller sit toward the
@@ -674,8 +676,8 @@ Layers
        bumps, a finer M5 to M7 mesh over the SRAMs
 
 The free third of the tile's M6 is eight bands parallel to the spine edge, at a pitch
-of 6.75 um and 2.25 um wide, with half bands at the two long edges so that a mirrored
-tile keeps the same bands. That is 281 tracks of 0.064 um in each tile, 562 over both
+of 7.36 um and 2.45 um wide, with half bands at the two long edges so that a mirrored
+tile keeps the same bands. That is 306 tracks of 0.064 um in each tile, 612 over both
 rows. The window buses run east on M4 and M6 in the spine and in these bands, and taps
 drop to the tile pins on M5 and M7.
 
@@ -711,7 +713,7 @@ each two bands, which carries its supply pins.
 
 The top's grid is built from the bumps down. VDD and VSS bumps each sit on a 50 um
 array, VSS half a pitch off VDD in x and y, and the combined array is centred on the
-block. That gives 40 VDD and 32 VSS bumps over the 391.1 x 207.9 um block. Each rail
+block. That gives 45 VDD and 32 VSS bumps over the 422.2 x 217.6 um block. Each rail
 has a 6 um M9 strap under every bump column and a 2 um M8 strap under every bump row.
 Over the banks, M9 gets a strap of each rail halfway between the bump straps, and the
 SRAM row gets M8 straps every 6.25 um, so that even the short action SRAM lies under
@@ -750,19 +752,24 @@ top's power per instance for 24,000 instances, and a vectorless activity of 0.2.
    :header-rows: 1
 
    * - Item
-     - Figure
-   * - Standard cells of the top, at TT
-     - 22.5 mW
-   * - SRAMs
-     - 68.0 mW
-   * - Tiles
-     - 121.9 mW
-   * - Total at full load
-     - 212.4 mW
-   * - VDD worst drop at full load
-     - 12.5 mV (1.78%)
-   * - VSS worst drop at full load
-     - 12.8 mV (1.83%)
+     - VDD
+     - VSS
+   * - Worst drop at full load
+     - 11.0 mV (1.57%)
+     - 12.5 mV (1.79%)
+   * - Worst among the top's cells
+     - 1.57%
+     - 1.55%
+   * - Worst at an SRAM
+     - 1.33%
+     - 1.79%
+   * - Worst at a tile's supply pins
+     - 0.80%
+     - 1.46%
+
+The estimate takes 28.0 mW for the top's cells, 68.0 mW for the SRAMs and 87.5 mW for
+the tiles, 183.5 mW at full load. A tile's own drop adds to the drop at its pins, so
+the worst tile stands at 1.46% plus its own, against 2.4% in all.
 
 The first grid dropped 5.6% on VDD and 14% on VSS. The centred bump array, the wide M9
 straps, the bank straps and M7 at 5.4 um brought that to 2.2% and 2.6%. The worst
