@@ -126,7 +126,7 @@ Floorplan
    * - North and south edges
      - no signal pins
    * - Routing layers
-     - M1 to M7 for signals, M8 and M9 for power only
+     - M2 to M7 for signals, M8 and M9 for power only
 
 The receive bus should arrive from a MAC placed west of the block and the header
 vectors should leave toward the match-action pipeline to the east, because the budgets
@@ -160,9 +160,8 @@ Power
      - at most 15% and 40% of full load
 
 Full load is 64-byte packets at line rate with three-level headers. All eight tiles
-switch together at line rate, so the load steps with the traffic. The bumps must be
-placed over the whole outline, since the IR figures assume feed points at every bump
-site and none at the edges only.
+switch together at line rate, so the load steps with the traffic. The IR figures assume
+a feed at every bump site above, and none at the block's edges.
 
 Scan and BIST
 -------------
@@ -186,8 +185,9 @@ Scan and BIST
 Scan is full, with muxed-D flops. In shift, both clocks run at 10 ns and ``scan_en``
 is 1, which also opens every clock gate. The scan flops have only an inverted output,
 so the data inverts along each chain, and pattern tools must take the chain contents
-from the final netlist. ``scan_out`` is 0 in functional use. The reset synchronizer's
-flops are not on a chain.
+from the final netlist. Each ``scan_out`` is driven by the last flop of its chain, so
+it follows that flop in functional use too. The reset synchronizer's flops are not on a
+chain.
 
 Memory BIST covers all 16 SRAMs with a March C- test. It is started by writing
 ``bist_start`` in ``CTRL`` or by releasing ``rst_n`` with ``test_mode`` high. It takes

@@ -384,8 +384,8 @@ because the clocks are related.
 After an AXI reset the core may still be finishing the write it took, and its late
 acknowledge must not be taken for the answer to a new transfer. The slave therefore
 raises no request for 12 AXI cycles after the reset, which covers the 16 core cycles of
-the longest table write. A transfer can still be accepted in the first
-AXI cycle after the reset. It is answered after that hold.
+the longest table write. A transfer can still be accepted in the first AXI cycle after
+the reset, and it is answered after that hold.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -422,6 +422,10 @@ Six edges are needed. Eight cycles leave two in hand, so a repeater stage can be
 to the reset path after placement, and the two edges by which the synchronizer delays
 the release are further margin.
 
+On release, the ingress takes the synchronized reset through one more register, so the
+beats at the first three edges after ``rst_n`` rises are ignored and the fourth is the
+first taken.
+
 ``s_axi_aresetn`` is synchronous, so the first ``axi_clk`` edge at which it is low
 resets the slave's control flops, and the slave's two gates open with it. One cycle is
 enough, and the second is in hand.
@@ -434,7 +438,9 @@ Gates sit at three levels, and the top's data registers are gated as well.
 * **Tile.** One gate at the tile's clock root, enabled by ``wake``, a busy context or a
   pending retire. The tile asserts that no load strobe arrives while this gate is
   closed (DR-08).
-* **Context.** One gate for each context's window and vector registers.
+* **Context.** One gate for each context's window and vector registers. The tile's
+  request register and extract stage have gates of their own, so the key wires to the
+  spine hold still between requests.
 * **Bank.** One gate for each bank's pipeline and SRAM clocks.
 * **Top data.** The held segment and window registers on valid, the repeaters, each
   retire-lane stage and the ``hv`` registers on lane valid, each request-queue entry on
