@@ -203,19 +203,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# PINS
-source [file join [file dirname [info script]] settings.tcl]
-
-set west_pins [get_ports {rx_* clk rst_n}]
-set east_pins [get_ports {hv* s_axi_* test_mode scan_* mbist_*}]
-set spine_range "[expr {$spine_low + 2}]-[expr {$spine_high - 2}]"
-set_io_pin_constraint -pin_names $west_pins -region left:$spine_range
-set_io_pin_constraint -pin_names $east_pins -region right:$spine_range
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
-    -exclude top:* -exclude bottom:* \
-    -exclude left:0-$spine_low -exclude left:$spine_high-$block_height \
-    -exclude right:0-$spine_low -exclude right:$spine_high-$block_height
-
 # REPORT
 set listing [open $::env(OUTPUT).macros w]
 puts $listing [format "block %.3f x %.3f um, spine height %.3f um (y %.3f to %.3f)" \
