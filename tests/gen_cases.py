@@ -690,7 +690,7 @@ def run_resets():
     script.core_reset()
     script.idle(8)
     script.read(model.REG_CTRL, asynchronous=True)
-    lone_packets(4)
+    lone_packets(RX_IGNORED_AFTER_RESET + 3)
     script.idle(16)
     script.drain()
     script.check()
@@ -709,7 +709,7 @@ def run_resets():
         script.core_reset()
         script.idle(8)
         access_after_reset(script)
-        lone_packets(2)
+        lone_packets(RX_IGNORED_AFTER_RESET + 1)
         script.drain()
         traffic(8, rate=None)
         script.drain()
@@ -942,11 +942,11 @@ def run_bist():
         play(script, beats, rate=rate, hooks=hooks)
 
     def start_bist(s):
-        s.write(model.REG_CTRL, 2, asynchronous=True)
+        s.write(model.REG_CTRL, 3, asynchronous=True)
         s.write(model.action_address(E_UDP), 0x123, asynchronous=True)
         s.read(model.REG_CTRL, asynchronous=True)
         s.read(model.REG_PARSE_CFG, asynchronous=True)
-        s.write(model.REG_CTRL, 2, asynchronous=True)
+        s.write(model.REG_CTRL, 3, asynchronous=True)
         s.write(model.match_address(0, 7), 0x1, asynchronous=True)
         s.read(model.REG_STATUS, asynchronous=True, mask=0)
         s.write(model.REG_PARSE_CFG, RUN_CONFIG.word(), asynchronous=True)
@@ -989,15 +989,15 @@ def run_order():
     script.setup(DEEP_CONFIG)
     rng = random.Random(12)
 
-    # random bytes in every window position of every context
+    # random bytes in every window position of every context, at a rate that fills them all
     serial = 100000
     for offset, limit in ((0, 4), (24, 4), (40, 4), (0, 2)):
         script.write(model.REG_PARSE_CFG, ParseConfig(S_PATTERN, offset, limit).word())
         stream = Stream(script)
-        for _ in range(160):
+        for _ in range(200):
             stream.add(pattern(serial, offset), skip=rng.choice([0, 0, 1]))
             serial += 1
-        play(script, stream.beats(), rate=0.5)
+        play(script, stream.beats())
         script.drain()
     script.write(model.REG_PARSE_CFG, DEEP_CONFIG.word())
 
