@@ -704,9 +704,11 @@ Block pins
        ``scan_out``, ``mbist_done``, ``mbist_fail``
      - 562
 
-The pins sit on M4 and M6 along the spine's edges, 2 um in from the spine's corners.
-That is 95.9 um of edge with 1,997 M4 and 1,498 M6 tracks, so the receive bus takes 30%
-of the tracks on the west edge.
+The pins sit on M4 and M6 along the spine's edges, 2 um in from the spine's corners,
+and are placed after the power grid so that no pin lands under an M6 supply strap.
+That is 95.9 um of edge with 1,997 M4 and 1,498 M6 tracks, and the straps cover about
+an eighth of the M6 tracks, so the receive bus takes 31% of the free tracks on the west
+edge.
 
 Power
 -----
