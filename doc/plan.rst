@@ -58,8 +58,9 @@ both sides.
    returns from the tiles. A window that finds no free context is dropped and counted.
    The tile's ``wake`` is raised one cycle ahead of its load.
 3. **Window broadcast**. Both windows go out on two 512-bit buses to all eight tiles,
-   with one load strobe per context. A repeater stage at the middle of the spine is
-   allowed. The load strobes and ``wake`` pass the same repeater stages as the data.
+   with one load strobe per context. The two eastern tile columns take them through
+   one repeater stage at the middle of the spine, and their load strobes and ``wake``
+   pass the same stage as the data.
 4. **Parse** (in each tile). A loaded context forms a 24-bit key from its state and
    the 16-bit field at its offset, issues a lookup, and on each result extracts up to
    8 bytes into its vector, moves its offset and takes the next state. When the parse
