@@ -99,7 +99,7 @@ foreach entry [lsort -integer -index 0 $tiles] {
     set row [expr {$index / 4}]
     set column [expr {$index % 4}]
     set x [expr {$column * $column_pitch}]
-    set west [expr {$column < 2}]
+    set west [expr {$column < 2 && $::env(MIRROR_WEST_TILES)}]
     if {$row == 0} {
         set y [expr {$block_height - $tile_height}]
         set orient [expr {$west ? "MY" : "R0"}]
@@ -162,6 +162,20 @@ dict for {bank members} $banks {
         place_macro -macro_name [lindex $member 1] -location [list [snap $x $site_width] $y] -orientation $orient
         [$block findInst [lindex $member 1]] setPlacementStatus FIRM
         set x [expr {$x + $width + $gap}]
+    }
+}
+
+# TILE PIN EDGES
+# Rows along the spine's edges are removed over a band, so that the top's wires
+# reach the dense tile pins on M3 and M5 without weaving between cells.
+set band [expr {round($::env(TILE_EDGE_BAND) * $dbu)}]
+set edge_low [expr {round($spine_low * $dbu)}]
+set edge_high [expr {round($spine_high * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMin] >= $edge_low && [$box yMax] <= $edge_low + $band) ||
+        ([$box yMin] >= $edge_high - $band && [$box yMax] <= $edge_high)} {
+        odb::dbRow_destroy $row
     }
 }
 

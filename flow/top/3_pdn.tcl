@@ -97,7 +97,22 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}
 
+# The tiles leave part of their M6 free for the top's buses, and the cell grid's
+# M5 and M6 straps would otherwise run through it and meet the tile grid's vias.
+# Blockages over the tiles keep them out while the grid is built.
+set tile_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "prs_tile"} continue
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+        lappend tile_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 pdngen
+foreach blockage $tile_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
