@@ -596,8 +596,9 @@ Orientation
 
 North tiles are placed R0 and south tiles MX, so every pin edge faces the spine. Tiles
 in the west half are also flipped about the vertical axis, so that their lookup group
-faces the banks in the middle. A mirrored tile is shifted by a few tracks so that its
-M5 pins land on the top's tracks.
+faces the banks in the middle. The M3 and M5 track grids have no common mirror axis,
+so a mirrored tile is shifted by a few tracks to put its M5 pins on the top's tracks,
+and its M3 pins then sit 6 nm off track, which the router still reaches.
 
 .. list-table::
    :header-rows: 1
@@ -727,8 +728,10 @@ has a 6 um M9 strap under every bump column and a 2 um M8 strap under every bump
 Over the banks, M9 gets a strap of each rail halfway between the bump straps, and the
 SRAM row gets M8 straps every 6.25 um, so that even the short action SRAM lies under
 both rails. Below that are M7 straps at 5.4 um, which also drop to the tiles' M6 pins,
-M6 straps at 5.4 um, M5 straps at 2.7 um, and a finer M5, M6 and M7 mesh over the
-SRAMs, whose supply pins are on M4. The sign-off IR run is fed at the bump sites, never
+M6 straps at 5.4 um and M5 straps at 2.7 um outside the tiles, and a finer M5, M6 and
+M7 mesh over the SRAMs, whose supply pins are on M4. The cell grid's M6 straps are kept
+off the tiles, because over a tile they would take the bus bands and meet the tile
+grid's vias. The sign-off IR run is fed at the bump sites, never
 over all straps.
 
 IR budget
