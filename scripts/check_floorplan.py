@@ -20,8 +20,8 @@ LAYER_LIMIT = {"prs_tile": "M6", "prs_top": "M7"}
 WEST_PORTS = ("rx_", "clk", "rst_n")
 EAST_PORTS = ("hv", "s_axi_", "scan_", "test_mode", "mbist_")
 
-ORIENT_NORTH = {"west": "FN", "east": "N"}
-ORIENT_SOUTH = {"west": "S", "east": "FS"}
+ORIENT_NORTH = {"west": "N", "east": "N"}
+ORIENT_SOUTH = {"west": "FS", "east": "FS"}
 
 failures = []
 

@@ -20,7 +20,10 @@ $(BUILD)/5_gpl.stamp $(BUILD)/6_dpl.stamp: flow/top/scan_stitch.tcl flow/top/sca
 # FLOORPLAN
 # Channels between tiles, spine height and the gaps inside a bank are derived
 # in the plan's floorplan section.
-MIRROR_WEST_TILES ?= 1
+# Tiles are not mirrored in Y. No tile width and offset put both the M3 and the
+# M5 pins of a mirrored tile on the top's tracks, and a trial route of a
+# mirrored tile's nets gave twice the violations of an unmirrored one.
+MIRROR_WEST_TILES ?= 0
 TILE_CHANNEL ?= 10
 SPINE_HEIGHT ?= 100
 BANK_LOGIC_GAP ?= 8
