@@ -594,24 +594,16 @@ the header vector and scan. The clock pin sits at the middle of the edge on M5.
 Orientation
 ~~~~~~~~~~~
 
-North tiles are placed R0 and south tiles MX, so every pin edge faces the spine. Tiles
-in the west half are also flipped about the vertical axis, so that their lookup group
-faces the banks in the middle. The M3 and M5 track grids have no common mirror axis,
-so a mirrored tile is shifted by a few tracks to put its M5 pins on the top's tracks,
-and its M3 pins then sit 6 nm off track, which the router still reaches.
+North tiles are placed R0 and south tiles MX, so every pin edge faces the spine. Every
+tile keeps its lookup group at its west end.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Column (west to east)
-     - North row
-     - South row
-   * - 0, 1
-     - MY
-     - R180
-   * - 2, 3
-     - R0
-     - MX
+We first flipped the west half about the vertical axis as well, so that their lookup
+groups faced the banks. The M3 and M5 track grids have no common mirror axis, so a
+mirrored tile cannot have both its M3 and its M5 pins on the top's tracks. A trial
+route of a mirrored tile's nets gave 12,387 router violations against 5,985
+unmirrored, and the placed top's setup slack at SS rose from +37.9 ps to +52.3 ps
+without the flip. The longer lookup wires of the west tiles cost less than the pin
+access.
 
 Spine
 ~~~~~
@@ -649,8 +641,8 @@ um) and half of the M6 tracks over it (about 8 per um), the spine needs
 for the bank logic, the crossbar and congestion. Global routing on the placed top
 confirms it.
 
-The banks are spread along the middle of the spine, where the longest tile-to-bank
-distance is about two tile widths. Packed, 68 mW of SRAM in one 100 um square would
+The banks sit along the middle of the spine, where they are nearest on average to all
+eight tiles. Packed, 68 mW of SRAM in one 100 um square would
 overload the bumps above it (DR-06). Four banks of 49.2 um with 8 um between them need
 220.6 um, while the middle two columns span 206.1 um, so the row reaches about 7 um
 into each outer column (x from 100.8 to 321.4 um). The SRAMs stand from y = 87.8 to
