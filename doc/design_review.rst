@@ -45,8 +45,9 @@ shows at the ports, in *Spearfish-PRS interface*. Tests and run records cite the
      - high
      - Idle beats are routine, because 800 Gb/s fills 800 of the bus's 1,088 Gb/s. If
        the held beat loads every cycle, a segment-3 start followed by an idle beat takes
-       its bytes 32 to 63 from a stale beat. If it loads on valid beats only, every
-       window waits for the next packet, without limit on a quiet link.
+       its bytes 32 to 63 from a stale beat. If it loads on valid beats only and every
+       window is cut from it, each window waits for the next packet, without limit on
+       a quiet link.
      - A window that starts in segment 0, 1 or 2 is cut from its own beat. Only a
        segment-3 start keeps its 32 bytes, loaded on valid beats only, and is completed
        by the next valid beat. The interface allows ``rx_valid`` to fall inside a
