@@ -380,7 +380,8 @@ solid data on all 16 SRAMs at once. Starting BIST clears ``parse_enable``, so ne
 windows are dropped and counted in ``DROP_DISABLED``. BIST waits until every context
 has retired and no table write is in progress, then runs, and leaves every SRAM at
 zero: every lookup then misses until the tables are written again. A ``bist_start``
-written while BIST runs is ignored. A table write during BIST, or while it waits, is
+written while BIST waits or runs is ignored, and so is a write of 1 to ``parse_enable``,
+which stays clear until BIST has finished. A table write during BIST, or while it waits, is
 answered SLVERR. Register and counter accesses go on during BIST.
 
 Scan

@@ -142,7 +142,7 @@ module cfg_ctrl (
       max_lookups      <= 4'd4;
     end else if (take && !error && hs_write) begin
       if (hs_addr[15:2] == 14'd1) begin
-        parse_enable <= hs_wdata[0] & ~bist_start;
+        parse_enable <= hs_wdata[0] & ~bist_start & ~bist_any;
       end
       if (hs_addr[15:2] == 14'd2) begin
         cfg_start_state  <= hs_wdata[7:0];
