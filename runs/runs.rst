@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS (setup) and FF or SS
+(hold, as noted) in ps; area is standard-cell area with taps in um². A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R01
+     - ``516e7f3``
+     - both
+     - RTL bench, synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,146 (tile, synthesis)
+     - r01_contexts.rst
+   * - R02
+     - ``5d96dc3``
+     - ``prs_tile``
+     - detailed placement
+     - +94.3
+     - 0
+     - +34.9 (SS, ideal clock)
+     - \-
+     - \-
+     - 2,658
+     - r02_first_placement.rst
+   * - R02
+     - ``5d96dc3``
+     - ``prs_top``
+     - detailed placement
+     - +37.9
+     - 0
+     - +19.9 (SS, ideal clock)
+     - \-
+     - \-
+     - 8,279
+     - r02_first_placement.rst
+   * - R03
+     - ``8a30a22``
+     - ``prs_top``
+     - detailed placement
+     - +52.3
+     - 0
+     - +20.0 (SS, ideal clock)
+     - \-
+     - \-
+     - 8,342
+     - r03_unmirrored_tiles.rst
+   * - R04
+     - ``3ae98d8``
+     - ``prs_top``
+     - RTL bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r04_bist_parse_enable.rst
+   * - R05
+     - ``99c50b9``
+     - both
+     - floorplan check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r05_floorplan_check.rst
