@@ -1,0 +1,32 @@
+# PROJECT CHECKS
+# Checks that sign-off does not make, run on the netlists of one stage of both
+# levels (STAGE=final once the layouts are routed).
+STAGE      ?= 6_dpl
+CHECKS_DIR ?= build/checks
+CHAINS_STAGE ?= 5_gpl
+
+TILE_DIR := build/prs_tile
+TOP_DIR  := build/prs_top
+CHECK_WORK = $(CHECKS_DIR)/$@/$(LEVEL)
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
+
+include tools/sim.mk
+
+.PHONY: scan-sim reset-sim gating power flat-timing ir-sum checks
+
+checks: gating scan-sim reset-sim power flat-timing ir-sum
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+# GATED FLOPS AND SLVT
+gating:
+	python3 scripts/gating.py --tile $(TILE_DIR)/$(STAGE).v $(if $(filter prs_top,$(LEVEL)),--top $(TOP_DIR)/$(STAGE).v)
+
+# SCAN SHIFT
+scan-sim: $(CELL_MODELS)
+	python3 scripts/scan_sim.py --level $(LEVEL) --netlist $(BUILD)/$(STAGE).v --chains $(BUILD)/$(CHAINS_STAGE).chains \
+	 --tile-netlist $(TILE_DIR)/$(STAGE).v --tile-chains $(TILE_DIR)/$(CHAINS_STAGE).chains \
+	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECK_WORK)
