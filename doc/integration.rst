@@ -152,10 +152,10 @@ Power
    * - SRAM power at full load, for IR
      - 68 mW (12 x 5 mW and 4 x 2 mW, all read every cycle)
    * - Total power at full load
-     - about 184 mW (estimate, vectorless, with the tiles taken at 24,000 instances
+     - about 188 mW (estimate, vectorless, with the tiles taken at 24,000 instances
        each), pending the power run on the routed netlist
    * - Static drop of the top at full load
-     - 1.57% on VDD and 1.79% on VSS (estimate on the placed top)
+     - 1.52% on VDD and 1.80% on VSS (estimate on the placed top)
    * - Idle and quarter-rate power
      - at most 15% and 40% of full load
 

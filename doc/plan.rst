@@ -37,8 +37,8 @@ is built and checked.
        209,000 in all, plus 16 SRAMs
    * - Size, synthesis (``CONTEXTS = 5``)
      - 13,085 cells per tile and 25,851 in the top's own logic, plus 16 SRAMs
-   * - Size, detailed placement
-     - 15,984 per tile and 67,488 in the top, taps included, 195,360 in all
+   * - Size, detailed placement (run R02)
+     - 15,984 per tile and 65,296 in the top, taps included, 193,168 in all
 
 Data flow
 ---------
@@ -234,26 +234,35 @@ workload run at line rate drops nothing, we take the one whose tile comes neares
 that the first synthesis puts the tile at under half of 24,000 cells, so if both values
 pass, the rule picks the larger.
 
-.. list-table:: Choice of CONTEXTS
+.. list-table:: Choice of CONTEXTS (run R01)
    :header-rows: 1
 
    * - ``CONTEXTS``
      - Tile cells after synthesis
      - Saturate run (packets per kcycle)
      - Workload run drops
+     - Mixed run drops
    * - 4
-     - 11,285
+     - 11,522
      - 1,084
      - 148 of 2,240
+     - 392
    * - 5
      - 13,085
      - 1,270
      - none
+     - 197
 
 Four contexts miss on both runs, as DR-05 foresaw, and five pass, so we use 5. It is
 set once in ``prs_pkg``, so the top instantiates the hardened tile without a parameter
 override. With five contexts the banks are the bound, and the saturate run reaches 95%
 of their 1.33 packets per cycle.
+
+At saturation with four contexts a context is held about 32 / 1.084 = 29.5 cycles per
+packet, not 27. The extra cycles come from the registered ``ctx_done`` in the top, the
+column delay of the retire command and the busy bit that clears only when that command
+reaches the tile. Each follows from a rule of this plan (DR-04, and a register at both
+ends of every long wire), so we kept them and took the fifth context.
 
 Contexts retire in allocation order, so a long parse at the head holds every younger
 context. At line rate a packet that loops to 8 lookups holds the head about 30 extra
@@ -310,7 +319,8 @@ BIST overwrites the tables, so it must never run under live lookups (DR-14).
 While it is clear, dispatch drops every new window and counts it in
 ``DROP_DISABLED``. BIST then waits until every context has retired and no table write
 is in progress, and only then runs. A table write while BIST waits or runs is answered
-SLVERR. The March test ends with every SRAM at zero, so every lookup misses until
+SLVERR, and a ``CTRL`` write cannot set ``parse_enable`` until BIST has ended (run
+R04). The March test ends with every SRAM at zero, so every lookup misses until
 software reloads the tables and sets ``parse_enable`` again.
 
 Clocks
@@ -450,7 +460,7 @@ Gates sit at three levels, and the top's data registers are gated as well.
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
 
-.. list-table:: Gated-flop share, counted on the synthesized netlists (DR-07)
+.. list-table:: Gated-flop share on the placed netlists, from the project's gating check (DR-07)
    :header-rows: 1
 
    * - Level
@@ -477,7 +487,7 @@ the clock early, so its enable comes straight from a register placed beside it.
 The two free flops in each tile are its reset register and its root gate enable. The
 1,646 free flops of the top are the receive pin registers, the control state and the
 reset synchronizer. Without the top's data gates the share would be about 80%, under
-the 90% target. The project's own count on the final netlists is the judge.
+the 90% target. The same check runs on the routed netlists for sign-off.
 
 Scan and memory BIST
 --------------------
@@ -599,11 +609,10 @@ tile keeps its lookup group at its west end.
 
 We first flipped the west half about the vertical axis as well, so that their lookup
 groups faced the banks. The M3 and M5 track grids have no common mirror axis, so a
-mirrored tile cannot have both its M3 and its M5 pins on the top's tracks. A trial
-route of a mirrored tile's nets gave 12,387 router violations against 5,985
-unmirrored, and the placed top's setup slack at SS rose from +37.9 ps to +52.3 ps
-without the flip. The longer lookup wires of the west tiles cost less than the pin
-access.
+mirrored tile cannot have both its M3 and its M5 pins on the top's tracks. A trial route
+of a mirrored tile's nets gave 12,387 router violations against 5,985 unmirrored (run
+R03), and the placed top's setup slack at SS rose from +37.9 ps to +52.3 ps without the
+flip. The longer lookup wires of the west tiles cost less than the pin access.
 
 Spine
 ~~~~~
@@ -752,28 +761,30 @@ The banks are the hot spot, so the top's drop was first estimated on the placed
 floorplan, fed at the bump sites, with every SRAM read in every cycle, each tile at the
 top's power per instance for 24,000 instances, and a vectorless activity of 0.2.
 
-.. list-table:: Static drop of the placed top (estimate)
+.. list-table:: Static drop of the placed top (estimate, run R02)
    :header-rows: 1
 
    * - Item
      - VDD
      - VSS
    * - Worst drop at full load
-     - 11.0 mV (1.57%)
-     - 12.5 mV (1.79%)
+     - 10.6 mV (1.52%)
+     - 12.6 mV (1.80%)
    * - Worst among the top's cells
-     - 1.57%
+     - 1.52%
      - 1.55%
    * - Worst at an SRAM
-     - 1.33%
-     - 1.79%
+     - 1.34%
+     - 1.80%
    * - Worst at a tile's supply pins
-     - 0.80%
-     - 1.46%
+     - 0.95%
+     - 1.61%
 
-The estimate takes 28.0 mW for the top's cells, 68.0 mW for the SRAMs and 87.5 mW for
-the tiles, 183.5 mW at full load. A tile's own drop adds to the drop at its pins, so
-the worst tile stands at 1.46% plus its own, against 2.4% in all.
+The estimate takes 28.2 mW for the top's cells, 68.0 mW for the SRAMs and 91.3 mW for
+the tiles, 187.5 mW at full load. Each tile is taken as 24,000 instances at the top's
+power per instance, which is high for a tile of 13,085 cells. A tile's own drop adds to
+the drop at its pins, so the worst tile stands at 1.61% plus its own, against 2.4% in
+all.
 
 The first grid dropped 5.6% on VDD and 14% on VSS. The centred bump array, the wide M9
 straps, the bank straps and M7 at 5.4 um brought that to 2.2% and 2.6%. The worst
@@ -819,16 +830,22 @@ Power is taken at the typical corner with the activity of the testbench's worklo
 
    * - Figure
      - Limit
+     - Placed netlists
    * - Idle (clock running, no packets), against full load
      - at most 15%
+     - not yet run
    * - Quarter of the full-load packet rate, against full load
      - at most 40%
+     - not yet run
    * - SLVT instances
      - at most 28%
+     - 2.7% (tile 0.2%, top 7.9%)
    * - Flops behind clock gates
      - at least 90%
+     - 96.0%
    * - SRAM enables outside BIST
      - only in a cycle with a granted lookup or table write
+     - checked in every bench run on the RTL
 
 Port timing
 -----------
