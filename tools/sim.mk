@@ -7,5 +7,6 @@ SIM = poppy
 SIM_RUN = $(PIN_CPUS) $(SIM) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps
 SIM_TOP = --top
 SIM_VCD = -vcd
+SIM_NO_ASSERT = --no-assert
 
-export SIM_RUN SIM_TOP SIM_VCD
+export SIM_RUN SIM_TOP SIM_VCD SIM_NO_ASSERT
