@@ -30,3 +30,14 @@ scan-sim: $(CELL_MODELS)
 	python3 scripts/scan_sim.py --level $(LEVEL) --netlist $(BUILD)/$(STAGE).v --chains $(BUILD)/$(CHAINS_STAGE).chains \
 	 --tile-netlist $(TILE_DIR)/$(STAGE).v --tile-chains $(TILE_DIR)/$(CHAINS_STAGE).chains \
 	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECK_WORK)
+
+# FOUR-STATE RESET
+# The top's RTL, then the stage netlists of the tile and of the top with its
+# tiles, each from an unknown state with both resets at their minimum lengths.
+reset-sim: $(CELL_MODELS)
+	python3 scripts/reset_sim.py --level prs_top --rtl designs/prs_top.json --cells $(CELL_MODELS) \
+	 --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@
+	python3 scripts/reset_sim.py --level prs_tile --netlist $(TILE_DIR)/$(STAGE).v --cells $(CELL_MODELS) \
+	 --work $(CHECKS_DIR)/$@
+	python3 scripts/reset_sim.py --level prs_top --netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
+	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@

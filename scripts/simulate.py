@@ -14,14 +14,17 @@ def command_from(variable):
     return shlex.split(text)
 
 
-# Writes a command file of sources, libraries and defines, and runs the
-# simulator on it from the project root. Returns the exit code and the log.
-def run(work, name, files, top, libraries=(), defines=(), plusargs=(), vcd=None):
+# Writes a command file of sources, libraries, defines and include folders,
+# and runs the simulator on it from the project root. Returns the exit code
+# and the log.
+def run(work, name, files, top, libraries=(), defines=(), includes=(), plusargs=(), vcd=None, assertions=True):
     os.makedirs(work, exist_ok=True)
     listing = os.path.join(work, f"{name}.f")
     with open(listing, "w") as out:
         for define in defines:
             out.write(f"+define+{define}\n")
+        for folder in includes:
+            out.write(f"+incdir+{os.path.abspath(folder)}\n")
         for library in libraries:
             out.write(f"-v {os.path.abspath(library)}\n")
         for path in files:
@@ -30,6 +33,8 @@ def run(work, name, files, top, libraries=(), defines=(), plusargs=(), vcd=None)
     command = command_from("SIM_RUN") + ["-f", listing] + command_from("SIM_TOP") + [top]
     if vcd:
         command += command_from("SIM_VCD") + [vcd]
+    if not assertions:
+        command += command_from("SIM_NO_ASSERT")
     command += list(plusargs)
     log = os.path.join(work, f"{name}.log")
     with open(log, "w") as out:
