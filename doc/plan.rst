@@ -981,28 +981,45 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
 
 Runs that fail on the current RTL stand in ``tb/pending`` with their figures.
 
-The project's own scripts cover what the sign-off command does not measure.
+The project's own scripts cover what the sign-off command does not measure. They run
+on the netlists of one stage of both levels, the routed ones for sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Script
-     - Checks
+   * - Check
+     - Target
+     - What it checks
+     - State
    * - Scan shift simulation
-     - a pattern through every chain of the final netlists in ``shift``, with the
-       expected length and inversion
+     - ``make scan-sim``
+     - a random pattern through every chain in ``shift``, chains 0 to 7 through all
+       eight tiles, with the length and polarity of the chain listing
+     - written
    * - Four-state reset simulation
-     - the final netlist from X with resets at minimum length, no control output
-       unknown afterwards
+     - ``make reset-sim``
+     - the top's RTL, then the tile and the top netlists, from an unknown state with
+       both resets at minimum length, no control output unknown afterwards
+     - written
+   * - Gated-flop and SLVT shares
+     - ``make gating``
+     - flops behind a gate and SLVT cells over the tile and the top
+     - passes on the placed netlists
+   * - Floorplan and scan targets
+     - ``scripts/check_floorplan.py``
+     - utilization, keep-outs, pin sides, orientations, channels, chains and routing
+       layers, on the placed design
+     - passes, and fails on a bad input (run R05)
    * - Flat timing
+     - ``make flat-timing``
      - the top and the eight tiles flat with their parasitics, at the slow and fast
        corners
+     - not yet written
    * - Power ratios
+     - ``make power``
      - idle and quarter-rate power against full load
-   * - Gated-flop and SLVT shares
-     - counted on the final netlists of both levels
-   * - Floorplan checks
-     - utilization, keep-outs, pin sides, macro orientation, chains and routing
-       layers, on the placed design
+     - not yet written
    * - IR summed
-     - the top's drop plus a tile's drop, at most 2.4%
+     - ``make ir-sum``
+     - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%
+     - not yet written
