@@ -41,3 +41,12 @@ reset-sim: $(CELL_MODELS)
 	 --work $(CHECKS_DIR)/$@
 	python3 scripts/reset_sim.py --level prs_top --netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
 	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@
+
+# IR SUM
+# The top's drop at each tile's pins plus the tile's own drop, from the
+# sign-off IR reports of both levels where they exist, else from the estimates.
+SIGNOFF_DIR ?= build/signoff
+
+ir-sum:
+	python3 scripts/ir_sum.py --top-signoff $(SIGNOFF_DIR)/prs_top/ir --top-estimate $(TOP_DIR)/ir/ir \
+	 --tile-signoff $(SIGNOFF_DIR)/prs_tile/ir --tile-estimate $(TILE_DIR)/ir/ir
