@@ -799,25 +799,32 @@ For IR, a 256x32 takes 5 mW and a 32x46 takes 2 mW when read every cycle, and ei
 takes 0.2 mW when disabled. Full load is defined with all banks busy, so every SRAM is
 taken as read every cycle: 12 x 5 + 4 x 2 = 68 mW.
 
-The sign-off macro power setting adds to what the Liberty view already gives. For each
-macro we take the smallest power of its instances in the sign-off power report of the
-full-load workload, and set the difference. Taking the smallest keeps every instance at
-or above its figure.
+The sign-off macro power setting adds to what the Liberty view already gives. Both
+SRAM views charge 1.345 pJ on each clock edge, whatever the enable, and 0.129 mW of
+leakage, so an SRAM whose clock runs every cycle already shows 2 x 1.345 pJ x
+1,062.5 MHz + 0.129 mW = 3.0 mW. For each macro we take the smallest power of its
+instances in the sign-off power report of the full-load workload, and set the
+difference to its figure for IR. Taking the smallest keeps every instance at or above
+its figure. A setting cannot be negative, so a macro whose view already exceeds its
+figure gets none.
 
-.. list-table:: Macro power setting (entered from the first sign-off power run)
+.. list-table:: Macro power setting
    :header-rows: 1
 
    * - Macro
      - Figure for IR
-     - Liberty view at full load
-     - Setting (difference)
+     - Liberty view, clock every cycle
+     - Setting, estimate
+     - Setting, from the full-load power report
    * - fakeram7_256x32
      - 5.0 mW
-     - pending
+     - 3.0 mW
+     - 2.0 mW
      - pending
    * - fakeram_32x46
      - 2.0 mW
-     - pending
+     - 3.0 mW
+     - none
      - pending
 
 Standard-cell power
