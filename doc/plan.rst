@@ -1028,5 +1028,6 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - not yet written
    * - IR summed
      - ``make ir-sum``
-     - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%
-     - not yet written
+     - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%, from
+       the sign-off IR reports or the estimates where those are missing
+     - written, fails while a level has no report
