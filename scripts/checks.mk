@@ -50,3 +50,24 @@ SIGNOFF_DIR ?= build/signoff
 ir-sum:
 	python3 scripts/ir_sum.py --top-signoff $(SIGNOFF_DIR)/prs_top/ir --top-estimate $(TOP_DIR)/ir/ir \
 	 --tile-signoff $(SIGNOFF_DIR)/prs_tile/ir --tile-estimate $(TILE_DIR)/ir/ir
+
+# FLAT TIMING
+# The top and its eight tiles linked flat, with each level's SPEF where the
+# stage has one, at SS for setup and FF for hold in both modes.
+FLAT_SRAMS := fakeram7_256x32 fakeram_32x46
+CLOCK_TREE_BUILT ?= $(if $(filter 1_synth 5_gpl 6_dpl,$(STAGE)),0,1)
+TILE_SPEF ?= $(wildcard $(TILE_DIR)/$(STAGE).spef)
+TOP_SPEF  ?= $(wildcard $(TOP_DIR)/$(STAGE).spef)
+
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)/$@
+	@for mode in func shift; do for corner in SS FF; do \
+	  log=$(CHECKS_DIR)/$@/$(STAGE)_$${mode}_$$corner.log; \
+	  echo "flat timing of $(STAGE) in $$mode at $$corner"; \
+	  CORNER=$$corner MODE=$$mode SDC=constraints/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
+	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	  SRAM_LIBS="$(foreach ram,$(FLAT_SRAMS),$(LIB_DIR)/$(ram).lib)" \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+	python3 scripts/flat_summary.py $(CHECKS_DIR)/$@/$(STAGE)_*.log

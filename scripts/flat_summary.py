@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
+
+
+def main():
+    results = {}
+    crossings = {}
+    for path in sys.argv[1:]:
+        with open(path) as handle:
+            text = handle.read()
+        for mode, corner, check, wns, tns, wires in re.findall(
+                r"^RESULT (\S+) (\S+) (\S+) wns (\S+) tns (\S+) wires (\S+)", text, re.M):
+            results[(mode, corner)] = (check, float(wns), float(tns), wires)
+        for mode, corner, direction, slack, start, end in re.findall(
+                r"^CROSSING (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)", text, re.M):
+            crossings.setdefault((mode, corner), []).append((direction, float(slack), start, end))
+
+    failures = []
+    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS ps':>9} {'TNS ps':>11} wires")
+    for mode, corner in RUNS:
+        if (mode, corner) not in results:
+            failures.append(f"{mode} at {corner}: no result")
+            continue
+        check, wns, tns, wires = results[(mode, corner)]
+        print(f"{mode:<6} {corner:<6} {'setup' if check == 'max' else 'hold':<6} {wns:9.1f} {tns:11.1f} {wires}")
+        if wns < 0:
+            failures.append(f"{mode} at {corner}: WNS {wns:.1f} ps")
+        if wires == "none":
+            print(f"  note: {mode} at {corner} has no SPEF, so wires are not timed")
+
+    print("worst paths across the tile edge")
+    for mode, corner in RUNS:
+        for direction, slack, start, end in crossings.get((mode, corner), []):
+            print(f"  {mode:<6} {corner:<3} {direction:<10} {slack:8.1f} {start} -> {end}")
+
+    for failure in failures:
+        print(f"  {failure}")
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
