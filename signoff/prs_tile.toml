@@ -22,3 +22,27 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=workload"
+
+# The tile's own port budgets, derived from the top's floorplan in the plan's
+# port timing section: inputs leave spine registers up to two tile widths
+# away, outputs end at spine registers behind the queue, lane and scheduler.
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.33]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
