@@ -68,7 +68,7 @@ define update_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+COMMON_TCL := $(addprefix flow/common/,platform.tcl constraints.tcl open.tcl report.tcl scan_swap.tcl scan_stitch.tcl)
 LEVEL_SETTINGS := $(wildcard $(FLOW_DIR)/*.mk $(FLOW_DIR)/settings.tcl)
 STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES)
 
