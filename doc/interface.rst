@@ -86,11 +86,15 @@ Window rules:
 * A start in segment 3 keeps that segment, and its window is completed by segment 0
   of the next valid beat. Invalid beats in between change nothing.
 * A start whose end flag is in the same segment is a runt. It is dropped and counted
-  in ``DROP_RUNT``, and it opens no packet.
-* Starts after the second in one beat are dropped and counted in ``DROP_EXTRA_START``.
-* A start while a packet is open counts in ``ERR_FRAMING``, closes the open packet and
-  is taken as a normal start. An end flag with no open packet counts in
-  ``ERR_FRAMING`` and is ignored.
+  in ``DROP_RUNT``. It opens no packet and takes its own end flag with it.
+* Starts after the second in one beat are dropped and counted in ``DROP_EXTRA_START``
+  only, runts among them. Such a start opens no packet and takes its end flag with it.
+* A start while a packet is open, a runt included, counts in ``ERR_FRAMING`` and closes
+  the open packet. A start that is not a runt is then taken as a normal start. An end
+  flag with no open packet counts in ``ERR_FRAMING`` and is ignored.
+* A held window with two new starts in segments 0 to 2 of the completing beat can only
+  come from illegal traffic. The held window and the older new start are kept, and the
+  younger is dropped and counted in ``DROP_EXTRA_START``.
 * Every window holds 64 valid bytes.
 
 At most two windows are formed in one cycle. A window completed from a held segment 3
@@ -279,7 +283,7 @@ core enters reset. A read with SLVERR returns zero data.
    * - ``0x000C``
      - ``STATUS``
      - RO
-     - ``[0]`` BIST busy, ``[1]`` BIST done, ``[2]`` BIST fail, ``[3]`` a context is
+     - ``[0]`` BIST waiting or running, ``[1]`` BIST done, ``[2]`` BIST fail, ``[3]`` a context is
        busy, ``[4]`` a table write is in progress.
    * - ``0x0010``
      - ``BIST_FAIL_MAP``
@@ -402,7 +406,7 @@ Scan
        10 hold the top's ``core_clk`` flops, chain 11 its ``axi_clk`` flops.
    * - ``scan_out[11:0]``
      - out
-     - Chain outputs. Zero in functional use.
+     - Chain outputs. Not defined while ``scan_en`` is 0.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The chains are stitched
 after placement. The reset synchronizer's flops are not on a chain.
@@ -474,7 +478,8 @@ the spine edge. ``C`` is ``CONTEXTS`` and ``K`` is 3 (context index width).
      - One queue entry was freed in the top. The tile starts with 4 credits.
    * - ``res_valid``, ``res_ctx[K-1:0]``, ``res_hit``, ``res_action[24:0]``
      - in
-     - Lookup result, registered into the result register.
+     - Lookup result, taken into the result register. ``res_valid`` also steers the
+       vector fill count in the same cycle.
    * - ``ctx_done[C-1:0]``
      - out
      - The context has ended its parse and waits for retire.

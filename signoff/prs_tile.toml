@@ -22,6 +22,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
 
 # The tile's own port budgets, derived from the top's floorplan in the plan's
 # port timing section: inputs leave spine registers up to two tile widths

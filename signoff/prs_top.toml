@@ -44,3 +44,5 @@ reason = "asynchronous core reset from outside the block, into reset_sync"
 
 [power]
 workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

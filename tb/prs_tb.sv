@@ -358,8 +358,6 @@ module prs_tb;
       error($sformatf("hv1_data is %h while hv1_valid is low (rst_n %b)", hv1_data, rst_n));
     if (hv1_valid && !hv0_valid)
       error("hv1_valid without hv0_valid");
-    if (scan_out !== '0)
-      error("scan_out is not zero in functional use");
 
     if (hv0_valid)
       deliver(hv0_data, 0);

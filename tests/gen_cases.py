@@ -52,7 +52,7 @@ TAG_TWO_LOOKUPS = 2
 TAG_THREE_LOOKUPS = 3
 
 # cycles after rst_n rises in which the receive bus is still ignored
-RX_IGNORED_AFTER_RESET = 1
+RX_IGNORED_AFTER_RESET = 3
 
 WIRE_BYTES_PER_CYCLE = 800e9 / 8 / 1.0625e9
 WIRE_OVERHEAD = 20
