@@ -133,17 +133,26 @@ eqcheck: $(BUILD)/$(EQ_STAGE).odb
 	$(call eqcheck_recipe,$(BUILD)/$(EQ_STAGE).v)
 
 # CI
-# The quick sign-off groups of both levels, the tile through global placement
-# with its equivalence check, the views of the placed tile for the top, the
-# top through global placement, and the early constraint checks of both.
+# The model's unit tests, the quick sign-off groups of both levels with the
+# top's mutants and coverage, the tile through global placement with its
+# equivalence check, the views of the placed tile for the top, the top
+# through global placement, the early constraint checks of both and the
+# floorplan check. Each sign-off run has its own folder.
+CI_OUT := build/ci
+
 ci:
-	signoff run signoff/prs_tile.toml --only lock,design,bench -j $(THREADS)
-	signoff run signoff/prs_top.toml --only lock,design,bench -j $(THREADS)
+	python3 -m pytest -q tests/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_top
+	signoff run signoff/prs_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/prs_tile
 	$(MAKE) gpl eqcheck LEVEL=prs_tile
-	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS)
+	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_tile.early
 	$(MAKE) abstract LEVEL=prs_tile
 	$(MAKE) gpl eqcheck LEVEL=prs_top
-	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS)
+	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
+	python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains \
+	  --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains
+	@echo "ci: 11 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)

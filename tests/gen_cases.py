@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 
 import random
+import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -1014,12 +1016,29 @@ RUNS = [run_workload, run_saturate, run_latency, run_quarter, run_idle, run_mixe
 
 
 def main():
+    global CASES
+    committed = CASES
+    check = "--check" in sys.argv[1:]
+    if check:
+        CASES = Path(tempfile.mkdtemp())
     CASES.mkdir(parents=True, exist_ok=True)
     for old in CASES.glob("*.hex"):
         old.unlink()
     for run in RUNS:
         run().save()
+    if not check:
+        return 0
+
+    # Compare a fresh generation with the committed cases
+    fresh = {path.name: path.read_bytes() for path in CASES.glob("*.hex")}
+    kept = {path.name: path.read_bytes() for path in committed.glob("*.hex")}
+    stale = sorted(name for name in fresh.keys() | kept.keys() if fresh.get(name) != kept.get(name))
+    shutil.rmtree(CASES)
+    for name in stale:
+        print(f"stale case file: {name}")
+    print(f"case files: {len(kept)} committed, {len(stale)} differ from the generator")
+    return 1 if stale else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
