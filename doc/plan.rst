@@ -986,7 +986,8 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        columns in one cycle
      - allocation order on both ports, port 0 older, ``FIGURE order_dual_retires``
 
-Runs that fail on the current RTL stand in ``tb/pending`` with their figures.
+All twelve runs pass on the RTL. A run that fails stands in ``tb/pending`` with its
+figure until it passes.
 
 The project's own scripts cover what the sign-off command does not measure. They run
 on the netlists of one stage of both levels, the routed ones for sign-off.
@@ -1019,9 +1020,9 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - passes, and fails on a bad input (run R05)
    * - Flat timing
      - ``make flat-timing``
-     - the top and the eight tiles flat with their parasitics, at the slow and fast
-       corners
-     - not yet written
+     - the top linked with every tile copy and each level's parasitics, setup at SS and
+       hold at FF in both modes, with the worst paths across a tile's edge
+     - written
    * - Power ratios
      - ``make power``
      - idle and quarter-rate power against full load
