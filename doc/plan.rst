@@ -460,7 +460,7 @@ Gates sit at three levels, and the top's data registers are gated as well.
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
 
-.. list-table:: Gated-flop share on the placed netlists, from the project's gating check (DR-07)
+.. list-table:: Gated-flop share on the placed netlists, from the gating check (DR-07)
    :header-rows: 1
 
    * - Level
