@@ -14,6 +14,15 @@ sdc = ["constraints/prs_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/prs_tile.shift.sdc"]
 
+# The SRAMs sit in the top around the tile; its bench needs their models.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
