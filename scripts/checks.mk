@@ -51,23 +51,60 @@ ir-sum:
 	python3 scripts/ir_sum.py --top-signoff $(SIGNOFF_DIR)/prs_top/ir --top-estimate $(TOP_DIR)/ir/ir \
 	 --tile-signoff $(SIGNOFF_DIR)/prs_tile/ir --tile-estimate $(TILE_DIR)/ir/ir
 
+# PARASITICS
+# A stage without its own SPEF takes wires estimated from its placement. Each
+# check writes the estimates afresh, since they take a second.
+ESTIMATES := $(CHECKS_DIR)/estimates
+TILE_SPEF ?= $(or $(wildcard $(TILE_DIR)/$(STAGE).spef),$(ESTIMATES)/prs_tile_$(STAGE).spef)
+TOP_SPEF  ?= $(or $(wildcard $(TOP_DIR)/$(STAGE).spef),$(ESTIMATES)/prs_top_$(STAGE).spef)
+WIRES = $(if $(filter $(ESTIMATES)/%,$(TILE_SPEF) $(TOP_SPEF)),placement_estimate,extracted)
+
+define estimate_wires
+@mkdir -p $(ESTIMATES)
+@for level in prs_tile prs_top; do \
+  spef=$(ESTIMATES)/$${level}_$(STAGE).spef; \
+  case " $(TILE_SPEF) $(TOP_SPEF) " in *" $$spef "*) \
+    echo "wires of $$level at $(STAGE) estimated from its placement"; \
+    INPUT=build/$$level/$(STAGE) OUTPUT=$$spef $(PNR_RUN) scripts/estimate_spef.tcl > $$spef.log 2>&1 || \
+    { tail -20 $$spef.log; exit 1; };; \
+  esac; \
+done
+endef
+
 # FLAT TIMING
-# The top and its eight tiles linked flat, with each level's SPEF where the
-# stage has one, at SS for setup and FF for hold in both modes.
+# The top and its eight tiles linked flat, with each level's wires, at SS for
+# setup and FF for hold in both modes.
 FLAT_SRAMS := fakeram7_256x32 fakeram_32x46
+FLAT_SRAM_LIBS := $(foreach ram,$(FLAT_SRAMS),$(LIB_DIR)/$(ram).lib)
 CLOCK_TREE_BUILT ?= $(if $(filter 1_synth 5_gpl 6_dpl,$(STAGE)),0,1)
-TILE_SPEF ?= $(wildcard $(TILE_DIR)/$(STAGE).spef)
-TOP_SPEF  ?= $(wildcard $(TOP_DIR)/$(STAGE).spef)
 
 flat-timing:
+	$(estimate_wires)
 	@mkdir -p $(CHECKS_DIR)/$@
 	@for mode in func shift; do for corner in SS FF; do \
 	  log=$(CHECKS_DIR)/$@/$(STAGE)_$${mode}_$$corner.log; \
 	  echo "flat timing of $(STAGE) in $$mode at $$corner"; \
 	  CORNER=$$corner MODE=$$mode SDC=constraints/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
-	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
-	  SRAM_LIBS="$(foreach ram,$(FLAT_SRAMS),$(LIB_DIR)/$(ram).lib)" \
+	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) WIRES=$(WIRES) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
 	python3 scripts/flat_summary.py $(CHECKS_DIR)/$@/$(STAGE)_*.log
+
+# STANDARD-CELL POWER
+# The bench's workload, quarter and idle runs on the top's netlist with its
+# tiles, whatever LEVEL says, and power at TT over each run's steady window.
+POWER_RUNS := workload quarter idle
+POWER_WORK = $(CHECKS_DIR)/power/$(STAGE)
+
+power: $(CELL_MODELS)
+	$(estimate_wires)
+	@rm -f $(POWER_WORK)/*.json
+	@for run in $(POWER_RUNS); do \
+	  echo "power of the $$run run on $(STAGE)"; \
+	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	  SDC=constraints/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	  python3 scripts/power.py measure --run $$run --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK); \
+	done
+	python3 scripts/power.py judge --work $(POWER_WORK)

@@ -28,8 +28,6 @@ def main():
         print(f"{mode:<6} {corner:<6} {'setup' if check == 'max' else 'hold':<6} {wns:9.1f} {tns:11.1f} {wires}")
         if wns < 0:
             failures.append(f"{mode} at {corner}: WNS {wns:.1f} ps")
-        if wires == "none":
-            print(f"  note: {mode} at {corner} has no SPEF, so wires are not timed")
 
     print("worst paths across the tile edge")
     for mode, corner in RUNS:

@@ -15,15 +15,9 @@ set tiles [get_cells -filter "ref_name == prs_tile" *]
 puts "tile instances: [llength $tiles]"
 
 # PARASITICS
-# The tile's SPEF is read once for each of its copies. Without SPEF only pin
-# loads are timed.
-if {$::env(TOP_SPEF) ne ""} {
-    read_spef $::env(TOP_SPEF)
-    foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
-    set wires "spef"
-} else {
-    set wires "none"
-}
+# The tile's SPEF is read once for each of its copies
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
 
 # CONSTRAINTS
 # A built clock tree is timed as propagated, as at sign-off
@@ -36,7 +30,7 @@ set check [expr {$corner eq "FF" ? "min" : "max"}]
 set wns [sta::worst_slack_cmd $check]
 set tns [sta::total_negative_slack_cmd $check]
 puts [format "RESULT %s %s %s wns %.1f tns %.1f wires %s" $mode $corner $check \
-    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [string map {" " _} $wires]]
+    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $::env(WIRES)]
 
 # PATHS ACROSS THE TILE EDGE
 # Start and end are classed by instance name, inside a tile or in the top
