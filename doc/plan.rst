@@ -1025,8 +1025,9 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - written
    * - Power ratios
      - ``make power``
-     - idle and quarter-rate power against full load
-     - not yet written
+     - idle and quarter-rate power against full load, at TT over each run's steady
+       window on the top netlist with its tiles
+     - written, not yet run
    * - IR summed
      - ``make ir-sum``
      - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%, from
