@@ -15,7 +15,18 @@ include tools/sim.mk
 
 .PHONY: scan-sim reset-sim gating power flat-timing ir-sum checks
 
-checks: gating scan-sim reset-sim power flat-timing ir-sum
+# Every check runs, and the target fails at the end if any of them failed
+checks:
+	@status=0; \
+	$(MAKE) --no-print-directory gating LEVEL=prs_tile || status=1; \
+	$(MAKE) --no-print-directory gating LEVEL=prs_top || status=1; \
+	$(MAKE) --no-print-directory scan-sim LEVEL=prs_tile || status=1; \
+	$(MAKE) --no-print-directory scan-sim LEVEL=prs_top || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory ir-sum || status=1; \
+	exit $$status
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(dir $@)

@@ -49,7 +49,9 @@ def clock_root(net, driven):
 
 def count(path, tile_ports):
     modules = netlist.read(path)
-    module = modules.get(path_top(modules))
+    if len(modules) != 1:
+        raise ValueError(f"{path}: expected one module, found {len(modules)}")
+    module = next(iter(modules.values()))
     driven = drivers(module, tile_ports)
 
     figures = {"flops": 0, "gated": 0, "cells": 0, "slvt": 0, "tiles": 0, "problems": []}
@@ -76,13 +78,6 @@ def count(path, tile_ports):
         elif kind != "port":
             figures["problems"].append(f"{instance.name}: clock traced to {kind} {where}")
     return module, figures
-
-
-def path_top(modules):
-    names = list(modules)
-    if len(names) != 1:
-        raise ValueError(f"expected one module, found {len(names)}")
-    return names[0]
 
 
 def share(part, whole):
