@@ -75,8 +75,8 @@ def measure(options):
             result["groups_mw"] = groups
             result["cells_mw"] = sum(groups.get(group, 0.0) for group in CELL_GROUPS)
             result["annotated_pins"] = int(annotated.group(1)) if annotated else 0
-        if not options.keep_vcd:
-            os.remove(vcd)
+    if not options.keep_vcd and os.path.exists(vcd):
+        os.remove(vcd)
     with open(os.path.join(work, f"{options.run}.json"), "w") as out:
         json.dump(result, out, indent=1)
     for problem in problems:
