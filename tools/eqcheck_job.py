@@ -48,7 +48,7 @@ def main():
         "  - ['in/net.v', 'in/ref.v.boxes']",
         "verilog_design1_top: '%s'" % args.top,
         "verilog_design2_top: '%s'" % args.top,
-        "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in args.lib),
+        "liberty_files: [%s]" % ", ".join("'%s'" % os.path.realpath(lib) for lib in args.lib),
         "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
@@ -61,6 +61,9 @@ def main():
     ]
     if constants:
         job.append("constants: {%s}" % constants)
+    # Two related clocks: the crossings between them are the bench's to test
+    if len(args.clock) > 1:
+        job.append("control_rule: off")
     with open(os.path.join(work, "job.yaml"), "w") as target:
         target.write("\n".join(job) + "\n")
 
