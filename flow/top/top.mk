@@ -11,6 +11,7 @@ EXTRA_LIBS_SS := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_SS.lib
 EXTRA_LIBS_TT := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_TT.lib
 EXTRA_LIBS_FF := $(SRAM_LIBS) $(TILE_VIEWS)/prs_tile_FF.lib
 BLACKBOXES := prs_tile
+CLOCK_PORTS := clk s_axi_aclk
 
 $(BUILD)/1_synth.stamp: $(TILE_VIEWS)/prs_tile_SS.lib
 $(BUILD)/2_floorplan.stamp: $(TILE_VIEWS)/prs_tile.lef
