@@ -159,4 +159,5 @@ clean:
 
 FORCE:
 
+-include flow/common/backend.mk
 -include scripts/checks.mk

@@ -1,0 +1,86 @@
+# CLOCK TREE
+# LVT buffers only, so the tree's delay moves with the flops' own flavor.
+CLOCK_ROOT_BUFFER ?= BUFx12f_ASAP7_75t_L
+CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CLOCK_SLEW ?= 55
+
+# TIMING REPAIR
+# The hold margin covers the few picoseconds that flat timing across both
+# levels finds beyond a block timed alone.
+SETUP_MARGIN ?= 5
+HOLD_MARGIN ?= 6
+
+# ROUTING
+FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW SETUP_MARGIN HOLD_MARGIN FILL_CELLS RC_RULES
+
+.PHONY: cts grt route final views handoff
+
+cts:   $(BUILD)/7_cts.odb
+grt:   $(BUILD)/8_grt.odb
+route: $(BUILD)/9_drt.odb
+final: $(BUILD)/final.gds $(BUILD)/final.png
+
+$(eval $(call layout_stage,6_dpl.odb,7_cts))
+$(eval $(call layout_stage,7_cts.odb,8_grt))
+$(eval $(call layout_stage,8_grt.odb,9_drt))
+$(eval $(call layout_stage,9_drt.odb,10_final))
+
+$(foreach stage,7_cts 8_grt 9_drt 10_final,$(BUILD)/$(stage).stamp): flow/common/backend.mk
+
+# FINAL VIEWS
+# 10_final writes the database, the DEF, the netlist and the SPEF under their
+# final names. The GDS is streamed from the DEF by KLayout, and the picture is
+# drawn from the DEF by OpenROAD, because the layout tool draws none.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS ?=
+
+$(BUILD)/final.def: $(BUILD)/10_final.odb
+	@test -s $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/common/gds_merge.py $(BLOCK_GDS)
+	@echo "GDS of $(LEVEL)"
+	@python3 flow/common/gds_merge.py --def $(BUILD)/final.def --top $(LEVEL) \
+	 --lefs $(TECH_LEF) $(CELL_LEFS) $(EXTRA_LEFS) --gds $(CELL_GDS) --blocks $(BLOCK_GDS) \
+	 --out $@ > $(LOGS)/final_gds.log 2>&1 || { tail -20 $(LOGS)/final_gds.log; exit 1; }
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/common/picture.tcl
+	@echo "picture of $(LEVEL)"
+	@DEF=$(BUILD)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_splash -exit \
+	 flow/common/picture.tcl > $(LOGS)/final_png.log 2>&1 || { tail -20 $(LOGS)/final_png.log; exit 1; }
+
+# VIEWS OF THE ROUTED BLOCK
+# Each corner is written in a session of its own, from the routed database
+# and its extracted wires, so that no view takes another corner's delays.
+ROUTED_VIEWS := $(BUILD)/views/routed.stamp
+
+views: $(ROUTED_VIEWS)
+
+$(ROUTED_VIEWS): $(BUILD)/10_final.odb flow/common/views.tcl $(SDC_FUNC)
+	@mkdir -p $(BUILD)/views $(LOGS)
+	@for corner in SS TT FF; do \
+	  echo "views of the routed $(LEVEL) at $$corner"; \
+	  CORNER=$$corner INPUT=$(BUILD)/final VIEWS=$(BUILD)/views \
+	  $(PNR_RUN) flow/common/views.tcl > $(LOGS)/routed_views_$$corner.log 2>&1 || \
+	  { tail -20 $(LOGS)/routed_views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# HAND-OFF
+HANDOFF := build/handoff
+
+handoff:
+	$(MAKE) final views LEVEL=prs_tile
+	$(MAKE) final LEVEL=prs_top
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/prs_tile $(HANDOFF)/prs_top
+	@for level in prs_tile prs_top; do \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef build/$$level/final.def \
+	     build/$$level/final.png $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cp build/prs_tile/views/prs_tile.lef build/prs_tile/views/prs_tile_SS.lib build/prs_tile/views/prs_tile_TT.lib \
+	    build/prs_tile/views/prs_tile_FF.lib $(HANDOFF)/prs_tile/
+	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "hand-off in $(HANDOFF)"

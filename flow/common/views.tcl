@@ -1,0 +1,71 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set views $::env(VIEWS)
+read_db $::env(INPUT).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+# The timing views leave out the drivers of the ports. A driver on the clock
+# port would add its delay to every arc, and the top times the real drivers.
+set sdc_in [open $::env(SDC_FUNC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_copy [file join $views $::env(LEVEL).routed.sdc]
+set sdc_out [open $sdc_copy w]
+puts $sdc_out [join [lsearch -all -inline -not -regexp [split $sdc_text \n] {^\s*set_driving_cell}] \n]
+close $sdc_out
+read_constraints $sdc_copy
+set_propagated_clock [all_clocks]
+
+# Scan paths stay in the views so that the top can time shift mode with them.
+unset_case_analysis [get_ports scan_en]
+read_spef $::env(INPUT).spef
+
+# TIMING VIEW
+write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
+  [file join $views $::env(LEVEL)_$corner.lib]
+set out [open [file join $views $::env(LEVEL)_$corner.rpt] w]
+set registers [all_registers -edge_triggered -clock_pins]
+set arrivals [dict values [clock_arrivals $registers]]
+lassign [spread $arrivals] low mean high
+puts $out [format "Insertion %s min/mean/max (ps)  %.1f / %.1f / %.1f" $corner $low $mean $high]
+puts $out [format "Largest clock pin slew (ps)      %.1f" [clock_pin_slew $registers]]
+with_output_to_variable wns { report_worst_slack -max -digits 1 }
+with_output_to_variable hold { report_worst_slack -min -digits 1 }
+puts $out "Setup [string trim $wns]"
+puts $out "Hold [string trim $hold]"
+close $out
+
+# ABSTRACT
+# M1 to M5 are reserved over the core and M6 between the bands. The band
+# blockages themselves are dropped, which leaves the bands open to the top's
+# buses.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend bands [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+  set y [$die yMin]
+  foreach band [lsort -integer -index 0 $bands] {
+    lassign $band low high
+    if {$low > $y} { odb::dbObstruction_create $block [$tech findLayer M6] [$core xMin] $y [$core xMax] $low }
+    set y [expr {max($y, $high)}]
+  }
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+  }
+  write_abstract_lef [file join $views $::env(LEVEL).lef]
+}
+if {[llength $::constraint_misses]} {
+  puts "Queries that match nothing: $::constraint_misses"
+  exit 1
+}
