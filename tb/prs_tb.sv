@@ -967,11 +967,9 @@ module prs_tb;
       if (start_ticks == 16)
         running = 1'b1;
     end else begin
-      if (start_ticks < 40) begin
-        start_ticks++;
-        if (start_ticks == 40)
-          test_mode = 1'b0;
-      end
+      // Test mode is held until the BIST started at reset has ended, because it must start the test only once.
+      if (test_mode && bist_rises > 0)
+        test_mode = 1'b0;
 
       if (core_reset_left > 0) begin
         core_reset_left--;
