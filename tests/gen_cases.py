@@ -88,13 +88,15 @@ S_UDP = 3
 S_MPLS = 5
 S_TAIL = 9
 S_PATTERN = 0x50
+UNUSED_STATE = 0xFF
 
 TTL = 0x40
 VXLAN_PORT = 4789
 PATTERN_KEY = (0xC3, 0x3C)
 
+# The two next states share no bit, so a vector built from both actions at once matches neither.
 VXLAN_OLD = Action(next_state=4, shift=14, extract_offset=6, length=8, final=True)
-VXLAN_NEW = Action(next_state=0x44, shift=0, extract_offset=14, length=8, final=True)
+VXLAN_NEW = Action(next_state=0x42, shift=0, extract_offset=14, length=8, final=True)
 
 
 def parse_graph():
@@ -629,6 +631,10 @@ def change_vxlan(script, action, version):
     script.write(byte2, word, asynchronous=True, version=version)
 
 
+def rewrite_vxlan(script, action, version):
+    script.write(model.action_address(E_VXLAN), action.word(), asynchronous=True, version=version)
+
+
 def run_tablewrite():
     script = Script("tablewrite")
     script.versions = vxlan_versions()
@@ -653,6 +659,25 @@ def run_tablewrite():
     hooks = {100 + 160 * index: (lambda s, change=change: change_vxlan(s, *change))
              for index, change in enumerate(swaps[4:])}
     play(script, saturating(800, 5001), rate=1.0, hooks=hooks)
+
+    # The action is rewritten in place, with the entry live. The banks take the word in
+    # different cycles, so a vector that mixes the old and the new action shows a lookup
+    # answered by two banks at once.
+    stream = Stream(script)
+    for serial in range(1, 1401):
+        stream.add(udp_vxlan(serial))
+    hooks = {40 + 36 * index: (lambda s, change=change: rewrite_vxlan(s, *change))
+             for index, change in enumerate(swaps * 5)}
+    play(script, stream.beats(), rate=1.0, hooks=hooks)
+
+    # Writes to an unused match word under deep headers at saturation hold every bank for a
+    # cycle, so some tiles take a result while they have no credit left.
+    stream = Stream(script)
+    for index in range(3000):
+        stream.add(mpls(1 + index % 1500, 7))
+    unused = model.match_address(0, UNUSED_STATE)
+    hooks = {30 + 24 * index: (lambda s: s.write(unused, 0, asynchronous=True)) for index in range(60)}
+    play(script, stream.beats(), hooks=hooks)
     finish_counters(script, checked=False)
     return script
 
