@@ -3,7 +3,7 @@ Spearfish-PRS interface
 
 This note defines what is seen at the ports and registers of ``prs_top`` and at the
 ports of the hardened tile ``prs_tile``. The bench and the reference model are written
-from it. Sizes are given for ``CONTEXTS = 4``. Byte ``k`` of any bus is bits
+from it. Sizes are given for ``CONTEXTS = 5``, the value the block is built with. Byte ``k`` of any bus is bits
 ``[8k+7:8k]``, and byte 0 is the first byte on the wire.
 
 Clocks and resets
@@ -31,27 +31,40 @@ Clocks and resets
 
 Minimum reset lengths:
 
-* ``rst_n`` must stay low for at least 8 cycles of ``clk``. The synchronizer takes 2
-  cycles, the registered reset to the tiles takes 2 more, and every flop behind a clock
-  gate needs 2 edges with the gate forced open.
+* ``rst_n`` must stay low for at least 8 cycles of ``clk``. The last flop takes the
+  reset at the sixth edge: the first edge can be missed because the assertion is
+  asynchronous, then come the two reset registers in the top, the tile's own reset
+  register, the enable register of the tile's root gate and one edge through the opened
+  gate. Eight cycles leave two in hand.
 * ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
 
 A core reset alone clears every context, queue, window, lane, counter and the BIST
 controller, and sets the registers in the core domain to their reset values
 (``parse_enable`` is cleared). Packets in flight are lost and no header vector leaves
 for them. The SRAM contents are kept. The receive bus is ignored while the core is in
-reset. After ``rst_n`` rises, the beats sampled at the first three rising edges of
-``clk`` at which ``rst_n`` is high are ignored, and the beat at the fourth such edge is
-the first one taken (two synchronizer stages and one registered reset). While the AXI side sees the core in reset,
-``s_axi_awready`` and ``s_axi_arready`` are low, and a transfer that was already
-accepted is answered with SLVERR. A table write that was answered SLVERR may or may
-not have reached the tables.
+reset. After ``rst_n`` rises, the first beat taken is the one sampled at the fourth
+rising edge of ``clk`` at which ``rst_n`` is high, or at the fifth when ``rst_n`` rises
+within the setup or hold window of the first of those edges. Earlier beats are ignored.
+
+While the AXI side sees the core in reset, ``s_axi_awready`` and ``s_axi_arready`` are
+low, and a transfer that was already accepted is answered with SLVERR. A table write
+answered SLVERR because of a core reset may have reached some banks and not others, so
+the word can differ between banks. Software must write it again before it sets
+``parse_enable``. Because ``parse_enable`` is clear after a core reset, no lookup sees
+the difference.
 
 An AXI reset alone returns the AXI slave to idle and drops any transfer in progress
 without a response. A register or table write that the core has already taken is
 completed in all four banks, and its response is discarded. Parsing goes on.
 
-After either reset ends, the first access may start in the first AXI cycle.
+Each side sees the other's reset through a register clocked in the source domain. The
+AXI slave reads ``core_in_reset``, a core-domain register that is set while the
+synchronized core reset is asserted. The core never samples ``s_axi_aresetn`` and sees
+an AXI reset alone only as the slave's request to it (``hs_req``) falling.
+
+After either reset ends, the first access may start in the first AXI cycle. After an
+AXI reset alone the slave passes no request to the core for 12 AXI cycles, so the first
+response comes no earlier than that.
 
 Receive bus
 -----------
@@ -212,8 +225,10 @@ clears it in the others.
 Tables are written through the AXI port. One AXI write updates the same word in all
 four banks. Each bank is written in a cycle in which the lookup allocator has left it
 idle. After 8 cycles of waiting, the remaining banks are held idle for one cycle and
-written then, so a table write finishes within 16 core cycles of its acceptance by the
-core. The write response is sent after all four banks hold the word.
+written then. The write response is sent after all four banks hold the word.
+``s_axi_bvalid`` rises at most 24 core cycles (12 AXI cycles) after the cycle in which
+``AW`` and ``W`` are taken, under any lookup load, and the core takes at most 16 of
+those cycles.
 
 A lookup that overlaps a table write may see the old or the new word, independently in
 each bank. To change an entry that is in use, software first clears the entry's bit in
@@ -305,7 +320,8 @@ core enters reset. A read with SLVERR returns zero data.
    * - ``0x004C``
      - ``DROP_DISABLED``
      - RO
-     - Windows dropped because ``parse_enable`` was clear.
+     - Windows dropped because ``parse_enable`` was clear, whether or not a context was
+       free.
    * - ``0x0050``
      - ``DROP_RUNT``
      - RO
@@ -356,6 +372,10 @@ core enters reset. A read with SLVERR returns zero data.
      - Action word ``(address - 0x2000) / 4``, bits ``[24:0]``. Bits ``[31:25]`` of
        the data are ignored and the reserved SRAM bits are written as zero.
 
+Every window formed is counted once, in ``WINDOWS``, ``DROP_NO_CONTEXT`` or
+``DROP_DISABLED``. A window that arrives while ``parse_enable`` is clear and no context
+is free counts in ``DROP_DISABLED`` only.
+
 Counters are 32 bits, wrap, and are cleared by a core reset. Counter and status reads
 return the value in the core domain at the time the core takes the read.
 
@@ -374,7 +394,8 @@ Memory BIST
        functional use.
    * - ``mbist_done``
      - out
-     - The last BIST has finished. Cleared by a core reset and when BIST starts.
+     - The last BIST has finished. Cleared by a core reset and when the March test
+       starts, after the wait for idle.
    * - ``mbist_fail``
      - out
      - The last BIST found a fault. Valid while ``mbist_done`` is high, else 0.
@@ -385,7 +406,9 @@ windows are dropped and counted in ``DROP_DISABLED``. BIST waits until every con
 has retired and no table write is in progress, then runs, and leaves every SRAM at
 zero: every lookup then misses until the tables are written again. A ``bist_start``
 written while BIST waits or runs is ignored, and so is a write of 1 to ``parse_enable``,
-which stays clear until BIST has finished. A table write during BIST, or while it waits, is
+which stays clear until BIST has finished. A ``CTRL`` write with both ``bist_start`` and
+``parse_enable`` set starts BIST, when none is waiting or running, and leaves
+``parse_enable`` clear. A table write during BIST, or while it waits, is
 answered SLVERR. Register and counter accesses go on during BIST.
 
 Scan
@@ -421,12 +444,14 @@ Requests that meet
      - Outcome
    * - Two windows in one cycle
      - The older goes to the next tile in round-robin order that has a free context, the
-       younger to the next such tile after it. A window that finds no tile is dropped.
+       younger to the next such tile after it. The younger never goes to the older's
+       tile, even when that tile has two free contexts. A window that finds no tile is
+       dropped and counted in ``DROP_NO_CONTEXT``.
    * - Two vectors retire in one cycle
      - They come from different tiles. Port 0 carries the older one.
    * - Table write against a lookup
-     - The lookup sees the old or the new word in each bank. The write finishes within
-       16 core cycles.
+     - The lookup sees the old or the new word in each bank. Lookup load does not delay
+       the write response past its bound.
    * - AXI read and write in the same cycle
      - The write goes first.
    * - BIST against traffic
@@ -435,7 +460,8 @@ Requests that meet
    * - BIST against AXI
      - Table writes get SLVERR; register reads and writes go on.
    * - Core reset in mid-transfer
-     - The open AXI transfer gets SLVERR.
+     - The open AXI transfer gets SLVERR. A table write may then differ between banks
+       until it is written again.
    * - AXI reset in mid-transfer
      - No response. A write that the core has taken completes in all banks.
 
