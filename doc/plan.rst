@@ -128,7 +128,8 @@ Units
      - result register, next state and offset, 8-byte extract, vector append
    * - ``prs_tile``
      - ``retire_port``
-     - vector output register, loaded on the retire command
+     - vector output register, loaded with the retired vector and with zero in every
+       other cycle
 
 Kit cells appear only inside the wrappers ``sram_256x32`` (fakeram7_256x32),
 ``sram_32x46`` (fakeram_32x46), ``clock_gate`` (ICG cell with test enable),
@@ -168,8 +169,9 @@ cycles without contention. We plan 5.
 
 The next key is formed from the result register and the context's window in the same
 cycle, so an uncontended context issues every 6 cycles. The two cycles under the limit
-are kept as a margin and are spent only where placement shows that a stage cannot
-close, because every added cycle costs three cycles of context time per packet.
+are not a throughput margin (see Throughput). The loop stays at 5 cycles, a stage that
+cannot close is retimed within the loop, and no cycle is added unless the saturate run
+still shows at least 1,200 packets per kcycle with it (DR-20).
 
 An assertion in the crossbar checks that a request granted in the cycle after its push
 reaches its tile three cycles later, which is the 5-cycle loop. The testbench sees only
@@ -223,9 +225,9 @@ number of contexts divided by the time that a packet holds one.
      - 40 / 27 = 1.48
      - banks, 1.33
 
-Four contexts are marginal. Each loop cycle spent from the margin adds 3 cycles per
-packet, so at the 7-cycle limit four contexts would reach only about 32 / 33 = 0.97,
-under line rate. For this reason the loop is held at 5 cycles (DR-05).
+Four contexts are marginal. Each added loop cycle adds 3 cycles per packet, so at the
+7-cycle limit four contexts would reach only about 32 / 33 = 0.97, under line rate. For
+this reason the loop is held at 5 cycles (DR-05).
 
 ``CONTEXTS`` is chosen at the first synthesis from two facts. Among the values 4 and
 5 for which the saturate run sustains at least 1,200 packets per kcycle and the
@@ -257,6 +259,10 @@ Four contexts miss on both runs, as DR-05 foresaw, and five pass, so we use 5. I
 set once in ``prs_pkg``, so the top instantiates the hardened tile without a parameter
 override. With five contexts the banks are the bound, and the saturate run reaches 95%
 of their 1.33 packets per cycle.
+
+Five contexts leave little room either. At 1,270 packets per kcycle a context is held
+about 40 / 1.27 = 31.5 cycles. One more loop cycle would make that 34.5 cycles and the
+bound 40 / 34.5 = 1.16, under 1.2 (DR-20).
 
 At saturation with four contexts a context is held about 32 / 1.084 = 29.5 cycles per
 packet, not 27. The extra cycles come from the registered ``ctx_done`` in the top, the
@@ -320,8 +326,15 @@ While it is clear, dispatch drops every new window and counts it in
 ``DROP_DISABLED``. BIST then waits until every context has retired and no table write
 is in progress, and only then runs. A table write while BIST waits or runs is answered
 SLVERR, and a ``CTRL`` write cannot set ``parse_enable`` until BIST has ended (run
-R04). The March test ends with every SRAM at zero, so every lookup misses until
-software reloads the tables and sets ``parse_enable`` again.
+R04). A write with both bits set starts BIST and leaves ``parse_enable`` clear. The
+March test ends with every SRAM at zero, so every lookup misses until software reloads
+the tables and sets ``parse_enable`` again.
+
+No window can slip past the wait. Dispatch reads ``parse_enable`` from ``cfg_ctrl`` in
+the same cycle, over one full-cycle path with no extra register, so every window is
+dropped from the first cycle after the ``CTRL`` write is taken. ``contexts_busy`` is a
+register that includes the window picked in the same cycle (``|busy | pick``), so in
+that first cycle it is already 1 for a window picked in the cycle before (DR-19).
 
 Clocks
 ------
@@ -378,15 +391,20 @@ synchronous reset reaches the flops behind a gate that was closed when reset beg
 What one reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each domain sees the other's reset state through a register, which is a timed path
-because the clocks are related.
+Each domain sees the other's reset through a register clocked in the source domain,
+which is a timed path because the clocks are related. ``axi_regs`` reads
+``core_in_reset``, a core-domain register set while the synchronized core reset is
+asserted. The core never samples ``s_axi_aresetn``, and sees an AXI reset alone only as
+``hs_req`` falling (DR-29).
 
 * **Core reset alone.** Every context, queue, window, lane, counter and the BIST
   controller is cleared, the core registers take their reset values and
   ``parse_enable`` is cleared. Packets in flight are lost. The SRAMs keep their
   contents. The AXI slave sees the core in reset, takes no new transfer and answers a
   transfer that it has already accepted with SLVERR, so no write is lost silently
-  (DR-02).
+  (DR-02). A table write cut by the reset may have reached only some banks. Software
+  writes it again before it sets ``parse_enable``, which the reset has cleared, so no
+  lookup sees banks that differ (DR-17).
 * **AXI reset alone.** The slave returns to idle and drops the open transfer without a
   response. A register or table write that the core has already taken is finished in
   all four banks and its response is discarded, so the four replicated banks never
@@ -435,7 +453,8 @@ the release are further margin.
 
 On release, the ingress takes the synchronized reset through one more register, so the
 beats at the first three edges after ``rst_n`` rises are ignored and the fourth is the
-first taken.
+first taken. ``rst_n`` is asynchronous, so when it rises inside the setup or hold window
+of the first synchronizer stage the first beat taken is at the fifth edge (DR-22).
 
 ``s_axi_aresetn`` is synchronous, so the first ``axi_clk`` edge at which it is low
 resets the slave's control flops, and the slave's two gates open with it. One cycle is
@@ -453,9 +472,13 @@ Gates sit at three levels, and the top's data registers are gated as well.
   request register and extract stage have gates of their own, so the key wires to the
   spine hold still between requests.
 * **Bank.** One gate for each bank's pipeline and SRAM clocks.
-* **Top data.** The held segment and window registers on valid, the repeaters, each
-  retire-lane stage and the ``hv`` registers on lane valid, each request-queue entry on
-  push, and each counter on its event.
+* **Top data.** The held segment and window registers on valid, the repeaters and
+  each retire-lane stage on lane valid, each request-queue entry on push, and each
+  counter on its event. The ``hv0_data`` and ``hv1_data`` registers load zero in the
+  cycle after a vector, because their gate is enabled by lane valid or by the
+  register's own valid. The tile's ``hv_data`` register does the same on the tile's
+  root clock, whose enable register keeps the gate open for the cycle after a retire
+  (DR-18).
 
 Only the pin registers and the control state run free. A gate near the clock root sees
 the clock early, so its enable comes straight from a register placed beside it.
@@ -496,6 +519,12 @@ We use full scan with muxed-D flops (``SDFHx1``), with separate chains for each 
 stitched by location after the first global placement. ``SDFHx1`` has only an inverted
 output, so the chains invert from flop to flop. The reset synchronizer's flops are not
 on a chain. ``scan_en`` reaches the test enable of every clock gate.
+
+``scan_out`` is zero in the RTL and is driven by the last flop of each chain in the
+stitched netlist. Equivalence therefore compares with the scan outputs removed and
+``scan_en`` held at 0, sign-off lists ``scan_in*`` and ``scan_out*`` under
+``[[inserted]]``, and the four-state reset check leaves ``scan_out`` out of the outputs
+it watches (DR-21).
 
 .. list-table:: Scan chains, as stitched after global placement
    :header-rows: 1
@@ -545,7 +574,7 @@ AXI and test ports leave on its east edge.
    * - Tile pins
      - 1,348 for ``CONTEXTS = 5``, all on the spine edge, on M3 and M5
    * - Channels between tiles
-     - 9.99 um (at most 12)
+     - 9.94 to 10.06 um (at most 12)
    * - Spine
      - 422.2 x 99.9 um
    * - Block
@@ -559,9 +588,9 @@ Synthesis of the tile with five contexts gives 13,085 cells and 4,116 flops in
 and repair) and holds 15,246 cells and 738 taps in 2,658.2 um². The clock tree and
 routing repair add about 6% more, so we size the core for 2,822 um² of cells at 52%,
 5,427 um². A 5:3 outline with a 1.08 um core margin gives 98.064 x 58.86 um, with a
-core of 95.904 x 56.7 um (210 rows). The width is a multiple of 0.432 um, so that sites
-and the M3 and M5 pin tracks repeat from copy to copy. Detailed placement sits at 48.9%
-of that core.
+core of 95.904 x 56.7 um (210 rows). The width is a multiple of 0.432 um, a whole
+number of sites and of M3 and M5 tracks, so that the pins keep one pattern inside the
+tile. Detailed placement sits at 48.9% of that core.
 
 52% is low for ASAP7 because the window byte muxes are bound by wiring, not by cells.
 The planned 24,000 instances per tile is half again the placed count, so the outline
@@ -612,7 +641,7 @@ groups faced the banks. The M3 and M5 track grids have no common mirror axis, so
 mirrored tile cannot have both its M3 and its M5 pins on the top's tracks. A trial route
 of a mirrored tile's nets gave 12,387 router violations against 5,985 unmirrored (run
 R03), and the placed top's setup slack at SS rose from +37.9 ps to +52.3 ps without the
-flip. The longer lookup wires of the west tiles cost less than the pin access.
+flip. The longer lookup wires of the west tiles cost less than the pin access (DR-15).
 
 Spine
 ~~~~~
@@ -657,10 +686,18 @@ overload the bumps above it (DR-06). Four banks of 49.2 um with 8 um between the
 into each outer column (x from 100.8 to 321.4 um). The SRAMs stand from y = 87.8 to
 129.8 um, centred on the spine.
 
-Channels of 9.99 um (185 sites) carry no signals, since every tile pin faces the spine.
-Their rows and taps are removed, so no cell is placed there, and they carry the top's
-supply straps. The block is 3 x 108.054 + 98.064 = 422.2 um wide and
-2 x 58.86 + 99.9 = 217.6 um tall.
+The column pitch is the tile width and a 9.99 um channel (185 sites), 108.054 um. The
+block is 3 x 108.054 + 98.064 = 422.2 um wide and 2 x 58.86 + 99.9 = 217.6 um tall.
+
+108.054 um is not a whole number of M3 or M5 tracks, so a tile placed at its column's
+x would have its pins off track in columns 1 to 3. The floorplan script shifts
+every tile by less than one M5 track so that its M5 pins are on track and its M3 pins
+are on track too, and reports any M3 residual. None is reported for unmirrored tiles.
+The placed tile origins are at x = 0.024, 108.024, 216.144 and 324.144 um, so the
+channels are 9.94 to 10.06 um wide (DR-16).
+
+The channels carry no signals, since every tile pin faces the spine. Their rows and
+taps are removed, so no cell is placed there, and they carry the top's supply straps.
 
 The receive registers sit at the west end beside their pins. The retire lanes, the
 ``hv`` registers, the AXI slave, the counters and the BIST controller sit toward the
@@ -681,8 +718,9 @@ Layers
        pins on M6
    * - Top
      - M2 to M7 (clock M4 to M7)
-     - M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um, M8 and M9 under the
-       bumps, a finer M5 to M7 mesh over the SRAMs
+     - M1 and M2 rails, M5 straps at 2.7 um, M6 and M7 at 5.4 um, M8 (2 um wide) and M9
+       (6 um wide) under the bumps, and over the SRAMs a mesh of M5 at 1.44 um, M6 at
+       2.7 um and M7 at 2.0 um
 
 The free third of the tile's M6 is eight bands parallel to the spine edge, at a pitch
 of 7.36 um and 2.45 um wide, with half bands at the two long edges so that a mirrored
@@ -962,12 +1000,13 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - live changes of one entry under saturating traffic of deep headers, then at
        line rate
      - vectors of both the old and the new entry, each against the table version in
-       force, ``FIGURE table_write_response_cycles``
+       force, ``FIGURE table_write_response_cycles``, at most 24
    * - ``resets``
      - each reset alone in mid-traffic, a core reset in each cycle of a transfer, an
        AXI reset in each cycle of a table write, both together, all at minimum length
-     - SLVERR or no response as specified, the four banks equal, the receive bus
-       ignored only in the first cycle, an access right after each reset
+     - SLVERR or no response as specified, the four banks equal after an AXI reset,
+       traffic taken again from the fourth edge after release, an access right after
+       each reset
    * - ``errors``
      - runts, extra starts, framing errors, offset overrun, lookup limit, refused AXI
        accesses
