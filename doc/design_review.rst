@@ -4,8 +4,16 @@ Spearfish-PRS design review
 The plan was reviewed by reviewers who had no part in it. They were given only the
 requirements and the plan, and worked concrete cases through it. DR-01 to DR-11 come
 from the review of the first plan, and DR-12 to DR-14 from a second review of the plan
-with those fixes in. Every fix below is in *Spearfish-PRS design plan* and, where it
-shows at the ports, in *Spearfish-PRS interface*. Tests and run records cite the IDs.
+with those fixes in. DR-15 comes from the trial route of run R03. DR-16 onward come
+from a review of the plan after the first placement, by a reviewer who had no part in
+it and got only the requirements and the plan. Every fix below is in *Spearfish-PRS
+design plan* and, where it shows at the ports, in *Spearfish-PRS interface*. Tests and
+run records cite the IDs.
+
+Two checks named below are not in the testbench yet. The ``resets`` run does not
+compare the four banks after a table write cut by a core reset has been written again
+(DR-17), and no directed sweep places a window in each cycle from two before to three
+after the ``bist_start`` write (DR-19).
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +170,145 @@ shows at the ports, in *Spearfish-PRS interface*. Tests and run records cite the
        table writes during BIST get SLVERR, and BIST leaves every SRAM at zero, so
        lookups miss until software reloads the tables and sets ``parse_enable``.
      - ``bist`` run
+   * - DR-15
+     - high
+     - A tile mirrored in Y cannot have both its M3 and its M5 pins on the top's
+       tracks. The M3 tracks lie at 0.009 + 0.036k um and the M5 tracks at
+       0.012 + 0.048k um, and no mirror axis fits both. A trial route of a mirrored
+       tile's nets gave 12,387 router violations against 5,985 for the same tile
+       unmirrored.
+     - Every tile is placed unmirrored, north R0 and south MX. The west tiles' lookup
+       pin group is then at the end away from the banks, and the placed top's setup WNS
+       moved from +37.9 ps to +52.3 ps.
+     - floorplan check (orientation by row), the top's routing check
+   * - DR-16
+     - high
+     - The column pitch of 108.054 um is not a whole number of M3 or M5 tracks, so the
+       tiles of columns 1 to 3 would have their pins off the top's tracks.
+     - The layout already avoids it. The floorplan script shifts every tile by less
+       than one M5 track so that its M5 and its M3 pins are on track, and reports any
+       residual. The tile origins are at x = 0.024, 108.024, 216.144 and 324.144 um,
+       and the channels are 9.94 to 10.06 um. The plan no longer claims that the tile
+       width alone makes the tracks repeat.
+     - residual report of the floorplan stage (none for unmirrored tiles), the top's
+       routing check
+   * - DR-17
+     - medium
+     - A core reset in the middle of a table write stops it after some banks are
+       written. The banks then hold different words, and a lookup's result depends on
+       the bank it is granted.
+     - No hardware change. ``parse_enable`` is clear after a core reset, so no lookup
+       runs until software sets it. The interface requires software to write again
+       every table word answered SLVERR because of a core reset before it sets
+       ``parse_enable``.
+     - ``resets`` run (core reset in each cycle of a transfer). Open: the bench does
+       not yet compare the banks after the rewrite.
+   * - DR-18
+     - medium
+     - Read literally, the plan gated the ``hv`` registers and the tile's ``hv_data``
+       register on lane valid or the retire command. They would then keep a stale
+       vector while valid is low, where the interface requires zero.
+     - The RTL already clears them. The output registers' gate is enabled by lane
+       valid or by the register's own valid, and the tile's register runs on the root
+       clock, which stays open for the cycle after a retire. Both load zero in the
+       cycle after a vector, and the plan now says so.
+     - bench check that ``hv0_data`` and ``hv1_data`` are zero whenever their valid is
+       low, in every run (all pass)
+   * - DR-19
+     - medium
+     - If ``parse_enable`` and the busy summary each passed an extra register, a window
+       taken just before the ``bist_start`` write would not yet show as busy, and BIST
+       could start with it in flight.
+     - None needed. Dispatch reads ``parse_enable`` from ``cfg_ctrl`` in the same cycle
+       over one full-cycle path, and ``contexts_busy`` is a register of
+       ``|busy | pick``. In the first cycle after ``bist_start`` is taken it is already
+       1 for a window picked in the cycle before. The plan now says so.
+     - ``bist`` run (BIST started under traffic). Open: a directed sweep of a window
+       in each cycle from two before to three after the ``bist_start`` write.
+   * - DR-20
+     - medium
+     - The plan called the two loop cycles under the limit a margin. With five
+       contexts a context is held about 40 / 1.27 = 31.5 cycles, and one more loop
+       cycle gives 40 / 34.5 = 1.16 packets per cycle, under 1.2.
+     - The loop stays at 5 cycles. A stage that cannot close is retimed within the
+       loop, and no cycle is added unless the ``saturate`` run still shows at least
+       1,200 packets per kcycle.
+     - ``saturate`` run, ``latency`` run
+   * - DR-21
+     - medium
+     - ``scan_out`` is zero in the RTL and is driven by the last flop of each chain in
+       the stitched netlist, so an equivalence or reset check that compares it fails
+       on a correct netlist.
+     - Equivalence compares with the scan outputs removed and ``scan_en`` held at 0.
+       Sign-off lists ``scan_in*`` and ``scan_out*`` as inserted ports, and the
+       four-state reset check does not watch ``scan_out``. The interface leaves
+       ``scan_out`` undefined while ``scan_en`` is 0.
+     - equivalence check, sign-off logic, four-state reset simulation
+   * - DR-22
+     - low
+     - The plan's ``resets`` row still said that the receive bus is ignored in the
+       first cycle only. Because ``rst_n`` is asynchronous, a release inside the first
+       synchronizer stage's setup window moves the first beat taken to the fifth edge.
+     - The interface gives the fourth rising edge of ``clk`` at which ``rst_n`` is
+       high, or the fifth when ``rst_n`` rises within the setup or hold window of the
+       first of those edges. The plan's row is corrected.
+     - ``resets`` run (traffic from the fourth edge after release). The fifth-edge case
+       depends on the synchronizer's timing and is not simulated.
+   * - DR-23
+     - low
+     - Two windows arrive in one cycle and only one tile has free contexts, two of
+       them. The plan did not say whether the younger window may share the older's
+       tile.
+     - The younger window always goes to a different tile from the older. If no other
+       tile has a free context, it is dropped and counted in ``DROP_NO_CONTEXT``. The
+       interface states it under requests that meet.
+     - ``saturate`` and ``mixed`` runs (drop counts against the windows the bench saw
+       dropped). Which tile takes the younger window is not checked at the ports.
+   * - DR-24
+     - low
+     - A window dropped while ``parse_enable`` is clear and no context is free could be
+       counted in both drop counters.
+     - It counts in ``DROP_DISABLED`` only, and every window counts in exactly one of
+       ``WINDOWS``, ``DROP_NO_CONTEXT`` and ``DROP_DISABLED``. The interface states it.
+     - ``bist`` run, and the bench's check in every run that the two drop counters sum
+       to the windows it saw dropped
+   * - DR-25
+     - low
+     - A ``CTRL`` write with both ``bist_start`` and ``parse_enable`` set had no stated
+       outcome, nor had the moment at which ``mbist_done`` and ``mbist_fail`` clear.
+     - Such a write starts BIST, when none is waiting or running, and leaves
+       ``parse_enable`` clear. ``mbist_done`` and ``mbist_fail`` clear when the March
+       test starts, after the wait for idle. The interface states both.
+     - ``bist`` run (``CTRL`` written with both bits set)
+   * - DR-26
+     - low
+     - The table-write bound of 16 core cycles counts from the core's acceptance, which
+       cannot be seen at the ports.
+     - The interface bounds ``s_axi_bvalid`` at 24 core cycles (12 AXI cycles) after
+       the cycle in which ``AW`` and ``W`` are taken, under any lookup load, of which
+       the core takes at most 16.
+     - ``tablewrite`` run, ``FIGURE table_write_response_cycles`` (16 core cycles under
+       saturating load, 6 on a quiet block)
+   * - DR-27
+     - low
+     - The plan's layer table gave the top's straps as M5 and M6 at 5.4 um and M7 at
+       10.8 um, against its grid and IR sections.
+     - The placed grid is right: M5 at 2.7 um, M6 and M7 at 5.4 um, an SRAM mesh of M5
+       at 1.44 um, M6 at 2.7 um and M7 at 2.0 um, and bump straps 2.0 um wide on M8 and
+       6.0 um wide on M9. The table now gives these.
+     - none needed, the grid is unchanged
+   * - DR-28
+     - low
+     - The interface gave its sizes for ``CONTEXTS = 4``, while the design uses 5
+       (``load0``, ``load1`` and ``ctx_done`` are 5 bits wide).
+     - The interface now gives its sizes for ``CONTEXTS = 5``.
+     - none needed
+   * - DR-29
+     - low
+     - The plan did not say in which domain each side's view of the other's reset is
+       registered, or whether the core samples the AXI reset.
+     - Each side sees the other's reset through a register clocked in the source
+       domain. ``axi_regs`` reads ``core_in_reset``, a core-domain register set while
+       the synchronized core reset is asserted. The core never samples
+       ``s_axi_aresetn``, and sees an AXI reset alone only as ``hs_req`` falling.
+     - ``resets`` run, sign-off crossings

@@ -53,8 +53,11 @@ contents. An AXI reset alone leaves parsing running. The first AXI access may st
 the first AXI cycle after either reset ends. After an AXI reset the slave holds back the
 core request for 12 AXI cycles, so the first transfer is answered no earlier than that.
 After ``rst_n`` rises, the beats at the first three ``clk`` edges are ignored and the
-fourth is the first taken. ``rst_n`` must be released with ``test_mode`` low in
-functional use, because ``test_mode`` high at release starts BIST.
+fourth is the first taken, or the fifth when ``rst_n`` rises within the setup or hold
+window of the first edge. A table write answered SLVERR because of a core reset must be
+written again before ``parse_enable`` is set, because the banks may differ. ``rst_n``
+must be released with ``test_mode`` low in functional use, because ``test_mode`` high
+at release starts BIST.
 
 Port timing
 -----------
