@@ -27,29 +27,17 @@ if {$::env(CLOCK_TREE_BUILT)} { set_propagated_clock [all_clocks] }
 
 # RESULTS
 set check [expr {$corner eq "FF" ? "min" : "max"}]
-set wns [sta::worst_slack_cmd $check]
-set tns [sta::total_negative_slack_cmd $check]
-puts [format "RESULT %s %s %s wns %.1f tns %.1f wires %s" $mode $corner $check \
-    [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $::env(WIRES)]
+set wns [worst_slack -$check]
+set tns [total_negative_slack -$check]
+puts [format "RESULT %s %s %s wns %.1f tns %.1f wires %s" $mode $corner $check $wns $tns $::env(WIRES)]
 
 # PATHS ACROSS THE TILE EDGE
-# Start and end are classed by instance name, inside a tile or in the top
-proc level_of {pin} {
-    return [expr {[regexp {^g_tile\[\d+\]\.u_tile/} [get_full_name $pin]] ? "tile" : "top"}]
-}
-set ends [find_timing_paths -path_delay $check -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
-set crossing [dict create]
-foreach path_end $ends {
-    set direction "[level_of [$path_end startpoint]]-[level_of [$path_end endpoint]]"
-    if {$direction eq "top-top" || $direction eq "tile-tile"
-        && [lindex [split [get_full_name [$path_end startpoint]] /] 0] eq [lindex [split [get_full_name [$path_end endpoint]] /] 0]} continue
-    dict lappend crossing $direction $path_end
-}
-foreach direction [lsort [dict keys $crossing]] {
-    set paths [dict get $crossing $direction]
-    puts "[llength $paths] of the [llength $ends] worst endpoints are reached $direction"
-    foreach path_end [lrange $paths 0 2] {
-        puts [format "CROSSING %s %s %s %.1f %s %s" $mode $corner $direction [sta::time_sta_ui [$path_end slack]] \
+foreach direction {input output} {
+    set pins [get_pins -of_objects $tiles -filter "direction == $direction"]
+    set ends [find_timing_paths -path_delay $check -through $pins -group_path_count 3 -endpoint_path_count 1 \
+        -sort_by_slack]
+    foreach path_end [lrange $ends 0 2] {
+        puts [format "CROSSING %s %s tile_%s %.1f %s %s" $mode $corner $direction [get_property $path_end slack] \
             [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
     }
 }
