@@ -26,6 +26,9 @@ def drivers(module, tile_ports):
             if output:
                 for bit in bits:
                     driven[bit] = ("cell", instance, pin)
+    for left, right in module.assigns:
+        for target, source in zip(left, right):
+            driven[target] = ("assign", source, None)
     return driven
 
 
@@ -38,6 +41,9 @@ def clock_root(net, driven):
         kind, item, pin = source
         if kind == "port":
             return "port", item
+        if kind == "assign":
+            net = item
+            continue
         if item.cell.startswith("ICG"):
             return "gate", item.name
         if re.match(r"(BUF|INV|HB|CKINV)", item.cell) and "A" in item.pins:
