@@ -39,14 +39,22 @@ puts $out "Hold [string trim $hold]"
 close $out
 
 # ABSTRACT
-# M1 to M5 are reserved over the core and M6 between the bands. The band
-# blockages themselves are dropped, which leaves the bands open to the top's
-# buses.
+# Signal wires are dropped from the session before the abstract is written,
+# because their grown shapes would cover the pins. In their place, M1 to M5
+# are blocked over the die, except M3 and M5 in the strip along the south
+# edge, where the pins are reached straight on their tracks, and M6 between
+# the bands. The
+# band blockages themselves are dropped, which leaves the bands open to the
+# top's buses.
 if {$corner eq "SS"} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set core [$block getCoreArea]
   set die [$block getDieArea]
+  set pin_run [expr {round($::env(PIN_RUN) * [$block getDefUnits])}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
   set bands {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -57,11 +65,15 @@ if {$corner eq "SS"} {
   set y [$die yMin]
   foreach band [lsort -integer -index 0 $bands] {
     lassign $band low high
-    if {$low > $y} { odb::dbObstruction_create $block [$tech findLayer M6] [$core xMin] $y [$core xMax] $low }
+    if {$low > $y} { odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $y [$die xMax] $low }
     set y [expr {max($y, $high)}]
   }
-  foreach layer {M1 M2 M3 M4 M5} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+  foreach layer {M1 M2 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  foreach layer {M3 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [expr {[$die yMin] + $pin_run}] \
+      [$die xMax] [$die yMax]
   }
   write_abstract_lef [file join $views $::env(LEVEL).lef]
 }

@@ -18,3 +18,14 @@ PLACE_DENSITY ?= 0.60
 export TILE_WIDTH TILE_HEIGHT CORE_MARGIN M6_BANDS PLACE_DENSITY
 
 endif
+
+ifeq ($(LEVEL),prs_tile)
+
+# ROUTING
+# Strip along the pin edge that holds no horizontal tile wire, below the
+# first rail at the core margin (um)
+PIN_RUN ?= 0.72
+
+export PIN_RUN
+
+endif
