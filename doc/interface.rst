@@ -390,7 +390,8 @@ Memory BIST
      - Description
    * - ``test_mode``
      - in
-     - When high as ``rst_n`` is released, BIST starts after reset. Held low in
+     - When high as ``rst_n`` is released, BIST starts after reset. Holding it
+       high afterwards starts no further BIST. Held low in
        functional use.
    * - ``mbist_done``
      - out

@@ -997,8 +997,9 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        with ``rx_valid`` gaps
      - every vector, ``FIGURE mixed_drops``
    * - ``tablewrite``
-     - live changes of one entry under saturating traffic of deep headers, then at
-       line rate
+     - live changes of one entry under saturating traffic of deep headers, in-place
+       rewrites of a live action word at line rate, and a stream of writes to an unused
+       match word under saturation with eight-lookup headers
      - vectors of both the old and the new entry, each against the table version in
        force, ``FIGURE table_write_response_cycles``, at most 24
    * - ``resets``
@@ -1016,8 +1017,9 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        ``bready`` and ``rready``, counters through traffic
      - register map, reset values, write first, ready timing
    * - ``bist``
-     - BIST from ``test_mode`` at reset, then from ``CTRL`` under traffic, with table
-       writes and register accesses while it waits and runs
+     - BIST from ``test_mode`` at reset (held high until the first BIST ends), then
+       from ``CTRL`` under traffic, with table writes and register accesses while it
+       waits and runs
      - ``DROP_DISABLED``, wait for retire, ``STATUS`` while running, SLVERR on table
        writes, register accesses served, every lookup misses afterwards
    * - ``order``
