@@ -28,7 +28,10 @@ $(eval $(call layout_stage,7_cts.odb,8_grt))
 $(eval $(call layout_stage,8_grt.odb,9_drt))
 $(eval $(call layout_stage,9_drt.odb,10_final))
 
-$(foreach stage,7_cts 8_grt 9_drt 10_final,$(BUILD)/$(stage).stamp): flow/common/backend.mk
+BACKEND_TCL := $(addprefix flow/common/,open_corners.tcl clock_report.tcl global_route.tcl detailed_route.tcl \
+  extracted.tcl final.tcl)
+$(foreach stage,7_cts 8_grt 9_drt 10_final,$(BUILD)/$(stage).stamp): flow/common/backend.mk $(BACKEND_TCL) \
+  $(wildcard $(FLOW_DIR)/scan_check.tcl)
 
 # FINAL VIEWS
 # 10_final writes the database, the DEF, the netlist and the SPEF under their
@@ -58,7 +61,7 @@ ROUTED_VIEWS := $(BUILD)/views/routed.stamp
 
 views: $(ROUTED_VIEWS)
 
-$(ROUTED_VIEWS): $(BUILD)/10_final.odb flow/common/views.tcl $(SDC_FUNC)
+$(ROUTED_VIEWS): $(BUILD)/10_final.odb flow/common/views.tcl flow/common/clock_report.tcl $(SDC_FUNC)
 	@mkdir -p $(BUILD)/views $(LOGS)
 	@for corner in SS TT FF; do \
 	  echo "views of the routed $(LEVEL) at $$corner"; \

@@ -60,10 +60,15 @@ proc port_register_clock_pins {} {
   lmap inst [dict values $registers] { get_pins "[$inst getName]/CLK" }
 }
 
-# Appends insertion delay, skew and clock slew to OUTPUT.rpt
+# Appends insertion delay and skew to OUTPUT.rpt
 proc clock_report {} {
   set out [open $::env(OUTPUT).rpt a]
-  set registers [all_registers -edge_triggered -clock_pins]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+    if {[$master isBlock]} { lappend macros $pin } else { lappend registers $pin }
+  }
   set ports [port_register_clock_pins]
   puts $out "Clock pins of registers            [llength $registers] ([llength $ports] on port paths)"
   foreach corner {SS FF} {
@@ -75,6 +80,13 @@ proc clock_report {} {
     if {[llength $group]} {
       lassign [spread $group] low mean high off
       puts $out [format "%-34s %.1f / %.1f / %.1f, %.1f off the mean" "Port registers $corner (ps)" $low $mean $high $off]
+    }
+    foreach {label pattern} {SRAM fakeram* Tile prs_tile} {
+      set pins [lmap pin $macros { expr {[string match $pattern [get_property [$pin instance] ref_name]] ? $pin : [continue]} }]
+      set group [dict values [clock_arrivals $pins $corner]]
+      if {![llength $group]} continue
+      lassign [spread $group] low mean high
+      puts $out [format "%-34s %.1f / %.1f / %.1f" "$label clock pins $corner (ps)" $low $mean $high]
     }
   }
   with_output_to_variable skew { report_clock_skew -digits 1 }

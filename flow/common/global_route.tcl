@@ -12,7 +12,9 @@ route_globally
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# Electrical repair is left to the placement and tree stages. Run again on
+# routed wires, it buffered a third of the top's nets for no limit that
+# failed, and timing repair then took most of them out again.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -71,3 +71,19 @@ $(BUILD)/ir/ir.rpt: $(IR_INPUT).odb scripts/ir_estimate.tcl scripts/ir_map.py fl
 	python3 scripts/ir_map.py $(BUILD)/ir/ir $(BUILD)/ir/ir_map.png
 
 endif
+
+ifeq ($(LEVEL),prs_top)
+
+# CLOCK TREE
+# The AXI tree is brought to the core tree's mean arrival with buffers at its
+# root, one at a time until it is within a step (ps).
+AXI_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+AXI_BALANCE_STEP ?= 8
+SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+
+# FINAL VIEWS
+BLOCK_GDS := build/prs_tile/final.gds
+
+export AXI_DELAY_BUFFER AXI_BALANCE_STEP SRAM_CLOCK_BUFFER
+
+endif
