@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -27,11 +28,22 @@ def timescale_ps(vcd):
     return int(match.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[match.group(2)]
 
 
+def digest(paths):
+    total = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                total.update(block)
+    return total.hexdigest()
+
+
 def measure(options):
     work = options.work
     os.makedirs(work, exist_ok=True)
     vcd = os.path.join(work, f"{options.run}.vcd")
     files = [options.top_netlist, options.tile_netlist] + options.models + [BENCH]
+    inputs = [options.top_netlist, options.tile_netlist, os.environ["TOP_SPEF"], os.environ["TILE_SPEF"]]
+    before = digest(inputs)
 
     # BENCH RUN
     # The stitched scan outputs toggle in functional use on a netlist, which
@@ -50,7 +62,7 @@ def measure(options):
         problems.append(f"{len(errors)} bench errors besides scan_out, first: {errors[0]}")
     if len(window) != 2 or not summary:
         problems.append("the bench gave no steady window or no summary")
-    result = {"run": options.run, "simulation_s": round(seconds), "problems": problems}
+    result = {"run": options.run, "simulation_s": round(seconds), "problems": problems, "inputs": before}
     if not problems:
         print(f"{options.run}: {summary.group(0)}; window {window['load_start_ns']} to {window['load_end_ns']} ns")
 
@@ -77,6 +89,8 @@ def measure(options):
             result["annotated_pins"] = int(annotated.group(1)) if annotated else 0
     if not options.keep_vcd and os.path.exists(vcd):
         os.remove(vcd)
+    if digest(inputs) != before:
+        problems.append("the netlists or SPEF files changed during the run")
     with open(os.path.join(work, f"{options.run}.json"), "w") as out:
         json.dump(result, out, indent=1)
     for problem in problems:
@@ -96,6 +110,10 @@ def judge(options):
         failures += [f"{run}: {problem}" for problem in results[run]["problems"]]
         if "cells_mw" not in results[run] and not results[run]["problems"]:
             failures.append(f"{run}: no power figures")
+
+    # A layout written again in the middle of the check would mix two designs
+    if len({figures.get("inputs") for figures in results.values()}) > 1:
+        failures.append("the netlists or SPEF files changed between the runs")
 
     if all("cells_mw" in results.get(run, {}) for run in RUNS):
         full = results["workload"]["cells_mw"]
