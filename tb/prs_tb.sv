@@ -31,6 +31,16 @@ module prs_tb;
   localparam logic [7:0] FLAG_ANY_RESPONSE = 8'h10;
   localparam logic [7:0] FLAG_MAY_ABORT    = 8'h20;
   localparam logic [7:0] FLAG_CAPTURE      = 8'h40;
+  localparam logic [7:0] FLAG_REFERENCE    = 8'h80;
+
+  // window tags
+  localparam logic [7:0] TAG_SWEEP   = 8'h10;
+  localparam logic [7:0] TAG_DROP    = 8'h20;
+  localparam logic [7:0] TAG_DELIVER = 8'h40;
+
+  // window offsets from the bist_start write that the sweep must cover
+  localparam int SWEEP_FIRST = -2;
+  localparam int SWEEP_LAST  = 3;
 
   localparam int MARK_LOAD_START    = 1;
   localparam int MARK_LOAD_END      = 2;
@@ -193,6 +203,7 @@ module prs_tb;
   int  formed_cycle [WINDOW_DEPTH];
   int  latency      [WINDOW_DEPTH];
   bit  drop_ok      [WINDOW_DEPTH];
+  bit  arrived      [WINDOW_DEPTH];
   bit  enable_known = 1'b0;
   int  last_delivery = 0;
   int  delivered_total = 0;
@@ -220,6 +231,9 @@ module prs_tb;
   int dual_retires = 0;
   int back_to_back = 0;
   int last_dual = -10;
+
+  int sweep_accepts [$];
+  int sweep_windows [$];
 
   function automatic logic [2:0] versions_since(int first);
     logic [2:0] seen = '0;
@@ -287,6 +301,9 @@ module prs_tb;
     for (int index = pointer; index < found; index++)
       skip(index);
     pointer = found + 1;
+    arrived[found] = 1'b1;
+    if (expected[found][215:208] == TAG_DROP)
+      error($sformatf("%s left on port %0d, but it had to be dropped", describe(found), port));
 
     delivered_total++;
     delivered_epoch++;
@@ -307,9 +324,17 @@ module prs_tb;
   endtask
 
   task automatic form_windows(int count);
+    logic [7:0] tag;
     for (int window = 0; window < count; window++) begin
+      tag = expected[formed][215:208];
       formed_cycle[formed] = cycle + 1;
       drop_ok[formed] = allow_no_context || !enable_known;
+      if (tag == TAG_DROP)
+        drop_ok[formed] = 1'b1;
+      if (tag == TAG_DELIVER)
+        drop_ok[formed] = !enable_known;
+      if (tag == TAG_SWEEP)
+        sweep_windows.push_back(formed);
       if (!enable_known)
         disabled_epoch = 1'b1;
       formed++;
@@ -581,6 +606,8 @@ module prs_tb;
         aw_open = 1'b0;
         s_axi_awvalid = 1'b0;
         accept_cycle = cycle;
+        if (transfer[119:112] & FLAG_REFERENCE)
+          sweep_accepts.push_back(cycle);
       end
       if (hs_w) begin
         w_open = 1'b0;
@@ -893,6 +920,31 @@ module prs_tb;
     $display("FIGURE lookup_round_trip_cycles %0d", round_trip);
   endtask
 
+  task automatic report_sweep();
+    bit covered [SWEEP_FIRST:SWEEP_LAST];
+    int offset;
+    int index;
+    if (sweep_accepts.size() == 0 || sweep_accepts.size() != sweep_windows.size()) begin
+      error($sformatf("the BIST sweep has %0d bist_start writes for %0d windows", sweep_accepts.size(),
+                      sweep_windows.size()));
+      return;
+    end
+    covered = '{default: 1'b0};
+    for (int trial = 0; trial < sweep_accepts.size(); trial++) begin
+      index = sweep_windows[trial];
+      offset = formed_cycle[index] - sweep_accepts[trial];
+      if (arrived[index])
+        $display("BIST sweep: the window %0d cycles from the bist_start write was parsed", offset);
+      else
+        $display("BIST sweep: the window %0d cycles from the bist_start write was dropped", offset);
+      if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST)
+        covered[offset] = 1'b1;
+    end
+    for (int at = SWEEP_FIRST; at <= SWEEP_LAST; at++)
+      if (!covered[at])
+        error($sformatf("the BIST sweep has no window %0d cycles from the bist_start write", at));
+  endtask
+
   task automatic report();
     if (test_name == "latency")
       report_latency();
@@ -922,6 +974,8 @@ module prs_tb;
       if (any_slverr == 0 || aborted == 0)
         error("no transfer was cut by a core reset or an AXI reset");
     end
+    if (test_name == "bist")
+      report_sweep();
     if (test_name == "order") begin
       $display("FIGURE order_dual_retires %0d", dual_retires);
       $display("FIGURE order_back_to_back_waves %0d", back_to_back);

@@ -35,6 +35,7 @@ FLAG_ASYNC = 0x04
 FLAG_SLOW_READY = 0x08
 FLAG_ANY_RESPONSE = 0x10
 FLAG_MAY_ABORT = 0x20
+FLAG_REFERENCE = 0x80
 
 # marks
 MARK_LOAD_START = 1
@@ -49,9 +50,12 @@ VERSION_OLD = 1
 VERSION_DISABLED = 2
 VERSION_NEW = 4
 
-# latency classes
+# window tags
 TAG_TWO_LOOKUPS = 2
 TAG_THREE_LOOKUPS = 3
+TAG_SWEEP = 0x10
+TAG_DROP = 0x20
+TAG_DELIVER = 0x40
 
 # cycles after rst_n rises in which the receive bus is still ignored
 RX_IGNORED_AFTER_RESET = 3
@@ -300,10 +304,11 @@ class Script:
     # AXI
 
     def write(self, address, data, strobe=0xF, asynchronous=False, slow=False,
-              any_response=False, may_abort=False, version=0):
+              any_response=False, may_abort=False, version=0, reference=False):
         if not asynchronous:
             self.blocking()
         flags = self.block.write(address, data, strobe)
+        flags |= FLAG_REFERENCE if reference else 0
         flags |= FLAG_ASYNC if asynchronous else 0
         flags |= FLAG_SLOW_READY if slow else 0
         flags |= FLAG_ANY_RESPONSE if any_response else 0
@@ -956,6 +961,12 @@ def run_axi():
     return script
 
 
+# Cycles from queueing the bist_start write to the lone window. The write is taken at the
+# ports four cycles after it is queued, so these give offsets -3 to +4 from that cycle, and
+# the bench checks the offsets that it saw.
+SWEEP_OFFSETS = range(1, 9)
+
+
 def run_bist():
     script = Script("bist")
     script.wait_bist()
@@ -992,6 +1003,22 @@ def run_bist():
     traffic(20)
     script.drain()
     script.check()
+
+    # lone window in each cycle around a bist_start write on an idle block (DR-19)
+    arp_only = model.Table({E_ARP: parse_graph().entries[E_ARP]})
+    for offset in SWEEP_OFFSETS:
+        for address, data in arp_only.axi_writes():
+            script.write(address, data)
+        script.write(model.REG_CTRL, 1)
+        script.idle(8)
+        script.write(model.REG_CTRL, 2, asynchronous=True, reference=True)
+        script.idle(offset)
+        script.beat(0x1, 0x2, segments_of(arp(serial)) + [None, None], tag=TAG_SWEEP)
+        serial += 1
+        script.wait_bist()
+        script.drain()
+        script.check()
+
     script.core_reset()
     script.idle(12)
     script.read(model.REG_STATUS, mask=0x7)
