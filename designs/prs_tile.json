@@ -51,7 +51,18 @@
   "seconds": 40,
   "instance": "dut.g_tile[0].u_tile",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=saturate",
+   "+test=latency",
+   "+test=quarter",
+   "+test=idle",
+   "+test=mixed",
+   "+test=tablewrite",
+   "+test=resets",
+   "+test=errors",
+   "+test=axi",
+   "+test=bist",
+   "+test=order"
   ]
  },
  "spec": "doc/plan.rst",
