@@ -14,6 +14,7 @@ import simulate
 RUNS = ("workload", "quarter", "idle")
 IDLE_LIMIT = 0.15
 QUARTER_LIMIT = 0.40
+UNANNOTATED_LIMIT = 0.05
 CELL_GROUPS = ("sequential", "combinational", "clock", "pad")
 BENCH = "tb/prs_tb.sv"
 SCOPE = "prs_tb/dut"
@@ -81,12 +82,14 @@ def measure(options):
         groups = {group: float(value) for group, value in
                   re.findall(rf"^POWER {options.run} (\w+) (\S+)", text, re.M)}
         annotated = re.search(r"Annotated (\d+) pin activities", text)
+        unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
         if status != 0 or "total" not in groups:
             problems.append(f"no power figures, see {report}")
         else:
             result["groups_mw"] = groups
             result["cells_mw"] = sum(groups.get(group, 0.0) for group in CELL_GROUPS)
             result["annotated_pins"] = int(annotated.group(1)) if annotated else 0
+            result["unannotated_pins"] = int(unannotated.group(1)) if unannotated else None
     if not options.keep_vcd and os.path.exists(vcd):
         os.remove(vcd)
     if digest(inputs) != before:
@@ -126,8 +129,11 @@ def judge(options):
                   f"{figures['annotated_pins']:>8}")
             if limit is not None and share > limit:
                 failures.append(f"{run}: {100 * share:.1f}% of full load, over {100 * limit:.0f}%")
-            if figures["annotated_pins"] == 0:
-                failures.append(f"{run}: no pin took an activity from the dump")
+            missing = figures.get("unannotated_pins")
+            if missing is None or figures["annotated_pins"] == 0:
+                failures.append(f"{run}: the activity annotation was not reported")
+            elif missing > UNANNOTATED_LIMIT * (missing + figures["annotated_pins"]):
+                failures.append(f"{run}: {missing} pins took no activity from the dump")
         print("standard-cell power at TT over each run's steady window; SRAMs are shown apart")
 
     for failure in failures:

@@ -17,6 +17,7 @@ foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
 read_sdc $::env(SDC)
 if {$::env(CLOCK_TREE_BUILT)} { set_propagated_clock [all_clocks] }
 read_vcd -scope $::env(SCOPE) -begin_time $::env(BEGIN) -end_time $::env(END) $::env(VCD)
+report_activity_annotation
 
 # POWER
 report_power -digits 6
