@@ -3,10 +3,14 @@ design = "designs/prs_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
+# A run may judge a copy of the layout, with -D layout=FOLDER
+[vars]
+layout = "build/prs_top"
+
 [files]
-synth = "build/prs_top/1_synth.v"
-def = "build/prs_top/final.def"
-gds = "build/prs_top/final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
