@@ -687,6 +687,17 @@ def run_tablewrite():
     return script
 
 
+# The cut action write is queued a few cycles into traffic just under line rate. The banks
+# then take the word in different cycles, where saturation would hold them all idle for the
+# same one. The delays cover the whole write.
+CUT_WRITE_START = 12
+CUT_WRITE_DELAYS = range(1, 29)
+CUT_WRITE_RATE = 0.9
+
+# Packets in a row after the rewrite, enough that every bank serves the rewritten word.
+BANK_PROBE_PACKETS = 32
+
+
 def run_resets():
     script = Script("resets")
     script.versions = vxlan_versions()
@@ -770,6 +781,26 @@ def run_resets():
         script.drain()
         script.mark(MARK_GROUP_END)
         script.write(model.action_address(E_VXLAN), VXLAN_OLD.word(), version=VERSION_OLD)
+
+    # core reset in each cycle of an action write under load, then the word is written again
+    # before parse_enable, and every bank must give the new action (DR-17)
+    words = [(VXLAN_OLD, VERSION_OLD), (VXLAN_NEW, VERSION_NEW)]
+    address = model.action_address(E_VXLAN)
+    for delay in CUT_WRITE_DELAYS:
+        action, version = words[delay % 2]
+
+        def cut_write(s, action=action, version=version):
+            s.write(address, action.word(), asynchronous=True, any_response=True, version=version)
+
+        traffic(CUT_WRITE_START + delay + 4, rate=CUT_WRITE_RATE,
+                hooks={CUT_WRITE_START: cut_write, CUT_WRITE_START + delay: lambda s: s.core_reset()})
+        script.idle(RX_IGNORED_AFTER_RESET + 8)
+        script.write(address, action.word(), version=version)
+        script.write(model.REG_PARSE_CFG, RUN_CONFIG.word())
+        script.write(model.REG_CTRL, 1)
+        traffic(BANK_PROBE_PACKETS, rate=None)
+        script.drain()
+        script.check()
 
     # both resets together in mid-traffic
     def both_now(s):
