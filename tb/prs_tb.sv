@@ -34,9 +34,10 @@ module prs_tb;
   localparam logic [7:0] FLAG_REFERENCE    = 8'h80;
 
   // window tags
-  localparam logic [7:0] TAG_SWEEP   = 8'h10;
-  localparam logic [7:0] TAG_DROP    = 8'h20;
-  localparam logic [7:0] TAG_DELIVER = 8'h40;
+  localparam logic [7:0] TAG_TOGETHER = 8'h08;
+  localparam logic [7:0] TAG_SWEEP    = 8'h10;
+  localparam logic [7:0] TAG_DROP     = 8'h20;
+  localparam logic [7:0] TAG_DELIVER  = 8'h40;
 
   // window offsets from the bist_start write that the sweep must cover
   localparam int SWEEP_FIRST = -2;
@@ -331,7 +332,7 @@ module prs_tb;
       drop_ok[formed] = allow_no_context || !enable_known;
       if (tag == TAG_DROP)
         drop_ok[formed] = 1'b1;
-      if (tag == TAG_DELIVER)
+      if (tag == TAG_DELIVER || tag == TAG_TOGETHER)
         drop_ok[formed] = !enable_known;
       if (tag == TAG_SWEEP)
         sweep_windows.push_back(formed);
@@ -945,6 +946,25 @@ module prs_tb;
         error($sformatf("the BIST sweep has no window %0d cycles from the bist_start write", at));
   endtask
 
+  // Two vectors that leave in one cycle come from two tiles.
+  task automatic report_pairs();
+    int pairs = 0;
+    for (int index = 0; index + 1 < formed; index++) begin
+      if (expected[index][215:208] != TAG_TOGETHER)
+        continue;
+      if (expected[index + 1][215:208] != TAG_TOGETHER || formed_cycle[index + 1] != formed_cycle[index])
+        error($sformatf("window %0d has no partner in its beat", index));
+      else if (!arrived[index] || !arrived[index + 1] || latency[index] != latency[index + 1])
+        error($sformatf("windows %0d and %0d of one beat left %0d and %0d cycles after it", index,
+                        index + 1, latency[index], latency[index + 1]));
+      pairs++;
+      index++;
+    end
+    $display("pairs on an idle block: %0d, each left in one cycle", pairs);
+    if (pairs == 0)
+      error("the run has no pair on an idle block");
+  endtask
+
   task automatic report();
     if (test_name == "latency")
       report_latency();
@@ -977,6 +997,7 @@ module prs_tb;
     if (test_name == "bist")
       report_sweep();
     if (test_name == "order") begin
+      report_pairs();
       $display("FIGURE order_dual_retires %0d", dual_retires);
       $display("FIGURE order_back_to_back_waves %0d", back_to_back);
       if (dual_retires < 100 || back_to_back < 20)

@@ -53,6 +53,7 @@ VERSION_NEW = 4
 # window tags
 TAG_TWO_LOOKUPS = 2
 TAG_THREE_LOOKUPS = 3
+TAG_TOGETHER = 0x08
 TAG_SWEEP = 0x10
 TAG_DROP = 0x20
 TAG_DELIVER = 0x40
@@ -141,6 +142,8 @@ def with_vxlan(table, action):
 # Runs about resets, BIST and registers load the link below line rate, which the
 # workload run covers, so that dropped windows there point at the feature under test.
 BACKGROUND_RATE = 0.75
+
+CONTEXTS = 5
 
 RUN_CONFIG = ParseConfig(start_state=S_ETHERNET, start_offset=12, max_lookups=4)
 DEEP_CONFIG = ParseConfig(start_state=S_ETHERNET, start_offset=12, max_lookups=8)
@@ -283,7 +286,8 @@ class Script:
             extra |= index << (16 * position)
         data = sop | eop << 4 | len(windows) << 8
         self.record(OP_BEAT, FLAG_VALID if valid else 0, 0, data, extra)
-        for window, vector in windows:
+        tags = tag if isinstance(tag, list) else [tag] * len(windows)
+        for (window, vector), tag in zip(windows, tags):
             if self.versions is None:
                 self.expected.append((vector.value(), tag))
                 continue
@@ -1073,6 +1077,32 @@ def run_order():
     script = Script("order")
     script.setup(DEEP_CONFIG)
     rng = random.Random(12)
+
+    # Two windows in one cycle with a single free context left (DR-23). Round-robin dispatch
+    # from an idle block leaves it in the last tile after 39 windows, and the eight-lookup head
+    # holds every one of them until well after the pair. The older window takes the context,
+    # and the younger and the window after it are dropped.
+    serial = 200000
+    stream = Stream(script)
+    stream.add(mpls(serial, 7), tag=TAG_DELIVER)
+    for index in range(1, 8 * CONTEXTS - 1):
+        stream.add(arp(serial + index), tag=TAG_DELIVER)
+    beats = stream.beats()
+    serial += 8 * CONTEXTS
+    older, younger, after = (segments_of(arp(serial + index)) for index in range(3))
+    serial += 3
+    play(script, beats)
+    script.beat(0x5, 0xA, older + younger, tag=[TAG_DELIVER, TAG_DROP])
+    script.beat(0x1, 0x2, after + [None, None], tag=TAG_DROP)
+    script.drain()
+    script.check()
+
+    # Pairs on an idle block go to two tiles, so their vectors leave in the same cycle.
+    for _ in range(8):
+        first, second = segments_of(tcp(serial)), segments_of(tcp(serial + 1))
+        serial += 2
+        script.beat(0x5, 0xA, first + second, tag=TAG_TOGETHER)
+        script.drain()
 
     # random bytes in every window position of every context, at a rate that fills them all
     serial = 100000
