@@ -51,9 +51,9 @@ set_output_delay {*}$core_ref -max 470 $test_outputs
 set_output_delay {*}$core_ref -min 0 $test_outputs
 
 # CORE RESET
-set_input_delay {*}$core_ref -max 470 [get_ports rst_n]
-set_input_delay {*}$core_ref -min 0 [get_ports rst_n]
 # rst_n is asynchronous and only enters reset_sync, whose second stage absorbs any
-# arrival, so the path is bounded to one core period and hold is not checked
+# arrival, so the path is bounded to one core period and hold is not checked. It
+# takes no input delay, since one counted from the mean clock arrival would add
+# the tree's latency to a path that the bound already takes without it.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -24,7 +24,7 @@ set core_ref [at_mean_arrival core_clk]
 set axi_ref [at_mean_arrival axi_clk]
 
 # PORTS
-set data_inputs [get_ports -filter "direction == input" {rx_* test_mode scan_in* rst_n}]
+set data_inputs [get_ports -filter "direction == input" {rx_* test_mode scan_in*}]
 set_input_delay {*}$core_ref -max 3000 $data_inputs
 set_input_delay {*}$core_ref -min 0 $data_inputs
 set data_outputs [get_ports -filter "direction == output" {hv* mbist_* scan_out*}]
