@@ -75,6 +75,15 @@ register, the result register and the contexts' control registers run on the
 root clock) or of the top's free-running receive pin registers. Neither has been
 tried, and a per-instance breakdown is the first step.
 
-The power check was seen to fail once with every clock gate held open in the idle
-run (239% of full load); the other checks' failures on bad inputs are listed in
-``scripts/checks.mk``'s commits.
+Each check was seen to fail once on a bad input, all copies under the checks'
+build folder:
+
+* gating: every flop's clock moved from its gate to ``clk`` gave 0% gated.
+* scan-sim: two links of tile chain 3 swapped made it come out after 315 cycles
+  instead of 515, and one flop bypassed in top chain 9 gave 2,942 instead of 2,943.
+* reset-sim: the reset of ``reply`` in ``axi_regs`` removed left ``s_axi_rvalid``
+  unknown for all 64 cycles.
+* flat-timing: the periods cut to 700 and 1,400 ps gave -188.7 ps at SS.
+* ir-sum: a tile drop of 1.0% put four tiles over 2.4%.
+* power: every clock gate's test enable forced to 1 in the idle window gave 239% of
+  full load.
