@@ -1096,6 +1096,8 @@ def run_order():
     script.beat(0x1, 0x2, after + [None, None], tag=TAG_DROP)
     script.drain()
     script.check()
+    script.read(model.COUNTERS["DROP_NO_CONTEXT"], expect=2)
+    script.read(model.COUNTERS["DROP_DISABLED"])
 
     # Pairs on an idle block go to two tiles, so their vectors leave in the same cycle.
     for _ in range(8):
