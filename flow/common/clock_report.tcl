@@ -69,6 +69,8 @@ proc clock_report {} {
     set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
     if {[$master isBlock]} { lappend macros $pin } else { lappend registers $pin }
   }
+  set is_register [dict create]
+  foreach pin $registers { dict set is_register [get_full_name $pin] 1 }
   set ports [port_register_clock_pins]
   puts $out "Clock pins of registers            [llength $registers] ([llength $ports] on port paths)"
   foreach corner {SS FF} {
@@ -80,6 +82,14 @@ proc clock_report {} {
     if {[llength $group]} {
       lassign [spread $group] low mean high off
       puts $out [format "%-34s %.1f / %.1f / %.1f, %.1f off the mean" "Port registers $corner (ps)" $low $mean $high $off]
+    }
+    foreach clock [all_clocks] {
+      set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+      set plain [lmap pin $pins { expr {[dict exists $is_register [get_full_name $pin]] ? $pin : [continue]} }]
+      set group [dict values [clock_arrivals $plain $corner]]
+      if {[llength [all_clocks]] < 2 || ![llength $group]} continue
+      lassign [spread $group] low mean high
+      puts $out [format "%-34s %.1f / %.1f / %.1f" "[get_name $clock] registers $corner (ps)" $low $mean $high]
     }
     foreach {label pattern} {SRAM fakeram* Tile prs_tile} {
       set pins [lmap pin $macros { expr {[string match $pattern [get_property [$pin instance] ref_name]] ? $pin : [continue]} }]

@@ -12,6 +12,35 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# RESET SYNCHRONIZER
+# The bound on rst_n counts from the mean clock arrival, so only a few tens of
+# picoseconds of it are left inside the block once the tree is built. The
+# synchronizer was placed far from its pin, so it is moved beside the pin,
+# and the buffers in between are taken out but for the port buffer.
+set port [$block findBTerm rst_n]
+set net [$port getNet]
+set chain {}
+while {1} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} break
+  lappend chain $inst
+  set net [[$inst findITerm Y] getNet]
+}
+set synchronizer [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+if {[llength $chain] > 1} { remove_buffers {*}[lmap inst [lrange $chain 1 end] { $inst getName }] }
+set pin_box [$port getBBox]
+set x [expr {[$pin_box xMax] + round(2.0 * [$block getDefUnits])}]
+set y [$pin_box yMin]
+foreach inst [concat [lrange $chain 0 0] $synchronizer] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+detailed_placement
+puts "Reset synchronizer moved beside rst_n, [expr {[llength $chain] - 1}] buffers removed"
+
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a tree of their own with the tiles
 # and clock them well before the bank registers. Their clock pins are taken
@@ -91,7 +120,7 @@ set axi_pins [all_registers -clock axi_clk -edge_triggered -clock_pins]
 set core_mean [lindex [spread [dict values [clock_arrivals $core_pins SS]]] 1]
 set axi_mean [lindex [spread [dict values [clock_arrivals $axi_pins SS]]] 1]
 set added 0
-while {$core_mean - $axi_mean > $::env(AXI_BALANCE_STEP) && $added < 40} {
+while {$core_mean + $::env(AXI_BALANCE_AIM) - $axi_mean > $::env(AXI_BALANCE_STEP) && $added < 40} {
   insert_buffer -buffer_cell $::env(AXI_DELAY_BUFFER) -net [get_nets -of_objects [get_ports s_axi_aclk]] \
     -buffer_name axi_clock_delay -net_name axi_clock_delay
   incr added

@@ -76,14 +76,17 @@ ifeq ($(LEVEL),prs_top)
 
 # CLOCK TREE
 # The AXI tree is brought to the core tree's mean arrival with buffers at its
-# root, one at a time until it is within a step (ps).
+# root, one at a time until it is within a step (ps). The aim is set early
+# because the routed core tree came out 20 ps faster at SS than its estimate
+# and the AXI delay chain 10 ps slower.
 AXI_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 AXI_BALANCE_STEP ?= 8
+AXI_BALANCE_AIM ?= -15
 SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
 
-export AXI_DELAY_BUFFER AXI_BALANCE_STEP SRAM_CLOCK_BUFFER
+export AXI_DELAY_BUFFER AXI_BALANCE_STEP AXI_BALANCE_AIM SRAM_CLOCK_BUFFER
 
 endif
