@@ -92,6 +92,14 @@ module dispatch #(
   assign no_context = window_in & ~send;
   assign disabled   = cut_valid & ~window_in;
 
+  // The younger window never goes to the older window's tile, even where that tile has a second free
+  // context; the ports cannot tell this apart, so it is checked here.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(send[1] && (older_tile & younger_tile) != 8'd0)) else $error("both windows of one cycle sent to one tile");
+    end
+  end
+
   // PICK ENCODE
   logic [2:0] older_index;
   logic [2:0] younger_index;
