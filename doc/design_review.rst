@@ -10,10 +10,9 @@ it and got only the requirements and the plan. Every fix below is in *Spearfish-
 design plan* and, where it shows at the ports, in *Spearfish-PRS interface*. Tests and
 run records cite the IDs.
 
-Two checks named below are not in the testbench yet. The ``resets`` run does not
-compare the four banks after a table write cut by a core reset has been written again
-(DR-17), and no directed sweep places a window in each cycle from two before to three
-after the ``bist_start`` write (DR-19).
+One case below cannot be built at the ports: the younger of two windows meeting a
+tile with two free contexts (DR-23), which round-robin dispatch from an idle block never
+produces. An assertion in ``dispatch`` covers it in every run.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +200,9 @@ after the ``bist_start`` write (DR-19).
        runs until software sets it. The interface requires software to write again
        every table word answered SLVERR because of a core reset before it sets
        ``parse_enable``.
-     - ``resets`` run (core reset in each cycle of a transfer). Open: the bench does
-       not yet compare the banks after the rewrite.
+     - ``resets`` run: a core reset 1 to 28 cycles after a live action write, then the
+       rewrite, then 32 packets that must all show the new action whichever bank
+       serves them
    * - DR-18
      - medium
      - Read literally, the plan gated the ``hv`` registers and the tile's ``hv_data``
@@ -223,8 +223,8 @@ after the ``bist_start`` write (DR-19).
        over one full-cycle path, and ``contexts_busy`` is a register of
        ``|busy | pick``. In the first cycle after ``bist_start`` is taken it is already
        1 for a window picked in the cycle before. The plan now says so.
-     - ``bist`` run (BIST started under traffic). Open: a directed sweep of a window
-       in each cycle from two before to three after the ``bist_start`` write.
+     - ``bist`` run: BIST started under traffic, and a lone window placed in each
+       cycle from three before to four after the ``bist_start`` write is taken
    * - DR-20
      - medium
      - The plan called the two loop cycles under the limit a margin. With five
@@ -262,8 +262,10 @@ after the ``bist_start`` write (DR-19).
      - The younger window always goes to a different tile from the older. If no other
        tile has a free context, it is dropped and counted in ``DROP_NO_CONTEXT``. The
        interface states it under requests that meet.
-     - ``saturate`` and ``mixed`` runs (drop counts against the windows the bench saw
-       dropped). Which tile takes the younger window is not checked at the ports.
+     - ``order`` run: one free context left in one tile, then a pair of windows,
+       with ``DROP_NO_CONTEXT`` at 2; an assertion in ``dispatch`` that both windows
+       of a cycle never go to one tile, in every run. The tile that takes the younger
+       window is not visible at the ports.
    * - DR-24
      - low
      - A window dropped while ``parse_enable`` is clear and no context is free could be
