@@ -85,6 +85,10 @@ E_EDGE = 27
 E_MASKED_STATE = 28
 E_MPLS_MORE = 30
 E_MPLS_BOTTOM = 31
+E_ODD_FIRST = 2
+E_ODD_SECOND = 3
+E_ODD_THIRD = 4
+E_ODD_LAST = 7
 
 S_ETHERNET = 1
 S_IPV4 = 2
@@ -92,6 +96,7 @@ S_UDP = 3
 S_MPLS = 5
 S_TAIL = 9
 S_PATTERN = 0x50
+S_ODD = 0x60
 UNUSED_STATE = 0xFF
 
 TTL = 0x40
@@ -126,6 +131,29 @@ def parse_graph():
         E_MPLS_BOTTOM: exact(S_MPLS, 0x01, TTL, Action(7, 4, 2, 4, True)),
     }
     return model.Table(entries)
+
+
+# Odd extract lengths leave the fill position odd before the next append.
+def odd_graph():
+    table = parse_graph()
+    table.entries.update({
+        E_ODD_FIRST: exact(S_ETHERNET, 0x88, 0xB8, Action(S_ODD, 2, 3, 3)),
+        E_ODD_SECOND: exact(S_ODD, 0xA1, 0x01, Action(S_ODD + 1, 6, 1, 5)),
+        E_ODD_THIRD: exact(S_ODD + 1, 0xA2, 0x02, Action(S_ODD + 2, 6, 3, 7)),
+        E_ODD_LAST: exact(S_ODD + 2, 0xA3, 0x03, Action(S_ODD + 3, 0, 0, 8, True)),
+    })
+    return table
+
+
+def load_changes(script, table):
+    """Writes only the words in which table differs from the banks."""
+    for byte_index, words in enumerate(table.match_words()):
+        for value, word in enumerate(words):
+            if word != script.block.match[byte_index][value]:
+                script.write(model.match_address(byte_index, value), word)
+    for index, word in enumerate(table.action_words()):
+        if word != script.block.actions[index]:
+            script.write(model.action_address(index), word)
 
 
 def with_vxlan(table, action):
@@ -215,6 +243,12 @@ def tail(serial, length=64):
     body[52:54] = bytes([0xAA, 0x55])
     body[60:64] = serial.to_bytes(4, "big")
     return pad(bytes(body), length)
+
+
+def odd_fill(serial, length=64):
+    mark = serial.to_bytes(4, "big")
+    body = bytes([0xA1, 0x01]) + mark + bytes([0xA2, 0x02]) + mark[::-1] + bytes([0xA3, 0x03])
+    return pad(ethernet(0x88B8, serial) + body, length)
 
 
 def ipv6(serial, length=64):
@@ -875,6 +909,13 @@ def run_errors():
                    arp(next_serial()), udp_vxlan(next_serial())):
         lone(packet)
     script.drain()
+
+    # odd fill positions, one packet for each tile
+    load_changes(script, odd_graph())
+    for _ in range(8):
+        lone(odd_fill(next_serial()))
+    script.drain()
+    load_changes(script, parse_graph())
 
     # parse settings
     settings = [

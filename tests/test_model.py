@@ -96,3 +96,14 @@ def test_receive_bus_windows_and_counters():
     ingress.beat(0x1, 0x0, segments[0:4])
     assert ingress.beat(0x1, 0x1, segments[0:4]) == []
     assert (counters["ERR_FRAMING"], counters["DROP_RUNT"], ingress.open) == (3, 2, False)
+
+
+def test_odd_lengths_append_at_the_fill_position():
+    table = Table({
+        0: exact(1, 0xA1, 0x01, Action(2, 2, 2, 3)),
+        1: exact(2, 0xA2, 0x02, Action(3, 0, 1, 5, True)),
+    })
+    window = window_with({0: [0xA1, 0x01], 2: [0xA2, 0x02], 4: range(0x10, 0x20)})
+    vector = parse(window, table, ParseConfig(1, 0, 4))
+    assert vector.data == window[2:5] + window[3:8]
+    assert (vector.state, vector.lookups, vector.end) == (3, 2, model.END_FINAL)
