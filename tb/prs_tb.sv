@@ -37,6 +37,7 @@ module prs_tb;
   localparam logic [7:0] TAG_SWEEP   = 8'h10;
   localparam logic [7:0] TAG_DROP    = 8'h20;
   localparam logic [7:0] TAG_DELIVER = 8'h40;
+  localparam logic [7:0] TAG_CONTEXT = 8'h80;
 
   // window offsets from the bist_start write that the sweep must cover
   localparam int SWEEP_FIRST = -2;
@@ -887,18 +888,23 @@ module prs_tb;
   // REPORTS
   task automatic report_latency();
     int reference [2][$];
+    int in_context [$];
     int worst [4];
     int round_trip = 0;
     int lookups;
+    logic [7:0] tag;
     worst = '{default: 0};
     for (int index = 0; index < formed; index++) begin
       lookups = int'(expected[index][203:200]);
+      tag = expected[index][215:208];
       $display("latency window %0d: %0d lookups, %0d cycles", index, lookups, latency[index]);
-      if (expected[index][215:208] == 8'd2)
+      if (tag == 8'd2)
         reference[0].push_back(latency[index]);
-      if (expected[index][215:208] == 8'd3)
+      if (tag == 8'd3)
         reference[1].push_back(latency[index]);
-      if (expected[index][215:208] != 0 && latency[index] > worst[lookups])
+      if (tag == TAG_CONTEXT)
+        in_context.push_back(index);
+      else if (tag != 0 && latency[index] > worst[lookups])
         worst[lookups] = latency[index];
     end
     if (reference[0].size() == 0 || reference[0].size() != reference[1].size()) begin
@@ -917,6 +923,15 @@ module prs_tb;
         error($sformatf("%s took %0d cycles on a quiet link, %0d for a packet at segment 0",
                         describe(index), latency[index], worst[lookups]));
     end
+
+    // The same packet in contexts 1 to 4 of tile 0, each with the contexts below it held by ended windows
+    if (in_context.size() != 4)
+      error($sformatf("the latency run has %0d windows for the contexts of tile 0", in_context.size()));
+    foreach (in_context[slot])
+      if (latency[in_context[slot]] != latency[in_context[0]])
+        error($sformatf("%s took %0d cycles in context %0d of tile 0, and %0d in context 1",
+                        describe(in_context[slot]), latency[in_context[slot]], slot + 1,
+                        latency[in_context[0]]));
     $display("FIGURE lookup_round_trip_cycles %0d", round_trip);
   endtask
 

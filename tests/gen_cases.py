@@ -56,6 +56,7 @@ TAG_THREE_LOOKUPS = 3
 TAG_SWEEP = 0x10
 TAG_DROP = 0x20
 TAG_DELIVER = 0x40
+TAG_CONTEXT = 0x80
 
 # cycles after rst_n rises in which the receive bus is still ignored
 RX_IGNORED_AFTER_RESET = 3
@@ -582,6 +583,21 @@ def run_latency():
         lone(udp_vxlan, position)
     for gap in (1, 2, 5):
         lone(udp_vxlan, 3, gap=gap)
+
+    # A three-lookup packet in contexts 1 to 4 of tile 0 must take the same cycles in each. The
+    # TCP window goes to tile 7 and holds every later window until it retires, so the ARP windows
+    # fill the lower contexts of tile 0 and have ended before the checked packet starts.
+    for context in range(1, 5):
+        while len(script.expected) % 8 != 7:
+            lone(arp, 0)
+        stream = Stream(script)
+        for index in range(1 + 8 * context):
+            stream.add(tcp(serial) if index == 0 else arp(serial))
+            serial += 1
+        play(script, stream.beats())
+        script.idle(4)
+        lone(udp_vxlan, 0, tag=TAG_CONTEXT)
+
     finish_counters(script)
     return script
 
