@@ -57,6 +57,7 @@ TAG_TOGETHER = 0x08
 TAG_SWEEP = 0x10
 TAG_DROP = 0x20
 TAG_DELIVER = 0x40
+TAG_CONTEXT = 0x80
 
 # cycles after rst_n rises in which the receive bus is still ignored
 RX_IGNORED_AFTER_RESET = 3
@@ -86,6 +87,10 @@ E_EDGE = 27
 E_MASKED_STATE = 28
 E_MPLS_MORE = 30
 E_MPLS_BOTTOM = 31
+E_ODD_FIRST = 2
+E_ODD_SECOND = 3
+E_ODD_THIRD = 4
+E_ODD_LAST = 7
 
 S_ETHERNET = 1
 S_IPV4 = 2
@@ -93,6 +98,7 @@ S_UDP = 3
 S_MPLS = 5
 S_TAIL = 9
 S_PATTERN = 0x50
+S_ODD = 0x60
 UNUSED_STATE = 0xFF
 
 TTL = 0x40
@@ -127,6 +133,29 @@ def parse_graph():
         E_MPLS_BOTTOM: exact(S_MPLS, 0x01, TTL, Action(7, 4, 2, 4, True)),
     }
     return model.Table(entries)
+
+
+# Odd extract lengths leave the fill position odd before the next append.
+def odd_graph():
+    table = parse_graph()
+    table.entries.update({
+        E_ODD_FIRST: exact(S_ETHERNET, 0x88, 0xB8, Action(S_ODD, 2, 3, 3)),
+        E_ODD_SECOND: exact(S_ODD, 0xA1, 0x01, Action(S_ODD + 1, 6, 1, 5)),
+        E_ODD_THIRD: exact(S_ODD + 1, 0xA2, 0x02, Action(S_ODD + 2, 6, 3, 7)),
+        E_ODD_LAST: exact(S_ODD + 2, 0xA3, 0x03, Action(S_ODD + 3, 0, 0, 8, True)),
+    })
+    return table
+
+
+def load_changes(script, table):
+    """Writes only the words in which table differs from the banks."""
+    for byte_index, words in enumerate(table.match_words()):
+        for value, word in enumerate(words):
+            if word != script.block.match[byte_index][value]:
+                script.write(model.match_address(byte_index, value), word)
+    for index, word in enumerate(table.action_words()):
+        if word != script.block.actions[index]:
+            script.write(model.action_address(index), word)
 
 
 def with_vxlan(table, action):
@@ -218,6 +247,12 @@ def tail(serial, length=64):
     body[52:54] = bytes([0xAA, 0x55])
     body[60:64] = serial.to_bytes(4, "big")
     return pad(bytes(body), length)
+
+
+def odd_fill(serial, length=64):
+    mark = serial.to_bytes(4, "big")
+    body = bytes([0xA1, 0x01]) + mark + bytes([0xA2, 0x02]) + mark[::-1] + bytes([0xA3, 0x03])
+    return pad(ethernet(0x88B8, serial) + body, length)
 
 
 def ipv6(serial, length=64):
@@ -552,6 +587,21 @@ def run_latency():
         lone(udp_vxlan, position)
     for gap in (1, 2, 5):
         lone(udp_vxlan, 3, gap=gap)
+
+    # A three-lookup packet in contexts 1 to 4 of tile 0 must take the same cycles in each. The
+    # TCP window goes to tile 7 and holds every later window until it retires, so the ARP windows
+    # fill the lower contexts of tile 0 and have ended before the checked packet starts.
+    for context in range(1, 5):
+        while len(script.expected) % 8 != 7:
+            lone(arp, 0)
+        stream = Stream(script)
+        for index in range(1 + 8 * context):
+            stream.add(tcp(serial) if index == 0 else arp(serial))
+            serial += 1
+        play(script, stream.beats())
+        script.idle(4)
+        lone(udp_vxlan, 0, tag=TAG_CONTEXT)
+
     finish_counters(script)
     return script
 
@@ -910,6 +960,13 @@ def run_errors():
                    arp(next_serial()), udp_vxlan(next_serial())):
         lone(packet)
     script.drain()
+
+    # odd fill positions, one packet for each tile
+    load_changes(script, odd_graph())
+    for _ in range(8):
+        lone(odd_fill(next_serial()))
+    script.drain()
+    load_changes(script, parse_graph())
 
     # parse settings
     settings = [
