@@ -38,6 +38,10 @@ foreach inst [concat [lrange $chain 0 0] $synchronizer] {
   $inst setPlacementStatus PLACED
   set x [expr {$x + [[$inst getMaster] getWidth]}]
 }
+
+# Timing repair would take the port buffer out again, since the pin is now
+# beside its loads, and every switching port needs one.
+if {[llength $chain]} { set_dont_touch [get_cells [[lindex $chain 0] getName]] }
 detailed_placement
 puts "Reset synchronizer moved beside rst_n, [expr {[llength $chain] - 1}] buffers removed"
 

@@ -84,6 +84,11 @@ AXI_BALANCE_STEP ?= 8
 AXI_BALANCE_AIM ?= -15
 SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 
+# TIMING REPAIR
+# The scan inputs cross the whole spine to the far tiles, and sign-off timed
+# the worst of them 4 ps worse than the flow, so repair keeps more in hand.
+SETUP_MARGIN ?= 20
+
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
 
