@@ -1,0 +1,21 @@
+name,figure,value
+prs_tile,bench_load_end_ns,5315
+prs_tile,bench_load_start_ns,3432
+prs_tile,bench_lookup_round_trip_cycles,5
+prs_tile,bench_mixed_drops,197
+prs_tile,bench_order_back_to_back_waves,588
+prs_tile,bench_order_dual_retires,849
+prs_tile,bench_sustained_packets_per_kcycle,1270
+prs_tile,bench_table_write_response_cycles,16
+prs_tile,cell_area_um2,2698.35
+prs_tile,core_area_um2,5437.76
+prs_tile,die_area_um2,5772.05
+prs_tile,excepted_endpoints,0
+prs_tile,exceptions,2
+prs_tile,hold_slack_ns,0.006659
+prs_tile,period_ns,0.941
+prs_tile,power_mw,2.43392
+prs_tile,setup_slack_ns,0.074859
+prs_tile,synth_cells,13085
+prs_tile,timed_endpoints,16986
+prs_tile,wire_length_um,117719
