@@ -193,6 +193,18 @@ module prs_tile #(
   );
 
   // CHECKS
+  // The checks wait for a reset to reach the tile. A start from random register
+  // values, as gate-level runs of the top use, would otherwise fire them before
+  // the registered tile reset has filled; only this variable's initial value tells
+  // that start apart from a reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [CONTEXTS-1:0] result_target;
   logic [CONTEXTS-1:0] retire_target;
 
@@ -204,37 +216,37 @@ module prs_tile #(
   end
 
   load_with_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     !(|{load0, load1}) || root_enable
   );
 
   credit_with_gate_open: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     !req_credit || root_enable
   );
 
   load_one_context: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1))
   );
 
   load_into_idle: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     !(|((load0 | load1) & ~idle))
   );
 
   result_for_waiting: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     !res_valid || |(result_target & waiting)
   );
 
   retire_of_done: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     !ret_valid || |(retire_target & ctx_done)
   );
 
   credit_in_range: assert property (
-    @(posedge clk) disable iff (!rst_n || !reset_n)
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     credit_count <= 3'd4
   );
 
