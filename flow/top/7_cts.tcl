@@ -13,10 +13,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # RESET SYNCHRONIZER
-# The bound on rst_n counts from the mean clock arrival, so only a few tens of
-# picoseconds of it are left inside the block once the tree is built. The
-# synchronizer was placed far from its pin, so it is moved beside the pin,
-# and the buffers in between are taken out but for the port buffer.
+# Placement left the synchronizer 248 um from rst_n behind six buffers. It is
+# moved beside the pin, and the buffers in between are taken out but for the
+# port buffer, so that nearly all of the reset's 941 ps bound is left to the
+# outside.
 set port [$block findBTerm rst_n]
 set net [$port getNet]
 set chain {}
