@@ -85,3 +85,36 @@ stage did not produce the figure.
      - \-
      - \-
      - r05_floorplan_check.rst
+   * - R06
+     - ``522550a``
+     - ``prs_tile``
+     - sign-off, SIGNOFF PASS (``b59f90e``)
+     - +74.9
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 2,698
+     - r06_tile_first_signoff.rst
+   * - R07
+     - ``5e1d902``
+     - both
+     - project checks on the routed netlists
+     - -93.5 (flat, rst_n)
+     - -186.9
+     - +6.9 (FF, flat)
+     - \-
+     - \-
+     - \-
+     - r07_project_checks_final.rst
+   * - R08
+     - ``b59f90e``
+     - ``prs_top``
+     - sign-off of the routed top, SIGNOFF FAIL (drc, lvs)
+     - +16.3
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 17
+     - 8,783
+     - r08_top_signoff.rst

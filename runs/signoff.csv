@@ -19,3 +19,24 @@ prs_tile,setup_slack_ns,0.074859
 prs_tile,synth_cells,13085
 prs_tile,timed_endpoints,16986
 prs_tile,wire_length_um,117719
+prs_top,bench_load_end_ns,5315
+prs_top,bench_load_start_ns,3432
+prs_top,bench_lookup_round_trip_cycles,5
+prs_top,bench_mixed_drops,197
+prs_top,bench_order_back_to_back_waves,588
+prs_top,bench_order_dual_retires,849
+prs_top,bench_sustained_packets_per_kcycle,1270
+prs_top,bench_table_write_response_cycles,16
+prs_top,cell_area_um2,8782.93
+prs_top,core_area_um2,42180.4
+prs_top,die_area_um2,91884.8
+prs_top,excepted_endpoints,8
+prs_top,exceptions,6
+prs_top,hold_slack_ns,0.008136
+prs_top,max_delays_ns,0.941
+prs_top,period_ns,0.941
+prs_top,power_mw,86.5278
+prs_top,setup_slack_ns,0.016336
+prs_top,synth_cells,25879
+prs_top,timed_endpoints,55820
+prs_top,wire_length_um,1.52599e+06

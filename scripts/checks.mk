@@ -119,3 +119,22 @@ power: $(CELL_MODELS)
 	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) || true; \
 	done
 	python3 scripts/power.py judge --work $(POWER_WORK)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS and its hand-off views, the sign-off
+# command on the tile and then on the top, and the project's own checks on the
+# final netlists. The top's levels check reads the tile's run, so the tile goes
+# first.
+.PHONY: signoff picture
+
+signoff:
+	$(MAKE) handoff
+	signoff run signoff/prs_tile.toml -j $(THREADS)
+	signoff run signoff/prs_top.toml -j $(THREADS)
+	$(MAKE) checks STAGE=final
+	$(MAKE) picture
+
+# README PICTURE
+# The committed picture is the routed top's, cut down to 800 pixels wide.
+picture: build/prs_top/final.png
+	convert build/prs_top/final.png -resize 800x -colors 64 doc/img/layout.png
