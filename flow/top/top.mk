@@ -35,7 +35,8 @@ TILE_EDGE_BAND ?= 0
 # POWER GRID
 BUMP_PITCH ?= 50
 BUMP_STRAP_WIDTH ?= 2.0
-BUMP_M9_WIDTH ?= 6.0
+# M9 allows straps of at most 2 um (rule M9.W.5), so the bump straps are that wide.
+BUMP_M9_WIDTH ?= 2.0
 M5_PITCH ?= 2.7
 M7_PITCH ?= 5.4
 SRAM_M6_PITCH ?= 2.7
