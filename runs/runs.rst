@@ -118,3 +118,14 @@ stage did not produce the figure.
      - 17
      - 8,783
      - r08_top_signoff.rst
+   * - R09
+     - ``fe267dc``
+     - ``prs_top``
+     - drc, lvs, ir, grid, slack of the rerouted top
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - \-
+     - r09_top_m9_bumps.rst

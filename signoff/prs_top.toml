@@ -1,4 +1,4 @@
-include = "signoff/prs_top.limits.toml"
+include = ["signoff/prs_top.limits.toml", "signoff/prs_top.bumps.toml"]
 design = "designs/prs_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
