@@ -11,7 +11,7 @@ REF_RUN     = $(SYNTH) ref
 # EQUIVALENCE
 # The reference is the RTL without the scan outputs, and the candidate a copy
 # of the stage netlist without them, compared with scan_en held at 0.
-define eqcheck_recipe
+define equivalence_recipe
 @mkdir -p $(LOGS) $(BUILD)/eqcheck
 @work=$$(realpath $(BUILD))/eqcheck; rm -rf $$work/in; mkdir -p $$work/in; \
  $(SYNTH) ref --top $(LEVEL) $(addprefix --lib ,$(LIBS_SS) $(EXTRA_LIBS_SS)) \
