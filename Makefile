@@ -48,7 +48,7 @@ export LEVEL BUILD THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE
 export LIBS_SS LIBS_FF LIBS_TT EXTRA_LEFS EXTRA_LIBS_SS EXTRA_LIBS_FF EXTRA_LIBS_TT
 export SDC_FUNC SDC_SHIFT
 
-.PHONY: synth floorplan pdn scan gpl place abstract eqcheck ci clean FORCE
+.PHONY: synth floorplan pdn scan gpl place abstract equivalence ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(BUILD)/1_synth.v
@@ -129,8 +129,8 @@ EQ_STAGE ?= 5_gpl
 SCAN_OUTPUTS ?= scan_out
 CLOCK_PORTS ?= clk
 
-eqcheck: $(BUILD)/$(EQ_STAGE).odb
-	$(call eqcheck_recipe,$(BUILD)/$(EQ_STAGE).v)
+equivalence: $(BUILD)/$(EQ_STAGE).odb
+	$(call equivalence_recipe,$(BUILD)/$(EQ_STAGE).v)
 
 # CI
 # The model's unit tests, the quick sign-off groups of both levels with the
@@ -145,10 +145,10 @@ ci:
 	python3 tests/gen_cases.py --check
 	signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_top
 	signoff run signoff/prs_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/prs_tile
-	$(MAKE) gpl eqcheck LEVEL=prs_tile
+	$(MAKE) gpl equivalence LEVEL=prs_tile
 	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_tile.early
 	$(MAKE) abstract LEVEL=prs_tile
-	$(MAKE) gpl eqcheck LEVEL=prs_top
+	$(MAKE) gpl equivalence LEVEL=prs_top
 	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
 	python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains \
 	  --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains

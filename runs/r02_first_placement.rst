@@ -30,7 +30,7 @@ uncertainty, clocks ideal (``make place`` at commit ``5d96dc3``).
 The tile's worst paths are its registered outputs into their port budgets
 (``hv_data[198]``, ``req_key[17]``). The top's worst path is a tile scan input, and then
 the lookup crossbar's round-robin pointer and the bank 0 SRAM address pins, which
-agrees with the lookup helper's synthesis estimate of about 630 ps of logic on that
+agrees with a synthesis estimate of the lookup logic alone, about 630 ps on that
 path.
 
 The top grows from 25,875 to 59,331 cells in placement, mostly buffers on the two
