@@ -518,3 +518,48 @@ the spine edge. ``C`` is ``CONTEXTS`` and ``K`` is 3 (context index width).
      - out
      - Header vector of the retired context, one cycle after ``ret_valid``; zero in
        every other cycle.
+
+Tile port timing
+~~~~~~~~~~~~~~~~
+
+The top drives the tile's inputs from registers and obeys the rules below. The tile's
+own bench checks the tile against them, with a model of the spine in their place.
+
+* **Reset.** ``rst_n`` low for at least 3 cycles resets every flop of the tile. The tile
+  registers ``rst_n``, so its reset ends one cycle after ``rst_n`` rises, and loads,
+  results and retire commands are taken from the second cycle in which ``rst_n`` is
+  high. From the third edge with ``rst_n`` low, ``req_valid``, ``ctx_done`` and
+  ``hv_data`` are zero, and ``req_ctx`` and ``req_key`` are zero until the first
+  request. The tile then holds 4 credits.
+* **Load.** ``wake`` is high in the cycle before every load strobe, and may stay high.
+  A context is loaded only while it is free: after reset, and from the cycle after its
+  ``ret_valid``. The parse settings are read in the cycle of the load.
+* **Requests.** ``req_valid`` is high for one cycle for each request, with ``req_ctx``
+  and ``req_key``. A request is made only while the tile holds a credit. It spends one,
+  and each ``req_credit`` pulse returns one. In every cycle without a request,
+  ``req_ctx`` and ``req_key`` keep the values of the last request, so the wires to the
+  spine do not toggle.
+* **Grants and results.** The top queues the requests of each tile in order and grants
+  the head in some cycle G, no earlier than the cycle after its ``req_valid`` and at
+  most one a cycle. ``req_credit`` is high in cycle G+1, and the result of that request
+  is on ``res_valid``, ``res_ctx``, ``res_hit`` and ``res_action`` in cycle G+3. So the
+  results come back in the order of the requests, each exactly two cycles after its
+  credit, which the tile's root gate relies on. Without contention a request in cycle R
+  is granted in R+1 and its result is in the result register at the end of R+5, the
+  5-cycle lookup loop. ``res_action`` holds bits ``[24:0]`` of the action word and is
+  read only on a hit.
+* **Pick order.** A context is ready from the cycle after its load, and again after a
+  result whose parse goes on when the tile could not issue its next key at once. In a
+  cycle in which the tile holds a credit, a hit in the result register whose parse goes
+  on issues that context's next key, and req_valid follows one cycle later. A hit whose
+  parse ends issues nothing in that cycle. Otherwise the tile issues for a ready
+  context in round-robin order: the lowest-numbered ready context above the last one
+  issued in this way, else the lowest-numbered ready one. An issue from the result
+  register does not move this order. After a load into a tile whose root gate is
+  closed, the first issue can come one cycle later, while the gate opens.
+* **Done and retire.** ``ctx_done`` rises after the context's last result, once the
+  vector holds every extracted byte, and stays high until the context is retired. The
+  top retires done contexts in the order in which they were loaded, at most one a
+  cycle, with ``ret_valid`` and ``ret_ctx``. The record of that context is on
+  ``hv_data`` in the next cycle, in the format of the header vector, and ``hv_data`` is
+  zero in every other cycle.
