@@ -528,9 +528,9 @@ own bench checks the tile against them, with a model of the spine in their place
 * **Reset.** ``rst_n`` low for at least 3 cycles resets every flop of the tile. The tile
   registers ``rst_n``, so its reset ends one cycle after ``rst_n`` rises, and loads,
   results and retire commands are taken from the second cycle in which ``rst_n`` is
-  high. From the third edge with ``rst_n`` low, ``req_valid``, ``ctx_done`` and
-  ``hv_data`` are zero, and ``req_ctx`` and ``req_key`` are zero until the first
-  request. The tile then holds 4 credits.
+  high. When the reset ends, ``req_valid``, ``ctx_done`` and ``hv_data`` are zero,
+  ``req_ctx`` and ``req_key`` are zero until the first request, and the tile holds 4
+  credits. Outputs are not defined while the reset is in effect.
 * **Load.** ``wake`` is high in the cycle before every load strobe, and may stay high.
   A context is loaded only while it is free: after reset, and from the cycle after its
   ``ret_valid``. The parse settings are read in the cycle of the load.
