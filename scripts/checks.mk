@@ -28,6 +28,7 @@ checks:
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	$(MAKE) --no-print-directory bist-sim || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory gate-checks-netlist || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	exit $$status
 

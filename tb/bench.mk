@@ -9,7 +9,7 @@ GATE_RUNS    = resets idle workload
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --x-initial unique --x-assign unique -I$(RTL_DIR)
 
-.PHONY: gate-checks reset-window
+.PHONY: gate-checks gate-checks-netlist reset-window
 
 $(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/prs_tb.sv tb/gate_checks.sv
 	@mkdir -p $(dir $@)
@@ -44,3 +44,34 @@ reset-window: $(BENCH_DIR)/window/prs_tb
 	    then echo "$$log, stage1 $$stage: pass"; else echo "$$log, stage1 $$stage: FAIL ($$file)"; status=1; fi; \
 	  done; \
 	done; exit $$status
+
+# GATE CHECKS ON THE NETLISTS
+# The same watch bound to the gate cells of the stage netlists, in the
+# simulator. Every gate must be the one cell type that the watch binds to. A
+# planted run holds context 0's parse gate open in a copy of the tile netlist
+# and passes only when the watch reports it.
+GATE_CELL   = ICGx1_ASAP7_75t_R
+GATE_WORK   = $(BENCH_DIR)/gates-$(STAGE)
+GATE_PLANT  = u_context.u_parse_gate.u_icg
+
+gate-checks-netlist: $(CELL_MODELS)
+	@mkdir -p $(GATE_WORK)
+	@others=$$(grep -ohE '\bICG\w+' $(TOP_DIR)/$(STAGE).v $(TILE_DIR)/$(STAGE).v | grep -v '^$(GATE_CELL)$$' | sort -u); \
+	if [ -n "$$others" ]; then echo "gate cells that the watch does not bind to: $$others"; exit 1; fi
+	@printf '%s\n' "-v $(CELL_MODELS)" $(TOP_DIR)/$(STAGE).v $(TILE_DIR)/$(STAGE).v $(BENCH_MODELS:tb/models/asap7_cells.v=) \
+	 tb/prs_tb.sv tb/gate_checks.sv > $(GATE_WORK)/sources.f
+	@sed -E '0,/\\g_context\[0\]\.$(GATE_PLANT) / s/(\\g_context\[0\]\.$(GATE_PLANT) +\(\.ENA\()[^)]*\)/\11'"'"'b1)/' \
+	 $(TILE_DIR)/$(STAGE).v > $(GATE_WORK)/tile_planted.v
+	@sed 's#^$(TILE_DIR)/$(STAGE).v$$#$(GATE_WORK)/tile_planted.v#' $(GATE_WORK)/sources.f > $(GATE_WORK)/planted.f
+	@status=0; for run in $(GATE_RUNS); do \
+	  $(SIM_RUN) -f $(GATE_WORK)/sources.f $(SIM_TOP) prs_tb +test=$$run > $(GATE_WORK)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(GATE_WORK)/$$run.log && ! grep -qi 'error\|BENCH FAIL' $(GATE_WORK)/$$run.log; \
+	  then echo "$(STAGE) netlists, $$run: pass"; else echo "$(STAGE) netlists, $$run: FAIL ($(GATE_WORK)/$$run.log)"; status=1; fi; \
+	done; \
+	if cmp -s $(TILE_DIR)/$(STAGE).v $(GATE_WORK)/tile_planted.v; then \
+	  echo "planted open gate: FAIL (no $(GATE_PLANT) of context 0 in the tile netlist)"; status=1; \
+	else \
+	  $(SIM_RUN) -f $(GATE_WORK)/planted.f $(SIM_TOP) prs_tb +test=idle > $(GATE_WORK)/planted.log 2>&1; \
+	  if grep -q 'g_context\[0\]\.$(GATE_PLANT)\.u_gate_watch open on an idle block' $(GATE_WORK)/planted.log; \
+	  then echo "planted open gate: reported, pass"; else echo "planted open gate: not reported, FAIL ($(GATE_WORK)/planted.log)"; status=1; fi; \
+	fi; exit $$status
