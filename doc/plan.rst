@@ -488,9 +488,27 @@ the sixth ``clk`` edge after ``rst_n`` falls (the table under *Minimum lengths*)
 the first ``axi_clk`` edge at which ``s_axi_aresetn`` is low. A gate is closed whenever
 its registers have nothing to load. On an idle block, with no context busy, no
 table write, no beat, no AXI transfer and no BIST for 64 ``clk`` cycles, every enable
-is 0, the tile's root gate included. No gate is excepted. The bench checks both rules
-at each gate cell's enable pin on the RTL, in the idle run, which starts from a block
-with every context free (GR-3).
+is 0, the tile's root gate included. No gate is excepted.
+
+The rules are checked in two ways (GR-3):
+
+* The tile's RTL carries assertions of them, stated from the tile's ports and context
+  status: the root gate is open in the cycle after a reset cycle and shut in the cycle
+  after one with every context free and no ``wake``, the request gate opens only for an
+  edge that raises ``req_valid``, the result, extract, parse and vector gates only after
+  a result or with a load, the output gate only in the cycle of a retire and the next,
+  and every leaf gate is open in reset. They run in every run of both benches on the
+  RTL, the tile's own bench included.
+* The gate watch is bound to every gate cell and checks both rules at the cell's
+  enable pin, in the ``resets``, ``idle`` and ``workload`` runs of the top's bench, on
+  the RTL (``make gate-checks``) and on the stage netlists in the simulator (``make
+  gate-checks-netlist``). The ``idle`` run starts from a block with every context free.
+
+A bench may not reach inside the design, so the watch is a second bench, which a
+release does not count. The top's own gates are checked by the watch alone, because an
+assertion beside them could only restate each enable. Netlists carry no assertions,
+and the sign-off mutant runs simulate a rewrite of the RTL that leaves them out, so on
+those the watch is the only gate check.
 
 Only ``pin_valid``, the control state and the tile's credit count run free. A gate near
 the clock root sees the clock early, so its enable comes straight from a register

@@ -270,4 +270,63 @@ module prs_tile #(
     credit_count <= 3'd4
   );
 
+  // GATE RULES
+  // Each gate is open while the tile's reset is asserted and shut when its
+  // registers have nothing to load. The rules are stated from the ports and the
+  // context status rather than from the enables themselves.
+  root_open_in_reset: assert property (
+    @(posedge clk) disable iff (!reset_seen)
+    !reset_n |=> root_enable
+  );
+
+  root_shut_when_idle: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    &idle && !wake |=> !root_enable
+  );
+
+  request_gate_for_request: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    u_key_issue.request_enable && root_enable |=> req_valid
+  );
+
+  result_gate_for_result: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    u_result_apply.result_enable |-> res_valid
+  );
+
+  extract_gate_after_hit: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    u_result_apply.extract_enable |-> $past(res_valid && res_hit)
+  );
+
+  output_gate_after_retire: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    u_retire_port.output_enable |-> ret_valid || $past(ret_valid)
+  );
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_gate_rules
+    window_gate_on_load: assert property (
+      @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+      g_context[c].u_context.u_window.window_enable |-> load0[c] || load1[c]
+    );
+
+    parse_gate_on_load_or_result: assert property (
+      @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+      g_context[c].u_context.parse_enable |-> load0[c] || load1[c] || $past(res_valid && res_ctx == 3'(c))
+    );
+
+    vector_gate_on_load_or_append: assert property (
+      @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+      g_context[c].u_context.vector_enable |-> load0[c] || load1[c] || $past(res_valid && res_hit && res_ctx == 3'(c), 2)
+    );
+
+    leaf_gates_open_in_reset: assert property (
+      @(posedge clk) disable iff (!reset_seen)
+      !reset_n |-> g_context[c].u_context.u_window.window_enable && g_context[c].u_context.parse_enable
+                   && g_context[c].u_context.vector_enable && u_key_issue.request_enable
+                   && u_result_apply.result_enable && u_result_apply.extract_enable
+                   && u_retire_port.output_enable
+    );
+  end
+
 endmodule
