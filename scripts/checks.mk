@@ -30,6 +30,7 @@ checks:
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory gate-checks-netlist || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
+	$(MAKE) --no-print-directory parse-gate-proof || status=1; \
 	exit $$status
 
 $(CELL_MODELS): scripts/cell_models.py

@@ -9,7 +9,7 @@ GATE_RUNS    = resets idle workload
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --x-initial unique --x-assign unique -I$(RTL_DIR)
 
-.PHONY: gate-checks gate-checks-netlist reset-window
+.PHONY: gate-checks gate-checks-netlist reset-window parse-gate-proof
 
 $(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/prs_tb.sv tb/gate_checks.sv
 	@mkdir -p $(dir $@)
@@ -75,3 +75,29 @@ gate-checks-netlist: $(CELL_MODELS)
 	  if grep -q 'g_context\[0\]\.$(GATE_PLANT)\.u_gate_watch open on an idle block' $(GATE_WORK)/planted.log; \
 	  then echo "planted open gate: reported, pass"; else echo "planted open gate: not reported, FAIL ($(GATE_WORK)/planted.log)"; status=1; fi; \
 	fi; exit $$status
+
+# PARSE-STATE GATE PROOF
+# The two mutants inside the parse-state gate act only while reset holds the
+# gate open. Each is proved to give the same context outputs as the design
+# from its next load on, under the tile's own rules, by k-induction. The
+# planted change acts on every load, and its proof must fail.
+PROOF_WORK  = $(BENCH_DIR)/parse-gate
+PROOF_FILES = rtl/clock_gate.sv rtl/win_capture.sv tests/formal/icg_model.sv tests/formal/parse_gate_miter.sv
+
+parse-gate-proof: rtl/tile_context.sv tests/formal/mutate.py $(PROOF_FILES)
+	@rm -rf $(PROOF_WORK); mkdir -p $(PROOF_WORK)
+	@python3 tests/formal/mutate.py rtl/tile_context.sv $(PROOF_WORK)
+	@status=0; for mutant in lookups_hold fill_taken planted; do \
+	  { printf '[options]\nmode prove\ndepth 12\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
+	    printf 'read_verilog -sv -formal -DMUTANT=tile_context_%s %s tile_context_design.sv tile_context_%s.sv\n' \
+	      $$mutant "$(notdir $(PROOF_FILES))" $$mutant; \
+	    printf 'prep -top parse_gate_miter\n\n[files]\n'; \
+	    for file in $(PROOF_FILES); do echo $(CURDIR)/$$file; done; \
+	    echo $(abspath $(PROOF_WORK))/tile_context_design.sv; echo $(abspath $(PROOF_WORK))/tile_context_$$mutant.sv; \
+	  } > $(PROOF_WORK)/$$mutant.sby; \
+	  (cd $(PROOF_WORK) && timeout 900 sby -f $$mutant.sby > $$mutant.log 2>&1); \
+	  verdict=$$(grep -o 'DONE ([A-Z]*' $(PROOF_WORK)/$$mutant.log | tail -1 | cut -c7-); \
+	  if [ $$mutant = planted ]; then expected=FAIL; else expected=PASS; fi; \
+	  if [ "$$verdict" = "$$expected" ]; then echo "$$mutant: proof $$verdict as expected"; \
+	  else echo "$$mutant: proof $${verdict:-did not finish}, expected $$expected, FAIL ($(PROOF_WORK)/$$mutant.log)"; status=1; fi; \
+	done; exit $$status
