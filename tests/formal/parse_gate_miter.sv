@@ -79,7 +79,8 @@ module parse_gate_miter (
   // TILE RULES
   // The tile loads only a free context, sends a result only to a waiting one,
   // issues only for a ready one or from a result whose parse goes on, and
-  // retires only a done one. The tile asserts each of these in every run.
+  // retires only a done one. The tile asserts the load, result and retire rules
+  // in every run, and its pick takes only ready contexts.
   always @* begin
     if (reset_n) begin
       assume (!(load0 && load1));
