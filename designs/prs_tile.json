@@ -25,44 +25,25 @@
  },
  "more_resets": [],
  "bench": {
-  "top": "prs_tb",
+  "top": "prs_tile_tb",
   "files": [
-   "rtl/sync_cell.sv",
-   "rtl/reset_sync.sv",
-   "rtl/sram_256x32.sv",
-   "rtl/sram_32x46.sv",
-   "rtl/tcam_bank.sv",
-   "rtl/lookup_xbar.sv",
-   "rtl/cfg_ctrl.sv",
-   "rtl/counters.sv",
-   "rtl/mbist.sv",
-   "rtl/rx_ingress.sv",
-   "rtl/dispatch.sv",
-   "rtl/win_repeater.sv",
-   "rtl/retire.sv",
-   "rtl/axi_regs.sv",
-   "rtl/prs_top.sv",
-   "tb/prs_tb.sv"
+   "tb/prs_tile_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
-  "instance": "dut.g_tile[0].u_tile",
   "plusargs": [
    "+test=workload",
-   "+test=saturate",
-   "+test=latency",
-   "+test=quarter",
-   "+test=idle",
-   "+test=mixed",
-   "+test=tablewrite",
+   "+test=traffic",
+   "+test=busy",
+   "+test=credits",
+   "+test=order",
+   "+test=slots",
+   "+test=endings",
    "+test=resets",
-   "+test=errors",
-   "+test=axi",
-   "+test=bist",
-   "+test=order"
+   "+test=idle"
   ]
  },
  "spec": "doc/plan.rst",
