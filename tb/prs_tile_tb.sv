@@ -253,6 +253,8 @@ module prs_tile_tb;
   int request_at  [CONTEXTS] = '{default: 0};
   int waited      [CONTEXTS] = '{default: 0};   // grant wait of the last request
   int retired_at  [CONTEXTS] = '{default: -10};
+  int filled      [CONTEXTS] = '{default: 0};   // vector bytes written
+  bit appended    [CONTEXTS] = '{default: 1'b0};   // the last result wrote vector bytes
 
   // Allocation order
   int alloc_order [CONTEXTS] = '{default: 0};
@@ -337,6 +339,7 @@ module prs_tile_tb;
   int short_resets = 0;
   int first_cycle_loads = 0;
   int longest_quiet = 0;
+  int late_loads = 0;
 
   initial
     for (int index = 0; index < CASE_DEPTH; index++)
@@ -393,6 +396,10 @@ module prs_tile_tb;
         end else if (!parse_ended(ctx) || issued[ctx] != answered[ctx]) begin
           error($sformatf("ctx_done[%0d] with %0d of %0d lookups answered", ctx, answered[ctx],
                           case_at(slot_case[ctx]).key_count));
+        end else if (appended[ctx] && now < answered_at[ctx] + 3) begin
+          // The last bytes are appended at the end of the second cycle after res_valid.
+          error($sformatf("ctx_done[%0d] %0d cycles after the last res_valid, before the vector holds its last bytes",
+                          ctx, now - answered_at[ctx]));
         end else if (done_at[ctx] < 0) begin
           done_at[ctx] = now;
           last_progress = now;
@@ -656,6 +663,12 @@ module prs_tile_tb;
                    noise_mode == NOISE_RANDOM ? 25'(noise()) : '0;
       answered[ctx]++;
       answered_at[ctx] = now;
+      appended[ctx] = 1'b0;
+      if (res_hit) begin
+        int length = res_action[23:20] > 8 ? 8 : int'(res_action[23:20]);
+        appended[ctx] = filled[ctx] < 24 && length > 0;
+        filled[ctx] = filled[ctx] + length > 24 ? 24 : filled[ctx] + length;
+      end
       held_ctx[now % 8] = ctx;
       if (!res_hit)
         held_kind[now % 8] = HELD_MISS;
@@ -746,6 +759,8 @@ module prs_tile_tb;
       loaded_at[ctx] = now;
       issued[ctx] = 0;
       answered[ctx] = 0;
+      filled[ctx] = 0;
+      appended[ctx] = 1'b0;
       ready_from[ctx] = now + 1;
       sure_from[ctx] = now + 1;
       done_at[ctx] = -1;
@@ -831,8 +846,11 @@ module prs_tile_tb;
           break;
       end
       ctx = free_context(int'(entry.target), now);
-      if (ctx < 0)
+      if (ctx < 0) begin
+        if (planned_count == 0 && now + 1 == base + (gap == 0 ? 1 : gap) && !entry.drain)
+          late_loads++;
         break;
+      end
       reserved[ctx] = 1'b1;
       planned_ctx[planned_count] = ctx;
       planned_case[planned_count] = next_case;
@@ -910,8 +928,8 @@ module prs_tile_tb;
   endtask
 
   task automatic report();
-    $display("windows: %0d, checked %0d, lost in resets %0d; cycles %0d", case_count, windows_checked,
-             windows_lost, cycle);
+    $display("windows: %0d, checked %0d, lost in resets %0d, delayed for a free context %0d; cycles %0d",
+             case_count, windows_checked, windows_lost, late_loads, cycle);
     $display("picks: %0d contested, %0d wrapped, %0d of the directed case; %0d cycles starved of credits, %0d with a full queue, %0d with every context busy",
              contested_picks, wrapped_picks, directed_picks, starved_cycles, full_queue_cycles, all_busy_cycles);
     $display("ends: %0d final, %0d miss, %0d overrun, %0d limit, %0d truncated", end_seen[0], end_seen[1],
