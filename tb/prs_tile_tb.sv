@@ -4,7 +4,6 @@ module prs_tile_tb;
 
   // LIMITS
   localparam int CONTEXTS    = 5;
-  localparam int MAX_KEYS    = 8;
   localparam int CREDITS     = 4;
   localparam int QUEUE_DEPTH = 4;
   localparam int CASE_DEPTH  = 1024;
@@ -254,7 +253,7 @@ module prs_tile_tb;
   int waited      [CONTEXTS] = '{default: 0};   // grant wait of the last request
   int retired_at  [CONTEXTS] = '{default: -10};
   int filled      [CONTEXTS] = '{default: 0};   // vector bytes written
-  bit appended    [CONTEXTS] = '{default: 1'b0};   // the last result wrote vector bytes
+  bit appended    [CONTEXTS] = '{default: 1'b0}; // the last result wrote vector bytes
 
   // Allocation order
   int alloc_order [CONTEXTS] = '{default: 0};
@@ -353,7 +352,7 @@ module prs_tile_tb;
     return at < check_from ? 0 : credit_sum[at % 16];
   endfunction
 
-  // Waiting for a key to issue, ignoring when
+  // Holds a key that has not issued yet, whether or not it may issue now
   function automatic bit has_key(int ctx);
     return busy[ctx] && issued[ctx] == answered[ctx] &&
            issued[ctx] < int'(case_at(slot_case[ctx]).key_count);
@@ -474,7 +473,8 @@ module prs_tile_tb;
     if (held == HELD_ENDING_HIT && req_valid)
       error($sformatf("request for context %0d in the cycle after a hit that ended the parse of context %0d",
                       req_ctx, held_context));
-    if (held == HELD_NONE && sure_credits >= 1 && ready_waiting && !req_valid && decision - 1 >= check_from)
+    if ((held == HELD_NONE || held == HELD_MISS) && sure_credits >= 1 && ready_waiting && !req_valid &&
+        decision - 1 >= check_from)
       error($sformatf("a context was ready for two cycles and the tile held %0d credits, but nothing issued",
                       sure_credits));
 
