@@ -21,7 +21,7 @@ MAX_KEYS = 8
 # target codes: 0 to 4 name a context, ANY_CONTEXT + s takes the first free one from s
 ANY_CONTEXT = 8
 
-# grant wait code that holds the queue head until four requests are queued
+# grant wait code that holds the queue head until the queue has been full for a few cycles
 HOLD_FOR_FULL_QUEUE = 15
 
 NOISE_QUIET = 0
@@ -36,7 +36,7 @@ MARK_LOAD_START = 1
 MARK_LOAD_END = 2
 
 # CASE RECORD
-# One line per window, lowest field first; tb/prs_tile_tb.sv unpacks the same layout.
+# One line per window, lowest field first. The bench unpacks the same layout.
 FIELDS = (
     ("window", 512),
     ("record", 208),
