@@ -121,8 +121,8 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 	$(call equivalence_recipe,$(BUILD)/$(EQ_STAGE).v)
 
 # CI
-# The model's unit tests, the quick sign-off groups of both levels with the
-# top's mutants and coverage, the tile through global placement with its
+# The model's unit tests, the quick sign-off groups of both levels with their
+# mutants and coverage, the tile through global placement with its
 # equivalence check, the routed tile's views for the top, the top through
 # global placement, the early constraint checks of both and the floorplan
 # check. Each sign-off run has its own folder.
@@ -131,8 +131,9 @@ CI_OUT := build/ci
 ci:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
+	python3 tests/gen_tile_cases.py --check
 	signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_top
-	signoff run signoff/prs_tile.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/prs_tile
+	signoff run signoff/prs_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_tile
 	$(MAKE) gpl equivalence LEVEL=prs_tile
 	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_tile.early
 	$(MAKE) abstract LEVEL=prs_tile

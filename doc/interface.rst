@@ -554,11 +554,15 @@ own bench checks the tile against them, with a model of the spine in their place
   on issues that context's next key, and req_valid follows one cycle later. A hit whose
   parse ends issues nothing in that cycle. Otherwise the tile issues for a ready
   context in round-robin order: the lowest-numbered ready context above the last one
-  issued in this way, else the lowest-numbered ready one. An issue from the result
-  register does not move this order. After a load into a tile whose root gate is
-  closed, the first issue can come one cycle later, while the gate opens.
-* **Done and retire.** ``ctx_done`` rises after the context's last result, once the
-  vector holds every extracted byte, and stays high until the context is retired. The
+  issued in this way, else the lowest-numbered ready one. After reset the order
+  starts at context 0. An issue from the result register does not move this order,
+  and a miss in the result register does not hold back an issue from the ready
+  contexts. After a load into a tile whose root gate is closed, the first issue can
+  come one cycle later, while the gate opens.
+* **Done and retire.** ``ctx_done`` rises once the vector holds every extracted byte:
+  in the cycle after a load with start offset 63, two cycles after the ``res_valid``
+  of a miss, and three cycles after the ``res_valid`` of a hit that ends the parse. It
+  stays high until the cycle of ``ret_valid`` and is low from the next cycle. The
   top retires done contexts in the order in which they were loaded, at most one a
   cycle, with ``ret_valid`` and ``ret_ctx``. The record of that context is on
   ``hv_data`` in the next cycle, in the format of the header vector, and ``hv_data`` is

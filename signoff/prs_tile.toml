@@ -14,7 +14,8 @@ sdc = ["constraints/prs_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/prs_tile.shift.sdc"]
 
-# The SRAMs sit in the top around the tile; its bench needs their models.
+# The SRAMs sit in the top around the tile; the second bench, the top's, needs
+# their models.
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]

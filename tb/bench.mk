@@ -77,8 +77,8 @@ gate-checks-netlist: $(CELL_MODELS)
 	fi; exit $$status
 
 # PARSE-STATE GATE PROOF
-# The two mutants inside the parse-state gate act only while reset holds the
-# gate open. Each is proved to give the same context outputs as the design
+# The mutants inside the parse-state gate act only while reset holds the gate
+# open. Each is proved to give the same context outputs as the design
 # from its next load on, under the tile's own rules, by k-induction. The
 # planted change acts on every load, and its proof must fail.
 PROOF_WORK  = $(BENCH_DIR)/parse-gate
@@ -87,7 +87,7 @@ PROOF_FILES = rtl/clock_gate.sv rtl/win_capture.sv tests/formal/icg_model.sv tes
 parse-gate-proof: rtl/tile_context.sv tests/formal/mutate.py $(PROOF_FILES)
 	@rm -rf $(PROOF_WORK); mkdir -p $(PROOF_WORK)
 	@python3 tests/formal/mutate.py rtl/tile_context.sv $(PROOF_WORK)
-	@status=0; for mutant in lookups_hold fill_taken planted; do \
+	@status=0; for mutant in lookups_hold fill_taken truncated_hold truncated_taken planted; do \
 	  { printf '[options]\nmode prove\ndepth 12\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n'; \
 	    printf 'read_verilog -sv -formal -DMUTANT=tile_context_%s %s tile_context_design.sv tile_context_%s.sv\n' \
 	      $$mutant "$(notdir $(PROOF_FILES))" $$mutant; \

@@ -1187,6 +1187,11 @@ RUNS = [run_workload, run_saturate, run_latency, run_quarter, run_idle, run_mixe
         run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order]
 
 
+# The tile's cases (tile_*.hex) come from tests/gen_tile_cases.py
+def top_cases(folder):
+    return [path for path in folder.glob("*.hex") if not path.name.startswith("tile_")]
+
+
 def main():
     global CASES
     committed = CASES
@@ -1194,7 +1199,7 @@ def main():
     if check:
         CASES = Path(tempfile.mkdtemp())
     CASES.mkdir(parents=True, exist_ok=True)
-    for old in CASES.glob("*.hex"):
+    for old in top_cases(CASES):
         old.unlink()
     for run in RUNS:
         run().save()
@@ -1202,8 +1207,8 @@ def main():
         return 0
 
     # Compare a fresh generation with the committed cases
-    fresh = {path.name: path.read_bytes() for path in CASES.glob("*.hex")}
-    kept = {path.name: path.read_bytes() for path in committed.glob("*.hex")}
+    fresh = {path.name: path.read_bytes() for path in top_cases(CASES)}
+    kept = {path.name: path.read_bytes() for path in top_cases(committed)}
     stale = sorted(name for name in fresh.keys() | kept.keys() if fresh.get(name) != kept.get(name))
     shutil.rmtree(CASES)
     for name in stale:

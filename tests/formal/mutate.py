@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write tile_context and its two parse-state mutants as modules of their own, each with its limit register on a probe output."""
+"""Write tile_context and its parse-state mutants as modules of their own, each with its limit register on a probe output."""
 import pathlib
 import sys
 
@@ -8,7 +8,7 @@ ANCHOR = """        truncated <= truncated | fill_overflow;
     end
 """
 
-# 107: bit 0 of lookups inverted on the hold path of the parse-state register
+# Tile 107: bit 0 of lookups inverted on the hold path of the parse-state register
 HOLD_FLIP = """        truncated <= truncated | fill_overflow;
       end
     end else begin
@@ -16,12 +16,30 @@ HOLD_FLIP = """        truncated <= truncated | fill_overflow;
     end
 """
 
-# 108: the fill register takes the result's fill as if a result were held
+# Tile 108: the fill register takes the result's fill as if a result were held
 FILL_TAKEN = """        truncated <= truncated | fill_overflow;
       end
     end else begin
       if (result_hit) begin
         fill <= next_fill;
+      end
+    end
+"""
+
+# Tile 13: truncated inverted on the hold path
+TRUNCATED_FLIP = """        truncated <= truncated | fill_overflow;
+      end
+    end else begin
+      truncated <= ~truncated;
+    end
+"""
+
+# Top 106: truncated takes the result's overflow as if a result were held
+TRUNCATED_TAKEN = """        truncated <= truncated | fill_overflow;
+      end
+    end else begin
+      if (result_hit) begin
+        truncated <= truncated | fill_overflow;
       end
     end
 """
@@ -41,7 +59,8 @@ for anchor in (ANCHOR, PORT_END, LOAD_START):
     if text.count(anchor) != 1:
         sys.exit(f"{source}: '{anchor.strip()}' is not where this script expects it")
 for name, old, new in (("design", ANCHOR, ANCHOR), ("lookups_hold", ANCHOR, HOLD_FLIP),
-                       ("fill_taken", ANCHOR, FILL_TAKEN), ("planted", LOAD_START, LOAD_ONE)):
+                       ("fill_taken", ANCHOR, FILL_TAKEN), ("truncated_hold", ANCHOR, TRUNCATED_FLIP),
+                       ("truncated_taken", ANCHOR, TRUNCATED_TAKEN), ("planted", LOAD_START, LOAD_ONE)):
     copy = text.replace(old, new).replace(PORT_END, PROBE).replace("module tile_context", f"module tile_context_{name}")
     copy = copy.replace("\nendmodule", "\n  assign limit_probe = limit;\n\nendmodule")
     (folder / f"tile_context_{name}.sv").write_text(copy)
