@@ -208,17 +208,23 @@ module prs_tile #(
   );
 
   // CHECKS
-  // The checks wait for a reset to reach the tile. A start from random register
-  // values, as gate-level runs of the top use, would otherwise fire them before
-  // the registered tile reset has filled; only this variable's initial value tells
-  // that start apart from a reset.
-  bit reset_seen = 1'b0;
+  // The checks wait until three edges in a row have seen the tile's reset, by
+  // which the root gate has opened and every flop behind it has been reset. A
+  // start from random register values, as gate-level runs of the top use, can
+  // hold the root gate closed at the first such edge, so one edge is not enough.
+  // Only this counter's initial value tells that start apart from a reset.
+  bit [1:0] reset_edges = 2'd0;
+  logic     reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_n && reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= 2'd0;
     end
   end
+
+  assign reset_seen = reset_edges == 2'd3;
 
   logic [CONTEXTS-1:0] result_target;
   logic [CONTEXTS-1:0] retire_target;
