@@ -407,11 +407,58 @@ and the plan. The rows below are that review, with our answer to each.
      - The figures name their runs, and the plan lists the six free flops of a tile.
      - power check, gating check (R15)
 
+Cases closed by the tile's own bench
+------------------------------------
+
+Three weaknesses that this record listed were closed when the tile got a bench of its
+own (release 1.1, run R18). The tile's port rules that the bench needs were first
+stated in *Spearfish-PRS interface*, *Tile port timing*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - TB-1
+     - medium (gap)
+     - A tile that requests with no credit left was not tested, because the top's
+       round-robin grants never let a tile's queue fill.
+     - No change to the design. The bench withholds grants until the queue is full
+       while a context is ready, and counts credits at the port.
+     - tile bench, ``credits`` run and the credit check in every run
+   * - TB-2
+     - low (gap)
+     - The order in which a tile's ready contexts issue was not stated, so a fault in
+       the round-robin pick changed no vector and went unseen.
+     - The interface states the pick order, after reset and past a miss as well.
+     - tile bench, ``order`` run (context 1 picked last, 0 and 2 ready together) and
+       the order check in every run
+   * - TB-3
+     - low (gap)
+     - A gate rule broken in the tile was seen only by a second bench, which a release
+       does not count, and not on netlists.
+     - The tile's RTL asserts its gate rules from its ports and context status, and the
+       gate watch also runs on the stage netlists, with a planted open gate.
+     - tile RTL assertions in every RTL run of both benches; ``make gate-checks`` and
+       ``gate-checks-netlist``
+   * - TB-4
+     - low (gap)
+     - ``req_ctx``, ``req_key`` and ``hv_data`` between transfers and after reset
+       were not checked, so a request register left out of reset or an ``hv_data``
+       gate that never shut went unseen at the ports.
+     - The interface states their values, and the bench checks them in every cycle.
+     - tile bench, every run; ``resets`` run from random states
+
 Mutation survivors
 ------------------
 
-Sign-off's mutation check leaves these mutants alive on purpose. Each changes
-nothing that the interface fixes or that the design can reach.
+These mutants survive the design's own bench at a release. Each changes nothing that
+the interface fixes or that a test at the ports can reach. The figures are those of
+run R18.
 
 .. list-table::
    :header-rows: 1
@@ -419,17 +466,25 @@ nothing that the interface fixes or that the design can reach.
 
    * - Mutant
      - Reason
-   * - ``pick[1]`` stuck at 0 in ``after_pick`` (``key_issue``), tile
-     - It changes only the order in which a tile's ready contexts issue. The interface
-       does not fix that order within a tile, and every order gives the same vectors.
-   * - ``credit_available`` stuck at 1 (``key_issue``), tile
-     - It lets a tile issue with no credit left. The crossbar's grant rate keeps a tile
-       from using up its credits, so the underflow cannot be reached.
+   * - Tile: ``lookups[0]`` inverted (107), ``result`` taken as 1 for ``fill`` (108)
+       and ``truncated`` inverted (13) on the hold path of the parse-state register;
+       top: ``result`` taken as 1 for ``truncated`` in tile 3 (106)
+     - The parse-state gate opens without a load or a result only while reset forces
+       it, and these registers have no reset and are written by the next load before
+       anything reads them. ``make parse-gate-proof`` proves by k-induction that each
+       mutant gives the context's outputs of the design from the next load on, under
+       the tile's rules for loads, results, issues and retires. A planted change on
+       the load path fails the same proof.
+   * - Tile: the ``hv_data`` gate held open (2, 95)
+     - The register then loads zero in every idle cycle, which is what it already
+       holds. Only power shows it, and the gate watch reports the open gate.
+   * - Tile: the reset terms of the window gate (92) and the extract gate (106)
+     - The registers behind these gates hold data with no reset and are written before
+       they are read. Only the gate watch sees them.
+   * - Top: the reset term of the tile's output gate (16), the request gate's enable
+       stuck at 1 (18), the reset term of a window gate (103)
+     - Inside the tiles, out of reach of the top's ports. The tile's bench and the gate
+       watch cover them.
 
-The clock-gate enable mutants (a reset term stuck or inverted, an enable stuck at 1)
-are caught by the gate checks of the bench on the RTL. See *Clock gating* in the plan.
-Those checks run as a second bench, because the design's own bench sees only the
-ports, and a release counts the design's bench alone. At the tile that leaves the
-control draw at 65% by the design's bench (limit 70%, run R15), with the mutants of
-the new parse-state gate (``result`` stuck at 1 or ``lookups`` inverted inside the
-gated block) among the survivors. That is a listed miss for a release.
+At the tile, the design's own bench kills 28 of 30 of the full draw and 15 of 20 of
+the control draw (limits 26 and 14). At the top it kills 28 of 30 and 18 of 20.

@@ -535,6 +535,57 @@ The clean run ended with ``mbist_done`` 2,565 core cycles after ``rst_n`` rose a
 one cell of bank 2's match SRAM 1 stuck at 1, both starts gave ``STATUS`` ``0x6`` and
 ``BIST_FAIL_MAP`` ``0x0200``, which is bit 9 alone.
 
+Tests of the tile
+-----------------
+
+The tile has a bench of its own (``tb/prs_tile_tb.sv``), which is the tile's bench in
+its design description. It drives the tile's ports as the spine does, by the rules of
+*Tile port timing* in the interface: loads with ``wake`` one cycle ahead, a request
+queue whose grants the run chooses, credits at G+1 and results at G+3 from a model of
+the banks, and retire commands in load order. Inputs that no strobe qualifies carry
+random values outside the workload run. The expected records and keys come from the
+reference model (``tests/gen_tile_cases.py``, cases ``tests/cases/tile_*.hex``).
+
+In every run the bench checks each retired record and each lookup key against the
+model, that the tile never requests without a credit, that ``req_ctx`` and
+``req_key`` hold between requests and are zero after reset, that ``hv_data`` is zero
+except in the cycle after a retire, when ``ctx_done`` may rise and fall, and the pick
+order among ready contexts. The tile's RTL asserts its gate rules in the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+   * - ``workload``
+     - three-lookup windows about every 7 cycles, one tile's share of line rate; its
+       activity gives the tile's power and IR drop at sign-off
+   * - ``traffic``
+     - mixed depths 1 to 4 on both windows, paired loads
+   * - ``busy``
+     - deep headers with all five contexts busy
+   * - ``credits``
+     - grants withheld until the request queue is full and a ready context waits for
+       a credit, then credits back one at a time
+   * - ``order``
+     - directed pick-order cases and interleaved results with grant waits of 0 to 8
+   * - ``slots``
+     - first and last context on both windows, start offsets 0, 62 and 63, limits 1
+       and 8, a load in the cycle after the same context's retire
+   * - ``endings``
+     - every end code, truncated vectors, extracts past byte 63
+   * - ``resets``
+     - resets of 3 to 11 cycles in mid-traffic, a load in the first cycle allowed
+       after each
+   * - ``idle``
+     - long quiet stretches with the clock running, each ended by a burst
+
+The runs take under a second on the RTL and pass on the synthesized and final
+netlists from random and all-ones starts (sign-off gatesim). By this bench alone they
+reach 100% of the tile's lines and branches, and kill 28 of 30 of the full mutant draw
+and 15 of 20 of the control draw (run R18). The top's bench still tests all eight
+copies in place.
+
 Open items
 ----------
 
@@ -544,12 +595,6 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Mutants at a release, tile
-     - The design's own bench kills 65% of the control draw against 70%. The
-       survivors are gate enables that only power shows, a credit check that the grant
-       rate keeps from being reached, and two changes inside the parse-state gate that
-       act only during reset (``signoff/pending``).
-     - R17
    * - Clock-gate enables at the assertion of ``rst_n``
      - The forced enables follow the synchronizer's output, which falls with ``rst_n``
        at once, so a fall inside a gate latch's setup window may clip one clock pulse.
