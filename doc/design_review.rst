@@ -411,7 +411,7 @@ Cases closed by the tile's own bench
 ------------------------------------
 
 Three weaknesses that this record listed were closed when the tile got a bench of its
-own (release 1.1, run R18). The tile's port rules that the bench needs were first
+own (release 1.1, run R19). The tile's port rules that the bench needs were first
 stated in *Spearfish-PRS interface*, *Tile port timing*.
 
 .. list-table::
@@ -458,7 +458,7 @@ Mutation survivors
 
 These mutants survive the design's own bench at a release. Each changes nothing that
 the interface fixes or that a test at the ports can reach. The figures are those of
-run R18.
+run R19, at the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -487,4 +487,4 @@ run R18.
        watch cover them.
 
 At the tile, the design's own bench kills 28 of 30 of the full draw and 15 of 20 of
-the control draw (limits 26 and 14). At the top it kills 28 of 30 and 18 of 20.
+the control draw (limits 26 and 14). At the top it killed 28 of 30 and 18 of 20 at the release run of R17.

@@ -921,7 +921,7 @@ current reached the bumps through single 2 um M9 straps. Three M9 straps per bum
 column, fed together by the bump's pad, brought VSS to 1.69% at sign-off (run R11),
 with every 256x32 at 5 mW and every tile at its own sign-off power.
 
-.. list-table:: Static drop at the full-load workload, sign-off (run R17)
+.. list-table:: Static drop at the full-load workload, sign-off (run R19)
    :header-rows: 1
 
    * - Figure
@@ -933,22 +933,22 @@ with every 256x32 at 5 mW and every tile at its own sign-off power.
      - 1.68%
      - 2.0%
    * - Top, at a tile's supply pins
-     - 0.18%
-     - 0.32%
+     - 0.22%
+     - 0.38%
      -
    * - Tile, its own worst
      - 0.20%
-     - 0.24%
+     - 0.25%
      - 0.4%
    * - Sum at a tile's pins
-     - 0.37%
-     - 0.56%
+     - 0.42%
+     - 0.63%
      - 2.4%
 
 .. image:: img/ir_prs_top_VSS.png
    :width: 400
 
-The picture is the top's VSS drop in R17, red at the top's share of 14 mV.
+The picture is the top's VSS drop in R19, red at the top's share of 14 mV.
 ``make ir-maps`` draws both rails at both levels into ``doc/img``.
 
 SRAM power for IR
@@ -1004,7 +1004,7 @@ integration by part and by kind, with the SRAMs apart.
 
    * - Figure
      - Limit
-     - Routed netlists (R17)
+     - Routed netlists (R17, R19)
    * - Full load
      - \-
      - 33.3 mW
@@ -1175,6 +1175,10 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
 
 All twelve runs pass on the RTL. A run that fails stands in ``tb/pending`` with its
 figure until it passes.
+
+The tile has a bench of its own (``tb/prs_tile_tb.sv``), which drives its ports by the
+rules of *Tile port timing* in the interface and is the tile's bench for sign-off. Its
+nine runs are listed in *Spearfish-PRS integration notes*, *Tests of the tile*.
 
 The project's own scripts cover what the sign-off command does not measure. They run
 on the netlists of one stage of both levels, the routed ones for sign-off.

@@ -283,3 +283,47 @@ stage did not produce the figure.
      - 0
      - 8,816
      - r17_signoff.rst, r17_release.rst
+   * - R18
+     - ``56aa596`` with the tile bench of ``729e636`` merged (scratch, not kept)
+     - ``prs_tile``
+     - make signoff, SIGNOFF FAIL (mutants: a stale pending row); own bench 75% control
+     - +39.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,715
+     - r18_tile_bench.rst
+   * - R18
+     - same
+     - ``prs_top``
+     - make signoff, stopped after SIGNOFF FAIL (gatesim, tile check before reset)
+     - +39.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 8,816
+     - r18_tile_bench.rst
+   * - R19
+     - ``93ab325``
+     - ``prs_tile``
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS
+     - +39.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,715
+     - r19_release.rst
+   * - R19
+     - ``93ab325``
+     - ``prs_top``
+     - make signoff, SIGNOFF PASS; release run not finished
+     - +39.0 (flat +31.3)
+     - 0
+     - +8.2 (FF, flat +5.7)
+     - 0
+     - 0
+     - 8,816
+     - r19_release.rst
