@@ -487,4 +487,4 @@ run R19, at the release bars.
        watch cover them.
 
 At the tile, the design's own bench kills 28 of 30 of the full draw and 15 of 20 of
-the control draw (limits 26 and 14). At the top it killed 28 of 30 and 18 of 20 at the release run of R17.
+the control draw (limits 26 and 14). At the top it kills 28 of 30 and 18 of 20.

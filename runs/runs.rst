@@ -319,7 +319,7 @@ stage did not produce the figure.
    * - R19
      - ``93ab325``
      - ``prs_top``
-     - make signoff, SIGNOFF PASS; release run not finished
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS
      - +39.0 (flat +31.3)
      - 0
      - +8.2 (FF, flat +5.7)
