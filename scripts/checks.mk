@@ -9,6 +9,8 @@ TILE_DIR := build/prs_tile
 TOP_DIR  := build/prs_top
 CHECK_WORK = $(CHECKS_DIR)/$@/$(LEVEL)
 CELL_MODELS := $(CHECKS_DIR)/cells.v
+TOP_DESIGN ?= designs/prs_top.json
+TOP_SDC_DIR ?= constraints
 SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
@@ -31,6 +33,7 @@ checks:
 	$(MAKE) --no-print-directory gate-checks-netlist || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	$(MAKE) --no-print-directory parse-gate-proof || status=1; \
+	$(MAKE) --no-print-directory sampled-inputs || status=1; \
 	exit $$status
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -40,6 +43,25 @@ $(CELL_MODELS): scripts/cell_models.py
 # GATED FLOPS AND SLVT
 gating:
 	python3 scripts/gating.py --tile $(TILE_DIR)/$(STAGE).v $(if $(filter prs_top,$(LEVEL)),--top $(TOP_DIR)/$(STAGE).v)
+
+# SAMPLED INPUTS
+# Clock gate enables and SRAM inputs of both levels, traced back to their
+# launch points in both modes. The planted netlist passes only when exactly the
+# pins listed with it fail.
+.PHONY: sampled-inputs
+SAMPLED_TESTS := tests/sampled
+
+sampled-inputs:
+	@status=0; \
+	python3 scripts/check_sampled_inputs.py --netlist $(TILE_DIR)/$(STAGE).v --liberty $(LIBS_SS) \
+	 --sdc func=constraints/prs_tile.func.sdc --sdc shift=constraints/prs_tile.shift.sdc || status=1; \
+	python3 scripts/check_sampled_inputs.py --netlist $(TOP_DIR)/$(STAGE).v \
+	 --liberty $(LIBS_SS) $(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_SS.lib \
+	 --sdc func=$(TOP_SDC_DIR)/prs_top.func.sdc --sdc shift=$(TOP_SDC_DIR)/prs_top.shift.sdc || status=1; \
+	python3 scripts/check_sampled_inputs.py --netlist $(SAMPLED_TESTS)/planted.v \
+	 --liberty $(LIBS_SS) $(LIB_DIR)/fakeram_32x46.lib $(SAMPLED_TESTS)/planted.lib \
+	 --sdc func=$(SAMPLED_TESTS)/planted.func.sdc --expect $(SAMPLED_TESTS)/planted.expected || status=1; \
+	exit $$status
 
 # SCAN SHIFT
 scan-sim: $(CELL_MODELS)
@@ -51,7 +73,7 @@ scan-sim: $(CELL_MODELS)
 # The top's RTL, then the stage netlists of the tile and of the top with its
 # tiles, each from an unknown state with both resets at their minimum lengths.
 reset-sim: $(CELL_MODELS)
-	python3 scripts/reset_sim.py --level prs_top --rtl designs/prs_top.json --cells $(CELL_MODELS) \
+	python3 scripts/reset_sim.py --level prs_top --rtl $(TOP_DESIGN) --cells $(CELL_MODELS) \
 	 --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@
 	python3 scripts/reset_sim.py --level prs_tile --netlist $(TILE_DIR)/$(STAGE).v --cells $(CELL_MODELS) \
 	 --work $(CHECKS_DIR)/$@
