@@ -3,6 +3,7 @@
 # and the reset-release runs of DR-22.
 BENCH_DIR   ?= build/tb
 RTL_DIR     ?= rtl
+TB_DIR      ?= tb
 BENCH_RTL   := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; d = json.load(open("designs/prs_top.json")); print(" ".join(d["files"]))'))
 BENCH_MODELS = tb/models/asap7_cells.v tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 GATE_RUNS    = resets idle workload
@@ -11,10 +12,10 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 
 .PHONY: gate-checks gate-checks-netlist reset-window parse-gate-proof
 
-$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/prs_tb.sv tb/gate_checks.sv
+$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --Mdir $(dir $@)obj -o ../prs_tb --top-module prs_tb \
-	 $(BENCH_MODELS) $(BENCH_RTL) tb/prs_tb.sv tb/gate_checks.sv > $(dir $@)build.log 2>&1
+	 $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv > $(dir $@)build.log 2>&1
 
 gate-checks: $(BENCH_DIR)/gates/prs_tb
 	@status=0; for run in $(GATE_RUNS); do \
@@ -25,7 +26,7 @@ gate-checks: $(BENCH_DIR)/gates/prs_tb
 
 # DR-22: rst_n released inside the synchronizer's setup window, with the
 # first stage resolving low and then high, in Verilator and the simulator
-WINDOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) tb/prs_tb.sv
+WINDOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv
 
 $(BENCH_DIR)/window/prs_tb: $(WINDOW_SOURCES)
 	@mkdir -p $(dir $@)
@@ -36,11 +37,13 @@ reset-window: $(BENCH_DIR)/window/prs_tb
 	@printf '%s\n' -DRESET_WINDOW $(WINDOW_SOURCES) > $(BENCH_DIR)/window/sources.f
 	@status=0; for stage in 0 1; do \
 	  $< +test=resets +stage1=$$stage > $(BENCH_DIR)/window/verilator.stage$$stage.log 2>&1; \
+	  echo "exit $$?" >> $(BENCH_DIR)/window/verilator.stage$$stage.log; \
 	  $(SIM_RUN) -f $(BENCH_DIR)/window/sources.f $(SIM_TOP) prs_tb +test=resets +stage1=$$stage \
 	   > $(BENCH_DIR)/window/sim.stage$$stage.log 2>&1; \
+	  echo "exit $$?" >> $(BENCH_DIR)/window/sim.stage$$stage.log; \
 	  for log in verilator sim; do \
 	    file=$(BENCH_DIR)/window/$$log.stage$$stage.log; \
-	    if grep -q '^BENCH PASS' $$file && ! grep -q 'Error\|BENCH FAIL' $$file; \
+	    if grep -q '^BENCH PASS' $$file && grep -qx 'exit 0' $$file && ! grep -qi 'error\|BENCH FAIL' $$file; \
 	    then echo "$$log, stage1 $$stage: pass"; else echo "$$log, stage1 $$stage: FAIL ($$file)"; status=1; fi; \
 	  done; \
 	done; exit $$status
@@ -59,7 +62,7 @@ gate-checks-netlist: $(CELL_MODELS)
 	@others=$$(grep -ohE '\bICG\w+' $(TOP_DIR)/$(STAGE).v $(TILE_DIR)/$(STAGE).v | grep -v '^$(GATE_CELL)$$' | sort -u); \
 	if [ -n "$$others" ]; then echo "gate cells that the watch does not bind to: $$others"; exit 1; fi
 	@printf '%s\n' "-v $(CELL_MODELS)" $(TOP_DIR)/$(STAGE).v $(TILE_DIR)/$(STAGE).v $(BENCH_MODELS:tb/models/asap7_cells.v=) \
-	 tb/prs_tb.sv tb/gate_checks.sv > $(GATE_WORK)/sources.f
+	 $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv > $(GATE_WORK)/sources.f
 	@sed -E '0,/\\g_context\[0\]\.$(GATE_PLANT) / s/(\\g_context\[0\]\.$(GATE_PLANT) +\(\.ENA\()[^)]*\)/\11'"'"'b1)/' \
 	 $(TILE_DIR)/$(STAGE).v > $(GATE_WORK)/tile_planted.v
 	@sed 's#^$(TILE_DIR)/$(STAGE).v$$#$(GATE_WORK)/tile_planted.v#' $(GATE_WORK)/sources.f > $(GATE_WORK)/planted.f

@@ -74,7 +74,21 @@ proc stage_report {stage args} {
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
   set unconstrained 0
   regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+
+  # An endpoint fed only from an asynchronous input has no clocked arrival, so
+  # the timer lists it, though a maximum delay bounds it. Such an endpoint is
+  # counted apart, and only one without a timed path is a fault.
+  set bounded 0
+  if {$unconstrained > 0} {
+    foreach line [split $text \n] {
+      if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && [llength [find_timing_paths -to $pin -path_delay max]]} { incr bounded }
+    }
+    set unconstrained [expr {$unconstrained - $bounded}]
+  }
   report_line $out "Unconstrained endpoints" $unconstrained
+  report_line $out "Endpoints bounded by a maximum delay" $bounded
   set lines [split [string trimright $text] \n]
   if {[llength $lines] > 40} { set lines [concat [lrange $lines 0 39] [list "  ... [expr {[llength $lines] - 40}] more lines"]] }
   if {[string trim $text] ne ""} { puts $out [join $lines \n] }
