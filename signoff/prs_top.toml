@@ -1,11 +1,31 @@
 include = ["signoff/prs_top.limits.toml", "signoff/prs_top.bumps.toml"]
-design = "designs/prs_top.json"
+design = "designs/prs_top_eco.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
 # A run may judge a copy of the layout, with -D layout=FOLDER
 [vars]
 layout = "build/prs_top"
+
+# Release 1.2 is the patches in eco/ carried onto release 1.1's routed top,
+# which make rebuilds in build/prs_top_base from the frozen RTL and scripts.
+# The change is in metal only: the same cells stay in the same places.
+[frozen]
+start = "build/prs_top_base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "the reset synchronizer's change is three connections of its two flops and a tie"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [files]
 synth = "$layout/1_synth.v"
@@ -14,11 +34,11 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prs_top.func.sdc"]
+sdc = ["build/eco/constraints/prs_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prs_top.shift.sdc"]
+sdc = ["build/eco/constraints/prs_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -49,7 +69,7 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every resp
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset from outside the block, into reset_sync"
+reason = "asynchronous core reset from outside the block, into the D pin of reset_sync's first stage"
 
 # The functional constraints cut the setup check from scan_in, which makes it
 # an asynchronous input in that mode.
@@ -72,5 +92,5 @@ macro_mw.fakeram7_256x32 = 2.024
 # second bench on the RTL only, where it counts for coverage and mutants.
 [[extra_bench]]
 top = "prs_tb"
-files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
+files = ["build/eco/tb/prs_tb.sv", "build/eco/tb/gate_checks.sv"]
 plusargs = ["+test=resets", "+test=idle"]

@@ -40,7 +40,7 @@ $(foreach stage,7_cts 8_grt 9_drt 10_final,$(BUILD)/$(stage).stamp): flow/common
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 BLOCK_GDS ?=
 
-$(BUILD)/final.def: $(BUILD)/10_final.odb
+$(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb
 	@test -s $@
 
 $(BUILD)/final.gds: $(BUILD)/final.def flow/common/gds_merge.py $(BLOCK_GDS)
@@ -61,7 +61,7 @@ ROUTED_VIEWS := $(BUILD)/views/routed.stamp
 
 views: $(ROUTED_VIEWS)
 
-$(ROUTED_VIEWS): $(BUILD)/10_final.odb flow/common/views.tcl flow/common/clock_report.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
+$(ROUTED_VIEWS): $(BUILD)/$(FINAL_STAGE).odb flow/common/views.tcl flow/common/clock_report.tcl $(SDC_FUNC) $(LEVEL_SETTINGS)
 	@mkdir -p $(BUILD)/views $(LOGS)
 	@for corner in SS TT FF; do \
 	  echo "views of the routed $(LEVEL) at $$corner"; \
@@ -80,6 +80,7 @@ HANDOFF := build/handoff
 
 handoff:
 	$(MAKE) final views LEVEL=prs_tile
+	$(MAKE) final LEVEL=prs_top TOP_FLOW=base
 	$(MAKE) final LEVEL=prs_top
 	-$(MAKE) views LEVEL=prs_top
 	python3 scripts/handoff.py --levels prs_tile prs_top --out $(HANDOFF)
