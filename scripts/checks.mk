@@ -201,15 +201,16 @@ power-table:
 	 --output $(POWER_TABLE)
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and its hand-off views, the sign-off
-# command on the tile and then on the top, and the project's own checks on the
-# final netlists. The top's levels check reads the tile's run, so the tile goes
+# Every level from a clean checkout to GDS and its hand-off views, the ECO's
+# checksums against its start, the sign-off command on the tile and then on the
+# top, and the project's own checks on the final netlists. The top's levels check reads the tile's run, so the tile goes
 # first.
 .PHONY: signoff picture
 
 signoff:
 	$(MAKE) handoff
 	@status=0; \
+	$(MAKE) --no-print-directory eco-record || status=1; \
 	signoff run signoff/prs_tile.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \

@@ -32,23 +32,24 @@ def commit():
 
 # Each entry is the name in the hand-off, the file it is copied from and the
 # command that wrote that file.
-def hand_off_set(level):
+def hand_off_set(level, stage, constraints):
     build = f"build/{level}"
     views = f"{build}/views"
     final = f"make final LEVEL={level}"
     entries = [
         (f"{level}.gds", f"{build}/final.gds", f"{final} (GDS streamed from the final DEF)"),
-        (f"{level}.v", f"{build}/final.v", f"{final} (10_final)"),
-        (f"{level}.def", f"{build}/final.def", f"{final} (10_final)"),
+        (f"{level}.v", f"{build}/final.v", f"{final} ({stage})"),
+        (f"{level}.def", f"{build}/final.def", f"{final} ({stage})"),
         (f"{level}.lef", f"{views}/{level}.lef", f"make views LEVEL={level}"),
     ]
     for corner in CORNERS:
         entries.append((f"{level}_{corner}.lib", f"{views}/{level}_{corner}.lib", f"make views LEVEL={level}"))
     for corner in CORNERS:
         entries.append((f"{level}_{corner}.spef", f"{build}/final_{corner}.spef",
-                        f"{final} (10_final, extraction at {corner})"))
+                        f"{final} ({stage}, extraction at {corner})"))
     for mode in MODES:
-        entries.append((f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc", "committed constraints"))
+        source = "committed constraints" if constraints == "constraints" else "make eco-copy (patched constraints)"
+        entries.append((f"{level}.{mode}.sdc", f"{constraints}/{level}.{mode}.sdc", source))
     return entries
 
 
@@ -56,14 +57,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--final-stage", nargs="*", default=[], help="LEVEL=STAGE that writes the final files")
+    parser.add_argument("--constraints", nargs="*", default=[], help="LEVEL=FOLDER of the level's constraints")
     options = parser.parse_args()
+    stages = dict(item.split("=", 1) for item in options.final_stage)
+    folders = dict(item.split("=", 1) for item in options.constraints)
 
     shutil.rmtree(options.out, ignore_errors=True)
     rows = []
     missing = []
     for level in options.levels:
         os.makedirs(os.path.join(options.out, level), exist_ok=True)
-        for name, source, command in hand_off_set(level):
+        for name, source, command in hand_off_set(level, stages.get(level, "10_final"), folders.get(level, "constraints")):
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 missing.append((level, name, source, command))
                 continue
