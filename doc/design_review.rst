@@ -387,13 +387,13 @@ and the plan. The rows below are that review, with our answer to each.
      - low
      - If the gates' forced enable came from the asynchronous reset, a fall of ``rst_n``
        in a latch's setup window could give a runt clock pulse to an SRAM.
-     - Open. The forced enables come from the synchronizer's output, which falls with
-       ``rst_n`` at once, so the case stands at the assertion of reset. Forcing them
-       from the first register after the synchronizer is an RTL change that has not
-       been made. Until then software must treat the tables as lost after a core reset
-       and rewrite them before setting ``parse_enable``, as it must after a reset in
-       mid-write (DR-17).
-     - not covered, listed weakness
+     - Closed in release 1.2. The synchronizer takes ``rst_n`` as data on both edges,
+       so the forced enables and every SRAM input change only after a clock edge.
+       Until then software had to rewrite the tables after every core reset. No
+       simulation can show a clipped pulse, so the netlist check of what every gate
+       enable and SRAM input is launched from is the test of this fault.
+     - ``make sampled-inputs``: fails on the 1.1 top (107 gate enables in each mode),
+       passes on 1.2 (R20, R21); ``resets`` run, tables kept
    * - GR-8
      - low (gap)
      - "Waits on a lookup" was not defined for a context that holds a key but no credit.
@@ -406,6 +406,111 @@ and the plan. The rows below are that review, with our answer to each.
        of free flops left out the tile's own free registers.
      - The figures name their runs, and the plan lists the six free flops of a tile.
      - power check, gating check (R15)
+
+Review of the reset synchronizer change
+---------------------------------------
+
+The change of release 1.2, in which ``reset_sync`` takes ``rst_n`` as data so that
+the core reset asserts on a clock edge (GR-7), was reviewed by one reviewer who had no
+part in it and got only the requirements, the plan and the change. The reviewer looked
+for faults at reset, at mode changes and at the limits of the reset lengths. The rows
+below are that review, with our answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RV-1
+     - medium
+     - The first draft of the new minimum length left out the top's two reset
+       registers and claimed that 4 cycles of ``rst_n`` were enough. With 4, a fall
+       inside the first edge's setup window lets the top's flops leave reset at edge 7
+       while the flops behind the tiles' root gates take the reset only at edge 8, and
+       the cleared request queue samples stale requests.
+     - The interface and the plan derive the length from the whole core being in
+       reset at once: the last tile flops take the reset four edges after the top's,
+       so the synchronized reset must last 5 cycles and ``rst_n`` 6. Eight leave two
+       in hand.
+     - ``resets`` run at 8 cycles with falls just before an edge; ``make reset-sim``
+   * - RV-2
+     - medium
+     - The plan still said that the reset asserts at once and that every gate is open
+       from the sixth edge. The root gate's enable is now forced from edge 7, or 8 when
+       the first edge is missed, so a gate watch built from the plan fails.
+     - The plan's reset table and gating section give the new edges, and the gate
+       watch judges from the eighth edge at which ``rst_n`` is low.
+     - ``make gate-checks``, ``gate-checks-netlist`` on the ``resets`` run
+   * - RV-3
+     - medium
+     - A table write taken by the core loses its response to an AXI reset, and a
+       core reset follows before all four banks hold the word. No SLVERR is sent, so
+       software following the first draft would set ``parse_enable`` with banks that
+       differ.
+     - The interface and the plan add the exception: software writes again every table
+       write that it has not seen answered OKAY.
+     - documented only; the ``resets`` run has both resets together and an AXI reset
+       in each cycle of a table write, but not this sequence (listed weakness)
+   * - RV-4
+     - low
+     - A glitch on ``rst_n`` that spans one clock edge gives a one-cycle synchronized
+       reset, which resets part of a tile and may not reach the AXI side.
+     - No fix in metal, since a pulse stretcher needs new cells. The interface states
+       that a shorter pulse leaves the block undefined until a reset of full length.
+     - none, outside the interface
+   * - RV-5
+     - low
+     - The entry and release edges were stated at the pin, while the constraints let
+       ``rst_n`` reach the synchronizer up to one period later.
+     - Edges are counted at the synchronizer, and the interface gives the routed delay
+       from the pin (under 50 ps).
+     - ``resets`` run at random offsets; routed timing of the path
+   * - RV-6
+     - low
+     - ``test_mode`` is sampled in the core's first cycle out of reset, not as ``rst_n``
+       rises, so dropping it one cycle after the rise starts no BIST. The change did
+       not cause this.
+     - The interface gives the edge at which it is sampled.
+     - ``bist`` run, which holds ``test_mode`` until BIST has started
+   * - RV-7
+     - note
+     - A release with ``test_mode`` high runs BIST, which zeroes the tables, a third
+       exception to tables kept.
+     - Added to the interface's exceptions.
+     - ``bist`` run
+   * - RV-8
+     - note
+     - With no asynchronous path, ``rst_n`` does nothing while ``clk`` is stopped.
+     - The interface and the integration notes count the 8 cycles with ``clk``
+       running.
+     - ``make reset-sim``, which starts with ``clk`` running
+   * - RV-9
+     - note
+     - The change joins unlike pins, so the layout's logic is not frozen, the frozen
+       RTL must stay as it is, and the new path into the first stage's D pin needs its
+       bound.
+     - The change is a patch in ``eco/`` on a copy of the sources. ``[frozen]`` keeps
+       ports, pins, pin order, outline, placement, clock tree and base layers; the
+       equivalence checks compare with the resynthesized patched RTL. The existing
+       bound from ``rst_n`` covers the D pin, with 880 ps to spare.
+     - sign-off ``frozen``, ``equiv``, ``rtl``, ``slack``, ``constrained`` (R21)
+
+Two faults were found while testing the change, outside the review:
+
+* The tile's gate-rule assertions (release 1.1) read the disable condition at its
+  current value. Poppy does so, as the language standard says, and reported 160
+  failures at each core reset in the simulator leg of ``make reset-window``, where
+  the tile's reset ends. Verilator samples it, and passed. The target read only
+  Verilator's form of the error message, so it passed too. Each assertion now also
+  requires the reset as sampled at the edge to be released, in the patched copy, and
+  the target reads the simulator's exit status.
+* With ``rst_n`` entering a D pin and no input delay, the flow's own report counted
+  that pin as unconstrained, though the maximum delay bounds it. The report now counts
+  such endpoints apart, and fails only on an endpoint with no timed path.
 
 Cases closed by the tile's own bench
 ------------------------------------

@@ -35,6 +35,12 @@ file, when any of them is missing.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes
 
+In release 1.2 the top's files come from the ECO on release 1.1's routed top
+(*Spearfish-PRS design plan*, *Resets*). Its abstract is the same file as 1.1's, so a
+chip floorplan made with 1.1's abstract stands. The top's constraints are the patched
+copy's, whose core reset section states the new synchronizer with the same commands
+as 1.1. The tile's files are 1.1's.
+
 The kit has one set of extraction rules, so the three SPEF files of a level hold the
 same values until rules of a corner's own are given (``RC_RULES_SS``, ``RC_RULES_TT``,
 ``RC_RULES_FF``). The top's abstract and timing views are written by the same rule as
@@ -121,20 +127,23 @@ Resets
      - Kind
      - Minimum low time
    * - ``rst_n``
-     - active low, asynchronous assertion, synchronized inside
+     - active low, asynchronous, synchronized inside on both edges
      - 8 ``clk`` cycles, with ``clk`` running
    * - ``s_axi_aresetn``
      - active low, synchronous to ``s_axi_aclk``
      - 2 ``s_axi_aclk`` cycles
 
 Either reset may be asserted alone. A core reset clears the parser but keeps the table
-contents, and an AXI reset alone leaves parsing running. The first AXI access may start
+contents, so after a core reset alone software only sets ``parse_enable`` again. The
+core enters reset at the second or third ``clk`` edge after ``rst_n`` falls, and until
+then vectors may still leave, in order. An AXI reset alone leaves parsing running. The first AXI access may start
 in the first AXI cycle after either reset ends. After an AXI reset the slave holds back
 its request to the core for 12 AXI cycles, so the first transfer is answered no earlier
 than that. After ``rst_n`` rises, the beat at the fourth ``clk`` edge is the first
 taken, or the one at the fifth when ``rst_n`` rises within the setup or hold window of
-the first edge. A table write answered SLVERR because of a core reset must be written
-again before ``parse_enable`` is set, because the banks may differ. ``test_mode`` must
+the first edge. A table write answered SLVERR because of a core reset, or left without
+a response by an AXI reset just before a core reset, must be written again before
+``parse_enable`` is set, because the banks may differ. Every other word is kept. ``test_mode`` must
 be low when ``rst_n`` is released in functional use, because ``test_mode`` high at
 release starts BIST.
 
@@ -598,11 +607,6 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Clock-gate enables at the assertion of ``rst_n``
-     - The forced enables follow the synchronizer's output, which falls with ``rst_n``
-       at once, so a fall inside a gate latch's setup window may clip one clock pulse.
-       Software must rewrite the tables after every core reset (review case GR-7).
-     - \-
    * - SRAM timing
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
        either way and their slack is an estimate.
@@ -611,4 +615,19 @@ Open items
      - port slack by the views 7 to 30 ps above the top's own, which counts its budgets
        from a reference register's early or late arrival rather than the mean (see
        `Timing views of the top`_)
-     - R17
+     - R21
+   * - A table write cut by an AXI reset and then a core reset
+     - documented (software writes again every table write not answered OKAY), but no
+       bench run plays this sequence (review case RV-3)
+     - \-
+   * - A ``rst_n`` pulse shorter than 8 cycles
+     - leaves the block undefined until a reset of full length; a pulse stretcher would
+       need new cells (review case RV-4)
+     - \-
+   * - The ECO stages' paths for new cells
+     - dead-logic removal, delay cells for hold on new paths and placement with the
+       start cells locked were not exercised, because this ECO adds and removes no cell
+     - R20
+   * - The top laid out again from the patched RTL
+     - built through global placement in CI (``TOP_FLOW=full``), not to GDS
+     - CI

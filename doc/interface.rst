@@ -20,7 +20,8 @@ Clocks and resets
      - Core clock, 1,062.5 MHz (941 ps).
    * - ``rst_n``
      - in
-     - Core reset, active low, asynchronous. Synchronized inside the block.
+     - Core reset, active low, asynchronous. Synchronized inside the block on both
+       edges.
    * - ``s_axi_aclk``
      - in
      - AXI clock, 531.25 MHz. Divided from ``clk`` outside the block, so its rising
@@ -29,22 +30,45 @@ Clocks and resets
      - in
      - AXI reset, active low, synchronous to ``s_axi_aclk``.
 
+The synchronizer takes ``rst_n`` as data on both edges of the reset, so the core
+enters reset and leaves it only on rising edges of ``clk``. Edges are counted where
+``rst_n`` reaches the synchronizer, less than 50 ps after the pin in the routed block.
+The synchronized reset asserts at the second rising edge of ``clk`` at which ``rst_n``
+is low, or at the third when ``rst_n`` falls within the setup or hold window of the
+first of those edges. The top's registers take the reset at the next edge and the
+tiles' registers up to four edges after that. Until the synchronized reset asserts the
+block runs on: beats are taken, and header vectors may still leave, each for the next
+packet in order. Packets that have not left by then are lost, and no header vector
+leaves for them. ``rst_n`` acts only while ``clk`` runs.
+
 Minimum reset lengths:
 
-* ``rst_n`` must stay low for at least 8 cycles of ``clk``. The last flop takes the
-  reset at the sixth edge: the first edge can be missed because the assertion is
-  asynchronous, then come the two reset registers in the top, the tile's own reset
-  register, the enable register of the tile's root gate and one edge through the opened
-  gate. Eight cycles leave two in hand.
+* ``rst_n`` must stay low for at least 8 cycles of a running ``clk``. The whole core
+  must be in reset at once before any part of it leaves reset, and the last tile
+  registers take the reset four edges after the top's, so the synchronized reset must
+  last 5 cycles. A low level of N cycles reaches the core as a reset of at least N - 1
+  cycles, because the edge at either end of it may be missed. So 6 cycles of ``rst_n``
+  are needed, and 8 leave two in hand. A shorter pulse leaves the block in an undefined
+  state until a reset of full length.
 * ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
 
 A core reset alone clears every context, queue, window, lane, counter and the BIST
 controller, and sets the registers in the core domain to their reset values
-(``parse_enable`` is cleared). Packets in flight are lost and no header vector leaves
-for them. The SRAM contents are kept. The receive bus is ignored while the core is in
-reset. After ``rst_n`` rises, the first beat taken is the one sampled at the fourth
-rising edge of ``clk`` at which ``rst_n`` is high, or at the fifth when ``rst_n`` rises
-within the setup or hold window of the first of those edges. Earlier beats are ignored.
+(``parse_enable`` is cleared). The SRAM contents are kept, so software sets
+``parse_enable`` again without writing the tables. There are three exceptions:
+
+* A table write that the reset cuts is answered SLVERR, and may have reached some banks
+  and not others.
+* A table write whose response an AXI reset dropped, shortly before a core reset, may
+  also have reached only some banks. Software writes again every table write that it
+  has not seen answered OKAY.
+* A BIST that the reset stops leaves the tables partly overwritten, and a BIST started
+  by ``test_mode`` at the release zeroes them.
+
+The receive bus is ignored while the core is in reset. After ``rst_n`` rises, the first
+beat taken is the one sampled at the fourth rising edge of ``clk`` at which ``rst_n`` is
+high, or at the fifth when ``rst_n`` rises within the setup or hold window of the first
+of those edges. Earlier beats are ignored.
 
 While the AXI side sees the core in reset, ``s_axi_awready`` and ``s_axi_arready`` are
 low, and a transfer that was already accepted is answered with SLVERR. A table write
@@ -390,9 +414,11 @@ Memory BIST
      - Description
    * - ``test_mode``
      - in
-     - When high as ``rst_n`` is released, BIST starts after reset. Holding it
-       high afterwards starts no further BIST. Held low in
-       functional use.
+     - When high as ``rst_n`` is released, BIST starts after reset. It is sampled in
+       the core's first cycle out of reset, at the third rising edge of ``clk`` after
+       ``rst_n`` rises (the fourth when the rise falls in the synchronizer's setup or
+       hold window), and must be held high until then. Holding it high afterwards
+       starts no further BIST. Held low in functional use.
    * - ``mbist_done``
      - out
      - The last BIST has finished. Cleared by a core reset and when the March test

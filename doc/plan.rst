@@ -377,12 +377,29 @@ Resets
 ------
 
 Functional flops use synchronous reset, because ASAP7's scan flops have no
-asynchronous reset. Only the reset synchronizer (``reset_sync``) uses asynchronous
-assertion. ``rst_n`` enters it and asserts the core reset at once, and the release
-takes two ``core_clk`` edges. The top passes the reset to the tiles through two
-registers, the second placed beside each tile, and each tile registers it once more.
-``s_axi_aresetn`` is synchronous to ``axi_clk`` at the port and needs no synchronizer.
-Data registers that no control output depends on have no reset.
+asynchronous reset. The reset synchronizer (``reset_sync``) is two kit flops with
+asynchronous pins, which are tied off. ``rst_n`` enters the first as data, so the
+synchronized reset asserts and releases on the second ``core_clk`` edge, and every
+clock-gate enable and SRAM input behind it changes only after a clock edge (GR-7). The
+top passes the reset to the tiles through two registers, the second placed beside each
+tile, and each tile registers it once more. ``s_axi_aresetn`` is synchronous to
+``axi_clk`` at the port and needs no synchronizer. Data registers that no control
+output depends on have no reset.
+
+In release 1.1 the synchronizer's flops took ``rst_n`` on their asynchronous clear, so
+the reset asserted at once. A fall close to a rising edge could then change a gate's
+forced enable inside its latch's setup window and clip a pulse on an SRAM clock. We
+weighed two ways to close this:
+
+* Forcing the enables from a register after the synchronizer keeps the reset lengths,
+  but needs new flops on a scan chain beside each group of gates, and so new cells in a
+  routed top.
+* Taking ``rst_n`` as data needs only three connection changes to the two synchronizer
+  flops and a tie that is already placed, so it is carried onto the routed top of 1.1
+  in metal alone. The core then enters reset two edges later, which the minimum length
+  below still covers.
+
+We chose the second, as an ECO of release 1.2.
 
 Every clock gate's enable is forced on while its domain's reset is asserted, so a
 synchronous reset reaches the flops behind a gate that was closed when reset began
@@ -404,7 +421,9 @@ asserted. The core never samples ``s_axi_aresetn``, and sees an AXI reset alone 
   transfer that it has already accepted with SLVERR, so no write is lost silently
   (DR-02). A table write cut by the reset may have reached only some banks. Software
   writes it again before it sets ``parse_enable``, which the reset has cleared, so no
-  lookup sees banks that differ (DR-17).
+  lookup sees banks that differ (DR-17). The same holds for a write whose response an
+  AXI reset dropped just before the core reset, so software writes again every table
+  write that it has not seen answered OKAY. Other words need no rewrite.
 * **AXI reset alone.** The slave returns to idle and drops the open transfer without a
   response. A register or table write that the core has already taken is finished in
   all four banks and its response is discarded, so the four replicated banks never
@@ -424,8 +443,7 @@ Minimum lengths
 
 The whole core must be in reset at once before any part of it leaves reset. A tile
 that took the reset late, while the top was already running again, would bring stale
-requests and credits to an empty request queue. ``rst_n`` must therefore stay low until
-the last flop in the tiles has taken the reset.
+requests and credits to an empty request queue.
 
 .. list-table:: Core reset, edges of clk after rst_n falls
    :header-rows: 1
@@ -433,23 +451,29 @@ the last flop in the tiles has taken the reset.
    * - Edge
      - Takes the reset
    * - 1
-     - possibly nothing, because the assertion is asynchronous and can fall inside the
-       setup window of the flops that the synchronized reset feeds
+     - the synchronizer's first stage, or nothing when the fall is inside its setup or
+       hold window, and every row below then moves one edge later
    * - 2
-     - every top flop, gated ones included, and the first tile reset register
+     - the second stage, so the synchronized reset asserts and every top gate's forced
+       enable rises
    * - 3
-     - the reset register beside each tile
+     - every top flop, gated ones included, and the first tile reset register
    * - 4
-     - the tile's own reset register
+     - the reset register beside each tile
    * - 5
-     - the enable register of the tile's root gate, forced on
+     - the tile's own reset register
    * - 6
+     - the enable register of the tile's root gate, forced on
+   * - 7
      - every flop behind the root gate and the context gates, whose enables follow the
        tile's reset register directly
 
-Six edges are needed. Eight cycles leave two in hand, so a repeater stage can be added
-to the reset path after placement, and the two edges by which the synchronizer delays
-the release are further margin.
+Assertion and release pass the same registers, so what counts is how long the
+synchronized reset lasts. The top's flops take it at edge 3 and the last tile flops at
+edge 7, so it must last 5 cycles. A low level of N cycles on ``rst_n`` gives at least
+N - 1, since the edge at either end may resolve either way, so ``rst_n`` needs 6 cycles.
+The interface's 8 leave two in hand, so a repeater stage can still be added to the
+reset path after placement.
 
 On release, the ingress takes the synchronized reset through one more register, so the
 beats at the first three edges after ``rst_n`` rises are ignored and the fourth is the
@@ -484,7 +508,8 @@ Gates sit at three levels, and the top's data registers are gated as well.
   set in the cycle after a retire (DR-18).
 
 Every enable is 1 while its domain's reset is asserted, as *Resets* requires, from
-the sixth ``clk`` edge after ``rst_n`` falls (the table under *Minimum lengths*) and from
+the seventh ``clk`` edge after ``rst_n`` falls, or the eighth when the first is missed
+(the table under *Minimum lengths*) and from
 the first ``axi_clk`` edge at which ``s_axi_aresetn`` is low. A gate is closed whenever
 its registers have nothing to load. On an idle block, with no context busy, no
 table write, no beat, no AXI transfer and no BIST for 64 ``clk`` cycles, every enable
@@ -1149,11 +1174,14 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - vectors of both the old and the new entry, each against the table version in
        force, ``FIGURE table_write_response_cycles``, at most 24
    * - ``resets``
-     - each reset alone in mid-traffic, a core reset in each cycle of a transfer, an
-       AXI reset in each cycle of a table write, both together, all at minimum length
+     - each reset alone in mid-traffic, a core reset in each cycle of a transfer and
+       of a table write, an AXI reset in each cycle of a table write, both together;
+       ``rst_n`` falls at random offsets in the cycle, a few picoseconds before and
+       after a rising edge among them, at minimum length and longer
      - SLVERR or no response as specified, the four banks equal after an AXI reset,
-       traffic taken again from the fourth edge after release, an access right after
-       each reset
+       vectors in order until the core enters reset, traffic taken again from the
+       fourth edge after release without rewriting the tables (only a word whose
+       write was cut), an access right after each reset
    * - ``errors``
      - runts, extra starts, framing errors, offset overrun, lookup limit, refused AXI
        accesses
@@ -1224,3 +1252,11 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%, from
        the sign-off IR reports or the estimates where those are missing
      - written, fails while a level has no report
+   * - Sampled inputs
+     - ``make sampled-inputs``
+     - every clock-gate enable and SRAM input that is sampled at a clock edge, traced
+       to its launch points in each mode: a register or macro output of the same
+       clock, an input timed against it, or a constant; an asynchronous port, also
+       through a register's asynchronous pin, or a point it cannot classify fails
+     - fails on the 1.1 top, passes on 1.2 and the tile; a planted netlist must fail on
+       exactly its listed pins
