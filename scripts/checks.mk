@@ -202,8 +202,9 @@ power-table:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, the ECO's
-# checksums against its start, the sign-off command on the tile and then on the
-# top, and the project's own checks on the final netlists. The top's levels check reads the tile's run, so the tile goes
+# checksums against its start and the start's own size, layout and timing
+# figures, the sign-off command on the tile and then on the top, and the
+# project's own checks on the final netlists. The top's levels check reads the tile's run, so the tile goes
 # first.
 .PHONY: signoff picture
 
@@ -211,6 +212,8 @@ signoff:
 	$(MAKE) handoff
 	@status=0; \
 	$(MAKE) --no-print-directory eco-record || status=1; \
+	signoff run signoff/prs_top_start.toml --only size,placement,routing,slack -j $(THREADS) \
+	 --out build/signoff/prs_top_start || status=1; \
 	signoff run signoff/prs_tile.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
