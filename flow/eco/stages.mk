@@ -44,12 +44,14 @@ endif
 # ECO RECORD
 # Checksums that the run record quotes: the tile's netlist, GDS and abstract,
 # and the top's netlist and abstract before and after the ECO. The abstract
-# must come out the same file, since the ECO moves no pin.
+# must come out the same file, since the ECO moves no pin. A GDS holds the time
+# it was written, so its digest is taken with those dates set to zero.
 .PHONY: eco-record
 eco-record:
 	@$(MAKE) --no-print-directory views LEVEL=prs_top TOP_FLOW=base
-	@sha256sum build/prs_tile/final.v build/prs_tile/final.gds build/prs_tile/views/prs_tile.lef \
+	@sha256sum build/prs_tile/final.v build/prs_tile/views/prs_tile.lef \
 	 $(ECO_BASE)/final.v $(ECO_BASE)/views/prs_top.lef build/prs_top/final.v build/prs_top/views/prs_top.lef
+	@python3 scripts/gds_digest.py build/prs_tile/final.gds
 	@if cmp -s $(ECO_BASE)/views/prs_top.lef build/prs_top/views/prs_top.lef; \
 	 then echo "top abstract: the same file before and after the ECO"; \
 	 else echo "top abstract: CHANGED by the ECO"; exit 1; fi
