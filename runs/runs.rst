@@ -327,3 +327,25 @@ stage did not produce the figure.
      - 0
      - 8,816
      - r19_release.rst
+   * - R20
+     - ``4ad713f``
+     - ``prs_tile``
+     - make signoff, SIGNOFF PASS (rehearsal of 1.2; layout from unchanged inputs)
+     - +39.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,715
+     - r20_eco_reset.rst
+   * - R20
+     - ``4ad713f``
+     - ``prs_top``
+     - ECO on the rebuilt 1.1 top, make signoff, SIGNOFF PASS (rehearsal of 1.2)
+     - +39.0
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 8,816
+     - r20_eco_reset.rst
