@@ -146,7 +146,7 @@ flat-timing:
 	@for mode in func shift; do for corner in SS FF; do \
 	  log=$(CHECKS_DIR)/$@/$(STAGE)_$${mode}_$$corner.log; \
 	  echo "flat timing of $(STAGE) in $$mode at $$corner"; \
-	  CORNER=$$corner MODE=$$mode SDC=constraints/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	  CORNER=$$corner MODE=$$mode SDC=$(TOP_SDC_DIR)/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
 	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) WIRES=$(WIRES) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -168,7 +168,7 @@ view-timing:
 	  log=$(VIEW_TIMING)/$${side}_$$corner.log; \
 	  echo "port timing of the top's $$side at $$corner"; \
 	  CORNER=$$corner SIDE=$$side TOP=$(TOP_DIR)/final VIEW_LIB=$(TOP_VIEWS)/prs_top_$$corner.lib \
-	  MACRO_LIBS="$(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$$corner.lib" SDC=constraints/prs_top.func.sdc \
+	  MACRO_LIBS="$(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$$corner.lib" SDC=$(TOP_SDC_DIR)/prs_top.func.sdc \
 	  WORK=$(VIEW_TIMING) $(PNR_RUN) scripts/view_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
 	python3 scripts/view_summary.py $(VIEW_TIMING)/layout_*.log $(VIEW_TIMING)/view_*.log
@@ -186,7 +186,7 @@ power: $(CELL_MODELS)
 	@for run in $(POWER_RUNS); do \
 	  echo "power of the $$run run on $(STAGE)"; \
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
-	  SDC=constraints/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	  SDC=$(TOP_SDC_DIR)/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  python3 scripts/power.py measure --run $$run --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
 	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) --breakdown || true; \
 	done
