@@ -68,7 +68,8 @@ def main():
     missing = []
     for level in options.levels:
         os.makedirs(os.path.join(options.out, level), exist_ok=True)
-        for name, source, command in hand_off_set(level, stages.get(level, "10_final"), folders.get(level, "constraints")):
+        entries = hand_off_set(level, stages.get(level, "10_final"), folders.get(level, "constraints"))
+        for name, source, command in entries:
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 missing.append((level, name, source, command))
                 continue
@@ -77,7 +78,7 @@ def main():
             rows.append((f"{level}/{name}", sha256(target), os.path.getsize(target), source, command))
 
         # Files the views rule writes beyond the expected ones go out too
-        expected = {source for _, source, _ in hand_off_set(level)}
+        expected = {source for _, source, _ in entries}
         for extra in sorted(glob.glob(f"build/{level}/views/*.lef") + glob.glob(f"build/{level}/views/*.lib")):
             if extra not in expected:
                 target = os.path.join(options.out, level, os.path.basename(extra))
