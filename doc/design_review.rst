@@ -393,7 +393,7 @@ and the plan. The rows below are that review, with our answer to each.
        simulation can show a clipped pulse, so the netlist check of what every gate
        enable and SRAM input is launched from is the test of this fault.
      - ``make sampled-inputs``: fails on the 1.1 top (107 gate enables in each mode),
-       passes on 1.2 (R20, R21); ``resets`` run, tables kept
+       passes on 1.2 (R20, R22); ``resets`` run, tables kept
    * - GR-8
      - low (gap)
      - "Waits on a lookup" was not defined for a context that holds a key but no credit.
@@ -497,7 +497,7 @@ below are that review, with our answer to each.
        ports, pins, pin order, outline, placement, clock tree and base layers; the
        equivalence checks compare with the resynthesized patched RTL. The existing
        bound from ``rst_n`` covers the D pin, with 880 ps to spare.
-     - sign-off ``frozen``, ``equiv``, ``rtl``, ``slack``, ``constrained`` (R21)
+     - sign-off ``frozen``, ``equiv``, ``rtl``, ``slack``, ``constrained`` (R20, R22)
 
 Two faults were found while testing the change, outside the review:
 
@@ -563,7 +563,7 @@ Mutation survivors
 
 These mutants survive the design's own bench at a release. Each changes nothing that
 the interface fixes or that a test at the ports can reach. The figures are those of
-run R19, at the release bars.
+runs R19 and R22, at the release bars, which drew the same survivors.
 
 .. list-table::
    :header-rows: 1

@@ -946,7 +946,7 @@ current reached the bumps through single 2 um M9 straps. Three M9 straps per bum
 column, fed together by the bump's pad, brought VSS to 1.69% at sign-off (run R11),
 with every 256x32 at 5 mW and every tile at its own sign-off power.
 
-.. list-table:: Static drop at the full-load workload, sign-off (run R19)
+.. list-table:: Static drop at the full-load workload, sign-off (runs R19 and R22)
    :header-rows: 1
 
    * - Figure
@@ -973,7 +973,8 @@ with every 256x32 at 5 mW and every tile at its own sign-off power.
 .. image:: img/ir_prs_top_VSS.png
    :width: 400
 
-The picture is the top's VSS drop in R19, red at the top's share of 14 mV.
+The picture is the top's VSS drop in R22, the same as in R19, red at the top's share
+of 14 mV.
 ``make ir-maps`` draws both rails at both levels into ``doc/img``.
 
 SRAM power for IR
@@ -1029,7 +1030,7 @@ integration by part and by kind, with the SRAMs apart.
 
    * - Figure
      - Limit
-     - Routed netlists (R17, R19)
+     - Routed netlists (R17, R19, R22)
    * - Full load
      - \-
      - 33.3 mW

@@ -349,3 +349,37 @@ stage did not produce the figure.
      - 0
      - 8,816
      - r20_eco_reset.rst
+   * - R21
+     - ``7540677``
+     - both
+     - make signoff, stopped in the hand-off script after both levels and the ECO
+       were routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r22_release.rst
+   * - R22
+     - ``c484205``
+     - ``prs_tile``
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS (layout from unchanged inputs)
+     - +39.3
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 2,715
+     - r22_release.rst
+   * - R22
+     - ``c484205``
+     - ``prs_top``
+     - ECO on the rebuilt 1.1 top, make signoff, SIGNOFF PASS; release SIGNOFF PASS
+     - +39.0 (flat +31.3)
+     - 0
+     - +8.2 (FF, flat +5.7)
+     - 0
+     - 0
+     - 8,816
+     - r22_release.rst

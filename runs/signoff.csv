@@ -25,13 +25,13 @@ prs_top,bench_table_write_response_cycles,16
 prs_top,cell_area_um2,8815.97
 prs_top,core_area_um2,41317.2
 prs_top,die_area_um2,88887.9
-prs_top,excepted_endpoints,19
+prs_top,excepted_endpoints,15
 prs_top,exceptions,7
 prs_top,hold_slack_ns,0.008238
 prs_top,max_delays_ns,0.941
 prs_top,period_ns,0.941
 prs_top,power_mw,108.376
 prs_top,setup_slack_ns,0.038958
-prs_top,synth_cells,25875
-prs_top,timed_endpoints,55811
+prs_top,synth_cells,25881
+prs_top,timed_endpoints,55809
 prs_top,wire_length_um,1.6703e+06
