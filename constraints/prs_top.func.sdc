@@ -57,9 +57,12 @@ set_output_delay {*}$core_ref -min 0 $test_outputs
 set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 
 # CORE RESET
-# rst_n is asynchronous and only enters reset_sync, whose second stage absorbs any
-# arrival, so the path is bounded to one core period and hold is not checked. It
-# takes no input delay, since one counted from the mean clock arrival would add
-# the tree's latency to a path that the bound already takes without it.
+# rst_n is asynchronous and enters reset_sync only at the first stage's D pin, on
+# both edges of the reset. The second stage absorbs any arrival, so the path is
+# bounded to one core period and hold is not checked. It takes no input delay,
+# since one counted from the mean clock arrival would add the tree's latency to a
+# path that the bound already takes without it. The synchronized reset, and the
+# forced clock-gate enables and SRAM inputs behind it, launch from the second
+# stage's clock edge and are timed as paths of core_clk.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

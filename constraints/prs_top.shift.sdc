@@ -39,7 +39,8 @@ set_output_delay {*}$axi_ref -max 3000 $axi_outputs
 set_output_delay {*}$axi_ref -min 0 $axi_outputs
 
 # CORE RESET
-# rst_n is asynchronous and only enters reset_sync, whose second stage absorbs any
-# arrival, so the path is bounded and hold is not checked
+# rst_n is asynchronous and enters reset_sync only at the first stage's D pin,
+# whose second stage absorbs any arrival, so the path is bounded and hold is not
+# checked
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -236,44 +236,47 @@ module prs_tile #(
     end
   end
 
+  // The disable condition is read at its current value, which at the edge where
+  // the reset ends is already released, so each property also requires the reset
+  // as sampled at that edge to be released.
   load_with_gate_open: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !(|{load0, load1}) || root_enable
+    rst_n && reset_n |-> !(|{load0, load1}) || root_enable
   );
 
   result_with_gate_open: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !res_valid || root_enable
+    rst_n && reset_n |-> !res_valid || root_enable
   );
 
   apply_with_gate_open: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !(|{result_select, extract_pending, req_valid}) || root_enable
+    rst_n && reset_n |-> !(|{result_select, extract_pending, req_valid}) || root_enable
   );
 
   load_one_context: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1))
+    rst_n && reset_n |-> $onehot0(load0) && $onehot0(load1) && !(|(load0 & load1))
   );
 
   load_into_idle: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !(|((load0 | load1) & ~idle))
+    rst_n && reset_n |-> !(|((load0 | load1) & ~idle))
   );
 
   result_for_waiting: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !res_valid || |(result_target & waiting)
+    rst_n && reset_n |-> !res_valid || |(result_target & waiting)
   );
 
   retire_of_done: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    !ret_valid || |(retire_target & ctx_done)
+    rst_n && reset_n |-> !ret_valid || |(retire_target & ctx_done)
   );
 
   credit_in_range: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    credit_count <= 3'd4
+    rst_n && reset_n |-> credit_count <= 3'd4
   );
 
   // GATE RULES
@@ -287,43 +290,43 @@ module prs_tile #(
 
   root_shut_when_idle: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    &idle && !wake |=> !root_enable
+    rst_n && reset_n && &idle && !wake |=> !root_enable
   );
 
   request_gate_for_request: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    u_key_issue.request_enable && root_enable |=> req_valid
+    rst_n && reset_n && u_key_issue.request_enable && root_enable |=> req_valid
   );
 
   result_gate_for_result: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    u_result_apply.result_enable |-> res_valid
+    rst_n && reset_n && u_result_apply.result_enable |-> res_valid
   );
 
   extract_gate_after_hit: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    u_result_apply.extract_enable |-> $past(res_valid && res_hit)
+    rst_n && reset_n && u_result_apply.extract_enable |-> $past(res_valid && res_hit)
   );
 
   output_gate_after_retire: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    u_retire_port.output_enable |-> ret_valid || $past(ret_valid)
+    rst_n && reset_n && u_retire_port.output_enable |-> ret_valid || $past(ret_valid)
   );
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_gate_rules
     window_gate_on_load: assert property (
       @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-      g_context[c].u_context.u_window.window_enable |-> load0[c] || load1[c]
+      rst_n && reset_n && g_context[c].u_context.u_window.window_enable |-> load0[c] || load1[c]
     );
 
     parse_gate_on_load_or_result: assert property (
       @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-      g_context[c].u_context.parse_enable |-> load0[c] || load1[c] || $past(res_valid && res_ctx == 3'(c))
+      rst_n && reset_n && g_context[c].u_context.parse_enable |-> load0[c] || load1[c] || $past(res_valid && res_ctx == 3'(c))
     );
 
     vector_gate_on_load_or_append: assert property (
       @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-      g_context[c].u_context.vector_enable |-> load0[c] || load1[c] || $past(res_valid && res_hit && res_ctx == 3'(c), 2)
+      rst_n && reset_n && g_context[c].u_context.vector_enable |-> load0[c] || load1[c] || $past(res_valid && res_hit && res_ctx == 3'(c), 2)
     );
 
     leaf_gates_open_in_reset: assert property (

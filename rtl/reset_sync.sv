@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge.
+// Reset synchronizer: asserts and releases on the second clock edge.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,13 +9,16 @@ module reset_sync (
   logic stage2_qn;
   logic stage1;
 
-  // Kit cells because scan flops have no asynchronous reset
+  // The reset enters as data, so that the output and every clock-gate enable
+  // and SRAM input behind it change only after a clock edge. The flops are the
+  // kit cells of release 1.1 with their asynchronous pins tied off, which keeps
+  // them off the scan chains and the change in metal.
   assign stage1 = ~stage1_qn;
 
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (
     .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_in_n),
+    .D      (rst_in_n),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (stage1_qn)
   );
@@ -23,7 +26,7 @@ module reset_sync (
   DFFASRHQNx1_ASAP7_75t_R u_stage2 (
     .CLK    (clk),
     .D      (stage1),
-    .RESETN (rst_in_n),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (stage2_qn)
   );

@@ -7,7 +7,9 @@ module gate_watch (
   input logic enable_pin
 );
 
-  localparam int CORE_RESET_EDGES = 6;
+  // The synchronized reset asserts on the second or third edge at which rst_n
+  // is low, and the last gate behind the tile's root gate opens five edges later
+  localparam int CORE_RESET_EDGES = 8;
 
   string place;
   bit    axi_domain;

@@ -160,12 +160,12 @@ module prs_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
 
-    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, "_segments.hex"}, segments);
-    $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
+    $readmemh({"build/eco/tests/cases/", test_name, "_script.hex"}, script);
+    $readmemh({"build/eco/tests/cases/", test_name, "_segments.hex"}, segments);
+    $readmemh({"build/eco/tests/cases/", test_name, "_expect.hex"}, expected);
     has_alternates = test_name == "tablewrite" || test_name == "resets";
     if (has_alternates)
-      $readmemh({"tests/cases/", test_name, "_alternates.hex"}, alternates);
+      $readmemh({"build/eco/tests/cases/", test_name, "_alternates.hex"}, alternates);
     allow_no_context = test_name == "saturate" || test_name == "mixed" ||
                        test_name == "tablewrite" || test_name == "order";
     test_mode = test_name == "bist";
@@ -199,6 +199,35 @@ module prs_tb;
     return $sformatf("window %0d (expected %h)", index, expected[index][207:0]);
   endfunction
 
+  // CORE RESET ENTRY
+  localparam int SYNC_WINDOW_PS = 20;  // setup or hold window taken for the synchronizer
+
+  int          reset_seed = 1;
+  logic [31:0] offset_state;
+  bit          core_reset_on = 1'b0;
+  bit          core_entering = 1'b0;
+  int          fall_edges = 0;   // rising edges of clk since rst_n fell
+  int          entry_edges = 2;  // the last of them after which a vector may leave
+  int          fall_delay_ps = 0;
+  int          fall_kinds [3] = '{default: 0};
+  int          late_falls = 0;
+  int          entry_vectors = 0;
+
+  initial begin
+    void'($value$plusargs("seed=%d", reset_seed));
+    offset_state = 32'h2545F491 ^ 32'(reset_seed) * 32'h9E3779B9;
+  end
+
+  always @(posedge clk)
+    fall_edges <= rst_n ? 0 : fall_edges + 1;
+
+  function automatic int draw(int range);
+    offset_state ^= offset_state << 13;
+    offset_state ^= offset_state >> 17;
+    offset_state ^= offset_state << 5;
+    return int'(offset_state % 32'(range));
+  endfunction
+
   // SCOREBOARD
   int  formed = 0;
   int  pointer = 0;
@@ -211,9 +240,6 @@ module prs_tb;
   int  delivered_total = 0;
   int  dropped_total = 0;
   int  lost_total = 0;
-  int  grace_from = 0;
-  int  grace_to = 0;
-  int  grace_until = -1;
 
   int  delivered_epoch = 0;
   int  dropped_epoch = 0;
@@ -279,18 +305,6 @@ module prs_tb;
       end
     end
 
-    // A vector already in the output registers as a core reset starts may still leave.
-    if (found < 0 && cycle <= grace_until) begin
-      for (int index = grace_from; index < grace_to; index++) begin
-        if (version_of(index, vector) != 0) begin
-          $display("note cycle %0d: %s left as the core reset started", cycle, describe(index));
-          grace_from = index + 1;
-          lost_total--;
-          return;
-        end
-      end
-    end
-
     if (found < 0) begin
       if (pointer < formed)
         error($sformatf("port %0d gave %h, which matches no window; next is %s",
@@ -309,6 +323,7 @@ module prs_tb;
 
     delivered_total++;
     delivered_epoch++;
+    entry_vectors += int'(core_entering);
     lookups_epoch += int'(vector[203:200]);
     end_count_epoch[vector[206:204] & 3'd3]++;
     latency[found] = cycle - formed_cycle[found];
@@ -352,9 +367,6 @@ module prs_tb;
   endtask
 
   task automatic lose_windows();
-    grace_from = pointer;
-    grace_to = formed;
-    grace_until = cycle + 2;
     lost_total += formed - pointer;
     pointer = formed;
     delivered_epoch = 0;
@@ -420,7 +432,6 @@ module prs_tb;
   bit  axi_reset_request = 1'b0;
   int  axi_reset_length = 0;
   int  axi_reset_left = 0;
-  int  core_reset_age = 0;
 
   bit  hs_aw, hs_w, hs_b, hs_ar, hs_r;
   bit  last_bvalid = 1'b0;
@@ -436,6 +447,18 @@ module prs_tb;
   int  any_slverr = 0;
   int  aborted = 0;
 
+  // table writes open at a core reset, by cycles from the handshake to the operation
+  localparam int CUT_FIRST = -8;
+  localparam int CUT_LAST  = 40;
+  bit           cut_open = 1'b0;
+  int           cut_cycle = 0;
+  int           cut_slverr [CUT_FIRST:CUT_LAST] = '{default: 0};
+  int           cut_okay   [CUT_FIRST:CUT_LAST] = '{default: 0};
+  bit           repair_pending = 1'b0;
+  logic [127:0] repair;
+  logic [2:0]   written_version = '0;
+  int           repairs = 0;
+
   function automatic bit transfer_is_write();
     return transfer[127:120] == OP_WRITE || transfer[127:120] == OP_WRITE_READ;
   endfunction
@@ -445,6 +468,17 @@ module prs_tb;
     logic [15:0] address;
     logic [31:0] data;
     transfer = axi_queue.pop_front();
+    cut_open = 1'b0;
+
+    // The word of a table write that a core reset cut is written again just
+    // ahead of the write that sets parse_enable, and no other word is.
+    if (repair_pending && transfer[127:120] == OP_WRITE && transfer[111:96] == REG_CTRL && transfer[64]) begin
+      axi_queue.push_front(transfer);
+      transfer = repair;
+      repair_pending = 1'b0;
+      repairs++;
+    end
+
     op = transfer[127:120];
     address = transfer[111:96];
     data = transfer[95:64];
@@ -489,11 +523,31 @@ module prs_tb;
                       s_axi_bresp, flags[1:0]));
     end
 
+    if (cut_open && address >= 16'h1000 && cut_cycle - accept_cycle >= CUT_FIRST &&
+        cut_cycle - accept_cycle <= CUT_LAST) begin
+      if (s_axi_bresp == 2'd2)
+        cut_slverr[cut_cycle - accept_cycle]++;
+      else
+        cut_okay[cut_cycle - accept_cycle]++;
+    end
+    if (s_axi_bresp == 2'd2 && address >= 16'h1000 && (flags & FLAG_ANY_RESPONSE)) begin
+      repair = transfer;
+      repair[119:112] = 8'h00;
+      repair_pending = 1'b1;
+      written_version = transfer[6:4];
+    end
+
     if (s_axi_bresp == 2'd0) begin
       if (transfer[127:120] == OP_WRITE && transfer[6:4] != 0)
         version_mask = transfer[6:4];
-      if (address == REG_CTRL && data[0] && !data[1])
+      if (address == REG_CTRL && data[0] && !data[1]) begin
         enable_known = 1'b1;
+
+        // Once parsing is enabled, every bank must hold the cut word as written.
+        if (written_version != 0)
+          version_mask = written_version;
+        written_version = '0;
+      end
       if (address >= 16'h1000 && rst_n) begin
         elapsed = response_wait;
         if (flags & FLAG_ASYNC) begin
@@ -568,7 +622,7 @@ module prs_tb;
       error("a read was taken ahead of a waiting write");
     if ((s_axi_awready || s_axi_arready) && axi_busy && ((!aw_open && b_open) || (!ar_open && r_open)))
       error("ready raised before the previous response was taken");
-    if (core_reset_age >= 4 && (s_axi_awready || s_axi_arready))
+    if (core_reset_on && fall_edges >= entry_edges + 3 && (s_axi_awready || s_axi_arready))
       error("ready raised while the core is in reset");
 
     if (last_bvalid && (!s_axi_bvalid || s_axi_bresp != last_bresp))
@@ -831,9 +885,7 @@ module prs_tb;
       end
 
       OP_CORE_RESET: begin
-        rst_n = 1'b0;
-        core_reset_left = int'(argument);
-        lose_windows();
+        fall_core_reset(int'(argument));
         consumed = 1'b0;
         pc++;
       end
@@ -985,6 +1037,43 @@ module prs_tb;
       error("the run has no pair on an idle block");
   endtask
 
+  task automatic report_core_resets();
+    string slverr = "";
+    string okay = "";
+    int last_cut = CUT_FIRST - 1;
+    int first_okay = CUT_LAST + 1;
+    for (int offset = CUT_FIRST; offset <= CUT_LAST; offset++) begin
+      if (cut_slverr[offset] != 0) begin
+        slverr = {slverr, $sformatf(" %0d", offset)};
+        last_cut = offset;
+      end
+      if (cut_okay[offset] != 0) begin
+        okay = {okay, $sformatf(" %0d", offset)};
+        if (offset > 0 && offset < first_okay)
+          first_okay = offset;
+      end
+    end
+    $display("core resets, seed %0d: rst_n fell %0d times just before a rising edge of clk, %0d just after one, %0d anywhere",
+             reset_seed, fall_kinds[0], fall_kinds[1], fall_kinds[2]);
+    $display("falls in the window of an edge: %0d; vectors that left while the core entered reset: %0d",
+             late_falls, entry_vectors);
+    $display("table writes open at a core reset, cycles from the handshake: SLVERR at%s; OKAY at%s",
+             slverr, okay);
+    $display("cut table words written again before parse_enable: %0d", repairs);
+
+    if (fall_kinds[0] == 0 || fall_kinds[1] == 0 || fall_kinds[2] == 0)
+      error("rst_n did not fall in every part of the clock cycle");
+    if (entry_vectors == 0)
+      error("no vector left while the core entered reset");
+    if (repairs == 0)
+      error("no cut table word was written again");
+    if (last_cut < 0 || first_okay > CUT_LAST)
+      error("the core resets did not cover a table write from its handshake to its response");
+    for (int offset = 0; offset <= last_cut; offset++)
+      if (cut_slverr[offset] == 0)
+        error($sformatf("no table write was cut %0d cycles after its handshake", offset));
+  endtask
+
   task automatic report();
     if (test_name == "latency")
       report_latency();
@@ -1013,6 +1102,7 @@ module prs_tb;
                groups_old);
       if (any_slverr == 0 || aborted == 0)
         error("no transfer was cut by a core reset or an AXI reset");
+      report_core_resets();
     end
     if (test_name == "bist")
       report_sweep();
@@ -1052,6 +1142,40 @@ module prs_tb;
 
   always @(posedge s_axi_aclk)
     axi_reset_edges <= s_axi_aresetn ? 0 : axi_reset_edges + 1;
+
+  // CORE RESET ASSERTION
+  // rst_n falls a drawn number of picoseconds after a falling edge of clk, just
+  // before or just after the next rising edge or anywhere in the cycle. No
+  // simulation can show a clock pulse clipped by the fall, so a netlist check
+  // covers that fault, and these resets test that the tables are kept. The low
+  // time is counted from the fall and ends on a falling edge.
+  task automatic fall_core_reset(int length);
+    int low_ps = period_ps - high_ps;
+    int kind = draw(3);
+    case (kind)
+      0: fall_delay_ps = low_ps - 1 - draw(8);
+      1: fall_delay_ps = low_ps + 1 + draw(8);
+      default: fall_delay_ps = 1 + draw(period_ps - 1);
+    endcase
+    if (fall_delay_ps == low_ps)
+      fall_delay_ps++;
+    fall_kinds[kind]++;
+
+    // a fall in the window of the next edge may enter reset one edge later
+    entry_edges = low_ps - fall_delay_ps > 0 && low_ps - fall_delay_ps <= SYNC_WINDOW_PS ? 3 : 2;
+    late_falls += int'(entry_edges == 3);
+    core_reset_left = length + 1;
+    cut_open = axi_busy && transfer_is_write() && transfer[111:96] >= 16'h1000;
+    cut_cycle = cycle;
+    fork
+      begin
+        #(real'(fall_delay_ps) / 1000.0);
+        rst_n = 1'b0;
+        core_reset_on = 1'b1;
+        core_entering = 1'b1;
+      end
+    join_none
+  endtask
 
   // CORE RESET RELEASE
 `ifdef RESET_WINDOW
@@ -1118,6 +1242,12 @@ module prs_tb;
   always @(negedge clk) begin
     bit consumed;
     version_history[cycle <= CYCLE_LIMIT ? cycle : CYCLE_LIMIT] = version_mask;
+
+    // the core's registers have taken the reset, and the windows left are lost
+    if (core_entering && fall_edges > entry_edges) begin
+      core_entering = 1'b0;
+      lose_windows();
+    end
     monitor();
 
     if (cycle > CYCLE_LIMIT) begin
@@ -1143,10 +1273,11 @@ module prs_tb;
 
       if (core_reset_left > 0) begin
         core_reset_left--;
-        if (core_reset_left == 0)
+        if (core_reset_left == 0) begin
           release_core_reset();
+          core_reset_on = 1'b0;
+        end
       end
-      core_reset_age = rst_n ? 0 : core_reset_age + 1;
 
       drive_idle();
       consumed = hold_script;

@@ -62,6 +62,11 @@ TAG_CONTEXT = 0x80
 # cycles after rst_n rises in which the receive bus is still ignored
 RX_IGNORED_AFTER_RESET = 3
 
+# rst_n falls inside the cycle after its operation, and rises on the falling
+# edge of clk that follows the low time counted from the fall
+CORE_RESET_CYCLES = 8
+RESET_FALL_CYCLES = 1
+
 WIRE_BYTES_PER_CYCLE = 800e9 / 8 / 1.0625e9
 WIRE_OVERHEAD = 20
 
@@ -407,10 +412,10 @@ class Script:
     def mark(self, code):
         self.record(OP_MARK, 0, code)
 
-    def core_reset(self, cycles=8):
+    def core_reset(self, cycles=CORE_RESET_CYCLES):
         self.record(OP_CORE_RESET, 0, cycles)
         self.block.core_reset()
-        self.reset_cycles = cycles + RX_IGNORED_AFTER_RESET
+        self.reset_cycles = cycles + RESET_FALL_CYCLES + RX_IGNORED_AFTER_RESET
 
     def axi_reset(self, cycles=2):
         self.record(OP_AXI_RESET, 0, cycles)
@@ -741,15 +746,20 @@ def run_tablewrite():
     return script
 
 
-# The cut action write is queued a few cycles into traffic just under line rate. The banks
+# The cut table write is queued a few cycles into traffic just under line rate. The banks
 # then take the word in different cycles, where saturation would hold them all idle for the
-# same one. The delays cover the whole write.
+# same one. The delays cover the whole write, and every third reset is longer than the minimum.
 CUT_WRITE_START = 12
 CUT_WRITE_DELAYS = range(1, 29)
 CUT_WRITE_RATE = 0.9
 
-# Packets in a row after the rewrite, enough that every bank serves the rewritten word.
+# Packets in a row after the reset, enough that every bank serves the cut word.
 BANK_PROBE_PACKETS = 32
+
+# Core resets in mid-traffic at a drawn cycle of a stream, every other one longer than the
+# minimum by a drawn number of cycles.
+MID_TRAFFIC_RESETS = 16
+LONGEST_EXTRA_CYCLES = 24
 
 
 def run_resets():
@@ -757,7 +767,9 @@ def run_resets():
     script.versions = vxlan_versions()
     script.alternates = []
     script.setup(RUN_CONFIG)
+    rng = random.Random(8)
     serial = 1
+    released = CORE_RESET_CYCLES + RESET_FALL_CYCLES
 
     def traffic(count, rate=BACKGROUND_RATE, hooks=None):
         nonlocal serial
@@ -772,20 +784,33 @@ def run_resets():
             serial += 1
             script.beat(0x1, 0x2, pieces + [None, None])
 
+    # The tables are kept, so only the parse settings and parse_enable are written.
     def access_after_reset(s):
         s.read(model.REG_CTRL, asynchronous=True)
         s.write(model.REG_PARSE_CFG, RUN_CONFIG.word(), asynchronous=True)
         s.write(model.REG_CTRL, 1, asynchronous=True)
 
+    def reset_of(cycles):
+        return lambda s: s.core_reset(cycles)
+
     # core reset alone in mid-traffic
-    traffic(200, hooks={100: lambda s: s.core_reset(), 108: access_after_reset})
+    traffic(200, hooks={100: reset_of(CORE_RESET_CYCLES), 100 + released: access_after_reset})
     script.drain()
     script.check()
     script.read_counters(["RX_STARTS", "DROP_RUNT", "DROP_EXTRA_START", "ERR_FRAMING"])
 
-    # the receive bus is ignored only in the first cycle after a core reset
+    # more of them, at the minimum length and longer
+    for trial in range(MID_TRAFFIC_RESETS):
+        cycles = CORE_RESET_CYCLES + (rng.randrange(1, LONGEST_EXTRA_CYCLES) if trial % 2 else 0)
+        at = rng.randrange(30, 60)
+        traffic(at + cycles + 40, hooks={at: reset_of(cycles),
+                                        at + cycles + RESET_FALL_CYCLES: access_after_reset})
+        script.drain()
+        script.check()
+
+    # beats are taken again from the fourth edge after rst_n rises
     script.core_reset()
-    script.idle(8)
+    script.idle(released)
     script.read(model.REG_CTRL, asynchronous=True)
     lone_packets(RX_IGNORED_AFTER_RESET + 3)
     script.idle(16)
@@ -804,7 +829,7 @@ def run_resets():
             script.write(address, script.block.actions[E_UDP], asynchronous=True, any_response=True)
         script.idle(delay)
         script.core_reset()
-        script.idle(8)
+        script.idle(released)
         access_after_reset(script)
         lone_packets(RX_IGNORED_AFTER_RESET + 1)
         script.drain()
@@ -836,32 +861,40 @@ def run_resets():
         script.mark(MARK_GROUP_END)
         script.write(model.action_address(E_VXLAN), VXLAN_OLD.word(), version=VERSION_OLD)
 
-    # core reset in each cycle of an action write under load, then the word is written again
-    # before parse_enable, and every bank must give the new action (DR-17)
-    words = [(VXLAN_OLD, VERSION_OLD), (VXLAN_NEW, VERSION_NEW)]
-    address = model.action_address(E_VXLAN)
-    for delay in CUT_WRITE_DELAYS:
-        action, version = words[delay % 2]
+    # Core reset in each cycle of a table write under load, first of the VXLAN action word,
+    # then of the match word that holds the entry's bit for key byte 2. Only the parse settings
+    # and parse_enable are written after the reset, and the bench writes a word answered SLVERR
+    # again ahead of parse_enable (DR-17). Every bank must then give the version last written.
+    def cut_writes(address, words):
+        for delay in CUT_WRITE_DELAYS:
+            word, version = words[delay % 2]
+            cycles = CORE_RESET_CYCLES + (delay if delay % 3 == 0 else 0)
 
-        def cut_write(s, action=action, version=version):
-            s.write(address, action.word(), asynchronous=True, any_response=True, version=version)
+            def cut_write(s, word=word, version=version):
+                s.write(address, word, asynchronous=True, any_response=True, version=version)
 
-        traffic(CUT_WRITE_START + delay + 4, rate=CUT_WRITE_RATE,
-                hooks={CUT_WRITE_START: cut_write, CUT_WRITE_START + delay: lambda s: s.core_reset()})
-        script.idle(RX_IGNORED_AFTER_RESET + 8)
-        script.write(address, action.word(), version=version)
-        script.write(model.REG_PARSE_CFG, RUN_CONFIG.word())
-        script.write(model.REG_CTRL, 1)
-        traffic(BANK_PROBE_PACKETS, rate=None)
-        script.drain()
-        script.check()
+            traffic(CUT_WRITE_START + delay + 4, rate=CUT_WRITE_RATE,
+                    hooks={CUT_WRITE_START: cut_write, CUT_WRITE_START + delay: reset_of(cycles)})
+            script.idle(script.reset_cycles)
+            script.write(model.REG_PARSE_CFG, RUN_CONFIG.word())
+            script.write(model.REG_CTRL, 1)
+            traffic(BANK_PROBE_PACKETS, rate=None)
+            script.drain()
+            script.check()
+
+    cut_writes(model.action_address(E_VXLAN),
+               [(VXLAN_OLD.word(), VERSION_OLD), (VXLAN_NEW.word(), VERSION_NEW)])
+    byte2 = VXLAN_PORT & 0xFF
+    live = script.block.match[2][byte2]
+    cut_writes(model.match_address(2, byte2),
+               [(live, VERSION_OLD), (live & ~(1 << E_VXLAN), VERSION_DISABLED)])
 
     # both resets together in mid-traffic
     def both_now(s):
         s.core_reset()
         s.axi_reset()
 
-    traffic(200, hooks={80: both_now, 88: access_after_reset})
+    traffic(200, hooks={80: both_now, 80 + released: access_after_reset})
     finish_counters(script, checked=False)
     return script
 
