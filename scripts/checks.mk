@@ -193,8 +193,14 @@ power: $(CELL_MODELS)
 	python3 scripts/power.py judge --work $(POWER_WORK)
 
 # Power by unit and kind, and the table for chip integration, from the last power runs
+# The top's stage netlists come from the ECO's start database when the top is patched
+TOP_STAGES_DIR := $(if $(filter eco,$(TOP_FLOW)),$(ECO_BASE),$(TOP_DIR))
+STAGE_NETLISTS := 5_gpl 6_dpl 7_cts
+
 power-breakdown:
-	python3 scripts/power.py breakdown --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v
+	python3 scripts/power.py breakdown --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
+	 --top-stages $(TOP_STAGES_DIR)/1_synth.v $(foreach stage,$(STAGE_NETLISTS),$(TOP_STAGES_DIR)/$(stage).v) \
+	 --tile-stages $(TILE_DIR)/1_synth.v $(foreach stage,$(STAGE_NETLISTS),$(TILE_DIR)/$(stage).v)
 
 power-table:
 	python3 scripts/power.py table --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \

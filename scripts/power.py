@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 
+import netlist
 import simulate
 
 RUNS = ("workload", "quarter", "idle")
@@ -206,20 +207,401 @@ def instance_sums(options, runs):
     return table
 
 
-def breakdown(options):
-    table = instance_sums(options, options.runs)
-    units = sorted({unit for sums in table.values() for unit, kind in sums if kind != "sram"},
-                   key=lambda unit: (unit.startswith("top"), unit))
-    print(f"{'unit':<30} {'kind':<9} " + " ".join(f"{run:>9}" for run in options.runs) + "   share")
-    for unit in units:
-        for kind in ("clock", "register", "logic"):
-            figures = [table[run].get((unit, kind), 0.0) for run in options.runs]
-            if max(figures) < 0.005:
+# BREAKDOWN
+# Name prefixes of the cells that placement, repair, hold fixing and clock tree
+# synthesis add, by origin
+ADDED = (("repair", "placement and repair buffers",
+          ("rebuffer", "split", "wire", "load_slew", "max_cap", "max_length", "remap", "input", "output")),
+         ("hold", "hold buffers", ("hold",)),
+         ("clock tree", "clock tree", ("clkbuf", "clkinv", "clkload", "sram_clock", "axi_clock_delay")))
+ORIGINS = ("synthesized",) + tuple(key for key, _, _ in ADDED) + ("tie", "other")
+ORIGIN_LABELS = dict([("synthesized", "synthesized cells"), ("tie", "tie cells"), ("other", "other added")]
+                     + [(key, label) for key, label, _ in ADDED])
+CLOCK_PARTS = (("root", "root to gates"), ("gate", "clock gates"), ("below", "gate to flops"),
+               ("ungated", "ungated branches"))
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+NET = re.compile(r"\\(\S+)|([^\s,{}]+)")
+DECLARATION = re.compile(r"^\s*(input|output)\b\s*(?:\[[^\]]*\])?\s*([^;]*);", re.M)
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+
+
+class Design:
+    def __init__(self, path, module, macro_outputs):
+        text = open(path).read()
+        start = re.search(rf"^module\s+{module}\b", text, re.M)
+        if not start:
+            raise ValueError(f"{path}: no module {module}")
+        body = text[start.start():text.index("endmodule", start.start())]
+        self.inputs, self.outputs = set(), set()
+        for direction, names in DECLARATION.findall(body):
+            target = self.inputs if direction == "input" else self.outputs
+            target.update(name.strip().lstrip("\\") for name in names.split(","))
+        self.names, self.cells, self.drives, self.reads = [], [], [], []
+        self.driver, self.sinks = {}, {}
+        for cell, name, pins in INSTANCE.findall(body):
+            if cell in KEYWORDS or netlist.is_physical(cell):
                 continue
-            share = figures[1] / figures[0] if figures[0] > 0 else 0.0
-            print(f"{unit:<30} {kind:<9} " + " ".join(f"{value:9.3f}" for value in figures) + f"   {100 * share:5.1f}%")
-    totals = [sum(value for (unit, kind), value in table[run].items() if kind != "sram") for run in options.runs]
-    print(f"{'standard cells':<30} {'':<9} " + " ".join(f"{value:9.3f}" for value in totals))
+            index = len(self.names)
+            self.names.append(name.lstrip("\\"))
+            self.cells.append(cell)
+            outputs = macro_outputs.get(cell, netlist.CELL_OUTPUTS)
+            drives, reads = [], []
+            for pin, expression in CONNECTION.findall(pins):
+                for escaped, plain in NET.findall(expression):
+                    net = escaped or plain
+                    if re.match(r"\d", net):
+                        continue
+                    if pin in outputs:
+                        drives.append(net)
+                        self.driver[net] = index
+                    else:
+                        reads.append((pin, net))
+                        self.sinks.setdefault(net, []).append((index, pin))
+            self.drives.append(drives)
+            self.reads.append(reads)
+
+
+def role(cell):
+    if netlist.is_flop(cell) or cell.startswith(("ASYNC", "DHL", "DLL")):
+        return "register"
+    if cell.startswith("ICG"):
+        return "gate"
+    if cell.startswith("TIE"):
+        return "tie"
+    if cell.startswith("fakeram"):
+        return "sram"
+    if cell == "prs_tile":
+        return "tile"
+    return "logic"
+
+
+def named_unit(name, tile):
+    """Unit read from an instance name, or None for cells that carry none."""
+    if name.startswith("_") or any(name.startswith(prefix) for _, _, prefixes in ADDED for prefix in prefixes):
+        return None
+    if tile:
+        for key, unit in TILE_UNITS:
+            if key in name:
+                return unit
+        return "tile root" if re.match(r"(u_root_gate|root_enable|reset_n|credit_returned)", name) else "tile other"
+    head = re.sub(r"\[\d+\]", "", name.split(".")[0])
+    return head if head.startswith(("u_", "g_bank")) else "top level"
+
+
+def majority(votes, fallback):
+    if not votes:
+        return fallback
+    return min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
+
+
+def classify(design, tile, synthesized):
+    """Unit, kind, clock part and origin of every cell of one level, by instance name."""
+    roles = [role(cell) for cell in design.cells]
+    own = "tile other" if tile else "top level"
+    units = [named_unit(name, tile) for name in design.names]
+    clock_pins = {"register": "CLK", "gate": "CLK", "sram": "clk", "tile": "clk"}
+
+    # CLOCK NETWORK
+    # Buffers and inverters are followed back from every clock pin, through
+    # clock gates, to the clock ports.
+    clock_nets, clock_cells = set(), set()
+    stack = [net for index, reads in enumerate(design.reads) for pin, net in reads
+             if pin == clock_pins.get(roles[index])]
+    while stack:
+        net = stack.pop()
+        if net in clock_nets:
+            continue
+        clock_nets.add(net)
+        index = design.driver.get(net)
+        if index is None:
+            continue
+        inputs = [each for pin, each in design.reads[index]]
+        if roles[index] == "gate":
+            stack += [each for pin, each in design.reads[index] if pin == "CLK"]
+        elif roles[index] == "logic" and len(inputs) == 1:
+            clock_cells.add(index)
+            stack += inputs
+    for net in list(clock_nets):
+        for index, pin in design.sinks.get(net, ()):
+            if roles[index] == "logic" and design.names[index].startswith("clkload"):
+                clock_cells.add(index)
+
+    reach = {}
+
+    def reaches_gate(net):
+        if net not in reach:
+            reach[net] = False
+            found = False
+            for index, pin in design.sinks.get(net, ()):
+                if roles[index] in ("gate", "tile") and pin == clock_pins[roles[index]]:
+                    found = True
+                elif index in clock_cells:
+                    found = any([reaches_gate(each) for each in design.drives[index]]) or found
+            reach[net] = found
+        return reach[net]
+
+    def gate_above(net):
+        while True:
+            index = design.driver.get(net)
+            if index is None or (roles[index] != "gate" and index not in clock_cells):
+                return None
+            if roles[index] == "gate":
+                return index
+            net = design.reads[index][0][1]
+
+    def clocked_units(index):
+        votes, stack, seen = {}, list(design.drives[index]), set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink, pin in design.sinks.get(net, ()):
+                if sink in clock_cells:
+                    stack += design.drives[sink]
+                elif pin == clock_pins.get(roles[sink]) and units[sink]:
+                    votes[units[sink]] = votes.get(units[sink], 0) + 1
+        return votes
+
+    parts = {}
+    for index in sorted(clock_cells):
+        if any(reaches_gate(net) for net in design.drives[index]):
+            parts[index], units[index] = "root", "clock root"
+        elif gate_above(design.reads[index][0][1]) is not None:
+            parts[index] = "below"
+            units[index] = units[gate_above(design.reads[index][0][1])]
+        else:
+            parts[index] = "ungated"
+            units[index] = majority(clocked_units(index), "clock root")
+    gated = {}
+    for index, kind in enumerate(roles):
+        if kind == "gate":
+            parts[index] = "gate"
+        elif kind == "register":
+            net = next((net for pin, net in design.reads[index] if pin == "CLK"), None)
+            gated[index] = net is not None and gate_above(net) is not None
+
+    # LOGIC WITHOUT A UNIT NAME
+    # Votes come from the registers, clock gates and SRAMs that a cell feeds
+    # through other logic. Logic that only reaches ports or tiles goes to the
+    # registers that drive it instead.
+
+    def walk(index, forward):
+        votes, seen = {}, set()
+        stack = list(design.drives[index]) if forward else [net for pin, net in design.reads[index]]
+        while stack:
+            net = stack.pop()
+            if net in seen or net in clock_nets:
+                continue
+            seen.add(net)
+            if forward:
+                for sink, pin in design.sinks.get(net, ()):
+                    if roles[sink] == "logic" and sink not in clock_cells:
+                        stack += design.drives[sink]
+                    elif roles[sink] in ("register", "gate", "sram") and units[sink]:
+                        votes[units[sink]] = votes.get(units[sink], 0) + 1
+            else:
+                source = design.driver.get(net)
+                if source is None:
+                    continue
+                if roles[source] == "logic" and source not in clock_cells:
+                    stack += [each for pin, each in design.reads[source]]
+                elif roles[source] in ("register", "sram") and units[source]:
+                    votes[units[source]] = votes.get(units[source], 0) + 1
+        return votes
+
+    assigned = {"feeds": 0, "driven": 0, "neither": 0}
+    for index, kind in enumerate(roles):
+        if units[index] is None and kind in ("logic", "tie") and index not in clock_cells:
+            units[index] = majority(walk(index, True), None)
+            if units[index]:
+                assigned["feeds"] += 1
+                continue
+            units[index] = majority(walk(index, False), None)
+            assigned["driven" if units[index] else "neither"] += 1
+
+    cells = {}
+    for index, name in enumerate(design.names):
+        kind = roles[index]
+        if index in clock_cells or kind == "gate":
+            kind = "clock"
+        elif kind in ("sram", "tile"):
+            kind = "macro"
+        elif kind != "register":
+            kind = "logic"
+        detail = parts.get(index, "gated" if gated.get(index) else ("ungated" if index in gated else ""))
+        cells[name] = (units[index] or own, kind, detail, origin_of(name, design.cells[index], synthesized))
+    return cells, assigned
+
+
+def origin_of(name, cell, synthesized):
+    if name in synthesized:
+        return "synthesized"
+    if cell.startswith("TIE"):
+        return "tie"
+    return next((key for key, _, prefixes in ADDED if name.startswith(prefixes)), "other")
+
+
+def standard_cells(path):
+    cells = {}
+    for cell, name, pins in INSTANCE.findall(open(path).read()):
+        if cell not in KEYWORDS and not netlist.is_physical(cell) and role(cell) not in ("sram", "tile"):
+            cells[name.lstrip("\\")] = cell
+    return cells
+
+
+def percent(value, full):
+    return f"{100 * value / full:5.1f}%" if full > 0 else "    - "
+
+
+def figures(values):
+    full = values[0]
+    return f"{values[0]:8.3f} {values[1]:8.3f} {percent(values[1], full)} {values[2]:8.3f} {percent(values[2], full)}"
+
+
+def breakdown(options):
+    runs = ("workload", "quarter", "idle")
+    tile_design = Design(options.tile_netlist, "prs_tile", {})
+    top_design = Design(options.top_netlist, "prs_top", {"prs_tile": tile_design.outputs, "fakeram7_256x32": {"rd_out"},
+                                                         "fakeram_32x46": {"rd_out"}})
+    stages = {"top": [standard_cells(path) for path in options.top_stages],
+              "tile": [standard_cells(path) for path in options.tile_stages]}
+    levels, assigned = {}, {}
+    for level, design in (("top", top_design), ("tile", tile_design)):
+        levels[level], assigned[level] = classify(design, level == "tile", stages[level][0])
+
+    # POWER PER GROUP
+    # A group is a level, unit, kind, clock part and origin, with one figure per
+    # run in mW. Tiles are summed over the eight, and kept apart per tile too.
+    groups, spread, counted = {}, {}, {}
+    for position, run in enumerate(runs):
+        for line in open(os.path.join(options.work, f"instances_{run}.tsv")):
+            name, cell, internal, switching, leakage = line.rstrip("\n").split("\t")
+            if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+                continue
+            power = (float(internal) + float(switching) + float(leakage)) * 1e3
+            holder, slash, local = name.rpartition("/")
+            level = "tile" if slash else "top"
+            found = levels[level].get(local)
+            if found is None:
+                raise ValueError(f"{name} is in the power run but not in the {level} netlist")
+            key = (level,) + found
+            groups.setdefault(key, [0.0] * 3)[position] += power
+            if position == 0:
+                counted[key] = counted.get(key, 0) + 1
+            if slash:
+                spread.setdefault(holder, [0.0] * 3)[position] += power
+    tiles = len(spread)
+
+    def total(select, scale=1):
+        values = [0.0] * 3
+        for key, each in groups.items():
+            if key[2] != "macro" and select(key):
+                values = [value + part / scale for value, part in zip(values, each)]
+        return values
+
+    def count(select):
+        return sum(number for key, number in counted.items() if key[2] != "macro" and select(key))
+
+    head = f"{'full':>8} {'quarter':>8} {'share':>6} {'idle':>8} {'share':>6}"
+    print("Standard-cell power at TT over each run's steady window in mW, with its share of full load.")
+    print("Logic and added buffers without a unit name go to the unit owning most of the registers, clock")
+    print("gates and SRAMs they feed through other logic, else to that of the registers driving them. Clock")
+    print("buffers go to the gate above them or to the flops they clock. Cells assigned by load, by driver")
+    print("and by neither: " + ", ".join(f"{level} {assigned[level]['feeds']}, {assigned[level]['driven']} and "
+                                   f"{assigned[level]['neither']}" for level in ("top", "tile")) + ".")
+
+    # UNITS AND KINDS
+    for level, title in (("top", "TOP'S OWN CELLS"), ("tile", f"TILES, SUM OF {tiles}")):
+        print()
+        extra = f"  {'per tile':>8} {'quarter':>8} {'idle':>8}" if level == "tile" else ""
+        print(f"{title:<28} {'kind':<8} {head}{extra}")
+        rows, small = [], [0.0] * 3
+        for unit in sorted({key[1] for key in groups if key[0] == level}):
+            for kind in ("clock", "register", "logic"):
+                values = total(lambda key: key[:3] == (level, unit, kind))
+                if max(values) >= 0.02:
+                    rows.append((f"{unit:<28} {kind:<8}", values))
+                else:
+                    small = [a + b for a, b in zip(small, values)]
+        if max(small) > 0:
+            rows.append((f"{'rows under 0.02 mW':<37}", small))
+        rows.append((f"{'total':<37}", total(lambda key: key[0] == level)))
+        for label, values in rows:
+            extra = "  " + " ".join(f"{value / tiles:8.3f}" for value in values) if level == "tile" else ""
+            print(f"{label} {figures(values)}{extra}")
+    print(f"{'each tile at full load':<28} " + " ".join(f"{spread[holder][0]:6.3f}" for holder in sorted(spread)))
+
+    # CLOCK NETWORK
+    print()
+    print(f"{'CLOCK NETWORK':<28} {'cells':>8} {head}")
+    for level, label in (("top", "top"), ("tile", "tiles")):
+        for part, name in CLOCK_PARTS:
+            select = (lambda key, part=part: key[0] == level and key[2] == "clock" and key[3] == part)
+            print(f"{label + ' ' + name:<28} {count(select):>8} {figures(total(select))}")
+        for state in ("gated", "ungated"):
+            select = (lambda key, state=state: key[0] == level and key[2] == "register" and key[3] == state)
+            print(f"{label + ' flops, ' + state + ' clock':<28} {count(select):>8} {figures(total(select))}")
+    print("Buffers reaching any gate (a tile's clock pin is one) are root to gates. Flop rows are register power.")
+
+    # ORIGIN
+    for level, label, paths in (("top", "TOP", options.top_stages), ("tile", "TILE, EACH", options.tile_stages)):
+        names = ["synth"] + [os.path.basename(path).split(".")[0].split("_")[-1] for path in paths[1:]]
+        print()
+        print(f"{label + ' BY ORIGIN':<28} " + " ".join(f"{name:>6}" for name in names) + f" {'final':>6} {head}")
+        synthesized = stages[level][0]
+        present = {}
+        for stage in stages[level]:
+            for name, cell in stage.items():
+                origin = origin_of(name, cell, synthesized)
+                present.setdefault(origin, [0] * len(stages[level]))[stages[level].index(stage)] += 1
+        scale = tiles if level == "tile" else 1
+        for origin in ORIGINS:
+            select = (lambda key, origin=origin: key[0] == level and key[4] == origin)
+            numbers = present.get(origin, [0] * len(stages[level]))
+            if count(select) or any(numbers):
+                print(f"{ORIGIN_LABELS[origin]:<28} " + " ".join(f"{number:>6}" for number in numbers) +
+                      f" {count(select) // scale:>6} {figures(total(select, scale))}")
+        print(f"{'standard cells placed':<28} " + " ".join(f"{len(stage):>6}" for stage in stages[level]) +
+              f" {count(lambda key: key[0] == level) // scale:>6}")
+    print("Stage columns count each stage netlist's cells by name, the top's from the ECO's start database.")
+
+    # ADDED BUFFERS BY UNIT
+    print()
+    classes = ("repair", "hold", "clock tree")
+    print(f"{'ADDED BUFFERS BY UNIT':<34} " + " ".join(f"{origin + ' full':>15} {'idle':>7}" for origin in classes))
+    small = [0.0] * 6
+    for level in ("top", "tile"):
+        for unit in sorted({key[1] for key in groups if key[0] == level and key[4] in classes}):
+            values = []
+            for origin in classes:
+                each = total(lambda key, origin=origin: key[:2] == (level, unit) and key[4] == origin)
+                values += [each[0], each[2]]
+            if unit == "clock root" or max(values) < 0.1:
+                small = [a + b for a, b in zip(small, values)]
+                continue
+            print(f"{('tiles ' if level == 'tile' else 'top ') + unit:<34} " +
+                  " ".join(f"{values[i]:15.3f} {values[i + 1]:7.3f}" for i in (0, 2, 4)))
+    print(f"{'clock roots and the rest':<34} " + " ".join(f"{small[i]:15.3f} {small[i + 1]:7.3f}" for i in (0, 2, 4)))
+
+    # LARGEST ITEMS
+    items = {}
+    for key, values in groups.items():
+        level, unit, kind, part, origin = key
+        if kind == "macro":
+            continue
+        detail = dict(CLOCK_PARTS).get(part) if kind == "clock" else (origin if kind == "logic" else "")
+        label = f"{'tiles' if level == 'tile' else 'top'} {unit} {kind}"
+        if detail and detail != "synthesized":
+            label += f", {detail}"
+        items[label] = [a + b for a, b in zip(items.get(label, [0.0] * 3), values)]
+    for title, order in (("LARGEST AT IDLE, NOT SCALING", lambda item: (-item[1][2], -item[1][1], item[0])),
+                         ("LARGEST AT FULL LOAD", lambda item: (-item[1][0], item[0]))):
+        print()
+        print(f"{title:<45} {head}")
+        for label, values in sorted(items.items(), key=order)[:10]:
+            print(f"{label:<45} {figures(values)}")
     return 0
 
 
@@ -324,7 +706,8 @@ def main():
     split.add_argument("--work", required=True)
     split.add_argument("--top-netlist", required=True)
     split.add_argument("--tile-netlist", required=True)
-    split.add_argument("--runs", nargs="+", default=["workload", "quarter", "idle"])
+    split.add_argument("--top-stages", nargs="+", required=True, help="synthesized netlist first, then stages")
+    split.add_argument("--tile-stages", nargs="+", required=True, help="synthesized netlist first, then stages")
     write = commands.add_parser("table")
     write.add_argument("--work", required=True)
     write.add_argument("--top-netlist", required=True)
