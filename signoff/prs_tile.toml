@@ -1,8 +1,5 @@
 include = "signoff/prs_tile.limits.toml"
-# The tile's layout is release 1.1's, built from rtl/. Its RTL for simulation
-# and proofs is the patched copy in build/eco, whose tile differs only in the
-# assertions, so that the top's and the tile's runs read one RTL.
-design = "designs/prs_tile_eco.json"
+design = "designs/prs_tile.json"
 
 [files]
 synth = "build/prs_tile/1_synth.v"
@@ -74,5 +71,5 @@ load_ff = 10
 # second bench on the RTL only, where it counts for coverage and mutants.
 [[extra_bench]]
 top = "prs_tb"
-files = ["build/eco/rtl/sync_cell.sv", "build/eco/rtl/reset_sync.sv", "build/eco/rtl/sram_256x32.sv", "build/eco/rtl/sram_32x46.sv", "build/eco/rtl/tcam_bank.sv", "build/eco/rtl/lookup_xbar.sv", "build/eco/rtl/cfg_ctrl.sv", "build/eco/rtl/counters.sv", "build/eco/rtl/mbist.sv", "build/eco/rtl/rx_ingress.sv", "build/eco/rtl/dispatch.sv", "build/eco/rtl/win_repeater.sv", "build/eco/rtl/retire.sv", "build/eco/rtl/axi_regs.sv", "build/eco/rtl/prs_top.sv", "build/eco/tb/prs_tb.sv", "build/eco/tb/gate_checks.sv"]
+files = ["rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/sram_256x32.sv", "rtl/sram_32x46.sv", "rtl/tcam_bank.sv", "rtl/lookup_xbar.sv", "rtl/cfg_ctrl.sv", "rtl/counters.sv", "rtl/mbist.sv", "rtl/rx_ingress.sv", "rtl/dispatch.sv", "rtl/win_repeater.sv", "rtl/retire.sv", "rtl/axi_regs.sv", "rtl/prs_top.sv", "tb/prs_tb.sv", "tb/gate_checks.sv"]
 plusargs = ["+test=resets", "+test=idle"]

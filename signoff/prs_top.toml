@@ -1,31 +1,11 @@
 include = ["signoff/prs_top.limits.toml", "signoff/prs_top.bumps.toml"]
-design = "designs/prs_top_eco.json"
+design = "designs/prs_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
 # A run may judge a copy of the layout, with -D layout=FOLDER
 [vars]
 layout = "build/prs_top"
-
-# Release 1.2 is the patches in eco/ carried onto release 1.1's routed top,
-# which make rebuilds in build/prs_top_base from the frozen RTL and scripts.
-# The change is in metal only: the same cells stay in the same places.
-[frozen]
-start = "build/prs_top_base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "the reset synchronizer's change is three connections of its two flops and a tie"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
 
 [files]
 synth = "$layout/1_synth.v"
@@ -34,11 +14,11 @@ gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/prs_top.func.sdc"]
+sdc = ["constraints/prs_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/prs_top.shift.sdc"]
+sdc = ["constraints/prs_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -92,5 +72,5 @@ macro_mw.fakeram7_256x32 = 2.024
 # second bench on the RTL only, where it counts for coverage and mutants.
 [[extra_bench]]
 top = "prs_tb"
-files = ["build/eco/tb/prs_tb.sv", "build/eco/tb/gate_checks.sv"]
+files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
 plusargs = ["+test=resets", "+test=idle"]

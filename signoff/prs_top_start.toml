@@ -1,79 +1,0 @@
-include = ["signoff/prs_top.limits.toml", "signoff/prs_top.bumps.toml"]
-design = "designs/prs_top.json"
-related_clocks = [["core_clk", "axi_clk"]]
-patience = 4
-
-# Release 1.1's top, rebuilt from its frozen RTL and scripts as the start of the
-# ECO of release 1.2 (make final LEVEL=prs_top TOP_FLOW=base). make signoff
-# runs its size, placement, routing and slack groups, to show that the rebuilt
-# start is release 1.1's.
-[vars]
-layout = "build/prs_top_base"
-
-[files]
-synth = "$layout/1_synth.v"
-def = "$layout/final.def"
-gds = "$layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/prs_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/prs_top.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["tb/models/fakeram_32x46.v"]
-
-[[macro]]
-name = "prs_tile"
-lef = "build/prs_tile/views/prs_tile.lef"
-gds = "build/prs_tile/final.gds"
-lib = { slow = "build/prs_tile/views/prs_tile_SS.lib", typical = "build/prs_tile/views/prs_tile_TT.lib", fast = "build/prs_tile/views/prs_tile_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chains stitched by location after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every response is 0"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous core reset from outside the block, into reset_sync"
-
-# The functional constraints cut the setup check from scan_in, which makes it
-# an asynchronous input in that mode.
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "functional mode holds scan_en at 0, so scan_in reaches only scan-mux inputs that no register captures"
-
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-# Added to the Liberty view's 2.976 mW (smallest 256x32 in the full-load run of
-# the last full top sign-off) to reach 5 mW read every cycle. The 32x46's view
-# already gives 2.976 mW against its 2 mW, so it gets nothing.
-macro_mw.fakeram7_256x32 = 2.024
-
-# The clock-gate watch is bound to every gate cell of the RTL, so it runs as a
-# second bench on the RTL only, where it counts for coverage and mutants.
-[[extra_bench]]
-top = "prs_tb"
-files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
-plusargs = ["+test=resets", "+test=idle"]
