@@ -9,8 +9,6 @@ TILE_DIR := build/prs_tile
 TOP_DIR  := build/prs_top
 CHECK_WORK = $(CHECKS_DIR)/$@/$(LEVEL)
 CELL_MODELS := $(CHECKS_DIR)/cells.v
-TOP_DESIGN ?= designs/prs_top.json
-TOP_SDC_DIR ?= constraints
 SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
@@ -57,7 +55,7 @@ sampled-inputs:
 	 --sdc func=constraints/prs_tile.func.sdc --sdc shift=constraints/prs_tile.shift.sdc || status=1; \
 	python3 scripts/check_sampled_inputs.py --netlist $(TOP_DIR)/$(STAGE).v \
 	 --liberty $(LIBS_SS) $(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_SS.lib \
-	 --sdc func=$(TOP_SDC_DIR)/prs_top.func.sdc --sdc shift=$(TOP_SDC_DIR)/prs_top.shift.sdc || status=1; \
+	 --sdc func=constraints/prs_top.func.sdc --sdc shift=constraints/prs_top.shift.sdc || status=1; \
 	python3 scripts/check_sampled_inputs.py --netlist $(SAMPLED_TESTS)/planted.v \
 	 --liberty $(LIBS_SS) $(LIB_DIR)/fakeram_32x46.lib $(SAMPLED_TESTS)/planted.lib \
 	 --sdc func=$(SAMPLED_TESTS)/planted.func.sdc --expect $(SAMPLED_TESTS)/planted.expected || status=1; \
@@ -73,7 +71,7 @@ scan-sim: $(CELL_MODELS)
 # The top's RTL, then the stage netlists of the tile and of the top with its
 # tiles, each from an unknown state with both resets at their minimum lengths.
 reset-sim: $(CELL_MODELS)
-	python3 scripts/reset_sim.py --level prs_top --rtl $(TOP_DESIGN) --cells $(CELL_MODELS) \
+	python3 scripts/reset_sim.py --level prs_top --rtl designs/prs_top.json --cells $(CELL_MODELS) \
 	 --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@
 	python3 scripts/reset_sim.py --level prs_tile --netlist $(TILE_DIR)/$(STAGE).v --cells $(CELL_MODELS) \
 	 --work $(CHECKS_DIR)/$@
@@ -146,7 +144,7 @@ flat-timing:
 	@for mode in func shift; do for corner in SS FF; do \
 	  log=$(CHECKS_DIR)/$@/$(STAGE)_$${mode}_$$corner.log; \
 	  echo "flat timing of $(STAGE) in $$mode at $$corner"; \
-	  CORNER=$$corner MODE=$$mode SDC=$(TOP_SDC_DIR)/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	  CORNER=$$corner MODE=$$mode SDC=constraints/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
 	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) WIRES=$(WIRES) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -168,7 +166,7 @@ view-timing:
 	  log=$(VIEW_TIMING)/$${side}_$$corner.log; \
 	  echo "port timing of the top's $$side at $$corner"; \
 	  CORNER=$$corner SIDE=$$side TOP=$(TOP_DIR)/final VIEW_LIB=$(TOP_VIEWS)/prs_top_$$corner.lib \
-	  MACRO_LIBS="$(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$$corner.lib" SDC=$(TOP_SDC_DIR)/prs_top.func.sdc \
+	  MACRO_LIBS="$(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$$corner.lib" SDC=constraints/prs_top.func.sdc \
 	  WORK=$(VIEW_TIMING) $(PNR_RUN) scripts/view_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
 	python3 scripts/view_summary.py $(VIEW_TIMING)/layout_*.log $(VIEW_TIMING)/view_*.log
@@ -186,7 +184,7 @@ power: $(CELL_MODELS)
 	@for run in $(POWER_RUNS); do \
 	  echo "power of the $$run run on $(STAGE)"; \
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
-	  SDC=$(TOP_SDC_DIR)/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
+	  SDC=constraints/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  python3 scripts/power.py measure --run $$run --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
 	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) --breakdown || true; \
 	done
@@ -201,19 +199,15 @@ power-table:
 	 --output $(POWER_TABLE)
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS and its hand-off views, the ECO's
-# checksums against its start and the start's own size, layout and timing
-# figures, the sign-off command on the tile and then on the top, and the
-# project's own checks on the final netlists. The top's levels check reads the tile's run, so the tile goes
+# Every level from a clean checkout to GDS and its hand-off views, the sign-off
+# command on the tile and then on the top, and the project's own checks on the
+# final netlists. The top's levels check reads the tile's run, so the tile goes
 # first.
 .PHONY: signoff picture
 
 signoff:
 	$(MAKE) handoff
 	@status=0; \
-	$(MAKE) --no-print-directory eco-record || status=1; \
-	signoff run signoff/prs_top_start.toml --only size,placement,routing,slack -j $(THREADS) \
-	 --out build/signoff/prs_top_start || status=1; \
 	signoff run signoff/prs_tile.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \

@@ -32,7 +32,7 @@ def commit():
 
 # Each entry is the name in the hand-off, the file it is copied from and the
 # command that wrote that file.
-def hand_off_set(level, stage, constraints):
+def hand_off_set(level, stage):
     build = f"build/{level}"
     views = f"{build}/views"
     final = f"make final LEVEL={level}"
@@ -48,8 +48,7 @@ def hand_off_set(level, stage, constraints):
         entries.append((f"{level}_{corner}.spef", f"{build}/final_{corner}.spef",
                         f"{final} ({stage}, extraction at {corner})"))
     for mode in MODES:
-        source = "committed constraints" if constraints == "constraints" else "make eco-copy (patched constraints)"
-        entries.append((f"{level}.{mode}.sdc", f"{constraints}/{level}.{mode}.sdc", source))
+        entries.append((f"{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc", "committed constraints"))
     return entries
 
 
@@ -58,17 +57,15 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--final-stage", nargs="*", default=[], help="LEVEL=STAGE that writes the final files")
-    parser.add_argument("--constraints", nargs="*", default=[], help="LEVEL=FOLDER of the level's constraints")
     options = parser.parse_args()
     stages = dict(item.split("=", 1) for item in options.final_stage)
-    folders = dict(item.split("=", 1) for item in options.constraints)
 
     shutil.rmtree(options.out, ignore_errors=True)
     rows = []
     missing = []
     for level in options.levels:
         os.makedirs(os.path.join(options.out, level), exist_ok=True)
-        entries = hand_off_set(level, stages.get(level, "10_final"), folders.get(level, "constraints"))
+        entries = hand_off_set(level, stages.get(level, "10_final"))
         for name, source, command in entries:
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 missing.append((level, name, source, command))

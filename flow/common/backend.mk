@@ -72,8 +72,7 @@ $(ROUTED_VIEWS): $(BUILD)/$(FINAL_STAGE).odb flow/common/views.tcl flow/common/c
 	@touch $@
 
 # HAND-OFF
-# Both levels routed (the top by the ECO on its rebuilt start, which is built
-# first), their views written, and the set copied with a manifest
+# Both levels routed, their views written, and the set copied with a manifest
 # of checksums and the commands that made each file. The views of the top are
 # asked for even where its views rule fails, so that the hand-off stops on the
 # missing files by name rather than going out without them.
@@ -81,8 +80,6 @@ HANDOFF := build/handoff
 
 handoff:
 	$(MAKE) final views LEVEL=prs_tile
-	$(MAKE) final LEVEL=prs_top TOP_FLOW=base
 	$(MAKE) final LEVEL=prs_top
 	-$(MAKE) views LEVEL=prs_top
-	python3 scripts/handoff.py --levels prs_tile prs_top --final-stage prs_top=13_eco_final \
-	 --constraints prs_top=$(ECO_SRC)/constraints --out $(HANDOFF)
+	python3 scripts/handoff.py --levels prs_tile prs_top --final-stage prs_top=$(TOP_FINAL_STAGE) --out $(HANDOFF)

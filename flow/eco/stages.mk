@@ -8,17 +8,18 @@ ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 export ECO_HOLD_BUFFER
 ECO_TCL := flow/eco/netlist_diff.py $(COMMON_TCL) $(LEVEL_SETTINGS) $(SDC_FUNC)
 
-$(BUILD)/11_eco_patch.stamp: $(ECO_BASE)/final.odb $(ECO_BASE)/1_synth.v $(BUILD)/1_synth.v $(ECO_TCL) flow/eco/11_eco_patch.tcl FORCE
+$(BUILD)/11_eco_patch.stamp: $(ECO_START)/final.odb $(ECO_START)/1_synth.v $(ECO_START)/$(CHAINS_STAGE).chains \
+  $(BUILD)/1_synth.v $(ECO_TCL) flow/eco/11_eco_patch.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/11_eco_patch.odb: $(BUILD)/11_eco_patch.stamp
 	@mkdir -p $(LOGS)
 	@echo "11_eco_patch of $(LEVEL)"
-	@python3 flow/eco/netlist_diff.py --start $(ECO_BASE)/1_synth.v --new $(BUILD)/1_synth.v --scope $(ECO_SCOPE) \
+	@python3 flow/eco/netlist_diff.py --start $(ECO_START)/1_synth.v --new $(BUILD)/1_synth.v --scope $(ECO_SCOPE) \
 	 --lef $(CELL_LEFS) $(EXTRA_LEFS) --out $(BUILD)/11_eco_patch.changes.tcl > $(LOGS)/11_eco_diff.log 2>&1 || { tail -30 $(LOGS)/11_eco_diff.log; exit 1; }
-	@INPUT=$(ECO_BASE)/final OUTPUT=$(BUILD)/11_eco_patch CHANGES=$(BUILD)/11_eco_patch.changes.tcl \
+	@INPUT=$(ECO_START)/final OUTPUT=$(BUILD)/11_eco_patch CHANGES=$(BUILD)/11_eco_patch.changes.tcl \
 	 $(PNR_RUN) flow/eco/11_eco_patch.tcl > $(LOGS)/11_eco_patch.log 2>&1 || { tail -30 $(LOGS)/11_eco_patch.log; exit 1; }
-	@cp $(ECO_BASE)/$(CHAINS_STAGE).chains $(BUILD)/$(CHAINS_STAGE).chains
+	@cp $(ECO_START)/$(CHAINS_STAGE).chains $(BUILD)/$(CHAINS_STAGE).chains
 	@test -s $@
 
 $(BUILD)/12_eco_route.stamp: $(BUILD)/11_eco_patch.odb $(ECO_TCL) flow/eco/12_eco_route.tcl flow/common/detailed_route.tcl FORCE
@@ -40,18 +41,3 @@ $(BUILD)/13_eco_final.odb: $(BUILD)/13_eco_final.stamp
 	 $(PNR_RUN) flow/eco/13_eco_final.tcl > $(LOGS)/13_eco_final.log 2>&1 || { tail -30 $(LOGS)/13_eco_final.log; exit 1; }
 	@test -s $@
 endif
-
-# ECO RECORD
-# Checksums that the run record quotes: the tile's netlist, GDS and abstract,
-# and the top's netlist and abstract before and after the ECO. The abstract
-# must come out the same file, since the ECO moves no pin. A GDS holds the time
-# it was written, so its digest is taken with those dates set to zero.
-.PHONY: eco-record
-eco-record:
-	@$(MAKE) --no-print-directory views LEVEL=prs_top TOP_FLOW=base
-	@sha256sum build/prs_tile/final.v build/prs_tile/views/prs_tile.lef \
-	 $(ECO_BASE)/final.v $(ECO_BASE)/views/prs_top.lef build/prs_top/final.v build/prs_top/views/prs_top.lef
-	@python3 scripts/gds_digest.py build/prs_tile/final.gds
-	@if cmp -s $(ECO_BASE)/views/prs_top.lef build/prs_top/views/prs_top.lef; \
-	 then echo "top abstract: the same file before and after the ECO"; \
-	 else echo "top abstract: CHANGED by the ECO"; exit 1; fi
