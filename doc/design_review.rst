@@ -490,24 +490,25 @@ below are that review, with our answer to each.
      - ``make reset-sim``, which starts with ``clk`` running
    * - RV-9
      - note
-     - The change joins unlike pins, so the layout's logic is not frozen, the frozen
-       RTL must stay as it is, and the new path into the first stage's D pin needs its
-       bound.
-     - The change is a patch in ``eco/`` on a copy of the sources. ``[frozen]`` keeps
-       ports, pins, pin order, outline, placement, clock tree and base layers; the
-       equivalence checks compare with the resynthesized patched RTL. The existing
-       bound from ``rst_n`` covers the D pin, with 880 ps to spare.
+     - The change joins unlike pins, so the layout's logic is not frozen. The ECO
+       freezes the start database and its netlist, while the RTL moves on and is what
+       the patched netlist is proved against. The new path into the first stage's D pin
+       needs its bound.
+     - ``[frozen]`` keeps ports, pins, pin order, outline, placement, clock tree and
+       base layers of the start. The equivalence checks compare the patched netlist
+       with the changed RTL, synthesized again. The existing bound from ``rst_n``
+       covers the D pin, with 880 ps to spare.
      - sign-off ``frozen``, ``equiv``, ``rtl``, ``slack``, ``constrained`` (R20, R22)
 
 Two faults were found while testing the change, outside the review:
 
 * The tile's gate-rule assertions (release 1.1) read the disable condition at its
-  current value. Poppy does so, as the language standard says, and reported 160
+  current value. The simulator does so, as the language standard says, and reported 160
   failures at each core reset in the simulator leg of ``make reset-window``, where
   the tile's reset ends. Verilator samples it, and passed. The target read only
   Verilator's form of the error message, so it passed too. Each assertion now also
-  requires the reset as sampled at the edge to be released, in the patched copy, and
-  the target reads the simulator's exit status.
+  requires the reset as sampled at the edge to be released, and the target reads the
+  simulator's exit status.
 * With ``rst_n`` entering a D pin and no input delay, the flow's own report counted
   that pin as unconstrained, though the maximum delay bounds it. The report now counts
   such endpoints apart, and fails only on an endpoint with no timed path.

@@ -37,9 +37,9 @@ file, when any of them is missing.
 
 In release 1.2 the top's files come from the ECO on release 1.1's routed top
 (*Spearfish-PRS design plan*, *Resets*). Its abstract is the same file as 1.1's, so a
-chip floorplan made with 1.1's abstract stands. The top's constraints are the patched
-copy's, whose core reset section states the new synchronizer with the same commands
-as 1.1. The tile's files are 1.1's.
+chip floorplan made with 1.1's abstract stands. The core reset section of the top's
+constraints states the new synchronizer with the same commands as 1.1. The tile's
+files are 1.1's.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the
 same values until rules of a corner's own are given (``RC_RULES_SS``, ``RC_RULES_TT``,
@@ -629,6 +629,6 @@ Open items
      - dead-logic removal, delay cells for hold on new paths and placement with the
        start cells locked were not exercised, because this ECO adds and removes no cell
      - R20
-   * - The top laid out again from the patched RTL
-     - built through global placement in CI (``TOP_FLOW=full``), not to GDS
+   * - The top laid out from the 1.2 RTL
+     - built through global placement in CI, not yet to GDS
      - CI
