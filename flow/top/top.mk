@@ -48,6 +48,16 @@ PLACE_DENSITY ?= 0.50
 export MIRROR_WEST_TILES TILE_CHANNEL SPINE_HEIGHT BANK_LOGIC_GAP BANK_BACK_GAP MACRO_HALO TILE_EDGE_BAND
 export BUMP_PITCH BUMP_STRAP_WIDTH BUMP_M9_WIDTH M5_PITCH M7_PITCH SRAM_M6_PITCH SRAM_M7_PITCH PLACE_DENSITY
 
+# TIMING VIEWS
+# The top's views move each port's arcs by the difference between its budgets
+# counted from the reference register and from the mean clock arrival.
+VIEW_OFFSETS ?= 1
+# Guard (ps) and share of each offset added to its move. The share covers the
+# 5% derate on clock-to-output arcs, and the guard the view's own error.
+VIEW_OFFSET_GUARD ?= 1.0
+VIEW_OFFSET_SHARE ?= 0.06
+export VIEW_OFFSETS VIEW_OFFSET_GUARD VIEW_OFFSET_SHARE
+
 # IR ESTIMATE
 # Static drop on the placed top, fed at the bumps, with the SRAMs read every
 # cycle and every tile at its full-load power.
