@@ -157,9 +157,12 @@ flat-timing:
 # The routed top and a wrapper around one copy of its Liberty view, timed
 # under the functional constraints, setup at SS and hold at FF, with the worst
 # slack of each port group from both. The layout goes first in each corner,
-# because the wrapper takes the mean clock arrival that it measures.
+# because the wrapper takes the mean clock arrival that it measures. The check
+# fails where a view gives more slack than the top or more than VIEW_BAND ps
+# less.
 TOP_VIEWS ?= $(TOP_DIR)/views
 VIEW_TIMING := $(CHECKS_DIR)/view-timing
+VIEW_BAND := 10
 
 view-timing:
 	@mkdir -p $(VIEW_TIMING)
@@ -171,7 +174,7 @@ view-timing:
 	  MACRO_LIBS="$(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$$corner.lib" SDC=$(TOP_SDC_DIR)/prs_top.func.sdc \
 	  WORK=$(VIEW_TIMING) $(PNR_RUN) scripts/view_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
-	python3 scripts/view_summary.py $(VIEW_TIMING)/layout_*.log $(VIEW_TIMING)/view_*.log
+	python3 scripts/view_summary.py --band $(VIEW_BAND) $(VIEW_TIMING)/layout_*.log $(VIEW_TIMING)/view_*.log
 
 # STANDARD-CELL POWER
 # The bench's workload, quarter and idle runs on the top's netlist with its
