@@ -264,7 +264,30 @@ to the wrapper as to the top. The view's delay arcs are written without derates 
 its setup and hold arcs with them. The chip must keep its 5% derates on the view's
 delays and put none on its checks.
 
-.. list-table:: Worst port slack of the top and of its view (R17, the same in R22)
+The SDC counts each budget from one reference register near the mean, and the timer
+takes that register's late arrival for an input's setup and its early arrival for an
+input's hold, and the reverse for an output, where the common part of the two clock
+paths is credited back. Counted from the mean, the unmoved view gave 7 to
+30 ps more than the top at every port group (R22). The views are therefore written
+with each port's arcs moved by its offset, the difference between its worst slack
+counted from the mean and from the reference register, both timed on the routed top in
+the view's own session:
+
+* an input's setup and hold arcs grow by its setup and hold offsets
+* an output's late clock-to-output arcs grow by its setup offset, and its early ones
+  shrink by its hold offset
+* a port that no functional path passes takes the largest offset of the check
+
+Each move is the offset plus 1 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
+``VIEW_OFFSET_SHARE``), so that the 5% derate on the moved delays cannot leave the view
+above the top. The largest offsets are 36.7 ps at SS and 19.7 ps at FF. The chip must
+count the budgets from the mean arrival as in the table above, and it needs no margin
+of its own for this.
+
+``make view-timing`` fails where the view gives more slack than the top at any port
+group, corner and check, or more than 10 ps less.
+
+.. list-table:: Worst port slack of the top and of its view (R23)
    :header-rows: 1
 
    * - Ports
@@ -277,65 +300,53 @@ delays and put none on its checks.
      - SS
      - setup
      - 196.9
-     - 223.7
-     - +26.8
+     - 194.3
+     - -2.6
    * - ``hv*``
      - SS
      - setup
      - 201.7
-     - 223.5
-     - +21.8
+     - 197.4
+     - -4.3
    * - ``s_axi_*``
      - SS
      - setup
      - 511.5
-     - 541.2
-     - +29.7
+     - 508.7
+     - -2.8
    * - test ports
      - SS
      - setup
      - 46.4
-     - 72.9
-     - +26.5
+     - 43.6
+     - -2.8
    * - ``rx_*``
      - FF
      - hold
      - 23.4
-     - 43.0
-     - +19.6
+     - 21.1
+     - -2.3
    * - ``hv*``
      - FF
      - hold
      - 32.4
-     - 39.2
-     - +6.8
+     - 31.2
+     - -1.2
    * - ``s_axi_*``
      - FF
      - hold
      - 7.9
-     - 24.6
-     - +16.7
+     - 5.9
+     - -2.0
    * - test ports
      - FF
      - hold
      - 34.3
-     - 44.7
-     - +10.4
+     - 32.2
+     - -2.1
 
 The test ports are ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
-``mbist_*`` outputs, and ``rst_n`` is left out because it has only its bound. Each row
-is the same path on both sides, except the test ports at FF, where the top's worst is
-``scan_in[11]`` into the AXI slave and the view's is ``scan_out[6]``.
-
-The view gives 7 to 30 ps more than the top's own timing at every port group. The
-difference lies in how the top counts a budget, not in the view's arcs. The SDC counts
-it from one reference register near the mean, and the timer takes that register's late
-arrival for an input's setup and its early arrival for an input's hold, and the reverse
-for an output. At SS the reference register of ``core_clk`` is reached at 383.0 ps
-early and 446.5 ps late, so the ``rx_*`` setup budget starts 26.8 ps later in the top
-than in the wrapper, which is the whole difference on that row. On outputs the top takes
-part of it back as clock reconvergence pessimism (14.1 ps on the ``hv*`` setup path).
-Counted the same way, the view and the layout agree within 1 ps on every row.
+``mbist_*`` outputs, and ``rst_n`` is left out because it has only its bound.
 
 TT, the shift mode, hold at SS and setup at FF were not compared.
 
@@ -611,11 +622,6 @@ Open items
    * - SRAM timing
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
        either way and their slack is an estimate.
-     - R22
-   * - The top's timing views
-     - port slack by the views 7 to 30 ps above the top's own, which counts its budgets
-       from a reference register's early or late arrival rather than the mean (see
-       `Timing views of the top`_)
      - R22
    * - A table write cut by an AXI reset and then a core reset
      - documented (software writes again every table write not answered OKAY), but no

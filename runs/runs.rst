@@ -383,3 +383,15 @@ stage did not produce the figure.
      - 0
      - 8,816
      - r22_release.rst
+   * - R23
+     - ``23c7155``
+     - ``prs_top``
+     - timing views of the R22 top written again with port offsets, view-timing PASS
+       (view 1.2 to 4.3 ps below the top, was 6.8 to 29.7 ps above)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r23_top_views.rst
