@@ -18,6 +18,13 @@ $(BUILD)/2_floorplan.stamp: $(TILE_VIEWS)/prs_tile.lef
 $(BUILD)/3_pdn.stamp: flow/top/bumps.tcl
 $(BUILD)/5_gpl.stamp $(BUILD)/6_dpl.stamp: flow/top/scan_stitch.tcl flow/top/scan_check.tcl
 
+# CLOCK TREE
+# The top's tree spans the die, and its buffers above the gates switch in
+# every cycle, so its leaves aim at a slower edge than the tile's. 75 ps at SS
+# gave about 56 ps at the registers against 42, and the top's tree 6% less
+# power. Clock-pin slew at typical stays well under the sign-off limit of 60 ps.
+CLOCK_SLEW := 75
+
 # FLOORPLAN
 # Channels between tiles, spine height and the gaps inside a bank are derived
 # in the plan's floorplan section.
