@@ -195,7 +195,7 @@ power: $(CELL_MODELS)
 
 # Power by unit and kind, and the table for chip integration, from the last power runs
 # The top's stage netlists come from the ECO's start database when the top is patched
-TOP_STAGES_DIR := $(if $(filter eco,$(TOP_FLOW)),$(ECO_BASE),$(TOP_DIR))
+TOP_STAGES_DIR := $(if $(filter eco,$(TOP_FLOW)),$(ECO_START),$(TOP_DIR))
 STAGE_NETLISTS := 5_gpl 6_dpl 7_cts
 
 power-breakdown:

@@ -21,8 +21,9 @@ $(BUILD)/5_gpl.stamp $(BUILD)/6_dpl.stamp: flow/top/scan_stitch.tcl flow/top/sca
 # CLOCK TREE
 # The top's tree spans the die, and its buffers above the gates switch in
 # every cycle, so its leaves aim at a slower edge than the tile's. 75 ps at SS
-# gave about 56 ps at the registers against 42, and the top's tree 6% less
-# power. Clock-pin slew at typical stays well under the sign-off limit of 60 ps.
+# gave about 56 ps at the registers against 42, which leaves typical slew well
+# under the sign-off limit of 60 ps. The tile's own tree at that edge overflowed
+# its global route by one track.
 CLOCK_SLEW := 75
 
 # FLOORPLAN
