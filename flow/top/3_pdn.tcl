@@ -128,30 +128,28 @@ foreach net {VDD VSS} {
 }
 
 # PINS
-# Pins are placed after the grid, so that none lands under an M6 strap.
 source [file join [file dirname [info script]] settings.tcl]
-set height [expr {[$die dy] / double($dbu)}]
-set spine_low 0.0
-set spine_high $height
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "prs_tile"} continue
-    set box [$inst getBBox]
-    if {[$box yMin] == [$die yMin]} {
-        set spine_low [expr {max($spine_low, [$box yMax] / double($dbu))}]
-    } else {
-        set spine_high [expr {min($spine_high, [$box yMin] / double($dbu))}]
-    }
-}
 
-set west_pins [get_ports {rx_* clk rst_n}]
-set east_pins [get_ports {hv* s_axi_* test_mode scan_* mbist_*}]
-set spine_range "[expr {$spine_low + 2}]-[expr {$spine_high - 2}]"
-set_io_pin_constraint -pin_names $west_pins -region left:$spine_range
-set_io_pin_constraint -pin_names $east_pins -region right:$spine_range
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
-    -exclude top:* -exclude bottom:* \
-    -exclude left:0-$spine_low -exclude left:$spine_high-$height \
-    -exclude right:0-$spine_low -exclude right:$spine_high-$height
+# The signal pins stand where release 1.2 placed them, so that the chip's
+# routes to every copy of the block stay as they are. The table is made from
+# that release's routed top by flow/top/pin_table.py.
+# The shapes are made directly, because place_pin centres a shape on the
+# manufacturing grid and moved the 69 nm M6 pins 1 nm out of the die.
+set tech [ord::get_db_tech]
+set table [open [file join [file dirname [info script]] pins.txt]]
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line name layer x_min y_min x_max y_max
+    set bterm [$block findBTerm $name]
+    set bpin [odb::dbBPin_create $bterm]
+    set box [lmap value [list $x_min $y_min $x_max $y_max] { expr {round($value * $dbu)} }]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr placed
+}
+close $table
+puts "Signal pins placed from the table: $placed"
 
 write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def

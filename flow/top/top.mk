@@ -15,7 +15,7 @@ CLOCK_PORTS := clk s_axi_aclk
 
 $(BUILD)/1_synth.stamp: $(TILE_VIEWS)/prs_tile_SS.lib
 $(BUILD)/2_floorplan.stamp: $(TILE_VIEWS)/prs_tile.lef
-$(BUILD)/3_pdn.stamp: flow/top/bumps.tcl
+$(BUILD)/3_pdn.stamp: flow/top/bumps.tcl flow/top/pins.txt
 $(BUILD)/5_gpl.stamp $(BUILD)/6_dpl.stamp: flow/top/scan_stitch.tcl flow/top/scan_check.tcl
 
 # CLOCK TREE
