@@ -395,3 +395,26 @@ stage did not produce the figure.
      - \-
      - \-
      - r23_top_views.rst
+   * - R24
+     - ``6d22d97`` with one setting changed
+     - ``prs_top``
+     - clock tree, eight power attempts (32.07 mW at the start, best 31.61 mW)
+     - +29.1 (start)
+     - 0
+     - +6.8 (FF, start)
+     - \-
+     - \-
+     - \-
+     - r24_power.rst
+   * - R24
+     - ``ab4e8bd``
+     - both
+     - routed candidate with delay cells for hold and the top's slower clock leaves
+       (32.36 mW full, 38.2% quarter, 2.82 mW idle)
+     - top +53.1
+     - 0
+     - top +6.9 (FF)
+     - 0
+     - 0
+     - \-
+     - r24_power.rst
