@@ -418,3 +418,25 @@ stage did not produce the figure.
      - 0
      - \-
      - r24_power.rst
+   * - R25
+     - ``4c70a78``
+     - ``prs_tile``
+     - make signoff, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 2,714
+     - r25_release.rst
+   * - R25
+     - ``4c70a78``
+     - ``prs_top``
+     - full layout from rtl/ with 1.2's pins, make signoff, SIGNOFF PASS
+     - +37.6 (flat +20.4)
+     - 0
+     - +8.3 (FF, flat +7.9)
+     - 0
+     - 0
+     - 8,665
+     - r25_release.rst
