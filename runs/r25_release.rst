@@ -22,8 +22,25 @@ Verdicts
     SIGNOFF PASS prs_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS prs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The release runs on the same build::
+
+    SIGNOFF PASS prs_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS prs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Every project check of ``make checks STAGE=final`` passed, the sampled-input check on
-both levels and its planted netlist among them. The release runs are given below.
+both levels and its planted netlist among them. ``make view-timing`` passed, every view
+1.3 to 2.8 ps below the top's own slack::
+
+    ports  corner check   layout ps   view ps  view - layout
+    rx     SS     setup       175.5     173.0           -2.5
+    hv     SS     setup       207.7     206.0           -1.7
+    axi    SS     setup       499.0     496.2           -2.8
+    test   SS     setup        50.7      47.9           -2.8
+    rx     FF     hold         26.9      24.7           -2.2
+    hv     FF     hold         47.3      45.4           -1.9
+    axi    FF     hold          9.9       7.9           -2.0
+    test   FF     hold         29.2      27.9           -1.3
+    PASS every view slack is at most the top's own and within 10 ps of it
 
 Figures against R22
 -------------------

@@ -421,7 +421,7 @@ stage did not produce the figure.
    * - R25
      - ``4c70a78``
      - ``prs_tile``
-     - make signoff, SIGNOFF PASS
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS
      - +40.5
      - 0
      - +7.1 (FF)
@@ -432,7 +432,8 @@ stage did not produce the figure.
    * - R25
      - ``4c70a78``
      - ``prs_top``
-     - full layout from rtl/ with 1.2's pins, make signoff, SIGNOFF PASS
+     - full layout from rtl/ with 1.2's pins, make signoff, SIGNOFF PASS; release
+       SIGNOFF PASS; view-timing PASS
      - +37.6 (flat +20.4)
      - 0
      - +8.3 (FF, flat +7.9)
