@@ -73,24 +73,6 @@ COMMON_TCL := $(addprefix flow/common/,platform.tcl constraints.tcl open.tcl rep
 LEVEL_SETTINGS := $(wildcard $(FLOW_DIR)/*.mk $(FLOW_DIR)/settings.tcl)
 STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES)
 
-# BENCH CASES
-# The released bench reads its cases here
-BENCH_CASES := build/eco/tests/cases
-
-$(BENCH_CASES).stamp: STAMP_VARS :=
-$(BENCH_CASES).stamp: $(sort $(wildcard tests/cases/*.hex)) FORCE
-	$(update_stamp)
-
-$(BENCH_CASES)/copied: $(BENCH_CASES).stamp
-	@rm -rf $(BENCH_CASES) && mkdir -p $(BENCH_CASES)
-	@cp tests/cases/*.hex $(BENCH_CASES)/
-	@touch $@
-
-.PHONY: cases
-cases: $(BENCH_CASES)/copied
-
-ci signoff gate-checks gate-checks-netlist reset-window power: cases
-
 # SYNTHESIS
 $(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk Makefile $(LEVEL_SETTINGS) FORCE
 	$(update_stamp)

@@ -160,12 +160,12 @@ module prs_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
 
-    $readmemh({"build/eco/tests/cases/", test_name, "_script.hex"}, script);
-    $readmemh({"build/eco/tests/cases/", test_name, "_segments.hex"}, segments);
-    $readmemh({"build/eco/tests/cases/", test_name, "_expect.hex"}, expected);
+    $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
+    $readmemh({"tests/cases/", test_name, "_segments.hex"}, segments);
+    $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
     has_alternates = test_name == "tablewrite" || test_name == "resets";
     if (has_alternates)
-      $readmemh({"build/eco/tests/cases/", test_name, "_alternates.hex"}, alternates);
+      $readmemh({"tests/cases/", test_name, "_alternates.hex"}, alternates);
     allow_no_context = test_name == "saturate" || test_name == "mixed" ||
                        test_name == "tablewrite" || test_name == "order";
     test_mode = test_name == "bist";
