@@ -50,6 +50,10 @@ module prs_tb;
   localparam int MARK_MEASURE_END   = 4;
   localparam int MARK_GROUP_BEGIN   = 5;
   localparam int MARK_GROUP_END     = 6;
+  localparam int MARK_CUT_BEGIN     = 7;
+  localparam int MARK_CUT_END       = 8;
+  localparam int MARK_REWRITE_BEGIN = 9;
+  localparam int MARK_REWRITE_END   = 10;
 
   // REGISTERS
   localparam logic [15:0] REG_CTRL     = 16'h0004;
@@ -163,7 +167,7 @@ module prs_tb;
     $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
     $readmemh({"tests/cases/", test_name, "_segments.hex"}, segments);
     $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
-    has_alternates = test_name == "tablewrite" || test_name == "resets";
+    has_alternates = test_name == "tablewrite" || test_name == "resets" || test_name == "cutwrite";
     if (has_alternates)
       $readmemh({"tests/cases/", test_name, "_alternates.hex"}, alternates);
     allow_no_context = test_name == "saturate" || test_name == "mixed" ||
@@ -256,6 +260,26 @@ module prs_tb;
   int         groups_old = 0;
   logic [2:0] group_version;
 
+  // table writes whose response an AXI reset cut, with a core reset after it
+  localparam int CUT_TRIALS = 64;
+  int         trials = 0;
+  bit         trial_open = 1'b0;
+  bit         response_cut = 1'b0;
+  int         trial_handshake;
+  bit         trial_core_reset;
+  logic [2:0] trial_version    [CUT_TRIALS];
+  bit         trial_unanswered [CUT_TRIALS];
+  int         axi_cut_at       [CUT_TRIALS];  // cycles from the write's handshake
+  int         core_cut_at      [CUT_TRIALS];
+  logic [2:0] before_rewrite   [CUT_TRIALS];
+  logic [2:0] after_rewrite    [CUT_TRIALS];
+  int         dependent_before [CUT_TRIALS];
+  int         dependent_after  [CUT_TRIALS];
+  int         cut_responses = 0;
+  bit         probe_on = 1'b0;
+  logic [2:0] probe_versions;
+  int         probe_dependent;
+
   int dual_retires = 0;
   int back_to_back = 0;
   int last_dual = -10;
@@ -330,6 +354,13 @@ module prs_tb;
     last_delivery = cycle;
     if ($onehot(matched))
       version_count[$clog2(matched)]++;
+
+    // vectors that the cut entry decides
+    if (probe_on && (expected[found][207:0] != alternates[found][207:0] ||
+                     expected[found][207:0] != alternates[found][415:208])) begin
+      probe_versions |= matched;
+      probe_dependent++;
+    end
 
     if (group_on && expected[found][207:0] != alternates[found][415:208]) begin
       if (group_version == 0)
@@ -488,6 +519,8 @@ module prs_tb;
     response_wait = 0;
     response_seen = 1'b0;
     aw_open = op == OP_WRITE || op == OP_WRITE_READ;
+    if (aw_open)
+      response_cut = 1'b0;
     w_open = aw_open;
     ar_open = op == OP_READ || op == OP_WRITE_READ;
     b_open = aw_open;
@@ -629,8 +662,14 @@ module prs_tb;
       error("bvalid or bresp changed before the response was taken");
     if (last_rvalid && (!s_axi_rvalid || s_axi_rresp != last_rresp || s_axi_rdata != last_rdata))
       error("rvalid, rresp or rdata changed before the response was taken");
-    if (s_axi_bvalid && !(axi_busy && b_open && !aw_open && !w_open))
-      error("write response without an open write");
+    if (s_axi_bvalid && !(axi_busy && b_open && !aw_open && !w_open)) begin
+      if (response_cut) begin
+        cut_responses++;
+        error($sformatf("the table write cut by the AXI reset was answered %0d", s_axi_bresp));
+      end else begin
+        error("write response without an open write");
+      end
+    end
     if (s_axi_rvalid && !(axi_busy && r_open && !ar_open))
       error("read response without an open read");
 
@@ -644,6 +683,21 @@ module prs_tb;
     last_bresp = s_axi_bresp;
     last_rresp = s_axi_rresp;
     last_rdata = s_axi_rdata;
+  endtask
+
+  // An AXI reset in the cutwrite run: the table write that it drops must have been
+  // taken at the ports and still wait for its response.
+  task automatic open_trial();
+    if (!(axi_busy && transfer_is_write() && transfer[111:96] >= 16'h1000))
+      return;
+    trial_open = 1'b1;
+    response_cut = 1'b1;
+    trial_core_reset = 1'b0;
+    trial_handshake = accept_cycle;
+    trial_version[trials] = transfer[6:4];
+    trial_unanswered[trials] = !aw_open && !w_open && b_open && !response_seen;
+    axi_cut_at[trials] = cycle - accept_cycle;
+    core_cut_at[trials] = -1;
   endtask
 
   // Just after a rising edge of s_axi_aclk: complete handshakes and drive the next ones.
@@ -701,6 +755,8 @@ module prs_tb;
     end
 
     if (axi_reset_request) begin
+      if (test_name == "cutwrite")
+        open_trial();
       axi_reset_request = 1'b0;
       s_axi_aresetn = 1'b0;
       axi_reset_left = axi_reset_length;
@@ -933,6 +989,28 @@ module prs_tb;
         group_on = 1'b1;
         group_version = '0;
       end
+      MARK_CUT_BEGIN, MARK_REWRITE_BEGIN: begin
+        if (!trial_open)
+          error($sformatf("probe of cut write %0d with no write cut by an AXI reset", trials));
+        probe_on = 1'b1;
+        probe_versions = '0;
+        probe_dependent = 0;
+      end
+      MARK_CUT_END: begin
+        probe_on = 1'b0;
+        before_rewrite[trials] = probe_versions;
+        dependent_before[trials] = probe_dependent;
+      end
+      MARK_REWRITE_END: begin
+        probe_on = 1'b0;
+        after_rewrite[trials] = probe_versions;
+        dependent_after[trials] = probe_dependent;
+        trial_open = 1'b0;
+        if (trials < CUT_TRIALS - 1)
+          trials++;
+        else
+          error("too many cut writes for the bench");
+      end
       MARK_GROUP_END: begin
         group_on = 1'b0;
         groups_new += int'(group_version == 3'b100);
@@ -1074,6 +1152,33 @@ module prs_tb;
         error($sformatf("no table write was cut %0d cycles after its handshake", offset));
   endtask
 
+  task automatic report_cut_writes();
+    int reached = 0;
+    int differed = 0;
+    for (int index = 0; index < trials; index++) begin
+      $display("cut write %0d: AXI reset %0d, core reset %0d cycles after the handshake; wrote %b, saw %b in %0d vectors, %b in %0d after the rewrite",
+               index, axi_cut_at[index], core_cut_at[index], trial_version[index], before_rewrite[index],
+               dependent_before[index], after_rewrite[index], dependent_after[index]);
+      if (!trial_unanswered[index])
+        error($sformatf("cut write %0d was not waiting for its response at the AXI reset", index));
+      if (core_cut_at[index] < 0)
+        error($sformatf("no core reset followed the AXI reset of cut write %0d", index));
+      if (dependent_before[index] == 0 || dependent_after[index] == 0)
+        error($sformatf("a probe of cut write %0d gave no vector that the entry decides", index));
+      if (after_rewrite[index] != trial_version[index])
+        error($sformatf("after the rewrite of cut write %0d the vectors gave versions %b, not %b", index,
+                        after_rewrite[index], trial_version[index]));
+      reached += int'((before_rewrite[index] & trial_version[index]) != 0);
+      differed += int'($countones(before_rewrite[index]) > 1);
+    end
+    $display("table writes cut by an AXI reset and then a core reset: %0d, %0d reached a bank, %0d left banks that differ, %0d answered",
+             trials, reached, differed, cut_responses);
+    if (trials == 0)
+      error("no table write was cut by an AXI reset");
+    else if (differed == 0)
+      error("no core reset came before every bank held the cut word");
+  endtask
+
   task automatic report();
     if (test_name == "latency")
       report_latency();
@@ -1106,6 +1211,8 @@ module prs_tb;
     end
     if (test_name == "bist")
       report_sweep();
+    if (test_name == "cutwrite")
+      report_cut_writes();
     if (test_name == "order") begin
       report_pairs();
       $display("FIGURE order_dual_retires %0d", dual_retires);
@@ -1167,6 +1274,10 @@ module prs_tb;
     core_reset_left = length + 1;
     cut_open = axi_busy && transfer_is_write() && transfer[111:96] >= 16'h1000;
     cut_cycle = cycle;
+    if (trial_open && !trial_core_reset) begin
+      trial_core_reset = 1'b1;
+      core_cut_at[trials] = cycle - trial_handshake;
+    end
     fork
       begin
         #(real'(fall_delay_ps) / 1000.0);

@@ -44,6 +44,10 @@ MARK_MEASURE_START = 3
 MARK_MEASURE_END = 4
 MARK_GROUP_BEGIN = 5
 MARK_GROUP_END = 6
+MARK_CUT_BEGIN = 7
+MARK_CUT_END = 8
+MARK_REWRITE_BEGIN = 9
+MARK_REWRITE_END = 10
 
 # table versions seen by the bench
 VERSION_OLD = 1
@@ -899,6 +903,87 @@ def run_resets():
     return script
 
 
+# Table write cut by an AXI reset and then a core reset (RV-3), in cycles from queueing the
+# write under traffic. The write is taken at the ports four cycles after it is queued, and
+# the AXI reset follows 2, 4 or 6 cycles later, before the response. The core reset comes
+# 2 to 7 cycles after the AXI reset, early enough in some trials that only some banks hold
+# the word.
+AXI_CUT_DELAYS = (6, 8, 10)
+CORE_CUT_DELAYS = range(2, 8)
+
+# Fewer packets than contexts, so that none is dropped
+PROBE_PACKETS = 32
+
+
+# The VXLAN packets use the entry that the cut write changes, and the others show
+# that every other entry is kept.
+def probe_packet(serial):
+    builders = (udp_vxlan, tcp, udp_vxlan, arp, udp_vxlan, lambda number: mpls(number, 2))
+    return builders[serial % len(builders)](serial)
+
+
+def run_cutwrite():
+    script = Script("cutwrite")
+    script.versions = vxlan_versions()
+    script.alternates = []
+    script.setup(RUN_CONFIG)
+    serial = 1
+
+    def traffic(count, hooks):
+        nonlocal serial
+        beats = line_rate_pairs(script, udp_vxlan, count, serial)
+        serial += count
+        play(script, beats, rate=CUT_WRITE_RATE, hooks=hooks)
+
+    # The probes carry the same packets every time.
+    def probe(begin, end):
+        stream = Stream(script)
+        for number in range(PROBE_PACKETS):
+            stream.add(probe_packet(number))
+        script.mark(begin)
+        play(script, stream.beats())
+        script.drain()
+        script.mark(end)
+        script.check()
+
+    byte2 = VXLAN_PORT & 0xFF
+    live = script.block.match[2][byte2]
+    words = [
+        (model.action_address(E_VXLAN), [(VXLAN_NEW.word(), VERSION_NEW), (VXLAN_OLD.word(), VERSION_OLD)]),
+        (model.match_address(2, byte2), [(live & ~(1 << E_VXLAN), VERSION_DISABLED), (live, VERSION_OLD)]),
+    ]
+    cuts = [(axi, core) for axi in AXI_CUT_DELAYS for core in CORE_CUT_DELAYS]
+    assert len(cuts) % 2 == 0, "each word must end at its old value"
+
+    for address, changes in words:
+        for trial, (axi_delay, core_delay) in enumerate(cuts):
+            word, version = changes[trial % 2]
+
+            def cut_write(s, address=address, word=word, version=version):
+                s.write(address, word, asynchronous=True, may_abort=True, version=version)
+
+            hooks = {CUT_WRITE_START: cut_write,
+                     CUT_WRITE_START + axi_delay: lambda s: s.axi_reset(),
+                     CUT_WRITE_START + axi_delay + core_delay: lambda s: s.core_reset()}
+            traffic(CUT_WRITE_START + axi_delay + core_delay + 4, hooks)
+            script.idle(script.reset_cycles)
+
+            # Parsing is enabled before the rewrite, against the rule for software, to show
+            # the banks as the cut left them.
+            script.write(model.REG_PARSE_CFG, RUN_CONFIG.word())
+            script.write(model.REG_CTRL, 1)
+            probe(MARK_CUT_BEGIN, MARK_CUT_END)
+
+            # software writes again the write that it has not seen answered OKAY
+            script.write(model.REG_CTRL, 0)
+            script.write(address, word, version=version)
+            script.write(model.REG_CTRL, 1)
+            probe(MARK_REWRITE_BEGIN, MARK_REWRITE_END)
+
+    finish_counters(script, checked=False)
+    return script
+
+
 def run_errors():
     script = Script("errors")
     script.setup(RUN_CONFIG)
@@ -1217,7 +1302,7 @@ def run_order():
 
 
 RUNS = [run_workload, run_saturate, run_latency, run_quarter, run_idle, run_mixed,
-        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order]
+        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order, run_cutwrite]
 
 
 # The tile's cases (tile_*.hex) come from tests/gen_tile_cases.py
