@@ -69,8 +69,11 @@ to_ns = "load_end_ns"
 macro_mw.fakeram7_256x32 = 2.024
 
 # The clock-gate watch is bound to every gate cell of the RTL, so it runs as a
-# second bench on the RTL only, where it counts for coverage and mutants.
+# second bench on the RTL only, where it counts for coverage and mutants. The
+# cutwrite run (RV-3) is given here, since the design's bench already holds the
+# twelve runs that sign-off takes, and make gate-checks-netlist runs it on the
+# netlists.
 [[extra_bench]]
 top = "prs_tb"
 files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
-plusargs = ["+test=resets", "+test=idle"]
+plusargs = ["+test=resets", "+test=idle", "+test=cutwrite"]
