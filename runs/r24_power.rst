@@ -201,10 +201,11 @@ since the non-scaling part then weighs more.
 Not done
 --------
 
-- No RTL change was made for power. Gating the top's 614 control flops or holding the
-  tiles' key mux between lookups would touch logic that the locked bench sees only
-  through power, so its mutants would survive, and the bench cannot be given a better
-  test in this release.
+- No RTL change for power was tried. Release 1.3 was planned as power work in the
+  flow, and the time went to the breakdown and the flow attempts above. Gating the top's
+  614 control flops or holding the tiles' key mux between lookups is left for a later
+  release. Such a change touches logic that the bench sees only through power, so it
+  will need new case files or RTL assertions to keep its mutants caught.
 - The receive pin registers were not moved ahead on the tree, which would cut their
   hold buffers further. The clock check holds port registers within 30 ps of the mean.
 - Power was judged at the tree with estimated wires, and only the last candidate was
