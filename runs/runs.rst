@@ -441,3 +441,16 @@ stage did not produce the figure.
      - 0
      - 8,665
      - r25_release.rst
+   * - R26
+     - ``7bf909a`` on R25's netlists
+     - ``prs_top``
+     - ``cutwrite`` run (RV-3) passes on the RTL, synthesized and final netlists (8 of
+       36 cuts leave banks that differ); sign-off function group PASS, own bench's
+       mutants 93.3% and 90.0%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r26_rv3_bench.rst
