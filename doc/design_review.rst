@@ -453,8 +453,8 @@ below are that review, with our answer to each.
        differ.
      - The interface and the plan add the exception: software writes again every table
        write that it has not seen answered OKAY.
-     - documented only; the ``resets`` run has both resets together and an AXI reset
-       in each cycle of a table write, but not this sequence (listed weakness)
+     - ``cutwrite`` run (R26): no response to the cut write, only the cut word differs
+       between banks, and the rewrite gives the new word in all four
    * - RV-4
      - low
      - A glitch on ``rst_n`` that spans one clock edge gives a one-cycle synchronized

@@ -623,10 +623,6 @@ Open items
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
        either way and their slack is an estimate.
      - R22
-   * - A table write cut by an AXI reset and then a core reset
-     - documented (software writes again every table write not answered OKAY), but no
-       bench run plays this sequence (review case RV-3)
-     - \-
    * - A ``rst_n`` pulse shorter than 8 cycles
      - leaves the block undefined until a reset of full length; a pulse stretcher would
        need new cells (review case RV-4)

@@ -1201,8 +1201,15 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - 2,600 packets of 1 to 8 lookups, so that retires come from every pair of
        columns in one cycle
      - allocation order on both ports, port 0 older, ``FIGURE order_dual_retires``
+   * - ``cutwrite``
+     - a table write of one entry under traffic, taken at the ports, whose response an
+       AXI reset drops, with a core reset 3 to 12 cycles after the handshake; parsing
+       enabled before the rewrite and again after it
+     - no response to the cut write, only the cut word differs between banks, the
+       rewrite gives the new word in every bank (review case RV-3)
 
-All twelve runs pass on the RTL. A run that fails stands in ``tb/pending`` with its
+All thirteen runs pass on the RTL. Sign-off takes twelve runs from the design's
+bench, so ``cutwrite`` runs in the second bench, beside the clock-gate watch. A run that fails stands in ``tb/pending`` with its
 figure until it passes.
 
 The tile has a bench of its own (``tb/prs_tile_tb.sv``), which drives its ports by the
