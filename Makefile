@@ -125,6 +125,9 @@ $(eval $(call layout_stage,3_pdn.odb,4_scan))
 $(eval $(call layout_stage,4_scan.odb,5_gpl))
 $(eval $(call layout_stage,5_gpl.odb,6_dpl))
 
+# Spare cells are placed in global placement's stage
+$(BUILD)/5_gpl.stamp: flow/common/spares.tcl
+
 # VIEWS
 # The level above reads the abstract and timing views of the routed block,
 # written by the views target of the back end.

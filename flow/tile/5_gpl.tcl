@@ -6,6 +6,22 @@ source [file join [file dirname [info script]] settings.tcl]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# Regions for the contexts, key issue, extract and result; the tile's root
+# holds the rest (reset, root gate enable, credits). Placement interleaves
+# the five contexts over the whole tile, so they form one region.
+set spare_regions {
+  contexts {g_context[}
+  key_issue {u_key_issue.}
+  extract {u_result_apply.}
+  result {u_retire_port.}
+  root {{}}
+}
+set spare_clock_port clk
+set spare_reach 25
+set spare_flops_per_group 300
+source $common/spares.tcl
+
 # SCAN CHAINS
 source $common/scan_stitch.tcl
 

@@ -12,6 +12,12 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
 # LEGALIZATION AND TIMING REPAIR
 detailed_placement
+
+# Spare cells stay where the first legalization put them.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement

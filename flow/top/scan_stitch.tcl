@@ -33,13 +33,18 @@ proc scan_net {block iterm name} {
 
 # FLOPS BY CLOCK
 set domains [dict create clk {} s_axi_aclk {}]
+set spares [dict create clk {} s_axi_aclk {}]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {![dict exists $domains $source]} { error "scan flop [$inst getName] is clocked from '$source'" }
     set box [$inst getBBox]
-    dict lappend domains $source [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match spare_* [$inst getName]]} {
+        dict lappend spares $source $entry
+    } else {
+        dict lappend domains $source $entry
+    }
 }
 
 # CHAINS
@@ -47,18 +52,25 @@ foreach inst [$block getInsts] {
 # chains 8 to 10 for core_clk and 11 for axi_clk. Each chain holds one
 # horizontal band of flops, runs west along its upper half and back east along
 # its lower half, so it starts and ends near the scan pins on the east edge.
+# Spare flops close the chains of their clock, from west to east, so that no
+# functional flop takes its scan input from one (equivalence can't decide a
+# compared register fed by a spare, which holds its value in function).
 set plan [list clk {8 9 10} s_axi_aclk {11}]
 set listing [open $::env(OUTPUT).chains w]
 foreach {source chains} $plan {
     set flops [lsort -integer -index 2 [dict get $domains $source]]
     set count [llength $flops]
+    set tails [lsort -integer -index 2 [dict get $spares $source]]
+    set spare_count [llength $tails]
     set bands [llength $chains]
     if {$count < $bands} { error "$count scan flops on $source for $bands chains" }
     foreach chain $chains band [lsort -integer -decreasing [lmap chain $chains {expr {$chain - [lindex $chains 0]}}]] {
         set strip [lrange $flops [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
         set half [expr {[llength $strip] / 2}]
+        set tail [lrange $tails [expr {$band * $spare_count / $bands}] [expr {($band + 1) * $spare_count / $bands - 1}]]
         set order [concat [lsort -integer -decreasing -index 1 [lrange $strip $half end]] \
-                          [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]]
+                          [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+                          [lsort -integer -index 1 $tail]]
 
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set previous [$scan_in getNet]
