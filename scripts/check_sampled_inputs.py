@@ -628,7 +628,7 @@ def sampled_pins(cell):
 
 def check(design, modes, tracer):
     failures = []
-    figures = {mode.name: {"gates": 0, "srams": 0, "gate pins": 0, "sram pins": 0, "launches": set(),
+    figures = {mode.name: {"gates": 0, "srams": 0, "gate pins": 0, "sram pins": 0, "unused spare gates": 0, "launches": set(),
                            "problems": set(), "notes": {}} for mode in modes}
     for name, instance in sorted(design.instances.items()):
         cell = design.cells.get(instance.cell)
@@ -636,6 +636,11 @@ def check(design, modes, tracer):
             continue
         kind = "gate" if cell.gate else "sram"
         connection = design.connections[name]
+        # A spare gate that clocks nothing samples nothing
+        if cell.gate and name.startswith("spare_") and not connection.get("GCLK"):
+            for mode in modes:
+                figures[mode.name]["unused spare gates"] += 1
+            continue
         pins = list(sampled_pins(cell))
         if not pins:
             failures += [(mode.name, name, "-", f"{cell.name} has no sampled pin in its Liberty") for mode in modes]
@@ -683,7 +688,8 @@ def report(label, modes, failures, figures):
         figure = figures[mode]
         failing = sum(1 for item in failures if item[0] == mode)
         print(f"{label} {mode}: {figure['gates']} clock gates ({figure['gate pins']} pins), "
-              f"{figure['srams']} SRAMs ({figure['sram pins']} pins), {len(figure['launches'])} launch points, "
+              f"{figure['srams']} SRAMs ({figure['sram pins']} pins), {figure['unused spare gates']} unused spare gates, "
+              f"{len(figure['launches'])} launch points, "
               f"{failing} pins failing, {len(figure['problems'])} distinct problem"
               f"{'' if len(figure['problems']) == 1 else 's'}")
         for note, targets in sorted(figure["notes"].items()):

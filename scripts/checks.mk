@@ -13,7 +13,7 @@ SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
 
-.PHONY: scan-sim reset-sim bist-sim gating power power-breakdown power-table flat-timing view-timing ir-sum ir-maps checks
+.PHONY: spares scan-sim reset-sim bist-sim gating power power-breakdown power-table flat-timing view-timing ir-sum ir-maps checks
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -32,6 +32,7 @@ checks:
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	$(MAKE) --no-print-directory parse-gate-proof || status=1; \
 	$(MAKE) --no-print-directory sampled-inputs || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	exit $$status
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -41,6 +42,23 @@ $(CELL_MODELS): scripts/cell_models.py
 # GATED FLOPS AND SLVT
 gating:
 	python3 scripts/gating.py --tile $(TILE_DIR)/$(STAGE).v $(if $(filter prs_top,$(LEVEL)),--top $(TOP_DIR)/$(STAGE).v)
+
+# SPARE CELLS
+# Groups, area and reach of the spare cells of both levels on the placed or
+# routed DEF, with every spare input tied and every group fixed. Reach is the
+# Manhattan distance from any register to the nearest spare of each kind.
+SPARE_REACH_TILE ?= 30
+SPARE_REACH_TOP  ?= 60
+SPARE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+
+spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@status=0; \
+	python3 scripts/spare_report.py --def $(TILE_DIR)/$(STAGE).def --lef $(SPARE_LEFS) --reach $(SPARE_REACH_TILE) \
+	 --level prs_tile > $(CHECKS_DIR)/spares/prs_tile.rpt || status=1; \
+	python3 scripts/spare_report.py --def $(TOP_DIR)/$(STAGE).def --lef $(SPARE_LEFS) $(TILE_DIR)/views/prs_tile.lef \
+	 --reach $(SPARE_REACH_TOP) --level prs_top > $(CHECKS_DIR)/spares/prs_top.rpt || status=1; \
+	cat $(CHECKS_DIR)/spares/prs_tile.rpt $(CHECKS_DIR)/spares/prs_top.rpt; exit $$status
 
 # SAMPLED INPUTS
 # Clock gate enables and SRAM inputs of both levels, traced back to their

@@ -13,22 +13,28 @@ module gate_watch (
 
   string place;
   bit    axi_domain;
+  bit    spare;
   int    faults = 0;
 
+  // Spare gates serve no function until an ECO wires them, and their
+  // enables are tied low.
   initial begin
     place = $sformatf("%m");
     for (int i = 0; i + 10 <= place.len(); i++)
       if (place.substr(i, i + 9) == "u_axi_regs")
         axi_domain = 1'b1;
+    for (int i = 0; i + 6 <= place.len(); i++)
+      if (place.substr(i, i + 5) == "spare_")
+        spare = 1'b1;
   end
 
   // SAMPLE AT THE FALLING EDGE
   always @(negedge prs_tb.clk)
-    if (!axi_domain)
+    if (!axi_domain && !spare)
       judge(prs_tb.core_reset_edges >= CORE_RESET_EDGES);
 
   always @(negedge prs_tb.s_axi_aclk)
-    if (axi_domain)
+    if (axi_domain && !spare)
       judge(!prs_tb.s_axi_aresetn && prs_tb.axi_reset_edges >= 1);
 
   task automatic judge(bit in_reset);

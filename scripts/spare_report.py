@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Spare-cell groups of a placed or routed level: count, area, reach and ties."""
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+KINDS = {
+    "flop": 2, "gate": 1, "nand": 2, "nor": 2, "inv": 2, "ao": 1, "oa": 1,
+    "xor": 1, "mux": 1, "buf": 1, "delay": 1, "tiehi": 1, "tielo": 1,
+}
+SPARE = re.compile(r"^spare_(.+?)_(flop|gate|nand|nor|inv|ao|oa|xor|mux|buf|delay|tiehi|tielo)(\d+)$")
+# Pins that are wired to something other than the group's low net
+WIRED = {"flop": {"CLK", "SE", "SI"}}
+REGISTER = re.compile(r"^(SDFH|DFF)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) == 2:
+                    name = words[1] if words[0] == "MACRO" else "site:" + words[1]
+                    masters[name] = {"size": (0.0, 0.0), "inputs": set(), "outputs": set(), "class": ""}
+                elif name and words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+                    masters[name]["inputs"].add(pin)
+                elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    masters[name]["outputs"].add(pin)
+                elif name and words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return masters
+
+
+def read_def(path):
+    units = 1000
+    components = {}
+    nets = {}
+    rows = []
+    section = None
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+)", text, re.M):
+        site, x, y, count_x, count_y = match.groups()
+        rows.append((site, int(x), int(y), int(count_x) * int(count_y)))
+    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for entry in body.split(";")[1:]:
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name.replace("\\", "")] = (master, status, int(x), int(y), orient)
+        elif entry.strip():
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if match:
+                components[match.group(1).replace("\\", "")] = (match.group(2), "UNPLACED", 0, 0, "N")
+    start = text.find("\nNETS")
+    body = text[start:text.index("END NETS", start)]
+    for entry in body.split(";")[1:]:
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
+        nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+    return units, rows, components, nets
+
+
+# Clock gate that drives a net, through the tree's buffers and inverters
+def clock_gate(net, nets, pin_net, components, masters):
+    for _ in range(32):
+        drivers = [(inst, pin) for inst, pin in nets.get(net, [])
+                   if inst in components and pin in masters.get(components[inst][0], {}).get("outputs", ())]
+        if len(drivers) != 1:
+            return None
+        inst, pin = drivers[0]
+        master = components[inst][0]
+        if master.startswith("ICG"):
+            return inst
+        if not re.match(r"^(BUF|INV)", master):
+            return None
+        net = pin_net.get((inst, "A"))
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach", type=float, required=True, help="farthest register from a spare of every kind (um)")
+    parser.add_argument("--level", default="")
+    args = parser.parse_args()
+
+    masters = read_lefs(args.lef)
+    units, rows, components, nets = read_def(args.def_file)
+    faults = []
+
+    core = 0.0
+    row_boxes = []
+    for site, x, y, count in rows:
+        width, height = masters["site:" + site]["size"]
+        core += count * width * height
+        row_boxes.append((x / units, y / units, x / units + count * width, y / units + height))
+
+    # GROUPS
+    groups = defaultdict(lambda: defaultdict(list))
+    spare_area = 0.0
+    cell_area = 0.0
+    macro_area = 0.0
+    instances = 0
+    for name, (master, status, x, y, orient) in components.items():
+        size = masters.get(master, {}).get("size")
+        if size is None:
+            faults.append(f"{name}: no LEF for {master}")
+            continue
+        area = size[0] * size[1]
+        if masters[master]["class"] == "BLOCK":
+            # Only the part of a macro that covers rows takes row area
+            left, bottom = x / units, y / units
+            width, height = size if orient in ("N", "S", "FN", "FS") else size[::-1]
+            for row_left, row_bottom, row_right, row_top in row_boxes:
+                overlap_x = min(left + width, row_right) - max(left, row_left)
+                overlap_y = min(bottom + height, row_top) - max(bottom, row_bottom)
+                if overlap_x > 0 and overlap_y > 0:
+                    macro_area += overlap_x * overlap_y
+            continue
+        if FILL.match(master):
+            continue
+        instances += 1
+        cell_area += area
+        match = SPARE.match(name)
+        if not match:
+            continue
+        group, kind, _ = match.groups()
+        spare_area += area
+        centre = (x / units + size[0] / 2, y / units + size[1] / 2)
+        groups[group][kind].append((name, master, status, centre))
+        if status not in ("FIXED", "FIRM"):
+            faults.append(f"{name} is {status}, not fixed")
+
+    spares = sum(len(members) for kinds in groups.values() for members in kinds.values())
+    if not groups:
+        faults.append("no spare groups")
+    for group, kinds in sorted(groups.items()):
+        for kind, count in KINDS.items():
+            if len(kinds.get(kind, [])) != count:
+                faults.append(f"group {group}: {len(kinds.get(kind, []))} {kind} cells, {count} planned")
+
+    # TIES
+    # Every input of a spare is on its group's low net, driven by the
+    # group's own TIELO, but for the flops' clock, scan enable and scan
+    # input. A flop's clock comes from a design clock gate.
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+    for group, kinds in groups.items():
+        low = f"spare_{group}_low"
+        tie = kinds.get("tielo", [[None]])[0][0]
+        if low not in nets or (tie, "L") not in nets[low]:
+            faults.append(f"group {group}: {low} is not driven by its TIELO")
+        for kind, members in kinds.items():
+            for name, master, _, _ in members:
+                for pin in sorted(masters[master]["inputs"]):
+                    if pin in WIRED.get(kind, set()):
+                        continue
+                    if pin_net.get((name, pin)) != low:
+                        faults.append(f"{name}/{pin} is on {pin_net.get((name, pin), 'no net')}, not {low}")
+                if kind == "flop":
+                    gate = clock_gate(pin_net.get((name, "CLK")), nets, pin_net, components, masters)
+                    if gate is None or gate.startswith("spare_"):
+                        faults.append(f"{name}/CLK is not behind a design clock gate")
+
+    # REACH
+    registers = [(name, x / units, y / units) for name, (master, _, x, y, _) in components.items()
+                 if REGISTER.match(master) and not SPARE.match(name)]
+    reach = {}
+    for kind in KINDS:
+        points = [member[3] for kinds in groups.values() for member in kinds.get(kind, [])]
+        farthest = (0.0, "")
+        for name, x, y in registers:
+            distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        reach[kind] = farthest
+        if farthest[0] > args.reach:
+            faults.append(f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest spare {kind}, over {args.reach} um")
+
+    # REPORT
+    print(f"Spare cells of {args.level or args.def_file}")
+    print(f"  groups                     {len(groups)}")
+    print(f"  cells                      {spares} ({100.0 * spares / max(instances, 1):.2f}% of {instances} instances without fill)")
+    print(f"  area                       {spare_area:.1f} um2 ({100.0 * spare_area / core:.2f}% of the {core:.0f} um2 of rows)")
+    free = core - macro_area
+    print(f"  utilization                {100.0 * cell_area / free:.2f}% with spares, "
+          f"{100.0 * (cell_area - spare_area) / free:.2f}% without")
+    print(f"  registers                  {len(registers)}")
+    print("  farthest register from a spare of each kind (Manhattan, um):")
+    for kind, (distance, name) in reach.items():
+        print(f"    {kind:<10} {distance:6.1f}  {name}")
+    print("  groups (lower left of the group's first cell, um):")
+    for group, kinds in sorted(groups.items()):
+        xs = [member[3][0] for members in kinds.values() for member in members]
+        ys = [member[3][1] for members in kinds.values() for member in members]
+        print(f"    {group:<14} ({min(xs):6.1f}, {min(ys):6.1f}) to ({max(xs):6.1f}, {max(ys):6.1f})")
+    for fault in faults:
+        print(f"FAULT: {fault}")
+    print(f"Spare faults {len(faults)}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
