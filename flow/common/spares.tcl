@@ -157,9 +157,17 @@ proc gate_clock_port {inst} {
   }
   return ""
 }
+# spare_gate_patterns, where given, limits the gates to those whose names
+# match, so that spare flops stay off gates that are open in most cycles.
 set design_gates [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[info exists spare_gate_patterns]} {
+    set hit 0
+    foreach pattern $spare_gate_patterns { if {[string match $pattern $name]} { set hit 1 } }
+    if {!$hit} continue
+  }
   set box [$inst getBBox]
   dict lappend design_gates [gate_clock_port $inst] [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -173,7 +181,9 @@ foreach inst [$block getInsts] {
 # the chains. A spare that never takes the clock would hold its value, and
 # a held register with no twin in the RTL is what equivalence can't decide.
 # A region listed in spare_region_clocks clocks its flops from that port,
-# the others from spare_clock_port.
+# the others from spare_clock_port. The flops of a region listed in
+# spare_free_regions take that clock with no gate, like the reset
+# synchronizer's own flops.
 set region_clocks [expr {[info exists spare_region_clocks] ? $spare_region_clocks : {}}]
 set scan_enable [$block findNet scan_en]
 set created 0
@@ -189,6 +199,13 @@ foreach {group x y} $groups {
     if {$distance < $best_distance} { set nearest $gate; set best_distance $distance }
   }
   set gated_clock [[$nearest findITerm GCLK] getNet]
+  set behind [$nearest getName]
+  foreach region [expr {[info exists spare_free_regions] ? $spare_free_regions : {}}] {
+    if {[regexp "^${region}\\d+\$" $group]} {
+      set gated_clock [[$block findBTerm $clock_port] getNet]
+      set behind "no gate"
+    }
+  }
   set row_index [row_at $rows $y]
   set row [lindex $rows $row_index]
   set site_width [[$row getSite] getWidth]
@@ -240,7 +257,7 @@ foreach {group x y} $groups {
   }
   $low setDoNotTouch 1
   puts [format "Spare group %-12s at (%.1f, %.1f) um, %d cells, flops behind %s" $group \
-    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $members] [$nearest getName]]
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $members] $behind]
 }
 global_connect
 puts "Spare cells: [expr {[llength $groups] / 3}] groups, $created cells"

@@ -20,6 +20,9 @@ set spare_regions {
 set spare_clock_port clk
 set spare_reach 25
 set spare_flops_per_group 300
+# Spare flops hang on the context gates, which open once a packet, rather
+# than on the root gate, which is open in most cycles at full load.
+set spare_gate_patterns {*u_window_gate* *u_vector_gate* *u_parse_gate*}
 source $common/spares.tcl
 
 # SCAN CHAINS

@@ -11,7 +11,8 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # bank, retire, the AXI slave on its own clock, the table and counter logic,
 # and BIST. Two reset groups sit side by side at the synchronizer's second
 # stage, which drives the block's reset, so that a pulse stretcher behind it
-# finds four flops at hand.
+# finds four flops at hand. Their flops run free, as the synchronizer does,
+# because a stretcher counts cycles whatever the gates do.
 set spare_regions {
   window_cut {u_rx_ingress.}
   dispatch {u_dispatch.}
@@ -27,6 +28,7 @@ set spare_regions {
   bist {u_mbist.}
 }
 set spare_region_clocks {axi s_axi_aclk}
+set spare_free_regions {reset}
 set spare_clock_port clk
 set spare_reach 50
 set spare_flops_per_group 500
