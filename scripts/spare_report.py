@@ -80,9 +80,12 @@ def read_def(path):
     return units, rows, components, nets
 
 
-# Clock gate that drives a net, through the tree's buffers and inverters
+# Clock gate or port that drives a net, through the tree's buffers and inverters
 def clock_gate(net, nets, pin_net, components, masters):
     for _ in range(32):
+        ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+        if ports:
+            return "port " + ports[0]
         drivers = [(inst, pin) for inst, pin in nets.get(net, [])
                    if inst in components and pin in masters.get(components[inst][0], {}).get("outputs", ())]
         if len(drivers) != 1:
@@ -164,6 +167,7 @@ def main():
     # Every input of a spare is on its group's low net, driven by the
     # group's own TIELO, but for the flops' clock, scan enable and scan
     # input. A flop's clock comes from a design clock gate.
+    free_flops = 0
     pin_net = {}
     for net, pins in nets.items():
         for pin in pins:
@@ -183,7 +187,9 @@ def main():
                 if kind == "flop":
                     gate = clock_gate(pin_net.get((name, "CLK")), nets, pin_net, components, masters)
                     if gate is None or gate.startswith("spare_"):
-                        faults.append(f"{name}/CLK is not behind a design clock gate")
+                        faults.append(f"{name}/CLK is not behind a design clock gate or a clock port")
+                    elif gate.startswith("port "):
+                        free_flops += 1
 
     # REACH
     registers = [(name, x / units, y / units) for name, (master, _, x, y, _) in components.items()
@@ -208,6 +214,7 @@ def main():
     free = core - macro_area
     print(f"  utilization                {100.0 * cell_area / free:.2f}% with spares, "
           f"{100.0 * (cell_area - spare_area) / free:.2f}% without")
+    print(f"  spare flops with no gate   {free_flops}")
     print(f"  registers                  {len(registers)}")
     print("  farthest register from a spare of each kind (Manhattan, um):")
     for kind, (distance, name) in reach.items():
