@@ -459,8 +459,10 @@ below are that review, with our answer to each.
      - low
      - A glitch on ``rst_n`` that spans one clock edge gives a one-cycle synchronized
        reset, which resets part of a tile and may not reach the AXI side.
-     - No fix in metal, since a pulse stretcher needs new cells. The interface states
-       that a shorter pulse leaves the block undefined until a reset of full length.
+     - Open. The interface states that a shorter pulse leaves the block undefined
+       until a reset of full length. Release 1.4 places spare groups ``reset0`` and
+       ``reset1`` (four flops and their gates) at the synchronizer's second stage, so
+       that a pulse stretcher can follow in metal alone.
      - none, outside the interface
    * - RV-5
      - low
@@ -512,6 +514,111 @@ Two faults were found while testing the change, outside the review:
 * With ``rst_n`` entering a D pin and no input delay, the flow's own report counted
   that pin as unconstrained, though the maximum delay bounds it. The report now counts
   such endpoints apart, and fails only on an endpoint with no timed path.
+
+Review of the spare-cell plan
+-----------------------------
+
+The spare cells of release 1.4 were planned first and the plan was read by one
+reviewer who had no part in it, reading only the plan, the flow scripts, the checks and
+a trial build. The rows below are the serious findings, with our answer to each. SP-11
+was found while testing the answer to SP-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - high
+     - The plan's own clock gate for each group's flops was to be dont_touch. The tree
+       builder moves a gate's clock pin onto a leaf net, and the database refuses to
+       rewire a pin of a dont_touch cell, so the clock-tree stage stops.
+     - The group has no gate of its own for its flops (SP-2). The flops are never
+       dont_touch, and the group's spare clock gate has its clock pin tied, so the tree
+       builder never reaches it.
+     - clock-tree stage of both levels (R28)
+   * - SP-2
+     - high
+     - With the flops' gate enable tied low, a spare flop holds its power-up value and
+       has no twin in the RTL. On the trial tile, equivalence left 19 spare flops
+       undecided, those whose output fed a functional flop's scan input, and failed.
+     - Spare flops are extra sinks of the nearest design clock gate on their clock,
+       so they load their tied input whenever that gate opens, and they close the
+       scan chains, so no functional flop takes its scan input from one.
+     - sign-off ``equiv`` and ``constrained`` at both levels (R28, R29)
+   * - SP-3
+     - high
+     - The gate watch of ``make gate-checks-netlist`` binds to every ICG and requires
+       its enable high in reset. Spare gates have their enables tied low, so the
+       ``resets`` run fails.
+     - The watch skips instances named ``spare_``. A spare gate that an ECO puts into
+       use is renamed by that ECO or gets a real enable that meets the rule.
+     - ``make gate-checks-netlist``
+   * - SP-4
+     - high
+     - The sampled-input check traces every ICG's clock. A spare gate's clock pin is
+       tied, so the check reports four failing pins per group.
+     - The check skips spare gates whose output drives nothing and prints their count.
+     - ``make sampled-inputs``
+   * - SP-5
+     - medium
+     - Groups placed at the centres of one unit's flops stack up where units share an
+       area: the five contexts of the tile gave five groups within 0.5 um of each
+       other, and the farthest register was 43 um from a group in the tile and 77 um
+       in the top.
+     - The tile's contexts form one region, and groups are added at the register
+       farthest from any group until every register has one within 25 um in the tile
+       and 50 um in the top at placement. ``make spares`` holds the routed levels to
+       30 and 60 um.
+     - ``make spares`` (R28, R29)
+   * - SP-6
+     - medium
+     - An ECO that ties a clock gate's enable high leaves the registers behind it
+       untimed in the flow's timing, whose timer passes no edge through such a gate,
+       and the ECO stages then fail on unclocked pins.
+     - No spare gate enable is tied high. The integration notes tell an ECO to drive a
+       used spare gate's enable from a real signal, and spare flops already sit behind
+       design gates.
+     - integration notes, *Spare cells*
+   * - SP-7
+     - medium
+     - The planned reset group beside ``rst_n`` pushed the synchronizer's first stage
+       away from the pin, and a stretcher behind the second stage found only two spare
+       flops within 250 um.
+     - The pin group is gone. Two groups sit side by side at the second stage, with four
+       flops.
+     - ``make spares``; the reset groups' places in the integration notes
+   * - SP-8
+     - medium
+     - The AXI slave's region was merged with the table logic and its spare flops ran
+       on the core clock, so a fix in the AXI domain had no flop on its own clock.
+     - The AXI slave has its own group, whose flops sit behind an AXI clock gate and
+       close chain 11.
+     - ``make spares``, ``make scan-sim``
+   * - SP-9
+     - low
+     - The plan gave a group 6.3 um² and the tile one point of utilization. The cells'
+       LEF sizes give 2.4 um² and under half a point.
+     - Area and utilization come from the LEF and the DEF in ``make spares``.
+     - ``make spares``
+   * - SP-10
+     - low
+     - A metal-only ECO does not route only the touched nets: the router also moves
+       neighbouring wires and clock trunks, and can stop on untouched nets.
+     - No fix in this release, which only places the spares. The integration notes say
+       that a metal-only change is signed off again in full, clock tree included.
+     - next release
+   * - SP-11
+     - high
+     - Found in the trial for SP-2: with spare flops behind gates whose enables are
+       tied low, the timer sees no clock edge at them, so the scan inputs that they
+       feed are unconstrained endpoints in both modes (19 in the tile).
+     - Spare flops sit behind design gates (SP-2).
+     - sign-off ``constrained`` at both levels (R28, R29)
 
 Cases closed by the tile's own bench
 ------------------------------------

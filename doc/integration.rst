@@ -518,6 +518,112 @@ chain, and pattern tools must take the chain contents from the final netlist. Ea
 functional use too. The reset synchronizer's flops are not on a chain. Shift through
 every chain at its length and polarity was checked on the final netlists (R17, R19, R22).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can be a
+metal-only change. The groups are placed after global placement by
+``flow/common/spares.tcl``, at points found by query: the centres of each unit's
+registers, and then the register farthest from any group until every register has one
+within 25 um in the tile and 50 um in the top (Manhattan). They are fixed after the first
+legalization and no later stage moves them. Instances are named
+``spare_GROUP_KINDn``.
+
+.. list-table:: One group (17 cells, 2.2 um²)
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - For
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - new state: a counter bit, a stretched pulse, a retimed bit. The kit's scan flop
+       has no reset pin, and the design's synchronous reset is a gate ahead of D.
+   * - ``gate``
+     - ICGx1_ASAP7_75t_R
+     - 1
+     - a new gated branch, the clock gate that the design uses
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1 (R)
+     - 2 each
+     - general logic, reset and enable terms
+   * - ``inv``
+     - INVx1 (R)
+     - 2
+     - polarity, the mux's select
+   * - ``ao``, ``oa``
+     - AO21x1, OA21x2 (R)
+     - 1 each
+     - set and clear terms, hold with enable
+   * - ``xor``
+     - XOR2x1 (R)
+     - 1
+     - compare, parity, toggle
+   * - ``mux``
+     - AO22x1 (R)
+     - 1
+     - 2:1 select with one ``inv`` (the kit has no mux cell)
+   * - ``buf``, ``delay``
+     - BUFx2, HB2xp67 (R)
+     - 1 each
+     - drive after a reconnection, hold on a changed path
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1 (R)
+     - 1 each
+     - constants for the change; ``tielo`` drives every unused spare input
+
+Every spare input is tied to its group's ``tielo`` and every output is open, except
+that the flops' clock, scan enable and scan input are wired. The spare flops are extra
+sinks of the nearest design clock gate on their clock, so they load their tied input
+only when that gate opens. In the tile that is a context's window, vector or parse gate,
+which open once a packet; the tile's root gate, open in most cycles at full load, is
+left out. The reset groups' flops take ``clk`` with no gate, as the synchronizer's own
+flops do, and the AXI slave's group is behind an AXI gate. Spare flops close the scan
+chains of their clock, so no functional flop takes its scan input from a spare. Gates,
+inverters, buffers and ties are dont_touch, so repair leaves them. The flops are not,
+because the tree builder rewires their clock pins.
+
+.. list-table:: Spares by level (run R28)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Farthest register from a spare of every kind
+   * - ``prs_tile``
+     - 16: 12 over the contexts, one each for key issue, extract, result and the root
+     - 272, 1.6% of the instances
+     - 34.5 um², utilization 53.5% with and 52.9% without
+     - 24.8 um
+   * - ``prs_top``
+     - 29: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
+       AXI slave 1, table and counters 1, BIST 1, reset 2 at the synchronizer's second
+       stage, and 4 for reach
+     - 493, 0.7% of the instances
+     - 62.6 um², 0.2% of the rows
+     - 50.3 um
+
+``make spares`` prints the list with every group's place and fails on a loose, untied
+or incomplete group, or on reach beyond 30 um in the tile and 60 um in the top. The
+cost is small: the tile's power at its own workload rose from 2.34 to 2.35 mW, the
+chains grew by two flops a group, and the spare flops count among the gated ones.
+
+A metal-only change uses the spares as follows:
+
+* Each new cell of the change goes on the nearest free spare of its kind. Its pins are
+  taken off the ``tielo`` net and wired to the change's nets, and unused inputs stay
+  tied.
+* A spare flop keeps its clock and its place in the chain. Where the change needs the
+  flop under another enable, the clock pin moves to that gate's leaf net, which changes
+  the tree at that leaf. A used spare gate gets a real enable, never a tie to 1: the
+  timer passes no edge through a gate whose enable is held at 1, and its registers would
+  go untimed in the flow.
+* Only the touched nets are routed again. The router also moves neighbouring wires and
+  clock trunks, so a metal-only change is signed off again in full, clock tree included.
+
 Memory BIST
 -----------
 
