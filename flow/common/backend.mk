@@ -9,6 +9,9 @@ CLOCK_SLEW ?= 55
 # levels finds beyond a block timed alone.
 SETUP_MARGIN ?= 5
 HOLD_MARGIN ?= 6
+# Setup slack that hold repair on global routes must leave. At 0 it may pad
+# ends that already meet hold until their setup slack is gone.
+HOLD_SETUP_MARGIN ?= 0
 # Hold repair may use the kit's delay cells, which the general list of cells
 # leaves out. Most hold cells sit on the receive bus behind its pin registers,
 # and at full load they switch with the data. One delay cell stands for two to
@@ -19,7 +22,7 @@ HOLD_CELLS ?= */HB2xp67_* */HB3xp67_* */HB4xp67_*
 FILL_CELLS ?= $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_CELLS FILL_CELLS RC_RULES
+export CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SLEW SETUP_MARGIN HOLD_MARGIN HOLD_SETUP_MARGIN HOLD_CELLS FILL_CELLS RC_RULES
 
 .PHONY: cts grt route final views handoff
 

@@ -111,6 +111,12 @@ SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 # The scan inputs cross the whole spine to the far tiles, and sign-off timed
 # the worst of them 4 ps worse than the flow, so repair keeps more in hand.
 SETUP_MARGIN ?= 20
+# Hold repair pads the SRAM address and write-data pins although they meet
+# hold, on nets that the long lookup and BIST paths into them share. With no
+# setup margin it took 85 ps of setup from the worst of them and left flat
+# timing at +20 ps (run R27). It now leaves 35 ps, the flat target of 30 ps and
+# 5 ps for the change from global routes to extracted wires.
+HOLD_SETUP_MARGIN ?= 35
 
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
