@@ -228,8 +228,11 @@ def check_top(design, sizes, chains, settings):
     chained = {f.replace("\\", "") for flops in chains.values() for f in flops}
     check(set(chains) == TOP_CORE_CHAINS | {TOP_AXI_CHAIN}, f"top chains {sorted(chains)} are 8 to 11")
     check(scan_flops == chained, f"every top scan flop is on a chain ({len(scan_flops - chained)} off)")
-    axi = [f for f in chains.get(TOP_AXI_CHAIN, []) if "u_axi_regs" not in f]
-    core = [f for n in TOP_CORE_CHAINS for f in chains.get(n, []) if "u_axi_regs" in f]
+    # The spare group of the AXI slave's region (spare_axi*) is on axi_clk
+    def on_axi_clock(flop):
+        return "u_axi_regs" in flop or flop.startswith("spare_axi")
+    axi = [f for f in chains.get(TOP_AXI_CHAIN, []) if not on_axi_clock(f)]
+    core = [f for n in TOP_CORE_CHAINS for f in chains.get(n, []) if on_axi_clock(f)]
     check(not axi and not core, f"axi_clk flops only on chain {TOP_AXI_CHAIN} ({len(axi)} core flops there, {len(core)} AXI flops elsewhere)")
     check(routing_limit(settings) == LAYER_LIMIT["prs_top"], f"top signal routing ends at {LAYER_LIMIT['prs_top']}")
 
