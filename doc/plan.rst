@@ -618,6 +618,10 @@ stitched by location after the first global placement. ``SDFHx1`` has only an in
 output, so the chains invert from flop to flop. The reset synchronizer's flops are not
 on a chain. ``scan_en`` reaches the test enable of every clock gate.
 
+Spare flops (see *Spare cells* in the integration notes) close the chains of their
+clock, so that no functional flop takes its scan input from one. A spare flop has no
+twin in the RTL, and equivalence cannot decide a compared register that it feeds.
+
 ``scan_out`` is zero in the RTL and is driven by the last flop of each chain in the
 stitched netlist. Equivalence therefore compares with the scan outputs removed and
 ``scan_en`` held at 0, sign-off lists ``scan_in*`` and ``scan_out*`` under
