@@ -454,3 +454,27 @@ stage did not produce the figure.
      - \-
      - \-
      - r26_rv3_bench.rst
+   * - R27
+     - ``e2f9ebb``
+     - ``prs_top``
+     - hold repair on global routes leaves 35 ps of setup; from R25's tree flat +38.3
+       (replay +15.9); full top from rtl/ routed, flat timing and sign-off slack only
+     - +69.2 (flat +47.3)
+     - 0
+     - +7.0 (FF, flat +7.4)
+     - 0
+     - 0
+     - \-
+     - r27_sram_path.rst
+   * - R28
+     - ``574b1ef``
+     - both
+     - spare cells, four trials to routed layouts; sign-off of trial 3 fails only
+       ``record`` (tile) and ``levels`` (top)
+     - tile +38.2, top +53.5 (flat +44.3)
+     - 0
+     - tile +6.2, top +9.1 (FF, flat +6.8)
+     - 0
+     - 0
+     - 2,756 and 8,813
+     - r28_spares.rst
