@@ -451,8 +451,11 @@ class Tracer:
                     _, name, pin = source
                     cell = design.cell_of(name)
                     arcs = cell.pins[pin].arcs
+                    # An arc from another output (the full adder's SN from CON) adds no
+                    # fan-in of its own, so only input pins are followed.
                     combinational = {related for pins, kind in arcs if kind in COMBINATIONAL_ARCS
-                                     for related in pins}
+                                     for related in pins
+                                     if related not in cell.pins or cell.pins[related].direction != "output"}
                     for pins, kind in arcs:
                         if kind in EDGE_ARCS:
                             for related in pins:
