@@ -13,9 +13,12 @@ set drc_rpt $::env(OUTPUT).drc.rpt
 detailed_route -output_drc $drc_rpt -verbose 1
 
 # FILL
-# Puts fill back where the patch stage took it out for new cells.
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Puts fill back where the patch stage took it out for new cells. A metal-only
+# change took none out.
+if {$::env(ECO_MODE) ne "metal"} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 check_placement -verbose
 
 # CHECKPOINT

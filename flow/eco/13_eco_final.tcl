@@ -12,10 +12,18 @@ source $common/final.tcl
 set in [open [file join [file dirname $::env(INPUT)] 11_eco_patch.changes.tcl]]
 eval [read $in]
 close $in
+set endpoints [lmap entry $eco_connections { string cat [lindex $entry 0] / [lindex $entry 1] }]
+set spares [file join [file dirname $::env(INPUT)] 11_eco_patch.spares.tcl]
+if {[file exists $spares]} {
+  source $spares
+  foreach entry $eco_spares {
+    lassign $entry name spare cell
+    if {[string match SDF* $cell]} { lappend endpoints $spare/D }
+  }
+}
 set misses 0
 set lines {}
-foreach entry $eco_connections {
-  set name "[lindex $entry 0]/[lindex $entry 1]"
+foreach name $endpoints {
   set ends [find_timing_paths -to [get_pins $name] -path_delay min -corner FF]
   if {![llength $ends]} {
     lappend lines [list "Hold on $name" "not checked (no timed path)"]

@@ -12,10 +12,19 @@ TOP_FINAL_STAGE := $(if $(filter eco,$(TOP_FLOW)),13_eco_final,10_final)
 ECO_START ?=
 ECO_SCOPE ?=
 
-# A change may instead be held as patches in eco/. They are applied to a copy
-# of rtl/ and constraints/ that only the ECO's synthesis and stages read, so
-# they must be folded into the sources before sign-off.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO_MODE=metal keeps the base layers: every new cell of the change goes on
+# the nearest free spare of its kind, and nothing is placed, moved or sized.
+# A spare must lie within ECO_SPARE_REACH (um, Manhattan) of the cell's
+# neighbours, which is the top's reach bar in make spares.
+ECO_MODE ?= full
+ECO_SPARE_REACH ?= 60
+
+# A change may instead be held as patches in eco/, or in ECO_PATCH_DIR for a
+# trial. They are applied to a copy of rtl/ and constraints/ that only the
+# ECO's synthesis and stages read, so they must be folded into the sources
+# before sign-off.
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_COPY := build/eco_copy
 ECO_COPIED := rtl constraints
 

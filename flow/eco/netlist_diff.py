@@ -14,6 +14,16 @@ SEQUENTIAL = re.compile(r"(DFF|SDF|ICG|DHL|DLL)\w*_ASAP7_75t_")
 TIE = re.compile(r"TIE(HI|LO)x\w*_ASAP7_75t_")
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 TRANSPARENT = re.compile(r"(BUF|HB)\w*_ASAP7_75t_")
+KIT_SIZE = re.compile(r"^(.*?)x(\d+|p\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$")
+
+# Spare kind of each function, as flow/common/spares.tcl names the kinds. A
+# plain flop goes on a spare scan flop, whose scan pins stay as they are.
+SPARE_KINDS = {
+    "DFFHQN": "flop", "SDFH": "flop", "ICG": "gate", "NAND2": "nand", "NOR2": "nor",
+    "INV": "inv", "AO21": "ao", "OA21": "oa", "XOR2": "xor", "AO22": "mux", "BUF": "buf",
+    "HB1": "delay", "HB2": "delay", "HB3": "delay", "HB4": "delay",
+    "TIEHI": "tiehi", "TIELO": "tielo",
+}
 
 
 # A kit cell's function, without its size and threshold flavor
@@ -145,6 +155,94 @@ class Design:
         return pins
 
 
+def spare_kind(cell):
+    match = KIT_SIZE.match(cell)
+    return SPARE_KINDS.get(match.group(1)) if match else None
+
+
+def is_resolved(anchor):
+    if anchor[0] in ("deep", "undriven"):
+        return False
+    if anchor[0] == "gate":
+        return all(is_resolved(inner) for _, inner in anchor[2])
+    return True
+
+
+# METAL PATCH
+# The new logic behind the changed pins, as cells of the new netlist. A net
+# whose cone the start netlist also has is taken from the start; any other is
+# driven by a new cell, and the cone is followed back from there.
+class MetalPatch:
+    def __init__(self, start, new):
+        self.start = start
+        self.new = new
+        self.cells = {}
+        self.nets = {}
+        self.faults = []
+        self.start_cones = {}
+        for bit, driver in start.driver.items():
+            if driver[0] != "pin":
+                continue
+            inst = start.instances[driver[1]]
+            if start.is_anchor(inst) or TIE.match(inst.cell):
+                continue
+            cone = start.anchor(bit)
+            if cone[0] == "gate" and is_resolved(cone):
+                self.start_cones.setdefault(cone, (driver[1], driver[2]))
+
+    def driver_pin(self, bit):
+        driver = self.new.driver.get(bit)
+        while driver is not None and driver[0] == "net":
+            driver = self.new.driver.get(driver[1])
+        return driver
+
+    # Reference of a net of the new netlist: a start pin or port, a
+    # constant, or a new net
+    def resolve(self, bit):
+        cone = self.new.anchor(bit)
+        if cone[0] == "const":
+            return ("const", cone[1])
+        if cone[0] == "port":
+            return ("port", cone[1])
+        if cone[0] == "pin" and cone[1] in self.start.instances:
+            return ("pin", cone[1], cone[2])
+        if cone in self.start_cones:
+            return ("pin",) + self.start_cones[cone]
+        if cone in self.nets:
+            return ("new", self.nets[cone])
+        if cone[0] == "gate" and not is_resolved(cone):
+            self.faults.append(f"net {bit} has a cone deeper than {CONE_DEPTH} cells or an undriven input")
+            return None
+        driver = self.driver_pin(bit)
+        if driver is None or driver[0] != "pin":
+            self.faults.append(f"net {bit} has no driving cell")
+            return None
+        name = f"eco_net{len(self.nets)}"
+        self.nets[cone] = name
+        self.add_cell(driver[1], {driver[2]: name})
+        return ("new", name)
+
+    def add_cell(self, inst_name, outputs):
+        inst = self.new.instances[inst_name]
+        kind = spare_kind(inst.cell)
+        if kind is None:
+            self.faults.append(f"new cell {inst_name} ({inst.cell}) has no spare kind")
+        record = self.cells.setdefault(inst_name, {"cell": inst.cell, "kind": kind, "pins": {}})
+        directions = self.new.directions[inst.cell]
+        for pin, name in outputs.items():
+            record["pins"][pin] = ("new", name)
+        for pin, bits in sorted(inst.pins.items()):
+            if directions[pin] == "output" or pin in record["pins"]:
+                continue
+            record["pins"][pin] = self.resolve(bits[0])
+
+
+def tcl_reference(target):
+    if target[0] == "pin":
+        return f"pin {{{{{target[1]}}} {target[2]}}}"
+    return f"{target[0]} {{{target[1]}}}"
+
+
 def describe(anchor):
     if anchor[0] in ("port", "const"):
         return f"{anchor[0]} {anchor[1]}"
@@ -161,7 +259,10 @@ def main():
     parser.add_argument("--scope", nargs="+", required=True, help="instances whose logic the patches change")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mode", choices=("full", "metal"), default="full",
+                        help="metal: new cells go on spare cells of the start database")
     args = parser.parse_args()
+    metal = args.mode == "metal"
 
     directions = lef_directions(args.lef)
     start = Design(args.start, args.top, directions)
@@ -171,8 +272,13 @@ def main():
     # REGISTERS AND MACROS
     start_names = {name for name, inst in start.instances.items() if start.is_anchor(inst)}
     new_names = {name for name, inst in new.instances.items() if new.is_anchor(inst)}
+    added_registers = []
     for name in sorted(new_names - start_names):
-        faults.append(f"added register or macro {name}: needs new cells, which this stage does not place")
+        if metal and spare_kind(new.instances[name].cell) == "flop" \
+                and any(name.startswith(scope + ".") for scope in args.scope):
+            added_registers.append(name)
+        else:
+            faults.append(f"added register or macro {name}: needs new cells, which this stage does not place")
     for name in sorted(start_names - new_names):
         faults.append(f"removed register or macro {name}: not carried")
     for name in sorted(start_names & new_names):
@@ -216,17 +322,33 @@ def main():
         return None
 
     edits = []
+    patch = MetalPatch(start, new) if metal else None
     for key in changed:
         if key[0] == "port":
             faults.append(f"output port {key[1]} is driven differently: {describe(new_pins[key])}")
             continue
-        target = reference(new_pins[key])
+        if metal and new_pins[key][0] != "const":
+            target = patch.resolve(new.instances[key[0]].pins[key[1]][0])
+        else:
+            target = reference(new_pins[key])
+        if target is None and metal:
+            continue
         if target is None:
             faults.append(f"{key[0]}/{key[1]} needs new logic ({describe(new_pins[key])}), which this stage does not build")
             continue
-        print(f"{key[0]}/{key[1]}: {describe(start_pins[key])} -> {describe(new_pins[key])}, "
-              f"net of {' '.join(target[1:])} in the start database")
+        joined = f"new net {target[1]}" if target[0] == "new" else f"net of {' '.join(target[1:])} in the start database"
+        print(f"{key[0]}/{key[1]}: {describe(start_pins[key])} -> {describe(new_pins[key])}, {joined}")
         edits.append((key, target))
+
+    if metal:
+        for name in added_registers:
+            if name not in patch.cells:
+                faults.append(f"added register {name} reaches no changed pin inside {' '.join(args.scope)}")
+        faults += patch.faults
+        for name, record in patch.cells.items():
+            pins = " ".join(f"{pin}={' '.join(target[1:])}" for pin, target in sorted(record["pins"].items()))
+            print(f"new cell {name} ({record['cell']}, spare kind {record['kind']}): {pins}")
+        print(f"{len(patch.cells)} new cells, {len(patch.nets)} new nets")
 
     for fault in faults:
         print(f"FAULT {fault}")
@@ -236,14 +358,18 @@ def main():
     with open(args.out, "w") as out:
         out.write(f"# Generated by flow/eco/netlist_diff.py from {args.start} and {args.new}; do not edit\n")
         out.write("# Each entry: instance, pin, and the start database's pin or port whose net it joins\n")
+        out.write(f"set eco_mode {args.mode}\n")
         out.write("set eco_connections {\n")
         for (inst, pin), target in edits:
-            if target[0] == "pin":
-                joined = f"{{{{{target[1]}}} {target[2]}}}"
-            else:
-                joined = f"{{{target[1]}}}"
-            out.write(f"  {{{{{inst}}} {pin} {target[0]} {joined}}}\n")
+            out.write(f"  {{{{{inst}}} {pin} {tcl_reference(target)}}}\n")
         out.write("}\n")
+        if metal:
+            out.write("# New cells: name, spare kind, cell, and each pin with its reference\n")
+            out.write("set eco_cells {\n")
+            for name, record in patch.cells.items():
+                pins = " ".join(f"{{{pin} {tcl_reference(target)}}}" for pin, target in sorted(record["pins"].items()))
+                out.write(f"  {{{{{name}}} {record['kind']} {record['cell']} {{{pins}}}}}\n")
+            out.write("}\n")
     print(f"{len(edits)} connections written to {args.out}")
     return 0
 

@@ -5,18 +5,19 @@
 # are the start's, since the ECO moves no flop.
 ifeq ($(LEVEL)-$(TOP_FLOW),prs_top-eco)
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-export ECO_HOLD_BUFFER
+export ECO_HOLD_BUFFER ECO_MODE ECO_SPARE_REACH
+STAMP_VARS += $(ECO_MODE) $(ECO_SPARE_REACH)
 ECO_TCL := flow/eco/netlist_diff.py $(COMMON_TCL) $(LEVEL_SETTINGS) $(SDC_FUNC)
 
 $(BUILD)/11_eco_patch.stamp: $(ECO_START)/final.odb $(ECO_START)/1_synth.v $(ECO_START)/$(CHAINS_STAGE).chains \
-  $(BUILD)/1_synth.v $(ECO_TCL) flow/eco/11_eco_patch.tcl FORCE
+  $(BUILD)/1_synth.v $(ECO_TCL) flow/eco/11_eco_patch.tcl flow/eco/spare_map.tcl FORCE
 	$(update_stamp)
 
 $(BUILD)/11_eco_patch.odb: $(BUILD)/11_eco_patch.stamp
 	@mkdir -p $(LOGS)
 	@echo "11_eco_patch of $(LEVEL)"
 	@python3 flow/eco/netlist_diff.py --start $(ECO_START)/1_synth.v --new $(BUILD)/1_synth.v --scope $(ECO_SCOPE) \
-	 --lef $(CELL_LEFS) $(EXTRA_LEFS) --out $(BUILD)/11_eco_patch.changes.tcl > $(LOGS)/11_eco_diff.log 2>&1 || { tail -30 $(LOGS)/11_eco_diff.log; exit 1; }
+	 --mode $(ECO_MODE) --lef $(CELL_LEFS) $(EXTRA_LEFS) --out $(BUILD)/11_eco_patch.changes.tcl > $(LOGS)/11_eco_diff.log 2>&1 || { tail -30 $(LOGS)/11_eco_diff.log; exit 1; }
 	@INPUT=$(ECO_START)/final OUTPUT=$(BUILD)/11_eco_patch CHANGES=$(BUILD)/11_eco_patch.changes.tcl \
 	 $(PNR_RUN) flow/eco/11_eco_patch.tcl > $(LOGS)/11_eco_patch.log 2>&1 || { tail -30 $(LOGS)/11_eco_patch.log; exit 1; }
 	@cp $(ECO_START)/$(CHAINS_STAGE).chains $(BUILD)/$(CHAINS_STAGE).chains
