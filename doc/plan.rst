@@ -637,18 +637,18 @@ it watches (DR-21).
      - Length
    * - 0 to 7
      - ``core_clk``
-     - chain ``i`` of each tile in turn, 514 or 515 flops per tile
-     - 4,112 to 4,120
+     - chain ``i`` of each tile in turn, 518 or 519 flops per tile
+     - 4,144 to 4,152
    * - 8 to 10
      - ``core_clk``
      - the top's core flops
-     - 2,943
+     - 2,962 to 2,963
    * - 11
      - ``axi_clk``
      - the AXI slave
-     - 90
+     - 92
 
-At 10 ns a full load of the longest chain takes 41.2 us.
+At 10 ns a full load of the longest chain takes 41.5 us.
 
 Memory BIST (``mbist``) runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. It

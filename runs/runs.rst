@@ -478,3 +478,37 @@ stage did not produce the figure.
      - 0
      - 2,756 and 8,813
      - r28_spares.rst
+   * - R29
+     - ``4e0ac63``
+     - ``prs_tile``
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS; spare cells
+     - +39.2
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 2,755
+     - r29_release.rst
+   * - R29
+     - ``4e0ac63``
+     - ``prs_top``
+     - make signoff, SIGNOFF PASS; release SIGNOFF PASS; view-timing PASS; spare cells
+     - +43.8 (flat +34.6)
+     - 0
+     - +6.8 (FF, flat +7.3)
+     - 0
+     - 0
+     - 8,738
+     - r29_release.rst
+   * - R30
+     - ``8227c8d`` on R28's trial 4
+     - ``prs_top``
+     - metal-only ECO on the spares (two flops, five gates): frozen with placement and
+       base layers kept, equiv and routing PASS; timing, DRC and bench not run
+     - +34.4 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - 0
+     - \-
+     - r30_metal_eco.rst
