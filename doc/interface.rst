@@ -33,23 +33,58 @@ Clocks and resets
 The synchronizer takes ``rst_n`` as data on both edges of the reset, so the core
 enters reset and leaves it only on rising edges of ``clk``. Edges are counted where
 ``rst_n`` reaches the synchronizer, less than 50 ps after the pin in the routed block.
-The synchronized reset asserts at the second rising edge of ``clk`` at which ``rst_n``
-is low, or at the third when ``rst_n`` falls within the setup or hold window of the
-first of those edges. The top's registers take the reset at the next edge and the
-tiles' registers up to four edges after that. Until the synchronized reset asserts the
-block runs on: beats are taken, and header vectors may still leave, each for the next
-packet in order. Packets that have not left by then are lost, and no header vector
-leaves for them. ``rst_n`` acts only while ``clk`` runs.
+We call E0 the first rising edge of ``clk`` at which the synchronizer samples ``rst_n``
+low, and N the number of edges in a row at which it samples it low. An edge that
+``rst_n`` crosses inside the setup or hold window may be sampled either way.
+
+The synchronized reset asserts at E1 and lasts M cycles, where M is N or 5,
+whichever is larger. A stretcher behind the synchronizer holds it for the five cycles
+that the core needs, so every low level that is sampled at all gives a full core reset.
+The top's registers take the reset at the M edges from E2 to E(M+1). The tiles take it
+through two registers in the top and one in the tile, and the last tile registers sit
+behind the tile's root clock gate, which opens one edge after the tile's reset
+register falls. They take the reset at the edges from E6 to E(M+4). At E6 the whole
+core is in reset at once, which no part leaves before that edge.
+
+.. list-table:: Synchronized reset for each low level of ``rst_n``
+   :header-rows: 1
+
+   * - Low level of ``rst_n``
+     - Edges sampled low (N)
+     - Synchronized reset (M cycles)
+     - Outcome
+   * - Spans no rising edge
+     - 0
+     - none
+     - Ignored. The block runs on.
+   * - Spans one edge (a glitch shorter than a period, or a one-cycle pulse)
+     - 1, or 0 when the edge falls in the window
+     - 5, or none
+     - A full core reset, or none
+   * - L cycles, 2 to 5
+     - L or L - 1
+     - 5
+     - A full core reset
+   * - L cycles, 6 or more
+     - L or L - 1
+     - N
+     - A full core reset, as in release 1.4
+
+Until the synchronized reset asserts the block runs on: beats are taken, and header
+vectors may still leave, each for the next packet in order. Packets that have not left
+by then are lost, and no header vector leaves for them. ``rst_n`` acts only while
+``clk`` runs.
 
 Minimum reset lengths:
 
-* ``rst_n`` must stay low for at least 8 cycles of a running ``clk``. The whole core
-  must be in reset at once before any part of it leaves reset, and the last tile
-  registers take the reset four edges after the top's, so the synchronized reset must
-  last 5 cycles. A low level of N cycles reaches the core as a reset of at least N - 1
-  cycles, because the edge at either end of it may be missed. So 6 cycles of ``rst_n``
-  are needed, and 8 leave two in hand. A shorter pulse leaves the block in an undefined
-  state until a reset of full length.
+* ``rst_n`` must stay low for at least 2 cycles of a running ``clk``. A low level that
+  long always holds one edge that is clear of the synchronizer's window, so it always
+  gives a full reset. Up to release 1.4 the minimum was 8 cycles, because the core
+  reset was as long as the low level and the core needs 5 cycles. The stretcher now
+  supplies those cycles, so a shorter level gives either a full reset or none, never
+  a partial one. Five cycles is exactly what the core needs, with none in hand, since
+  the stretcher uses the four flops that the spare cells beside the synchronizer
+  hold. A level of 6 cycles or more gives the same reset as before.
 * ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
 
 A core reset alone clears every context, queue, window, lane, counter and the BIST
@@ -65,10 +100,11 @@ controller, and sets the registers in the core domain to their reset values
 * A BIST that the reset stops leaves the tables partly overwritten, and a BIST started
   by ``test_mode`` at the release zeroes them.
 
-The receive bus is ignored while the core is in reset. After ``rst_n`` rises, the first
-beat taken is the one sampled at the fourth rising edge of ``clk`` at which ``rst_n`` is
-high, or at the fifth when ``rst_n`` rises within the setup or hold window of the first
-of those edges. Earlier beats are ignored.
+The receive bus is ignored while the core is in reset. The synchronized reset ends at
+E(M+1), and the first beat taken is the one sampled at E(M+3). When the stretcher sets
+the end, that edge does not depend on when ``rst_n`` rises. Otherwise it is the fourth
+rising edge of ``clk`` at which ``rst_n`` is high, or the fifth when ``rst_n`` rises
+within the setup or hold window of the first of those edges. Earlier beats are ignored.
 
 While the AXI side sees the core in reset, ``s_axi_awready`` and ``s_axi_arready`` are
 low, and a transfer that was already accepted is answered with SLVERR. A table write
@@ -85,6 +121,15 @@ Each side sees the other's reset through a register clocked in the source domain
 AXI slave reads ``core_in_reset``, a core-domain register that is set while the
 synchronized core reset is asserted. The core never samples ``s_axi_aresetn`` and sees
 an AXI reset alone only as the slave's request to it (``hs_req``) falling.
+
+A reset that the stretcher lengthens looks to the AXI side like a reset of 5 cycles.
+``core_in_reset`` is set from E2 to E(M+2), so the slave sees it at two or three of its
+edges, and only the top's logic stands behind the slave. During that time no transfer
+is accepted, and a transfer accepted before it is answered SLVERR, as for any core
+reset. An access that starts in the first AXI cycle in which the slave sees the core
+out of reset is accepted and answered as after a reset of full length. A register
+read returns the reset value, and a table write is answered OKAY once all four banks
+hold the word.
 
 After either reset ends, the first access may start in the first AXI cycle. After an
 AXI reset alone the slave passes no request to the core for 12 AXI cycles, so the first
@@ -415,9 +460,10 @@ Memory BIST
    * - ``test_mode``
      - in
      - When high as ``rst_n`` is released, BIST starts after reset. It is sampled in
-       the core's first cycle out of reset, at the third rising edge of ``clk`` after
-       ``rst_n`` rises (the fourth when the rise falls in the synchronizer's setup or
-       hold window), and must be held high until then. Holding it high afterwards
+       the core's first cycle out of reset, at E(M+2) in the terms of the reset section
+       (the third rising edge of ``clk`` after ``rst_n`` rises when the reset is not
+       stretched, the fourth when the rise falls in the synchronizer's setup or hold
+       window), and must be held high until then. Holding it high afterwards
        starts no further BIST. Held low in functional use.
    * - ``mbist_done``
      - out
@@ -459,7 +505,16 @@ Scan
      - Chain outputs. Not defined while ``scan_en`` is 0.
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The chains are stitched
-after placement. The reset synchronizer's flops are not on a chain.
+after placement. The reset synchronizer's two flops are not on a chain, and the
+stretcher's four flops are, on chain 9.
+
+In shift and in capture, the reset that reaches the core follows ``rst_n`` through the
+synchronizer and the stretcher as in functional use. While the synchronized reset is
+not asserted the stretcher's flops do not act on it, so no pattern shifted through
+them resets the core. ``rst_n`` should be held high while ``scan_en`` is 1. A reset
+asserted then ends only when the shifted value in the last stretcher flop reads as
+four cycles held, so its length is not defined until ``scan_en`` falls. It then ends
+at most 5 cycles later once ``rst_n`` is high.
 
 Requests that meet
 ------------------
