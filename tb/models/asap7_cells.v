@@ -30,3 +30,37 @@ module DFFASRHQNx1_ASAP7_75t_R (
     else
       QN <= ~D;
 endmodule
+
+// FLOP
+module DFFHQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  wire  CLK,
+  input  wire  D
+);
+  always @(posedge CLK)
+    QN <= ~D;
+endmodule
+
+// GATES
+module INVx1_ASAP7_75t_R (
+  output wire Y,
+  input  wire A
+);
+  assign Y = ~A;
+endmodule
+
+module NAND2x1_ASAP7_75t_R (
+  output wire Y,
+  input  wire A,
+  input  wire B
+);
+  assign Y = ~(A & B);
+endmodule
+
+module NOR2x1_ASAP7_75t_R (
+  output wire Y,
+  input  wire A,
+  input  wire B
+);
+  assign Y = ~(A | B);
+endmodule
