@@ -40,6 +40,10 @@ low, and N the number of edges in a row at which it samples it low. An edge that
 The synchronized reset asserts at E1 and lasts M cycles, where M is N or 5,
 whichever is larger. A stretcher behind the synchronizer holds it for the five cycles
 that the core needs, so every low level that is sampled at all gives a full core reset.
+This holds whenever the synchronized reset was deasserted at E0, which is the case at
+any time after the block has left a reset. At power-up the stretcher's flops start at
+random and may count cycles of a reset that the synchronizer's second stage only
+seems to have begun, so there M may be as short as N (see the minimum lengths).
 The top's registers take the reset at the M edges from E2 to E(M+1). The tiles take it
 through two registers in the top and one in the tile, and the last tile registers sit
 behind the tile's root clock gate, which opens one edge after the tile's reset
@@ -77,14 +81,19 @@ by then are lost, and no header vector leaves for them. ``rst_n`` acts only whil
 
 Minimum reset lengths:
 
-* ``rst_n`` must stay low for at least 2 cycles of a running ``clk``. A low level that
-  long always holds one edge that is clear of the synchronizer's window, so it always
-  gives a full reset. Up to release 1.4 the minimum was 8 cycles, because the core
-  reset was as long as the low level and the core needs 5 cycles. The stretcher now
-  supplies those cycles, so a shorter level gives either a full reset or none, never
-  a partial one. Five cycles is exactly what the core needs, with none in hand, since
-  the stretcher uses the four flops that the spare cells beside the synchronizer
-  hold. A level of 6 cycles or more gives the same reset as before.
+* ``rst_n`` must stay low for at least 8 cycles of a running ``clk`` at power-up. The
+  whole core must be in reset at once before any part of it leaves reset, and the last
+  tile registers take the reset four edges after the top's, so the synchronized reset
+  must last 5 cycles. At power-up the stretcher may not add to a low level of N edges,
+  and N is L or L - 1 for a level of L cycles, so 6 cycles of ``rst_n`` are needed and
+  8 leave two in hand.
+* After the block has left a reset, a low level that the synchronizer samples at one
+  edge is enough. A level of 2 cycles always holds one edge that is clear of the
+  synchronizer's window, so it always gives a full reset, and a shorter one gives a
+  full reset or none, never a partial one. Five cycles is exactly what the core needs,
+  with none in hand, because the stretcher uses the four flops that the spare cells
+  beside the synchronizer hold. A level of 6 cycles or more gives the same reset as in
+  release 1.4, so the 8 cycles that release 1.4 asked for at every reset still serve.
 * ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
 
 A core reset alone clears every context, queue, window, lane, counter and the BIST
@@ -514,7 +523,9 @@ not asserted the stretcher's flops do not act on it, so no pattern shifted throu
 them resets the core. ``rst_n`` should be held high while ``scan_en`` is 1. A reset
 asserted then ends only when the shifted value in the last stretcher flop reads as
 four cycles held, so its length is not defined until ``scan_en`` falls. It then ends
-at most 5 cycles later once ``rst_n`` is high.
+at most 5 cycles later once ``rst_n`` is high. The stretcher clears its flops at the
+first edge with ``scan_en`` low at which the synchronized reset is deasserted, so a
+low level of ``rst_n`` after a scan test acts as at any time after a reset.
 
 Requests that meet
 ------------------
