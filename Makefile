@@ -71,7 +71,7 @@ endef
 
 COMMON_TCL := $(addprefix flow/common/,platform.tcl constraints.tcl open.tcl report.tcl scan_swap.tcl scan_stitch.tcl)
 LEVEL_SETTINGS := $(wildcard $(FLOW_DIR)/*.mk $(FLOW_DIR)/settings.tcl)
-STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES)
+STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES) $(PLACE_DENSITY) $(SETUP_MARGIN) $(HOLD_SETUP_MARGIN)
 
 # SYNTHESIS
 $(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk Makefile $(LEVEL_SETTINGS) FORCE
@@ -130,7 +130,9 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 # equivalence check, the routed tile's views for the top, the top through
 # global placement with its equivalence check, the early constraint checks of
 # both, the floorplan check and the sampled-input check on both placed
-# netlists. Each sign-off run has its own folder.
+# netlists. The top in CI is rtl/ laid out afresh (TOP_FLOW=full), since the
+# release's own top is release 1.4's with the change in metal. Each sign-off
+# run has its own folder.
 CI_OUT := build/ci
 
 ci:
@@ -142,11 +144,11 @@ ci:
 	$(MAKE) gpl equivalence LEVEL=prs_tile
 	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_tile.early
 	$(MAKE) abstract LEVEL=prs_tile
-	$(MAKE) gpl equivalence LEVEL=prs_top
-	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
+	$(MAKE) gpl equivalence LEVEL=prs_top TOP_FLOW=full
+	signoff run signoff/prs_top.toml --early build/prs_top_full/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
 	python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains \
-	  --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains
-	$(MAKE) sampled-inputs STAGE=5_gpl
+	  --top build/prs_top_full/5_gpl.def --top-chains build/prs_top_full/5_gpl.chains
+	$(MAKE) sampled-inputs STAGE=5_gpl TOP_DIR=build/prs_top_full
 
 clean:
 	rm -rf $(BUILD)

@@ -13,7 +13,9 @@ CORE_MARGIN ?= 1.08
 M6_BANDS ?= 8
 
 # PLACEMENT
-PLACE_DENSITY ?= 0.60
+# Settings that both levels name are set with := so that a make of one level
+# never takes the other's from the environment of the make that called it.
+PLACE_DENSITY := 0.60
 
 export TILE_WIDTH TILE_HEIGHT CORE_MARGIN M6_BANDS PLACE_DENSITY
 

@@ -51,7 +51,7 @@ SRAM_M6_PITCH ?= 2.7
 SRAM_M7_PITCH ?= 2.0
 
 # PLACEMENT
-PLACE_DENSITY ?= 0.50
+PLACE_DENSITY := 0.50
 
 export MIRROR_WEST_TILES TILE_CHANNEL SPINE_HEIGHT BANK_LOGIC_GAP BANK_BACK_GAP MACRO_HALO TILE_EDGE_BAND
 export BUMP_PITCH BUMP_STRAP_WIDTH BUMP_M9_WIDTH M5_PITCH M7_PITCH SRAM_M6_PITCH SRAM_M7_PITCH PLACE_DENSITY
@@ -110,13 +110,13 @@ SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 # TIMING REPAIR
 # The scan inputs cross the whole spine to the far tiles, and sign-off timed
 # the worst of them 4 ps worse than the flow, so repair keeps more in hand.
-SETUP_MARGIN ?= 20
+SETUP_MARGIN := 20
 # Hold repair pads the SRAM address and write-data pins although they meet
 # hold, on nets that the long lookup and BIST paths into them share. With no
 # setup margin it took 85 ps of setup from the worst of them and left flat
 # timing at +20 ps (run R27). It now leaves 35 ps, the flat target of 30 ps and
 # 5 ps for the change from global routes to extracted wires.
-HOLD_SETUP_MARGIN ?= 35
+HOLD_SETUP_MARGIN := 35
 
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
