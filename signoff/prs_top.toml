@@ -34,6 +34,13 @@ lef = "build/prs_tile/views/prs_tile.lef"
 gds = "build/prs_tile/final.gds"
 lib = { slow = "build/prs_tile/views/prs_tile_SS.lib", typical = "build/prs_tile/views/prs_tile_TT.lib", fast = "build/prs_tile/views/prs_tile_FF.lib" }
 
+# Release 1.5 is release 1.4's routed top with the reset stretcher on its
+# spare cells, so the base layers, the pins and the clock tree must stay as
+# the start has them. The start is laid out again from eco/ by make.
+[frozen]
+start = "build/prs_top_start/final.def"
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
