@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a placed or routed level: count, area, reach and ties."""
+"""Spare-cell groups of a placed or routed level: count, area, ties, used spares and reach of the free ones."""
 import argparse
 import re
 import sys
@@ -164,26 +164,32 @@ def main():
                 faults.append(f"group {group}: {len(kinds.get(kind, []))} {kind} cells, {count} planned")
 
     # TIES
-    # Every input of a spare is on its group's low net, driven by the
+    # Every input of a free spare is on its group's low net, driven by the
     # group's own TIELO, but for the flops' clock, scan enable and scan
-    # input. A flop's clock comes from a design clock gate.
+    # input. A spare that a change has taken has every input off that net, and
+    # its output on a net of its own. A flop's clock comes from a design clock
+    # gate in either case.
     free_flops = 0
     pin_net = {}
     for net, pins in nets.items():
         for pin in pins:
             pin_net[pin] = net
+    used = {}
     for group, kinds in groups.items():
         low = f"spare_{group}_low"
         tie = kinds.get("tielo", [[None]])[0][0]
         if low not in nets or (tie, "L") not in nets[low]:
             faults.append(f"group {group}: {low} is not driven by its TIELO")
         for kind, members in kinds.items():
-            for name, master, _, _ in members:
-                for pin in sorted(masters[master]["inputs"]):
-                    if pin in WIRED.get(kind, set()):
-                        continue
-                    if pin_net.get((name, pin)) != low:
-                        faults.append(f"{name}/{pin} is on {pin_net.get((name, pin), 'no net')}, not {low}")
+            for name, master, _, centre in members:
+                inputs = [pin for pin in sorted(masters[master]["inputs"]) if pin not in WIRED.get(kind, set())]
+                tied = [pin for pin in inputs if pin_net.get((name, pin)) == low]
+                if kind in ("tiehi", "tielo") or len(tied) == len(inputs):
+                    pass
+                elif tied:
+                    faults.append(f"{name} is partly used: {', '.join(tied)} still on {low}")
+                else:
+                    used[name] = (group, kind, master, centre, inputs)
                 if kind == "flop":
                     gate = clock_gate(pin_net.get((name, "CLK")), nets, pin_net, components, masters)
                     if gate is None or gate.startswith("spare_"):
@@ -191,12 +197,36 @@ def main():
                     elif gate.startswith("port "):
                         free_flops += 1
 
+    # USED SPARES
+    # Distance from each used spare to the other cells on its signal nets
+    def centre_of(inst):
+        master, _, x, y, _ = components[inst]
+        width, height = masters.get(master, {}).get("size", (0.0, 0.0))
+        return (x / units + width / 2, y / units + height / 2)
+
+    used_lines = []
+    for name, (group, kind, master, centre, inputs) in sorted(used.items()):
+        pins = inputs + sorted(masters[master]["outputs"])
+        parts = []
+        for pin in pins:
+            net = pin_net.get((name, pin))
+            others = [inst for inst, _ in nets.get(net, []) if inst not in (name, "PIN") and inst in components]
+            ports = [other for inst, other in nets.get(net, []) if inst == "PIN"]
+            if not others and not ports:
+                faults.append(f"used spare {name}/{pin} is on {net or 'no net'}, which reaches no other cell")
+                continue
+            distance = max((abs(centre[0] - cx) + abs(centre[1] - cy) for cx, cy in map(centre_of, others)),
+                           default=0.0)
+            parts.append(f"{pin} {net} ({len(others)} cells, farthest {distance:.1f} um)")
+        used_lines.append(f"    {name:<22} {master:<22} " + "; ".join(parts))
+
     # REACH
+    # Only free spares count, since a used one is no longer at hand.
     registers = [(name, x / units, y / units) for name, (master, _, x, y, _) in components.items()
                  if REGISTER.match(master) and not SPARE.match(name)]
     reach = {}
     for kind in KINDS:
-        points = [member[3] for kinds in groups.values() for member in kinds.get(kind, [])]
+        points = [member[3] for kinds in groups.values() for member in kinds.get(kind, []) if member[0] not in used]
         farthest = (0.0, "")
         for name, x, y in registers:
             distance = min((abs(x - px) + abs(y - py) for px, py in points), default=float("inf"))
@@ -216,14 +246,20 @@ def main():
           f"{100.0 * (cell_area - spare_area) / free:.2f}% without")
     print(f"  spare flops with no gate   {free_flops}")
     print(f"  registers                  {len(registers)}")
-    print("  farthest register from a spare of each kind (Manhattan, um):")
+    print(f"  used spares                {len(used)}")
+    for line in used_lines:
+        print(line)
+    print("  farthest register from a free spare of each kind (Manhattan, um):")
     for kind, (distance, name) in reach.items():
         print(f"    {kind:<10} {distance:6.1f}  {name}")
-    print("  groups (lower left of the group's first cell, um):")
+    print("  groups (span of the cells' centres, um, and cells used of each kind):")
     for group, kinds in sorted(groups.items()):
         xs = [member[3][0] for members in kinds.values() for member in members]
         ys = [member[3][1] for members in kinds.values() for member in members]
-        print(f"    {group:<14} ({min(xs):6.1f}, {min(ys):6.1f}) to ({max(xs):6.1f}, {max(ys):6.1f})")
+        taken = [f"{kind} {sum(member[0] in used for member in members)} of {len(members)}"
+                 for kind, members in sorted(kinds.items()) if any(member[0] in used for member in members)]
+        print(f"    {group:<14} ({min(xs):6.1f}, {min(ys):6.1f}) to ({max(xs):6.1f}, {max(ys):6.1f})"
+              + (f"  used: {', '.join(taken)}" if taken else "  all free"))
     for fault in faults:
         print(f"FAULT: {fault}")
     print(f"Spare faults {len(faults)}")
