@@ -66,11 +66,11 @@ core is in reset at once, which no part leaves before that edge.
      - 5, or none
      - A full core reset, or none
    * - L cycles, 2 to 5
-     - L or L - 1
-     - 5
+     - L - 1 to L + 1
+     - 5 or 6
      - A full core reset
    * - L cycles, 6 or more
-     - L or L - 1
+     - L - 1 to L + 1
      - N
      - A full core reset, as in release 1.4
 
@@ -85,8 +85,9 @@ Minimum reset lengths:
   whole core must be in reset at once before any part of it leaves reset, and the last
   tile registers take the reset four edges after the top's, so the synchronized reset
   must last 5 cycles. At power-up the stretcher may not add to a low level of N edges,
-  and N is L or L - 1 for a level of L cycles, so 6 cycles of ``rst_n`` are needed and
-  8 leave two in hand.
+  and N is at least L - 1 for a level of L cycles, so 6 cycles of ``rst_n`` are needed
+  and 8 leave two in hand. A scan test that starts from power-up needs this reset too,
+  or the core reset stays unknown in a four-state simulation.
 * After the block has left a reset, a low level that the synchronizer samples at one
   edge is enough. A level of 2 cycles always holds one edge that is clear of the
   synchronizer's window, so it always gives a full reset, and a shorter one gives a
@@ -135,7 +136,8 @@ A reset that the stretcher lengthens looks to the AXI side like a reset of 5 cyc
 ``core_in_reset`` is set from E2 to E(M+2), so the slave sees it at two or three of its
 edges, and only the top's logic stands behind the slave. During that time no transfer
 is accepted, and a transfer accepted before it is answered SLVERR, as for any core
-reset. An access that starts in the first AXI cycle in which the slave sees the core
+reset. Two resets with one cycle between them are two resets to the slave, and a
+transfer that it accepts in the gap is answered SLVERR. An access that starts in the first AXI cycle in which the slave sees the core
 out of reset is accepted and answered as after a reset of full length. A register
 read returns the reset value, and a table write is answered OKAY once all four banks
 hold the word.
@@ -515,15 +517,15 @@ Scan
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The chains are stitched
 after placement. The reset synchronizer's two flops are not on a chain, and the
-stretcher's four flops are, on chain 9.
+stretcher's four flops are. In release 1.5 they are spare flops at the end of chain 9.
 
-In shift and in capture, the reset that reaches the core follows ``rst_n`` through the
-synchronizer and the stretcher as in functional use. While the synchronized reset is
-not asserted the stretcher's flops do not act on it, so no pattern shifted through
-them resets the core. ``rst_n`` should be held high while ``scan_en`` is 1. A reset
-asserted then ends only when the shifted value in the last stretcher flop reads as
-four cycles held, so its length is not defined until ``scan_en`` falls. It then ends
-at most 5 cycles later once ``rst_n`` is high. The stretcher clears its flops at the
+With ``rst_n`` high, the reset that reaches the core in shift and in capture is
+deasserted, as in functional use. The stretcher's flops then hold pattern data, but
+they act on the synchronized reset only while it is asserted, so no pattern shifted
+through them resets the core. ``rst_n`` should be held high while ``scan_en`` is 1. A
+reset asserted then ends only when the shifted value in the last stretcher flop reads
+as four cycles held, so its length is not defined until ``scan_en`` falls. Counted from
+that fall, it ends at most 5 cycles after ``rst_n`` is high. The stretcher clears its flops at the
 first edge with ``scan_en`` low at which the synchronized reset is deasserted, so a
 low level of ``rst_n`` after a scan test acts as at any time after a reset.
 

@@ -438,8 +438,9 @@ the reset, and it is answered after that hold.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-*Spearfish-PRS interface* requires ``rst_n`` low for at least 8 ``clk`` cycles and
-``s_axi_aresetn`` low for at least 2 ``s_axi_aclk`` cycles.
+*Spearfish-PRS interface* requires ``rst_n`` low for at least 8 ``clk`` cycles at
+power-up and for one sampled edge after that, and ``s_axi_aresetn`` low for at least 2
+``s_axi_aclk`` cycles.
 
 The whole core must be in reset at once before any part of it leaves reset. A tile
 that took the reset late, while the top was already running again, would bring stale
@@ -472,8 +473,19 @@ Assertion and release pass the same registers, so what counts is how long the
 synchronized reset lasts. The top's flops take it at edge 3 and the last tile flops at
 edge 7, so it must last 5 cycles. A low level of N cycles on ``rst_n`` gives at least
 N - 1, since the edge at either end may resolve either way, so ``rst_n`` needs 6 cycles.
-The interface's 8 leave two in hand, so a repeater stage can still be added to the
-reset path after placement.
+The interface's 8 leave two in hand at power-up.
+
+From release 1.5 a stretcher holds the second stage low until it has been low for 5
+cycles, so a low level sampled at one edge gives the whole reset. It is a thermometer
+of four flops (``held``) that fills with ones while the synchronized reset is asserted
+and clears in the cycle after it ends, and the second stage may rise only once the
+last of them is set. It shifts in a constant, so it is known after four cycles of reset
+from any start. It counts only from the cleared state, though, and at power-up its
+flops start at random with the second stage perhaps already low, so the first reset
+still needs its full length. The 5 cycles leave none in hand, so a register added to
+the reset path to the tiles now needs a fifth flop in the stretcher. The stretcher
+uses exactly the four free-running spare flops beside the second stage, because it
+was added to the routed top in metal (*Spearfish-PRS integration notes*, *Spare cells*).
 
 On release, the ingress takes the synchronized reset through one more register, so the
 beats at the first three edges after ``rst_n`` rises are ignored and the fourth is the

@@ -46,9 +46,9 @@ module reset_sync (
   // give a one-cycle reset, which reaches the top but not the last tile
   // registers. The second stage therefore stays low until it has been low for
   // five cycles. held fills with ones while the reset is asserted and clears in
-  // the first cycle after it ends. It shifts in a constant, so it is known after
-  // four cycles of reset from any start, also in a four-state simulation. Each
-  // cell is one that the spare groups beside the second stage hold, so that
+  // the first cycle after it ends. It counts only from that cleared state, so at
+  // power-up, when it starts at random, rst_n itself must last the five cycles.
+  // Each cell is one that the spare groups beside the second stage hold, so that
   // the stretcher could be added to a routed block in metal.
   DFFHQNx1_ASAP7_75t_R u_held0 (
     .CLK (clk),
