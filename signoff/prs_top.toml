@@ -52,10 +52,15 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every response is 0"
 
+# The stretcher holds the second stage low until it has been low for five
+# cycles, so the second stage's own output and the last stretcher flop gate its
+# D pin. Both are core_clk registers behind the synchronizer. In release 1.5
+# that flop is the spare that the metal-only change took.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
+gated_by = ["u_reset_sync.u_stage2", "spare_reset1_flop0"]
 reason = "asynchronous core reset from outside the block, into the D pin of reset_sync's first stage"
 
 # The functional constraints cut the setup check from scan_in, which makes it
