@@ -24,6 +24,7 @@ module prs_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'd9;
   localparam logic [7:0] OP_AXI_RESET  = 8'd10;
   localparam logic [7:0] OP_CHECK      = 8'd11;
+  localparam logic [7:0] OP_AXI_AFTER  = 8'd12;
   localparam logic [7:0] OP_END        = 8'd15;
 
   localparam logic [7:0] FLAG_ASYNC        = 8'h04;
@@ -32,8 +33,11 @@ module prs_tb;
   localparam logic [7:0] FLAG_MAY_ABORT    = 8'h20;
   localparam logic [7:0] FLAG_CAPTURE      = 8'h40;
   localparam logic [7:0] FLAG_REFERENCE    = 8'h80;
+  // OP_CORE_RESET: rst_n low for exactly the given cycles (0: a glitch over one edge)
+  localparam logic [7:0] FLAG_EXACT_LOW    = 8'h01;
 
   // window tags
+  localparam logic [7:0] TAG_LOADED   = 8'h04;  // may be dropped for want of a free context
   localparam logic [7:0] TAG_TOGETHER = 8'h08;
   localparam logic [7:0] TAG_SWEEP    = 8'h10;
   localparam logic [7:0] TAG_DROP     = 8'h20;
@@ -150,6 +154,7 @@ module prs_tb;
   logic [415:0] alternates [WINDOW_DEPTH];
 
   string test_name;
+  bit    short_run;
   bit    has_alternates;
   bit    allow_no_context;
 
@@ -170,6 +175,7 @@ module prs_tb;
     has_alternates = test_name == "tablewrite" || test_name == "resets" || test_name == "cutwrite";
     if (has_alternates)
       $readmemh({"tests/cases/", test_name, "_alternates.hex"}, alternates);
+    short_run = test_name == "shortreset";
     allow_no_context = test_name == "saturate" || test_name == "mixed" ||
                        test_name == "tablewrite" || test_name == "order";
     test_mode = test_name == "bist";
@@ -210,7 +216,8 @@ module prs_tb;
   logic [31:0] offset_state;
   bit          core_reset_on = 1'b0;
   bit          core_entering = 1'b0;
-  int          fall_edges = 0;   // rising edges of clk since rst_n fell
+  int          fall_edges = 0;   // rising edges of clk since rst_n fell, while it is low
+  int          since_fall = 0;   // rising edges of clk since rst_n fell, whatever it does next
   int          entry_edges = 2;  // the last of them after which a vector may leave
   int          fall_delay_ps = 0;
   int          fall_kinds [3] = '{default: 0};
@@ -222,8 +229,56 @@ module prs_tb;
     offset_state = 32'h2545F491 ^ 32'(reset_seed) * 32'h9E3779B9;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     fall_edges <= rst_n ? 0 : fall_edges + 1;
+    since_fall <= since_fall + 1;
+  end
+
+  // RESET EDGES
+  // The edges of the interface's section "Clocks and resets". E0 is the first rising edge
+  // of clk at which rst_n is low, N the edges in a row at which it is, and the synchronized
+  // reset lasts M = max(N, 5) cycles: it asserts at E1, the top's registers take it from
+  // E2 to E(M+1), core_in_reset is set from E2 to E(M+2), and the first beat taken is the
+  // one sampled at E(M+3). The bench sees rst_n as the synchronizer does in a simulation
+  // without delays: a fall or rise inside the setup or hold window counts as done before
+  // the edge, and the RESET_WINDOW release below corrects N for its forced first stage.
+  localparam int STRETCH_CYCLES = 5;
+  bit edges_on   = 1'b0;    // a core reset from the script has begun
+  int edge_index = -1;      // k from E(k) on; -1 before E0
+  int low_edges  = 0;       // N so far
+  bit low_known  = 1'b0;    // N is final
+  int e0_cycle   = 0;       // the cycle whose beat E0 samples
+
+  // shortreset: cases by length (0 for the glitch), with the AXI reset, with a table write
+  int  short_length = 0;
+  int  short_tally  = 0;
+  bit  short_case   = 1'b0;
+  int  short_started  [32] = '{default: 0};   // by length * 4 + AXI reset * 2 + write
+  int  short_answered [32] = '{default: 0};
+  int  short_followers = 0;   // resets right behind another
+  int  short_quiet = 0;       // cases without windows in flight, or without a vector in the 32 cycles before the fall
+
+  function automatic int stretched_m();
+    return low_edges > STRETCH_CYCLES ? low_edges : STRETCH_CYCLES;
+  endfunction
+
+  always @(posedge clk)
+    if (edges_on) begin
+      if (edge_index < 0) begin
+        edge_index = 0;
+        low_edges = 1;
+        low_known = 1'b0;
+        e0_cycle = cycle;
+      end else begin
+        edge_index++;
+        if (!low_known) begin
+          if (!rst_n)
+            low_edges++;
+          else
+            low_known = 1'b1;
+        end
+      end
+    end
 
   function automatic int draw(int range);
     offset_state ^= offset_state << 13;
@@ -377,7 +432,7 @@ module prs_tb;
       tag = expected[formed][215:208];
       formed_cycle[formed] = cycle + 1;
       drop_ok[formed] = allow_no_context || !enable_known;
-      if (tag == TAG_DROP)
+      if (tag == TAG_DROP || tag == TAG_LOADED)
         drop_ok[formed] = 1'b1;
       if (tag == TAG_DELIVER || tag == TAG_TOGETHER)
         drop_ok[formed] = !enable_known;
@@ -442,6 +497,9 @@ module prs_tb;
 
     if (mbist_fail && !mbist_done)
       error("mbist_fail is high while mbist_done is low");
+    // a core reset clears the BIST controller, whose outputs are top registers
+    if (edge_index >= 2 && edge_index <= stretched_m() + 2 && (mbist_done || mbist_fail))
+      error($sformatf("mbist_done or mbist_fail high after E%0d of a core reset", edge_index));
     if (mbist_done && !bist_done_seen) begin
       bist_rises++;
       if (mbist_fail)
@@ -463,6 +521,14 @@ module prs_tb;
   bit  axi_reset_request = 1'b0;
   int  axi_reset_length = 0;
   int  axi_reset_left = 0;
+
+  // OP_AXI_AFTER: the next transfer starts in the first AXI cycle in which the
+  // slave sees the core out of reset, after the first AXI edge past E(M+2), and
+  // not before the AXI reset has ended
+  bit  axi_wait_core = 1'b0;
+  bit  after_armed = 1'b0;
+  bit  after_transfer = 1'b0;
+  int  after_edge = 0;           // the AXI edge that begins the AXI cycle in which it starts
 
   bit  hs_aw, hs_w, hs_b, hs_ar, hs_r;
   bit  last_bvalid = 1'b0;
@@ -513,6 +579,8 @@ module prs_tb;
     op = transfer[127:120];
     address = transfer[111:96];
     data = transfer[95:64];
+    after_transfer = after_armed;
+    after_armed = 1'b0;
     axi_busy = 1'b1;
     transfers++;
     transfer_start = cycle;
@@ -570,6 +638,16 @@ module prs_tb;
       written_version = transfer[6:4];
     end
 
+    if (after_transfer) begin
+      short_answered[short_length * 4 + (short_tally & 1) * 2 + 1] += int'(s_axi_bresp == 2'd0);
+      // the bound of the section "Lookup tables", after a core reset alone
+      if (!short_tally[0] && response_wait > 24)
+        error($sformatf("the table write after a reset of length %0d was answered %0d cycles after its handshake",
+                        short_length, response_wait));
+      $display("after the reset: write of %h to %h started at E%0d, answered %0d, %0d cycles after its handshake",
+               data, address, after_edge, s_axi_bresp, response_wait);
+    end
+
     if (s_axi_bresp == 2'd0) begin
       if (transfer[127:120] == OP_WRITE && transfer[6:4] != 0)
         version_mask = transfer[6:4];
@@ -621,6 +699,13 @@ module prs_tb;
       error($sformatf("read of %h answered %0d, expected %0d", address, s_axi_rresp, response));
     end
 
+    if (after_transfer) begin
+      short_answered[short_length * 4 + (short_tally & 1) * 2] += int'(s_axi_rresp == response &&
+                                                            (s_axi_rdata & mask) == (value & mask));
+      $display("after the reset: read of %h started at E%0d, answered %0d with %h", address, after_edge,
+               s_axi_rresp, s_axi_rdata);
+    end
+
     if (s_axi_rresp == 2'd2 && s_axi_rdata != 0)
       error($sformatf("read of %h answered SLVERR with data %h", address, s_axi_rdata));
     else if (s_axi_rresp == 2'd0 && (s_axi_rdata & mask) != (value & mask))
@@ -657,6 +742,13 @@ module prs_tb;
       error("ready raised before the previous response was taken");
     if (core_reset_on && fall_edges >= entry_edges + 3 && (s_axi_awready || s_axi_arready))
       error("ready raised while the core is in reset");
+
+    // The slave sees core_in_reset at its edges from E3 to E(M+2), and keeps every ready
+    // low in the AXI cycles after them: here, the edge to come is E(edge_index + 1).
+    if (edge_index >= 0 && edge_index + 1 >= 5 && edge_index + 1 <= stretched_m() + 4 &&
+        (s_axi_awready || s_axi_arready))
+      error($sformatf("ready high at E%0d, after the slave saw the core in reset (N %0d)", edge_index + 1,
+                      low_edges));
 
     if (last_bvalid && (!s_axi_bvalid || s_axi_bresp != last_bresp))
       error("bvalid or bresp changed before the response was taken");
@@ -772,8 +864,20 @@ module prs_tb;
       return;
     end
 
-    if (!axi_busy && axi_queue.size() != 0)
+    if (axi_wait_core && low_known && edge_index >= stretched_m() + 3) begin
+      axi_wait_core = 1'b0;
+      after_armed = 1'b1;
+    end
+    if (!axi_busy && axi_queue.size() != 0 && !axi_wait_core) begin
       start_transfer();
+      if (after_transfer) begin
+        after_edge = edge_index;
+        short_started[short_length * 4 + (short_tally & 1) * 2 + int'(transfer_is_write())]++;
+        // the first AXI cycle after E(M+2), unless an AXI reset ended later
+        if (edge_index > stretched_m() + 4 && !short_tally[0])
+          error($sformatf("the access after the reset started at E%0d, past the first AXI cycle", edge_index));
+      end
+    end
   endtask
 
   // SCRIPT EXECUTION
@@ -940,8 +1044,14 @@ module prs_tb;
         pc++;
       end
 
+      OP_AXI_AFTER: begin
+        axi_wait_core = 1'b1;
+        consumed = 1'b0;
+        pc++;
+      end
+
       OP_CORE_RESET: begin
-        fall_core_reset(int'(argument));
+        fall_core_reset(int'(argument), flags[0], int'(record[95:64]), int'(record[3:0]));
         consumed = 1'b0;
         pc++;
       end
@@ -1179,6 +1289,44 @@ module prs_tb;
       error("no core reset came before every bank held the cut word");
   endtask
 
+  task automatic report_short_resets();
+    string line;
+    string with_axi;
+    string access;
+    for (int length = 0; length < 8; length++) begin
+      if (length == 0)
+        line = "glitch over one edge";
+      else
+        line = $sformatf("rst_n low %0d cycles", length);
+      for (int axi = 0; axi < 2; axi++)
+        for (int write = 0; write < 2; write++) begin
+          with_axi = "";
+          if (axi)
+            with_axi = "with AXI reset, ";
+          access = "register read";
+          if (write)
+            access = "table write";
+          line = {line, $sformatf("; %s%s %0d/%0d", with_axi, access,
+                                  short_answered[length * 4 + axi * 2 + write], short_started[length * 4 + axi * 2 + write])};
+          if (short_started[length * 4 + axi * 2 + write] == 0)
+            error($sformatf("no case of length %0d%s with a %s after it", length, axi ? " with an AXI reset" : "",
+                            write ? "table write" : "register read"));
+          else if (short_answered[length * 4 + axi * 2 + write] != short_started[length * 4 + axi * 2 + write])
+            error($sformatf("an access after a reset of length %0d%s was not answered as stated", length,
+                            axi ? " with an AXI reset" : ""));
+        end
+      $display("short resets, %s", line);
+    end
+    $display("short resets: %0d vectors left while the core entered reset; %0d cases without traffic in flight; %0d right behind another reset",
+             entry_vectors, short_quiet, short_followers);
+    if (short_followers == 0)
+      error("no short reset came right behind another");
+    if (short_quiet != 0)
+      error("a short reset came without windows in flight or vectors leaving");
+    if (entry_vectors == 0)
+      error("no vector left while the core entered a short reset");
+  endtask
+
   task automatic report();
     if (test_name == "latency")
       report_latency();
@@ -1213,6 +1361,8 @@ module prs_tb;
       report_sweep();
     if (test_name == "cutwrite")
       report_cut_writes();
+    if (short_run)
+      report_short_resets();
     if (test_name == "order") begin
       report_pairs();
       $display("FIGURE order_dual_retires %0d", dual_retires);
@@ -1256,22 +1406,66 @@ module prs_tb;
   // simulation can show a clock pulse clipped by the fall, so a netlist check
   // covers that fault, and these resets test that the tables are kept. The low
   // time is counted from the fall and ends on a falling edge.
-  task automatic fall_core_reset(int length);
-    int low_ps = period_ps - high_ps;
-    int kind = draw(3);
-    case (kind)
-      0: fall_delay_ps = low_ps - 1 - draw(8);
-      1: fall_delay_ps = low_ps + 1 + draw(8);
-      default: fall_delay_ps = 1 + draw(period_ps - 1);
-    endcase
-    if (fall_delay_ps == low_ps)
-      fall_delay_ps++;
-    fall_kinds[kind]++;
+  //
+  // With FLAG_EXACT_LOW, rst_n is low for exactly the given number of cycles, or
+  // for a glitch shorter than a period when that number is 0. It falls at a
+  // drawn point of the cycle before the second rising edge, which is E0, and
+  // both its edges keep CLEAR_PS away from every rising edge, so N is the
+  // number of cycles (1 for the glitch) in any simulator and on any netlist.
+  localparam int CLEAR_PS = 2 * SYNC_WINDOW_PS;
 
-    // a fall in the window of the next edge may enter reset one edge later
-    entry_edges = low_ps - fall_delay_ps > 0 && low_ps - fall_delay_ps <= SYNC_WINDOW_PS ? 3 : 2;
-    late_falls += int'(entry_edges == 3);
-    core_reset_left = length + 1;
+  // Script alignment: the generator puts the first beat taken at a number of
+  // cycles after the operation, for a fall before the next rising edge. When
+  // the fall comes after it and the stretcher sets the end, the core takes its
+  // first beat one edge later, and the script waits that cycle.
+  bit align_pending = 1'b0;
+  int align_cycle   = 0;     // the cycle of the first beat that the script has the core take
+  bit align_exact   = 1'b0;
+  int hold_left     = 0;
+
+  task automatic fall_core_reset(int length, bit exact, int first_taken, int tally);
+    int low_ps = period_ps - high_ps;
+    int kind;
+    int before_edge;
+    int after_edge;
+    if (exact) begin
+      // fall before_edge before the second rising edge from now, rise after_edge after the last edge low
+      before_edge = CLEAR_PS + draw(period_ps - (length == 0 ? 3 : 2) * CLEAR_PS);
+      fall_delay_ps = low_ps + period_ps - before_edge;
+      after_edge = length == 0 ? CLEAR_PS + draw(period_ps - before_edge - CLEAR_PS) : 0;
+      entry_edges = 2;
+      short_length = length;
+      short_tally = tally;
+      short_case = 1'b1;
+      // a reset right behind another comes with no traffic in flight
+      if (tally[2])
+        short_followers++;
+      else if (formed == pointer || cycle - last_delivery > 32)
+        short_quiet++;
+      $display("short reset at cycle %0d: length %0d, tally %0d, %0d windows in flight, last vector %0d cycles ago",
+               cycle, length, tally, formed - pointer, cycle - last_delivery);
+    end else begin
+      kind = draw(3);
+      case (kind)
+        0: fall_delay_ps = low_ps - 1 - draw(8);
+        1: fall_delay_ps = low_ps + 1 + draw(8);
+        default: fall_delay_ps = 1 + draw(period_ps - 1);
+      endcase
+      if (fall_delay_ps == low_ps)
+        fall_delay_ps++;
+      fall_kinds[kind]++;
+
+      // a fall in the window of the next edge may enter reset one edge later
+      entry_edges = low_ps - fall_delay_ps > 0 && low_ps - fall_delay_ps <= SYNC_WINDOW_PS ? 3 : 2;
+      late_falls += int'(entry_edges == 3);
+      core_reset_left = length + 1;
+    end
+    edges_on = 1'b0;
+    edge_index = -1;
+    low_known = 1'b0;
+    align_pending = 1'b1;
+    align_cycle = cycle + first_taken;
+    align_exact = exact;
     cut_open = axi_busy && transfer_is_write() && transfer[111:96] >= 16'h1000;
     cut_cycle = cycle;
     if (trial_open && !trial_core_reset) begin
@@ -1284,8 +1478,38 @@ module prs_tb;
         rst_n = 1'b0;
         core_reset_on = 1'b1;
         core_entering = 1'b1;
+        since_fall = 0;
+        edges_on = 1'b1;
+        edge_index = -1;
+        if (exact) begin
+          if (length == 0)
+            #(real'(before_edge + after_edge) / 1000.0);
+          else
+            #(real'(length * period_ps) / 1000.0);
+          rst_n = 1'b1;
+          core_reset_on = 1'b0;
+        end
       end
     join_none
+  endtask
+
+  // Once N is known: the script waits while the core takes its first beat later
+  // than the generator put it.
+  task automatic align_script();
+    int first;
+    int late;
+    if (!align_pending || !low_known)
+      return;
+    align_pending = 1'b0;
+    first = e0_cycle + stretched_m() + 3;
+    late = first - align_cycle;
+    if (late < 0 || late > 1 || (align_exact && late != 0))
+      error($sformatf("the core takes its first beat %0d cycles after the generator's (E0 at cycle %0d, N %0d)",
+                      late, e0_cycle, low_edges));
+    else if (late > 0 && cycle > align_cycle)
+      error("the bench found N too late to hold the script");
+    else
+      hold_left += late;
   endtask
 
   // CORE RESET RELEASE
@@ -1293,25 +1517,28 @@ module prs_tb;
   // rst_n rises 1 ps after a clk edge, inside the first synchronizer stage's
   // hold window, and that stage is forced to the value given by +stage1 as if
   // it had resolved at the edge. The force comes after the edge so no flop
-  // of this edge sees it in any simulator. A late stage moves the first beat
-  // taken to the fifth edge, so the script waits one cycle.
+  // of this edge sees it in any simulator. A late stage counts the edge in N,
+  // which moves the first beat taken one edge later when the stretcher does not
+  // set the end, and the script then waits one cycle (align_script).
   int      stage1_resolved = 1;
   realtime release_time = 0;
   int      releases = 0;
   int      late_edges = 0;
-  bit      hold_script = 1'b0;
 
   initial
     void'($value$plusargs("stage1=%d", stage1_resolved));
 
   task automatic release_core_reset();
-    hold_script = stage1_resolved == 0;
     fork
       begin
         @(posedge clk);
         #0.001;
         rst_n = 1'b1;
         release_time = $realtime;
+        if (stage1_resolved) begin
+          low_edges--;
+          low_known = 1'b1;
+        end
         force dut.u_reset_sync.stage1_qn = stage1_resolved == 0;
 
         // Released where the stage's own value already agrees, because a
@@ -1324,23 +1551,26 @@ module prs_tb;
     join_none
   endtask
 
-  // Edges after the release edge at which the synchronized reset rises
+  // Edges after the release edge at which the synchronized reset rises: at
+  // E(M+1), which is 2 - stage1 edges after it when the stretcher does not set the end
   always @(posedge dut.u_reset_sync.rst_out_n)
     if (release_time > 0) begin
       int edges;
       edges = $rtoi(($realtime - release_time) / period_ns + 0.5);
       releases++;
-      if (edges != 2 - stage1_resolved)
-        error($sformatf("synchronized reset rose %0d edges after the release edge, expected %0d",
-                        edges, 2 - stage1_resolved));
+      late_edges += int'(low_edges > STRETCH_CYCLES && edges == 2 - stage1_resolved);
+      if (edge_index != stretched_m() + 1)
+        error($sformatf("synchronized reset rose at E%0d, %0d edges after the release edge, expected E%0d (N %0d)",
+                        edge_index, edges, stretched_m() + 1, low_edges));
     end
 
-  final
-    $display("reset window: stage1 %0d, %0d releases, synchronized reset %0d edges after the release edge",
-             stage1_resolved, releases, 2 - stage1_resolved);
+  final begin
+    $display("reset window: stage1 %0d, %0d releases, %0d of them not stretched and %0d edges after the release edge",
+             stage1_resolved, releases, late_edges, 2 - stage1_resolved);
+    if (late_edges == 0)
+      $display("BENCH FAIL: no release in the window that the stretcher left to set the end");
+  end
 `else
-  bit hold_script = 1'b0;
-
   task automatic release_core_reset();
     rst_n = 1'b1;
   endtask
@@ -1355,7 +1585,7 @@ module prs_tb;
     version_history[cycle <= CYCLE_LIMIT ? cycle : CYCLE_LIMIT] = version_mask;
 
     // the core's registers have taken the reset, and the windows left are lost
-    if (core_entering && fall_edges > entry_edges) begin
+    if (core_entering && since_fall > entry_edges) begin
       core_entering = 1'b0;
       lose_windows();
     end
@@ -1390,9 +1620,11 @@ module prs_tb;
         end
       end
 
+      align_script();
       drive_idle();
-      consumed = hold_script;
-      hold_script = 1'b0;
+      consumed = hold_left > 0;
+      if (consumed)
+        hold_left--;
       while (!consumed)
         execute(consumed);
     end

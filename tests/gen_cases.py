@@ -27,6 +27,7 @@ OP_MARK = 8
 OP_CORE_RESET = 9
 OP_AXI_RESET = 10
 OP_CHECK = 11
+OP_AXI_AFTER = 12
 OP_END = 15
 
 # operation flags
@@ -36,6 +37,7 @@ FLAG_SLOW_READY = 0x08
 FLAG_ANY_RESPONSE = 0x10
 FLAG_MAY_ABORT = 0x20
 FLAG_REFERENCE = 0x80
+FLAG_EXACT_LOW = 0x01   # OP_CORE_RESET: rst_n low for exactly the given cycles, 0 for a glitch
 
 # marks
 MARK_LOAD_START = 1
@@ -63,13 +65,26 @@ TAG_DROP = 0x20
 TAG_DELIVER = 0x40
 TAG_CONTEXT = 0x80
 
-# cycles after rst_n rises in which the receive bus is still ignored
+# Edges after the synchronized reset's M cycles at which the receive bus is still
+# ignored: it ends at E(M+1), and the first beat taken is the one sampled at E(M+3).
 RX_IGNORED_AFTER_RESET = 3
 
 # rst_n falls inside the cycle after its operation, and rises on the falling
 # edge of clk that follows the low time counted from the fall
-CORE_RESET_CYCLES = 8
+CORE_RESET_CYCLES = 2
 RESET_FALL_CYCLES = 1
+
+# The stretcher holds the synchronized reset for M = max(N, 5) cycles, N the edges at
+# which rst_n is sampled low.
+STRETCH_CYCLES = 5
+
+# An access queued this many cycles after a core reset of the minimum length waits
+# while the slave sees the core in reset, and is answered as after the reset.
+IN_RESET_ACCESS = 4
+
+
+def in_reset_access(cycles):
+    return max(cycles + RESET_FALL_CYCLES, IN_RESET_ACCESS)
 
 WIRE_BYTES_PER_CYCLE = 800e9 / 8 / 1.0625e9
 WIRE_OVERHEAD = 20
@@ -364,7 +379,7 @@ class Script:
         self.record(OP_WRITE, flags, address, data, strobe | version << 4)
 
     def read(self, address, mask=0xFFFFFFFF, asynchronous=False, slow=False,
-             any_response=False, expect=None):
+             any_response=False, expect=None, may_abort=False):
         if not asynchronous:
             self.blocking()
         response, data = self.block.read(address)
@@ -374,6 +389,7 @@ class Script:
         flags |= FLAG_ASYNC if asynchronous else 0
         flags |= FLAG_SLOW_READY if slow else 0
         flags |= FLAG_ANY_RESPONSE if any_response else 0
+        flags |= FLAG_MAY_ABORT if may_abort else 0
         self.record(OP_READ, flags, address, data, mask)
 
     def write_read(self, address, data):
@@ -416,10 +432,24 @@ class Script:
     def mark(self, code):
         self.record(OP_MARK, 0, code)
 
-    def core_reset(self, cycles=CORE_RESET_CYCLES):
-        self.record(OP_CORE_RESET, 0, cycles)
+    def core_reset(self, cycles=CORE_RESET_CYCLES, exact=False, tally=0):
+        """Beats in the cycles up to the first beat taken are ignored. The bench counts
+        them from the operation's cycle; when rst_n falls after the next rising edge, or
+        with exact=True, E0 is the second edge and the bench holds the script for it."""
+        if exact:
+            edges = max(cycles, 1)
+            first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET + 1
+        else:
+            edges = cycles + RESET_FALL_CYCLES
+            first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET
+        self.record(OP_CORE_RESET, FLAG_EXACT_LOW if exact else 0, cycles, first, tally)
         self.block.core_reset()
-        self.reset_cycles = cycles + RESET_FALL_CYCLES + RX_IGNORED_AFTER_RESET
+        self.reset_cycles = first
+
+    def axi_after_reset(self):
+        """The next AXI operation starts in the first AXI cycle in which the slave sees
+        the core out of reset."""
+        self.record(OP_AXI_AFTER)
 
     def axi_reset(self, cycles=2):
         self.record(OP_AXI_RESET, 0, cycles)
@@ -773,7 +803,7 @@ def run_resets():
     script.setup(RUN_CONFIG)
     rng = random.Random(8)
     serial = 1
-    released = CORE_RESET_CYCLES + RESET_FALL_CYCLES
+    released = in_reset_access(CORE_RESET_CYCLES)
 
     def traffic(count, rate=BACKGROUND_RATE, hooks=None):
         nonlocal serial
@@ -808,11 +838,11 @@ def run_resets():
         cycles = CORE_RESET_CYCLES + (rng.randrange(1, LONGEST_EXTRA_CYCLES) if trial % 2 else 0)
         at = rng.randrange(30, 60)
         traffic(at + cycles + 40, hooks={at: reset_of(cycles),
-                                        at + cycles + RESET_FALL_CYCLES: access_after_reset})
+                                        at + in_reset_access(cycles): access_after_reset})
         script.drain()
         script.check()
 
-    # beats are taken again from the fourth edge after rst_n rises
+    # beats are taken again from E(M+3)
     script.core_reset()
     script.idle(released)
     script.read(model.REG_CTRL, asynchronous=True)
