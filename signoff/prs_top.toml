@@ -70,10 +70,10 @@ macro_mw.fakeram7_256x32 = 2.024
 
 # The clock-gate watch is bound to every gate cell of the RTL, so it runs as a
 # second bench on the RTL only, where it counts for coverage and mutants. The
-# cutwrite run (RV-3) is given here, since the design's bench already holds the
-# twelve runs that sign-off takes, and make gate-checks-netlist runs it on the
-# netlists.
+# cutwrite run (RV-3) and the shortreset run (short core resets of release 1.5)
+# are given here, since the design's bench already holds the twelve runs that
+# sign-off takes, and make gate-checks-netlist runs them on the netlists.
 [[extra_bench]]
 top = "prs_tb"
 files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
-plusargs = ["+test=resets", "+test=idle", "+test=cutwrite"]
+plusargs = ["+test=resets", "+test=idle", "+test=cutwrite", "+test=shortreset"]

@@ -6,7 +6,7 @@ RTL_DIR     ?= rtl
 TB_DIR      ?= tb
 BENCH_RTL   := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; d = json.load(open("designs/prs_top.json")); print(" ".join(d["files"]))'))
 BENCH_MODELS = tb/models/asap7_cells.v tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
-GATE_RUNS    = resets idle workload cutwrite
+GATE_RUNS    = resets idle workload cutwrite shortreset
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --x-initial unique --x-assign unique -I$(RTL_DIR)
 

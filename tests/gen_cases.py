@@ -59,6 +59,7 @@ VERSION_NEW = 4
 # window tags
 TAG_TWO_LOOKUPS = 2
 TAG_THREE_LOOKUPS = 3
+TAG_LOADED = 0x04   # may be dropped for want of a free context
 TAG_TOGETHER = 0x08
 TAG_SWEEP = 0x10
 TAG_DROP = 0x20
@@ -1331,8 +1332,158 @@ def run_order():
     return script
 
 
+# Short core resets (release 1.5): rst_n low for 1 to 7 cycles, and a glitch shorter than a
+# period over one rising edge (length 0), each alone and with an AXI reset of 2 AXI cycles
+# that overlaps it, and each with a register read and with a table write that starts in the
+# first AXI cycle in which the slave sees the core out of reset. Each comes in mid-traffic
+# from a drawn start: parse settings, load, an AXI transfer open at the reset or a BIST
+# waiting for the contexts to retire.
+SHORT_LENGTHS = range(8)
+
+# Short resets right behind another: the first reset's length, the second's, and the
+# edges from the end of the first, E(M+1), to E0 of the second. The stretcher must start
+# again from empty, as it clears in the first cycle after a reset.
+SHORT_PAIRS = [(0, 0, 0), (1, 1, 0), (2, 0, 1), (0, 2, 1), (3, 1, 2), (1, 0, 2), (0, 1, 3), (2, 2, 3)]
+
+# Lone packets sampled at E(M+1) to E(M+4): the first two are ignored, the last two taken.
+SHORT_EDGE_PROBES = 4
+
+# A saturating burst after the enable: one window for each context of the block.
+TILES = 8
+BURST_WINDOWS = TILES * CONTEXTS
+
+# tally bits of a short reset for the bench
+TALLY_AXI_RESET = 1
+TALLY_WRITE = 2
+TALLY_FOLLOWS = 4
+
+
+def lone_beat(script, packet):
+    pieces = segments_of(packet)
+    script.beat(0x1, 0x2, pieces[:2] + [None, None])
+
+
+def drive(script, beats, cycles, rate, hooks):
+    """Exactly cycles cycles of the stream at a share of line rate, with lists of hooks by cycle."""
+    credit = 0.0
+    for cycle in range(cycles):
+        for hook in hooks.pop(cycle, []):
+            hook(script)
+        credit += WIRE_BYTES_PER_CYCLE * rate
+        if beats and credit >= beats[0][3]:
+            sop, eop, data, cost, tag = beats.pop(0)
+            credit -= cost
+            script.beat(sop, eop, data, tag=tag)
+        else:
+            script.idle(1)
+    assert not hooks, "hooks past the end of the stream"
+
+
+def stretched_cycles(length):
+    """M for an exact low level: N is the length, 1 for the glitch."""
+    return max(length, 1, STRETCH_CYCLES)
+
+
+def run_shortreset():
+    script = Script("shortreset")
+    script.setup(DEEP_CONFIG)
+    rng = random.Random(15)
+    serial = 1
+    reads = [model.REG_CTRL, model.REG_STATUS, model.REG_PARSE_CFG, model.COUNTERS["VECTORS"],
+             model.COUNTERS["LOOKUPS"], model.REG_BIST_FAIL_MAP]
+    unused = model.match_address(0, UNUSED_STATE)
+    vxlan = [VXLAN_NEW, VXLAN_OLD]
+    accesses = 0
+
+    def short_case(length, with_axi, write, before, first=None):
+        nonlocal serial, accesses
+        stretched = stretched_cycles(length)
+        config = DEEP_CONFIG if before == "bist" else rng.choice([DEEP_CONFIG, RUN_CONFIG])
+        script.write(model.REG_PARSE_CFG, config.word())
+        rate = rng.choice([0.6, 0.8, 1.0])
+
+        # the reset under test at cycle at, after another reset when first is given
+        start = rng.randrange(60, 110)
+        at = start
+        if first is not None:
+            first_length, gap = first
+            at = start + stretched_cycles(first_length) + 1 + gap
+        stream = Stream(script)
+        for _ in range(at + stretched + 2):
+            packet = mpls(serial, 7) if before == "bist" else mixed_packet(rng, serial)
+            stream.add(packet, skip=rng.choice([0, 0, 0, 1]), tag=TAG_LOADED)
+            serial += 1
+        beats = stream.beats()
+        tally = (TALLY_AXI_RESET if with_axi else 0) | (TALLY_WRITE if write else 0)
+
+        def reset_now(s):
+            nonlocal accesses
+            s.core_reset(length, exact=True, tally=tally | (TALLY_FOLLOWS if first else 0))
+            s.axi_after_reset()
+            if write:
+                s.write(model.action_address(E_VXLAN), vxlan[accesses % 2].word(), asynchronous=True)
+            else:
+                s.read(reads[accesses % len(reads)], asynchronous=True)
+            accesses += 1
+
+        # A transfer open at the reset is taken at the ports before E0, so that it is answered
+        # before the access after the reset starts.
+        hooks = {at: [reset_now]}
+        if first is not None:
+            hooks[start] = [lambda s: s.core_reset(first_length, exact=True)]
+        if before == "read":
+            hooks.setdefault(start - rng.randrange(3, 7), []).append(
+                lambda s: s.read(model.REG_PARSE_CFG, asynchronous=True, any_response=True, mask=0,
+                                 may_abort=True))
+        elif before == "write":
+            hooks.setdefault(start - rng.randrange(3, 7), []).append(
+                lambda s: s.write(unused, 0, asynchronous=True, any_response=True, may_abort=True))
+        elif before == "bist":
+            hooks.setdefault(start - 10, []).append(
+                lambda s: s.write(model.REG_CTRL, 2, asynchronous=True, any_response=True))
+        if with_axi:
+            hooks.setdefault(at + rng.randrange(-2, stretched), []).append(lambda s: s.axi_reset())
+
+        # traffic up to E(M), then a lone packet in each beat from E(M+1) to E(M+4)
+        drive(script, beats, at + stretched + 2, rate, hooks)
+        for _ in range(SHORT_EDGE_PROBES):
+            lone_beat(script, tcp(serial))
+            serial += 1
+        script.idle(4)
+
+        # every counter cleared but for the probes, BIST idle, parse_enable clear
+        script.read_counters()
+        script.read(model.REG_STATUS, mask=0x1F)
+        script.read(model.REG_CTRL)
+
+        # enable again with the tables kept, then one window for each context at once
+        script.write(model.REG_PARSE_CFG, DEEP_CONFIG.word())
+        script.write(model.REG_CTRL, 1)
+        stream = Stream(script)
+        for number in range(BURST_WINDOWS):
+            stream.add(udp_vxlan(serial) if number >= BURST_WINDOWS - 4 else mpls(serial, 7))
+            serial += 1
+        play(script, stream.beats())
+        script.drain()
+        script.check()
+        script.read(model.REG_STATUS, mask=0x1F)
+
+    cases = [(length, with_axi, write) for length in SHORT_LENGTHS for with_axi in (0, 1)
+             for write in (0, 1)]
+    rng.shuffle(cases)
+    for length, with_axi, write in cases:
+        before = rng.choice(["none", "read", "write"] + ([] if with_axi else ["bist"]))
+        short_case(length, with_axi, write, before)
+    for index, (first_length, length, gap) in enumerate(SHORT_PAIRS):
+        short_case(length, 0, index % 2, "none", first=(first_length, gap))
+
+    finish_counters(script)
+    return script
+
+
 RUNS = [run_workload, run_saturate, run_latency, run_quarter, run_idle, run_mixed,
-        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order, run_cutwrite]
+        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order, run_cutwrite,
+        run_shortreset]
 
 
 # The tile's cases (tile_*.hex) come from tests/gen_tile_cases.py
