@@ -1,6 +1,6 @@
 # BENCH WITH INTERNAL CHECKS
-# The design's bench with the clock-gate watch bound in, on the RTL only,
-# and the reset-release runs of DR-22.
+# The design's bench with the clock-gate watch and the synchronized reset's
+# watch bound in, on the RTL only, and the reset-release runs of DR-22.
 BENCH_DIR   ?= build/tb
 RTL_DIR     ?= rtl
 TB_DIR      ?= tb
@@ -12,10 +12,10 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 
 .PHONY: gate-checks gate-checks-netlist reset-window parse-gate-proof
 
-$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv
+$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv $(TB_DIR)/reset_watch.sv
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --Mdir $(dir $@)obj -o ../prs_tb --top-module prs_tb \
-	 $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv > $(dir $@)build.log 2>&1
+	 $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv $(TB_DIR)/reset_watch.sv > $(dir $@)build.log 2>&1
 
 gate-checks: $(BENCH_DIR)/gates/prs_tb
 	@status=0; for run in $(GATE_RUNS); do \
