@@ -1185,8 +1185,9 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        after a rising edge among them, at minimum length and longer
      - SLVERR or no response as specified, the four banks equal after an AXI reset,
        vectors in order until the core enters reset, traffic taken again from the
-       fourth edge after release without rewriting the tables (only a word whose
-       write was cut), an access right after each reset
+       beat sampled at E(M+3) (*Clocks and resets* in the interface) without
+       rewriting the tables (only a word whose write was cut), an access right after
+       each reset
    * - ``errors``
      - runts, extra starts, framing errors, offset overrun, lookup limit, refused AXI
        accesses
@@ -1211,9 +1212,20 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        enabled before the rewrite and again after it
      - no response to the cut write, only the cut word differs between banks, the
        rewrite gives the new word in every bank (review case RV-3)
+   * - ``shortreset``
+     - ``rst_n`` low for exactly 1 to 7 cycles and a glitch shorter than a period over
+       one rising edge, each alone and with a 2-cycle AXI reset over it, in
+       mid-traffic from a drawn start, with a register read or a table write starting
+       in the first AXI cycle in which the slave sees the core out of reset; short
+       resets right behind another
+     - the first beat taken is the one sampled at E(M+3), every counter cleared, BIST
+       idle, ``parse_enable`` clear, the access answered as after a reset of full
+       length, then one window for each of the 40 contexts parsed with the tables
+       kept
 
-All thirteen runs pass on the RTL. Sign-off takes twelve runs from the design's
-bench, so ``cutwrite`` runs in the second bench, beside the clock-gate watch. A run that fails stands in ``tb/pending`` with its
+All fourteen runs pass on the RTL. Sign-off takes twelve runs from the design's
+bench, so ``cutwrite`` and ``shortreset`` run in the second bench, beside the
+clock-gate watch and, in ``make gate-checks``, a watch on the synchronizer's output. A run that fails stands in ``tb/pending`` with its
 figure until it passes.
 
 The tile has a bench of its own (``tb/prs_tile_tb.sv``), which drives its ports by the
