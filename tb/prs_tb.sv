@@ -256,6 +256,7 @@ module prs_tb;
   int  short_started  [32] = '{default: 0};   // by length * 4 + AXI reset * 2 + write
   int  short_answered [32] = '{default: 0};
   int  short_followers = 0;   // resets right behind another
+  int  short_waiting = 0;     // resets with a read that waits while the slave sees the core in reset
   int  short_quiet = 0;       // cases without windows in flight, or without a vector in the 32 cycles before the fall
 
   function automatic int stretched_m();
@@ -1319,8 +1320,11 @@ module prs_tb;
     end
     $display("short resets: %0d vectors left while the core entered reset; %0d cases without traffic in flight; %0d right behind another reset",
              entry_vectors, short_quiet, short_followers);
+    $display("short resets with a read waiting while the slave sees the core in reset: %0d", short_waiting);
     if (short_followers == 0)
       error("no short reset came right behind another");
+    if (short_waiting == 0)
+      error("no read waited while the slave saw the core in a short reset");
     if (short_quiet != 0)
       error("a short reset came without windows in flight or vectors leaving");
     if (entry_vectors == 0)
@@ -1438,6 +1442,7 @@ module prs_tb;
       short_tally = tally;
       short_case = 1'b1;
       // a reset right behind another comes with no traffic in flight
+      short_waiting += int'(tally[3]);
       if (tally[2])
         short_followers++;
       else if (formed == pointer || cycle - last_delivery > 32)

@@ -1356,6 +1356,11 @@ BURST_WINDOWS = TILES * CONTEXTS
 TALLY_AXI_RESET = 1
 TALLY_WRITE = 2
 TALLY_FOLLOWS = 4
+TALLY_WAITING = 8
+
+# A read queued this many cycles after an exact reset's operation is first sampled at
+# E4 or E5, after the slave has seen the core in reset.
+WAITING_ACCESS = 4
 
 
 def lone_beat(script, packet):
@@ -1395,7 +1400,7 @@ def run_shortreset():
     vxlan = [VXLAN_NEW, VXLAN_OLD]
     accesses = 0
 
-    def short_case(length, with_axi, write, before, first=None):
+    def short_case(length, with_axi, write, before, first=None, waiting=False):
         nonlocal serial, accesses
         stretched = stretched_cycles(length)
         config = DEEP_CONFIG if before == "bist" else rng.choice([DEEP_CONFIG, RUN_CONFIG])
@@ -1418,6 +1423,9 @@ def run_shortreset():
 
         def reset_now(s):
             nonlocal accesses
+            if waiting:
+                s.core_reset(length, exact=True, tally=TALLY_WAITING)
+                return
             s.core_reset(length, exact=True, tally=tally | (TALLY_FOLLOWS if first else 0))
             s.axi_after_reset()
             if write:
@@ -1429,6 +1437,8 @@ def run_shortreset():
         # A transfer open at the reset is taken at the ports before E0, so that it is answered
         # before the access after the reset starts.
         hooks = {at: [reset_now]}
+        if waiting:
+            hooks[at + WAITING_ACCESS] = [lambda s: s.read(reads[length % 3], asynchronous=True)]
         if first is not None:
             hooks[start] = [lambda s: s.core_reset(first_length, exact=True)]
         if before == "read":
@@ -1476,6 +1486,10 @@ def run_shortreset():
         short_case(length, with_axi, write, before)
     for index, (first_length, length, gap) in enumerate(SHORT_PAIRS):
         short_case(length, 0, index % 2, "none", first=(first_length, gap))
+
+    # a register read that waits while the slave sees the core in reset, then is answered
+    for length in SHORT_LENGTHS:
+        short_case(length, 0, 0, "none", waiting=True)
 
     finish_counters(script)
     return script
