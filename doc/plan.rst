@@ -1217,11 +1217,11 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        one rising edge, each alone and with a 2-cycle AXI reset over it, in
        mid-traffic from a drawn start, with a register read or a table write starting
        in the first AXI cycle in which the slave sees the core out of reset; short
-       resets right behind another
+       resets right behind another; a read that waits through each short reset
      - the first beat taken is the one sampled at E(M+3), every counter cleared, BIST
        idle, ``parse_enable`` clear, the access answered as after a reset of full
-       length, then one window for each of the 40 contexts parsed with the tables
-       kept
+       length, ready low while the slave sees the core in reset, then one window for
+       each of the 40 contexts parsed with the tables kept
 
 All fourteen runs pass on the RTL. Sign-off takes twelve runs from the design's
 bench, so ``cutwrite`` and ``shortreset`` run in the second bench, beside the
