@@ -1,21 +1,21 @@
 # BENCH WITH INTERNAL CHECKS
-# The design's bench with the clock-gate watch bound in, on the RTL only,
-# and the reset-release runs of DR-22.
+# The design's bench with the clock-gate watch and the synchronized reset's
+# watch bound in, on the RTL only, and the reset-release runs of DR-22.
 BENCH_DIR   ?= build/tb
 RTL_DIR     ?= rtl
 TB_DIR      ?= tb
 BENCH_RTL   := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; d = json.load(open("designs/prs_top.json")); print(" ".join(d["files"]))'))
 BENCH_MODELS = tb/models/asap7_cells.v tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
-GATE_RUNS    = resets idle workload cutwrite
+GATE_RUNS    = resets idle workload cutwrite shortreset
 VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
  -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --x-initial unique --x-assign unique -I$(RTL_DIR)
 
 .PHONY: gate-checks gate-checks-netlist reset-window parse-gate-proof
 
-$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv
+$(BENCH_DIR)/gates/prs_tb: $(BENCH_RTL) $(BENCH_MODELS) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv $(TB_DIR)/reset_watch.sv
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --Mdir $(dir $@)obj -o ../prs_tb --top-module prs_tb \
-	 $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv > $(dir $@)build.log 2>&1
+	 $(BENCH_MODELS) $(BENCH_RTL) $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv $(TB_DIR)/reset_watch.sv > $(dir $@)build.log 2>&1
 
 gate-checks: $(BENCH_DIR)/gates/prs_tb
 	@status=0; for run in $(GATE_RUNS); do \

@@ -27,6 +27,7 @@ OP_MARK = 8
 OP_CORE_RESET = 9
 OP_AXI_RESET = 10
 OP_CHECK = 11
+OP_AXI_AFTER = 12
 OP_END = 15
 
 # operation flags
@@ -36,6 +37,7 @@ FLAG_SLOW_READY = 0x08
 FLAG_ANY_RESPONSE = 0x10
 FLAG_MAY_ABORT = 0x20
 FLAG_REFERENCE = 0x80
+FLAG_EXACT_LOW = 0x01   # OP_CORE_RESET: rst_n low for exactly the given cycles, 0 for a glitch
 
 # marks
 MARK_LOAD_START = 1
@@ -57,19 +59,33 @@ VERSION_NEW = 4
 # window tags
 TAG_TWO_LOOKUPS = 2
 TAG_THREE_LOOKUPS = 3
+TAG_LOADED = 0x04   # may be dropped for want of a free context
 TAG_TOGETHER = 0x08
 TAG_SWEEP = 0x10
 TAG_DROP = 0x20
 TAG_DELIVER = 0x40
 TAG_CONTEXT = 0x80
 
-# cycles after rst_n rises in which the receive bus is still ignored
+# Edges after the synchronized reset's M cycles at which the receive bus is still
+# ignored: it ends at E(M+1), and the first beat taken is the one sampled at E(M+3).
 RX_IGNORED_AFTER_RESET = 3
 
 # rst_n falls inside the cycle after its operation, and rises on the falling
 # edge of clk that follows the low time counted from the fall
-CORE_RESET_CYCLES = 8
+CORE_RESET_CYCLES = 2
 RESET_FALL_CYCLES = 1
+
+# The stretcher holds the synchronized reset for M = max(N, 5) cycles, N the edges at
+# which rst_n is sampled low.
+STRETCH_CYCLES = 5
+
+# An access queued this many cycles after a core reset of the minimum length waits
+# while the slave sees the core in reset, and is answered as after the reset.
+IN_RESET_ACCESS = 4
+
+
+def in_reset_access(cycles):
+    return max(cycles + RESET_FALL_CYCLES, IN_RESET_ACCESS)
 
 WIRE_BYTES_PER_CYCLE = 800e9 / 8 / 1.0625e9
 WIRE_OVERHEAD = 20
@@ -364,7 +380,7 @@ class Script:
         self.record(OP_WRITE, flags, address, data, strobe | version << 4)
 
     def read(self, address, mask=0xFFFFFFFF, asynchronous=False, slow=False,
-             any_response=False, expect=None):
+             any_response=False, expect=None, may_abort=False):
         if not asynchronous:
             self.blocking()
         response, data = self.block.read(address)
@@ -374,6 +390,7 @@ class Script:
         flags |= FLAG_ASYNC if asynchronous else 0
         flags |= FLAG_SLOW_READY if slow else 0
         flags |= FLAG_ANY_RESPONSE if any_response else 0
+        flags |= FLAG_MAY_ABORT if may_abort else 0
         self.record(OP_READ, flags, address, data, mask)
 
     def write_read(self, address, data):
@@ -416,10 +433,24 @@ class Script:
     def mark(self, code):
         self.record(OP_MARK, 0, code)
 
-    def core_reset(self, cycles=CORE_RESET_CYCLES):
-        self.record(OP_CORE_RESET, 0, cycles)
+    def core_reset(self, cycles=CORE_RESET_CYCLES, exact=False, tally=0):
+        """Beats in the cycles up to the first beat taken are ignored. The bench counts
+        them from the operation's cycle; when rst_n falls after the next rising edge, or
+        with exact=True, E0 is the second edge and the bench holds the script for it."""
+        if exact:
+            edges = max(cycles, 1)
+            first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET + 1
+        else:
+            edges = cycles + RESET_FALL_CYCLES
+            first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET
+        self.record(OP_CORE_RESET, FLAG_EXACT_LOW if exact else 0, cycles, first, tally)
         self.block.core_reset()
-        self.reset_cycles = cycles + RESET_FALL_CYCLES + RX_IGNORED_AFTER_RESET
+        self.reset_cycles = first
+
+    def axi_after_reset(self):
+        """The next AXI operation starts in the first AXI cycle in which the slave sees
+        the core out of reset."""
+        self.record(OP_AXI_AFTER)
 
     def axi_reset(self, cycles=2):
         self.record(OP_AXI_RESET, 0, cycles)
@@ -773,7 +804,7 @@ def run_resets():
     script.setup(RUN_CONFIG)
     rng = random.Random(8)
     serial = 1
-    released = CORE_RESET_CYCLES + RESET_FALL_CYCLES
+    released = in_reset_access(CORE_RESET_CYCLES)
 
     def traffic(count, rate=BACKGROUND_RATE, hooks=None):
         nonlocal serial
@@ -808,11 +839,11 @@ def run_resets():
         cycles = CORE_RESET_CYCLES + (rng.randrange(1, LONGEST_EXTRA_CYCLES) if trial % 2 else 0)
         at = rng.randrange(30, 60)
         traffic(at + cycles + 40, hooks={at: reset_of(cycles),
-                                        at + cycles + RESET_FALL_CYCLES: access_after_reset})
+                                        at + in_reset_access(cycles): access_after_reset})
         script.drain()
         script.check()
 
-    # beats are taken again from the fourth edge after rst_n rises
+    # beats are taken again from E(M+3)
     script.core_reset()
     script.idle(released)
     script.read(model.REG_CTRL, asynchronous=True)
@@ -1301,8 +1332,172 @@ def run_order():
     return script
 
 
+# Short core resets (release 1.5): rst_n low for 1 to 7 cycles, and a glitch shorter than a
+# period over one rising edge (length 0), each alone and with an AXI reset of 2 AXI cycles
+# that overlaps it, and each with a register read and with a table write that starts in the
+# first AXI cycle in which the slave sees the core out of reset. Each comes in mid-traffic
+# from a drawn start: parse settings, load, an AXI transfer open at the reset or a BIST
+# waiting for the contexts to retire.
+SHORT_LENGTHS = range(8)
+
+# Short resets right behind another: the first reset's length, the second's, and the
+# edges from the end of the first, E(M+1), to E0 of the second. The stretcher must start
+# again from empty, as it clears in the first cycle after a reset.
+SHORT_PAIRS = [(0, 0, 0), (1, 1, 0), (2, 0, 1), (0, 2, 1), (3, 1, 2), (1, 0, 2), (0, 1, 3), (2, 2, 3)]
+
+# Lone packets sampled at E(M+1) to E(M+4): the first two are ignored, the last two taken.
+SHORT_EDGE_PROBES = 4
+
+# A saturating burst after the enable: one window for each context of the block.
+TILES = 8
+BURST_WINDOWS = TILES * CONTEXTS
+
+# tally bits of a short reset for the bench
+TALLY_AXI_RESET = 1
+TALLY_WRITE = 2
+TALLY_FOLLOWS = 4
+TALLY_WAITING = 8
+
+# A read queued this many cycles after an exact reset's operation is first sampled at
+# E4 or E5, after the slave has seen the core in reset.
+WAITING_ACCESS = 4
+
+
+def lone_beat(script, packet):
+    pieces = segments_of(packet)
+    script.beat(0x1, 0x2, pieces[:2] + [None, None])
+
+
+def drive(script, beats, cycles, rate, hooks):
+    """Exactly cycles cycles of the stream at a share of line rate, with lists of hooks by cycle."""
+    credit = 0.0
+    for cycle in range(cycles):
+        for hook in hooks.pop(cycle, []):
+            hook(script)
+        credit += WIRE_BYTES_PER_CYCLE * rate
+        if beats and credit >= beats[0][3]:
+            sop, eop, data, cost, tag = beats.pop(0)
+            credit -= cost
+            script.beat(sop, eop, data, tag=tag)
+        else:
+            script.idle(1)
+    assert not hooks, "hooks past the end of the stream"
+
+
+def stretched_cycles(length):
+    """M for an exact low level: N is the length, 1 for the glitch."""
+    return max(length, 1, STRETCH_CYCLES)
+
+
+def run_shortreset():
+    script = Script("shortreset")
+    script.setup(DEEP_CONFIG)
+    rng = random.Random(15)
+    serial = 1
+    reads = [model.REG_CTRL, model.REG_STATUS, model.REG_PARSE_CFG, model.COUNTERS["VECTORS"],
+             model.COUNTERS["LOOKUPS"], model.REG_BIST_FAIL_MAP]
+    unused = model.match_address(0, UNUSED_STATE)
+    vxlan = [VXLAN_NEW, VXLAN_OLD]
+    accesses = 0
+
+    def short_case(length, with_axi, write, before, first=None, waiting=False):
+        nonlocal serial, accesses
+        stretched = stretched_cycles(length)
+        config = DEEP_CONFIG if before == "bist" else rng.choice([DEEP_CONFIG, RUN_CONFIG])
+        script.write(model.REG_PARSE_CFG, config.word())
+        rate = rng.choice([0.6, 0.8, 1.0])
+
+        # the reset under test at cycle at, after another reset when first is given
+        start = rng.randrange(60, 110)
+        at = start
+        if first is not None:
+            first_length, gap = first
+            at = start + stretched_cycles(first_length) + 1 + gap
+        stream = Stream(script)
+        for _ in range(at + stretched + 2):
+            packet = mpls(serial, 7) if before == "bist" else mixed_packet(rng, serial)
+            stream.add(packet, skip=rng.choice([0, 0, 0, 1]), tag=TAG_LOADED)
+            serial += 1
+        beats = stream.beats()
+        tally = (TALLY_AXI_RESET if with_axi else 0) | (TALLY_WRITE if write else 0)
+
+        def reset_now(s):
+            nonlocal accesses
+            if waiting:
+                s.core_reset(length, exact=True, tally=TALLY_WAITING)
+                return
+            s.core_reset(length, exact=True, tally=tally | (TALLY_FOLLOWS if first else 0))
+            s.axi_after_reset()
+            if write:
+                s.write(model.action_address(E_VXLAN), vxlan[accesses % 2].word(), asynchronous=True)
+            else:
+                s.read(reads[accesses % len(reads)], asynchronous=True)
+            accesses += 1
+
+        # A transfer open at the reset is taken at the ports before E0, so that it is answered
+        # before the access after the reset starts.
+        hooks = {at: [reset_now]}
+        if waiting:
+            hooks[at + WAITING_ACCESS] = [lambda s: s.read(reads[length % 3], asynchronous=True)]
+        if first is not None:
+            hooks[start] = [lambda s: s.core_reset(first_length, exact=True)]
+        if before == "read":
+            hooks.setdefault(start - rng.randrange(3, 7), []).append(
+                lambda s: s.read(model.REG_PARSE_CFG, asynchronous=True, any_response=True, mask=0,
+                                 may_abort=True))
+        elif before == "write":
+            hooks.setdefault(start - rng.randrange(3, 7), []).append(
+                lambda s: s.write(unused, 0, asynchronous=True, any_response=True, may_abort=True))
+        elif before == "bist":
+            hooks.setdefault(start - 10, []).append(
+                lambda s: s.write(model.REG_CTRL, 2, asynchronous=True, any_response=True))
+        if with_axi:
+            hooks.setdefault(at + rng.randrange(-2, stretched), []).append(lambda s: s.axi_reset())
+
+        # traffic up to E(M), then a lone packet in each beat from E(M+1) to E(M+4)
+        drive(script, beats, at + stretched + 2, rate, hooks)
+        for _ in range(SHORT_EDGE_PROBES):
+            lone_beat(script, tcp(serial))
+            serial += 1
+        script.idle(4)
+
+        # every counter cleared but for the probes, BIST idle, parse_enable clear
+        script.read_counters()
+        script.read(model.REG_STATUS, mask=0x1F)
+        script.read(model.REG_CTRL)
+
+        # enable again with the tables kept, then one window for each context at once
+        script.write(model.REG_PARSE_CFG, DEEP_CONFIG.word())
+        script.write(model.REG_CTRL, 1)
+        stream = Stream(script)
+        for number in range(BURST_WINDOWS):
+            stream.add(udp_vxlan(serial) if number >= BURST_WINDOWS - 4 else mpls(serial, 7))
+            serial += 1
+        play(script, stream.beats())
+        script.drain()
+        script.check()
+        script.read(model.REG_STATUS, mask=0x1F)
+
+    cases = [(length, with_axi, write) for length in SHORT_LENGTHS for with_axi in (0, 1)
+             for write in (0, 1)]
+    rng.shuffle(cases)
+    for length, with_axi, write in cases:
+        before = rng.choice(["none", "read", "write"] + ([] if with_axi else ["bist"]))
+        short_case(length, with_axi, write, before)
+    for index, (first_length, length, gap) in enumerate(SHORT_PAIRS):
+        short_case(length, 0, index % 2, "none", first=(first_length, gap))
+
+    # a register read that waits while the slave sees the core in reset, then is answered
+    for length in SHORT_LENGTHS:
+        short_case(length, 0, 0, "none", waiting=True)
+
+    finish_counters(script)
+    return script
+
+
 RUNS = [run_workload, run_saturate, run_latency, run_quarter, run_idle, run_mixed,
-        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order, run_cutwrite]
+        run_tablewrite, run_resets, run_errors, run_axi, run_bist, run_order, run_cutwrite,
+        run_shortreset]
 
 
 # The tile's cases (tile_*.hex) come from tests/gen_tile_cases.py
