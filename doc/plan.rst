@@ -479,8 +479,7 @@ From release 1.5 a stretcher holds the second stage low until it has been low fo
 cycles, so a low level sampled at one edge gives the whole reset. It is a thermometer
 of four flops (``held``) that fills with ones while the synchronized reset is asserted
 and clears in the cycle after it ends, and the second stage may rise only once the
-last of them is set. It shifts in a constant, so it is known after four cycles of reset
-from any start. It counts only from the cleared state, though, and at power-up its
+last of them is set. It counts only from the cleared state, and at power-up its
 flops start at random with the second stage perhaps already low, so the first reset
 still needs its full length. The 5 cycles leave none in hand, so a register added to
 the reset path to the tiles now needs a fifth flop in the stretcher. The stretcher

@@ -1,10 +1,6 @@
 `timescale 1ns/1ps
 
-// The synchronized core reset at the reset synchronizer's output, on the RTL
-// only: it asserts at E1 and stays low for exactly M = max(N, 5) cycles, up to
-// E(M+1), with the edges that the bench counts (prs_tb, RESET EDGES). The
-// netlists have no such name, and their runs judge the same resets at the
-// ports alone.
+// Watch on the synchronized core reset, low from E1 for exactly M cycles.
 module reset_watch (
   input logic clk,
   input logic rst_out_n
