@@ -459,11 +459,10 @@ below are that review, with our answer to each.
      - low
      - A glitch on ``rst_n`` that spans one clock edge gives a one-cycle synchronized
        reset, which resets part of a tile and may not reach the AXI side.
-     - Open. The interface states that a shorter pulse leaves the block undefined
-       until a reset of full length. Release 1.4 places spare groups ``reset0`` and
-       ``reset1`` (four flops and their gates) at the synchronizer's second stage, so
-       that a pulse stretcher can follow in metal alone.
-     - none, outside the interface
+     - Closed in release 1.5. A stretcher of four flops behind the synchronizer holds
+       the synchronized reset for at least 5 cycles, built in metal on the spares of
+       groups ``reset0`` and ``reset1`` (RS-1 to RS-4 below).
+     - ``shortreset`` run on the RTL and on the synthesized and final netlists (R31)
    * - RV-5
      - low
      - The entry and release edges were stated at the pin, while the constraints let
@@ -619,6 +618,60 @@ was found while testing the answer to SP-2.
        feed are unconstrained endpoints in both modes (19 in the tile).
      - Spare flops sit behind design gates (SP-2).
      - sign-off ``constrained`` at both levels (R28, R29)
+
+Review of the reset stretcher
+-----------------------------
+
+The stretcher of release 1.5 (RV-4) was specified and written first, and the interface
+text and the RTL were read by one reviewer who had no part in them, for faults in
+ordinary operation, at limits and mode changes, and in the reset's edge budget. The
+reviewer simulated the synchronizer with the top's and the tile's reset registers and
+found every edge number of the interface to match the RTL from a defined state. RS-1
+is the serious finding. RS-2 to RS-4 are smaller points, with our answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RS-1
+     - high
+     - The first draft set the minimum low time of ``rst_n`` to 2 cycles. At power-up
+       the stretcher's flops start at random. With the second stage low and the
+       thermometer at 1110, a 2-cycle level releases the core at the third edge, and
+       the top and the last tile registers share no reset edge. In a four-state
+       simulation from an unknown start with 2 cycles, the core reset stays unknown
+       (534 unknown output samples, every tile's ``req_valid`` unknown to the end).
+     - The interface keeps 8 cycles (6 needed) for the first reset after power-up, and
+       the one-edge minimum applies once the block has left a reset. The stretcher
+       clears at the first edge with ``scan_en`` low after a reset ends. A fifth flop
+       would be needed to count from ``rst_n`` itself, and the reset groups have none.
+     - ``make reset-sim`` from an unknown start at 8 cycles (passes) and at 2 (fails,
+       R31); ``shortreset`` run after a full first reset
+   * - RS-2
+     - low
+     - The interface gave the edges sampled by a level of L cycles as L or L - 1. A
+       level whose ends fall in two windows can be sampled at L + 1.
+     - The table gives L - 1 to L + 1.
+     - interface only
+   * - RS-3
+     - low
+     - The scan text said that the reset follows ``rst_n`` in shift as in functional
+       use, while the stretcher's flops hold pattern data there.
+     - The interface says that with ``rst_n`` high no pattern asserts the reset, and
+       that a reset asserted in shift ends once ``scan_en`` has fallen.
+     - scan shift simulation (``make scan-sim``) with ``rst_n`` high
+   * - RS-4
+     - low
+     - With no cycle in hand, a register added to the reset path to the tiles would
+       move the tiles' first reset edge past the top's last. The plan still said that
+       8 cycles leave room for a repeater stage.
+     - The plan says that such a register needs a fifth stretcher flop.
+     - plan only
 
 Cases closed by the tile's own bench
 ------------------------------------

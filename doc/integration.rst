@@ -35,11 +35,10 @@ file, when any of them is missing.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes
 
-In release 1.2 the top's files come from the ECO on release 1.1's routed top
-(*Spearfish-PRS design plan*, *Resets*). Its abstract is the same file as 1.1's, so a
-chip floorplan made with 1.1's abstract stands. The core reset section of the top's
-constraints states the new synchronizer with the same commands as 1.1. The tile's
-files are 1.1's.
+In release 1.5 the top's files come from a metal-only ECO on release 1.4's routed top,
+which adds the reset stretcher on spare cells (see *Spare cells*). Its abstract equals
+1.4's, so a chip floorplan made with 1.4's abstract stands, and the constraints are
+1.4's. The tile's files are 1.4's. Release 1.2 was made the same way from 1.1.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the
 same values until rules of a corner's own are given (``RC_RULES_SS``, ``RC_RULES_TT``,
@@ -128,7 +127,8 @@ Resets
      - Minimum low time
    * - ``rst_n``
      - active low, asynchronous, synchronized inside on both edges
-     - 8 ``clk`` cycles, with ``clk`` running
+     - 8 ``clk`` cycles at power-up, with ``clk`` running; after the block has left a
+       reset, a low level sampled at one edge (2 cycles always are)
    * - ``s_axi_aresetn``
      - active low, synchronous to ``s_axi_aclk``
      - 2 ``s_axi_aclk`` cycles
@@ -136,7 +136,10 @@ Resets
 Either reset may be asserted alone. A core reset clears the parser but keeps the table
 contents, so after a core reset alone software only sets ``parse_enable`` again. The
 core enters reset at the second or third ``clk`` edge after ``rst_n`` falls, and until
-then vectors may still leave, in order. An AXI reset alone leaves parsing running. The first AXI access may start
+then vectors may still leave, in order. From release 1.5 the synchronized reset lasts
+at least 5 cycles, the length that the whole core needs, however short the low level
+was, so a glitch on ``rst_n`` gives a full reset or none. At power-up the stretcher's
+flops start at random, which is why the first reset still needs 8 cycles. An AXI reset alone leaves parsing running. The first AXI access may start
 in the first AXI cycle after either reset ends. After an AXI reset the slave holds back
 its request to the core for 12 AXI cycles, so the first transfer is answered no earlier
 than that. After ``rst_n`` rises, the beat at the fourth ``clk`` edge is the first
@@ -625,6 +628,50 @@ A metal-only change uses the spares as follows:
 * Only the touched nets are routed again. The router also moves neighbouring wires and
   clock trunks, so a metal-only change is signed off again in full, clock tree included.
 
+Release 1.5 took ten spares for the reset stretcher, all in the two reset groups.
+
+.. list-table:: Spares used by the reset stretcher (run R31)
+   :header-rows: 1
+
+   * - Cell of the change
+     - Spare
+     - Farthest cell on its nets (um)
+   * - ``u_held0`` to ``u_held3`` (four flops)
+     - ``reset0_flop0``, ``reset0_flop1``, ``reset1_flop1``, ``reset1_flop0``
+     - 11.2
+   * - ``u_fill1`` to ``u_fill3`` (NAND2)
+     - ``reset0_nand0``, ``reset1_nand1``, ``reset1_nand0``
+     - 50.9, the copy of the second stage's output
+   * - ``u_hold_nor``, ``u_stage2_nor`` (NOR2)
+     - ``reset1_nor1``, ``reset0_nor0``
+     - 39.9, the copy of the first stage's output
+   * - the inverter of the second stage's output
+     - ``reset1_inv0``
+     - 43.9
+
+Left in ``reset0``: the gate, a NAND2, a NOR2, both inverters, the AO21, OA21, XOR2,
+mux, buffer, delay cell and the ties. Left in ``reset1``: the gate, a NOR2, an
+inverter and the same single cells. No free-running spare flop is left, so another
+change on ``clk`` without a gate needs a base-layer change. The other 28 groups are
+whole, and every register still has a free spare of each kind within 52.6 um.
+
+The change was made as follows, and the next one can follow it:
+
+1. The sources take the change (here ``rtl/reset_sync.sv``), written with only the cell
+   kinds that the spare groups hold, and the specification and bench take it too.
+2. ``eco/`` holds a patch that takes a copy of the sources back to the routed release.
+   ``make final LEVEL=prs_top`` lays that copy out again (``TOP_FLOW=start``, in
+   ``build/prs_top_start``), which must give the release's DEF byte for byte, and then
+   synthesizes the sources and runs the ECO stages on the start (``ECO_MODE=metal``,
+   ``ECO_SCOPE`` the changed instances).
+3. The patch stage maps each new cell on the nearest free spare of its kind and stops
+   by name on a cell with no spare kind or no spare within 60 um. Only the touched nets
+   are routed again.
+4. The top's sign-off configuration carries a ``[frozen]`` table against the start's
+   DEF that keeps placement, base layers, ports, pins, pin order, outline and clock
+   tree. ``make signoff`` then signs off the changed top in full, and ``make spares``
+   lists the spares used and the reach of those left.
+
 Memory BIST
 -----------
 
@@ -730,17 +777,11 @@ Open items
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
        either way and their slack is an estimate (flat +42.7 ps at SS).
      - R29
-   * - A ``rst_n`` pulse shorter than 8 cycles
-     - leaves the block undefined until a reset of full length (review case RV-4); the
-       spare groups ``reset0`` and ``reset1`` at the synchronizer's second stage hold
-       four free-running flops and the gates for a pulse stretcher in metal alone
-     - R29
    * - The ECO stages' paths for new cells
-     - the metal-only mode maps a change onto spares; one trial on a routed top passed
-       the frozen (placement and base layers), equivalence and routing checks, but
-       timing, DRC, crossings and the bench were not run on it, and a new flop behind
-       another clock gate is not handled
-     - R30
+     - the metal-only mode maps a change onto spares and carried release 1.5; a new
+       flop behind another clock gate than its spare's is not handled, and spares are
+       chosen one cell at a time
+     - R30, R31
    * - Standard-cell power at full load, release 1.3 target 30.0 mW
      - 32.41 mW (R29); 32.51 mW in R25. About 8 mW are repair buffers on the spine's buses and the tiles'
        extract, and 7 mW are clock trees over 41,800 gated flops. Eight attempts in
