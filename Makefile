@@ -130,7 +130,8 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 # equivalence check, the routed tile's views for the top, the top through
 # global placement with its equivalence check, the early constraint checks of
 # both, the floorplan check and the sampled-input check on both placed
-# netlists. The top in CI is rtl/ laid out afresh (TOP_FLOW=full), since the
+# netlists, and the start's patches are applied to a copy of the sources.
+# The top in CI is rtl/ laid out afresh (TOP_FLOW=full), since the
 # release's own top is release 1.4's with the change in metal. Each sign-off
 # run has its own folder.
 CI_OUT := build/ci
@@ -139,6 +140,7 @@ ci:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
 	python3 tests/gen_tile_cases.py --check
+	$(MAKE) start-copy
 	signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_top
 	signoff run signoff/prs_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_tile
 	$(MAKE) gpl equivalence LEVEL=prs_tile

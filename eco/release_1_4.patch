@@ -1,5 +1,5 @@
 diff --git a/rtl/reset_sync.sv b/rtl/reset_sync.sv
-index 05a34dc..ea7d800 100644
+index 814b460..ea7d800 100644
 --- a/rtl/reset_sync.sv
 +++ b/rtl/reset_sync.sv
 @@ -1,23 +1,20 @@
@@ -56,9 +56,9 @@ index 05a34dc..ea7d800 100644
 -  // give a one-cycle reset, which reaches the top but not the last tile
 -  // registers. The second stage therefore stays low until it has been low for
 -  // five cycles. held fills with ones while the reset is asserted and clears in
--  // the first cycle after it ends. It shifts in a constant, so it is known after
--  // four cycles of reset from any start, also in a four-state simulation. Each
--  // cell is one that the spare groups beside the second stage hold, so that
+-  // the first cycle after it ends. It counts only from that cleared state, so at
+-  // power-up, when it starts at random, rst_n itself must last the five cycles.
+-  // Each cell is one that the spare groups beside the second stage hold, so that
 -  // the stretcher could be added to a routed block in metal.
 -  DFFHQNx1_ASAP7_75t_R u_held0 (
 -    .CLK (clk),

@@ -45,6 +45,11 @@ $(START_COPY)/copied: $(START_COPY)/copy.stamp
 
 $(foreach dir,$(START_COPIED),$(eval $(START_COPY)/$(dir)/%: $(START_COPY)/copied ; @test -e $$@))
 
+# CI applies the patches on every landing, so that a change to a patched file
+# that breaks them shows there and not first in make signoff.
+.PHONY: start-copy
+start-copy: $(START_COPY)/copied
+
 ifeq ($(LEVEL),prs_top)
 ifeq ($(TOP_FLOW),start)
 BUILD := $(START_BUILD)
