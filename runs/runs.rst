@@ -512,3 +512,16 @@ stage did not produce the figure.
      - 0
      - \-
      - r30_metal_eco.rst
+   * - R31
+     - ``f83b1ea`` to ``51aa7d6``
+     - ``prs_top``
+     - 1.4's top rebuilt (equal to R29), metal-only ECO of the reset stretcher on ten
+       spares, make signoff rehearsal: tile SIGNOFF PASS, top FAIL on crossings only
+       (fixed), every project check passes
+     - +43.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 8,738
+     - r31_reset_stretcher.rst
