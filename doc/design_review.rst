@@ -462,7 +462,7 @@ below are that review, with our answer to each.
      - Closed in release 1.5. A stretcher of four flops behind the synchronizer holds
        the synchronized reset for at least 5 cycles, built in metal on the spares of
        groups ``reset0`` and ``reset1`` (RS-1 to RS-4 below).
-     - ``shortreset`` run on the RTL and on the synthesized and final netlists (R31)
+     - ``shortreset`` run on the RTL and on the synthesized and final netlists (R31, R32)
    * - RV-5
      - low
      - The entry and release edges were stated at the pin, while the constraints let

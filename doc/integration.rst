@@ -630,7 +630,7 @@ A metal-only change uses the spares as follows:
 
 Release 1.5 took ten spares for the reset stretcher, all in the two reset groups.
 
-.. list-table:: Spares used by the reset stretcher (run R31)
+.. list-table:: Spares used by the reset stretcher (run R32)
    :header-rows: 1
 
    * - Cell of the change

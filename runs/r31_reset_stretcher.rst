@@ -18,6 +18,10 @@ INVx11, which the patch stage maps on an ``inv`` spare like any inverter.
 The start first
 ---------------
 
+The trial patches of R30 (``ECO_PATCH_DIR``, applied to a copy for the ECO's
+synthesis) are gone. Now the sources hold the change and the patches in ``eco/`` go the
+other way, to the start (``START_PATCH_DIR``).
+
 ``eco/release_1_4.patch`` takes a copy of the sources back to release 1.4, and
 ``make final LEVEL=prs_top`` lays it out again in ``build/prs_top_start`` before the
 ECO. The first rebuild differed from R29 from global placement on. Its log gave the

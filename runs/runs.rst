@@ -525,3 +525,15 @@ stage did not produce the figure.
      - 0
      - 8,738
      - r31_reset_stretcher.rst
+   * - R32
+     - ``5639379``
+     - both
+     - make signoff, SIGNOFF PASS (top with ``frozen``); release SIGNOFF PASS (28, 31);
+       view-timing PASS; release 1.5, the reset stretcher in metal
+     - +43.8 (flat +34.5)
+     - 0
+     - +6.8 (FF, flat +7.3)
+     - 0
+     - 0
+     - 8,738
+     - r32_release.rst

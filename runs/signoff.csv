@@ -30,8 +30,8 @@ prs_top,exceptions,7
 prs_top,hold_slack_ns,0.006802
 prs_top,max_delays_ns,0.941
 prs_top,period_ns,0.941
-prs_top,power_mw,107.573
-prs_top,setup_slack_ns,0.043819
-prs_top,synth_cells,25870
-prs_top,timed_endpoints,55929
-prs_top,wire_length_um,1.63674e+06
+prs_top,power_mw,107.578
+prs_top,setup_slack_ns,0.043782
+prs_top,synth_cells,25903
+prs_top,timed_endpoints,55937
+prs_top,wire_length_um,1.6368e+06
