@@ -1,6 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports clk]
-create_clock -name axi_clk -period 1882 -waveform {0 941} [get_ports s_axi_aclk]
+# The speed grade sets the core period. A run can time the same layout at
+# another grade through CORE_PERIOD (ps). The AXI clock is the core clock
+# divided by two, rising with every other core edge.
+set core_period 888.9
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+set axi_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -64,5 +70,5 @@ set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 # path that the bound already takes without it. The synchronized reset, and the
 # forced clock-gate enables and SRAM inputs behind it, launch from the second
 # stage's clock edge and are timed as paths of core_clk.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

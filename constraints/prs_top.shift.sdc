@@ -41,6 +41,9 @@ set_output_delay {*}$axi_ref -min 0 $axi_outputs
 # CORE RESET
 # rst_n is asynchronous and enters reset_sync only at the first stage's D pin,
 # whose second stage absorbs any arrival, so the path is bounded and hold is not
-# checked
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
+# checked. The bound is one functional core period, which CORE_PERIOD (ps)
+# overrides as in the functional constraints.
+set core_period 888.9
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
