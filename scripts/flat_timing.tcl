@@ -43,7 +43,10 @@ foreach direction {input output} {
 }
 
 # PATHS BY CLASS
-# The worst path of each class among the worst endpoints
+# Each endpoint among the worst is put in a class by where its path starts and
+# ends, and in a group by the unit that holds its endpoint. The worst path of
+# each class is printed, and for each group of failing endpoints its count and
+# how the worst path's time divides into cells, wires, SRAM arcs and skew.
 proc tile_of {name tile_names} {
     foreach tile $tile_names {
         if {[string first "$tile/" $name] == 0} { return $tile }
@@ -56,10 +59,54 @@ proc is_sram {pin} {
     expr {$cell ne "" && [string match fakeram* [get_property $cell ref_name]]}
 }
 
+proc unit_of {name tile} {
+    if {$tile ne ""} { set name [string range $name [expr {[string length $tile] + 1}] end] }
+    foreach part [split $name "./"] {
+        if {[string match u_* $part]} { return [lindex [split $part {$[}] 0] }
+    }
+    if {[string first / $name] < 0 && $tile eq ""} { return port }
+    return own
+}
+
+# Cell arcs end on a driver pin and wire arcs on a load pin. An arc that ends
+# on an SRAM output is the SRAM's clock-to-output delay.
+proc path_split {path_end} {
+    set cells 0.0
+    set wires 0.0
+    set sram 0.0
+    set levels 0
+    set last ""
+    foreach point [$path_end points] {
+        set pin [$point pin]
+        set arrival [$point arrival]
+        if {$last ne ""} {
+            set delta [expr {($arrival - $last) * 1e12}]
+            if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+                if {[is_sram $pin]} {
+                    set sram [expr {$sram + $delta}]
+                } else {
+                    set cells [expr {$cells + $delta}]
+                    incr levels
+                }
+            } else {
+                set wires [expr {$wires + $delta}]
+            }
+        }
+        set last $arrival
+    }
+    # Skew is the launch clock's arrival less the capture clock's, both as
+    # derated and net of reconvergence credit, so it is time lost to the tree
+    set skew [expr {[$path_end clk_skew] * 1e12}]
+    set margin [expr {[$path_end margin] * 1e12}]
+    return [format "cells %.1f levels %d wires %.1f sram %.1f skew %.1f setup %.1f" \
+        $cells $levels $wires $sram $skew $margin]
+}
+
 set tile_names {}
 foreach tile $tiles { lappend tile_names [get_full_name $tile] }
 set worst_of {}
-foreach path_end [find_timing_paths -path_delay $check -group_path_count 4000 -endpoint_path_count 1 -sort_by_slack] {
+set groups {}
+foreach path_end [find_timing_paths -path_delay $check -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack] {
     set start [$path_end startpoint]
     set end [$path_end endpoint]
     set start_name [get_full_name $start]
@@ -81,7 +128,20 @@ foreach path_end [find_timing_paths -path_delay $check -group_path_count 4000 -e
     } else {
         set class top
     }
-    if {[dict exists $worst_of $class]} continue
-    dict set worst_of $class 1
-    puts [format "CLASS %s %s %s %.1f %s %s" $mode $corner $class [get_property $path_end slack] $start_name $end_name]
+    set slack [expr {[get_property $path_end slack]}]
+    if {![dict exists $worst_of $class]} {
+        dict set worst_of $class 1
+        puts [format "CLASS %s %s %s %.1f %s %s" $mode $corner $class $slack $start_name $end_name]
+    }
+    if {$check ne "max" || $slack >= 0} continue
+    set group "$class/[unit_of $end_name $end_tile]"
+    if {[dict exists $groups $group]} {
+        dict incr groups $group
+        continue
+    }
+    dict set groups $group 1
+    set split($group) [format "%.1f %s %s %s" $slack [path_split $path_end] $start_name $end_name]
+}
+dict for {group count} $groups {
+    puts [format "GROUP %s %s %s %d %s" $mode $corner $group $count $split($group)]
 }
