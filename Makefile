@@ -129,28 +129,24 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 # mutants and coverage, the tile through global placement with its
 # equivalence check, the routed tile's views for the top, the top through
 # global placement with its equivalence check, the early constraint checks of
-# both, the floorplan check and the sampled-input check on both placed
-# netlists, and the start's patches are applied to a copy of the sources.
-# The top in CI is rtl/ laid out afresh (TOP_FLOW=full), since the
-# release's own top is release 1.4's with the change in metal. Each sign-off
-# run has its own folder.
+# both, and the floorplan check and the sampled-input check on both placed
+# netlists. Each sign-off run has its own folder.
 CI_OUT := build/ci
 
 ci:
 	python3 -m pytest -q tests/test_model.py
 	python3 tests/gen_cases.py --check
 	python3 tests/gen_tile_cases.py --check
-	$(MAKE) start-copy
 	signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_top
 	signoff run signoff/prs_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/prs_tile
 	$(MAKE) gpl equivalence LEVEL=prs_tile
 	signoff run signoff/prs_tile.toml --early build/prs_tile/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_tile.early
 	$(MAKE) abstract LEVEL=prs_tile
-	$(MAKE) gpl equivalence LEVEL=prs_top TOP_FLOW=full
-	signoff run signoff/prs_top.toml --early build/prs_top_full/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
+	$(MAKE) gpl equivalence LEVEL=prs_top
+	signoff run signoff/prs_top.toml --early build/prs_top/5_gpl.def -j $(THREADS) --out $(CI_OUT)/prs_top.early
 	python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains \
-	  --top build/prs_top_full/5_gpl.def --top-chains build/prs_top_full/5_gpl.chains
-	$(MAKE) sampled-inputs STAGE=5_gpl TOP_DIR=build/prs_top_full
+	  --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains
+	$(MAKE) sampled-inputs STAGE=5_gpl
 
 clean:
 	rm -rf $(BUILD)
