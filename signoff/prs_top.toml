@@ -34,13 +34,6 @@ lef = "build/prs_tile/views/prs_tile.lef"
 gds = "build/prs_tile/final.gds"
 lib = { slow = "build/prs_tile/views/prs_tile_SS.lib", typical = "build/prs_tile/views/prs_tile_TT.lib", fast = "build/prs_tile/views/prs_tile_FF.lib" }
 
-# Release 1.5 is release 1.4's routed top with the reset stretcher on its
-# spare cells, so the base layers, the pins and the clock tree must stay as
-# the start has them. The start is laid out again from eco/ by make.
-[frozen]
-start = "build/prs_top_start/final.def"
-keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -54,13 +47,12 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every resp
 
 # The stretcher holds the second stage low until it has been low for five
 # cycles, so the second stage's own output and the last stretcher flop gate its
-# D pin. Both are core_clk registers behind the synchronizer. In release 1.5
-# that flop is the spare that the metal-only change took.
+# D pin. Both are core_clk registers behind the synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-gated_by = ["u_reset_sync.u_stage2", "spare_reset1_flop0"]
+gated_by = ["u_reset_sync.u_stage2", "u_reset_sync.u_held3"]
 reason = "asynchronous core reset from outside the block, into the D pin of reset_sync's first stage"
 
 # The functional constraints cut the setup check from scan_in, which makes it
@@ -75,10 +67,11 @@ reason = "functional mode holds scan_en at 0, so scan_in reaches only scan-mux i
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-# Added to the Liberty view's 2.976 mW (smallest 256x32 in the full-load run of
-# the last full top sign-off) to reach 5 mW read every cycle. The 32x46's view
-# already gives 2.976 mW against its 2 mW, so it gets nothing.
-macro_mw.fakeram7_256x32 = 2.024
+# The specification's 5 mW for a 256x32 read every cycle is at 941 ps, so the
+# 888.9 ps grade takes 5.294 mW. The Liberty view gives 3.150 mW at this clock
+# (its 2.976 mW at 941 ps in the full-load run of R32, scaled), and the rest is
+# added. The 32x46's view gives as much against its 2.118 mW, so it gets nothing.
+macro_mw.fakeram7_256x32 = 2.144
 
 # The clock-gate watch is bound to every gate cell of the RTL, so it runs as a
 # second bench on the RTL only, where it counts for coverage and mutants. The
