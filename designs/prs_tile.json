@@ -14,8 +14,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.941,
-   "target_ns": 0.941
+   "period_ns": 0.8889,
+   "target_ns": 0.8889
   }
  ],
  "reset": {

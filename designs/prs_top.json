@@ -29,13 +29,13 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.941,
-   "target_ns": 0.941
+   "period_ns": 0.8889,
+   "target_ns": 0.8889
   },
   {
    "port": "s_axi_aclk",
-   "period_ns": 1.882,
-   "target_ns": 1.882
+   "period_ns": 1.7778,
+   "target_ns": 1.7778
   }
  ],
  "reset": {

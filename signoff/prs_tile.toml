@@ -38,6 +38,7 @@ to_ns = "load_end_ns"
 # The tile's own port budgets, derived from the top's floorplan in the plan's
 # port timing section: inputs leave spine registers up to two tile widths
 # away, outputs end at spine registers behind the queue, lane and scheduler.
+# They are 35, 60 and 47% of the 888.9 ps period.
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
@@ -46,8 +47,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.33]
-output_ns = [0.0, 0.56]
+input_ns = [0.02, 0.311]
+output_ns = [0.0, 0.533]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -55,7 +56,7 @@ load_ff = 10
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.02, 0.44]
+input_ns = [0.02, 0.417]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
