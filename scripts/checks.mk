@@ -24,7 +24,9 @@ checks:
 	$(MAKE) --no-print-directory scan-sim LEVEL=prs_top || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing CORE_PERIOD=941 || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory power POWER_PERIOD=941 || status=1; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	$(MAKE) --no-print-directory bist-sim || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
@@ -151,23 +153,26 @@ endef
 
 # FLAT TIMING
 # The top and its eight tiles linked flat, with each level's wires, at SS for
-# setup and FF for hold in both modes.
+# setup and FF for hold in both modes. CORE_PERIOD (ps) times the same layout
+# at another grade, in a folder of its own.
 FLAT_SRAMS := fakeram7_256x32 fakeram_32x46
 FLAT_SRAM_LIBS := $(foreach ram,$(FLAT_SRAMS),$(LIB_DIR)/$(ram).lib)
 CLOCK_TREE_BUILT ?= $(if $(filter 1_synth 5_gpl 6_dpl,$(STAGE)),0,1)
 
+FLAT_WORK = $(CHECKS_DIR)/flat-timing$(if $(CORE_PERIOD),_$(CORE_PERIOD))
+
 flat-timing:
 	$(estimate_wires)
-	@mkdir -p $(CHECKS_DIR)/$@
+	@mkdir -p $(FLAT_WORK)
 	@for mode in func shift; do for corner in SS FF; do \
-	  log=$(CHECKS_DIR)/$@/$(STAGE)_$${mode}_$$corner.log; \
+	  log=$(FLAT_WORK)/$(STAGE)_$${mode}_$$corner.log; \
 	  echo "flat timing of $(STAGE) in $$mode at $$corner"; \
 	  CORNER=$$corner MODE=$$mode SDC=constraints/prs_top.$$mode.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
-	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
+	  $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v \
 	  TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) WIRES=$(WIRES) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done; done
-	python3 scripts/flat_summary.py $(CHECKS_DIR)/$@/$(STAGE)_*.log
+	python3 scripts/flat_summary.py $(FLAT_WORK)/$(STAGE)_*.log
 
 # TIMING VIEWS OF THE TOP
 # The routed top and a wrapper around one copy of its Liberty view, timed
@@ -195,9 +200,14 @@ view-timing:
 # STANDARD-CELL POWER
 # The bench's workload, quarter and idle runs on the top's netlist with its
 # tiles, whatever LEVEL says, and power at TT over each run's steady window.
+# POWER_PERIOD (ps) sets the bench's clock and the constraints' together. The
+# requirements' clock also holds each load within 5% of release 1.5's (R32).
 POWER_RUNS := workload quarter idle
-POWER_WORK = $(CHECKS_DIR)/power/$(STAGE)
-POWER_TABLE := doc/power_table.rst
+POWER_PERIOD ?= 888.9
+POWER_WORK = $(CHECKS_DIR)/power/$(STAGE)_$(POWER_PERIOD)
+POWER_TABLE = doc/power_table_$(POWER_PERIOD).rst
+POWER_REFERENCE_941 := workload=32.41,quarter=12.37,idle=2.82
+POWER_REFERENCE = $(POWER_REFERENCE_$(POWER_PERIOD))
 
 power: $(CELL_MODELS)
 	$(estimate_wires)
@@ -207,9 +217,10 @@ power: $(CELL_MODELS)
 	  TILE_NETLIST=$(TILE_DIR)/$(STAGE).v TOP_NETLIST=$(TOP_DIR)/$(STAGE).v TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
 	  SDC=constraints/prs_top.func.sdc CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) SRAM_LIBS="$(FLAT_SRAM_LIBS)" \
 	  python3 scripts/power.py measure --run $$run --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
-	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) --breakdown || true; \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) --breakdown \
+	   --period-ps $(POWER_PERIOD) || true; \
 	done
-	python3 scripts/power.py judge --work $(POWER_WORK)
+	python3 scripts/power.py judge --work $(POWER_WORK) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --band 0.05)
 
 # Power by unit and kind, and the table for chip integration, from the last power runs
 # The top's stage netlists come from the ECO's start database when the top is patched
@@ -223,7 +234,7 @@ power-breakdown:
 
 power-table:
 	python3 scripts/power.py table --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
-	 --output $(POWER_TABLE)
+	 --output $(POWER_TABLE) --period-ps $(POWER_PERIOD)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, the sign-off
@@ -239,6 +250,7 @@ signoff:
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power-table ir-maps picture STAGE=final || status=1; \
+	$(MAKE) --no-print-directory power-table STAGE=final POWER_PERIOD=941 || status=1; \
 	exit $$status
 
 # README PICTURE
