@@ -2,7 +2,7 @@ Spearfish-PRS design plan
 =========================
 
 Spearfish-PRS is the ingress header parser of one 800GbE switch port. It takes the
-MAC's 1,024-bit segmented receive bus at 1,062.5 MHz, cuts a 64-byte window at every
+MAC's 1,024-bit segmented receive bus at 1,125 MHz, cuts a 64-byte window at every
 packet start, walks each window through a programmable parse graph and delivers one
 208-bit header vector per packet on two output ports, in arrival order. The switch
 carries 64 copies, one per port.
@@ -19,9 +19,10 @@ is built and checked.
    * - Item
      - Value
    * - Core clock (``core_clk`` on ``clk``)
-     - 1,062.5 MHz, 941 ps
+     - 1,125 MHz, 888.9 ps (speed grade of release 1.6); the same layout must also
+       meet the requirements' 1,062.5 MHz, 941 ps
    * - AXI clock (``axi_clk`` on ``s_axi_aclk``)
-     - 531.25 MHz, 1,882 ps, related to ``core_clk``
+     - 562.5 MHz, 1,777.8 ps, related to ``core_clk``
    * - Sign-off corner
      - SS, 0.63 V, 100 C with OCV, and FF for hold
    * - Clock uncertainty
@@ -349,12 +350,12 @@ Clocks
      - Feeds
    * - ``core_clk``
      - ``clk``
-     - 941 ps
+     - 888.9 ps
      - 10 ns
      - every register but the AXI slave, the 16 SRAMs, the tiles
    * - ``axi_clk``
      - ``s_axi_aclk``
-     - 1,882 ps
+     - 1,777.8 ps
      - 10 ns
      - ``axi_regs`` only
 
@@ -1092,22 +1093,22 @@ window around that mean, and the tree treats them as one balanced group.
    * - ``rx_*``
      - ``core_clk``
      - 376 ps input
-     - 535 ps
+     - 483 ps
    * - ``hv*``
      - ``core_clk``
      - 424 ps output
-     - 487 ps
+     - 435 ps
    * - ``s_axi_*``
      - ``axi_clk``
      - 941 ps input and output
-     - 911 ps
+     - 807 ps
    * - ``test_mode``, ``scan_*``, ``mbist_*``
      - ``core_clk``
      - 470 ps input and output
-     - 441 ps
+     - 389 ps
    * - ``rst_n``
      - none
-     - bounded to 941 ps into the synchronizer, no hold check
+     - bounded to one core period (888.9 ps) into the synchronizer, no hold check
      -
    * - all, in ``shift``
      - both
@@ -1123,8 +1124,10 @@ counted like the top's from the mean clock arrival. Inputs come from spine regis
 to two tile widths away, and outputs end at spine registers behind the request queue,
 the retire lanes and the retire scheduler, so outputs get the larger share outside.
 Results leave the bank's result register through the return mux, and in R16 they
-reached the farthest tile 430 ps after the mean clock, so they get 440 ps outside.
-The top must meet the outside share on its side, and flat timing checks both together.
+reached the farthest tile 430 ps after the mean clock, so they get the largest share
+outside. The shares are fractions of the core period (35%, 47% and 60%), so the tile
+and the spine both lose time when the period shrinks. The top must meet the outside
+share on its side, and flat timing checks both together.
 
 .. list-table:: Tile port budgets
    :header-rows: 1
@@ -1136,16 +1139,171 @@ The top must meet the outside share on its side, and flat timing checks both tog
    * - inputs (``win*``, ``load*``, ``wake``, ``cfg_*``, ``req_credit``, ``ret_*``,
        ``rst_n``)
      - window repeater, parse settings, request queue, retire command, reset register
-     - 330 ps, 20 ps
-     - 581 ps
+     - 311 ps (35%), 20 ps
+     - 548 ps
    * - results (``res_*``)
      - bank result register and return mux
-     - 440 ps, 20 ps
-     - 471 ps
+     - 418 ps (47%), 20 ps
+     - 441 ps
    * - outputs (``req_*``, ``ctx_done``, ``hv_data``)
      - request queue, retire scheduler, retire lane
-     - 560 ps, 0 ps
-     - 351 ps
+     - 533 ps (60%), 0 ps
+     - 326 ps
+
+Speed grade at 1,125 MHz
+------------------------
+
+Release 1.6 is release 1.5's function at 1,125 MHz (18 x 62.5 MHz), a core period of
+888.9 ps with the AXI clock at half of it, on the same outlines, pin edge, layers, grid
+and bumps. The same routed layout must also meet the requirements' 941 ps. The period
+is one variable at the head of each level's functional constraints, and ``CORE_PERIOD``
+(ps) in the environment times a layout at another grade. The port budgets stay the
+requirements' absolute figures, so the time left inside shrinks with the period (see
+`Port timing`_), while the tile's budgets are shares of the period (see `Tile ports`_).
+Uncertainty, derates and the 10 ns shift clock are unchanged.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.5's routed layouts (R32) flat at 888.9 ps, setup at SS with 5% OCV
+and 30 ps uncertainty (run R33). 27 endpoints fail, with a WNS of -17.6 ps and a TNS of
+-175.1 ps. Hold at FF (+7.3 ps) and both checks in ``shift`` pass. The failing
+endpoints fall into six groups, each named by the unit of its endpoint. For the worst
+path of each group the table splits the period into the logic after the launching
+register (cells, with their levels, and wires) and the clock skew lost to the tree.
+Clock-to-output and setup times make up the rest.
+
+.. list-table:: R32 timed flat at 888.9 ps, failing groups (run R33)
+   :header-rows: 1
+
+   * - Class and group
+     - Endpoints
+     - Worst slack
+     - Cells (levels)
+     - Wires
+     - Skew
+   * - top, event counters (``u_counters``)
+     - 1
+     - -17.6 ps
+     - 696 ps (22)
+     - 5 ps
+     - 62 ps
+   * - top, retire pick (``u_retire.read_at``)
+     - 10
+     - -13.9 ps
+     - 700 ps (20)
+     - 8 ps
+     - 58 ps
+   * - into the SRAMs, match addresses from the allocator
+     - 10
+     - -9.4 ps
+     - 701 ps (20)
+     - 11 ps
+     - 69 ps
+   * - top, crossbar grant count (``lookup_grants``)
+     - 3
+     - -9.4 ps
+     - 692 ps (24)
+     - 7 ps
+     - 63 ps
+   * - top to tile, parse settings into a context's ``done``
+     - 1
+     - -7.2 ps
+     - 579 ps (15)
+     - 104 ps
+     - 72 ps
+   * - top to tile, results into ``result_apply``
+     - 2
+     - -6.0 ps
+     - 596 ps (16)
+     - 70 ps
+     - 90 ps
+
+No endpoint fails inside a tile (worst +11.6 ps), from a tile to the top (+43.3 ps),
+between tiles, at the ports (+10.6 ps), out of the SRAMs, or in the reset, BIST and
+test logic. No failing path starts at an SRAM, so the SRAMs' own arcs take none of it.
+Every failing path is 15 to 24 levels of logic, and only the two into the tiles carry
+much wire. The skew of 57 to 90 ps on each is the 5% derate on the branches that the
+two registers do not share, larger on paths into a tile because its own tree adds to
+the top's.
+
+The cause is common to all six groups. At 941 ps the repair of each level stops once
+every path meets the period with its margin (5 ps in the tile, 20 ps in the top), so
+these deep paths were left mostly on small RVT cells, and release 1.5 had SLVT on 3.9%
+of its instances. Synthesis and repair at 888.9 ps have 52 ps less to work with on
+the same logic, which the depth of these paths leaves room for.
+
+Plan
+~~~~
+
+Each group is first taken at its cause by synthesizing and repairing at the new period,
+and judged on a trial layout of both levels from the unchanged RTL (run R33). The RTL
+changes below are the fallbacks, kept for a group that the trial or the release layout
+leaves short, because each costs flops, a loop cycle or a change of behaviour at the
+registers that the bench would have to show is invisible.
+
+.. list-table:: Fixes by group, with the trial layout's slack at 888.9 ps
+   :header-rows: 1
+
+   * - Group
+     - First fix, measured on the trial (R33)
+     - Fallback, with its expected gain and cost
+   * - event counters
+     - synthesis and repair at 888.9 ps: +62.1 ps (22 to 23 levels, cells 51 ps
+       faster)
+     - hold ``count[31:8] + 1`` in a register of each counter and select it on the
+       low byte's carry. A carry needs at least 37 events after the last, so the
+       register is always current. Exact values in every cycle, 24 flops a counter,
+       about 300 ps less logic
+   * - retire pick
+     - +89.6 ps
+     - the done flag of every queue entry in parallel, then one 40-way AND-OR at
+       ``read_at``, in place of the head mux followed by the done mux. Same cycle
+       behaviour, about 100 ps
+   * - match addresses
+     - +45.4 ps
+     - none without a loop cycle: the allocation and key mux must finish in cycle 2
+       of the loop. A registered grant adds one cycle to every lookup (5 to 6, within
+       7), three cycles to every packet, and takes the saturating run to about
+       40 / 30 = 1.33 packets a cycle before contention, near the 1.2 floor once it
+       is counted
+   * - crossbar grant count
+     - +34.1 ps, the trial's worst path
+     - count the grants from the registered grant vector in ``counters``, one cycle
+       later. The count is read only through AXI, whose reads take more than a cycle
+       to cross, about 150 ps
+   * - parse settings into ``done``
+     - +45.5 ps
+     - a copy of the settings register in each tile, one cycle behind the top's, about
+       180 ps (the wire and 5 levels). A window loaded in the cycle after a settings
+       write would then take the old settings, where the interface says that the
+       settings are read at the load, so the interface and the bench would have to
+       allow it
+   * - results into ``result_apply``
+     - +59.5 ps
+     - a register on the results at the tile's pins: one loop cycle as for the match
+       addresses, about 250 ps
+
+The trial meets 888.9 ps flat with +34.1 ps of setup slack and +7.1 ps of hold, and the
+tile and the top each meet it alone (+19.0 ps and +34.1 ps). Timed at 941 ps, the same
+layout gives +86.2 ps. We therefore change no RTL for the grade, and the fallbacks stay
+in this plan.
+
+The first fix leaves every cycle count of the design as it is: the lookup loop stays 5
+cycles, retire order and the retire wave are unchanged, the reset lengths in cycles
+(at least 8 at power-up, then M = max(N, 5)) and the stretcher's flops stay, BIST runs
+the same March test in the same number of cycles, and scan shifts at 10 ns with the
+same chains. The AXI clock stays related to the core clock at half its rate, so a
+transfer between them still gets one core period in the worst phase, now 888.9 ps, and
+flat timing checks it. The exceptions keep their reasons at the new period: ``scan_in``
+reaches no register in ``func`` by the equivalence proofs with ``scan_en`` at 0, and
+``rst_n`` is bounded to one core period into the synchronizer's first stage.
+
+Its costs are in cells and power. The trial's top has SLVT on 10.4% of its rows'
+instances, fill included, against 6.1% in R32, and 160 more cells in each tile's
+synthesis. Power is measured at both clocks on the release layout. At 941 ps each load
+must stay within 5% of R32's (32.41, 12.37 and 2.82 mW), and the IR budget is taken at
+1.25 times the new full load with the SRAMs' figures scaled by 1,125 / 1,062.5.
 
 Verification
 ------------
