@@ -68,26 +68,35 @@ proc unit_of {name tile} {
     return own
 }
 
-# Cell arcs end on a driver pin and wire arcs on a load pin. An arc that ends
-# on an SRAM output is the SRAM's clock-to-output delay.
+# The launch is the clock-to-output arc of the starting register or SRAM,
+# from its clock pin's late arrival. After it, cell arcs end on a driver pin
+# and wire arcs on a load pin.
+proc launch_delay {start first_arrival} {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} { return 0.0 }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} continue
+        set clock_arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $clock_arrival]} { return [expr {$first_arrival * 1e12 - $clock_arrival}] }
+    }
+    return 0.0
+}
+
 proc path_split {path_end} {
     set cells 0.0
     set wires 0.0
-    set sram 0.0
     set levels 0
     set last ""
     foreach point [$path_end points] {
         set pin [$point pin]
         set arrival [$point arrival]
-        if {$last ne ""} {
+        if {$last eq ""} {
+            set launch [launch_delay [$path_end startpoint] $arrival]
+        } else {
             set delta [expr {($arrival - $last) * 1e12}]
             if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
-                if {[is_sram $pin]} {
-                    set sram [expr {$sram + $delta}]
-                } else {
-                    set cells [expr {$cells + $delta}]
-                    incr levels
-                }
+                set cells [expr {$cells + $delta}]
+                incr levels
             } else {
                 set wires [expr {$wires + $delta}]
             }
@@ -98,8 +107,8 @@ proc path_split {path_end} {
     # derated and net of reconvergence credit, so it is time lost to the tree
     set skew [expr {[$path_end clk_skew] * 1e12}]
     set margin [expr {[$path_end margin] * 1e12}]
-    return [format "cells %.1f levels %d wires %.1f sram %.1f skew %.1f setup %.1f" \
-        $cells $levels $wires $sram $skew $margin]
+    return [format "launch %.1f cells %.1f levels %d wires %.1f skew %.1f setup %.1f" \
+        $launch $cells $levels $wires $skew $margin]
 }
 
 set tile_names {}
@@ -115,8 +124,10 @@ foreach path_end [find_timing_paths -path_delay $check -group_path_count 20000 -
     set end_tile [tile_of $end_name $tile_names]
     if {[string first / $start_name] < 0 || [string first / $end_name] < 0} {
         set class ports
-    } elseif {[is_sram $start] || [is_sram $end]} {
-        set class srams
+    } elseif {[is_sram $end]} {
+        set class into_srams
+    } elseif {[is_sram $start]} {
+        set class out_of_srams
     } elseif {$start_tile ne "" && $start_tile eq $end_tile} {
         set class inside_tile
     } elseif {$start_tile ne "" && $end_tile ne ""} {
@@ -133,15 +144,57 @@ foreach path_end [find_timing_paths -path_delay $check -group_path_count 20000 -
         dict set worst_of $class 1
         puts [format "CLASS %s %s %s %.1f %s %s" $mode $corner $class $slack $start_name $end_name]
     }
-    if {$check ne "max" || $slack >= 0} continue
+    if {$check ne "max"} continue
     set group "$class/[unit_of $end_name $end_tile]"
-    if {[dict exists $groups $group]} {
-        dict incr groups $group
-        continue
+    if {![dict exists $groups $group]} {
+        dict set groups $group 0
+        set split($group) [format "%.1f %s %s %s" $slack [path_split $path_end] $start_name $end_name]
     }
-    dict set groups $group 1
-    set split($group) [format "%.1f %s %s %s" $slack [path_split $path_end] $start_name $end_name]
+    if {$slack < 0} { dict incr groups $group }
 }
+
+# Each group of endpoints among the worst, with its failing count
 dict for {group count} $groups {
     puts [format "GROUP %s %s %s %d %s" $mode $corner $group $count $split($group)]
+}
+
+# TILE INPUT SHARES
+# The top's side of each tile input: the arrival at the first cell inside
+# the tile less the mean clock arrival at that tile's registers. For the
+# results and for the other data inputs it is given on the worst path through
+# them, and as the largest over their 400 worst paths. The tile's constraints
+# budget it as a share of the period.
+if {$check eq "max" && $mode eq "func"} {
+    foreach tile $tiles {
+        set name [get_full_name $tile]
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set sum 0.0
+        set count 0
+        foreach pin [get_pins -quiet $pattern/*/CLK] {
+            if {![get_property $pin is_register_clock]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival]} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+        set mean [expr {$sum / $count}]
+        foreach {kind pins} [list results [get_pins $pattern/res_*] \
+                                 inputs [get_pins $pattern/* -filter "direction == input && name != clk && name !~ res_* && name !~ scan_*"]] {
+            set binding ""
+            set largest ""
+            foreach path_end [find_timing_paths -path_delay max -through $pins -group_path_count 400 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+                foreach point [$path_end points] {
+                    if {[string first "$name/" [get_full_name [$point pin]]] != 0} continue
+                    set share [expr {[$point arrival] * 1e12 - $mean}]
+                    if {$binding eq ""} { set binding [list $share [expr {[$path_end slack] * 1e12}]] }
+                    if {$largest eq "" || $share > $largest} { set largest $share }
+                    break
+                }
+            }
+            if {$binding eq ""} continue
+            puts [format "SHARE %s %s %s %s mean_clock %.1f worst_path_share %.1f slack %.1f largest_share %.1f" \
+                $mode $corner $name $kind $mean {*}$binding $largest]
+        }
+    }
 }
