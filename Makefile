@@ -71,7 +71,8 @@ endef
 
 COMMON_TCL := $(addprefix flow/common/,platform.tcl constraints.tcl open.tcl report.tcl scan_swap.tcl scan_stitch.tcl)
 LEVEL_SETTINGS := $(wildcard $(FLOW_DIR)/*.mk $(FLOW_DIR)/settings.tcl)
-STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES) $(PLACE_DENSITY) $(SETUP_MARGIN) $(HOLD_SETUP_MARGIN)
+STAMP_VARS = $(LEVEL) $(VTS) $(DONT_USE) $(EXTRA_LEFS) $(EXTRA_LIBS_SS) $(BLACKBOXES) $(PLACE_DENSITY) $(SETUP_MARGIN) $(HOLD_SETUP_MARGIN) \
+  $(CORE_PERIOD)
 
 # SYNTHESIS
 $(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk Makefile $(LEVEL_SETTINGS) FORCE

@@ -68,10 +68,10 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 # The specification's 5 mW for a 256x32 read every cycle is at 941 ps, so the
-# 888.9 ps grade takes 5.294 mW. The Liberty view gives 3.150 mW at this clock
-# (its 2.976 mW at 941 ps in the full-load run of R32, scaled), and the rest is
-# added. The 32x46's view gives as much against its 2.118 mW, so it gets nothing.
-macro_mw.fakeram7_256x32 = 2.144
+# 888.9 ps grade takes 5.294 mW. The Liberty view gives 3.143 mW to the smallest
+# 256x32 in the full-load run at 888.9 ps (R34), and the rest is added. The
+# 32x46's view gives as much against its 2.118 mW, so it gets nothing.
+macro_mw.fakeram7_256x32 = 2.152
 
 # The clock-gate watch is bound to every gate cell of the RTL, so it runs as a
 # second bench on the RTL only, where it counts for coverage and mutants. The

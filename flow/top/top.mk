@@ -73,8 +73,10 @@ IR_SCALE ?= 1.25
 # Bump pad across (um), a requirement on the package; it covers the three M9
 # straps of a bump column.
 IR_BUMP_SIZE ?= 16
-SRAM_256X32_MW ?= 5.0
-SRAM_32X46_MW ?= 2.0
+# The SRAM figures are the specification's 5 and 2 mW at 941 ps, scaled to
+# the 888.9 ps grade.
+SRAM_256X32_MW ?= 5.294
+SRAM_32X46_MW ?= 2.118
 TILE_INSTANCES ?= 24000
 CELL_ACTIVITY ?= 0.2
 IR_INPUT ?= $(BUILD)/6_dpl
