@@ -673,6 +673,109 @@ is the serious finding. RS-2 to RS-4 are smaller points, with our answer to each
      - The plan says that such a register needs a fifth stretcher flop.
      - plan only
 
+Review of the 1,125 MHz grade
+-----------------------------
+
+The plan of release 1.6 (*Speed grade at 1,125 MHz* in the plan, with its clocks and
+budgets) and the changed constraints and sign-off settings were read by one reviewer
+who had no part in them, for faults in ordinary operation, at limits and mode changes,
+and in the budgets. The grade changes no RTL. The reviewer found the trial's figures at
+941 ps to be those of the same netlists and wires (every setup figure 52.1 ps above the
+888.9 ps one, every hold figure equal), the recomputed port budgets to match, and the
+timing exceptions to hold for their written reasons at the new period. GR16-1 to GR16-5
+are the serious findings and GR16-6 to GR16-10 smaller points, with our answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - GR16-1
+     - medium
+     - The results' share, 47% of 888.9 ps (418 ps), is under the 430 ps at which R16
+       saw results reach the farthest tile. A tile that uses its whole inside budget
+       then misses flat by up to 12 ps, while both levels pass alone.
+     - Flat timing is the judge of every such pair. ``make flat-timing`` now reports
+       the top's side on the worst path through each tile's results and other
+       inputs. On the trial they take 327 to 374 ps of the 418, and the worst result
+       path is +55.6 ps flat. The share stays 47%, and the plan no longer calls it the
+       largest.
+     - ``make flat-timing`` at 888.9 and 941 ps (R33, R34)
+   * - GR16-2
+     - medium
+     - The fallbacks for the SRAM match addresses and the results added a loop
+       cycle. A context would then be held about 34.5 cycles a packet, 40 / 34.5 =
+       1.16 packets a cycle, under the 1.2 of DR-20, and the result would move against
+       the tile's credit, on which the tile's root gate relies.
+     - The plan lists both as no fallback, and gives retiming inside the cycle
+       instead (a one-hot pointer with precomputed masks, part of the offset worked
+       out in the bank), with no estimated gain.
+     - plan only; no fallback was needed
+   * - GR16-3
+     - medium
+     - The power table named for 888.9 ps held R32's figures at 941 ps, and the
+       table at 941 ps had no place in the documents.
+     - ``make signoff`` writes both tables from the release layout, each titled with
+       its clock, and the integration notes include both.
+     - ``make power-table`` at both periods (R34, R35)
+   * - GR16-4
+     - medium
+     - The trial's group figures for the counters, the retire pick and the results,
+       and the claim that no failing path starts at an SRAM, could not be traced to
+       the flat-timing logs, which split only failing paths and joined paths into
+       and out of the SRAMs.
+     - The script reports every group among the 20,000 worst endpoints with its split
+       and the launching register's clock-to-output time, and puts paths into and out
+       of the SRAMs apart. The run record quotes its lines. The counter's gain is 51 ps
+       in cells, 23 ps in the launching flop and 6 ps in skew.
+     - ``make flat-timing`` (R33 record)
+   * - GR16-5
+     - low
+     - The IR setting for the 256x32 scaled the view's leakage with the clock, which
+       left the smallest instance 7 µW under its 5.294 mW figure, and the plan's
+       section and the top's IR estimate still used 941 ps figures.
+     - The setting is 5.294 mW less the smallest instance of the 888.9 ps run (3.143
+       mW), 2.152 mW. The plan and the estimate take 5.294 and 2.118 mW.
+     - sign-off ``ir`` and ``power`` at the top (R35)
+   * - GR16-6
+     - low
+     - The tile's sign-off port bars are fixed figures (0.311, 0.417, 0.533 ns) and
+       do not follow ``CORE_PERIOD``.
+     - The bars bind the release's period. A run at another grade must set them
+       again.
+     - sign-off ``sdc`` at the tile
+   * - GR16-7
+     - low
+     - ``CORE_PERIOD`` was read from the environment but not hashed into the stage
+       stamps, so a stray value could build a layout at another period without a
+       rebuild.
+     - The stamps hash it.
+     - make only
+   * - GR16-8
+     - low
+     - The counter fallback said a low-byte carry needs 37 events after the last. It
+       needs 250 counted events, at least 36 cycles.
+     - Corrected.
+     - plan only
+   * - GR16-9
+     - low
+     - Several documents still gave 1,062.5 MHz, BIST's 2.4 µs, the stretcher on
+       spare flops, and a line rate in packets per cycle that is 5.9% above the line
+       at 1,125 MHz.
+     - The documents give the grade's clocks and the BIST time at 888.9 ps, the plan
+       says that the benches' line rate is the harder 1.12 packets a cycle, and that
+       the stretcher is placed from the RTL.
+     - documents only
+   * - GR16-10
+     - low
+     - The SLVT shares were quoted on different counts, none of them the limit's.
+     - The README gives the share of ``make gating``, by the limit's count.
+     - ``make gating`` (R35)
+
 Cases closed by the tile's own bench
 ------------------------------------
 

@@ -101,11 +101,11 @@ Clocks
      - Shift
    * - ``clk``
      - ``core_clk``
-     - 1,062.5 MHz (941 ps)
+     - 1,125 MHz (888.9 ps); 1,062.5 MHz (941 ps) also met
      - 100 MHz (10 ns)
    * - ``s_axi_aclk``
      - ``axi_clk``
-     - 531.25 MHz (1,882 ps)
+     - 562.5 MHz (1,777.8 ps); 531.25 MHz (1,882 ps) with the slower core clock
      - 100 MHz (10 ns)
 
 ``s_axi_aclk`` must be divided from the same source as ``clk`` outside the block, with
@@ -197,7 +197,8 @@ port registers of the top sit within 15.9 ps of that mean (R17).
      - first and last flop of each chain
    * - ``rst_n``
      - none
-     - asynchronous, no input delay, bounded to 941 ps into the synchronizer
+     - asynchronous, no input delay, bounded to one core period (888.9 ps) into the
+       synchronizer
      - ``BUFx4_ASAP7_75t_R`` driver
      - reset synchronizer
    * - every port, in shift
@@ -681,7 +682,7 @@ BIST runs a March C- test on all 16 SRAMs at once. It is started in either of tw
 * by writing 1 to ``bist_start`` (``CTRL`` bit 1) over the AXI port.
 
 BIST first waits until every context has retired and no table write is in progress.
-The March test then takes 2,562 core cycles (2.4 us). It leaves every SRAM at zero, so
+The March test then takes 2,562 core cycles (2.28 us at 888.9 ps). It leaves every SRAM at zero, so
 software must reload the tables and set ``parse_enable`` before traffic is parsed
 again.
 

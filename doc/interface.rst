@@ -17,14 +17,16 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 1,062.5 MHz (941 ps).
+     - Core clock, 1,125 MHz (888.9 ps) at most. The block also runs at the
+       requirements' 1,062.5 MHz (941 ps), with the same behaviour in cycles.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous. Synchronized inside the block on both
        edges.
    * - ``s_axi_aclk``
      - in
-     - AXI clock, 531.25 MHz. Divided from ``clk`` outside the block, so its rising
+     - AXI clock, half of ``clk``: 562.5 MHz at 1,125 MHz. Divided from ``clk`` outside
+       the block, so its rising
        edges coincide with every other rising edge of ``clk``.
    * - ``s_axi_aresetn``
      - in

@@ -184,7 +184,9 @@ Throughput
 
 The target is 1.2 three-lookup packets per cycle. Line rate with 64-byte packets is
 800 Gb/s over 84 bytes per packet on the line, 1.19 Gpackets/s, which is 1.12 packets
-per cycle at 1,062.5 MHz.
+per cycle at 1,062.5 MHz and 1.06 at the 1,125 MHz grade. The benches count line rate
+in packets per cycle at 1,062.5 MHz, so at the grade they send 5.9% more than the
+line carries, which only makes them harder.
 
 Four banks serve at most 4 lookups per cycle, so the banks bound the block at
 4 / 3 = 1.33 packets per cycle. They are 90% busy at 1.2 and 84% busy at line rate.
@@ -483,9 +485,10 @@ and clears in the cycle after it ends, and the second stage may rise only once t
 last of them is set. It counts only from the cleared state, and at power-up its
 flops start at random with the second stage perhaps already low, so the first reset
 still needs its full length. The 5 cycles leave none in hand, so a register added to
-the reset path to the tiles now needs a fifth flop in the stretcher. The stretcher
-uses exactly the four free-running spare flops beside the second stage, because it
-was added to the routed top in metal (*Spearfish-PRS integration notes*, *Spare cells*).
+the reset path to the tiles now needs a fifth flop in the stretcher. Release 1.5 added
+the stretcher to the routed top in metal, on the four free-running spare flops beside
+the second stage (*Spearfish-PRS integration notes*, *Spare cells*). From release 1.6
+the top is laid out from the RTL, so its flops are placed like any other.
 
 On release, the ingress takes the synchronized reset through one more register, so the
 beats at the first three edges after ``rst_n`` rises are ignored and the fourth is the
@@ -665,7 +668,7 @@ At 10 ns a full load of the longest chain takes 41.5 us.
 Memory BIST (``mbist``) runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0) with solid data on all 16 SRAMs at once, through the BIST mux of each bank. It
 makes one access per cycle, so the ten operations on 256 words take 2,560 core cycles
-(2.4 us), and two more cycles bring in the last compare. The 32x46 SRAMs take part at
+(2.28 us at 888.9 ps), and two more cycles bring in the last compare. The 32x46 SRAMs take part at
 addresses 0 to 31 of each element. Each SRAM has its own compare, and a fault in bank
 ``b``, SRAM ``j`` sets bit ``4b + j`` of ``BIST_FAIL_MAP``. BIST is started by
 ``bist_start`` once no context is busy, or in the first cycle after reset when
@@ -996,14 +999,15 @@ of 14 mV.
 SRAM power for IR
 ~~~~~~~~~~~~~~~~~
 
-For IR, a 256x32 takes 5 mW and a 32x46 takes 2 mW when read every cycle, and either
-takes 0.2 mW when disabled. Full load is defined with all banks busy, so every SRAM is
-taken as read every cycle: 12 x 5 + 4 x 2 = 68 mW.
+For IR, a 256x32 takes 5 mW and a 32x46 takes 2 mW when read every cycle at 941 ps,
+and either takes 0.2 mW when disabled. At the 888.9 ps grade these scale by
+1,125 / 1,062.5 to 5.294 and 2.118 mW. Full load is defined with all banks busy, so
+every SRAM is taken as read every cycle: 12 x 5.294 + 4 x 2.118 = 72.0 mW.
 
 The sign-off macro power setting adds to what the Liberty view already gives. Both
 SRAM views charge 1.345 pJ on each clock edge, whatever the enable, and 0.129 mW of
 leakage, so an SRAM whose clock runs every cycle already shows 2 x 1.345 pJ x
-1,062.5 MHz + 0.129 mW = 3.0 mW. For each macro we take the smallest power of its
+1,125 MHz + 0.129 mW = 3.2 mW. For each macro we take the smallest power of its
 instances in the sign-off power report of the full-load workload, and set the
 difference to its figure for IR. Taking the smallest keeps every instance at or above
 its figure. A setting cannot be negative, so a macro whose view already exceeds its
@@ -1018,20 +1022,20 @@ figure gets none.
      - Smallest instance, full-load power report
      - Setting (``macro_mw``)
    * - fakeram7_256x32
-     - 5.0 mW
-     - 3.0 mW
-     - 2.976 mW (of 12, largest 3.005 mW)
-     - 2.024 mW
+     - 5.294 mW
+     - 3.2 mW
+     - 3.143 mW (of 12, largest 3.179 mW)
+     - 2.152 mW
    * - fakeram_32x46
-     - 2.0 mW
-     - 3.0 mW
-     - 2.976 mW (of 4, largest 3.010 mW)
+     - 2.118 mW
+     - 3.2 mW
+     - 3.144 mW (of 4, largest 3.179 mW)
      - none
 
-The report is that of the full sign-off run of the routed top (run R08, 86.5 mW on the
-full-load workload at TT). The 256x32s then stand at 5.000 to 5.029 mW for IR and the
-32x46s at their Liberty figure, about 1 mW above theirs, so the SRAMs total 72.1 mW
-against the 68 mW defined above.
+The report is that of the top's sign-off run at 888.9 ps (run R34). The 256x32s then
+stand at 5.295 to 5.331 mW for IR and the 32x46s at their Liberty figure, about 1 mW
+above theirs, so the SRAMs total 76.3 mW against the 72.0 mW defined above. At 941 ps
+(releases up to 1.5) the setting was 2.024 mW on a smallest instance of 2.976 mW.
 
 Standard-cell power
 ~~~~~~~~~~~~~~~~~~~
@@ -1124,9 +1128,15 @@ counted like the top's from the mean clock arrival. Inputs come from spine regis
 to two tile widths away, and outputs end at spine registers behind the request queue,
 the retire lanes and the retire scheduler, so outputs get the larger share outside.
 Results leave the bank's result register through the return mux, and in R16 they
-reached the farthest tile 430 ps after the mean clock, so they get the largest share
-outside. The shares are fractions of the core period (35%, 47% and 60%), so the tile
-and the spine both lose time when the period shrinks. The top must meet the outside
+reached the farthest tile 430 ps after the mean clock, so they get a larger share
+outside than the other inputs. The shares are fractions of the core period (35%, 47%
+and 60%), so the tile and the spine both lose time when the period shrinks. A share is
+one figure for a whole group of pins, while the top's side differs from pin to pin.
+``make flat-timing`` therefore reports the top's side on the worst path through each
+tile's results and other inputs. On the trial layout at 888.9 ps (R33) the results'
+worst paths took 327 to 374 ps of the 418, and the other inputs' 276 to 312 ps of the
+311, except a parse setting into tile 0 (463 ps, +45.5 ps flat), whose path inside the
+tile is short. Some pins take over 500 ps on paths with 90 ps of slack or more. The top must meet the outside
 share on its side, and flat timing checks both together.
 
 .. list-table:: Tile port budgets
@@ -1220,8 +1230,9 @@ Clock-to-output and setup times make up the rest.
      - 90 ps
 
 No endpoint fails inside a tile (worst +11.6 ps), from a tile to the top (+43.3 ps),
-between tiles, at the ports (+10.6 ps), out of the SRAMs, or in the reset, BIST and
-test logic. No failing path starts at an SRAM, so the SRAMs' own arcs take none of it.
+between tiles, at the ports (+10.6 ps), or in the reset, BIST and test logic, and no
+path out of an SRAM is among the 20,000 worst endpoints, so the SRAMs' own arcs take
+none of the shortfall.
 Every failing path is 15 to 24 levels of logic, and only the two into the tiles carry
 much wire. The skew of 57 to 90 ps on each is the 5% derate on the branches that the
 two registers do not share, larger on paths into a tile because its own tree adds to
@@ -1249,11 +1260,11 @@ registers that the bench would have to show is invisible.
      - First fix, measured on the trial (R33)
      - Fallback, with its expected gain and cost
    * - event counters
-     - synthesis and repair at 888.9 ps: +62.1 ps (22 to 23 levels, cells 51 ps
-       faster)
+     - synthesis and repair at 888.9 ps: +62.1 ps (23 levels against 22, cells 51 ps
+       faster, the launching flop 23 ps faster, 6 ps less skew)
      - hold ``count[31:8] + 1`` in a register of each counter and select it on the
-       low byte's carry. A carry needs at least 37 events after the last, so the
-       register is always current. Exact values in every cycle, 24 flops a counter,
+       low byte's carry. A carry needs at least 250 counted events after the last,
+       at least 36 cycles, so the register is always current. Exact values in every cycle, 24 flops a counter,
        about 300 ps less logic
    * - retire pick
      - +89.6 ps
@@ -1262,11 +1273,12 @@ registers that the bench would have to show is invisible.
        behaviour, about 100 ps
    * - match addresses
      - +45.4 ps
-     - none without a loop cycle: the allocation and key mux must finish in cycle 2
-       of the loop. A registered grant adds one cycle to every lookup (5 to 6, within
-       7), three cycles to every packet, and takes the saturating run to about
-       40 / 30 = 1.33 packets a cycle before contention, near the 1.2 floor once it
-       is counted
+     - retiming inside cycle 2 of the loop, such as a one-hot round-robin pointer
+       with precomputed masks, or the key mux selected from registered queue heads;
+       gain not estimated. A registered grant is no fallback: one more loop cycle
+       holds a context about 34.5 cycles a packet (31.5 in the saturating run now),
+       40 / 34.5 = 1.16 packets a cycle, under 1.2 (DR-20), and it moves the result
+       against the tile's credit, which the tile's root gate relies on
    * - crossbar grant count
      - +34.1 ps, the trial's worst path
      - count the grants from the registered grant vector in ``counters``, one cycle
@@ -1280,9 +1292,11 @@ registers that the bench would have to show is invisible.
        settings are read at the load, so the interface and the bench would have to
        allow it
    * - results into ``result_apply``
-     - +59.5 ps
-     - a register on the results at the tile's pins: one loop cycle as for the match
-       addresses, about 250 ps
+     - +55.6 ps
+     - part of the next offset and fill worked out in the bank before the result
+       register, so that ``result_apply`` adds less after its pins; gain not
+       estimated. A register at the tile's result pins is no fallback for the same
+       reasons as a registered grant, and it changes the hardened tile
 
 The trial meets 888.9 ps flat with +34.1 ps of setup slack and +7.1 ps of hold, and the
 tile and the top each meet it alone (+19.0 ps and +34.1 ps). Timed at 941 ps, the same
