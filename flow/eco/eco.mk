@@ -1,8 +1,8 @@
 # TOP FLOWS
 # TOP_FLOW picks what LEVEL=prs_top builds:
-#   full   rtl/ laid out by the stage scripts, in build/prs_top (the release)
-#   eco    a change to rtl/ carried onto a routed start by the ECO stages, in
-#          build/prs_top_eco
+#   full   rtl/ laid out by the stage scripts (the release)
+#   eco    a change to rtl/ carried onto a routed start by the ECO stages
+# Both write build/prs_top, which the hand-off, the checks and sign-off read.
 # The ECO stages take two more variables:
 #   ECO_START  folder holding the start's final.odb, 1_synth.v and scan chains
 #   ECO_SCOPE  instances whose logic the change touches; only their pins move
@@ -20,8 +20,6 @@ ECO_MODE ?= metal
 ECO_SPARE_REACH ?= 60
 
 ifeq ($(LEVEL)-$(TOP_FLOW),prs_top-eco)
-BUILD := build/prs_top_eco
-LOGS := $(BUILD)/logs
 FINAL_STAGE := 13_eco_final
 ifeq ($(strip $(ECO_START)),)
 $(error TOP_FLOW=eco needs ECO_START, the folder of the routed start)
