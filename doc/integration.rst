@@ -35,10 +35,11 @@ file, when any of them is missing.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of the two modes
 
-In release 1.5 the top's files come from a metal-only ECO on release 1.4's routed top,
-which adds the reset stretcher on spare cells (see *Spare cells*). Its abstract equals
-1.4's, so a chip floorplan made with 1.4's abstract stands, and the constraints are
-1.4's. The tile's files are 1.4's. Release 1.2 was made the same way from 1.1.
+In release 1.6 both levels are laid out afresh from the RTL at the 1,125 MHz grade. The
+outlines, the pin edge and pin layers, the routing layers, the grid and the bumps are
+those of release 1.5, so a chip floorplan made with 1.5's abstracts stands, while the
+pin positions of the new abstracts must be taken again. Releases 1.2 and 1.5 were
+metal-only ECOs on the release before them.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the
 same values until rules of a corner's own are given (``RC_RULES_SS``, ``RC_RULES_TT``,
@@ -113,8 +114,15 @@ its rising edges on every other rising edge of ``clk`` at the block's pins. The 
 times the two as related clocks and has no synchronizer between them, so they must
 never come from unrelated sources. In the worst phase a path between them gets one
 core period, and any offset between the two clocks at the pins comes out of those
-paths. Inside, the AXI tree is delayed to the core tree's mean arrival. Run R17 gives
-426 ps of core clock latency with 43 ps of skew.
+paths. Inside, the AXI tree is delayed to the core tree's mean arrival. Run R35 gives
+426 ps of core clock latency at the top with 50 ps of skew.
+
+The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
+down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
+layout timed flat at 941 ps has +86.2 ps of setup slack (R35). Every latency is a
+count of core cycles and is unchanged from release 1.5: the lookup round trip is 5
+cycles (4.44 ns at 888.9 ps), and the BIST takes 2,562 cycles. The AXI clock is half
+the core clock, 562.5 MHz at the grade.
 
 Resets
 ------
@@ -256,14 +264,14 @@ as the layout session measures it from the clock source, with the SDC's driver:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``core_clk``
-     - 419.7 ps
-     - 251.6 ps
+     - 402.4 ps
+     - 240.6 ps
    * - ``axi_clk``
-     - 428.1 ps
-     - 250.2 ps
+     - 428.2 ps
+     - 245.9 ps
 
 The Insertion line of the view report is not this mean, because it also takes the SRAM
-and tile clock pins and leaves out the driver (409.2 ps at SS). The SDC's derates apply
+and tile clock pins and leaves out the driver (392.2 ps at SS in R35). The SDC's derates apply
 to the wrapper as to the top. The view's delay arcs are written without derates and
 its setup and hold arcs with them. The chip must keep its 5% derates on the view's
 delays and put none on its checks.
@@ -284,14 +292,14 @@ the view's own session:
 
 Each move is the offset plus 1 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
 ``VIEW_OFFSET_SHARE``), so that the 5% derate on the moved delays cannot leave the view
-above the top. The largest offsets are 36.7 ps at SS and 19.7 ps at FF. The chip must
+above the top. The largest offsets are 32.2 ps at SS and 18.1 ps at FF (R35). The chip must
 count the budgets from the mean arrival as in the table above, and it needs no margin
 of its own for this.
 
 ``make view-timing`` fails where the view gives more slack than the top at any port
 group, corner and check, or more than 10 ps less.
 
-.. list-table:: Worst port slack of the top and of its view (R23)
+.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R35)
    :header-rows: 1
 
    * - Ports
@@ -303,56 +311,59 @@ group, corner and check, or more than 10 ps less.
    * - ``rx_*``
      - SS
      - setup
-     - 196.9
-     - 194.3
-     - -2.6
+     - 142.6
+     - 139.8
+     - -2.8
    * - ``hv*``
      - SS
      - setup
-     - 201.7
-     - 197.4
-     - -4.3
+     - 175.4
+     - 172.9
+     - -2.5
    * - ``s_axi_*``
      - SS
      - setup
-     - 511.5
-     - 508.7
-     - -2.8
+     - 350.7
+     - 348.0
+     - -2.7
    * - test ports
      - SS
      - setup
-     - 46.4
-     - 43.6
-     - -2.8
+     - 53.3
+     - 50.2
+     - -3.1
    * - ``rx_*``
      - FF
      - hold
-     - 23.4
-     - 21.1
-     - -2.3
+     - 16.5
+     - 14.5
+     - -2.0
    * - ``hv*``
      - FF
      - hold
-     - 32.4
-     - 31.2
+     - 42.7
+     - 41.5
      - -1.2
    * - ``s_axi_*``
      - FF
      - hold
-     - 7.9
-     - 5.9
-     - -2.0
+     - 7.0
+     - 5.1
+     - -1.9
    * - test ports
      - FF
      - hold
-     - 34.3
-     - 32.2
-     - -2.1
+     - 14.9
+     - 13.3
+     - -1.6
 
 The test ports are ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
 ``mbist_*`` outputs, and ``rst_n`` is left out because it has only its bound.
 
-TT, the shift mode, hold at SS and setup at FF were not compared.
+TT, the shift mode, hold at SS and setup at FF were not compared. The views and the
+hand-off SDC are at the grade's 888.9 ps. The views' arcs and offsets do not depend on
+the period, so a chip that runs the block at 1,062.5 MHz takes the same views under its
+own clocks, and ``CORE_PERIOD=941`` gives the block's SDC at that clock.
 
 Bumps and power grid
 --------------------
@@ -397,22 +408,23 @@ at the full-load workload, measured from the bump sites. The block takes all of 
      - Measured
    * - Top, worst
      - 2.0% (14 mV at 0.7 V)
-     - VDD 0.77%, VSS 1.68% (11.75 mV), at bank 2's SRAMs
+     - VDD 0.81%, VSS 1.80% (12.6 mV), at bank 2's action SRAM
    * - Top, at a tile's supply pins
      -
-     - VDD 0.22%, VSS 0.37%
+     - VDD 0.23%, VSS 0.40%
    * - Each tile, its own
      - 0.4% (2.8 mV)
-     - VDD 0.21%, VSS 0.26% (1.82 mV)
+     - VDD 0.32%, VSS 0.26% (2.22 mV)
    * - Sum at a tile's pins
      - 2.4% (16.8 mV)
-     - VDD 0.43%, VSS 0.63% (``make ir-sum``)
+     - VDD 0.55%, VSS 0.66% (``make ir-sum``)
 
-The figures are those of the sign-off IR checks of run R29, within 0.02 points of R25's, with
-every 256x32 at 5 mW and every 32x46 at 2 mW, and each tile at its own sign-off power,
-which since R19 comes from the workload run of the tile's own bench (2.35 mW in R29, against
-1.89 mW from the top's bench in R17, so the tile's drop and the top's drop at the
-tiles' pins rose a little). ``make ir-maps`` draws the maps below, red at each level's
+The figures are those of the sign-off IR checks of run R35 at the 888.9 ps grade, with
+every 256x32 at 5.294 mW and every 32x46 at 2.118 mW (the specification's 5 and 2 mW
+scaled by 1,125 / 1,062.5), and each tile at its own sign-off power from the workload
+run of the tile's own bench (2.50 mW). Release 1.5 gave the top VDD 0.77% and VSS
+1.68% at 941 ps. The shares are at full load, so at 1.25 times full load the top's worst
+is 2.25% and the sum 0.83%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
 share.
 
 .. image:: img/ir_prs_top_VSS.png
@@ -429,7 +441,8 @@ Power
 -----
 
 Full load is 64-byte packets at line rate with three-level headers. All eight tiles
-switch together at line rate, so the load steps with the traffic.
+switch together at line rate, so the load steps with the traffic. The figures are at
+the grade's 888.9 ps unless 941 ps is named, and the benches run at the period given.
 
 .. list-table::
    :header-rows: 1
@@ -438,25 +451,74 @@ switch together at line rate, so the load steps with the traffic.
      - Value
      - Run
    * - Block at TT over the workload window, sign-off power
-     - 107.6 mW, of which SRAMs 90.8 mW in the sign-off setting
-     - R29
+     - 113.8 mW, of which SRAMs 96.3 mW in the sign-off setting
+     - R35
    * - Standard cells of the top and all tiles at TT, full load
-     - 32.4 mW, with the SRAMs' 47.8 mW (Liberty) apart
-     - R29
+     - 34.37 mW at 888.9 ps and 32.47 mW at 941 ps, with the SRAMs' 50.5 and 47.8 mW
+       (Liberty) apart
+     - R35
    * - One tile at TT over the workload window, sign-off power
-     - 2.35 mW, from the workload run of the tile's own bench
-     - R29
+     - 2.50 mW, from the workload run of the tile's own bench
+     - R35
    * - Idle against full load (cells)
-     - 8.7% (2.82 mW), limit 15%
-     - R29
+     - 8.5% (2.94 mW), limit 15%; 8.6% (2.79 mW) at 941 ps
+     - R35
    * - Quarter rate against full load (cells)
-     - 38.2% (12.37 mW), limit 40%; the top's own cells 42.6%, each tile 33.3%
-     - R29
+     - 38.0% (13.05 mW), limit 40%; 38.0% (12.34 mW) at 941 ps
+     - R35
 
-The table below, of power per block and for the 64 copies, is generated by
-``make power-table`` from the power runs on the routed netlists of run R29.
+At 941 ps each load is within 1.1% of release 1.5's (32.41, 12.37 and 2.82 mW in R32).
+The grade added no flop, and the top's hold-repair cells fell from 6,006 to 5,899. What
+moved is the cells that repair took to faster sizes and thresholds, counted on the
+final netlists without fill and taps:
+
+.. list-table:: Cells by threshold, release 1.5 (R32) and 1.6 (R35)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - Drive x2 and up
+     - Flops
+   * - Tile, 1.5
+     - 16,344
+     - 15,666
+     - 610
+     - 68
+     - 3,584
+     - 4,150
+   * - Tile, 1.6
+     - 16,174
+     - 15,429
+     - 660
+     - 85
+     - 3,410
+     - 4,150
+   * - Top, 1.5
+     - 65,880
+     - 53,075
+     - 5,636
+     - 7,169
+     - 39,674
+     - 8,981
+   * - Top, 1.6
+     - 64,336
+     - 49,800
+     - 6,140
+     - 8,396
+     - 38,689
+     - 8,983
+
+The top's flops differ by two because release 1.5's stretcher sat on spare flops and
+the spare groups follow placement. The tables below, of power per block and for the 64
+copies, are generated by ``make power-table`` from the power runs on the routed
+netlists of run R35, at each clock.
 
 .. include:: power_table_888.9.rst
+
+.. include:: power_table_941.rst
 
 Layers and tracks left free
 ---------------------------
@@ -590,7 +652,7 @@ chains of their clock, so no functional flop takes its scan input from a spare. 
 inverters, buffers and ties are dont_touch, so repair leaves them. The flops are not,
 because the tree builder rewires their clock pins.
 
-.. list-table:: Spares by level (run R29)
+.. list-table:: Spares by level (run R35)
    :header-rows: 1
 
    * - Level
@@ -601,15 +663,15 @@ because the tree builder rewires their clock pins.
    * - ``prs_tile``
      - 16: 12 over the contexts, one each for key issue, extract, result and the root
      - 272, 1.6% of the instances
-     - 34.5 um², 53.5% of the rows in cells with spares and 52.8% without
-     - 24.8 um
+     - 34.5 um², 53.6% of the rows in cells with spares and 53.0% without
+     - 24.3 um
    * - ``prs_top``
-     - 30: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
+     - 29: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
        AXI slave 1, table and counters 1, BIST 1, reset 2 at the synchronizer's second
-       stage, and 5 for reach
-     - 510, 0.7% of the instances
-     - 64.7 um², 0.2% of the rows
-     - 52.6 um
+       stage, and 4 for reach (5 in release 1.4, whose placement differed)
+     - 493, 0.7% of the instances
+     - 62.6 um², 0.2% of the rows
+     - 48.6 um
 
 ``make spares`` prints the list with every group's place and fails on a loose, untied
 or incomplete group, or on reach beyond 30 um in the tile and 60 um in the top. The
@@ -629,7 +691,9 @@ A metal-only change uses the spares as follows:
 * Only the touched nets are routed again. The router also moves neighbouring wires and
   clock trunks, so a metal-only change is signed off again in full, clock tree included.
 
-Release 1.5 took ten spares for the reset stretcher, all in the two reset groups.
+Release 1.5 took ten spares for the reset stretcher, all in the two reset groups. In
+release 1.6 the top is laid out from the RTL, which holds the stretcher, so every spare
+of both levels is free again.
 
 .. list-table:: Spares used by the reset stretcher (run R32)
    :header-rows: 1
@@ -652,19 +716,18 @@ Release 1.5 took ten spares for the reset stretcher, all in the two reset groups
 
 Left in ``reset0``: the gate, a NAND2, a NOR2, both inverters, the AO21, OA21, XOR2,
 mux, buffer, delay cell and the ties. Left in ``reset1``: the gate, a NOR2, an
-inverter and the same single cells. No free-running spare flop is left, so another
-change on ``clk`` without a gate needs a base-layer change. The other 28 groups are
-whole, and every register still has a free spare of each kind within 52.6 um.
+inverter and the same single cells. The other 28 groups were whole, and every
+register had a free spare of each kind within 52.6 um.
 
-The change was made as follows, and the next one can follow it:
+The change was made as follows. A later one can follow it with the start given as a
+kept release build (``ECO_START``), since release 1.6 has no start rule or patch.
 
 1. The sources take the change (here ``rtl/reset_sync.sv``), written with only the cell
    kinds that the spare groups hold, and the specification and bench take it too.
-2. ``eco/`` holds a patch that takes a copy of the sources back to the routed release.
-   ``make final LEVEL=prs_top`` lays that copy out again (``TOP_FLOW=start``, in
-   ``build/prs_top_start``), which must give the release's DEF byte for byte, and then
-   synthesizes the sources and runs the ECO stages on the start (``ECO_MODE=metal``,
-   ``ECO_SCOPE`` the changed instances).
+2. In release 1.5, ``eco/`` held a patch that took a copy of the sources back to the
+   routed release, and make laid that copy out again, which gave the release's DEF
+   byte for byte. Make then synthesized the sources and ran the ECO stages on the
+   start (``TOP_FLOW=eco``, ``ECO_MODE=metal``, ``ECO_SCOPE`` the changed instances).
 3. The patch stage maps each new cell on the nearest free spare of its kind and stops
    by name on a cell with no spare kind or no spare within 60 um. Only the touched nets
    are routed again.
@@ -776,22 +839,31 @@ Open items
      - Run
    * - SRAM timing
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
-       either way and their slack is an estimate (flat +42.7 ps at SS).
-     - R29
+       either way and their slack is an estimate (flat +45.4 ps at SS, 888.9 ps).
+     - R35
+   * - Margin of the grade
+     - The grade's worst flat path is the crossbar's grant count (+34.1 ps, 20 levels),
+       and the RTL retiming for each group is kept in the plan for a later grade. Two
+       of the six groups, the SRAM match addresses and the results into the tiles, have
+       no retiming within the loop's 5 cycles that the plan could estimate.
+     - R33, R35
+   * - The reset stretcher's length
+     - 5 cycles, exactly what the core needs, so a further register on the tiles'
+       reset path needs a fifth flop in the stretcher.
+     - R31
    * - The ECO stages' paths for new cells
      - the metal-only mode maps a change onto spares and carried release 1.5; a new
        flop behind another clock gate than its spare's is not handled, and spares are
        chosen one cell at a time
      - R30, R31
-   * - Standard-cell power at full load, release 1.3 target 30.0 mW
-     - 32.41 mW (R29); 32.51 mW in R25. About 8 mW are repair buffers on the spine's buses and the tiles'
-       extract, and 7 mW are clock trees over 41,800 gated flops. Eight attempts in
-       the flow moved only hold buffers and the top's tree.
-     - R24, R25, R29
+   * - Standard-cell power at full load, release 1.3 target 30.0 mW (941 ps)
+     - 32.47 mW (R35); 32.41 mW in R29. About 8 mW are repair buffers on the spine's
+       buses and the tiles' extract, and 7 mW are clock trees over 41,800 gated flops.
+       Eight attempts in the flow moved only hold buffers and the top's tree.
+     - R24, R29, R35
    * - Quarter rate, release 1.3 target 36% of full load and 40% for the top's own
-       cells
-     - 38.2%, and 42.6% for the top (R29; R25 38.3% and 42.4%). About 2.2 mW of the
-       top (clock above the gates, ungated branches and 614 control flops) does not
-       scale with load, and round-robin dispatch keeps every tile's root gate open at a
-       quarter rate.
-     - R24, R25, R29
+       cells (941 ps)
+     - 38.0%, and 42.3% for the top, each tile 33.4% (R35; R29 38.2% and 42.6%). About 2.2 mW of the top (clock above the gates,
+       ungated branches and 614 control flops) does not scale with load, and
+       round-robin dispatch keeps every tile's root gate open at a quarter rate.
+     - R24, R29, R35

@@ -537,3 +537,39 @@ stage did not produce the figure.
      - 0
      - 8,738
      - r32_release.rst
+   * - R33
+     - ``e5c71db``
+     - both
+     - release 1.5's layouts timed flat at 888.9 ps (27 endpoints fail, six groups);
+       trial layout of both levels from the unchanged RTL at 888.9 ps, routed
+     - +34.1 (flat; R32 at 888.9 ps -17.6)
+     - 0 (R32 at 888.9 ps -175.1)
+     - +7.1 (FF, flat)
+     - 0
+     - 0
+     - 8,777 (flow)
+     - r33_grade_timing.rst
+   * - R34
+     - ``847261f``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (27, 29), every project check passes;
+       rehearsal of release 1.6
+     - +44.3 (flat +34.1, at 941 ps +86.2)
+     - 0
+     - +6.9 (FF, flat +7.1)
+     - 0
+     - 0
+     - 8,603
+     - r34_grade_rehearsal.rst
+   * - R35
+     - ``faadaa2``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (27, 29); release SIGNOFF PASS (28, 30);
+       view-timing PASS; release 1.6, the 1,125 MHz grade
+     - +44.3 (flat +34.1, at 941 ps +86.2)
+     - 0
+     - +6.9 (FF, flat +7.1)
+     - 0
+     - 0
+     - 8,603
+     - r35_release.rst
