@@ -74,3 +74,102 @@ load_ff = 10
 top = "prs_tb"
 files = ["rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/sram_256x32.sv", "rtl/sram_32x46.sv", "rtl/tcam_bank.sv", "rtl/lookup_xbar.sv", "rtl/cfg_ctrl.sv", "rtl/counters.sv", "rtl/mbist.sv", "rtl/rx_ingress.sv", "rtl/dispatch.sv", "rtl/win_repeater.sv", "rtl/retire.sv", "rtl/axi_regs.sv", "rtl/prs_top.sv", "tb/prs_tb.sv", "tb/gate_checks.sv"]
 plusargs = ["+test=resets", "+test=idle"]
+
+# The tile's own checks, each planted in a copy of the final or placed build.
+# The floorplan and scan check is the line that make ci runs.
+[[fault]]
+name = "tile_scan_link_swapped"
+build = "python3 tests/faults/tile_scan_swap.py"
+command = "make scan-sim LEVEL=prs_tile STAGE=final"
+says = "chain 0: the pattern came out after None cycles, expected 518"
+needs = ["build/prs_tile/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "tile_scan_link_broken"
+build = "python3 tests/faults/tile_scan_break.py"
+command = "make scan-sim LEVEL=prs_tile STAGE=final"
+says = "chain 2: the pattern came out after None cycles, expected 519"
+needs = ["build/prs_tile/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "tile_status_without_reset"
+build = "python3 tests/faults/tile_reset_dropped.py"
+command = "make reset-sim STAGE=final"
+says = "ctx_done unknown in 64 cycles"
+needs = ["build/prs_tile/final.v", "build/prs_top/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "tile_context_gates_bypassed"
+build = "python3 tests/faults/tile_context_gates_bypassed.py"
+command = "make gating LEVEL=prs_top STAGE=final"
+says = "flops behind a clock gate under 90%"
+needs = ["build/prs_tile/final.v", "build/prs_top/final.v"]
+
+[[fault]]
+name = "tile_parse_gate_as_and"
+build = "python3 tests/faults/tile_gate_as_and.py"
+command = "make gating LEVEL=prs_tile STAGE=final"
+says = "clock traced to other AND2x2_ASAP7_75t_R g_context[0].u_context.u_parse_gate.u_icg"
+needs = ["build/prs_tile/final.v"]
+
+[[fault]]
+name = "tile_slvt_share"
+build = "python3 tests/faults/tile_slvt.py"
+command = "make gating LEVEL=prs_tile STAGE=final"
+says = "tile: SLVT over 28% of cells"
+needs = ["build/prs_tile/final.v"]
+
+[[fault]]
+name = "tile_gate_enable_from_clock"
+build = "python3 tests/faults/tile_enable_clock.py"
+command = "make sampled-inputs STAGE=final"
+says = "FAIL prs_tile func g_context[0].u_context.u_window.u_window_gate.u_icg ENA: clock port clk used as data"
+needs = ["build/prs_tile/final.v", "build/prs_top/final.v", "build/prs_tile/views/prs_tile_SS.lib"]
+
+[[fault]]
+name = "tile_parse_gate_open"
+patch = "tests/faults/tile_parse_gate_open.patch"
+command = "make parse-gate-proof"
+says = "lookups_hold: proof FAIL, expected PASS"
+
+[[fault]]
+name = "tile_spare_unfixed"
+build = "python3 tests/faults/tile_spare_unfixed.py"
+command = "make spares STAGE=final"
+says = "FAULT: spare_root0_gate0 is PLACED, not fixed"
+needs = ["build/prs_tile/final.def", "build/prs_top/final.def"]
+
+[[fault]]
+name = "tile_spare_input_floating"
+build = "python3 tests/faults/tile_spare_untied.py"
+command = "make spares STAGE=final"
+says = "FAULT: spare_root0_nand0 is partly used: A still on spare_root0_low"
+needs = ["build/prs_tile/final.def", "build/prs_top/final.def"]
+
+[[fault]]
+name = "floorplan_pin_off_spine_edge"
+build = "python3 tests/faults/floorplan_pin_off_edge.py"
+command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
+says = "FAIL  every tile pin is on the spine edge"
+needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
+
+[[fault]]
+name = "floorplan_chain_over_length"
+build = "python3 tests/faults/floorplan_chain_long.py"
+command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
+says = "FAIL  tile chain lengths balanced (507 to 530)"
+needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
+
+[[fault]]
+name = "floorplan_tile_layer_above_top"
+patch = "tests/faults/floorplan_tile_layer.patch"
+command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
+says = "FAIL  tile signal routing ends at M6"
+needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
+
+[[fault]]
+name = "floorplan_tile_turned"
+build = "python3 tests/faults/floorplan_tile_turned.py"
+command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
+says = 'FAIL  g_tile\[1\].u_tile (west, north) is S, expected N'
+needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
