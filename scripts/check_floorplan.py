@@ -21,6 +21,10 @@ LAYER_LIMIT = {"prs_tile": "M6", "prs_top": "M7"}
 WEST_PORTS = ("rx_", "clk", "rst_n")
 EAST_PORTS = ("hv", "s_axi_", "scan_", "test_mode", "mbist_")
 
+# Each bank, west to east: match0, match1, match2, action, in pairs whose pin
+# edges face a logic column between them
+BANK_ORIENTS = ["FN", "N", "FN", "N"]
+
 ORIENT_NORTH = {"west": "N", "east": "N"}
 ORIENT_SOUTH = {"west": "FS", "east": "FS"}
 
@@ -211,6 +215,10 @@ def check_top(design, sizes, chains, settings):
                if not (bank_low <= c[2] and c[2] + sizes[c[1]][0] <= bank_high
                        and spine_low <= c[3] and c[3] + sizes[c[1]][1] <= spine_high)]
     check(not outside, f"SRAMs lie in the spine over the middle two tile columns ({len(outside)} outside)")
+    for bank in range(4):
+        members = sorted((c for c in srams if re.match(rf"g_bank\\?\[{bank}\\?\]", c[0])), key=lambda c: c[2])
+        orients = [c[4] for c in members]
+        check(orients == BANK_ORIENTS, f"bank {bank} SRAMs west to east are {' '.join(orients)}, expected {' '.join(BANK_ORIENTS)}")
 
     wrong_side = []
     for name, pin in design["pins"].items():

@@ -8,6 +8,17 @@ import netlist
 GATED_LIMIT = 0.90
 SLVT_LIMIT = 0.28
 TILE = "prs_tile"
+CONTEXTS = 5
+BANKS = 4
+
+# Gating levels: each register group and the gate in its own unit that must clock it
+ROOT_GATE = "u_root_gate.u_icg"
+CONTEXT_GROUPS = [
+    ("window", r"g_context\[{i}\]\.u_context\.u_window\.window\[", "g_context[{i}].u_context.u_window.u_window_gate.u_icg"),
+    ("vector", r"g_context\[{i}\]\.u_context\.vector\[", "g_context[{i}].u_context.u_vector_gate.u_icg"),
+]
+BANK_GATE = "g_bank[{i}].u_bank.u_gate.u_icg"
+BANK_SRAM = r"g_bank\[{i}\]\.u_bank\..*u_ram$"
 
 
 def drivers(module, tile_ports):
@@ -60,11 +71,15 @@ def count(path, tile_ports):
     module = next(iter(modules.values()))
     driven = drivers(module, tile_ports)
 
-    figures = {"flops": 0, "gated": 0, "cells": 0, "slvt": 0, "tiles": 0, "problems": []}
+    figures = {"flops": 0, "gated": 0, "cells": 0, "slvt": 0, "tiles": 0, "problems": [], "roots": {}}
     for instance in module.instances:
         if instance.cell == TILE:
             figures["tiles"] += 1
             continue
+        if instance.cell.startswith(("ICG", "fakeram")):
+            clock = instance.pins.get("CLK") or instance.pins.get("clk")
+            if clock:
+                figures["roots"][instance.name] = clock_root(clock[0], driven)
         flavor = netlist.threshold(instance.cell)
         if flavor is None:
             continue
@@ -79,11 +94,47 @@ def count(path, tile_ports):
             figures["problems"].append(f"{instance.name} has no clock net")
             continue
         kind, where = clock_root(clock[0], driven)
+        figures["roots"][instance.name] = (kind, where)
         if kind == "gate":
             figures["gated"] += 1
         elif kind != "port":
             figures["problems"].append(f"{instance.name}: clock traced to {kind} {where}")
     return module, figures
+
+
+# The tile's gates sit behind its root gate, each context's window and vector
+# registers behind gates of that context, and each bank's SRAMs behind its gate.
+def gate_levels(tile, top):
+    failures = []
+    roots = tile["roots"]
+    gates = [name for name in roots if name.endswith("u_icg")]
+    root = roots.get(ROOT_GATE)
+    if root is None or root[0] != "port":
+        failures.append(f"tile: no root gate {ROOT_GATE} clocked from the clock port")
+    stray = [name for name in gates if name != ROOT_GATE and roots[name] != ("gate", ROOT_GATE)]
+    if stray:
+        failures.append(f"tile: {len(stray)} gates not behind the root gate, e.g. {stray[0]}")
+    print(f"tile level: {len(gates) - 1 - len(stray)} of {len(gates) - 1} gates behind {ROOT_GATE}")
+
+    for i in range(CONTEXTS):
+        for label, pattern, gate in CONTEXT_GROUPS:
+            pattern, gate = pattern.format(i=i), gate.format(i=i)
+            group = [name for name in roots if re.match(pattern, name)]
+            behind = [name for name in group if roots[name] == ("gate", gate)]
+            if not group or len(behind) != len(group):
+                failures.append(f"context {i}: {len(behind)} of {len(group)} {label} registers behind {gate}")
+    print(f"context level: window and vector registers of {CONTEXTS} contexts checked")
+
+    if top is not None:
+        roots = top["roots"]
+        for i in range(BANKS):
+            gate = BANK_GATE.format(i=i)
+            srams = [name for name in roots if re.match(BANK_SRAM.format(i=i), name)]
+            behind = [name for name in srams if roots[name] == ("gate", gate)]
+            if len(srams) != 4 or len(behind) != len(srams):
+                failures.append(f"bank {i}: {len(behind)} of {len(srams)} SRAMs clocked through {gate}")
+        print(f"bank level: SRAM clocks of {BANKS} banks checked")
+    return failures
 
 
 def share(part, whole):
@@ -127,6 +178,8 @@ def main():
             failures.append(f"the top holds {copies} tiles, not 8")
         if share(whole["gated"], whole["flops"]) < GATED_LIMIT:
             failures.append(f"flops behind a clock gate under {100 * GATED_LIMIT:.0f}%")
+
+    failures += gate_levels(tile, top)
 
     for label, figures in levels:
         if figures["flops"] == 0 or figures["cells"] == 0:
