@@ -173,3 +173,24 @@ build = "python3 tests/faults/floorplan_tile_turned.py"
 command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
 says = 'FAIL  g_tile\[1\].u_tile (west, north) is S, expected N'
 needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
+
+[[fault]]
+name = "tile_window_gate_removed"
+build = "python3 tests/faults/tile_window_gate_removed.py"
+command = "make gating LEVEL=prs_tile STAGE=final"
+says = "context 0: 0 of 512 window registers behind"
+needs = ["build/prs_tile/final.v"]
+
+[[fault]]
+name = "tile_gate_ahead_of_root"
+build = "python3 tests/faults/tile_gate_ahead_of_root.py"
+command = "make gating LEVEL=prs_tile STAGE=final"
+says = "tile: 1 gates not behind the root gate"
+needs = ["build/prs_tile/final.v"]
+
+[[fault]]
+name = "floorplan_sram_turned"
+build = "python3 tests/faults/floorplan_sram_turned.py"
+command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
+says = "FAIL  bank 1 SRAMs west to east are N N FN N"
+needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
