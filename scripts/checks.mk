@@ -122,6 +122,21 @@ ir-sum:
 	python3 scripts/ir_sum.py --top-signoff $(SIGNOFF_DIR)/prs_top/ir --top-estimate $(TOP_DIR)/ir/ir \
 	 --tile-signoff $(SIGNOFF_DIR)/prs_tile/ir --tile-estimate $(TILE_DIR)/ir/ir
 
+# KEPT IR REPORTS
+# The voltage reports of both levels' last sign-off runs, copied out of their
+# run folders, which a copy of the build for a fault holds none of. The IR
+# sum takes them with SIGNOFF_DIR=$(IR_KEPT).
+IR_KEPT := $(CHECKS_DIR)/ir-reports
+.PHONY: ir-reports
+
+ir-reports:
+	@for level in prs_tile prs_top; do \
+	  rm -rf $(IR_KEPT)/$$level; mkdir -p $(IR_KEPT)/$$level/ir; \
+	  for rail in VDD VSS; do \
+	    cp $(SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv $(IR_KEPT)/$$level/ir/ || exit 1; \
+	  done; \
+	done
+
 # IR MAPS
 # Pictures of both rails at both levels for the documents, red at each level's
 # share of the budget, and the worst drops against the shares.
@@ -220,6 +235,12 @@ power: $(CELL_MODELS)
 	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --layout-tool "$(PNR_RUN)" --work $(POWER_WORK) --breakdown \
 	   --period-ps $(POWER_PERIOD) || true; \
 	done
+	python3 scripts/power.py judge --work $(POWER_WORK) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --band 0.05)
+
+# The last power runs judged again, without their simulations
+.PHONY: power-judge
+
+power-judge:
 	python3 scripts/power.py judge --work $(POWER_WORK) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --band 0.05)
 
 # Power by unit and kind, and the table for chip integration, from the last power runs

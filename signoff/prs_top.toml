@@ -82,3 +82,114 @@ macro_mw.fakeram7_256x32 = 2.152
 top = "prs_tb"
 files = ["tb/prs_tb.sv", "tb/gate_checks.sv"]
 plusargs = ["+test=resets", "+test=idle", "+test=cutwrite", "+test=shortreset"]
+
+# OWN CHECKS UNDER SIGN-OFF
+# Each fault damages a copy of a built file, or patches a copy of a source,
+# with a script under tests/faults that stops when the thing it damages is
+# missing. The files of over 1 MB that a check reads are listed, because the
+# copy of the build holds only those.
+[[fault]]
+name = "top_scan_link"
+build = "python3 tests/faults/top_scan_link.py"
+command = "make scan-sim LEVEL=prs_top STAGE=final"
+says = "chain 8: the pattern came out after 2963 cycles"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "top_reset_rtl"
+patch = "tests/faults/top_reset_rtl.patch"
+command = "make reset-sim STAGE=final"
+says = "s_axi_rvalid unknown in 64 cycles"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "top_reset_netlist"
+build = "python3 tests/faults/top_reset_netlist.py"
+command = "make reset-sim STAGE=final"
+says = "s_axi_rvalid unknown in 64 cycles"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "top_flat_slow_input"
+build = "python3 tests/faults/top_flat_slow_input.py"
+command = "make flat-timing STAGE=final"
+says = "func at SS: WNS -"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/final.spef", "build/prs_tile/final.spef"]
+
+[[fault]]
+name = "top_gates_bypassed"
+build = "python3 tests/faults/top_gates_bypassed.py"
+command = "make gating LEVEL=prs_top STAGE=final"
+says = "flops behind a clock gate under 90%"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v"]
+
+[[fault]]
+name = "top_slvt"
+build = "python3 tests/faults/top_slvt.py"
+command = "make gating LEVEL=prs_top STAGE=final"
+says = "block: SLVT over 28% of cells"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v"]
+
+# The SRAM enable rule is an assertion in tcam_bank, which every run of the
+# bench carries on the RTL.
+[[fault]]
+name = "top_sram_enable"
+patch = "tests/faults/top_sram_enable.patch"
+fails = "bench"
+
+# A copy of the build holds none of sign-off's run folders, and the top's IR
+# reports come from the same run as this check, so the fault judges the copies
+# that make signoff keeps after both runs. It takes the release run, because
+# the top's IR check would otherwise run twice in every sign-off.
+[[fault]]
+name = "top_ir_tile_pin"
+build = "python3 tests/faults/top_ir_tile_pin.py"
+command = "make ir-sum SIGNOFF_DIR=build/checks/ir-reports"
+says = "tile 3 VDD:"
+release = true
+needs = ["build/checks/ir-reports/prs_top/ir/VDD.voltage.csv", "build/checks/ir-reports/prs_top/ir/VSS.voltage.csv",
+         "build/checks/ir-reports/prs_tile/ir/VDD.voltage.csv", "build/checks/ir-reports/prs_tile/ir/VSS.voltage.csv"]
+
+[[fault]]
+name = "top_power_idle"
+build = "python3 tests/faults/top_power_share.py idle 0.2"
+command = "make power-judge STAGE=final"
+says = "idle: 20.0% of full load, over 15%"
+
+[[fault]]
+name = "top_power_quarter"
+build = "python3 tests/faults/top_power_share.py quarter 0.45"
+command = "make power-judge STAGE=final"
+says = "quarter: 45.0% of full load, over 40%"
+
+[[fault]]
+name = "top_bist_compare"
+build = "python3 tests/faults/top_bist_compare.py"
+command = "make bist-sim STAGE=final"
+says = "BIST_FAIL_MAP is 0x00000000 after BIST from test_mode, expected 0x0200"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/checks/cells.v"]
+
+# The bench's binary in the copy may look newer than the patched RTL, so it is
+# removed to have it built again.
+[[fault]]
+name = "top_reset_window"
+patch = "tests/faults/top_reset_window.patch"
+build = "rm -rf build/tb/window"
+command = "make reset-window"
+says = "verilator, stage1 0: FAIL"
+
+[[fault]]
+name = "top_spare_unfixed"
+build = "python3 tests/faults/top_spare_unfixed.py"
+command = "make spares STAGE=final"
+says = "FAULT: spare_axi0_flop0 is PLACED, not fixed"
+needs = ["build/prs_top/final.def", "build/prs_tile/final.def"]
+
+[[fault]]
+name = "top_view_faster"
+build = "python3 tests/faults/top_view_faster.py"
+command = "make view-timing"
+says = "hv setup at SS: the view gives"
+needs = ["build/prs_top/final.odb", "build/prs_top/final.spef", "build/prs_top/views/prs_top_SS.lib",
+         "build/prs_top/views/prs_top_FF.lib", "build/prs_tile/views/prs_tile_SS.lib",
+         "build/prs_tile/views/prs_tile_FF.lib"]
