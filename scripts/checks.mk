@@ -262,13 +262,21 @@ power-table:
 # command on the tile and then on the top, and the project's own checks on the
 # final netlists. The top's levels check reads the tile's run, so the tile goes
 # first.
+# The top's faults judge copies of the build, which hold the power results but
+# none of sign-off's run folders. Power therefore runs on the new netlists
+# before either sign-off, since its results would otherwise be the previous
+# layout's. The IR reports are kept outside the run folders only after both
+# runs, for the release run's IR fault. The checks run last, so that the IR sum
+# reads this run's reports and the power tables the last power runs.
 .PHONY: signoff picture
 
 signoff:
 	$(MAKE) handoff
 	@status=0; \
+	$(MAKE) --no-print-directory power STAGE=final || status=1; \
 	signoff run signoff/prs_tile.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory ir-reports || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power-table ir-maps picture STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power-table STAGE=final POWER_PERIOD=941 || status=1; \
