@@ -1,0 +1,133 @@
+R39: faults for the top's own checks
+====================================
+
+R39 gives each of the top's own checks a ``[[fault]]`` entry in the top's sign-off
+configuration, so that sign-off's ``faults`` check shows that the check fails on a
+planted copy and passes on a clean one. Every fault is planted by a script or a patch
+under ``tests/faults``, which damages one built file of the copy in place, or patches
+one RTL file, and exits non-zero when the thing it damages is not there. The entries
+were run on release 1.6's build (R35) with the RTL unchanged::
+
+    signoff run signoff/prs_top.toml --only faults -j 2 --out build/so_faults_top
+
+Results
+-------
+
+::
+
+    PASS  faults       13 of 13 items passed, 282 s
+            note: 1 faults are planted only at a release
+
+The IR fault is release-only. We ran it alone, with its ``release`` key taken out in
+a scratch configuration that was not kept, and it was caught in 19 s::
+
+    PASS  faults       1 of 1 items passed, 19 s
+
+.. list-table:: Faults of the top
+   :header-rows: 1
+
+   * - Fault
+     - Damage in the copy
+     - Check
+     - What the check printed
+   * - ``top_scan_link``
+     - flop 1001 of chain 8 takes flop 1000's scan input in the final netlist
+     - ``make scan-sim LEVEL=prs_top STAGE=final``
+     - chain 8: the pattern came out after 2963 cycles, expected 2964
+   * - ``top_reset_rtl``
+     - the AXI slave's ``reply`` flop left out of its reset (RTL patch)
+     - ``make reset-sim STAGE=final``
+     - s_axi_rvalid unknown in 64 cycles
+   * - ``top_reset_netlist``
+     - the same flop loads its own output in the final netlist
+     - ``make reset-sim STAGE=final``
+     - s_axi_rvalid unknown in 64 cycles
+   * - ``top_flat_slow_input``
+     - the tile's ``res_valid`` input net with 200 times its resistance and 0.1 pF
+       more in the tile's SPEF
+     - ``make flat-timing STAGE=final``
+     - func at SS: WNS -223.9 ps, on paths from the banks into the tiles
+   * - ``top_gates_bypassed``
+     - every clock gate of the top, the four bank gates among them, replaced by a
+       buffer
+     - ``make gating LEVEL=prs_top STAGE=final``
+     - flops behind a clock gate under 90% (78.59%)
+   * - ``top_slvt``
+     - every cell of the top named in its SLVT flavour
+     - ``make gating LEVEL=prs_top STAGE=final``
+     - block: SLVT over 28% of cells
+   * - ``top_sram_enable``
+     - the match SRAMs also enabled on the bank's wake (RTL patch)
+     - the design's bench
+     - the SRAM enable assertion of ``tcam_bank`` fails in the workload run
+   * - ``top_ir_tile_pin``
+     - tile 3's pin reading in the kept top VDD report set to 0.6835 V
+     - ``make ir-sum SIGNOFF_DIR=build/checks/ir-reports``
+     - tile 3 VDD: 2.67% over 2.4%
+   * - ``top_power_idle``
+     - the idle run's cell power at 20% of full load (888.9 ps results)
+     - ``make power-judge STAGE=final``
+     - idle: 20.0% of full load, over 15%
+   * - ``top_power_quarter``
+     - the quarter run's cell power at 45% of full load
+     - ``make power-judge STAGE=final``
+     - quarter: 45.0% of full load, over 40%
+   * - ``top_bist_compare``
+     - the compare flop of bank 2's second match SRAM loads 0 in the final netlist
+     - ``make bist-sim STAGE=final``
+     - BIST_FAIL_MAP is 0x00000000 after BIST from test_mode, expected 0x0200
+   * - ``top_reset_window``
+     - the stretcher takes its hold from the third of its four flops (RTL patch)
+     - ``make reset-window``
+     - verilator, stage1 0: FAIL, with the synchronized reset rising one edge early
+   * - ``top_spare_unfixed``
+     - spare flop ``spare_axi0_flop0`` left PLACED in the final DEF
+     - ``make spares STAGE=final``
+     - FAULT: spare_axi0_flop0 is PLACED, not fixed
+   * - ``top_view_faster``
+     - every output arc of the top's SS view 40 ps faster
+     - ``make view-timing``
+     - hv setup at SS: the view gives 39.5 ps more than the top
+
+The whole check took 282 s at two cores, with the bench fault (74 s) and flat timing
+(70 s, and 75 s for its clean copy) the longest. No fault takes a layout stage.
+
+Order of the sign-off
+---------------------
+
+A copy of the build for a fault holds each sign-off run folder's ``report.json`` alone,
+so the first IR fault, which damaged the top's sign-off report in place, failed on its
+clean copy with no IR report of either level. The power results under
+``build/checks`` are copied. ``make signoff`` now runs in this order:
+
+#. the hand-off of both levels;
+#. ``make power STAGE=final``, so that the power faults judge this layout's results;
+#. sign-off of the tile and then of the top, both with ``--record``;
+#. ``make ir-reports``, which copies the voltage reports of both runs to
+   ``build/checks/ir-reports`` and fails if one is missing;
+#. ``make checks STAGE=final``, the power tables, the IR maps and the picture, as in
+   release 1.6.
+
+The top's IR reports are written by the same run as its faults check, so the IR
+fault can only judge them once that run is over. It therefore takes ``release =
+true`` and reads the kept copies in the release run that follows ``make signoff``.
+Running the top's power and IR checks a second time ahead of its sign-off would have
+cost about 13 minutes at eight cores in every sign-off (R35). The power runs at
+888.9 ps are now made twice in ``make signoff``, which adds about five minutes (their
+simulations and power take 311 s in R35's build).
+
+Not covered
+-----------
+
+* A bypass of the four bank gates alone leaves the block's share at about 98%, so
+  ``make gating`` cannot see it. The fault removes every gate of the top instead. The
+  bank gates' enables are checked by the gate watch (*Clock gating* in the plan),
+  which has no fault from this run.
+* The SRAM enable rule is an RTL assertion. It is not in the netlist runs, so a
+  netlist-only fault of an enable is left to equivalence.
+* The power faults judge the 888.9 ps results. The 941 ps band against release 1.5
+  has no fault.
+* The view fault makes the view faster. A view more than 10 ps slower than the
+  layout has no fault.
+* ``make signoff`` was not run from a clean checkout with these changes, so the new
+  order has not been seen end to end.
