@@ -15,7 +15,7 @@ Results
 
 ::
 
-    PASS  faults       13 of 13 items passed, 282 s
+    PASS  faults       14 of 14 items passed, 443 s
             note: 1 faults are planted only at a release
 
 The IR fault is release-only. We ran it alone, with its ``release`` key taken out in
@@ -52,6 +52,11 @@ a scratch configuration that was not kept, and it was caught in 19 s::
        buffer
      - ``make gating LEVEL=prs_top STAGE=final``
      - flops behind a clock gate under 90% (78.59%)
+   * - ``top_bank_gate_open``
+     - bank 1's clock gate enabled by a constant 1 in the final netlist
+     - ``make gate-checks-netlist STAGE=final``
+     - final netlists, idle: FAIL, with the watch of bank 1's gate reporting it open
+       on an idle block
    * - ``top_slvt``
      - every cell of the top named in its SLVT flavour
      - ``make gating LEVEL=prs_top STAGE=final``
@@ -89,8 +94,9 @@ a scratch configuration that was not kept, and it was caught in 19 s::
      - ``make view-timing``
      - hv setup at SS: the view gives 39.5 ps more than the top
 
-The whole check took 282 s at two cores, with the bench fault (74 s) and flat timing
-(70 s, and 75 s for its clean copy) the longest. No fault takes a layout stage.
+The whole check took 443 s at two cores. The gate watch on the netlists is the
+longest (132 s planted, 187 s clean), then the bench fault (76 s) and flat timing
+(73 s planted, 70 s clean). No fault takes a layout stage.
 
 Order of the sign-off
 ---------------------
@@ -120,9 +126,8 @@ Not covered
 -----------
 
 * A bypass of the four bank gates alone leaves the block's share at about 98%, so
-  ``make gating`` cannot see it. The fault removes every gate of the top instead. The
-  bank gates' enables are checked by the gate watch (*Clock gating* in the plan),
-  which has no fault from this run.
+  ``make gating`` cannot see it. Its fault removes every gate of the top instead, and
+  a bank gate held open is left to the gate watch on the netlists.
 * The SRAM enable rule is an RTL assertion. It is not in the netlist runs, so a
   netlist-only fault of an enable is left to equivalence.
 * The power faults judge the 888.9 ps results. The 941 ps band against release 1.5

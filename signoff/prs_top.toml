@@ -123,6 +123,15 @@ command = "make gating LEVEL=prs_top STAGE=final"
 says = "flops behind a clock gate under 90%"
 needs = ["build/prs_top/final.v", "build/prs_tile/final.v"]
 
+# The share cannot see one bank's gate, so the gate watch on the netlists
+# stands for gating at bank level.
+[[fault]]
+name = "top_bank_gate_open"
+build = "python3 tests/faults/top_bank_gate_open.py"
+command = "make gate-checks-netlist STAGE=final"
+says = "final netlists, idle: FAIL"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/checks/cells.v"]
+
 [[fault]]
 name = "top_slvt"
 build = "python3 tests/faults/top_slvt.py"
