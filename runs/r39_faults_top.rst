@@ -1,9 +1,10 @@
 R39: faults for the top's own checks
 ====================================
 
-R39 gives each of the top's own checks a ``[[fault]]`` entry in the top's sign-off
-configuration, so that sign-off's ``faults`` check shows that the check fails on a
-planted copy and passes on a clean one. Every fault is planted by a script or a patch
+R39 adds fifteen ``[[fault]]`` entries to the top's sign-off configuration, so that
+sign-off's ``faults`` check shows each of the top's own checks below failing on a
+planted copy and passing on a clean one. The sampled-input check and the parse-gate
+proof have no entry here. Every fault is planted by a script or a patch
 under ``tests/faults``, which damages one built file of the copy in place, or patches
 one RTL file, and exits non-zero when the thing it damages is not there. The entries
 were run on release 1.6's build (R35) with the RTL unchanged::
@@ -101,10 +102,10 @@ longest (132 s planted, 187 s clean), then the bench fault (76 s) and flat timin
 Order of the sign-off
 ---------------------
 
-A copy of the build for a fault holds each sign-off run folder's ``report.json`` alone,
-so the first IR fault, which damaged the top's sign-off report in place, failed on its
-clean copy with no IR report of either level. The power results under
-``build/checks`` are copied. ``make signoff`` now runs in this order:
+A copy of the build for a fault holds each sign-off run folder's ``report.json`` alone.
+We first planted the IR fault in the top's sign-off report, and its clean copy failed
+with no IR report of either level. The power results under ``build/checks`` are
+copied. ``make signoff`` now runs in this order:
 
 #. the hand-off of both levels;
 #. ``make power STAGE=final``, so that the power faults judge this layout's results;
@@ -134,5 +135,7 @@ Not covered
   has no fault.
 * The view fault makes the view faster. A view more than 10 ps slower than the
   layout has no fault.
+* The kept IR reports are those of the last ``make signoff``. A release run after a
+  new layout without it would judge the old reports.
 * ``make signoff`` was not run from a clean checkout with these changes, so the new
   order has not been seen end to end.
