@@ -122,6 +122,21 @@ ir-sum:
 	python3 scripts/ir_sum.py --top-signoff $(SIGNOFF_DIR)/prs_top/ir --top-estimate $(TOP_DIR)/ir/ir \
 	 --tile-signoff $(SIGNOFF_DIR)/prs_tile/ir --tile-estimate $(TILE_DIR)/ir/ir
 
+# KEPT IR REPORTS
+# The voltage reports of both levels' last sign-off runs, copied out of their
+# run folders, which a copy of the build for a fault holds none of. The IR
+# sum takes them with SIGNOFF_DIR=$(IR_KEPT).
+IR_KEPT := $(CHECKS_DIR)/ir-reports
+.PHONY: ir-reports
+
+ir-reports:
+	@for level in prs_tile prs_top; do \
+	  rm -rf $(IR_KEPT)/$$level; mkdir -p $(IR_KEPT)/$$level/ir; \
+	  for rail in VDD VSS; do \
+	    cp $(SIGNOFF_DIR)/$$level/ir/$$rail.voltage.csv $(IR_KEPT)/$$level/ir/ || exit 1; \
+	  done; \
+	done
+
 # IR MAPS
 # Pictures of both rails at both levels for the documents, red at each level's
 # share of the budget, and the worst drops against the shares.
@@ -222,6 +237,12 @@ power: $(CELL_MODELS)
 	done
 	python3 scripts/power.py judge --work $(POWER_WORK) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --band 0.05)
 
+# The last power runs judged again, without their simulations
+.PHONY: power-judge
+
+power-judge:
+	python3 scripts/power.py judge --work $(POWER_WORK) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE) --band 0.05)
+
 # Power by unit and kind, and the table for chip integration, from the last power runs
 # The top's stage netlists come from the ECO's start database when the top is patched
 TOP_STAGES_DIR := $(if $(filter eco,$(TOP_FLOW)),$(ECO_START),$(TOP_DIR))
@@ -241,13 +262,21 @@ power-table:
 # command on the tile and then on the top, and the project's own checks on the
 # final netlists. The top's levels check reads the tile's run, so the tile goes
 # first.
+# The top's faults judge copies of the build, which hold the power results but
+# none of sign-off's run folders. Power therefore runs on the new netlists
+# before either sign-off, since its results would otherwise be the previous
+# layout's. The IR reports are kept outside the run folders only after both
+# runs, for the release run's IR fault. The checks run last, so that the IR sum
+# reads this run's reports and the power tables the last power runs.
 .PHONY: signoff picture
 
 signoff:
 	$(MAKE) handoff
 	@status=0; \
+	$(MAKE) --no-print-directory power STAGE=final || status=1; \
 	signoff run signoff/prs_tile.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/prs_top.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory ir-reports || status=1; \
 	$(MAKE) --no-print-directory checks STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power-table ir-maps picture STAGE=final || status=1; \
 	$(MAKE) --no-print-directory power-table STAGE=final POWER_PERIOD=941 || status=1; \
