@@ -202,3 +202,10 @@ says = "hv setup at SS: the view gives"
 needs = ["build/prs_top/final.odb", "build/prs_top/final.spef", "build/prs_top/views/prs_top_SS.lib",
          "build/prs_top/views/prs_top_FF.lib", "build/prs_tile/views/prs_tile_SS.lib",
          "build/prs_tile/views/prs_tile_FF.lib"]
+
+[[fault]]
+name = "top_bank_sram_ungated"
+build = "python3 tests/faults/top_bank_sram_ungated.py"
+command = "make gating LEVEL=prs_top STAGE=final"
+says = "bank 2: 3 of 4 SRAMs clocked through"
+needs = ["build/prs_tile/final.v", "build/prs_top/final.v"]
