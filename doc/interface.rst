@@ -381,12 +381,14 @@ core enters reset. A read with SLVERR returns zero data.
      - ``STATUS``
      - RO
      - ``[0]`` BIST waiting or running, ``[1]`` BIST done, ``[2]`` BIST fail, ``[3]`` a context is
-       busy, ``[4]`` a table write is in progress.
+       busy, ``[4]`` a table write is in progress. Bits 1 and 2 read as ``mbist_done`` and
+       ``mbist_fail``. A core reset clears bits 0 to 2, and bit 0 is set again when
+       ``test_mode`` starts BIST after the reset.
    * - ``0x0010``
      - ``BIST_FAIL_MAP``
      - RO
      - Bit ``4b+j`` is set when BIST found a fault in bank ``b``, SRAM ``j`` (``j`` = 3
-       is the action SRAM).
+       is the action SRAM). Reset 0, and cleared by every core reset.
    * - ``0x0040``
      - ``RX_STARTS``
      - RO
@@ -496,6 +498,29 @@ which stays clear until BIST has finished. A ``CTRL`` write with both ``bist_sta
 ``parse_enable`` set starts BIST, when none is waiting or running, and leaves
 ``parse_enable`` clear. A table write during BIST, or while it waits, is
 answered SLVERR. Register and counter accesses go on during BIST.
+
+A core reset stops BIST and clears its controller at E2, the first edge at which the
+top's registers take the reset. We call D the edge at which ``mbist_done`` would rise
+without the reset:
+
+.. list-table:: Core reset in the last cycles of BIST
+   :header-rows: 1
+
+   * - Reset reaches the top
+     - ``mbist_done``
+   * - E2 before D
+     - Stays low.
+   * - E2 at D
+     - Stays low. The reset wins over the end of the March.
+   * - E2 after D
+     - High from D to E2 - 1, low from E2.
+
+``mbist_fail`` follows ``mbist_done`` as always, so a fault that the stopped BIST found
+is not reported. ``STATUS[2:1]`` and ``BIST_FAIL_MAP`` read as zero after the reset,
+until a new BIST reports. When ``test_mode`` is still high at E(M+2), a new BIST starts
+there and runs a whole March, which ends as after any start from ``test_mode``, and
+``STATUS[0]`` reads 1 until then. Otherwise no BIST starts and ``STATUS[0]`` reads 0
+until software writes ``bist_start``. This holds for a BIST started from either side.
 
 Scan
 ----
