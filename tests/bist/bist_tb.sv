@@ -142,6 +142,150 @@ module bist_tb;
     cycles = core_edges - start_edge;
   endtask
 
+  // SHORT RESETS IN THE LAST CYCLES
+  // Each case places a short rst_n level so that the top's registers take the
+  // reset at E2 = D - 1, D or D + 1, where D is the edge at which mbist_done
+  // would rise. D comes from a calibration BIST started the same way, since a
+  // March from the same start always takes the same number of edges.
+  localparam int LENGTHS[3] = '{1, 2, 5};
+  localparam int OFFSETS[3] = '{-1, 0, 1};
+  localparam int READ_DELAY = 16;           // edges after E0 before the status reads
+
+  int  rise_edge = -1;
+  int  fall_edge = -1;
+  int  fail_alone = 0;                      // samples of mbist_fail high without mbist_done
+  int  unknown = 0;
+  bit  watching = 1'b0;
+  logic done_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (watching) begin
+      if (mbist_done === 1'b1 && done_before !== 1'b1)
+        rise_edge = core_edges;
+      if (mbist_done === 1'b0 && done_before === 1'b1)
+        fall_edge = core_edges;
+      if (mbist_fail === 1'b1 && mbist_done !== 1'b1)
+        fail_alone++;
+      if ($isunknown({mbist_done, mbist_fail}))
+        unknown++;
+    end
+    done_before = mbist_done;
+  end
+
+  // rst_n is low at the edges first to first + length - 1
+  task automatic pulse_reset(int first, int length, output bit late);
+    late = core_edges >= first - 1;
+    while (core_edges < first - 1) @(negedge clk);
+    rst_n = 1'b0;
+    while (core_edges < first + length - 1) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_rise(int from, output int edge_seen);
+    while (rise_edge < from && core_edges - from < BIST_TIMEOUT)
+      @(negedge clk);
+    edge_seen = rise_edge >= from ? rise_edge : -1;
+  endtask
+
+  task automatic reset_case(string start, int length, int offset, int done_edge, output int first);
+    logic [31:0] status, map;
+    logic [1:0]  status_response, map_response;
+    bit          late;
+    string       rise, fall;
+
+    first = done_edge + offset - 2;
+    rise_edge = -1;
+    fall_edge = -1;
+    pulse_reset(first, length, late);
+    while (core_edges < first + READ_DELAY) @(negedge clk);
+    axi_read(REG_STATUS, status, status_response);
+    axi_read(REG_BIST_FAIL_MAP, map, map_response);
+    rise = rise_edge < 0 ? "none" : $sformatf("%0d", rise_edge - done_edge);
+    fall = fall_edge < 0 ? "none" : $sformatf("%0d", fall_edge - done_edge);
+    rise_edge = -1;
+    fall_edge = -1;
+    $display("RESET %s length=%0d e2=%0d late=%0d rise=%s fall=%s status=%h status_resp=%0d fail_map=%h map_resp=%0d",
+             start, length, offset, late, rise, fall, status, status_response, map, map_response);
+  endtask
+
+  task automatic after_report(string start, int cycles);
+    logic [31:0] status, map;
+    logic [1:0]  status_response, map_response;
+    axi_read(REG_STATUS, status, status_response);
+    axi_read(REG_BIST_FAIL_MAP, map, map_response);
+    $display("AFTER %s cycles=%0d mbist_done=%b mbist_fail=%b status=%h status_resp=%0d fail_map=%h map_resp=%0d",
+             start, cycles, mbist_done, mbist_fail, status, status_response, map, map_response);
+  endtask
+
+  task automatic axi_start(output int write_edge, output logic [1:0] response);
+    @(negedge s_axi_aclk);
+    write_edge = core_edges;
+    axi_write(REG_CTRL, 32'h2, response);
+    while (mbist_done !== 1'b0 && core_edges - write_edge < BIST_TIMEOUT)
+      @(negedge clk);
+  endtask
+
+  task automatic reset_sequence();
+    int          cycles, first, base, period, seen, write_edge;
+    bit          late;
+    logic [1:0]  response;
+
+    // power-up with test_mode held high throughout the test_mode cases
+    while (core_edges < CORE_RESET_CYCLES) begin
+      @(negedge clk);
+      if (core_edges == AXI_RESET_CYCLES * 2)
+        s_axi_aresetn = 1'b1;
+    end
+    rst_n = 1'b1;
+    wait_done(cycles);
+    watching = 1'b1;
+    $display("POWERUP test_mode cycles=%0d mbist_done=%b mbist_fail=%b", cycles, mbist_done, mbist_fail);
+
+    // a one-cycle level after BIST has finished restarts it
+    first = core_edges + 8;
+    pulse_reset(first, 1, late);
+    wait_rise(first, seen);
+    period = seen < 0 ? -1 : seen - first;
+    $display("CALIBRATE test_mode cycles=%0d fall=%0d late=%0d", period,
+             fall_edge < first ? -1 : fall_edge - first, late);
+    if (period < 0)
+      return;
+
+    // the first case stops the BIST that a second such level starts
+    first = core_edges + 8;
+    pulse_reset(first, 1, late);
+    while (core_edges < first + READ_DELAY) @(negedge clk);
+    base = first;
+    foreach (LENGTHS[l])
+      foreach (OFFSETS[o]) begin
+        reset_case("test_mode", LENGTHS[l], OFFSETS[o], base + period, first);
+        base = first;
+      end
+    wait_rise(base, seen);
+    after_report("test_mode", seen < 0 ? -1 : seen - base);
+
+    // AXI starts, with test_mode low so that no reset restarts BIST
+    test_mode = 1'b0;
+    axi_start(write_edge, response);
+    wait_rise(write_edge, seen);
+    period = seen < 0 ? -1 : seen - write_edge;
+    $display("CALIBRATE axi cycles=%0d resp=%0d", period, response);
+    if (period < 0)
+      return;
+
+    foreach (LENGTHS[l])
+      foreach (OFFSETS[o]) begin
+        axi_start(write_edge, response);
+        if (response != 2'd0)
+          $display("CTRL write before the reset resp=%0d", response);
+        reset_case("axi", LENGTHS[l], OFFSETS[o], write_edge + period, first);
+      end
+    axi_start(write_edge, response);
+    wait_rise(write_edge, seen);
+    after_report("axi", seen < 0 ? -1 : seen - write_edge);
+    $display("WATCH fail_alone=%0d unknown=%0d", fail_alone, unknown);
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] data;
@@ -149,6 +293,12 @@ module bist_tb;
     int          cycles;
     bit          cleared;
     int          start_edge;
+
+    if ($test$plusargs("resets")) begin
+      reset_sequence();
+      $display("END");
+      $finish;
+    end
 
     // BIST from test_mode, high as rst_n is released
     while (core_edges < CORE_RESET_CYCLES) begin
