@@ -544,7 +544,8 @@ Scan
 
 In shift mode both clocks run at 10 ns and ``scan_en`` is 1. The chains are stitched
 after placement. The reset synchronizer's two flops are not on a chain, and the
-stretcher's four flops are. In release 1.5 they are spare flops at the end of chain 9.
+stretcher's four flops are. The chain listing of the layout gives their places, and in
+release 1.6 they are on chains 9 and 10.
 
 With ``rst_n`` high, the reset that reaches the core in shift and in capture is
 deasserted, as in functional use. The stretcher's flops then hold pattern data, but
@@ -555,6 +556,33 @@ as four cycles held, so its length is not defined until ``scan_en`` falls. Count
 that fall, it ends at most 5 cycles after ``rst_n`` is high. The stretcher clears its flops at the
 first edge with ``scan_en`` low at which the synchronized reset is deasserted, so a
 low level of ``rst_n`` after a scan test acts as at any time after a reset.
+
+A low level of ``rst_n`` while ``scan_en`` is 1 leaves the chains as they are. Every
+chain flop takes its scan input, so the pattern shifts through with the length and
+polarity that it has with ``rst_n`` high. The synchronized reset asserts at E1 as in
+functional use, and the top's registers take it only at capture edges. For a capture
+edge C with ``test_mode`` high:
+
+.. list-table:: Core reset at a capture
+   :header-rows: 1
+
+   * - Low level of ``rst_n``
+     - Capture at C
+   * - First sampled at C or at C - 1
+     - As without the reset, because E2 is a shift edge.
+   * - Sampled at C - 2, so that E2 is C
+     - The top captures in reset.
+   * - Ended before C - 2, in the load
+     - In reset or not, as the pattern decides. The reset lasts until the last
+       stretcher flop holds the value that reads as four cycles held. A pattern that
+       keeps the other value in that flop keeps the reset through the whole load.
+
+The top captures either as without a reset or with every register that takes the
+core reset at its reset value, never a mix, and the chains unload the capture
+unchanged. Only chains 8 to 10 hold such registers. The tiles take their reset from
+the top's tile reset registers, which are on those chains too, so a tile captures as
+the pattern loads these registers and not as ``rst_n`` is. The next capture after a
+level in the first two rows falls under the third row.
 
 Requests that meet
 ------------------
