@@ -13,6 +13,7 @@ BENCH = "tests/scan/scan_tb.sv"
 PATTERN = 256
 TILE_COPIES = 8
 TOP_OWN_CHAINS = range(8, 12)
+TOP_CORE_CHAINS = range(8, 11)
 
 
 def chain_lengths(path):
@@ -31,6 +32,142 @@ def scan_flops(path):
     return sum(instance.cell.startswith("SDFH") for module in modules.values() for instance in module.instances)
 
 
+# Capture runs that differ from the reference only in rst_n, by the edge of
+# its first low sample counted from the first capture edge (E0). A level first
+# sampled at the capture edge or the one before acts from a shift edge, so the
+# capture is the one without a reset. One sampled two edges before gives E2 at
+# the capture, so the top captures in reset. After a level whose E2 falls on a
+# shift edge the stretcher's flops hold pattern data, and the next capture may
+# find the top in reset or out of it, but as a whole.
+RESET_LENGTHS = (1, 2, 5)
+CAPTURE_CASES = (("at the capture edge", 0, "reference"),
+                 ("one edge before the capture", -1, "reference"),
+                 ("two edges before the capture", -2, "in reset"),
+                 ("in the middle of the load", None, None))
+
+
+# With the chain of the last stretcher flop filled with one value from the
+# start of the load, that flop holds one value from the middle of the load on.
+# For one fill the reset that a level in the middle of the load starts ends at
+# once, for the other it lasts until scan_en falls and the top captures in reset.
+LAST_STRETCHER_FLOP = "u_reset_sync.u_held3"
+
+
+def chain_position(path, instance):
+    with open(path) as handle:
+        for text in handle:
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) == 3 and fields[2] == instance:
+                return int(fields[0]), int(fields[1])
+    raise ValueError(f"{path}: no {instance} on the chain listing")
+
+
+def unloads(log):
+    found = collections.defaultdict(dict)
+    for capture, chain, bits in re.findall(r"^UNLOAD (\d) CHAIN (\d+) ([01xXzZ]*)$", log, re.M):
+        found[int(capture)][int(chain)] = bits
+    return found
+
+
+def difference(one, other, chains):
+    return sum(sum(a != b for a, b in zip(one.get(chain, ""), other.get(chain, ""))) +
+               abs(len(one.get(chain, "")) - len(other.get(chain, ""))) for chain in range(chains))
+
+
+def capture_runs(options, files, defines, max_length, chains):
+    failures = []
+    logs = {}
+    middle = -(max_length // 2)
+    try:
+        fill_chain, position = chain_position(options.chains, LAST_STRETCHER_FLOP)
+    except (OSError, ValueError) as error:
+        return [f"cannot place the filled runs: {error}"]
+    if position >= max_length + middle:
+        return [f"{LAST_STRETCHER_FLOP} is at position {position} of chain {fill_chain}, "
+                f"which the fill does not reach by the middle of the load"]
+    print(f"{LAST_STRETCHER_FLOP} is at position {position} of chain {fill_chain}")
+
+    runs = [("reference", []), ("in reset", ["+hold_reset"])]
+    for where, edge, _ in CAPTURE_CASES:
+        for length in RESET_LENGTHS:
+            first = middle if edge is None else edge
+            runs.append((f"{length}-cycle reset {where}", [f"+reset_edge={first}", f"+reset_cycles={length}"]))
+    for value in (0, 1):
+        fill = [f"+fill_chain={fill_chain}", f"+fill_value={value}"]
+        runs += [(f"reference, fill {value}", fill), (f"in reset, fill {value}", fill + ["+hold_reset"]),
+                 (f"1-cycle reset in the middle of the load, fill {value}",
+                  fill + [f"+reset_edge={middle}", "+reset_cycles=1"])]
+
+    start = time.time()
+    for number, (label, plusargs) in enumerate(runs):
+        name = f"capture_{options.level}_{number}"
+        try:
+            status, log = simulate.run(options.work, name, files + [BENCH], "scan_tb", libraries=[options.cells],
+                                       defines=defines,
+                                       plusargs=["+capture", f"+max_length={max_length}"] + plusargs)
+        except (OSError, simulate.SimulatorMissing) as error:
+            print(f"the simulation did not start: {error}")
+            return [f"{label}: the simulation did not start"]
+        if status != 0:
+            failures.append(f"{label}: the simulator exited with {status}, see {options.work}/{name}.log")
+        found = unloads(log)
+        if not re.search(r"^END$", log, re.M) or any(len(found[capture]) != chains for capture in (1, 2)):
+            failures.append(f"{label}: the bench did not unload both captures, see {options.work}/{name}.log")
+        logs[label] = found
+    print(f"{len(runs)} capture runs of {3 * max_length + 14} cycles took {time.time() - start:.0f} s")
+    if failures:
+        return failures
+
+    # Only the top's core_clk flops take the core reset. The tiles take theirs
+    # from the top's tile reset registers, which hold pattern data.
+    for fill in ("", ", fill 0", ", fill 1"):
+        for capture in (1, 2):
+            reference, in_reset = logs["reference" + fill][capture], logs["in reset" + fill][capture]
+            differ = difference(reference, in_reset, chains)
+            print(f"capture {capture}{fill}: {differ} bits differ between the reference and the capture in reset")
+            if differ == 0:
+                failures.append(f"capture {capture}{fill}: the capture in reset is the same as the reference, "
+                                f"so the runs cannot tell a reset from none")
+            outside = [chain for chain in range(chains) if chain not in TOP_CORE_CHAINS and
+                       difference({0: reference[chain]}, {0: in_reset[chain]}, 1)]
+            if outside:
+                failures.append(f"capture {capture}{fill}: the capture in reset differs from the reference on "
+                                f"chains {outside}, which hold no flop that takes the core reset")
+
+    def outcome(label, capture, fill=""):
+        found = logs[label][capture]
+        if difference(found, logs["reference" + fill][capture], chains) == 0:
+            return "without reset"
+        if difference(found, logs["in reset" + fill][capture], chains) == 0:
+            return "in reset"
+        return (f"neither ({difference(found, logs['reference' + fill][capture], chains)} bits from the "
+                f"reference, {difference(found, logs['in reset' + fill][capture], chains)} from the capture in reset)")
+
+    either = ("without reset", "in reset")
+    for where, _, expected in CAPTURE_CASES:
+        for length in RESET_LENGTHS:
+            label = f"{length}-cycle reset {where}"
+            first, second = outcome(label, 1), outcome(label, 2)
+            print(f"{label}: capture 1 {first}, capture 2 {second}")
+            wanted = "without reset" if expected == "reference" else expected
+            if wanted and first != wanted:
+                failures.append(f"{label}: capture 1 {first}, expected {wanted}")
+            if not wanted and first not in either:
+                failures.append(f"{label}: capture 1 {first}, expected without reset or in reset")
+            if second not in either:
+                failures.append(f"{label}: capture 2 {second}, expected without reset or in reset")
+
+    filled = {}
+    for value in (0, 1):
+        label = f"1-cycle reset in the middle of the load, fill {value}"
+        filled[value] = outcome(label, 1, f", fill {value}")
+        print(f"{label}: capture 1 {filled[value]}")
+    if sorted(filled.values()) != sorted(either):
+        failures.append(f"with chain {fill_chain} filled, capture 1 is {filled[0]} for 0 and {filled[1]} for 1, "
+                        f"expected in reset for one fill and without reset for the other")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=("prs_tile", "prs_top"))
@@ -40,8 +177,16 @@ def main():
     parser.add_argument("--tile-chains")
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
+    parser.add_argument("--resets", action="store_true",
+                        help="rst_n low for 1, 2 and 5 edges during the shift, test_mode high (prs_top)")
+    parser.add_argument("--capture", action="store_true",
+                        help="short resets around a capture with test_mode high, against a reference (prs_top)")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
+    if (options.resets or options.capture) and options.level != "prs_top":
+        print("the core reset and its stretcher are in prs_top, so --resets and --capture need --level prs_top")
+        print("FAIL")
+        return 1
 
     failures = []
     try:
@@ -77,10 +222,23 @@ def main():
 
     cycles = max(expected.values()) + PATTERN + 32
     defines = ["SCAN_TOP"] if options.level == "prs_top" else []
+    if options.capture:
+        failures += capture_runs(options, files, defines, max(expected.values()), chains)
+        for failure in failures:
+            print(f"  {failure}")
+        print("FAIL" if failures else "PASS")
+        return 1 if failures else 0
+
+    name = f"scan_{options.level}"
+    plusargs = [f"+cycles={cycles}"]
+    if options.resets:
+        name += "_resets"
+        plusargs.append("+resets")
+        print("rst_n low for 1, 2 and 5 edges at a quarter, a half and three quarters of the shift, test_mode high")
     start = time.time()
     try:
-        status, log = simulate.run(options.work, f"scan_{options.level}", files + [BENCH], "scan_tb",
-                                   libraries=[options.cells], defines=defines, plusargs=[f"+cycles={cycles}"])
+        status, log = simulate.run(options.work, name, files + [BENCH], "scan_tb",
+                                   libraries=[options.cells], defines=defines, plusargs=plusargs)
     except (OSError, simulate.SimulatorMissing) as error:
         print(f"the simulation did not start: {error}")
         print("FAIL")

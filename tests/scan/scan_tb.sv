@@ -13,6 +13,9 @@ module scan_tb;
   localparam real PERIOD = 10.0;
 
   logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -20,7 +23,7 @@ module scan_tb;
 `ifdef SCAN_TOP
   prs_top dut (
     .clk           (clk),
-    .rst_n         (1'b1),
+    .rst_n         (rst_n),
     .s_axi_aclk    (clk),
     .s_axi_aresetn (1'b1),
     .rx_valid      (1'b0),
@@ -48,18 +51,18 @@ module scan_tb;
     .s_axi_rready  (1'b0),
     .s_axi_rdata   (),
     .s_axi_rresp   (),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .mbist_done    (),
     .mbist_fail    (),
-    .scan_en       (1'b1),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 `else
   prs_tile dut (
     .clk              (clk),
-    .rst_n            (1'b1),
-    .scan_en          (1'b1),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
     .wake             (1'b0),
@@ -94,16 +97,26 @@ module scan_tb;
 
   initial begin
     int limit;
+    bit resets;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = CYCLES;
     if (cycles > CYCLES)
       cycles = CYCLES;
+    if ($test$plusargs("capture")) begin
+      capture_sequence();
+      $finish;
+    end
+    resets = $test$plusargs("resets");
+    if (resets)
+      test_mode = 1'b1;
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         sent[chain][cycle] = $urandom_range(1);
         scan_in[chain] = sent[chain][cycle];
       end
+      if (resets)
+        rst_n = !shift_reset_low(cycle);
       #(PERIOD / 2) clk = 1'b1;
       #(PERIOD / 2) clk = 1'b0;
       for (int chain = 0; chain < CHAINS; chain++)
@@ -114,6 +127,94 @@ module scan_tb;
       report_chain(chain);
     $finish;
   end
+
+  // RESETS IN SHIFT
+  // Levels of 1, 2 and 5 edges at a quarter, a half and three quarters of the
+  // shift, with test_mode high. The chains must shift as with rst_n high.
+  function automatic bit shift_reset_low(int cycle);
+    return (cycle == cycles / 4) ||
+           (cycle >= cycles / 2 && cycle < cycles / 2 + 2) ||
+           (cycle >= 3 * cycles / 4 && cycle < 3 * cycles / 4 + 5);
+  endfunction
+
+  // LOAD, CAPTURE AND UNLOAD
+  // A functional power-up reset, then two patterns, each loaded over max_length
+  // edges, captured at one edge with scan_en low and test_mode high, and
+  // unloaded while the next one loads. The outputs are sampled after the
+  // capture edge and after each shift edge, and printed for the harness to
+  // compare between runs that differ only in rst_n. rst_n is low at the edges
+  // from reset_edge to reset_edge + reset_cycles - 1, counted from the first
+  // capture edge, or at every edge from the first load on with +hold_reset.
+  // A chain may be filled with one value, so that the last stretcher flop holds
+  // a known value through the load.
+  int edge_count = 0;                   // edges since the first capture, negative before
+  int reset_edge = 0;
+  int reset_cycles = 0;
+  bit hold_reset = 1'b0;
+  int fill_chain = -1;                  // a chain loaded with fill_value throughout
+  bit fill_value = 1'b0;
+
+  bit placing = 1'b0;                   // rst_n follows the plusargs from the first load on
+
+  task automatic tick();
+    if (placing && hold_reset)
+      rst_n = 1'b0;
+    else if (placing && reset_cycles > 0)
+      rst_n = !(edge_count >= reset_edge && edge_count < reset_edge + reset_cycles);
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD / 2) clk = 1'b0;
+    edge_count++;
+  endtask
+
+  task automatic shift(int edges, int capture);
+    string line [CHAINS];
+    for (int chain = 0; chain < CHAINS; chain++)
+      line[chain] = "";
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < edges; cycle++) begin
+      if (capture > 0)
+        for (int chain = 0; chain < CHAINS; chain++)
+          line[chain] = {line[chain], $sformatf("%b", scan_out[chain])};
+      for (int chain = 0; chain < CHAINS; chain++)
+        scan_in[chain] = chain == fill_chain ? fill_value : 1'($urandom_range(1));
+      tick();
+    end
+    if (capture > 0)
+      for (int chain = 0; chain < CHAINS; chain++)
+        $display("UNLOAD %0d CHAIN %0d %s", capture, chain, line[chain]);
+  endtask
+
+  task automatic capture_sequence();
+    int max_length;
+    if (!$value$plusargs("max_length=%d", max_length) || max_length > MAX_LENGTH)
+      max_length = MAX_LENGTH;
+    void'($value$plusargs("reset_edge=%d", reset_edge));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
+    void'($value$plusargs("fill_chain=%d", fill_chain));
+    void'($value$plusargs("fill_value=%d", fill_value));
+    test_mode = 1'b1;
+
+    // power-up reset in functional mode
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    edge_count = -(12 + max_length);
+    repeat (8) tick();
+    rst_n = 1'b1;
+    repeat (4) tick();
+    hold_reset = $test$plusargs("hold_reset");
+    placing = 1'b1;
+
+    shift(max_length, 0);
+    scan_en = 1'b0;
+    $display("CAPTURE 1 at edge %0d rst_n=%b", edge_count, rst_n);
+    tick();
+    shift(max_length, 1);
+    scan_en = 1'b0;
+    $display("CAPTURE 2 at edge %0d", edge_count);
+    tick();
+    shift(max_length, 2);
+    $display("END");
+  endtask
 
   // LENGTH AND POLARITY
   // A chain of length N gives at the sample after edge t the bit sent before
