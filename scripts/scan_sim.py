@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import os
 import re
 import sys
@@ -168,11 +169,58 @@ def capture_runs(options, files, defines, max_length, chains):
     return failures
 
 
+# Without chains a capture is a functional edge C with test_mode high. The
+# top takes the reset at C only when E2 is C, so mbist_done falls there only
+# for a level first sampled two edges before C.
+FUNCTIONAL_FIRST = {0: "1", -1: "1", -2: "0"}
+
+
+def functional_run(options):
+    if options.rtl:
+        files = json.load(open(options.rtl))["files"]
+        name = "functional_prs_top_rtl"
+    elif not (options.netlist and options.tile_netlist):
+        raise ValueError("give --netlist and --tile-netlist, or --rtl")
+    else:
+        files = [options.netlist, options.tile_netlist]
+        name = f"functional_prs_top_{os.path.splitext(os.path.basename(options.netlist))[0]}"
+    files += options.models
+    missing = [path for path in files + [options.cells] if not os.path.isfile(path)]
+    if missing:
+        raise OSError(f"missing {', '.join(missing)}")
+    start = time.time()
+    status, log = simulate.run(options.work, name, files + [BENCH], "scan_tb", libraries=[options.cells],
+                               defines=["SCAN_TOP"], plusargs=["+functional"], assertions=False)
+    print(f"capture edges without chains, test_mode high: simulation took {time.time() - start:.0f} s")
+
+    failures = []
+    if status != 0:
+        failures.append(f"the simulator exited with {status}, see {options.work}")
+    found = {(int(length), int(first)): (before, after) for length, first, before, after in
+             re.findall(r"^FUNCTIONAL length=(\d+) first=(-?\d+) before=(\S) after=(\S)", log, re.M)}
+    for length in RESET_LENGTHS:
+        for first, expected in FUNCTIONAL_FIRST.items():
+            label = f"{length}-cycle reset first sampled at C{first:+d}" if first else \
+                f"{length}-cycle reset first sampled at C"
+            if (length, first) not in found:
+                failures.append(f"{label}: no result")
+                continue
+            before, after = found[(length, first)]
+            print(f"{label}: mbist_done {before} before, {after} after C")
+            if before != "1":
+                failures.append(f"{label}: BIST had not finished before the reset")
+            elif after != expected:
+                failures.append(f"{label}: mbist_done {after} after C, expected {expected}")
+    if not re.search(r"^END$", log, re.M):
+        failures.append("the bench did not reach its end")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=("prs_tile", "prs_top"))
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True, help="chain listing of the level")
+    parser.add_argument("--netlist")
+    parser.add_argument("--chains", help="chain listing of the level")
     parser.add_argument("--tile-netlist")
     parser.add_argument("--tile-chains")
     parser.add_argument("--cells", required=True, help="cell models")
@@ -181,15 +229,32 @@ def main():
                         help="rst_n low for 1, 2 and 5 edges during the shift, test_mode high (prs_top)")
     parser.add_argument("--capture", action="store_true",
                         help="short resets around a capture with test_mode high, against a reference (prs_top)")
+    parser.add_argument("--functional", action="store_true",
+                        help="short resets around a functional capture edge with test_mode high, for "
+                             "the RTL or a netlist without chains (prs_top)")
+    parser.add_argument("--rtl", help="design description, for --functional on the RTL")
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
-    if (options.resets or options.capture) and options.level != "prs_top":
-        print("the core reset and its stretcher are in prs_top, so --resets and --capture need --level prs_top")
+    if (options.resets or options.capture or options.functional) and options.level != "prs_top":
+        print("the core reset and its stretcher are in prs_top, so --resets, --capture and --functional "
+              "need --level prs_top")
         print("FAIL")
         return 1
+    if options.functional:
+        try:
+            failures = functional_run(options)
+        except (OSError, ValueError, KeyError, TypeError, simulate.SimulatorMissing) as error:
+            print(f"cannot run: {error}")
+            failures = [str(error)]
+        for failure in failures:
+            print(f"  {failure}")
+        print("FAIL" if failures else "PASS")
+        return 1 if failures else 0
 
     failures = []
     try:
+        if not options.chains or not options.netlist:
+            raise ValueError("give --netlist and --chains")
         level_chains = chain_lengths(options.chains)
         expected = {}
         files = [options.netlist]

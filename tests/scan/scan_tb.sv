@@ -16,6 +16,8 @@ module scan_tb;
   logic rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b1;
+  logic mbist_done;
+  logic s_axi_aresetn = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
@@ -25,7 +27,7 @@ module scan_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axi_aclk    (clk),
-    .s_axi_aresetn (1'b1),
+    .s_axi_aresetn (s_axi_aresetn),
     .rx_valid      (1'b0),
     .rx_data       ('0),
     .rx_sop        ('0),
@@ -52,7 +54,7 @@ module scan_tb;
     .s_axi_rdata   (),
     .s_axi_rresp   (),
     .test_mode     (test_mode),
-    .mbist_done    (),
+    .mbist_done    (mbist_done),
     .mbist_fail    (),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
@@ -106,6 +108,12 @@ module scan_tb;
       capture_sequence();
       $finish;
     end
+`ifdef SCAN_TOP
+    if ($test$plusargs("functional")) begin
+      functional_sequence();
+      $finish;
+    end
+`endif
     resets = $test$plusargs("resets");
     if (resets)
       test_mode = 1'b1;
@@ -215,6 +223,52 @@ module scan_tb;
     shift(max_length, 2);
     $display("END");
   endtask
+
+`ifdef SCAN_TOP
+  // CAPTURE EDGE WITHOUT CHAINS
+  // Where there are no chains, a capture is a functional edge C with scan_en
+  // low and test_mode high. mbist_done is a top register, so after a finished
+  // BIST it shows at the port whether the top took the reset at C. test_mode
+  // stays high, so each reset starts BIST again for the next case.
+  task automatic functional_sequence();
+    localparam int LENGTHS[3] = '{1, 2, 5};
+    localparam int FIRST[3] = '{0, -1, -2};
+    localparam int TIMEOUT = 8000;
+    logic done_before, done_after;
+    int waited;
+
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (8) tick();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    foreach (LENGTHS[l])
+      foreach (FIRST[f]) begin
+        waited = 0;
+        while (mbist_done !== 1'b1 && waited < TIMEOUT) begin
+          tick();
+          waited++;
+        end
+        repeat (4) tick();
+        done_before = mbist_done;
+        edge_count = -4;
+        reset_edge = FIRST[f];
+        reset_cycles = LENGTHS[l];
+        placing = 1'b1;
+        while (edge_count < 1) tick();
+        done_after = mbist_done;
+        while (edge_count < FIRST[f] + LENGTHS[l]) tick();
+        placing = 1'b0;
+        rst_n = 1'b1;
+        while (mbist_done !== 1'b0 && edge_count < 16) tick();
+        $display("FUNCTIONAL length=%0d first=%0d before=%b after=%b", LENGTHS[l], FIRST[f], done_before,
+                 done_after);
+      end
+    $display("END");
+  endtask
+`endif
 
   // LENGTH AND POLARITY
   // A chain of length N gives at the sample after edge t the bit sent before
