@@ -297,9 +297,11 @@ def main():
     name = f"scan_{options.level}"
     plusargs = [f"+cycles={cycles}"]
     if options.resets:
+        longest = max(expected.values())
+        cycles = 2 * longest + PATTERN + 32
         name += "_resets"
-        plusargs.append("+resets")
-        print("rst_n low for 1, 2 and 5 edges at a quarter, a half and three quarters of the shift, test_mode high")
+        plusargs = [f"+cycles={cycles}", "+resets", f"+reset_base={longest}"]
+        print(f"rst_n low for 1, 2 and 5 edges from edge {longest + 16} to {longest + 180} of the shift, test_mode high")
     start = time.time()
     try:
         status, log = simulate.run(options.work, name, files + [BENCH], "scan_tb",
@@ -331,7 +333,8 @@ def main():
             failures.append(f"chain {chain}: the pattern came out after {got_length} cycles, expected {length}")
         elif got_inverted != inverted:
             failures.append(f"chain {chain}: polarity {got_inverted}, expected {inverted}")
-        elif first_known != length - 1:
+        # After the power-up reset of the runs with resets the chains hold known values from the start
+        elif first_known != length - 1 and not options.resets:
             failures.append(f"chain {chain}: the output was known from cycle {first_known}, expected {length - 1}")
 
     for failure in failures:

@@ -9,7 +9,7 @@ module scan_tb;
 `endif
   localparam int MAX_LENGTH = 8192;
   localparam int PATTERN = 256;                 // bits compared after the chain fills
-  localparam int CYCLES = MAX_LENGTH + PATTERN;
+  localparam int CYCLES = 2 * MAX_LENGTH + PATTERN;  // the runs with resets shift two chain lengths
   localparam real PERIOD = 10.0;
 
   logic clk = 1'b0;
@@ -115,8 +115,16 @@ module scan_tb;
     end
 `endif
     resets = $test$plusargs("resets");
-    if (resets)
+    if (resets) begin
+      void'($value$plusargs("reset_base=%d", reset_base));
       test_mode = 1'b1;
+      scan_en = 1'b0;
+      rst_n = 1'b0;
+      repeat (8) tick();
+      rst_n = 1'b1;
+      repeat (4) tick();
+      scan_en = 1'b1;
+    end
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -137,12 +145,17 @@ module scan_tb;
   end
 
   // RESETS IN SHIFT
-  // Levels of 1, 2 and 5 edges at a quarter, a half and three quarters of the
-  // shift, with test_mode high. The chains must shift as with rst_n high.
+  // After a functional power-up reset, levels of 1, 2 and 5 edges with
+  // test_mode high, all after reset_base. A flop that the reset disturbs at
+  // edge t spoils a bit that was sent at t - position and leaves the chain
+  // before the end only when the shift is at least two chain lengths long and
+  // reset_base is a chain length, so the harness sets both.
+  int reset_base = 0;
+
   function automatic bit shift_reset_low(int cycle);
-    return (cycle == cycles / 4) ||
-           (cycle >= cycles / 2 && cycle < cycles / 2 + 2) ||
-           (cycle >= 3 * cycles / 4 && cycle < 3 * cycles / 4 + 5);
+    return (cycle == reset_base + 16) ||
+           (cycle >= reset_base + 96 && cycle < reset_base + 98) ||
+           (cycle >= reset_base + 176 && cycle < reset_base + 181);
   endfunction
 
   // LOAD, CAPTURE AND UNLOAD
