@@ -561,7 +561,7 @@ A low level of ``rst_n`` while ``scan_en`` is 1 leaves the chains as they are. E
 chain flop takes its scan input, so the pattern shifts through with the length and
 polarity that it has with ``rst_n`` high. The synchronized reset asserts at E1 as in
 functional use, and the top's registers take it only at capture edges. For a capture
-edge C with ``test_mode`` high:
+of one edge C with ``test_mode`` high:
 
 .. list-table:: Core reset at a capture
    :header-rows: 1
