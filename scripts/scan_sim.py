@@ -41,8 +41,8 @@ def scan_flops(path):
 # shift edge the stretcher's flops hold pattern data, and the next capture may
 # find the top in reset or out of it, but as a whole.
 RESET_LENGTHS = (1, 2, 5)
-CAPTURE_CASES = (("at the capture edge", 0, "reference"),
-                 ("one edge before the capture", -1, "reference"),
+CAPTURE_CASES = (("at the capture edge", 0, "without reset"),
+                 ("one edge before the capture", -1, "without reset"),
                  ("two edges before the capture", -2, "in reset"),
                  ("in the middle of the load", None, None))
 
@@ -150,10 +150,9 @@ def capture_runs(options, files, defines, max_length, chains):
             label = f"{length}-cycle reset {where}"
             first, second = outcome(label, 1), outcome(label, 2)
             print(f"{label}: capture 1 {first}, capture 2 {second}")
-            wanted = "without reset" if expected == "reference" else expected
-            if wanted and first != wanted:
-                failures.append(f"{label}: capture 1 {first}, expected {wanted}")
-            if not wanted and first not in either:
+            if expected and first != expected:
+                failures.append(f"{label}: capture 1 {first}, expected {expected}")
+            if not expected and first not in either:
                 failures.append(f"{label}: capture 1 {first}, expected without reset or in reset")
             if second not in either:
                 failures.append(f"{label}: capture 2 {second}, expected without reset or in reset")
