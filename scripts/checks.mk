@@ -13,7 +13,7 @@ SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
 
-.PHONY: spares scan-sim reset-sim bist-sim gating power power-breakdown power-table flat-timing view-timing ir-sum ir-maps checks
+.PHONY: spares scan-sim scan-resets reset-sim bist-sim bist-resets gating power power-breakdown power-table flat-timing view-timing ir-sum ir-maps checks
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -22,6 +22,7 @@ checks:
 	$(MAKE) --no-print-directory gating LEVEL=prs_top || status=1; \
 	$(MAKE) --no-print-directory scan-sim LEVEL=prs_tile || status=1; \
 	$(MAKE) --no-print-directory scan-sim LEVEL=prs_top || status=1; \
+	$(MAKE) --no-print-directory scan-resets || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-timing CORE_PERIOD=941 || status=1; \
@@ -29,6 +30,7 @@ checks:
 	$(MAKE) --no-print-directory power POWER_PERIOD=941 || status=1; \
 	$(MAKE) --no-print-directory ir-sum || status=1; \
 	$(MAKE) --no-print-directory bist-sim || status=1; \
+	$(MAKE) --no-print-directory bist-resets || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory gate-checks-netlist || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
@@ -87,6 +89,25 @@ scan-sim: $(CELL_MODELS)
 	 --tile-netlist $(TILE_DIR)/$(STAGE).v --tile-chains $(TILE_DIR)/$(CHAINS_STAGE).chains \
 	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECK_WORK)
 
+# SHORT CORE RESETS IN SCAN
+# Short core resets in shift and around a capture with test_mode high, on the
+# top's stage netlist with its chains, and the capture edge alone on the
+# synthesized netlists and the RTL, which have no chains.
+SCAN_RESETS_WORK = $(CHECKS_DIR)/scan-resets
+
+scan-resets: $(CELL_MODELS)
+	@status=0; \
+	for mode in resets capture functional; do \
+	  python3 scripts/scan_sim.py --level prs_top --netlist $(TOP_DIR)/$(STAGE).v --chains $(TOP_DIR)/$(CHAINS_STAGE).chains \
+	   --tile-netlist $(TILE_DIR)/$(STAGE).v --tile-chains $(TILE_DIR)/$(CHAINS_STAGE).chains \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --$$mode --work $(SCAN_RESETS_WORK)/$(STAGE) || status=1; \
+	done; \
+	python3 scripts/scan_sim.py --level prs_top --netlist $(TOP_DIR)/1_synth.v --tile-netlist $(TILE_DIR)/1_synth.v \
+	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --functional --work $(SCAN_RESETS_WORK)/1_synth || status=1; \
+	python3 scripts/scan_sim.py --level prs_top --rtl designs/prs_top.json \
+	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --functional --work $(SCAN_RESETS_WORK)/rtl || status=1; \
+	exit $$status
+
 # FOUR-STATE RESET
 # The top's RTL, then the stage netlists of the tile and of the top with its
 # tiles, each from an unknown state with both resets at their minimum lengths.
@@ -111,6 +132,23 @@ bist-sim: $(CELL_MODELS)
 	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(CHECKS_DIR)/$@ || status=1; \
 	python3 scripts/bist_sim.py --netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
 	 --cells $(CELL_MODELS) --models $(SRAM_MODELS) --fault $(BIST_FAULT) --work $(CHECKS_DIR)/$@ || status=1; \
+	exit $$status
+
+# Short core resets in the last cycles of BIST, from test_mode and from the AXI
+# port, on the stage netlists, the synthesized netlists and the RTL, clean and
+# with the planted fault
+BIST_RESETS_WORK = $(CHECKS_DIR)/bist-resets
+
+bist-resets: $(CELL_MODELS)
+	@status=0; \
+	for fault in "" "--fault $(BIST_FAULT)"; do \
+	  python3 scripts/bist_sim.py --netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --resets $$fault --work $(BIST_RESETS_WORK)/$(STAGE) || status=1; \
+	  python3 scripts/bist_sim.py --netlist $(TOP_DIR)/1_synth.v --tile-netlist $(TILE_DIR)/1_synth.v \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --resets $$fault --work $(BIST_RESETS_WORK)/1_synth || status=1; \
+	  python3 scripts/bist_sim.py --rtl designs/prs_top.json \
+	   --cells $(CELL_MODELS) --models $(SRAM_MODELS) --resets $$fault --work $(BIST_RESETS_WORK)/rtl || status=1; \
+	done; \
 	exit $$status
 
 # IR SUM

@@ -209,3 +209,17 @@ build = "python3 tests/faults/top_bank_sram_ungated.py"
 command = "make gating LEVEL=prs_top STAGE=final"
 says = "bank 2: 3 of 4 SRAMs clocked through"
 needs = ["build/prs_tile/final.v", "build/prs_top/final.v"]
+
+[[fault]]
+name = "top_bist_reset_map"
+patch = "tests/faults/top_bist_reset_map.patch"
+command = "make bist-resets STAGE=final"
+says = "in BIST from axi: BIST_FAIL_MAP is 0x00000200, expected 0x0000"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/1_synth.v", "build/prs_tile/1_synth.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "top_scan_reset_one_stage"
+patch = "tests/faults/top_scan_reset_one_stage.patch"
+command = "make scan-resets STAGE=final"
+says = "reset first sampled at C-1: mbist_done 0 after C, expected 1"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/5_gpl.chains", "build/prs_tile/5_gpl.chains", "build/prs_top/1_synth.v", "build/prs_tile/1_synth.v", "build/checks/cells.v"]
