@@ -52,6 +52,29 @@ behind the tile's root clock gate, which opens one edge after the tile's reset
 register falls. They take the reset at the edges from E6 to E(M+4). At E6 the whole
 core is in reset at once, which no part leaves before that edge.
 
+Every clock gate is held open while the registers behind it take the reset, whatever
+state the block starts from. For any low level that gives a reset, a glitch and the
+first reset after power-up included, the gates pass these edges of ``clk``:
+
+.. list-table:: Clock gates held open by a core reset
+   :header-rows: 1
+
+   * - Gates
+     - Edges passed
+   * - In the top, outside the AXI slave
+     - E2 to E(M+1)
+   * - In a tile, on ``clk`` or behind the root gate
+     - E5 to E(M+4)
+   * - The root gate of each tile
+     - E6 to E(M+5)
+   * - In the AXI slave
+     - none
+
+The gates of the AXI slave are held open instead at every edge of ``s_axi_aclk`` at
+which ``s_axi_aresetn`` is low. Past its span a gate closes unless traffic opens it. On
+an idle block, with no beat on the receive bus and no AXI transfer, every gate is
+closed at each edge outside its span, before the reset reaches it and after it.
+
 .. list-table:: Synchronized reset for each low level of ``rst_n``
    :header-rows: 1
 
@@ -143,6 +166,11 @@ transfer that it accepts in the gap is answered SLVERR. An access that starts in
 out of reset is accepted and answered as after a reset of full length. A register
 read returns the reset value, and a table write is answered OKAY once all four banks
 hold the word.
+
+When both resets come together, a transfer in progress is dropped without a response,
+or answered OKAY or SLVERR if its response leaves before the AXI reset. The first
+access that starts in the first AXI cycle in which the slave sees the core out of
+reset, with the AXI reset ended, is answered as after a core reset alone.
 
 After either reset ends, the first access may start in the first AXI cycle. After an
 AXI reset alone the slave passes no request to the core for 12 AXI cycles, so the first
