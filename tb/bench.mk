@@ -52,7 +52,8 @@ reset-window: $(BENCH_DIR)/window/prs_tb
 # The same watch bound to the gate cells of the stage netlists, in the
 # simulator. Every gate must be the one cell type that the watch binds to. A
 # planted run holds context 0's parse gate open in a copy of the tile netlist
-# and passes only when the watch reports it.
+# and passes only when the watch reports it. The plant edits the instance from
+# its name to its closing bracket, as synthesis puts each pin on a line of its own.
 GATE_CELL   = ICGx1_ASAP7_75t_R
 GATE_WORK   = $(BENCH_DIR)/gates-$(STAGE)
 GATE_PLANT  = u_context.u_parse_gate.u_icg
@@ -63,7 +64,7 @@ gate-checks-netlist: $(CELL_MODELS)
 	if [ -n "$$others" ]; then echo "gate cells that the watch does not bind to: $$others"; exit 1; fi
 	@printf '%s\n' "-v $(CELL_MODELS)" $(TOP_DIR)/$(STAGE).v $(TILE_DIR)/$(STAGE).v $(BENCH_MODELS:tb/models/asap7_cells.v=) \
 	 $(TB_DIR)/prs_tb.sv $(TB_DIR)/gate_checks.sv > $(GATE_WORK)/sources.f
-	@sed -E '0,/\\g_context\[0\]\.$(GATE_PLANT) / s/(\\g_context\[0\]\.$(GATE_PLANT) +\(\.ENA\()[^)]*\)/\11'"'"'b1)/' \
+	@sed -E '/\\g_context\[0\]\.$(GATE_PLANT) /,/\);/ s/\.ENA\([^)]*\)/.ENA(1'"'"'b1)/' \
 	 $(TILE_DIR)/$(STAGE).v > $(GATE_WORK)/tile_planted.v
 	@sed 's#^$(TILE_DIR)/$(STAGE).v$$#$(GATE_WORK)/tile_planted.v#' $(GATE_WORK)/sources.f > $(GATE_WORK)/planted.f
 	@status=0; for run in $(GATE_RUNS); do \

@@ -7,40 +7,86 @@ module gate_watch (
   input logic enable_pin
 );
 
-  // The synchronized reset asserts on the second or third edge at which rst_n
-  // is low, and the last gate behind the tile's root gate opens five edges later
-  localparam int CORE_RESET_EDGES = 8;
+  // The enable sampled after E(k) decides whether the gate passes E(k + 1). The
+  // top's registers take the reset at E2 to E(M+1), the tile's reset register
+  // is low from E4 to E(M+4), and the root gate's enable register follows it
+  // one edge later.
+  localparam int TOP_FIRST  = 1;
+  localparam int TILE_FIRST = 4;
+  localparam int ROOT_FIRST = 5;
+  localparam int IDLE_EDGES = 8;   // edges past M through which an idle case is watched
 
   string place;
   bit    axi_domain;
   bit    spare;
+  bit    tile;
+  bit    root;
+  int    first;
+  int    late;                     // last edge in reset is E(M + late)
   int    faults = 0;
+
+  function automatic bit holds(string text);
+    for (int i = 0; i + text.len() <= place.len(); i++)
+      if (place.substr(i, i + text.len() - 1) == text)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Spare gates serve no function until an ECO wires them, and their
   // enables are tied low.
   initial begin
     place = $sformatf("%m");
-    for (int i = 0; i + 10 <= place.len(); i++)
-      if (place.substr(i, i + 9) == "u_axi_regs")
-        axi_domain = 1'b1;
-    for (int i = 0; i + 6 <= place.len(); i++)
-      if (place.substr(i, i + 5) == "spare_")
-        spare = 1'b1;
+    axi_domain = holds("u_axi_regs");
+    spare = holds("spare_");
+    tile = holds("u_tile");
+    root = tile && holds("u_root_gate");
+    first = root ? ROOT_FIRST : tile ? TILE_FIRST : TOP_FIRST;
+    late = root ? 4 : tile ? 3 : 0;
   end
 
   // SAMPLE AT THE FALLING EDGE
   always @(negedge prs_tb.clk)
     if (!axi_domain && !spare)
-      judge(prs_tb.core_reset_edges >= CORE_RESET_EDGES);
+      judge_core(prs_tb.edge_index, prs_tb.stretched_m());
 
   always @(negedge prs_tb.s_axi_aclk)
-    if (axi_domain && !spare)
-      judge(!prs_tb.s_axi_aresetn && prs_tb.axi_reset_edges >= 1);
+    if (axi_domain && !spare) begin
+      judge(!prs_tb.s_axi_aresetn && prs_tb.axi_reset_edges >= 1, -1);
+      // no transfer in an idle case, so the slave takes and answers nothing
+      if (idle_span() && prs_tb.s_axi_aresetn && prs_tb.axi_quiet())
+        quiet(prs_tb.edge_index);
+    end
 
-  task automatic judge(bit in_reset);
-    if (in_reset && enable_pin !== 1'b1) begin
+  function automatic bit idle_span();
+    return prs_tb.idle_reset && prs_tb.edge_index >= 0 &&
+           prs_tb.edge_index <= prs_tb.stretched_m() + IDLE_EDGES;
+  endfunction
+
+  // M is a lower bound until N is known, and while it is not the core is
+  // still in reset at every edge counted so far.
+  task automatic judge_core(int index, int m);
+    bit in_reset = index >= first && index <= m + late;
+    judge(in_reset, index);
+    if (!in_reset && idle_span() && prs_tb.low_known)
+      quiet(index);
+  endtask
+
+  task automatic quiet(int index);
+    if (enable_pin !== 1'b0) begin
       if (faults < 2)
-        $error("gate %s closed in reset", place);
+        $error("gate %s open after E%0d of a reset on an idle block (M %0d)", place, index,
+               prs_tb.stretched_m());
+      faults++;
+    end
+  endtask
+
+  // index is the core reset's edge, or -1 for an AXI reset
+  task automatic judge(bit in_reset, int index);
+    if (in_reset && enable_pin !== 1'b1) begin
+      if (faults < 2 && index < 0)
+        $error("gate %s closed in an AXI reset", place);
+      else if (faults < 2)
+        $error("gate %s closed in reset after E%0d (M %0d)", place, index, prs_tb.stretched_m());
       faults++;
     end
     if (prs_tb.gates_idle && enable_pin !== 1'b0) begin

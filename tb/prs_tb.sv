@@ -3,10 +3,10 @@
 module prs_tb;
 
   // LIMITS
-  localparam int SCRIPT_DEPTH  = 8192;
-  localparam int SEGMENT_DEPTH = 8192;
+  localparam int SCRIPT_DEPTH  = 16384;
+  localparam int SEGMENT_DEPTH = 16384;
   localparam int WINDOW_DEPTH  = 8192;
-  localparam int CYCLE_LIMIT   = 40000;
+  localparam int CYCLE_LIMIT   = 60000;
   localparam int QUIET_CYCLES  = 200;
   localparam int AXI_TIMEOUT   = 4000;
   localparam int BIST_TIMEOUT  = 12000;
@@ -243,21 +243,40 @@ module prs_tb;
   // without delays: a fall or rise inside the setup or hold window counts as done before
   // the edge, and the RESET_WINDOW release below corrects N for its forced first stage.
   localparam int STRETCH_CYCLES = 5;
-  bit edges_on   = 1'b0;    // a core reset from the script has begun
+  bit edges_on   = 1'b1;    // a core reset has begun, the power-up reset included
   int edge_index = -1;      // k from E(k) on; -1 before E0
   int low_edges  = 0;       // N so far
   bit low_known  = 1'b0;    // N is final
   int e0_cycle   = 0;       // the cycle whose beat E0 samples
+  bit power_up   = 1'b1;    // the edges are those of the power-up reset
 
   // shortreset: cases by length (0 for the glitch), with the AXI reset, with a table write
+  localparam int SHORT_LENGTHS = 9;
   int  short_length = 0;
   int  short_tally  = 0;
   bit  short_case   = 1'b0;
-  int  short_started  [32] = '{default: 0};   // by length * 4 + AXI reset * 2 + write
-  int  short_answered [32] = '{default: 0};
+  int  short_started  [SHORT_LENGTHS * 4] = '{default: 0};   // by length * 4 + AXI reset * 2 + write
+  int  short_answered [SHORT_LENGTHS * 4] = '{default: 0};
   int  short_followers = 0;   // resets right behind another
   int  short_waiting = 0;     // resets with a read that waits while the slave sees the core in reset
   int  short_quiet = 0;       // cases without windows in flight, or without a vector in the 32 cycles before the fall
+  bit  idle_reset = 1'b0;     // an idle case: nothing in flight, and nothing driven until past E(M+8)
+  int  short_idle [SHORT_LENGTHS * 2] = '{default: 0};   // idle cases by length * 2 + AXI reset
+
+  // both resets at their minimum lengths in a cycle of an AXI transfer, by the cycles
+  // from its queueing to the reset operation, for a register read and a table write
+  localparam int TRANSFER_OFFSETS = 32;
+  int  together_cut   [2][TRANSFER_OFFSETS] = '{default: '{default: 0}};
+  int  together_after [2] = '{default: 0};   // cases whose transfer had ended before the reset
+  int  queued_cycle = 0;                      // of the last transfer queued by the script
+  bit  queued_write = 1'b0;
+
+  // an exact level with one edge 1 ps from a rising edge of clk, inside the
+  // synchronizer's window, by fall or rise * 2 + sampled low
+  int  window_cases [4] = '{default: 0};
+  int  unsampled = 0;   // levels that no edge sampled
+  int  power_up_started  = 0;   // accesses in the first AXI cycle after the power-up resets
+  int  power_up_answered = 0;
 
   function automatic int stretched_m();
     return low_edges > STRETCH_CYCLES ? low_edges : STRETCH_CYCLES;
@@ -265,7 +284,14 @@ module prs_tb;
 
   always @(posedge clk)
     if (edges_on) begin
-      if (edge_index < 0) begin
+      if (edge_index < 0 && rst_n) begin
+        // a low level that no edge sampled, which the block ignores
+        edges_on = 1'b0;
+        core_entering = 1'b0;
+        core_reset_on = 1'b0;
+        align_pending = 1'b0;
+        unsampled++;
+      end else if (edge_index < 0) begin
         edge_index = 0;
         low_edges = 1;
         low_known = 1'b0;
@@ -639,7 +665,11 @@ module prs_tb;
       written_version = transfer[6:4];
     end
 
-    if (after_transfer) begin
+    if (after_transfer && power_up) begin
+      power_up_answered += int'(s_axi_bresp == 2'd0);
+      $display("after the power-up resets: write of %h to %h started at E%0d, answered %0d", data, address,
+               after_edge, s_axi_bresp);
+    end else if (after_transfer) begin
       short_answered[short_length * 4 + (short_tally & 1) * 2 + 1] += int'(s_axi_bresp == 2'd0);
       // the bound of the section "Lookup tables", after a core reset alone
       if (!short_tally[0] && response_wait > 24)
@@ -873,9 +903,12 @@ module prs_tb;
       start_transfer();
       if (after_transfer) begin
         after_edge = edge_index;
-        short_started[short_length * 4 + (short_tally & 1) * 2 + int'(transfer_is_write())]++;
+        if (power_up)
+          power_up_started++;
+        else
+          short_started[short_length * 4 + (short_tally & 1) * 2 + int'(transfer_is_write())]++;
         // the first AXI cycle after E(M+2), unless an AXI reset ended later
-        if (edge_index > stretched_m() + 4 && !short_tally[0])
+        if (edge_index > stretched_m() + 4 && (!short_tally[0] || short_tally[5]))
           error($sformatf("the access after the reset started at E%0d, past the first AXI cycle", edge_index));
       end
     end
@@ -984,6 +1017,8 @@ module prs_tb;
       OP_WRITE, OP_READ, OP_WRITE_READ: begin
         if (!waiting) begin
           axi_queue.push_back(record);
+          queued_cycle = cycle;
+          queued_write = op != OP_READ;
           waiting = !(flags & FLAG_ASYNC);
           wait_start = cycle;
           consumed = waiting;
@@ -1052,7 +1087,7 @@ module prs_tb;
       end
 
       OP_CORE_RESET: begin
-        fall_core_reset(int'(argument), flags[0], int'(record[95:64]), int'(record[3:0]));
+        fall_core_reset(int'(argument), flags[0], int'(record[95:64]), int'(record[15:0]));
         consumed = 1'b0;
         pc++;
       end
@@ -1294,7 +1329,7 @@ module prs_tb;
     string line;
     string with_axi;
     string access;
-    for (int length = 0; length < 8; length++) begin
+    for (int length = 0; length < SHORT_LENGTHS; length++) begin
       if (length == 0)
         line = "glitch over one edge";
       else
@@ -1329,6 +1364,59 @@ module prs_tb;
       error("a short reset came without windows in flight or vectors leaving");
     if (entry_vectors == 0)
       error("no vector left while the core entered a short reset");
+    report_idle_resets();
+    report_together();
+    $display("short resets with an edge in the window: fall sampled high %0d, low %0d; rise sampled high %0d, low %0d; %0d levels sampled at no edge",
+             window_cases[0], window_cases[1], window_cases[2], window_cases[3], unsampled);
+    foreach (window_cases[kind])
+      if (window_cases[kind] == 0)
+        error("a short reset with an edge in the window is missing");
+    if (unsampled == 0)
+      error("no short level was sampled at no edge");
+    if (power_up_started != 1 || power_up_answered != 1)
+      error($sformatf("%0d accesses started after the power-up resets, %0d answered OKAY", power_up_started,
+                      power_up_answered));
+  endtask
+
+  // glitch, 1, 2, 4 and 8 cycles on an idle block, alone and with an AXI reset
+  task automatic report_idle_resets();
+    string line = "";
+    string with_axi;
+    foreach (short_idle[slot]) begin
+      with_axi = "";
+      if (slot % 2)
+        with_axi = "+AXI";
+      if (short_idle[slot] != 0)
+        line = {line, $sformatf(" %0d%s", slot / 2, with_axi)};
+      if ((slot / 2 <= 2 || slot / 2 == 4 || slot / 2 == 8) && short_idle[slot] == 0)
+        error($sformatf("no idle case of length %0d%s", slot / 2, slot % 2 ? " with an AXI reset" : ""));
+    end
+    $display("short resets on an idle block, by length (+AXI: with an AXI reset):%s", line);
+  endtask
+
+  task automatic report_together();
+    string line;
+    string kind;
+    int last;
+    for (int write = 0; write < 2; write++) begin
+      line = "";
+      kind = "register read";
+      if (write)
+        kind = "table write";
+      last = -1;
+      for (int offset = 0; offset < TRANSFER_OFFSETS; offset++)
+        if (together_cut[write][offset] != 0) begin
+          line = {line, $sformatf(" %0d", offset)};
+          last = offset;
+        end
+      $display("both resets in a %s, cycles from its queueing:%s; %0d after it ended", kind, line,
+               together_after[write]);
+      if (last < 0 || together_after[write] == 0)
+        error($sformatf("both resets did not cover a %s from its start to past its end", kind));
+      for (int offset = 0; offset <= last; offset++)
+        if (together_cut[write][offset] == 0)
+          error($sformatf("no %s was cut by both resets %0d cycles from its queueing", kind, offset));
+    end
   endtask
 
   task automatic report();
@@ -1427,24 +1515,61 @@ module prs_tb;
   bit align_exact   = 1'b0;
   int hold_left     = 0;
 
+  task automatic note_together();
+    int offset = cycle - queued_cycle;
+    if (axi_busy || axi_queue.size() != 0) begin
+      if (offset < TRANSFER_OFFSETS)
+        together_cut[queued_write][offset]++;
+      else
+        error("a transfer cut by both resets was open too long for the bench");
+    end else begin
+      together_after[queued_write]++;
+    end
+  endtask
+
   task automatic fall_core_reset(int length, bit exact, int first_taken, int tally);
     int low_ps = period_ps - high_ps;
     int kind;
     int before_edge;
     int after_edge;
+    int low_time_ps;
+    int window = (tally >> 8) & 3;
+    bit sampled_low = tally[10];
     if (exact) begin
       // fall before_edge before the second rising edge from now, rise after_edge after the last edge low
       before_edge = CLEAR_PS + draw(period_ps - (length == 0 ? 3 : 2) * CLEAR_PS);
       fall_delay_ps = low_ps + period_ps - before_edge;
       after_edge = length == 0 ? CLEAR_PS + draw(period_ps - before_edge - CLEAR_PS) : 0;
+      low_time_ps = length == 0 ? before_edge + after_edge : length * period_ps;
+
+      // A zero-delay simulation samples the level from before the edge, so an edge 1 ps
+      // ahead of the clock edge is sampled as done and one 1 ps after it as not yet.
+      // Either way N is the length when sampled low and one less when sampled high,
+      // and E0, when there is one, is the second rising edge from now.
+      if (window == 1) begin
+        fall_delay_ps = sampled_low ? low_ps + period_ps - 1 : low_ps + 1;
+        low_time_ps = length * period_ps - CLEAR_PS + (sampled_low ? 1 : -1);
+      end else if (window == 2) begin
+        fall_delay_ps = low_ps + period_ps - CLEAR_PS;
+        low_time_ps = (length - 1) * period_ps + CLEAR_PS + (sampled_low ? 1 : -1);
+      end
+      if (window != 0)
+        window_cases[(window - 1) * 2 + int'(sampled_low)]++;
       entry_edges = 2;
       short_length = length;
       short_tally = tally;
       short_case = 1'b1;
+      idle_reset = tally[4];
       // a reset right behind another comes with no traffic in flight
       short_waiting += int'(tally[3]);
       if (tally[2])
         short_followers++;
+      else if (tally[4]) begin
+        short_idle[length * 2 + (tally & 1)]++;
+        if (formed != pointer || !axi_quiet())
+          error($sformatf("an idle case of length %0d with traffic in flight", length));
+      end else if (tally[5])
+        note_together();
       else if (formed == pointer || cycle - last_delivery > 32)
         short_quiet++;
       $display("short reset at cycle %0d: length %0d, tally %0d, %0d windows in flight, last vector %0d cycles ago",
@@ -1468,6 +1593,7 @@ module prs_tb;
     edges_on = 1'b0;
     edge_index = -1;
     low_known = 1'b0;
+    power_up = 1'b0;
     align_pending = 1'b1;
     align_cycle = cycle + first_taken;
     align_exact = exact;
@@ -1487,10 +1613,7 @@ module prs_tb;
         edges_on = 1'b1;
         edge_index = -1;
         if (exact) begin
-          if (length == 0)
-            #(real'(before_edge + after_edge) / 1000.0);
-          else
-            #(real'(length * period_ps) / 1000.0);
+          #(real'(low_time_ps) / 1000.0);
           rst_n = 1'b1;
           core_reset_on = 1'b0;
         end
@@ -1612,6 +1735,14 @@ module prs_tb;
         monitor_on = 1'b1;
       if (start_ticks == 16)
         running = 1'b1;
+
+      // shortreset: the script's first access starts in the first AXI cycle in which the
+      // slave sees the core out of the power-up reset
+      if (short_run && start_ticks == 9) begin
+        monitor_on = 1'b1;
+        running = 1'b1;
+        axi_wait_core = 1'b1;
+      end
     end else begin
       // Test mode is held until the BIST started at reset has ended, because it must start the test only once.
       if (test_mode && bist_rises > 0)

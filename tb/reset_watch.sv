@@ -10,12 +10,13 @@ module reset_watch (
   int faults = 0;
   int lowest = 0;   // M or, while N is not known yet, the least that it can be
 
+  // At power-up the second stage starts at random, so E0 is not judged.
   always @(negedge clk) begin
     lowest = prs_tb.stretched_m();
     if (prs_tb.edge_index >= 0 && prs_tb.edge_index <= lowest + 1) begin
       if (prs_tb.edge_index >= 1 && prs_tb.edge_index <= lowest)
         judge(1'b0);
-      else if (prs_tb.edge_index == 0 || prs_tb.low_known)
+      else if ((prs_tb.edge_index == 0 && !prs_tb.power_up) || prs_tb.low_known)
         judge(1'b1);
       if (prs_tb.edge_index == lowest + 1 && prs_tb.low_known)
         resets++;

@@ -66,6 +66,18 @@ TAG_DROP = 0x20
 TAG_DELIVER = 0x40
 TAG_CONTEXT = 0x80
 
+# An exact level of L cycles with its fall or its rise inside the synchronizer's window:
+# the bench puts that edge 1 ps before the clock edge to have it sampled low and 1 ps after
+# to have it sampled high, so that N is L or L - 1.
+WINDOW_FALL = 0x100
+WINDOW_RISE = 0x200
+WINDOW_LOW = 0x400
+
+
+def window_edges(cycles, sampled_low):
+    return cycles if sampled_low else cycles - 1
+
+
 # Edges after the synchronized reset's M cycles at which the receive bus is still
 # ignored: it ends at E(M+1), and the first beat taken is the one sampled at E(M+3).
 RX_IGNORED_AFTER_RESET = 3
@@ -433,17 +445,27 @@ class Script:
     def mark(self, code):
         self.record(OP_MARK, 0, code)
 
-    def core_reset(self, cycles=CORE_RESET_CYCLES, exact=False, tally=0):
+    def core_reset(self, cycles=CORE_RESET_CYCLES, exact=False, tally=0, window=None):
         """Beats in the cycles up to the first beat taken are ignored. The bench counts
         them from the operation's cycle; when rst_n falls after the next rising edge, or
-        with exact=True, E0 is the second edge and the bench holds the script for it."""
-        if exact:
+        with exact=True, E0 is the second edge and the bench holds the script for it.
+        A window (edge, sampled_low) puts the fall or the rise of an exact level inside
+        the synchronizer's window, sampled as given."""
+        if window is not None:
+            edge, sampled_low = window
+            tally |= (WINDOW_FALL if edge == "fall" else WINDOW_RISE) | (WINDOW_LOW if sampled_low else 0)
+            edges = window_edges(cycles, sampled_low)
+            if edges == 0:
+                self.record(OP_CORE_RESET, FLAG_EXACT_LOW, cycles, 0, tally)
+                return
+            first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET + 1
+        elif exact:
             edges = max(cycles, 1)
             first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET + 1
         else:
             edges = cycles + RESET_FALL_CYCLES
             first = max(edges, STRETCH_CYCLES) + RX_IGNORED_AFTER_RESET
-        self.record(OP_CORE_RESET, FLAG_EXACT_LOW if exact else 0, cycles, first, tally)
+        self.record(OP_CORE_RESET, FLAG_EXACT_LOW if exact or window else 0, cycles, first, tally)
         self.block.core_reset()
         self.reset_cycles = first
 
@@ -1332,13 +1354,33 @@ def run_order():
     return script
 
 
-# Short core resets (release 1.5): rst_n low for 1 to 7 cycles, and a glitch shorter than a
+# Short core resets (release 1.5): rst_n low for 1 to 8 cycles, and a glitch shorter than a
 # period over one rising edge (length 0), each alone and with an AXI reset of 2 AXI cycles
 # that overlaps it, and each with a register read and with a table write that starts in the
 # first AXI cycle in which the slave sees the core out of reset. Each comes in mid-traffic
 # from a drawn start: parse settings, load, an AXI transfer open at the reset or a BIST
 # waiting for the contexts to retire.
 SHORT_LENGTHS = range(8)
+
+# The power-up minimum, added in release 1.7 after the cases above so that they keep
+# their draws. Every access before it is a read or a write, without a BIST.
+POWER_UP_LENGTH = 8
+POWER_UP_BEFORE = ("read", "write", "none", "write")
+
+# Idle cases, with nothing in flight and nothing driven until well after E(M+8), so that
+# the gate watch sees every gate close once its domain leaves the reset.
+IDLE_LENGTHS = (0, 1, 2, 4, 8)
+IDLE_AFTER = 14
+
+# Both resets at their minimum lengths, the core's exact level of one edge or a glitch and
+# the AXI reset of 2 AXI cycles, queued in each cycle of a register read and of a table
+# write from the cycle that queues it to past its response.
+TOGETHER_READ_CYCLES = 12
+TOGETHER_WRITE_CYCLES = 16
+
+# Levels with an edge in the synchronizer's window: the one-edge minimum, the length that
+# always holds an edge clear of the window, and the power-up minimum.
+WINDOW_LENGTHS = (1, 2, 8)
 
 # Short resets right behind another: the first reset's length, the second's, and the
 # edges from the end of the first, E(M+1), to E0 of the second. The stretcher must start
@@ -1357,6 +1399,8 @@ TALLY_AXI_RESET = 1
 TALLY_WRITE = 2
 TALLY_FOLLOWS = 4
 TALLY_WAITING = 8
+TALLY_IDLE = 16
+TALLY_TOGETHER = 32
 
 # A read queued this many cycles after an exact reset's operation is first sampled at
 # E4 or E5, after the slave has seen the core in reset.
@@ -1400,9 +1444,12 @@ def run_shortreset():
     vxlan = [VXLAN_NEW, VXLAN_OLD]
     accesses = 0
 
-    def short_case(length, with_axi, write, before, first=None, waiting=False):
+    def short_case(length, with_axi, write, before, first=None, waiting=False, window=None):
         nonlocal serial, accesses
         stretched = stretched_cycles(length)
+        sampled = window is None or window_edges(length, window[1]) > 0
+        if window is not None and sampled:
+            stretched = max(window_edges(length, window[1]), STRETCH_CYCLES)
         config = DEEP_CONFIG if before == "bist" else rng.choice([DEEP_CONFIG, RUN_CONFIG])
         script.write(model.REG_PARSE_CFG, config.word())
         rate = rng.choice([0.6, 0.8, 1.0])
@@ -1426,7 +1473,9 @@ def run_shortreset():
             if waiting:
                 s.core_reset(length, exact=True, tally=TALLY_WAITING)
                 return
-            s.core_reset(length, exact=True, tally=tally | (TALLY_FOLLOWS if first else 0))
+            s.core_reset(length, exact=True, tally=tally | (TALLY_FOLLOWS if first else 0), window=window)
+            if not sampled:
+                return
             s.axi_after_reset()
             if write:
                 s.write(model.action_address(E_VXLAN), vxlan[accesses % 2].word(), asynchronous=True)
@@ -1490,6 +1539,58 @@ def run_shortreset():
     # a register read that waits while the slave sees the core in reset, then is answered
     for length in SHORT_LENGTHS:
         short_case(length, 0, 0, "none", waiting=True)
+
+    for index, (with_axi, write) in enumerate([(0, 0), (0, 1), (1, 0), (1, 1)]):
+        short_case(POWER_UP_LENGTH, with_axi, write, POWER_UP_BEFORE[index])
+    short_case(POWER_UP_LENGTH, 0, 0, "none", waiting=True)
+
+    def enable_and_probe():
+        nonlocal serial
+        script.write(model.REG_PARSE_CFG, RUN_CONFIG.word())
+        script.write(model.REG_CTRL, 1)
+        for _ in range(4):
+            lone_beat(script, tcp(serial))
+            serial += 1
+        script.drain()
+
+    for length in IDLE_LENGTHS:
+        for with_axi in (0, 1):
+            script.drain()
+            script.idle(16)
+            script.core_reset(length, exact=True, tally=TALLY_IDLE | with_axi * TALLY_AXI_RESET)
+            if with_axi:
+                script.axi_reset()
+            script.idle(stretched_cycles(length) + IDLE_AFTER)
+            script.read(model.REG_CTRL)
+            enable_and_probe()
+
+    for write, cycles in ((0, TOGETHER_READ_CYCLES), (1, TOGETHER_WRITE_CYCLES)):
+        for delay in range(cycles):
+            length = delay % 2
+            script.drain()
+            if write:
+                script.write(unused, 0, asynchronous=True, any_response=True, may_abort=True)
+            else:
+                script.read(model.REG_PARSE_CFG, asynchronous=True, any_response=True, mask=0,
+                            may_abort=True)
+            script.idle(delay)
+            script.core_reset(length, exact=True,
+                              tally=TALLY_TOGETHER | TALLY_AXI_RESET | write * TALLY_WRITE)
+            script.axi_reset()
+            script.axi_after_reset()
+            if write:
+                script.write(model.action_address(E_VXLAN), vxlan[accesses % 2].word(), asynchronous=True)
+            else:
+                script.read(reads[accesses % len(reads)], asynchronous=True)
+            accesses += 1
+            script.idle(script.reset_cycles)
+            enable_and_probe()
+
+    # one edge of the level in the window, sampled each way
+    for index, (length, edge, sampled_low) in enumerate(
+            [(length, edge, low) for length in WINDOW_LENGTHS for edge in ("fall", "rise")
+             for low in (False, True)]):
+        short_case(length, 0, index % 2, ("read", "write")[index % 2], window=(edge, sampled_low))
 
     finish_counters(script)
     return script
