@@ -22,7 +22,7 @@ module gate_watch (
   bit    tile;
   bit    root;
   int    first;
-  int    late;                     // last edge in reset is E(M + late)
+  int    last;                     // the span ends with the enable sampled after E(M + last)
   int    faults = 0;
 
   function automatic bit holds(string text);
@@ -41,7 +41,7 @@ module gate_watch (
     tile = holds("u_tile");
     root = tile && holds("u_root_gate");
     first = root ? ROOT_FIRST : tile ? TILE_FIRST : TOP_FIRST;
-    late = root ? 4 : tile ? 3 : 0;
+    last = root ? 4 : tile ? 3 : 0;
   end
 
   // SAMPLE AT THE FALLING EDGE
@@ -63,11 +63,12 @@ module gate_watch (
   endfunction
 
   // M is a lower bound until N is known, and while it is not the core is
-  // still in reset at every edge counted so far.
+  // still in reset at every edge counted so far. An edge before the span needs
+  // no M.
   task automatic judge_core(int index, int m);
-    bit in_reset = index >= first && index <= m + late;
+    bit in_reset = index >= first && index <= m + last;
     judge(in_reset, index);
-    if (!in_reset && idle_span() && prs_tb.low_known)
+    if (!in_reset && idle_span() && (index < first || prs_tb.low_known))
       quiet(index);
   endtask
 
