@@ -73,4 +73,4 @@ load_ff = 10
 [[extra_bench]]
 top = "prs_tb"
 files = ["rtl/sync_cell.sv", "rtl/reset_sync.sv", "rtl/sram_256x32.sv", "rtl/sram_32x46.sv", "rtl/tcam_bank.sv", "rtl/lookup_xbar.sv", "rtl/cfg_ctrl.sv", "rtl/counters.sv", "rtl/mbist.sv", "rtl/rx_ingress.sv", "rtl/dispatch.sv", "rtl/win_repeater.sv", "rtl/retire.sv", "rtl/axi_regs.sv", "rtl/prs_top.sv", "tb/prs_tb.sv", "tb/gate_checks.sv"]
-plusargs = ["+test=resets", "+test=idle"]
+plusargs = ["+test=resets", "+test=idle", "+test=shortreset"]
