@@ -63,17 +63,19 @@ first reset after power-up included, the gates pass these edges of ``clk``:
      - Edges passed
    * - In the top, outside the AXI slave
      - E2 to E(M+1)
-   * - In a tile, on ``clk`` or behind the root gate
-     - E5 to E(M+4)
+   * - In a tile, all behind the root gate
+     - E6 to E(M+4)
    * - The root gate of each tile
-     - E6 to E(M+5)
+     - E6 to E(M+4)
    * - In the AXI slave
      - none
 
-The gates of the AXI slave are held open instead at every edge of ``s_axi_aclk`` at
-which ``s_axi_aresetn`` is low. Past its span a gate closes unless traffic opens it. On
-an idle block, with no beat on the receive bus and no AXI transfer, every gate is
-closed at each edge outside its span, before the reset reaches it and after it.
+Two edges next to these spans may also open. A gate in a tile has its enable set at
+E5 already, when the root gate passes no edge, and the root gate also passes E(M+5),
+one edge after the tile's reset register rises. The gates of the AXI slave are held
+open instead at every edge of ``s_axi_aclk`` at which ``s_axi_aresetn`` is low. On an
+idle block, with no beat on the receive bus and no AXI transfer, every gate is closed at
+each other edge, before the reset reaches it and after it.
 
 .. list-table:: Synchronized reset for each low level of ``rst_n``
    :header-rows: 1

@@ -8,12 +8,11 @@ module gate_watch (
 );
 
   // The enable sampled after E(k) decides whether the gate passes E(k + 1). The
-  // top's registers take the reset at E2 to E(M+1), the tile's reset register
-  // is low from E4 to E(M+4), and the root gate's enable register follows it
-  // one edge later.
-  localparam int TOP_FIRST  = 1;
-  localparam int TILE_FIRST = 4;
-  localparam int ROOT_FIRST = 5;
+  // top's registers take the reset at E2 to E(M+1). Every other gate in a tile
+  // sits behind the root gate, and the registers behind them take it at E6 to
+  // E(M+4). A gate must be open for those edges. The tile's gates see its reset
+  // register low one edge before the root gate opens, and the root gate's enable
+  // register stays set one edge after, so on an idle block they may be open there too.
   localparam int IDLE_EDGES = 8;   // edges past M through which an idle case is watched
 
   string place;
@@ -21,8 +20,10 @@ module gate_watch (
   bit    spare;
   bit    tile;
   bit    root;
-  int    first;
-  int    last;                     // the span ends with the enable sampled after E(M + last)
+  int    first;                    // the span is the enables sampled after E(first) to E(M + last)
+  int    last;
+  int    idle_first;               // the enables that may be high on an idle block
+  int    idle_last;
   int    faults = 0;
 
   function automatic bit holds(string text);
@@ -40,8 +41,10 @@ module gate_watch (
     spare = holds("spare_");
     tile = holds("u_tile");
     root = tile && holds("u_root_gate");
-    first = root ? ROOT_FIRST : tile ? TILE_FIRST : TOP_FIRST;
-    last = root ? 4 : tile ? 3 : 0;
+    first = tile ? 5 : 1;
+    last = tile ? 3 : 0;
+    idle_first = tile && !root ? 4 : first;
+    idle_last = root ? 4 : last;
   end
 
   // SAMPLE AT THE FALLING EDGE
@@ -67,8 +70,9 @@ module gate_watch (
   // no M.
   task automatic judge_core(int index, int m);
     bit in_reset = index >= first && index <= m + last;
+    bit may_open = index >= idle_first && index <= m + idle_last;
     judge(in_reset, index);
-    if (!in_reset && idle_span() && (index < first || prs_tb.low_known))
+    if (!may_open && idle_span() && (index < idle_first || prs_tb.low_known))
       quiet(index);
   endtask
 
