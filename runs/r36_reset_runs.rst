@@ -19,11 +19,16 @@ from the edge numbers there:
 
 * the top's registers take the reset at E2 to E(M+1), so its gates must pass those
   edges, and the enable sampled after E(k) decides the edge E(k+1);
-* the tile's reset register is low from E4 to E(M+4), so every gate in a tile, on
-  ``clk`` or behind the root gate, passes E5 to E(M+4);
-* the root gate's enable register follows the tile's reset register one edge later, so
-  the root gate passes E6 to E(M+5);
+* every gate in a tile but the root gate sits behind the root gate, and the registers
+  behind them take the reset at E6 to E(M+4), so these gates and the root gate must
+  pass those edges;
+* the tile's reset register is low from E4 to E(M+4), so the gates behind the root
+  gate have their enables set at E5 already, and the root gate's enable register,
+  one edge later, lets the root gate pass E(M+5) as well;
 * a core reset alone opens no gate of the AXI slave.
+
+A gate closed at an edge of its span is a fault in any run. The two edges next to the
+spans are allowed, not required.
 
 The watch now takes E0, N and M from the bench's own edge count, the same that the
 synchronized reset's watch uses. While N is not known, M is the least it can be, and
@@ -32,9 +37,11 @@ too (N = M = 8), so the first reset from a random start is judged over its whole
 The synchronized reset's watch skips only E0 of the power-up reset, where the second
 stage starts at random.
 
-On an idle block the watch also checks that every gate is closed at each edge outside
-its span, from E0 to E(M+8), and that the AXI slave's gates stay closed while its
-reset is high.
+On an idle block the watch also checks that every gate is closed at each other edge,
+from E0 to E(M+8), and that the AXI slave's gates stay closed while its reset is high.
+A first draft of the watch required the root gate to pass E(M+5) in every reset. That
+edge clocks no register in reset, so the watch now allows it and does not require it.
+The tile's assertion ``root_open_in_reset`` still requires it on the RTL.
 
 New rows of ``shortreset``
 --------------------------
@@ -139,8 +146,9 @@ Each new check was seen to fail. None of the bad copies is committed.
      - ``final.v`` and ``1_synth.v``, ``shortreset``
      - ``BENCH FAIL (238 errors)`` at both stages
    * - root gate's enable from the tile's input reset, one edge early
-     - RTL, ``shortreset``
-     - fails at the power-up reset and on the idle rows
+     - RTL, ``make gate-checks``
+     - every run fails on the tile's assertion ``root_open_in_reset``; the watch
+       fails ``shortreset`` on the idle rows
    * - the access after both resets expected to read 1
      - patched generator
      - ``BENCH FAIL (14 errors)``
@@ -156,18 +164,20 @@ watch stops Verilator at its first error, so the gate watch was read from a run 
 a higher error limit)::
 
     %Error: reset_watch.sv:29: Assertion failed in prs_tb.dut.u_reset_sync.u_reset_watch.judge: synchronized reset 1 after E5, expected 0 (N 4, M 5)
-    %Error: gate_checks.sv:89: Assertion failed in prs_tb.dut.u_rx_ingress.u_pin_gate.u_icg.u_gate_watch.judge: gate prs_tb.dut.u_rx_ingress.u_pin_gate.u_icg.u_gate_watch closed in reset after E5 (M 5)
+    %Error: gate_checks.sv:94: Assertion failed in prs_tb.dut.u_rx_ingress.u_pin_gate.u_icg.u_gate_watch.judge: gate prs_tb.dut.u_rx_ingress.u_pin_gate.u_icg.u_gate_watch closed in reset after E5 (M 5)
 
 from the final netlist without the stretcher, in the simulator::
 
-    ERROR: tb/gate_checks.sv:89: gate prs_tb.dut.g_bank[0].u_bank.u_gate.u_icg.u_gate_watch closed in reset after E5 (M 5)
-    ERROR: tb/gate_checks.sv:89: gate prs_tb.dut.g_tile[0].u_tile.u_root_gate.u_icg.u_gate_watch closed in reset after E9 (M 5)
+    ERROR: tb/gate_checks.sv:94: gate prs_tb.dut.g_bank[0].u_bank.u_gate.u_icg.u_gate_watch closed in reset after E5 (M 5)
+    ERROR: tb/gate_checks.sv:94: gate prs_tb.dut.g_tile[1].u_tile.u_root_gate.u_icg.u_gate_watch closed in reset after E7 (M 5)
 
-from the early root enable (the second line from a run that prints every fault, where
-the watch reported 80 idle cases of the root gates open after E4)::
+from the early root enable, first the tile's own assertion, which stops every run at
+the power-up reset, and then the watch, in a run with a high error limit and a copy of
+the watch that prints every fault, where it reported the root gates open after E4 in
+all 10 idle cases of the 8 tiles::
 
-    %Error: gate_checks.sv:89: Assertion failed in prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch.judge: gate prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch closed in reset after E12 (M 8)
-    %Error: gate_checks.sv:77: Assertion failed in prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch.quiet: gate prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch open after E4 of a reset on an idle block (M 5)
+    [13000] %Error: prs_tile.sv:286: Assertion failed in prs_tb.dut.g_tile[0].u_tile.root_open_in_reset: 'assert' failed.
+    %Error: gate_checks.sv:82: Assertion failed in prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch.quiet: gate prs_tb.dut.g_tile[2].u_tile.u_root_gate.u_icg.u_gate_watch open after E4 of a reset on an idle block (M 5)
 
 and from the patched expectations::
 
