@@ -208,20 +208,21 @@ the gate checks' bench (both watches bound):
      - 0.71
    * - ``shortreset``, gate checks
      - 1.14
-     - 2.44
+     - 2.38
    * - ``resets``, gate checks
-     - 1.14
-     - 1.38
+     - 1.17
+     - 1.54
    * - ``cutwrite``, gate checks
-     - 0.78
-     - 1.05
+     - 0.75
+     - 1.14
    * - ``idle``, gate checks
-     - 0.24
-     - 0.32
+     - 0.23
+     - 0.34
 
 ``shortreset`` grew from 30,612 to 43,930 cycles, and the segment and script memories
 of the bench from 8,192 to 16,384 entries to hold it. The watch now judges every gate
-at every falling edge, which costs the gate checks' runs about a quarter more.
+at every falling edge, which costs the gate checks' runs a third to a half more. Each
+pair of figures was taken back to back, on a machine shared with other work.
 
 What was not checked
 --------------------
