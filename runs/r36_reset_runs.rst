@@ -61,10 +61,10 @@ gate checks. The design bench keeps its 12 runs, and ``resets`` is unchanged.
      - as for the shorter lengths (first beat at E(M+3), counters, access after)
    * - Idle block
      - glitch, 1, 2, 4 and 8 cycles, each alone and with a 2-cycle AXI reset
-     - every gate open over its span and closed outside it, through E(M+8)
+     - every gate open over its span and closed at every other edge, through E(M+8)
    * - Both resets together
-     - core level of one edge (glitch or 1 cycle) and AXI reset of 2 AXI cycles,
-       queued 0 to 11 cycles after a register read and 0 to 15 after a table write
+     - core level of one edge (glitch or 1 cycle) and AXI reset of 2 AXI cycles, 0 to
+       11 cycles after a register read is queued and 0 to 15 after a table write
      - the cut transfer is dropped or answered, and the access in the first AXI cycle
        after both is answered as after a core reset alone
    * - Edge in the window
@@ -88,10 +88,10 @@ The bench fails when a row is missing, when a gap is left in the transfer's cycl
 when no case comes after the transfer has ended.
 
 The window rows do not force the first stage, as the ``reset-window`` runs of DR-22 do.
-A zero-delay simulation samples the level from before the edge, so the bench puts the
-edge 1 ps ahead of the clock edge to have it sampled low and 1 ps after it to have it
-sampled high, both inside the 20 ps window that the bench takes for the synchronizer.
-This runs unchanged on the netlists, where the first stage has no name to force. The
+A zero-delay simulation samples the level from before the clock edge, so the bench puts
+the fall or rise 1 ps before or after the clock edge to have that edge sample the level
+low or high as the case asks, inside the 20 ps window that the bench takes for the
+synchronizer. This runs unchanged on the netlists, with no force of a netlist node. The
 generator writes the outcome of each case: a level of one cycle sampled high is a
 level that no edge samples, and the block must run on without losing a packet.
 
@@ -227,10 +227,10 @@ pair of figures was taken back to back, on a machine shared with other work.
 What was not checked
 --------------------
 
-* The ``resets`` run holds one case of both resets together in mid-traffic, at a core
-  level of 2 cycles after the fall and a 2-cycle AXI reset. It is neither at the core's
-  one-edge minimum nor in each cycle of a transfer, so the new rows are added rather
-  than named.
+* The ``resets`` run holds one case of both resets together in mid-traffic, at the
+  run's core level of 2 cycles, which the generator counts as 3 edges, and a 2-cycle AXI
+  reset. It is neither at the core's one-edge minimum nor in each cycle of a transfer,
+  so the new rows are added rather than named.
 * The window rows place the edge 1 ps from the clock edge and rely on a zero-delay
   simulation to resolve it. They do not force the first stage, so they test the block's
   response to each outcome, not the synchronizer's own resolution, which no simulation

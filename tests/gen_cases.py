@@ -67,8 +67,8 @@ TAG_DELIVER = 0x40
 TAG_CONTEXT = 0x80
 
 # An exact level of L cycles with its fall or its rise inside the synchronizer's window:
-# the bench puts that edge 1 ps before the clock edge to have it sampled low and 1 ps after
-# to have it sampled high, so that N is L or L - 1.
+# the bench puts that edge 1 ps to the side of the clock edge that has the level sampled
+# low or high, so that N is L or L - 1.
 WINDOW_FALL = 0x100
 WINDOW_RISE = 0x200
 WINDOW_LOW = 0x400
