@@ -222,7 +222,7 @@ the gate checks' bench (both watches bound):
 ``shortreset`` grew from 30,612 to 43,930 cycles, and the segment and script memories
 of the bench from 8,192 to 16,384 entries to hold it. The watch now judges every gate
 at every falling edge, which costs the gate checks' runs a third to a half more. Each
-pair of figures was taken back to back, on a machine shared with other work.
+pair of figures was taken back to back, on a busy machine.
 
 What was not checked
 --------------------
