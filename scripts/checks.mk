@@ -33,6 +33,7 @@ checks:
 	$(MAKE) --no-print-directory bist-resets || status=1; \
 	$(MAKE) --no-print-directory gate-checks || status=1; \
 	$(MAKE) --no-print-directory gate-checks-netlist || status=1; \
+	$(MAKE) --no-print-directory gate-checks-netlist STAGE=1_synth || status=1; \
 	$(MAKE) --no-print-directory reset-window || status=1; \
 	$(MAKE) --no-print-directory parse-gate-proof || status=1; \
 	$(MAKE) --no-print-directory sampled-inputs || status=1; \

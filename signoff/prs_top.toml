@@ -223,3 +223,14 @@ patch = "tests/faults/top_scan_reset_one_stage.patch"
 command = "make scan-resets STAGE=final"
 says = "reset first sampled at C-1: mbist_done 0 after C, expected 1"
 needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/5_gpl.chains", "build/prs_tile/5_gpl.chains", "build/prs_top/1_synth.v", "build/prs_tile/1_synth.v", "build/checks/cells.v"]
+
+[[fault]]
+name = "top_window_gate_reset"
+patch = "tests/faults/top_window_gate_reset.patch"
+command = "make gate-checks"
+says = "shortreset: FAIL"
+
+[[fault]]
+name = "top_no_stretcher"
+patch = "tests/faults/top_no_stretcher.patch"
+fails = "bench"
