@@ -34,7 +34,9 @@ produces. An assertion in ``dispatch`` covers it in every run.
        minimum reset lengths cover the synchronizer, the reset registers to the tiles,
        the enable register of the tile's root gate and the first edge through it.
      - sign-off gatesim (random and all-ones starts), four-state reset simulation,
-       ``resets`` run
+       ``resets`` run; the gate watch over each domain's reset span in every reset,
+       glitches and the power-up reset included, and every gate closed on an idle
+       block, in ``shortreset`` on the RTL and both netlists (R36)
    * - DR-02
      - high
      - A reset of one domain alone leaves the AXI-to-core handshake half done. With the
@@ -47,7 +49,9 @@ produces. An assertion in ``dispatch`` covers it in every run.
        transfer with SLVERR. A reset of either domain returns both ends of every
        handshake to idle.
      - ``resets`` run (each reset alone and both, in mid-traffic and in each cycle of a
-       transfer, access in the first cycle after), sign-off crossings
+       transfer, access in the first cycle after), sign-off crossings; ``shortreset``
+       rows with both resets at their minimum lengths in each cycle of a register read
+       and a table write, with an access in the first AXI cycle after (R36)
    * - DR-03
      - high
      - Idle beats are routine, because 800 Gb/s fills 800 of the bus's 1,088 Gb/s. If
@@ -256,7 +260,9 @@ produces. An assertion in ``dispatch`` covers it in every run.
        with ``rst_n`` released in the first stage's hold window and that stage forced
        to each outcome (``make reset-window``, in Verilator and the simulator). The
        synchronized reset rises one edge later when the stage resolves low, and the
-       bench's checks pass with the traffic one cycle later.
+       bench's checks pass with the traffic one cycle later. ``shortreset`` levels of
+       1, 2 and 8 cycles whose fall or rise lies inside the window, sampled each way,
+       on the RTL and both netlists (R36).
    * - DR-23
      - low
      - Two windows arrive in one cycle and only one tile has free contexts, two of
@@ -444,7 +450,8 @@ below are that review, with our answer to each.
        the first edge is missed, so a gate watch built from the plan fails.
      - The plan's reset table and gating section give the new edges, and the gate
        watch judges from the eighth edge at which ``rst_n`` is low.
-     - ``make gate-checks``, ``gate-checks-netlist`` on the ``resets`` run
+     - ``make gate-checks``, ``gate-checks-netlist`` on the ``resets`` run; since R36
+       the watch judges each gate from its domain's span in edges E(k) and M
    * - RV-3
      - medium
      - A table write taken by the core loses its response to an AXI reset, and a
@@ -462,7 +469,8 @@ below are that review, with our answer to each.
      - Closed in release 1.5. A stretcher of four flops behind the synchronizer holds
        the synchronized reset for at least 5 cycles, built in metal on the spares of
        groups ``reset0`` and ``reset1`` (RS-1 to RS-4 below).
-     - ``shortreset`` run on the RTL and on the synthesized and final netlists (R31, R32)
+     - ``shortreset`` run on the RTL and on the synthesized and final netlists (R31,
+       R32, R36)
    * - RV-5
      - low
      - The entry and release edges were stated at the pin, while the constraints let
@@ -651,7 +659,8 @@ is the serious finding. RS-2 to RS-4 are smaller points, with our answer to each
        clears at the first edge with ``scan_en`` low after a reset ends. A fifth flop
        would be needed to count from ``rst_n`` itself, and the reset groups have none.
      - ``make reset-sim`` from an unknown start at 8 cycles (passes) and at 2 (fails,
-       R31); ``shortreset`` run after a full first reset
+       R31); ``shortreset`` run after a full first reset, and from the power-up
+       minimum with an access in the first AXI cycle after (R36)
    * - RS-2
      - low
      - The interface gave the edges sampled by a level of L cycles as L or L - 1. A
@@ -664,7 +673,8 @@ is the serious finding. RS-2 to RS-4 are smaller points, with our answer to each
        use, while the stretcher's flops hold pattern data there.
      - The interface says that with ``rst_n`` high no pattern asserts the reset, and
        that a reset asserted in shift ends once ``scan_en`` has fallen.
-     - scan shift simulation (``make scan-sim``) with ``rst_n`` high
+     - scan shift simulation (``make scan-sim``) with ``rst_n`` high; short resets in
+       shift and around a capture (``make scan-resets``, R37)
    * - RS-4
      - low
      - With no cycle in hand, a register added to the reset path to the tiles would
@@ -775,6 +785,75 @@ are the serious findings and GR16-6 to GR16-10 smaller points, with our answer t
      - The SLVT shares were quoted on different counts, none of them the limit's.
      - The README gives the share of ``make gating``, by the limit's count.
      - ``make gating`` (R35)
+
+Reset coverage of release 1.7
+-----------------------------
+
+Releases 1.5 and 1.6 left five reset cases without a run. Each was first given its
+outcome in *Spearfish-PRS interface* (*Clocks and resets*, *Memory BIST* and *Scan*),
+then a run on the RTL and on the synthesized and final netlists, and each run was seen
+to fail on a bad input (a synchronizer without its stretcher or with one stage, a gate
+without its reset term, a BIST that keeps its fail map, or a patched expectation). No
+run found a fault in the RTL, so the design and its layouts are release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RC-1
+     - medium (gap)
+     - The gate watch took a gate to be in reset only from the eighth edge at which
+       ``rst_n`` was low, so through a glitch or a reset of 1 to 5 cycles it judged
+       nothing. A gate enable that lost its reset term showed only after long resets.
+     - The interface gives the edges at which each gate must pass a core reset (the
+       top's E2 to E(M+1), the tile's E6 to E(M+4), the AXI slave's none) and that every
+       gate is closed on an idle block outside them. The watch judges each gate over its
+       domain's span, also for the power-up reset.
+     - ``shortreset`` (glitch, 1, 2, 4 and 8 cycles, mid-traffic and idle) in the extra
+       benches of both levels, ``make gate-checks`` and ``gate-checks-netlist`` at
+       ``1_synth`` and ``final`` (R36); fault ``top_window_gate_reset``
+   * - RC-2
+     - low (gap)
+     - No run put the fall or the rise of a short ``rst_n`` level inside the
+       synchronizer's sampling window.
+     - ``shortreset`` rows of 1, 2 and 8 cycles with the fall or the rise 1 ps on
+       either side of a clock edge, so that the first stage samples it each way. They
+       test the block's answer to each outcome. How the stage itself resolves is forced
+       only in ``make reset-window`` (DR-22).
+     - ``shortreset`` on the RTL and both netlists (R36)
+   * - RC-3
+     - low (gap)
+     - The one case of ``resets`` with both resets together uses a 2-cycle core level
+       and a 2-cycle AXI reset at one point of a transfer. That is neither the core's
+       one-edge minimum nor each cycle of a transfer, so no existing row is named here.
+     - ``shortreset`` rows with a one-edge core level and a 2-cycle AXI reset in each
+       cycle of a register read and of a table write, and an access in the first AXI
+       cycle after. The interface states the outcome of an open transfer.
+     - ``shortreset`` on the RTL and both netlists (R36)
+   * - RC-4
+     - medium (gap)
+     - A short core reset in shift or at a capture with ``test_mode`` high had no run,
+       and the interface said only that no pattern asserts it.
+     - The interface states that a reset in shift leaves the chains as they are, and
+       which captures take it, from where its first sampled edge lies against the
+       capture edge. The top captures all of it or none.
+     - ``make scan-resets`` (R37): shift and capture on the stage netlists with chains,
+       the capture edge alone on the synthesized netlists and the RTL, which have no
+       chains; fault ``top_scan_reset_one_stage``
+   * - RC-5
+     - medium (gap)
+     - A short core reset in the last cycles of BIST had no run.
+     - The interface gives ``mbist_done``, ``STATUS`` and ``BIST_FAIL_MAP`` by where
+       E2 falls against the edge at which ``mbist_done`` would rise, from ``test_mode``
+       and from the AXI port, and that BIST starts again only while ``test_mode`` is
+       high.
+     - ``make bist-resets`` on the stage netlists, the synthesized netlists and the RTL
+       (R37); fault ``top_bist_reset_map``
 
 Cases closed by the tile's own bench
 ------------------------------------
