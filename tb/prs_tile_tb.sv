@@ -10,7 +10,6 @@ module prs_tile_tb;
   localparam int EVENT_DEPTH = 64;
   localparam int TABLE_WORDS = 3 * 256 + 32;
   localparam int STALL_LIMIT = 400;
-  localparam int DONE_LIMIT  = 16;
   localparam int HOLD_LIMIT  = 32;
   localparam int FULL_HOLD   = 6;     // cycles a full queue is held before the head is granted
   localparam int QUIET_TAIL  = 24;
@@ -254,6 +253,7 @@ module prs_tile_tb;
   int retired_at  [CONTEXTS] = '{default: -10};
   int filled      [CONTEXTS] = '{default: 0};   // vector bytes written
   bit appended    [CONTEXTS] = '{default: 1'b0}; // the last result wrote vector bytes
+  bit last_hit    [CONTEXTS] = '{default: 1'b0}; // the last result was a hit
 
   // Allocation order
   int alloc_order [CONTEXTS] = '{default: 0};
@@ -362,6 +362,13 @@ module prs_tile_tb;
     return busy[ctx] && answered[ctx] == int'(case_at(slot_case[ctx]).key_count);
   endfunction
 
+  // Cycle in which ctx_done rises once the parse has ended
+  function automatic int done_due(int ctx);
+    if (case_at(slot_case[ctx]).key_count == 0)
+      return loaded_at[ctx] + 1;
+    return answered_at[ctx] + (last_hit[ctx] ? 3 : 2);
+  endfunction
+
   // CHECKS ON THE TILE'S OUTPUTS
   task automatic check_reset_values(int now);
     if (req_valid !== 1'b0 || ctx_done !== '0 || hv_data !== '0 || req_ctx !== '0 || req_key !== '0)
@@ -400,18 +407,18 @@ module prs_tile_tb;
           error($sformatf("ctx_done[%0d] %0d cycles after the last res_valid, before the vector holds its last bytes",
                           ctx, now - answered_at[ctx]));
         end else if (done_at[ctx] < 0) begin
+          if (now != done_due(ctx))
+            error($sformatf("ctx_done[%0d] rose in cycle %0d, expected in cycle %0d", ctx, now, done_due(ctx)));
           done_at[ctx] = now;
           last_progress = now;
         end
       end else if (busy[ctx] && done_at[ctx] >= 0) begin
         error($sformatf("ctx_done[%0d] fell before the context was retired", ctx));
         done_at[ctx] = -1;
-      end else if (parse_ended(ctx) && !done_late[ctx]) begin
-        int ended = case_at(slot_case[ctx]).key_count == 0 ? loaded_at[ctx] : answered_at[ctx];
-        if (now - ended > DONE_LIMIT) begin
-          error($sformatf("ctx_done[%0d] not raised %0d cycles after the parse ended", ctx, DONE_LIMIT));
-          done_late[ctx] = 1'b1;
-        end
+      end else if (parse_ended(ctx) && !done_late[ctx] && now >= done_due(ctx)) begin
+        error($sformatf("ctx_done[%0d] not raised in cycle %0d, after the last %s", ctx, done_due(ctx),
+                        case_at(slot_case[ctx]).key_count == 0 ? "load" : last_hit[ctx] ? "hit" : "miss"));
+        done_late[ctx] = 1'b1;
       end
     end
   endtask
@@ -664,6 +671,7 @@ module prs_tile_tb;
       answered[ctx]++;
       answered_at[ctx] = now;
       appended[ctx] = 1'b0;
+      last_hit[ctx] = res_hit;
       if (res_hit) begin
         int length = res_action[23:20] > 8 ? 8 : int'(res_action[23:20]);
         appended[ctx] = filled[ctx] < 24 && length > 0;
@@ -761,6 +769,7 @@ module prs_tile_tb;
       answered[ctx] = 0;
       filled[ctx] = 0;
       appended[ctx] = 1'b0;
+      last_hit[ctx] = 1'b0;
       ready_from[ctx] = now + 1;
       sure_from[ctx] = now + 1;
       done_at[ctx] = -1;
