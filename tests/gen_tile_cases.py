@@ -152,6 +152,19 @@ def random_background(rng):
     return bytes(rng.randrange(256) for _ in range(64))
 
 
+def open_chain_window(rng, bank, background, state, offset, steps):
+    """Lays steps lookups that never reach the final entry, so the parse ends at its limit."""
+    window = bytearray(background)
+    for _ in range(steps):
+        assert offset <= 62
+        window[offset] = rng.randrange(2, MAX_KEYS + 1)
+        window[offset + 1] = rng.randrange(64) << 2 | rng.choice([0, 1, 3])
+        action = bank.lookup((state, window[offset], window[offset + 1]))
+        state = action.next_state
+        offset += action.shift
+    return bytes(window)
+
+
 def chain_window(rng, bank, background, state, offset, depth, variant=None, break_at=None):
     """Lays a chain of depth lookups into the window, from state and offset."""
     window = bytearray(background)
@@ -450,6 +463,17 @@ def run_endings():
         ends[vector.end] += 1
         truncated += vector.truncated
     assert all(ends.values()) and truncated, (ends, truncated)
+
+    # The final entry comes at the eighth lookup of a chain, so only an open chain
+    # reaches the highest limit. Short shifts from a low start keep all eight in the window.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+            window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                       config.start_offset, MAX_KEYS)
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_LIMIT and vector.lookups == MAX_KEYS, vector
     return run
 
 
