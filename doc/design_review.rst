@@ -825,35 +825,54 @@ stated in *Spearfish-PRS interface*, *Tile port timing*.
 Mutation survivors
 ------------------
 
-These mutants survive the design's own bench at a release. Each changes nothing that
-the interface fixes or that a test at the ports can reach. The figures are those of
-runs R19 and R22, at the release bars, which drew the same survivors.
+These mutants survive the design's own bench, which is all that a release counts. None
+of them changes a port that the interface fixes. A watch on the gate cells' enable pins
+would see the gate mutants, but sign-off does not let the design's own bench bind a
+checker into the design, so that watch runs in the second bench of each level (the top's
+bench with the clock-gate watch bound in), which counts at the sign-off bar and not at a
+release. The numbers and figures are those of run R38.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50
+   :widths: 25 40 35
 
    * - Mutant
-     - Reason
+     - Why the ports cannot show it
+     - Covered by
    * - Tile: ``lookups[0]`` inverted (107), ``result`` taken as 1 for ``fill`` (108)
        and ``truncated`` inverted (13) on the hold path of the parse-state register;
-       top: ``result`` taken as 1 for ``truncated`` in tile 3 (106)
+       top: ``result`` taken as 1 for ``truncated`` in tile 3 (104)
      - The parse-state gate opens without a load or a result only while reset forces
        it, and these registers have no reset and are written by the next load before
-       anything reads them. ``make parse-gate-proof`` proves by k-induction that each
-       mutant gives the context's outputs of the design from the next load on, under
-       the tile's rules for loads, results, issues and retires. A planted change on
-       the load path fails the same proof.
+       anything reads them.
+     - ``make parse-gate-proof``, which proves by k-induction that each mutant gives
+       the context's outputs of the design from the next load on, under the tile's
+       rules for loads, results, issues and retires. A planted change on the load path
+       fails the same proof.
    * - Tile: the ``hv_data`` gate held open (2, 95)
      - The register then loads zero in every idle cycle, which is what it already
-       holds. Only power shows it, and the gate watch reports the open gate.
+       holds. Only power shows it.
+     - The clock-gate watch in the idle run of the tile's second bench, which kills
+       both in the mutants check of ``make signoff``.
    * - Tile: the reset terms of the window gate (92) and the extract gate (106)
      - The registers behind these gates hold data with no reset and are written before
-       they are read. Only the gate watch sees them.
-   * - Top: the reset term of the tile's output gate (16), the request gate's enable
-       stuck at 1 (18), the reset term of a window gate (103)
-     - Inside the tiles, out of reach of the top's ports. The tile's bench and the gate
-       watch cover them.
+       they are read.
+     - As above, the gate watch in the idle run of the second bench.
+   * - Top: the reset term of the output gate in tile 5 (16) and of a window gate in
+       tile 7 (101)
+     - Inside a tile, and as at the tile, the registers behind these gates are written
+       before they are read. The tile's own bench does not see the output gate's change
+       either, from a start of zeros or of ones.
+     - The gate watch in the idle run of the top's second bench, in the mutants check
+       of ``make signoff``.
+   * - Top: the request gate's enable stuck at 1 in tile 6 (18)
+     - The request register then loads in cycles without a request, and the spine
+       reads ``req_ctx`` and ``req_key`` only with ``req_valid``.
+     - At the tile's ports the same change moves ``req_ctx`` and ``req_key`` between
+       requests, which fails every run of the tile's own bench. At the top, the gate
+       watch in the idle run of the second bench.
 
 At the tile, the design's own bench kills 28 of 30 of the full draw and 15 of 20 of
-the control draw (limits 26 and 14). At the top it kills 28 of 30 and 18 of 20.
+the control draw (bars 26 and 14). At the top it kills 28 of 30 and 18 of 20. With the
+second benches, only the parse-state mutants survive: 29 of 30 and 18 of 20 at the
+tile, 30 of 30 and 19 of 20 at the top.
