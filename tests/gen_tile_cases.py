@@ -152,8 +152,8 @@ def random_background(rng):
     return bytes(rng.randrange(256) for _ in range(64))
 
 
-def open_chain_window(rng, bank, background, state, offset, steps):
-    """Lays steps lookups that never reach the final entry, so the parse ends at its limit."""
+def open_chain_window(rng, bank, background, state, offset, steps, miss=False):
+    """Lays steps lookups that never reach the final entry, then a key that misses if asked."""
     window = bytearray(background)
     for _ in range(steps):
         assert offset <= 62
@@ -162,6 +162,9 @@ def open_chain_window(rng, bank, background, state, offset, steps):
         action = bank.lookup((state, window[offset], window[offset + 1]))
         state = action.next_state
         offset += action.shift
+    if miss:
+        window[offset] = rng.choice([0, 9])
+        window[offset + 1] = rng.randrange(256)
     return bytes(window)
 
 
@@ -474,6 +477,17 @@ def run_endings():
             vector = run.add(window, config, rng.randrange(1, 6), target=context,
                              retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
             assert vector.end == model.END_LIMIT and vector.lookups == MAX_KEYS, vector
+
+    # A miss keeps the truncated flag of the hits before it. Seven hits of at least
+    # four bytes each overflow the vector.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+            window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                       config.start_offset, MAX_KEYS - 1, miss=True)
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_MISS and vector.truncated, vector
     return run
 
 
