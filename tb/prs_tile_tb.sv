@@ -322,6 +322,7 @@ module prs_tile_tb;
   int round_trip_samples = 0;
   int round_trip_max = 0;
   int contested_picks = 0;
+  int returned_picks [CONTEXTS] = '{default: 0};   // the last pick is ready again among others
   int wrapped_picks = 0;
   int directed_picks = 0;
   int starved_cycles = 0;
@@ -458,6 +459,8 @@ module prs_tile_tb;
     end
     if (ready >= 2)
       contested_picks++;
+    if (pick_known && must[last_pick] && ready >= 2)
+      returned_picks[last_pick]++;
     last_pick = ctx;
     pick_known = 1'b1;
   endtask
@@ -960,9 +963,13 @@ module prs_tile_tb;
       "credits":
         require(starved_cycles >= 50 && full_queue_cycles >= 50,
                 "the request queue was not filled while a context waited for a credit");
-      "order":
+      "order": begin
         require(directed_picks >= 1 && wrapped_picks >= 10 && contested_picks >= 30,
                 "the directed pick-order case or enough contested picks did not occur");
+        for (int ctx = 0; ctx < CONTEXTS; ctx++)
+          require(returned_picks[ctx] >= 1,
+                  $sformatf("context %0d was never ready again at a contested pick after being picked", ctx));
+      end
       "slots": begin
         require(loads_after_retire >= 8, $sformatf("%0d loads right after a retire", loads_after_retire));
         for (int bus = 0; bus < 2; bus++)

@@ -392,6 +392,18 @@ def run_order():
         run.add(run.window(pair, 2), pair, 0, target=second)
     mixed_traffic(run, 300, depths=range(1, 7), gaps=[0, 1, 2, 3, 4, 6, 8],
                   waits=range(0, 9), retire_delays=range(0, 4))
+
+    # The first keys of the first three windows of a group wait for a full queue, so the
+    # tile runs out of credits and a context picked from the ready set can be ready again
+    # among others.
+    for _ in range(80):
+        for member in range(6):
+            gap = 4 if member == 0 else rng.choice([0, 1, 2])
+            config = run.last_config if gap == 0 else ParseConfig(chain_state(rng), rng.randrange(0, 12), 8)
+            waits = [HOLD_FOR_FULL_QUEUE if member < 3 else rng.randrange(0, 4)] + \
+                [rng.randrange(0, 4) for _ in range(MAX_KEYS - 1)]
+            run.add(run.window(config, rng.randrange(2, 6)), config, gap, drain=member == 0,
+                    retire_delay=rng.randrange(3), waits=waits)
     return run
 
 
