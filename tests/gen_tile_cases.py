@@ -500,6 +500,23 @@ def run_endings():
             vector = run.add(window, config, rng.randrange(1, 6), target=context,
                              retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
             assert vector.end == model.END_MISS and vector.truncated, vector
+
+    # A hit that moves the offset to 62 goes on, and one that moves it to 63 overruns.
+    for left in range(2, MAX_KEYS + 1):
+        variant = rng.randrange(VARIANTS + 1)
+        shift = run.table.entries[chain_index(left, variant)].action.shift
+        for landing in (62, 63):
+            if shift > landing:
+                continue
+            config = ParseConfig(chain_state(rng), landing - shift, 8)
+            window = bytearray(random_background(rng))
+            window[config.start_offset] = left
+            window[config.start_offset + 1] = rng.randrange(64) << 2 | variant
+            vector = run.add(bytes(window), config, rng.randrange(1, 6), retire_delay=rng.randrange(4))
+            if landing == 63:
+                assert vector.end == model.END_OVERRUN and vector.lookups == 1, vector
+            else:
+                assert vector.lookups >= 2, vector
     return run
 
 
