@@ -323,6 +323,7 @@ module prs_tile_tb;
   int round_trip_max = 0;
   int contested_picks = 0;
   int returned_picks [CONTEXTS] = '{default: 0};   // the last pick is ready again among others
+  int reset_pair_picks = 0;                        // first pick after reset, 0 and 1 ready
   int wrapped_picks = 0;
   int directed_picks = 0;
   int starved_cycles = 0;
@@ -456,6 +457,8 @@ module prs_tile_tb;
       for (int other = 0; other < ctx; other++)
         if (must[other])
           error($sformatf("first pick after reset: context %0d issued while context %0d was ready", ctx, other));
+      if (must[0] && must[1])
+        reset_pair_picks++;
     end
     if (ready >= 2)
       contested_picks++;
@@ -966,6 +969,7 @@ module prs_tile_tb;
       "order": begin
         require(directed_picks >= 1 && wrapped_picks >= 10 && contested_picks >= 30,
                 "the directed pick-order case or enough contested picks did not occur");
+        require(reset_pair_picks >= 1, "contexts 0 and 1 were never ready together at the first pick after a reset");
         for (int ctx = 0; ctx < CONTEXTS; ctx++)
           require(returned_picks[ctx] >= 1,
                   $sformatf("context %0d was never ready again at a contested pick after being picked", ctx));

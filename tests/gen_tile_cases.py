@@ -404,6 +404,14 @@ def run_order():
                 [rng.randrange(0, 4) for _ in range(MAX_KEYS - 1)]
             run.add(run.window(config, rng.randrange(2, 6)), config, gap, drain=member == 0,
                     retire_delay=rng.randrange(3), waits=waits)
+
+    # Contexts 0 and 1 loaded together as the first loads after a reset, whose pick
+    # order starts again at context 0. The long gap keeps them back until the reset.
+    for first, second in ((0, 1), (1, 0)):
+        run.reset(len(run.cases) - 1, 40, 4, 1)
+        pair = ParseConfig(chain_state(rng), rng.randrange(0, 20), 8)
+        run.add(run.window(pair, 2), pair, 400, bus=rng.randrange(2), target=first)
+        run.add(run.window(pair, 2), pair, 0, target=second)
     return run
 
 
