@@ -509,6 +509,21 @@ def run_endings():
                              retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
             assert vector.end == model.END_MISS and vector.truncated, vector
 
+    # A vector filled to exactly 24 bytes and then a miss, whose action bits are noise
+    # that the tile must not read.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            while True:
+                config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+                window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                           config.start_offset, 3, miss=True)
+                vector = model.parse(window, run.bank, config)
+                if len(vector.data) == model.VECTOR_BYTES and not vector.truncated:
+                    break
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_MISS, vector
+
     # A hit that moves the offset to 62 goes on, and one that moves it to 63 overruns.
     for left in range(2, MAX_KEYS + 1):
         variant = rng.randrange(VARIANTS + 1)
