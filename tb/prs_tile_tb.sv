@@ -10,7 +10,6 @@ module prs_tile_tb;
   localparam int EVENT_DEPTH = 64;
   localparam int TABLE_WORDS = 3 * 256 + 32;
   localparam int STALL_LIMIT = 400;
-  localparam int DONE_LIMIT  = 16;
   localparam int HOLD_LIMIT  = 32;
   localparam int FULL_HOLD   = 6;     // cycles a full queue is held before the head is granted
   localparam int QUIET_TAIL  = 24;
@@ -254,6 +253,7 @@ module prs_tile_tb;
   int retired_at  [CONTEXTS] = '{default: -10};
   int filled      [CONTEXTS] = '{default: 0};   // vector bytes written
   bit appended    [CONTEXTS] = '{default: 1'b0}; // the last result wrote vector bytes
+  bit last_hit    [CONTEXTS] = '{default: 1'b0}; // the last result was a hit
 
   // Allocation order
   int alloc_order [CONTEXTS] = '{default: 0};
@@ -322,6 +322,8 @@ module prs_tile_tb;
   int round_trip_samples = 0;
   int round_trip_max = 0;
   int contested_picks = 0;
+  int returned_picks [CONTEXTS] = '{default: 0};   // the last pick is ready again among others
+  int reset_pair_picks = 0;                        // first pick after reset, 0 and 1 ready
   int wrapped_picks = 0;
   int directed_picks = 0;
   int starved_cycles = 0;
@@ -362,6 +364,13 @@ module prs_tile_tb;
     return busy[ctx] && answered[ctx] == int'(case_at(slot_case[ctx]).key_count);
   endfunction
 
+  // Cycle in which ctx_done rises once the parse has ended
+  function automatic int done_due(int ctx);
+    if (case_at(slot_case[ctx]).key_count == 0)
+      return loaded_at[ctx] + 1;
+    return answered_at[ctx] + (last_hit[ctx] ? 3 : 2);
+  endfunction
+
   // CHECKS ON THE TILE'S OUTPUTS
   task automatic check_reset_values(int now);
     if (req_valid !== 1'b0 || ctx_done !== '0 || hv_data !== '0 || req_ctx !== '0 || req_key !== '0)
@@ -400,18 +409,18 @@ module prs_tile_tb;
           error($sformatf("ctx_done[%0d] %0d cycles after the last res_valid, before the vector holds its last bytes",
                           ctx, now - answered_at[ctx]));
         end else if (done_at[ctx] < 0) begin
+          if (now != done_due(ctx))
+            error($sformatf("ctx_done[%0d] rose in cycle %0d, expected in cycle %0d", ctx, now, done_due(ctx)));
           done_at[ctx] = now;
           last_progress = now;
         end
       end else if (busy[ctx] && done_at[ctx] >= 0) begin
         error($sformatf("ctx_done[%0d] fell before the context was retired", ctx));
         done_at[ctx] = -1;
-      end else if (parse_ended(ctx) && !done_late[ctx]) begin
-        int ended = case_at(slot_case[ctx]).key_count == 0 ? loaded_at[ctx] : answered_at[ctx];
-        if (now - ended > DONE_LIMIT) begin
-          error($sformatf("ctx_done[%0d] not raised %0d cycles after the parse ended", ctx, DONE_LIMIT));
-          done_late[ctx] = 1'b1;
-        end
+      end else if (parse_ended(ctx) && !done_late[ctx] && now >= done_due(ctx)) begin
+        error($sformatf("ctx_done[%0d] not raised in cycle %0d, after the last %s", ctx, done_due(ctx),
+                        case_at(slot_case[ctx]).key_count == 0 ? "load" : last_hit[ctx] ? "hit" : "miss"));
+        done_late[ctx] = 1'b1;
       end
     end
   endtask
@@ -448,9 +457,13 @@ module prs_tile_tb;
       for (int other = 0; other < ctx; other++)
         if (must[other])
           error($sformatf("first pick after reset: context %0d issued while context %0d was ready", ctx, other));
+      if (must[0] && must[1])
+        reset_pair_picks++;
     end
     if (ready >= 2)
       contested_picks++;
+    if (pick_known && must[last_pick] && ready >= 2)
+      returned_picks[last_pick]++;
     last_pick = ctx;
     pick_known = 1'b1;
   endtask
@@ -664,6 +677,7 @@ module prs_tile_tb;
       answered[ctx]++;
       answered_at[ctx] = now;
       appended[ctx] = 1'b0;
+      last_hit[ctx] = res_hit;
       if (res_hit) begin
         int length = res_action[23:20] > 8 ? 8 : int'(res_action[23:20]);
         appended[ctx] = filled[ctx] < 24 && length > 0;
@@ -761,6 +775,7 @@ module prs_tile_tb;
       answered[ctx] = 0;
       filled[ctx] = 0;
       appended[ctx] = 1'b0;
+      last_hit[ctx] = 1'b0;
       ready_from[ctx] = now + 1;
       sure_from[ctx] = now + 1;
       done_at[ctx] = -1;
@@ -951,9 +966,14 @@ module prs_tile_tb;
       "credits":
         require(starved_cycles >= 50 && full_queue_cycles >= 50,
                 "the request queue was not filled while a context waited for a credit");
-      "order":
+      "order": begin
         require(directed_picks >= 1 && wrapped_picks >= 10 && contested_picks >= 30,
                 "the directed pick-order case or enough contested picks did not occur");
+        require(reset_pair_picks >= 1, "contexts 0 and 1 were never ready together at the first pick after a reset");
+        for (int ctx = 0; ctx < CONTEXTS; ctx++)
+          require(returned_picks[ctx] >= 1,
+                  $sformatf("context %0d was never ready again at a contested pick after being picked", ctx));
+      end
       "slots": begin
         require(loads_after_retire >= 8, $sformatf("%0d loads right after a retire", loads_after_retire));
         for (int bus = 0; bus < 2; bus++)

@@ -152,6 +152,22 @@ def random_background(rng):
     return bytes(rng.randrange(256) for _ in range(64))
 
 
+def open_chain_window(rng, bank, background, state, offset, steps, miss=False):
+    """Lays steps lookups that never reach the final entry, then a key that misses if asked."""
+    window = bytearray(background)
+    for _ in range(steps):
+        assert offset <= 62
+        window[offset] = rng.randrange(2, MAX_KEYS + 1)
+        window[offset + 1] = rng.randrange(64) << 2 | rng.choice([0, 1, 3])
+        action = bank.lookup((state, window[offset], window[offset + 1]))
+        state = action.next_state
+        offset += action.shift
+    if miss:
+        window[offset] = rng.choice([0, 9])
+        window[offset + 1] = rng.randrange(256)
+    return bytes(window)
+
+
 def chain_window(rng, bank, background, state, offset, depth, variant=None, break_at=None):
     """Lays a chain of depth lookups into the window, from state and offset."""
     window = bytearray(background)
@@ -376,6 +392,26 @@ def run_order():
         run.add(run.window(pair, 2), pair, 0, target=second)
     mixed_traffic(run, 300, depths=range(1, 7), gaps=[0, 1, 2, 3, 4, 6, 8],
                   waits=range(0, 9), retire_delays=range(0, 4))
+
+    # The first keys of the first three windows of a group wait for a full queue, so the
+    # tile runs out of credits and a context picked from the ready set can be ready again
+    # among others.
+    for _ in range(80):
+        for member in range(6):
+            gap = 4 if member == 0 else rng.choice([0, 1, 2])
+            config = run.last_config if gap == 0 else ParseConfig(chain_state(rng), rng.randrange(0, 12), 8)
+            waits = [HOLD_FOR_FULL_QUEUE if member < 3 else rng.randrange(0, 4)] + \
+                [rng.randrange(0, 4) for _ in range(MAX_KEYS - 1)]
+            run.add(run.window(config, rng.randrange(2, 6)), config, gap, drain=member == 0,
+                    retire_delay=rng.randrange(3), waits=waits)
+
+    # Contexts 0 and 1 loaded together as the first loads after a reset, whose pick
+    # order starts again at context 0. The long gap keeps them back until the reset.
+    for first, second in ((0, 1), (1, 0)):
+        run.reset(len(run.cases) - 1, 40, 4, 1)
+        pair = ParseConfig(chain_state(rng), rng.randrange(0, 20), 8)
+        run.add(run.window(pair, 2), pair, 400, bus=rng.randrange(2), target=first)
+        run.add(run.window(pair, 2), pair, 0, target=second)
     return run
 
 
@@ -450,6 +486,60 @@ def run_endings():
         ends[vector.end] += 1
         truncated += vector.truncated
     assert all(ends.values()) and truncated, (ends, truncated)
+
+    # The final entry comes at the eighth lookup of a chain, so only an open chain
+    # reaches the highest limit. Short shifts from a low start keep all eight in the window.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+            window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                       config.start_offset, MAX_KEYS)
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_LIMIT and vector.lookups == MAX_KEYS, vector
+
+    # A miss keeps the truncated flag of the hits before it. Seven hits of at least
+    # four bytes each overflow the vector.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+            window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                       config.start_offset, MAX_KEYS - 1, miss=True)
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_MISS and vector.truncated, vector
+
+    # A vector filled to exactly 24 bytes and then a miss, whose action bits are noise
+    # that the tile must not read.
+    for context in range(CONTEXTS):
+        for _ in range(3):
+            while True:
+                config = ParseConfig(chain_state(rng), rng.randrange(0, 8), 8)
+                window = open_chain_window(rng, run.bank, random_background(rng), config.start_state,
+                                           config.start_offset, 3, miss=True)
+                vector = model.parse(window, run.bank, config)
+                if len(vector.data) == model.VECTOR_BYTES and not vector.truncated:
+                    break
+            vector = run.add(window, config, rng.randrange(1, 6), target=context,
+                             retire_delay=rng.randrange(4), waits=[rng.randrange(3) for _ in range(MAX_KEYS)])
+            assert vector.end == model.END_MISS, vector
+
+    # A hit that moves the offset to 62 goes on, and one that moves it to 63 overruns.
+    for left in range(2, MAX_KEYS + 1):
+        variant = rng.randrange(VARIANTS + 1)
+        shift = run.table.entries[chain_index(left, variant)].action.shift
+        for landing in (62, 63):
+            if shift > landing:
+                continue
+            config = ParseConfig(chain_state(rng), landing - shift, 8)
+            window = bytearray(random_background(rng))
+            window[config.start_offset] = left
+            window[config.start_offset + 1] = rng.randrange(64) << 2 | variant
+            vector = run.add(bytes(window), config, rng.randrange(1, 6), retire_delay=rng.randrange(4))
+            if landing == 63:
+                assert vector.end == model.END_OVERRUN and vector.lookups == 1, vector
+            else:
+                assert vector.lookups >= 2, vector
     return run
 
 
