@@ -892,7 +892,8 @@ stated in *Spearfish-PRS interface*, *Tile port timing*.
      - The tile's RTL asserts its gate rules from its ports and context status, and the
        gate watch also runs on the stage netlists, with a planted open gate.
      - tile RTL assertions in every RTL run of both benches; ``make gate-checks`` and
-       ``gate-checks-netlist``
+       ``gate-checks-netlist``. The mutants check simulates without the design's own
+       assertions, so these kill no mutant (R38).
    * - TB-4
      - low (gap)
      - ``req_ctx``, ``req_key`` and ``hv_data`` between transfers and after reset
