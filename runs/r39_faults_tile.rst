@@ -138,7 +138,8 @@ What the checks do not see
 --------------------------
 
 Probes on the scratch copy and a reading of the checks found these gaps. None of them
-was changed here.
+was changed in this run. The second and the fifth were closed afterwards, as the last
+section says.
 
 * ``make gating LEVEL=prs_tile`` sets no bar on the tile's gated share. With the
   context gates taken out, the tile reports 10.65% gated and passes. Only the block's
@@ -165,3 +166,45 @@ reset simulation, the gated-share, clock-trace and SLVT lines of the gating chec
 FAIL line of the sampled-input check, the proof line of the parse-gate proof, the
 FAULT lines of the spare report and the FAIL lines of the floorplan check. The chain
 lengths in them (518, 519, 507 and 530) are release 1.6's.
+
+Gating levels and SRAM orientation
+----------------------------------
+
+After this run the gating check was given the three gating levels by structure, and
+the floorplan check the orientation of every SRAM, to close the second and the fifth
+gap above:
+
+* every gate of the tile other than the root gate must take its clock from the root
+  gate;
+* the window and vector registers of each context must be clocked by that context's
+  own gates;
+* the four SRAMs of each bank must take their clock through the bank's gate;
+* each bank's SRAMs must be FN, N, FN and N from west to east, so that each pair's pin
+  edges face its logic column.
+
+Both pass on R35's netlists and DEFs (``tile level: 19 of 19 gates behind
+u_root_gate.u_icg``). Three faults were added at the tile for them, and one at the top
+(R40):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage
+     - Check
+     - Message
+   * - ``tile_window_gate_removed``
+     - context 0's window gate taken out, its clock net driven from the root gate
+     - ``make gating LEVEL=prs_tile``
+     - context 0: 0 of 512 window registers behind
+       g_context[0].u_context.u_window.u_window_gate.u_icg
+   * - ``tile_gate_ahead_of_root``
+     - the request gate clocked from the root gate's input
+     - ``make gating LEVEL=prs_tile``
+     - tile: 1 gates not behind the root gate
+   * - ``floorplan_sram_turned``
+     - match SRAM 0 of bank 1 turned from FN to N in the top's placed DEF
+     - floorplan and scan check
+     - FAIL  bank 1 SRAMs west to east are N N FN N, expected FN N FN N
+
+With them the tile's faults check passed with 17 of 17 caught in 128 s at three cores.

@@ -1,7 +1,7 @@
-R39: faults for the top's own checks
+R40: faults for the top's own checks
 ====================================
 
-R39 adds fifteen ``[[fault]]`` entries to the top's sign-off configuration, so that
+R40 adds fifteen ``[[fault]]`` entries to the top's sign-off configuration, so that
 sign-off's ``faults`` check shows each of the top's own checks below failing on a
 planted copy and passing on a clean one. The sampled-input check and the parse-gate
 proof have no entry here. Every fault is planted by a script or a patch
@@ -127,8 +127,9 @@ Not covered
 -----------
 
 * A bypass of the four bank gates alone leaves the block's share at about 98%, so
-  ``make gating`` cannot see it. Its fault removes every gate of the top instead, and
-  a bank gate held open is left to the gate watch on the netlists.
+  ``make gating`` could not see it. Its fault removes every gate of the top instead, and
+  a bank gate held open is left to the gate watch on the netlists. The gating check
+  now also holds each bank's four SRAM clocks to its bank gate (see below).
 * The SRAM enable rule is an RTL assertion. It is not in the netlist runs, so a
   netlist-only fault of an enable is left to equivalence.
 * The power faults judge the 888.9 ps results. The 941 ps band against release 1.5
@@ -139,3 +140,38 @@ Not covered
   new layout without it would judge the old reports.
 * ``make signoff`` was not run from a clean checkout with these changes, so the new
   order has not been seen end to end.
+
+Later entries
+-------------
+
+Five entries were added after this run, on the same build, for the new gating rule
+and for the reset runs of R36 and R37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Damage in the copy
+     - Check
+     - What the check printed
+   * - ``top_bank_sram_ungated``
+     - one match SRAM of bank 2 clocked from its bank gate's input
+     - ``make gating LEVEL=prs_top STAGE=final``
+     - bank 2: 3 of 4 SRAMs clocked through g_bank[2].u_bank.u_gate.u_icg
+   * - ``top_bist_reset_map``
+     - a core reset no longer clears ``BIST_FAIL_MAP`` (RTL patch)
+     - ``make bist-resets STAGE=final``
+     - 1-cycle reset with E2 at D-1 in BIST from axi: BIST_FAIL_MAP is 0x00000200,
+       expected 0x0000
+   * - ``top_scan_reset_one_stage``
+     - the synchronizer's second stage takes ``rst_n`` from the pin (RTL patch)
+     - ``make scan-resets STAGE=final``
+     - 1-cycle reset first sampled at C-1: mbist_done 0 after C, expected 1
+   * - ``top_window_gate_reset``
+     - every window gate without its reset term (RTL patch)
+     - ``make gate-checks``
+     - shortreset: FAIL
+   * - ``top_no_stretcher``
+     - the stretcher's hold taken off the second stage (RTL patch)
+     - the design's bench
+     - the ``resets`` run fails
