@@ -573,3 +573,64 @@ stage did not produce the figure.
      - 0
      - 8,603
      - r35_release.rst
+   * - R36
+     - ``71d17a6``
+     - prs_top
+     - bench: short core resets with the gate watch bound over each domain's reset span,
+       edges in the synchronizer's window, both resets at their minimum in each cycle of
+       a transfer; RTL, synthesized and final netlists; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r36_reset_runs.rst
+   * - R37
+     - ``2660817``
+     - prs_top
+     - scan and BIST checks: short core resets in shift, at a capture and in the last
+       cycles of BIST; RTL, synthesized and stage netlists; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r37_scan_bist_resets.rst
+   * - R38
+     - ``436f8cc``
+     - both
+     - mutants at the release bars (tile 28/30 and 15/20, top 28/30 and 18/20), seven
+       tile-bench gaps closed from sixteen more draws; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r38_mutants.rst
+   * - R39
+     - ``9cf4ed1``
+     - prs_tile
+     - sign-off faults check on R35's build: 14 of 14 caught, later 17 of 17; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r39_faults_tile.rst
+   * - R40
+     - ``b1fc30d``
+     - prs_top
+     - sign-off faults check on R35's build: 14 of 14 caught, the IR fault at the
+       release; later 15 of 15; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r40_faults_top.rst
+
