@@ -790,8 +790,9 @@ reference model (``tests/gen_tile_cases.py``, cases ``tests/cases/tile_*.hex``).
 In every run the bench checks each retired record and each lookup key against the
 model, that the tile never requests without a credit, that ``req_ctx`` and
 ``req_key`` hold between requests and are zero after reset, that ``hv_data`` is zero
-except in the cycle after a retire, when ``ctx_done`` may rise and fall, and the pick
-order among ready contexts. The tile's RTL asserts its gate rules in the same runs.
+except in the cycle after a retire, the cycle in which ``ctx_done`` rises after each
+ending, and the pick order among ready contexts. The tile's RTL asserts its gate rules
+in the same runs.
 
 .. list-table::
    :header-rows: 1
@@ -809,12 +810,16 @@ order among ready contexts. The tile's RTL asserts its gate rules in the same ru
      - grants withheld until the request queue is full and a ready context waits for
        a credit, then credits back one at a time
    * - ``order``
-     - directed pick-order cases and interleaved results with grant waits of 0 to 8
+     - directed pick-order cases and interleaved results with grant waits of 0 to 8,
+       credit-starved groups in which every context is ready again at a contested pick,
+       and two resets whose first loads put contexts 0 and 1 in together
    * - ``slots``
      - first and last context on both windows, start offsets 0, 62 and 63, limits 1
        and 8, a load in the cycle after the same context's retire
    * - ``endings``
-     - every end code, truncated vectors, extracts past byte 63
+     - every end code, truncated vectors, extracts past byte 63, parses that reach
+       limit 8, vectors overflowed or filled to exactly 24 bytes and then missed, and
+       offsets moved to exactly 62 and 63
    * - ``resets``
      - resets of 3 to 11 cycles in mid-traffic, a load in the first cycle allowed
        after each
@@ -824,7 +829,9 @@ order among ready contexts. The tile's RTL asserts its gate rules in the same ru
 The runs take under a second on the RTL and pass on the synthesized and final
 netlists from random and all-ones starts (sign-off gatesim). By this bench alone they
 reach 98.8% of the tile's lines and 98.4% of its branches, and kill 28 of 30 of the
-full mutant draw and 15 of 20 of the control draw (runs R19 and R22, at the release bars). The
+full mutant draw and 15 of 20 of the control draw at the release bars (runs R19, R22
+and R38). Sixteen more draws in R38 showed seven gaps at the tile's ports, each closed
+by the cases above. The
 lines not reached are the branch of the checks' reset counter that a reset shorter
 than three edges would take. The top's bench still tests all eight copies in place.
 
@@ -867,3 +874,39 @@ Open items
        ungated branches and 614 control flops) does not scale with load, and
        round-robin dispatch keeps every tile's root gate open at a quarter rate.
      - R24, R29, R35
+
+Limits of the verification
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset runs, the mutants and the faults of release 1.7 left these limits, found by
+probes or by reading the checks. None of them hides a fault that a run has shown.
+
+* Gate-enable mutants survive the design's own bench, because sign-off does not let
+  that bench bind a checker into the design. The gate watch, which kills them, runs in
+  the second benches and counts only at the sign-off bar (R38).
+* The gate watch reads only a gate's enable pin, so a fault on its test enable is not
+  seen, and nothing checks that the tile's root gate shuts while every busy context
+  waits for a result (R38).
+* The parse-state proof covers the four mutants of R32's draw. Other changes of the
+  same hold path (``offset``, ``state``, ``end_code``) are not proved (R38).
+* The top's bench does not see a context's limit reloaded on every parse-state edge,
+  which the tile's bench kills, and the crossbar's round-robin pointer mutants of one
+  further draw were not worked out (R38).
+* The window rows of ``shortreset`` put the edge 1 ps on either side of a clock edge,
+  so the first stage samples it each way in a zero-delay simulation. How the stage
+  resolves inside its window is forced only in ``make reset-window`` (R36).
+* The gate watch checks gates closed only on the idle rows, and assigns each gate to
+  its domain by its instance path (R36).
+* The scan and BIST reset runs measure the edge at which ``mbist_done`` would rise in
+  the same simulation, put no ``rst_n`` edge inside the synchronizer's window, and do
+  not check the end of a reset held through ``scan_en`` (R37). The RTL copy without a
+  stretcher passes the capture-edge run and fails the BIST reset run.
+* The four-state reset simulation watches the control outputs for 64 cycles after
+  reset (R39).
+* The floorplan check reads the top routing layer of each level from its layout
+  settings, not from the routed DEF, and compares chain lengths with each other (R39).
+* The SRAM enable rule is an assertion in ``tcam_bank``, so it runs on the RTL only.
+  The power faults judge the 888.9 ps results, and the view fault makes the view
+  faster, not slower (R40).
+* The IR sum's fault reads the IR reports that the last ``make signoff`` kept, so it
+  runs only at a release (R40).

@@ -540,9 +540,13 @@ The rules are checked in two ways (GR-3):
   and every leaf gate is open in reset. They run in every run of both benches on the
   RTL, the tile's own bench included.
 * The gate watch is bound to every gate cell and checks both rules at the cell's
-  enable pin, in the ``resets``, ``idle`` and ``workload`` runs of the top's bench, on
-  the RTL (``make gate-checks``) and on the stage netlists in the simulator (``make
-  gate-checks-netlist``). The ``idle`` run starts from a block with every context free.
+  enable pin, in the ``resets``, ``idle``, ``workload``, ``cutwrite`` and
+  ``shortreset`` runs of the top's bench, on the RTL (``make gate-checks``) and on the
+  synthesized and final netlists in the simulator (``make gate-checks-netlist``). The
+  ``idle`` run starts from a block with every context free. Each gate is judged open
+  over its domain's reset span as *Clocks and resets* in the interface gives it, in
+  edges from E0 and for every length of reset, glitches and the power-up reset
+  included, and closed on an idle block outside that span.
 
 A bench may not reach inside the design, so the watch is a second bench, which a
 release does not count. The top's own gates are checked by the watch alone, because an
@@ -1405,11 +1409,21 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
        idle, ``parse_enable`` clear, the access answered as after a reset of full
        length, ready low while the slave sees the core in reset, then one window for
        each of the 40 contexts parsed with the tables kept
+   * - ``shortreset`` (release 1.7 rows)
+     - the power-up minimum of 8 cycles in mid-traffic and idle, a glitch and levels of
+       1, 2, 4 and 8 cycles on an idle block, a one-edge core level with a 2-cycle AXI
+       reset in each cycle of a register read and of a table write, levels of 1, 2 and
+       8 cycles with the fall or the rise inside the synchronizer's window on either
+       side of the edge, and a write in the first AXI cycle after the power-up resets
+     - every gate open over its domain's span and closed on an idle block, the block
+       running on when no edge samples the level, the first access after both resets
+       answered as after a core reset alone
 
 All fourteen runs pass on the RTL. Sign-off takes twelve runs from the design's
-bench, so ``cutwrite`` and ``shortreset`` run in the second bench, beside the
-clock-gate watch and, in ``make gate-checks``, a watch on the synchronizer's output. A run that fails stands in ``tb/pending`` with its
-figure until it passes.
+bench, so ``cutwrite`` and ``shortreset`` run in the second bench of both levels,
+beside the clock-gate watch and, in ``make gate-checks``, a watch on the synchronizer's
+output. ``make gate-checks-netlist`` runs them on the synthesized and final netlists.
+A run that fails stands in ``tb/pending`` with its figure until it passes.
 
 The tile has a bench of its own (``tb/prs_tile_tb.sv``), which drives its ports by the
 rules of *Tile port timing* in the interface and is the tile's bench for sign-off. Its
@@ -1429,36 +1443,50 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - ``make scan-sim``
      - a random pattern through every chain in ``shift``, chains 0 to 7 through all
        eight tiles, with the length and polarity of the chain listing
-     - written
+     - passes
+   * - Short core resets in scan
+     - ``make scan-resets``
+     - ``rst_n`` low for 1, 2 and 5 edges in shift and around a capture with
+       ``test_mode`` high, against a reference capture, on the stage netlist with its
+       chains; the capture edge alone on the synthesized netlists and the RTL
+     - passes (R37)
+   * - Short core resets in BIST
+     - ``make bist-resets``
+     - levels of 1, 2 and 5 cycles with E2 one edge before, at and after the rise of
+       ``mbist_done``, from ``test_mode`` and from the AXI port, clean and with a
+       planted fault, on the stage netlists, the synthesized netlists and the RTL
+     - passes (R37)
    * - Four-state reset simulation
      - ``make reset-sim``
      - the top's RTL, then the tile and the top netlists, from an unknown state with
        both resets at minimum length, no control output unknown afterwards
-     - written
-   * - Gated-flop and SLVT shares
+     - passes
+   * - Gated-flop and SLVT shares, gating levels
      - ``make gating``
-     - flops behind a gate and SLVT cells over the tile and the top
-     - passes on the placed netlists
+     - flops behind a gate and SLVT cells over the tile and the top; every tile gate
+       behind the root gate, each context's window and vector registers behind that
+       context's gates, each bank's SRAM clocks through its bank gate
+     - passes
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.py``
-     - utilization, keep-outs, pin sides, orientations, channels, chains and routing
-       layers, on the placed design
-     - passes, and fails on a bad input (run R05)
+     - utilization, keep-outs, pin sides, tile and SRAM orientations, channels, chains
+       and routing layers, on the placed design
+     - passes, and fails on a bad input (runs R05, R39)
    * - Flat timing
      - ``make flat-timing``
      - the top linked with every tile copy and each level's parasitics, setup at SS and
        hold at FF in both modes, with the worst paths across a tile's edge
-     - written
+     - passes
    * - Power ratios
      - ``make power``
      - idle and quarter-rate power against full load, at TT over each run's steady
        window on the top netlist with its tiles
-     - written, not yet run
+     - passes
    * - IR summed
      - ``make ir-sum``
      - the top's drop at each tile's pins plus that tile's own drop, at most 2.4%, from
        the sign-off IR reports or the estimates where those are missing
-     - written, fails while a level has no report
+     - passes
    * - Sampled inputs
      - ``make sampled-inputs``
      - every clock-gate enable and SRAM input that is sampled at a clock edge, traced
@@ -1467,3 +1495,12 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
        through a register's asynchronous pin, or a point it cannot classify fails
      - fails on the 1.1 top, passes on 1.2 and the tile; a planted netlist must fail on
        exactly its listed pins
+
+The BIST simulation on the final netlist (``make bist-sim``), the gate watch, the reset
+window runs, the parse-state gate proof, the spare report and the timing views of the
+top (``make view-timing``) are the rest of ``make checks``. Each of these checks has at
+least one ``[[fault]]`` entry in the sign-off configuration of its level, planted in a
+copy of the project by a script or a patch under ``tests/faults``, so that sign-off's
+``faults`` check shows it passing on a clean copy and failing on the planted one (runs
+R39 and R40). The IR sum's fault reads the IR reports that ``make signoff`` keeps after
+the top's run, so it runs only at a release.
