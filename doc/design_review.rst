@@ -816,7 +816,7 @@ run found a fault in the RTL, so the design and its layouts are release 1.6's.
        domain's span, also for the power-up reset.
      - ``shortreset`` (glitch, 1, 2, 4 and 8 cycles, mid-traffic and idle) in the extra
        benches of both levels, ``make gate-checks`` and ``gate-checks-netlist`` at
-       ``1_synth`` and ``final`` (R36); fault ``top_window_gate_reset``
+       ``1_synth`` and ``final`` (R36, and in the release run R41); fault ``top_window_gate_reset``
    * - RC-2
      - low (gap)
      - No run put the fall or the rise of a short ``rst_n`` level inside the
@@ -825,7 +825,7 @@ run found a fault in the RTL, so the design and its layouts are release 1.6's.
        either side of a clock edge, so that the first stage samples it each way. They
        test the block's answer to each outcome. How the stage itself resolves is forced
        only in ``make reset-window`` (DR-22).
-     - ``shortreset`` on the RTL and both netlists (R36)
+     - ``shortreset`` on the RTL and both netlists (R36, and in the release run R41)
    * - RC-3
      - low (gap)
      - The one case of ``resets`` with both resets together uses a 2-cycle core level
@@ -834,7 +834,7 @@ run found a fault in the RTL, so the design and its layouts are release 1.6's.
      - ``shortreset`` rows with a one-edge core level and a 2-cycle AXI reset in each
        cycle of a register read and of a table write, and an access in the first AXI
        cycle after. The interface states the outcome of an open transfer.
-     - ``shortreset`` on the RTL and both netlists (R36)
+     - ``shortreset`` on the RTL and both netlists (R36, and in the release run R41)
    * - RC-4
      - medium (gap)
      - A short core reset in shift or at a capture with ``test_mode`` high had no run,
@@ -842,7 +842,7 @@ run found a fault in the RTL, so the design and its layouts are release 1.6's.
      - The interface states that a reset in shift leaves the chains as they are, and
        which captures take it, from where its first sampled edge lies against the
        capture edge. The top captures all of it or none.
-     - ``make scan-resets`` (R37): shift and capture on the stage netlists with chains,
+     - ``make scan-resets`` (R37, and in the release run R41): shift and capture on the stage netlists with chains,
        the capture edge alone on the synthesized netlists and the RTL, which have no
        chains; fault ``top_scan_reset_one_stage``
    * - RC-5
@@ -853,7 +853,7 @@ run found a fault in the RTL, so the design and its layouts are release 1.6's.
        and from the AXI port, and that BIST starts again only while ``test_mode`` is
        high.
      - ``make bist-resets`` on the stage netlists, the synthesized netlists and the RTL
-       (R37); fault ``top_bist_reset_map``
+       (R37, and in the release run R41); fault ``top_bist_reset_map``
 
 Cases closed by the tile's own bench
 ------------------------------------

@@ -634,3 +634,15 @@ stage did not produce the figure.
      - \-
      - r40_faults_top.rst
 
+   * - R41
+     - ``91af181``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (28, 30) with faults at both levels;
+       release SIGNOFF PASS (29, 31); view-timing PASS; release 1.7, DEFs equal R35's
+     - +44.3 (flat +34.1, at 941 ps +86.2)
+     - 0
+     - +6.9 (FF, flat +7.1)
+     - 0
+     - 0
+     - 8,603
+     - r41_release.rst
