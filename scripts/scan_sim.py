@@ -328,7 +328,9 @@ def main():
             continue
         got_length, got_inverted, first_known = measured[chain]
         print(f"{chain:>5} {length:>9} {str(got_length):>9} {str(got_inverted):>9} {inverted:>9}")
-        if got_length != length:
+        if got_length is None:
+            failures.append(f"chain {chain}: the pattern did not come out within the {cycles} cycles run, expected after {length}")
+        elif got_length != length:
             failures.append(f"chain {chain}: the pattern came out after {got_length} cycles, expected {length}")
         elif got_inverted != inverted:
             failures.append(f"chain {chain}: polarity {got_inverted}, expected {inverted}")

@@ -81,14 +81,14 @@ plusargs = ["+test=resets", "+test=idle", "+test=shortreset"]
 name = "tile_scan_link_swapped"
 build = "python3 tests/faults/tile_scan_swap.py"
 command = "make scan-sim LEVEL=prs_tile STAGE=final"
-says = "chain 0: the pattern came out after None cycles, expected 518"
+says = "chain 0: the pattern did not come out within the"
 needs = ["build/prs_tile/final.v", "build/checks/cells.v"]
 
 [[fault]]
 name = "tile_scan_link_broken"
 build = "python3 tests/faults/tile_scan_break.py"
 command = "make scan-sim LEVEL=prs_tile STAGE=final"
-says = "chain 2: the pattern came out after None cycles, expected 519"
+says = "chain 2: the pattern did not come out within the"
 needs = ["build/prs_tile/final.v", "build/checks/cells.v"]
 
 [[fault]]
