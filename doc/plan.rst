@@ -1094,8 +1094,9 @@ a cycle at the ports or the round trip, so the bench's figures stay as they are.
 
 The quarter rate is the harder target. A saving that is the same at every load lowers
 the quarter share, and a saving that follows the packet rate raises it slightly. With
-full load at 30.0 mW, the quarter rate must fall about 1.5 mW, and at least 0.65 mW of
-that must come from power that does not follow the packet rate.
+full load at 30.0 mW the quarter rate must be at most 10.8 mW, 1.5 mW under R41's. A
+saving that follows the packet rate takes about a third as much off the quarter rate as
+off full load, so about 1.1 mW of the 2.5 mW must be power that does not follow it.
 
 .. list-table:: Changes of the first attempt, with the saving expected at 941 ps (mW)
    :header-rows: 1
@@ -1105,25 +1106,25 @@ that must come from power that does not follow the packet rate.
      - Full
      - Quarter
      - Idle
-   * - Each bank's gate opens only when the crossbar can grant that bank, and while its
-       pipeline holds a lookup
+   * - Each bank's gate opens only when the crossbar grants that bank, while its pipeline
+       holds a lookup, for a table write and in BIST
      - All four bank gates open while any queue holds a request, so at a quarter rate the
        banks take 56% of their full-load power (clock 73%, registers 70%, logic 48%),
        and the SRAMs' outputs change on every edge that reaches them
      - 0.1
      - 0.5
      - 0
-   * - A retire-lane stage takes the clock only for a vector from its own column or one
-       west of it
+   * - A retire-lane stage takes the clock only for a vector from its own column or a
+       column west of it
      - Every vector clocks all four stages of its lane, and the stages west of its column
        load zeros
      - 0.5
      - 0.15
      - 0
-   * - The top's control state moves behind gates that open on its events: the retire
-       order queue, done flags and command wave; the dispatch busy map, pick and load
-       strobes; the repeater's strobes; the crossbar's queue pointers, credits and grant
-       count
+   * - The top's control state moves behind gates that open on its events, and while a
+       one-cycle strobe among it is still to be cleared: the retire order queue, done
+       flags and command wave; the dispatch busy map, pick and load strobes; the
+       repeater's strobes; the crossbar's queue pointers, credits and grant count
      - 614 flops and 79 branch buffers run on the ungated clock (1.48 mW at idle)
      - 0.2
      - 0.4
@@ -1142,14 +1143,23 @@ that must come from power that does not follow the packet rate.
      - 0.1
      - 0
 
-Together they are expected to give about 30.0 mW at full load, 10.9 mW (36%) at a
-quarter rate and 2.0 mW at idle. What they do to the rest of the design:
+Together they are expected to give about 31.0 mW at full load, 11.1 mW (35.8%) at a
+quarter rate and 2.0 mW at idle, and the top's own cells 16.1 and 6.1 mW (37.9%). Full
+load would still miss 30.0 mW by about 1 mW, so the first attempt's figures decide what
+the second must add. What they do to the rest of the design:
 
 * **Timing at 888.9 ps.** The bank enable counts the queue heads and compares the count
-  with the bank's place in the grant order, which is the grant itself in a shorter form
-  and sits off the grant path. The lane, group and control enables are ORs of registers.
-  The held select adds one 2:1 mux on the context pick before the window mux, inside the
-  tile.
+  with the bank's place in the grant order among the banks not held for a table write.
+  That is the grant itself in a shorter form, off the grant path, and the crossbar
+  asserts that the two agree in every cycle. It is logic of registers rather than a
+  register beside the gate, as was the old enable (any queue holding a request), so
+  its slack is read at placement and a registered superset is the fallback. The lane,
+  group and control enables are ORs of registers. The held select adds one 2:1 mux on
+  the context pick before the window mux, inside the tile.
+* **Merging.** A lane stage takes either its column's vector or the stage west of it,
+  by the wave's column, so a stage west of the column, which keeps an older vector, is
+  never read. The control gates include each strobe register's own value in their
+  enables, so a strobe that is set is cleared at the next edge as before.
 * **Round trip and cycles at the ports.** No register is added on a data path and no
   enable decides a value that is read, so the loop stays at five cycles and every port
   sees the same cycles as before.
