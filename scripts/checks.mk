@@ -13,7 +13,7 @@ SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
 
-.PHONY: spares scan-sim scan-resets reset-sim bist-sim bist-resets gating power power-breakdown power-table flat-timing view-timing ir-sum ir-maps checks
+.PHONY: spares scan-sim scan-resets reset-sim bist-sim bist-resets gating power power-breakdown power-activity power-table flat-timing view-timing ir-sum ir-maps checks
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -291,6 +291,19 @@ power-breakdown:
 	python3 scripts/power.py breakdown --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
 	 --top-stages $(TOP_STAGES_DIR)/1_synth.v $(foreach stage,$(STAGE_NETLISTS),$(TOP_STAGES_DIR)/$(stage).v) \
 	 --tile-stages $(TILE_DIR)/1_synth.v $(foreach stage,$(STAGE_NETLISTS),$(TILE_DIR)/$(stage).v)
+
+# Activity by unit: flops clocked without a load, data toggling under a low
+# valid, wide muxes moving between uses. It runs the three power loads again
+# itself, into $(POWER_WORK)/activity: on the stage netlists for the flops and
+# on the RTL for the named nets, with the bench, plusargs and period of power.
+# The VCDs are deleted after reading. ACTIVITY_PAIRS adds VALID=DATA pairs.
+ACTIVITY_PAIRS ?=
+
+power-activity: $(CELL_MODELS)
+	python3 scripts/activity.py --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
+	 --rtl designs/prs_top.json --cells $(CELL_MODELS) --models $(SRAM_MODELS) --work $(POWER_WORK)/activity \
+	 --period-ps $(POWER_PERIOD) --stage $(STAGE) --output $(POWER_WORK)/activity.txt \
+	 $(foreach pair,$(ACTIVITY_PAIRS),--pair '$(pair)')
 
 power-table:
 	python3 scripts/power.py table --work $(POWER_WORK) --top-netlist $(TOP_DIR)/$(STAGE).v --tile-netlist $(TILE_DIR)/$(STAGE).v \
