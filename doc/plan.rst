@@ -513,14 +513,19 @@ Gates sit at three levels, and the top's data registers are gated as well.
   parse state. The tile's request register, result fields, extract stage and
   ``hv_data`` register have gates of their own, so the key wires to the spine hold
   still between requests.
-* **Bank.** One gate for each bank's pipeline and SRAM clocks.
+* **Bank.** In each bank, one gate for the pipeline's valid bits, the write flag and the
+  BIST compare, and stage gates for the match SRAMs, the action SRAM and the result
+  registers.
 * **Top data.** The receive beat registers on ``rx_valid``, the held segment and
   window registers on valid, the repeaters and each retire-lane stage on lane valid,
   each request-queue entry on push, and each counter on its event. The ``hv0_data``
-  and ``hv1_data`` registers load zero in the cycle after a vector, because their gate
-  is enabled by lane valid or by the register's own valid. The tile's ``hv_data``
-  register does the same behind its own gate, enabled by ``ret_valid`` or by a flag
-  set in the cycle after a retire (DR-18).
+  and ``hv1_data`` registers load only with a vector, and each port shows its register
+  ANDed with its valid flag, so it reads zero in every other cycle. The tile's
+  ``hv_data`` register does the same behind its own gate, enabled by ``ret_valid``,
+  with a flag set in the cycle after a retire (DR-18).
+* **Top control.** The control state of retire, dispatch, the repeater, the crossbar,
+  the counters' event register, the BIST controller and the configuration unit's
+  handshake and write engine, each behind a gate that opens on its events.
 
 Every enable is 1 while its domain's reset is asserted, as *Resets* requires, from
 the seventh ``clk`` edge after ``rst_n`` falls, or the eighth when the first is missed
@@ -536,8 +541,9 @@ The rules are checked in two ways (GR-3):
   status: the root gate is open in the cycle after a reset cycle and shut in the cycle
   after one with every context free and no ``wake``, the request gate opens only for an
   edge that raises ``req_valid``, the result, extract, parse and vector gates only after
-  a result or with a load, the output gate only in the cycle of a retire and the next,
-  and every leaf gate is open in reset. They run in every run of both benches on the
+  a result or with a load, the output gate only in the cycle of a retire, and every leaf
+  gate is open in reset. The crossbar, retire unit and banks assert the bank wake, the
+  lane stages and the bank's stage gates in the same way. They run in every run of both benches on the
   RTL, the tile's own bench included.
 * The gate watch is bound to every gate cell and checks both rules at the cell's
   enable pin, in the ``resets``, ``idle``, ``workload``, ``cutwrite`` and
@@ -549,12 +555,14 @@ The rules are checked in two ways (GR-3):
   included, and closed on an idle block outside that span.
 
 A bench may not reach inside the design, so the watch is a second bench, which a
-release does not count. The top's own gates are checked by the watch alone, because an
-assertion beside them could only restate each enable. Netlists carry no assertions,
+release does not count. The top's control gates are checked by the watch alone, because
+an assertion beside them could only restate each enable. Netlists carry no assertions,
 and the sign-off mutant runs simulate a rewrite of the RTL that leaves them out, so on
 those the watch is the only gate check.
 
-Only ``pin_valid``, the control state and the tile's credit count run free. A gate near
+Only ``pin_valid``, the receive unit's framing state and event counts, the parse
+settings, the crossbar's bank order, the reset and valid flags named above and the
+tile's credit count run free. A gate near
 the clock root sees the clock early, so its enable comes straight from a register
 placed beside it. The leaf gates take their enables from the tile's ports or from
 registers, with the ports' input delay leaving most of a cycle.
@@ -600,7 +608,7 @@ load beside a waiting context also holds the root gate open for the edge after t
 load, as the old enable did, so that contexts issue in exactly the same cycles as
 before and the bench's throughput and order figures are unchanged.
 
-.. list-table:: Gated-flop share on the routed netlists, from the gating check (DR-07)
+.. list-table:: Gated-flop share on the routed netlists of release 1.8, from the gating check (DR-07, R45)
    :header-rows: 1
 
    * - Level
@@ -608,26 +616,28 @@ before and the bench's throughput and order figures are unchanged.
      - Behind a gate
      - Share
    * - Tile, each
-     - 4,118
-     - 4,112
+     - 4,155
+     - 4,149
      - 99.9%
    * - Tiles, 8
-     - 32,944
-     - 32,896
+     - 33,240
+     - 33,192
      - 99.9%
    * - Top
-     - 8,921
-     - 8,307
-     - 93.1%
+     - 8,985
+     - 8,900
+     - 99.1%
    * - Total
-     - 41,865
-     - 41,203
-     - 98.4%
+     - 42,225
+     - 42,092
+     - 99.7%
 
 The six free flops in each tile are its reset register, its root gate enable, the
-registered credit and the three-bit credit count. The 614 free flops of the top are
-``pin_valid``, the control state and the reset synchronizer. Without the top's data
-gates the share would be about 80%, under the 90% target.
+registered credit and the three-bit credit count. The 85 free flops of the top are the
+reset synchronizer and the tiles' reset registers, the flags named above, the parse
+settings, the crossbar's bank order and the receive unit's event counts. Release 1.7
+had 614, and without the top's data gates the share would be about 80%, under the 90%
+target.
 
 Scan and memory BIST
 --------------------
@@ -1098,85 +1108,122 @@ full load at 30.0 mW the quarter rate must be at most 10.8 mW, 1.5 mW under R41'
 saving that follows the packet rate takes about a third as much off the quarter rate as
 off full load, so about 1.1 mW of the 2.5 mW must be power that does not follow it.
 
-.. list-table:: Changes of the first attempt, with the saving expected at 941 ps (mW)
+.. list-table:: Changes, their cause in the breakdown and the attempt that added them
    :header-rows: 1
 
    * - Change
      - Cause in the breakdown
-     - Full
-     - Quarter
-     - Idle
+     - Attempt
    * - Each bank's gate opens only when the crossbar grants that bank, while its pipeline
        holds a lookup, for a table write and in BIST
      - All four bank gates open while any queue holds a request, so at a quarter rate the
-       banks take 56% of their full-load power (clock 73%, registers 70%, logic 48%),
-       and the SRAMs' outputs change on every edge that reaches them
-     - 0.1
-     - 0.5
-     - 0
+       banks take 56% of their full-load power
+     - first (R43)
    * - A retire-lane stage takes the clock only for a vector from its own column or a
        column west of it
      - Every vector clocks all four stages of its lane, and the stages west of its column
        load zeros
-     - 0.5
-     - 0.15
-     - 0
+     - first
    * - The top's control state moves behind gates that open on its events, and while a
-       one-cycle strobe among it is still to be cleared: the retire order queue, done
-       flags and command wave; the dispatch busy map, pick and load strobes; the
-       repeater's strobes; the crossbar's queue pointers, credits and grant count
+       one-cycle strobe or count among it is still to be cleared: the retire order queue,
+       done flags, command wave and event counts; the dispatch busy map, pick, load strobes
+       and event counts; the repeater's strobes; the crossbar's queue pointers, credits
+       and grant count; the counters' event register
      - 614 flops and 79 branch buffers run on the ungated clock (1.48 mW at idle)
-     - 0.2
-     - 0.4
-     - 0.8
+     - first, counts in the third
    * - The tile's context select holds between uses, so the 512-bit window mux, the key
        field mux and the extract's first stage move only for a request or a result
      - The select follows the round-robin pick every cycle and falls to zero while no
        context is ready, so the wide muxes swing twice per use
-     - 0.3
-     - 0.1
-     - 0
-   * - Each context's vector is written in three 64-bit groups, each behind its own gate
-       below the context's vector gate, opened by a load or by an append that reaches it
-     - An append of up to 8 bytes clocks all 192 vector flops of the context
-     - 0.4
-     - 0.1
-     - 0
+     - first
+   * - Each bank has a stage gate for its match SRAMs and match tag (opened by a grant, a
+       table write or BIST), one for its action SRAM and action tag (a match word, a table
+       write or BIST) and one for its result registers (an action word). The bank gate
+       keeps the valid bits, the write flag and the BIST compare
+     - The bank gate stays open for the three cycles of its pipeline after each lookup,
+       and the SRAMs' clocks with it
+     - second (R44)
+   * - The BIST controller and the configuration unit's handshake and write engine take
+       the clock only while they work
+     - About 60 flops that serve only BIST and AXI transfers run on the free clock
+     - second
+   * - The ``hv0_data`` and ``hv1_data`` registers, and the tile's ``hv_data`` register,
+       load only with a vector, and the ports show the register ANDed with its valid flag
+     - Each vector takes a second edge on 208 flops to return them to zero
+     - third (R45)
 
-Together they are expected to give about 31.0 mW at full load, 11.1 mW (35.8%) at a
-quarter rate and 2.0 mW at idle, and the top's own cells 16.1 and 6.1 mW (37.9%). Full
-load would still miss 30.0 mW by about 1 mW, so the first attempt's figures decide what
-the second must add. What they do to the rest of the design:
+Two changes were tried and taken out again. Vector groups of 64 bits behind their own
+gates saved the 0.54 mW of vector clocking that they aimed at, but the tiles' clock
+trees grew by as much, with the gates under the context's vector gate or beside it
+(R43, R44). The parse settings behind the configuration unit's gate launched 38 ps late
+into the longest wires to the tiles (R45), so they stay on the free clock.
 
-* **Timing at 888.9 ps.** The bank enable counts the queue heads and compares the count
+What the changes do to the rest of the design:
+
+* **Timing at 888.9 ps.** The bank wake counts the queue heads and compares the count
   with the bank's place in the grant order among the banks not held for a table write.
   That is the grant itself in a shorter form, off the grant path, and the crossbar
   asserts that the two agree in every cycle. It is logic of registers rather than a
-  register beside the gate, as was the old enable (any queue holding a request), so
-  its slack is read at placement and a registered superset is the fallback. The lane,
-  group and control enables are ORs of registers. The held select adds one 2:1 mux on
-  the context pick before the window mux, inside the tile.
-* **Merging.** A lane stage takes either its column's vector or the stage west of it,
-  by the wave's column, so a stage west of the column, which keeps an older vector, is
-  never read. The control gates include each strobe register's own value in their
-  enables, so a strobe that is set is cleared at the next edge as before.
+  register beside the gate, as was the old enable (any queue holding a request). The
+  other enables are ORs of registers. The held select adds one 2:1 mux on the context
+  pick before the window mux, inside the tile, and the ANDs at the vector ports add a
+  gate to output paths that kept over 25 ps of slack. The result registers behind their
+  stage gate launch later than the bank registers did, which takes 25 ps from the flat
+  setup slack of the result path to the tiles (R45).
 * **Round trip and cycles at the ports.** No register is added on a data path and no
   enable decides a value that is read, so the loop stays at five cycles and every port
   sees the same cycles as before.
+* **Merging.** A lane stage takes either its column's vector or the stage west of it, by
+  the wave's column, so a stage west of the column, which keeps an older vector, is
+  never read. The control gates include each strobe and count register's own value in
+  their enables, so one that is set is cleared at the next edge as before.
 * **Reset span and the gate watch.** Every new enable includes the synchronized reset of
   its domain, so each gate is open over the reset span, and each is 0 on an idle block.
-  The watch binds to every gate cell and judges the new gates with the old ones.
+  Flags that must change in the first cycle after reset (the BIST controller's first
+  cycle, the handshake's armed flag) stay on the free clock. The watch binds to every
+  gate cell and judges the new gates with the old ones.
 * **Scan.** The new flops are ordinary scan flops on the chains, and the new gates take
-  ``scan_en`` as test enable like the others. The group gates sit below the vector gate,
-  and both are open in shift.
-* **BIST.** The bank gate stays open through BIST, as before.
-* **SRAM enables.** The SRAM enables and inputs are unchanged. The bank's SRAM clock
-  still comes from the bank's gate.
+  ``scan_en`` as test enable like the others.
+* **BIST.** The bank's stage gates and its bank gate stay open through BIST, and the
+  controller's gate through a test and its drain.
+* **SRAM enables.** The SRAM enables and inputs are unchanged, and each SRAM's clock comes
+  from its bank's stage gate. The clock tree takes the SRAMs as sinks under those gates,
+  since the leaf buffer that the stage used to hang them beside no longer exists.
 
-A gate that now closes in a new situation has an assertion beside it in the RTL, which
-fails once with that gate held open: the lane stage west of the vector's column, the
-bank while the crossbar cannot grant it, and a vector group that an append does not
-reach.
+A gate that now closes in a new situation has an assertion beside it in the RTL, stated
+from other signals than its enable, and each failed once with its gate held open (R45):
+the bank wake against the grant, the lane stage against the retire pick two cycles
+before, the match, action and result gates against the grant and the valid bits, and the
+tile's vector register against ``ret_valid``. The top's control gates are judged by the
+gate watch on an idle block.
+
+.. list-table:: Standard cells at TT, 941 ps, routed netlists, from the locked bench's workloads (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - R41
+     - Release 1.8 (R45)
+   * - Full load
+     - at most 30.0
+     - 32.47
+     - 29.67
+   * - Quarter rate against full load
+     - at most 36%
+     - 38.0%
+     - 35.0%
+   * - Top's own cells, quarter against their full load
+     - at most 40%
+     - 42.3%
+     - 39.5%
+   * - Each tile, quarter against its full load
+     - at most 40%
+     - 33.4%
+     - 30.2%
+   * - Idle
+     - at most 2.79 and 15%
+     - 2.79, 8.6%
+     - 1.91, 6.4%
 
 Port timing
 -----------
