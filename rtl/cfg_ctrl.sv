@@ -93,15 +93,35 @@ module cfg_ctrl (
     end
   end
 
+  // CONTROL GATE
+  // The handshake and the write engine change only with a request, an acknowledge to clear, a
+  // table write under way or a BIST start that waits. The parse settings stay on the free clock,
+  // because they cross the spine to every tile and a gated launch would take that path's slack.
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (~rst_n | hs_req | hs_ack | write_busy | (|table_write_hold) | bist_pending),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // HANDSHAKE
+  // The armed flag runs free, so that it is set in the first cycle that hs_req is low.
   assign take = hs_req & ~hs_ack & ~write_busy & armed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed  <= 1'b0;
-      hs_ack <= 1'b0;
+      armed <= 1'b0;
     end else begin
       armed <= armed | ~hs_req;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      hs_ack <= 1'b0;
+    end else begin
       if (hs_ack && !hs_req) begin
         hs_ack <= 1'b0;
       end else if (take) begin
@@ -159,7 +179,7 @@ module cfg_ctrl (
   // effect after eight.
   assign write_busy = |table_write_pending;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       table_write_pending <= '0;
     end else if (take && !error && hs_write && is_table) begin
@@ -169,7 +189,7 @@ module cfg_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     table_write_hold <= wait_count == 3'd6 ? table_write_pending & ~table_write_done : '0;
     if (take) begin
       wait_count <= '0;
@@ -183,7 +203,7 @@ module cfg_ctrl (
   // taken before parse_enable fell.
   assign bist_request = bist_pending & ~contexts_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       bist_pending <= 1'b0;
     end else begin

@@ -28,10 +28,23 @@ module counters (
   logic [2:0]  event_count [COUNTERS];
 
   // EVENT REGISTERS
-  // The events come from both ends of the spine, so they are registered here before they reach a gate enable.
-  always_ff @(posedge clk) begin
-    events <= {ev_end_limit, ev_end_overrun, ev_end_miss, ev_lookups, ev_vectors, ev_err_framing,
-               ev_drop_extra_start, ev_drop_runt, ev_drop_disabled, ev_drop_no_context, ev_windows, ev_rx_starts};
+  // The events come from both ends of the spine, so they are registered here before they reach a
+  // counter's gate. The register itself takes the clock only while an event comes in or is held.
+  logic [28:0] incoming;
+  logic        events_clk;
+
+  assign incoming = {ev_end_limit, ev_end_overrun, ev_end_miss, ev_lookups, ev_vectors, ev_err_framing,
+                     ev_drop_extra_start, ev_drop_runt, ev_drop_disabled, ev_drop_no_context, ev_windows, ev_rx_starts};
+
+  clock_gate u_events_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (|incoming) | (|events)),
+    .test_enable (scan_en),
+    .gated_clk   (events_clk)
+  );
+
+  always_ff @(posedge events_clk) begin
+    events <= incoming;
   end
 
   assign event_count[0]  = events[2:0];

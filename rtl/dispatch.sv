@@ -37,6 +37,28 @@ module dispatch #(
 
   localparam int C = CONTEXTS;
 
+  // CONTROL GATE
+  // The busy map, the pick, the strobes and the event counts change only with a cut window, a
+  // retire command, or strobes and counts that are still to be cleared.
+  logic strobes_high;                     // load strobes are set this cycle
+  logic control_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobes_high <= 1'b0;
+    end else begin
+      strobes_high <= |alloc_valid;
+    end
+  end
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (|cut_valid) | (|ret_valid_all) | (|alloc_valid) | strobes_high
+                  | (|ev_drop_no_context) | (|ev_drop_disabled)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // BUSY MAP
   logic [C-1:0] busy [8];
   logic [7:0]   tile_free;
@@ -124,7 +146,7 @@ module dispatch #(
   end
 
   // BUSY AND POINTER UPDATE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       next_tile <= '0;
     end else if (send[1]) begin
@@ -142,7 +164,7 @@ module dispatch #(
       assign set   = ((send[0] & older_tile[t]) | (send[1] & younger_tile[t])) & first_free[t][c];
       assign clear = ret_valid_all[t] & (ret_ctx_all[3*t +: 3] == 3'(c));
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge control_clk) begin
         if (!rst_n) begin
           busy[t][c] <= 1'b0;
         end else if (set | clear) begin
@@ -177,7 +199,7 @@ module dispatch #(
   end
 
   // PICK REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       alloc_valid <= '0;
       wake        <= '0;
@@ -187,13 +209,13 @@ module dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     alloc0 <= {older_index, older_ctx};
     alloc1 <= {younger_index, younger_ctx};
   end
 
   // EVENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       ev_windows         <= '0;
       ev_drop_no_context <= '0;
@@ -208,7 +230,7 @@ module dispatch #(
   // LOAD STROBES
   for (genvar t = 0; t < 8; t++) begin : g_load
     for (genvar c = 0; c < C; c++) begin : g_ctx
-      always_ff @(posedge clk) begin
+      always_ff @(posedge control_clk) begin
         if (!rst_n) begin
           load0_all[C*t + c] <= 1'b0;
           load1_all[C*t + c] <= 1'b0;

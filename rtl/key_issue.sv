@@ -34,6 +34,8 @@ module key_issue #(
   logic [CONTEXTS-1:0] after_pick;
   logic [2:0]          pick_index;
   logic [CONTEXTS-1:0] select;
+  logic [CONTEXTS-1:0] held_select;      // select of the last cycle
+  logic                pick_used;
   logic [5:0]          picked_offset;
   logic [7:0]          picked_state;
   logic [5:0]          field_offset;
@@ -81,8 +83,18 @@ module key_issue #(
 
   // CONTEXT SELECT
   // A hit in the result register takes the shared datapath even when its parse ends,
-  // because the extract reads the same selected window.
-  assign select = result_hit ? result_select : pick;
+  // because the extract reads the same selected window. In a cycle with neither a hit nor
+  // an issue the select holds, so the window, field and extract muxes keep still.
+  assign pick_used = credit_available & (|ready);
+  assign select = result_hit ? result_select : (pick_used ? pick : held_select);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_select <= '0;
+    end else begin
+      held_select <= select;
+    end
+  end
 
   always_comb begin
     selected_window = '0;
@@ -90,8 +102,8 @@ module key_issue #(
     picked_state = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       selected_window = selected_window | (select[c] ? window[c] : 512'd0);
-      picked_offset = picked_offset | (pick[c] ? offset[c] : 6'd0);
-      picked_state = picked_state | (pick[c] ? state[c] : 8'd0);
+      picked_offset = picked_offset | (select[c] ? offset[c] : 6'd0);
+      picked_state = picked_state | (select[c] ? state[c] : 8'd0);
     end
   end
 

@@ -20,7 +20,7 @@ module lookup_xbar (
   input  logic [3:0]   table_write_hold,
 
   // BANKS
-  output logic         bank_wake,
+  output logic [3:0]   bank_wake,
   output logic [3:0]   bank_lookup_valid,
   output logic [95:0]  bank_lookup_key,
   output logic [23:0]  bank_lookup_tag,    // {tile, context} per bank
@@ -42,6 +42,18 @@ module lookup_xbar (
 
   logic [3:0]  available;                // banks not held for a table write
   logic [2:0]  pointer;                  // round-robin start tile
+
+  // CONTROL GATE
+  // Queue pointers, credits and the grant count change only with a push, a waiting request
+  // or a credit that is still to be cleared.
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (|req_valid_all) | (|head_valid) | (|req_credit_all)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   // BANK ORDER
   // Banks that still need the table write come last, so idle cycles fall on them. The flags come across the
@@ -94,7 +106,7 @@ module lookup_xbar (
       assign entry[i] = value;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (!rst_n) begin
         write_index <= '0;
         read_index  <= '0;
@@ -106,7 +118,7 @@ module lookup_xbar (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       req_credit_all[t] <= grant[t];
     end
 
@@ -168,9 +180,27 @@ module lookup_xbar (
     end
   end
 
-  // The banks open their clock gates whenever any queue holds a request, because the grant itself comes too
-  // late for a gate enable.
-  assign bank_wake = |head_valid;
+  // BANK WAKE
+  // A bank is granted exactly when more queues hold a request than banks come before it in the grant
+  // order. The grant itself comes too late for a gate enable, so the bank gates count the heads instead.
+  logic [3:0] head_count;
+
+  always_comb begin
+    head_count = '0;
+    for (int t = 0; t < TILES; t++) begin
+      head_count = head_count + 4'(head_valid[t]);
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_wake
+    assign bank_wake[b] = available[b] & (head_count > {2'd0, position[b]});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (bank_wake == bank_lookup_valid) else $error("bank wake %b against grants %b", bank_wake, bank_lookup_valid);
+    end
+  end
 
   // POINTER AND GRANT COUNT
   logic [2:0] next_pointer;
@@ -187,7 +217,7 @@ module lookup_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       pointer <= '0;
     end else begin
@@ -195,7 +225,7 @@ module lookup_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     lookup_grants <= grant_count;
   end
 

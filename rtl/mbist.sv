@@ -2,6 +2,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
 
   // CONTROL AND STATUS
@@ -36,6 +37,26 @@ module mbist (
   // START
   assign start = bist_request | (first_cycle & test_mode);
 
+  // CONTROLLER GATE
+  // The controller takes the clock only for a start and while a test runs or drains. The
+  // first-cycle flag runs free, so that a later rise of test_mode starts nothing.
+  logic bist_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_cycle <= 1'b1;
+    end else begin
+      first_cycle <= 1'b0;
+    end
+  end
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (~rst_n | start | running | (|draining)),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // MARCH SEQUENCE
   // Element 0 only writes and element 5 only reads, so phase stays at 1 and 0 there.
   assign down         = element == 3'd3 || element == 3'd4;
@@ -44,7 +65,7 @@ module mbist (
   assign turn         = element == 3'd2 || element == 3'd4;
   assign finish       = element == 3'd5 && last_address;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (start) begin
       element      <= '0;
       bist_address <= '0;
@@ -61,15 +82,13 @@ module mbist (
   end
 
   // CONTROL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     if (!rst_n) begin
-      first_cycle   <= 1'b1;
       running       <= 1'b0;
       draining      <= '0;
       mbist_done    <= 1'b0;
       bist_fail_map <= '0;
     end else begin
-      first_cycle <= 1'b0;
       draining    <= {draining[0], running & step & finish};
       if (start) begin
         running       <= 1'b1;

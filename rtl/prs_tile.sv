@@ -310,7 +310,7 @@ module prs_tile #(
 
   output_gate_after_retire: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
-    rst_n && reset_n && u_retire_port.output_enable |-> ret_valid || $past(ret_valid)
+    rst_n && reset_n && u_retire_port.output_enable |-> ret_valid
   );
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_gate_rules

@@ -276,7 +276,7 @@ module prs_top (
   logic [2:0]  lookup_grants;
   logic [3:0]  table_write_pending;
   logic [3:0]  table_write_hold;
-  logic        bank_wake;
+  logic [3:0]  bank_wake;
   logic [3:0]  bank_lookup_valid;
   logic [95:0] bank_lookup_key;
   logic [23:0] bank_lookup_tag;
@@ -328,7 +328,7 @@ module prs_top (
       .clk                 (clk),
       .rst_n               (core_rst_n),
       .scan_en             (scan_en),
-      .lookup_wake         (bank_wake),
+      .lookup_wake         (bank_wake[b]),
       .lookup_valid        (bank_lookup_valid[b]),
       .lookup_key          (bank_lookup_key[24*b +: 24]),
       .lookup_tag          (bank_lookup_tag[6*b +: 6]),
@@ -451,6 +451,7 @@ module prs_top (
   mbist u_mbist (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .test_mode          (test_mode),
     .bist_request       (bist_request),
     .bist_busy          (bist_busy),

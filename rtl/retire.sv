@@ -34,6 +34,22 @@ module retire #(
   localparam int DEPTH = 8 * C;
   localparam int CW    = $clog2(DEPTH + 1);
 
+  logic [CW-1:0]    count;
+  logic             wave_any;
+  logic             done_any;
+  logic             control_clk;
+
+  // CONTROL GATE
+  // The order queue, the done flags, the command wave and the event counts change only while
+  // a context is allocated or a wave is on its way. A done flag that is set keeps the gate open
+  // until it has sampled its context's release, and an event count until it is cleared.
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (|alloc_valid) | (count != '0) | wave_any | done_any | (ev_vectors != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // ORDER QUEUE
   // Queue positions are one-hot to keep the head mux an AND-OR tree, because the retire pick
   // and the position update must close in one cycle.
@@ -41,7 +57,6 @@ module retire #(
   logic [DEPTH-1:0] write_after;
   logic [DEPTH-1:0] read_at;
   logic [DEPTH-1:0] read_after;
-  logic [CW-1:0]    count;
   logic [5:0]       order [DEPTH];
 
   assign write_after = {write_at[DEPTH-2:0], write_at[DEPTH-1]};
@@ -74,7 +89,7 @@ module retire #(
   logic [C-1:0] done [8];
 
   for (genvar t = 0; t < 8; t++) begin : g_done
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (!rst_n) begin
         done[t] <= '0;
       end else begin
@@ -109,7 +124,14 @@ module retire #(
   assign take[0] = (count != '0) & head0_done;
   assign take[1] = take[0] & (count > CW'(1)) & head1_done & (head1[5:3] != head0[5:3]);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    done_any = 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      done_any = done_any | (|done[t]);
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_at <= DEPTH'(1);
       read_at  <= DEPTH'(1);
@@ -141,7 +163,14 @@ module retire #(
   logic [1:0] wave_valid [6];
   logic [5:0] wave_slot  [5][2];           // {tile, context} per lane
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    wave_any = 1'b0;
+    for (int s = 0; s < 6; s++) begin
+      wave_any = wave_any | (|wave_valid[s]);
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 6; s++) begin
         wave_valid[s] <= '0;
@@ -155,7 +184,7 @@ module retire #(
   end
 
   // Reset so that ret_ctx is never unknown at the tile pins.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 5; s++) begin
         wave_slot[s] <= '{default: '0};
@@ -189,14 +218,18 @@ module retire #(
   for (genvar j = 0; j < 2; j++) begin : g_lane
     for (genvar c = 0; c < 4; c++) begin : g_column
       logic         stage_clk;
+      logic         stage_enable;
       logic [207:0] vector;
       logic [207:0] stage;
 
       assign vector = wave_slot[c+1][j][5] ? hv_data_all[208*(c+4) +: 208] : hv_data_all[208*c +: 208];
 
+      // Stages west of the vector's column take no clock, because nothing later reads them.
+      assign stage_enable = wave_valid[c+1][j] & (wave_slot[c+1][j][4:3] <= 2'(c));
+
       clock_gate u_stage_gate (
         .clk         (clk),
-        .enable      (wave_valid[c+1][j] | ~rst_n),
+        .enable      (stage_enable | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (stage_clk)
       );
@@ -216,13 +249,25 @@ module retire #(
       end
 
       assign lane[c][j] = stage;
+
+      // Stated from the retire pick c + 2 cycles before, not from the wave registers.
+      always_ff @(posedge clk) begin
+        if (rst_n && $past(rst_n, c + 3)) begin
+          assert (!stage_enable || ($past(take[j], c + 2) && $past(j == 0 ? head0[4:3] : head1[4:3], c + 2) <= 2'(c)))
+            else $error("lane %0d stage %0d clocked west of its vector's column", j, c);
+        end
+      end
     end
   end
 
   // OUTPUT REGISTERS
-  logic [1:0] leave;
-  logic       out0_clk;
-  logic       out1_clk;
+  // The vector registers load only with a vector. The ports show zero while their valid is
+  // low, so no edge is spent returning the registers to zero.
+  logic [1:0]   leave;
+  logic         out0_clk;
+  logic         out1_clk;
+  logic [207:0] out0_vector;
+  logic [207:0] out1_vector;
 
   assign leave = wave_valid[5];
 
@@ -236,38 +281,30 @@ module retire #(
     end
   end
 
-  // The gates also open in the cycle after a vector to return the data to zero.
   clock_gate u_out0_gate (
     .clk         (clk),
-    .enable      (leave[0] | hv0_valid | ~rst_n),
+    .enable      (leave[0] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out0_clk)
   );
 
   clock_gate u_out1_gate (
     .clk         (clk),
-    .enable      (leave[1] | hv1_valid | ~rst_n),
+    .enable      (leave[1] | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out1_clk)
   );
 
-  // The data registers reset with the valid registers, because a vector in flight when the
-  // core reset begins must not stay on the ports.
   always_ff @(posedge out0_clk) begin
-    if (!rst_n) begin
-      hv0_data <= '0;
-    end else begin
-      hv0_data <= leave[0] ? lane[3][0] : '0;
-    end
+    out0_vector <= lane[3][0];
   end
 
   always_ff @(posedge out1_clk) begin
-    if (!rst_n) begin
-      hv1_data <= '0;
-    end else begin
-      hv1_data <= leave[1] ? lane[3][1] : '0;
-    end
+    out1_vector <= lane[3][1];
   end
+
+  assign hv0_data = out0_vector & {208{hv0_valid}};
+  assign hv1_data = out1_vector & {208{hv1_valid}};
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -282,7 +319,7 @@ module retire #(
   assign end0 = lane[3][0][206:204];
   assign end1 = lane[3][1][206:204];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       ev_vectors     <= '0;
       ev_end_miss    <= '0;

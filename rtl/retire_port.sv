@@ -17,7 +17,8 @@ module retire_port #(
 );
 
   logic [207:0] record;
-  logic         loaded;                  // holds a vector, clears at the next edge
+  logic [207:0] held_record;             // last vector retired
+  logic         loaded;                  // the port shows held_record in this cycle
   logic         output_enable;
   logic         output_clk;
 
@@ -27,7 +28,6 @@ module retire_port #(
     end
   end
 
-  // The register clears itself because the record is zero unless a context retires.
   always_comb begin
     record = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -43,7 +43,9 @@ module retire_port #(
     end
   end
 
-  assign output_enable = ret_valid | loaded | ~reset_n;
+  // The register loads only on a retire, and the port shows zero in every other cycle, so no
+  // edge is spent returning it to zero.
+  assign output_enable = ret_valid | ~reset_n;
 
   clock_gate u_output_gate (
     .clk         (clk),
@@ -53,7 +55,9 @@ module retire_port #(
   );
 
   always_ff @(posedge output_clk) begin
-    hv_data <= record;
+    held_record <= record;
   end
+
+  assign hv_data = held_record & {208{loaded}};
 
 endmodule

@@ -31,7 +31,10 @@ module tcam_bank (
   output logic [3:0]  bist_mismatch
 );
 
-  logic        bank_clk;
+  logic        bank_clk;                  // valid bits, write done and BIST compare
+  logic        match_clk;                 // match SRAMs and the match tag
+  logic        action_clk;                // action SRAM and the action tag
+  logic        result_clk;                // result registers
 
   logic        match_valid;               // match words on the SRAM outputs
   logic [5:0]  match_tag;
@@ -63,12 +66,36 @@ module tcam_bank (
   logic        bist_action_read;
   logic        bist_expect;
 
-  // BANK CLOCK GATE
+  // BANK CLOCK GATES
+  // The bank gate stays open while a lookup is anywhere in the pipeline, so that each valid bit
+  // is cleared behind it. Each stage's SRAM and data registers take the clock only in the cycle
+  // that can load them, and the SRAM outputs then change only after a read.
   clock_gate u_gate (
     .clk         (clk),
     .enable      (~rst_n | lookup_wake | match_valid | action_valid | result_valid | table_write_pending | bist_active),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
+  );
+
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (~rst_n | lookup_wake | table_write_pending | bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  clock_gate u_action_gate (
+    .clk         (clk),
+    .enable      (~rst_n | match_valid | table_write_pending | bist_active),
+    .test_enable (scan_en),
+    .gated_clk   (action_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (~rst_n | action_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // TABLE WRITE SLOT
@@ -102,7 +129,7 @@ module tcam_bank (
     assign match_address[j] = lookup_valid ? lookup_key[8*j +: 8] : (bist_active ? bist_address : table_write_address);
 
     sram_256x32 u_sram (
-      .clk        (bank_clk),
+      .clk        (match_clk),
       .enable     (match_enable[j]),
       .write      (match_write_enable),
       .address    (match_address[j]),
@@ -132,7 +159,7 @@ module tcam_bank (
   assign action_write_data   = bist_active ? {46{bist_data}} : {21'd0, table_write_data[24:0]};
 
   sram_32x46 u_action (
-    .clk        (bank_clk),
+    .clk        (action_clk),
     .enable     (action_enable),
     .write      (action_write_enable),
     .address    (action_address),
@@ -155,9 +182,16 @@ module tcam_bank (
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    match_tag     <= lookup_tag;
-    action_tag    <= match_tag;
+  always_ff @(posedge match_clk) begin
+    match_tag <= lookup_tag;
+  end
+
+  always_ff @(posedge action_clk) begin
+    action_tag <= match_tag;
+  end
+
+  // The result fields are read only with result_valid.
+  always_ff @(posedge result_clk) begin
     result_tag    <= action_tag;
     result_hit    <= action_hit;
     result_action <= action_hit ? action_word[24:0] : 25'd0;
@@ -183,8 +217,15 @@ module tcam_bank (
   end
 
   // SRAM ENABLE RULE
+  // The stage gates are stated from the grant and the pipeline's valid bits, not from the
+  // wake that opens the match gate.
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!u_match_gate.enable || lookup_valid || table_write_pending || bist_active)
+        else $error("match SRAMs clocked without a lookup, table write or BIST");
+      assert (!u_action_gate.enable || match_valid || table_write_pending || bist_active)
+        else $error("action SRAM clocked without a match word, table write or BIST");
+      assert (!u_result_gate.enable || action_valid) else $error("result registers clocked without an action word");
       for (int j = 0; j < 3; j++) begin
         assert (!match_enable[j] || lookup_valid || match_write[j] || bist_active);
       end

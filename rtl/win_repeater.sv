@@ -22,7 +22,26 @@ module win_repeater #(
 );
 
   // STROBES
+  // The strobe registers take a clock only while a strobe comes in or is still to be cleared.
+  logic strobes_high;                     // a strobe is set on the outputs this cycle
+  logic strobe_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobes_high <= 1'b0;
+    end else begin
+      strobes_high <= (|wake_in) | (|load0_in) | (|load1_in);
+    end
+  end
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (|wake_in) | (|load0_in) | (|load1_in) | strobes_high),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
     if (!rst_n) begin
       wake_out  <= '0;
       load0_out <= '0;
