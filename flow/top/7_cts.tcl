@@ -45,18 +45,6 @@ if {[llength $chain]} { set_dont_touch [get_cells [[lindex $chain 0] getName]] }
 detailed_placement
 puts "Reset synchronizer moved beside rst_n, [expr {[llength $chain] - 1}] buffers removed"
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own with the tiles
-# and clock them well before the bank registers. Their clock pins are taken
-# off the bank clocks here and hung on the register tree once it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
-}
-
 # CLOCK TREE
 # The tile clock pins are sinks that carry their own insertion delay from the
 # tile's timing view, so the tree reaches them that much earlier.
@@ -65,50 +53,48 @@ clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
-# Leaf net below a clock net whose driver is nearest to a point
-proc nearest_leaf {net x y} {
-  set best $net
-  set best_distance inf
-  set queue [list $net]
-  for {set index 0} {$index < [llength $queue]} {incr index} {
-    set current [lindex $queue $index]
-    set registers 0
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} { set driver $inst; continue }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDFH|DFF)} $master]} { incr registers }
-      if {![regexp {^(BUF|INV)} $master]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-      }
-    }
-    if {!$registers} continue
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $current
-      set best_distance $distance
-    }
-  }
-  return $best
+# RECEIVE PIN REGISTERS
+# The receive bus has no hold time of its own, and its budget counts from the
+# register nearest the mean clock arrival, so the derate on the paths that the
+# pin registers do not share with that register costs a hold delay on each of
+# their 1,032 bits. The pin gate's clock is taken from one buffer higher in the
+# tree at a time, while its registers lead the mean by no more than PIN_LEAD ps
+# at SS and the core clock's port registers stay within PORT_SPREAD ps of their
+# own mean, short of the 44 ps that sign-off allows.
+proc port_spread {pins} {
+  set arrivals [dict values [clock_arrivals $pins SS]]
+  lassign [spread $arrivals] low mean high
+  expr {max($mean - $low, $high - $mean)}
 }
-
-# Each SRAM clock pin loads as much as a leaf of registers, so it gets a
-# leaf buffer of its own beside the leaf that is nearest to it.
-set index 0
-foreach {pin net} $sram_clocks {
-  lassign [[$pin getInst] getLocation] x y
-  set leaf [nearest_leaf $net $x $y]
-  set parent $leaf
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+set all_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+set core_names [dict create]
+foreach pin $all_pins { dict set core_names [get_full_name $pin] 1 }
+set port_pins [lmap pin [port_register_clock_pins] { expr {[dict exists $core_names [get_full_name $pin]] ? $pin : [continue]} }]
+set pin_pins [get_pins {u_rx_ingress.pin_data*/CLK u_rx_ingress.pin_sop*/CLK u_rx_ingress.pin_eop*/CLK}]
+set pin_clock [[$block findInst u_rx_ingress.u_pin_gate.u_icg] findITerm CLK]
+estimate_parasitics -placement
+set all_mean [lindex [spread [dict values [clock_arrivals $all_pins SS]]] 1]
+set pin_mean [lindex [spread [dict values [clock_arrivals $pin_pins SS]]] 1]
+puts [format "Pin registers: mean arrival %.1f ps against %.1f ps for all registers" $pin_mean $all_mean]
+while {1} {
+  set net [$pin_clock getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  $pin connect $parent
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [[$pin getInst] getName]/clk] \
-    -buffer_name sram_clock_$index -net_name sram_clock_$index
-  puts "[[$pin getInst] getName] clocked beside [$leaf getName]"
-  incr index
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+  set above [[$driver findITerm A] getNet]
+  $pin_clock connect $above
+  estimate_parasitics -placement
+  set moved [lindex [spread [dict values [clock_arrivals $pin_pins SS]]] 1]
+  set ports [port_spread $port_pins]
+  if {$moved < $all_mean - $::env(PIN_LEAD) || $ports > $::env(PORT_SPREAD)} {
+    $pin_clock connect $net
+    estimate_parasitics -placement
+    break
+  }
+  set pin_mean $moved
+  puts [format "Pin gate clocked from [$above getName], mean arrival %.1f ps, port registers within %.1f ps" $pin_mean $ports]
 }
 global_connect
 detailed_placement

@@ -107,7 +107,10 @@ ifeq ($(LEVEL),prs_top)
 AXI_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 AXI_BALANCE_STEP ?= 8
 AXI_BALANCE_AIM ?= -15
-SRAM_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+# The pin registers may lead the mean arrival by this much (ps, at SS), and the
+# core clock's port registers may spread this far from their own mean.
+PIN_LEAD ?= 35
+PORT_SPREAD ?= 32
 
 # TIMING REPAIR
 # The scan inputs cross the whole spine to the far tiles, and sign-off timed
@@ -123,6 +126,6 @@ HOLD_SETUP_MARGIN := 35
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
 
-export AXI_DELAY_BUFFER AXI_BALANCE_STEP AXI_BALANCE_AIM SRAM_CLOCK_BUFFER
+export AXI_DELAY_BUFFER AXI_BALANCE_STEP AXI_BALANCE_AIM PIN_LEAD PORT_SPREAD
 
 endif
