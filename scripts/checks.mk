@@ -255,12 +255,13 @@ view-timing:
 # The bench's workload, quarter and idle runs on the top's netlist with its
 # tiles, whatever LEVEL says, and power at TT over each run's steady window.
 # POWER_PERIOD (ps) sets the bench's clock and the constraints' together. The
-# requirements' clock also holds each load within 5% of release 1.5's (R32).
+# requirements' clock also holds each load within 5% of release 1.8's, whose
+# RTL moved every load (R45).
 POWER_RUNS := workload quarter idle
 POWER_PERIOD ?= 888.9
 POWER_WORK = $(CHECKS_DIR)/power/$(STAGE)_$(POWER_PERIOD)
 POWER_TABLE = doc/power_table_$(POWER_PERIOD).rst
-POWER_REFERENCE_941 := workload=32.41,quarter=12.37,idle=2.82
+POWER_REFERENCE_941 := workload=29.67,quarter=10.38,idle=1.91
 POWER_REFERENCE = $(POWER_REFERENCE_$(POWER_PERIOD))
 
 power: $(CELL_MODELS)

@@ -17,8 +17,11 @@ CONTEXT_GROUPS = [
     ("window", r"g_context\[{i}\]\.u_context\.u_window\.window\[", "g_context[{i}].u_context.u_window.u_window_gate.u_icg"),
     ("vector", r"g_context\[{i}\]\.u_context\.vector\[", "g_context[{i}].u_context.u_vector_gate.u_icg"),
 ]
-BANK_GATE = "g_bank[{i}].u_bank.u_gate.u_icg"
-BANK_SRAM = r"g_bank\[{i}\]\.u_bank\..*u_ram$"
+# Each bank's match SRAMs and its action SRAM behind that bank's stage gates
+BANK_SRAMS = [
+    (r"g_bank\[{i}\]\.u_bank\.g_match\[\d\]\.u_sram\.u_ram$", "g_bank[{i}].u_bank.u_match_gate.u_icg"),
+    (r"g_bank\[{i}\]\.u_bank\.u_action\.u_ram$", "g_bank[{i}].u_bank.u_action_gate.u_icg"),
+]
 
 
 def drivers(module, tile_ports):
@@ -103,7 +106,8 @@ def count(path, tile_ports):
 
 
 # The tile's gates sit behind its root gate, each context's window and vector
-# registers behind gates of that context, and each bank's SRAMs behind its gate.
+# registers behind gates of that context, and each bank's SRAMs behind its
+# stage gates.
 def gate_levels(tile, top):
     failures = []
     roots = tile["roots"]
@@ -128,11 +132,13 @@ def gate_levels(tile, top):
     if top is not None:
         roots = top["roots"]
         for i in range(BANKS):
-            gate = BANK_GATE.format(i=i)
-            srams = [name for name in roots if re.match(BANK_SRAM.format(i=i), name)]
-            behind = [name for name in srams if roots[name] == ("gate", gate)]
+            srams, behind = [], []
+            for pattern, gate in BANK_SRAMS:
+                found = [name for name in roots if re.match(pattern.format(i=i), name)]
+                srams += found
+                behind += [name for name in found if roots[name] == ("gate", gate.format(i=i))]
             if len(srams) != 4 or len(behind) != len(srams):
-                failures.append(f"bank {i}: {len(behind)} of {len(srams)} SRAMs clocked through {gate}")
+                failures.append(f"bank {i}: {len(behind)} of {len(srams)} SRAMs clocked through their stage gates")
         print(f"bank level: SRAM clocks of {BANKS} banks checked")
     return failures
 

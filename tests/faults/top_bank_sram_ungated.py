@@ -3,7 +3,7 @@ import re
 import sys
 
 NETLIST = "build/prs_top/final.v"
-GATE = "\\g_bank[2].u_bank.u_gate.u_icg"
+GATE = "\\g_bank[2].u_bank.u_match_gate.u_icg"
 SRAM = "\\g_bank[2].u_bank.g_match[1].u_sram.u_ram"
 
 
@@ -18,7 +18,7 @@ def instance(text, name):
     return found[0]
 
 
-# The SRAM's clock pin is moved from the bank gate's output to its input, so
+# The SRAM's clock pin is moved from the match gate's output to its input, so
 # one match SRAM of bank 2 runs on the spine's clock.
 try:
     text = open(NETLIST).read()
