@@ -902,6 +902,73 @@ stated in *Spearfish-PRS interface*, *Tile port timing*.
      - The interface states their values, and the bench checks them in every cycle.
      - tile bench, every run; ``resets`` run from random states
 
+Review of the power recovery
+----------------------------
+
+The changes of release 1.8 (*Power recovery at release 1.8* in the plan) were written
+into the plan before the RTL and read by one reviewer who had no part in them and got
+only the requirements and the plan. The rows below are that review, with our answer to
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - PR-1
+     - high
+     - The bank gate as first worded opens only for a grant or a lookup in the
+       pipeline. A table write on an idle block then gets no edge and is answered
+       OKAY, and under load an action SRAM write can be lost in one bank. If the
+       bank's place ignored the table-write hold, a granted bank could stay shut.
+     - The enable keeps its table-write and BIST terms, as before. The wake counts
+       the heads against the bank's place among the banks not held, which is the
+       grant, and the crossbar asserts that wake and grant agree in every cycle.
+     - the crossbar's assertion in every RTL run; the bench's table loads on an idle
+       block and the ``cutwrite`` run (R43)
+   * - PR-2
+     - high
+     - As first worded a column 0 vector would never reach stages 2 and 3, and with
+       an OR merge a wave carrying only a column 3 vector would merge the older
+       vector left in stage 2.
+     - The wording is corrected, and the plan states that a stage takes either its
+       column's vector or the stage west of it, by the wave's column, so a stage
+       west of the column is never read. An assertion in the retire unit, stated
+       from the retire pick, checks that no stage west of the column is clocked.
+     - the assertion and the bench's scoreboard in every run, ``saturate`` with
+       retires from every column pair (R43)
+   * - PR-3
+     - high
+     - Control strobes that ran on the free clock cleared themselves. Behind a gate
+       that opens only on the setting event, ``req_credit`` would stay high after a
+       lone grant and overflow the tile's credit count, and a load strobe and
+       ``wake`` would stay set on an idle block.
+     - Each control gate's enable includes the strobe registers' own value: the
+       credits in the crossbar, the pick valid and a flag for the load strobes in
+       dispatch, a flag for the repeater's strobes, and the wave and done flags in
+       retire.
+     - the crossbar's queue assertion and the bench in every run; the gate watch
+       and the tile's ``load_into_idle`` assertion in the ``idle`` run (R43)
+   * - PR-4
+     - medium
+     - The plan's savings summed to 1.5 mW at full load, which gives 31.0 mW rather
+       than 30.0, and its quarter-rate pair was itself over 36%. The share of the
+       saving that must not follow the packet rate was understated.
+     - Figures corrected in the plan. The measured savings of each attempt decide
+       the next.
+     - power at 941 ps on the routed netlists of each attempt (R43 onwards)
+   * - PR-5
+     - medium
+     - The bank enable counts eight heads and compares the count with the bank's
+       place across the spine, not a register beside the gate, with no slack given.
+     - The old enable crossed the spine as well. The slack is read at placement and
+       on the routed top, with a registered superset as the fallback.
+     - the routed top's timing at 888.9 ps (R43)
+
 Mutation survivors
 ------------------
 
