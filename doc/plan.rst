@@ -1233,6 +1233,16 @@ delay does not come out of them (DR-11). The receive registers at the west end a
 ``hv`` and AXI registers at the east end must therefore stay within the clock check's
 window around that mean, and the tree treats them as one balanced group.
 
+The receive bus has no hold time of its own, and its budget counts from the register
+nearest the mean, which shares little of the tree with the pin registers. The derates
+on the rest of both paths then cost each of the 1,032 pin bits two or three hold cells.
+After the tree is built, the pin gate's clock is taken from one buffer higher at a time,
+while the pin registers lead the mean of all registers by at most 35 ps at SS and the
+core clock's port registers stay within 32 ps of their own mean, against the check's
+44 ps. In release 1.8 one buffer was taken, which left one hold cell a bit (R45). The
+held segment and window registers behind the pin registers keep their own gates' clock,
+because moving them too only moved the hold cells to the dispatch's window registers.
+
 .. list-table::
    :header-rows: 1
 
