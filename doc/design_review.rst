@@ -969,6 +969,58 @@ each.
        on the routed top, with a registered superset as the fallback.
      - the routed top's timing at 888.9 ps (R43)
 
+Review of the later power changes
+---------------------------------
+
+The changes that the second and third attempts added (R44, R45) were written into the
+plan after their layouts and read by a second reviewer who had no part in them and got
+only the requirements and the plan. The reviewer worked each case from the plan's text
+alone, and where the text left a choice open took the one that fails. The RTL had made
+the other choice in each case, so no RTL changed, and the plan now states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - PS-1
+     - high as read
+     - The BIST controller's gate, as the plan listed its terms, would be closed at the
+       first edge after reset, so a BIST started by ``test_mode`` at reset release would
+       never leave idle.
+     - The gate opens for a start, which includes ``test_mode`` in the first cycle after
+       reset, and that flag runs free. The plan now says so.
+     - the bench's ``bist`` run and ``make bist-sim`` from ``test_mode`` on the final
+       netlist; ``make bist-resets`` (R46)
+   * - PS-2
+     - high as read
+     - If ``contexts_busy`` sat behind dispatch's gate, it would keep the busy map's
+       last value after the last context retires on a quiet link, and a BIST started
+       over AXI would wait for ever.
+     - ``contexts_busy`` runs on the free clock. The plan now names it among the free
+       flops.
+     - the bench's ``bist`` run; the gating check's list of free flops (R46)
+   * - PS-3
+     - medium
+     - The plan gave no figure for the vector ports after their AND and its flag tree,
+       with the pin registers' move shifting the port mean.
+     - Measured on R45's layout: the top's ``hv*`` outputs +136.7 ps of setup at SS
+       and +44.1 ps of hold at FF, the tile's ``hv_data`` +17.5 ps. The plan gives them.
+     - sign-off slack and port budgets, ``make view-timing`` (R46)
+   * - PS-4
+     - low as read
+     - If the banks' gates followed only the controller's running state, the compare of
+       the last read would fall on a closed edge and a fault at the last address would
+       escape.
+     - The banks' gates take BIST's active flag, which covers the drain. The plan now
+       says so.
+     - ``make bist-sim`` with its planted stuck bit, and the ``top_bist_compare`` fault
+       (R46)
+
 Mutation survivors
 ------------------
 

@@ -295,7 +295,8 @@ and one 32x46 action SRAM.
 An SRAM is enabled only in a cycle with a granted lookup, a table write or BIST. The
 kit's model drives X on its output when not enabled, so read data is used only in the
 cycle after an enable, and every register that takes it is loaded only then. The SRAM
-clocks come from the bank's gated clock.
+clocks come from the bank's stage gates: the match SRAMs' from the match gate, the
+action SRAM's from the action gate.
 
 Table writes
 ~~~~~~~~~~~~
@@ -1167,9 +1168,11 @@ What the changes do to the rest of the design:
   register beside the gate, as was the old enable (any queue holding a request). The
   other enables are ORs of registers. The held select adds one 2:1 mux on the context
   pick before the window mux, inside the tile, and the ANDs at the vector ports add a
-  gate to output paths that kept over 25 ps of slack. The result registers behind their
-  stage gate launch later than the bank registers did, which takes 25 ps from the flat
-  setup slack of the result path to the tiles (R45).
+  gate and the valid flag's buffer tree to the output paths. On R45's layout the top's
+  ``hv*`` outputs keep +136.7 ps of setup at SS and +44.1 ps of hold at FF, and the
+  tile's ``hv_data`` +17.5 ps against its budget (+25.2 ps before the AND). The result
+  registers behind their stage gate launch later than the bank registers did, which
+  takes 25 ps from the flat setup slack of the result path to the tiles (R45).
 * **Round trip and cycles at the ports.** No register is added on a data path and no
   enable decides a value that is read, so the loop stays at five cycles and every port
   sees the same cycles as before.
@@ -1180,12 +1183,17 @@ What the changes do to the rest of the design:
 * **Reset span and the gate watch.** Every new enable includes the synchronized reset of
   its domain, so each gate is open over the reset span, and each is 0 on an idle block.
   Flags that must change in the first cycle after reset (the BIST controller's first
-  cycle, the handshake's armed flag) stay on the free clock. The watch binds to every
+  cycle, the handshake's armed flag) stay on the free clock, and so does dispatch's
+  ``contexts_busy``, which follows the busy map one cycle late and would otherwise be
+  left set behind a closed gate. The tile's ``hv_data`` flag sits under the root gate,
+  which is open in the cycle after a retire because the retired context was done. The watch binds to every
   gate cell and judges the new gates with the old ones.
 * **Scan.** The new flops are ordinary scan flops on the chains, and the new gates take
   ``scan_en`` as test enable like the others.
-* **BIST.** The bank's stage gates and its bank gate stay open through BIST, and the
-  controller's gate through a test and its drain.
+* **BIST.** The bank's stage gates and its bank gate take BIST's active flag, which
+  covers a test and the drain of its last compares. The controller's gate opens for a
+  start, which is an AXI request or ``test_mode`` in the first cycle after reset (whose
+  flag runs free), and stays open while a test runs or drains.
 * **SRAM enables.** The SRAM enables and inputs are unchanged, and each SRAM's clock comes
   from its bank's stage gate. The clock tree takes the SRAMs as sinks under those gates,
   since the leaf buffer that the stage used to hang them beside no longer exists.
@@ -1617,7 +1625,7 @@ on the netlists of one stage of both levels, the routed ones for sign-off.
      - ``make gating``
      - flops behind a gate and SLVT cells over the tile and the top; every tile gate
        behind the root gate, each context's window and vector registers behind that
-       context's gates, each bank's SRAM clocks through its bank gate
+       context's gates, each bank's SRAM clocks through its stage gates
      - passes
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.py``
