@@ -1003,7 +1003,8 @@ the other choice in each case, so no RTL changed, and the plan now states it.
        over AXI would wait for ever.
      - ``contexts_busy`` runs on the free clock. The plan now names it among the free
        flops.
-     - the bench's ``bist`` run; the gating check's list of free flops (R46)
+     - none by run: no bench case starts BIST with a context busy and then a quiet
+       link; listed in the integration notes' limits
    * - PS-3
      - medium
      - The plan gave no figure for the vector ports after their AND and its flag tree,
