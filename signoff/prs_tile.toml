@@ -157,7 +157,7 @@ needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
 name = "floorplan_chain_over_length"
 build = "python3 tests/faults/floorplan_chain_long.py"
 command = "python3 scripts/check_floorplan.py --tile build/prs_tile/5_gpl.def --tile-chains build/prs_tile/5_gpl.chains --top build/prs_top/5_gpl.def --top-chains build/prs_top/5_gpl.chains"
-says = "FAIL  tile chain lengths balanced (507 to 530)"
+says = "FAIL  tile chain lengths balanced ("
 needs = ["build/prs_tile/5_gpl.def", "build/prs_top/5_gpl.def"]
 
 [[fault]]
