@@ -48,7 +48,8 @@ CAPTURE_CASES = (("at the capture edge", 0, "without reset"),
 
 
 # With the chain of the last stretcher flop filled with one value from the
-# start of the load, that flop holds one value from the middle of the load on.
+# start of the load, that flop holds one value from the middle of the load on,
+# or from its position in the chain where that lies in the second half.
 # For one fill the reset that a level in the middle of the load starts ends at
 # once, for the other it lasts until scan_en falls and the top captures in reset.
 LAST_STRETCHER_FLOP = "u_reset_sync.u_held3"
@@ -61,6 +62,40 @@ def chain_position(path, instance):
             if len(fields) == 3 and fields[2] == instance:
                 return int(fields[0]), int(fields[1])
     raise ValueError(f"{path}: no {instance} on the chain listing")
+
+
+# Registers that take an SRAM's read data through logic in a capture. The SRAMs
+# sit on no chain, and whether a stage gate let an earlier capture edge through
+# to them depends on the reset under test, so these bits are not compared.
+def sram_read_flops(path, top):
+    module = netlist.read(path)[top]
+    sinks = collections.defaultdict(list)
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if pin not in netlist.CELL_OUTPUTS and pin != "rd_out":
+                for bit in bits:
+                    sinks[bit].append(instance)
+    stack = [bit for instance in module.instances if instance.cell.startswith("fakeram")
+             for bit in instance.pins.get("rd_out", [])]
+    seen, flops = set(), set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance in sinks.get(net, ()):
+            if netlist.is_flop(instance.cell):
+                flops.add(instance.name)
+            elif not instance.cell.startswith(("fakeram", "ICG", "prs_tile")):
+                stack += [bit for pin, bits in instance.pins.items() if pin in netlist.CELL_OUTPUTS for bit in bits]
+    return flops
+
+
+def masked(found, positions):
+    return {capture: {chain: "".join("-" if index in positions.get(chain, ()) else bit
+                                     for index, bit in enumerate(bits))
+                      for chain, bits in chains.items()}
+            for capture, chains in found.items()}
 
 
 def unloads(log):
@@ -78,15 +113,18 @@ def difference(one, other, chains):
 def capture_runs(options, files, defines, max_length, chains):
     failures = []
     logs = {}
-    middle = -(max_length // 2)
     try:
         fill_chain, position = chain_position(options.chains, LAST_STRETCHER_FLOP)
     except (OSError, ValueError) as error:
         return [f"cannot place the filled runs: {error}"]
-    if position >= max_length + middle:
+    if position >= max_length - 4:
         return [f"{LAST_STRETCHER_FLOP} is at position {position} of chain {fill_chain}, "
-                f"which the fill does not reach by the middle of the load"]
-    print(f"{LAST_STRETCHER_FLOP} is at position {position} of chain {fill_chain}")
+                f"which the fill reaches too late in a load of {max_length}"]
+    # The level in the middle of the load comes after the fill has reached the flop, halfway
+    # to the capture where the flop sits in the second half of its chain.
+    middle = -(max_length // 2) if position < max_length // 2 else -((max_length - position - 1) // 2)
+    print(f"{LAST_STRETCHER_FLOP} is at position {position} of chain {fill_chain}, "
+          f"the mid-load level at edge {middle}")
 
     runs = [("reference", []), ("in reset", ["+hold_reset"])]
     for where, edge, _ in CAPTURE_CASES:
@@ -98,6 +136,20 @@ def capture_runs(options, files, defines, max_length, chains):
         runs += [(f"reference, fill {value}", fill), (f"in reset, fill {value}", fill + ["+hold_reset"]),
                  (f"1-cycle reset in the middle of the load, fill {value}",
                   fill + [f"+reset_edge={middle}", "+reset_cycles=1"])]
+
+    # Unload index i of a chain of length n is position n - 1 - i
+    sram_fed = sram_read_flops(options.netlist, options.level)
+    lengths, ignored = collections.Counter(), collections.defaultdict(set)
+    with open(options.chains) as handle:
+        listing = [text.rstrip("\n").split("\t") for text in handle]
+    for chain, position, name in listing:
+        lengths[int(chain)] = max(lengths[int(chain)], int(position) + 1)
+    for chain, position, name in listing:
+        if name.replace("\\", "") in sram_fed:
+            ignored[int(chain)].add(lengths[int(chain)] - 1 - int(position))
+    print(f"{sum(len(each) for each in ignored.values())} flops that take SRAM read data are not compared")
+    if not sram_fed:
+        return ["no register takes an SRAM's read data, so the netlist was not read as expected"]
 
     start = time.time()
     for number, (label, plusargs) in enumerate(runs):
@@ -114,7 +166,7 @@ def capture_runs(options, files, defines, max_length, chains):
         found = unloads(log)
         if not re.search(r"^END$", log, re.M) or any(len(found[capture]) != chains for capture in (1, 2)):
             failures.append(f"{label}: the bench did not unload both captures, see {options.work}/{name}.log")
-        logs[label] = found
+        logs[label] = masked(found, ignored)
     print(f"{len(runs)} capture runs of {3 * max_length + 14} cycles took {time.time() - start:.0f} s")
     if failures:
         return failures
