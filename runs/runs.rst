@@ -646,3 +646,50 @@ stage did not produce the figure.
      - 0
      - 8,603
      - r41_release.rst
+   * - R42
+     - ``91af181``
+     - both
+     - power breakdown and activity of R41's routed netlists at 941 ps; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r42_power_breakdown.rst
+   * - R43
+     - ``44be862`` with uncommitted RTL
+     - both
+     - power recovery, first attempt, routed: 31.11 mW full load, quarter 37.6%, idle
+       2.53 mW at 941 ps; 7,522 hold cells in the top
+     - +37.8 (top's views)
+     - 0
+     - +9.4 (FF, top's views)
+     - 0
+     - 0
+     - not recorded
+     - r43_power_first.rst
+   * - R44
+     - ``c231ba0`` with uncommitted RTL
+     - both
+     - power recovery, second attempt, routed: 30.93 mW, quarter 35.8%, idle 2.05 mW;
+       SRAM clocks 150 ps late; 6,865 hold cells
+     - +28.3 (top's views)
+     - 0
+     - +9.3 (FF, top's views)
+     - 0
+     - 0
+     - not recorded
+     - r44_power_second.rst
+   * - R45
+     - ``53729e1``, ``3cda119`` (step G)
+     - both
+     - power recovery, third attempt in seven steps, routed: 29.67 mW, quarter 35.0%,
+       idle 1.91 mW, top's own 39.5%; 5,708 hold cells in the top
+     - +8.8 (flat +8.6)
+     - 0
+     - +7.6 (FF, flat +4.9)
+     - 0
+     - 0
+     - 8,917 (flow)
+     - r45_power_third.rst
