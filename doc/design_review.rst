@@ -1076,3 +1076,17 @@ At the tile, the design's own bench kills 28 of 30 of the full draw and 15 of 20
 the control draw (bars 26 and 14). At the top it kills 28 of 30 and 18 of 20. With the
 second benches, only the parse-state mutants survive: 29 of 30 and 18 of 20 at the
 tile, 30 of 30 and 19 of 20 at the top.
+
+Release 1.8's RTL draws the same kinds of change under other numbers (R46). At the tile
+the survivors of the design's own bench are ``truncated`` inverted (12), ``lookups[0]``
+inverted (107) and ``result`` taken as 1 for ``fill`` (108), all on the parse-state hold
+path, and the reset terms of the window gate (92), the output gate (95) and the extract
+gate (106), which the gate watch kills. At the top they are the request gate's enable
+stuck at 1 in tile 6 (18) and the window gate's reset term in tile 7 (100), both killed
+by the gate watch, while sign-off sets aside ``result`` taken as 1 for ``truncated`` in
+tile 3 (103) by its own rule and draws another. The own benches kill 29 of 30 and 15
+of 20 at the tile and 29 of 30 and 19 of 20 at the top; with the second benches 29 of
+30 and 18 of 20, and 30 of 30 and 20 of 20. Four mutants of the draw fell in the new
+logic, and the own benches killed each: the BIST gate's reset term at the top (12), and
+at the tile the vector port's flag stuck at 1 (2) or inverted at the AND (13) and the
+held select's ready term stuck at 0 (18).

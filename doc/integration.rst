@@ -849,11 +849,14 @@ Open items
        either way and their slack is an estimate (flat +45.4 ps at SS, 888.9 ps).
      - R35
    * - Margin of the grade
-     - The grade's worst flat path is the crossbar's grant count (+34.1 ps, 20 levels),
-       and the RTL retiming for each group is kept in the plan for a later grade. Two
-       of the six groups, the SRAM match addresses and the results into the tiles, have
-       no retiming within the loop's 5 cycles that the plan could estimate.
-     - R33, R35
+     - The grade's worst flat path now runs from a bank's result registers into a tile's
+       result fields (+8.6 ps). The result registers sit behind their own stage gate
+       since release 1.8, and that branch of the tree arrives 37 ps after the mean; in
+       release 1.7 the worst path was the crossbar's grant count at +34.1 ps. The RTL
+       retiming for each group is kept in the plan for a later grade. Two of the six
+       groups, the SRAM match addresses and the results into the tiles, have no
+       retiming within the loop's 5 cycles that the plan could estimate.
+     - R33, R45
    * - The reset stretcher's length
      - 5 cycles, exactly what the core needs, so a further register on the tiles'
        reset path needs a fifth flop in the stretcher.
@@ -863,23 +866,20 @@ Open items
        flop behind another clock gate than its spare's is not handled, and spares are
        chosen one cell at a time
      - R30, R31
-   * - Standard-cell power at full load, release 1.3 target 30.0 mW (941 ps)
-     - 32.47 mW (R35); 32.41 mW in R29. About 8 mW are repair buffers on the spine's
-       buses and the tiles' extract, and 7 mW are clock trees over 41,800 gated flops.
-       Eight attempts in the flow moved only hold buffers and the top's tree.
-     - R24, R29, R35
-   * - Quarter rate, release 1.3 target 36% of full load and 40% for the top's own
-       cells (941 ps)
-     - 38.0%, and 42.3% for the top, each tile 33.4% (R35; R29 38.2% and 42.6%). About 2.2 mW of the top (clock above the gates,
-       ungated branches and 614 control flops) does not scale with load, and
-       round-robin dispatch keeps every tile's root gate open at a quarter rate.
-     - R24, R29, R35
+   * - Run-to-run spread of the top's layout
+     - With no change aimed at them, the top's clock root moved between 0.82 and
+       1.23 mW and its hold cells between 5,708 and 7,766 from one layout to the next
+       (R43 to R45). Release 1.8's top has 0.5 points in hand on its 40% quarter share
+       and 191 hold cells under release 1.7's 5,899, so a change that lays the top out
+       again must check both.
+     - R45
 
 Limits of the verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset runs, the mutants and the faults of release 1.7 left these limits, found by
-probes or by reading the checks. None of them hides a fault that a run has shown.
+The reset runs, the mutants and the faults of release 1.7 and the power changes of
+release 1.8 left these limits, found by probes, by review or by reading the checks.
+None of them hides a fault that a run has shown.
 
 * Gate-enable mutants survive the design's own bench, because sign-off does not let
   that bench bind a checker into the design. The gate watch, which kills them, runs in
@@ -910,3 +910,12 @@ probes or by reading the checks. None of them hides a fault that a run has shown
   faster, not slower (R40).
 * The IR sum's fault reads the IR reports that the last ``make signoff`` kept, so it
   runs only at a release (R40).
+* The power changes of release 1.8 decide no value that a port reads, so their
+  enables are checked only by the design's assertions in the RTL runs (the bank wake
+  against the grant, the lane stages, the bank's stage gates, the tile's vector
+  register) and by the gate watch. Each failed once with its gate held open (R45), but
+  the mutant runs leave the assertions out, so a mutant of these enables survives the
+  design's own bench.
+* No bench case starts BIST over AXI while a context is busy and then leaves the
+  receive bus quiet, the case of review row PS-2. ``contexts_busy`` runs on the free
+  clock, which the RTL shows and no run checks.
