@@ -693,3 +693,16 @@ stage did not produce the figure.
      - 0
      - 8,917 (flow)
      - r45_power_third.rst
+   * - R46
+     - ``247d804``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (28, 30) with faults at both levels;
+       release SIGNOFF PASS (29, 31); view-timing PASS; release 1.8, release
+       1.3's power targets met at 941 ps
+     - +17.9 (flat +8.6, at 941 ps +60.7)
+     - 0
+     - +4.8 (FF, flat +4.9)
+     - 0
+     - 0
+     - 8,743
+     - r46_release.rst
