@@ -114,12 +114,12 @@ its rising edges on every other rising edge of ``clk`` at the block's pins. The 
 times the two as related clocks and has no synchronizer between them, so they must
 never come from unrelated sources. In the worst phase a path between them gets one
 core period, and any offset between the two clocks at the pins comes out of those
-paths. Inside, the AXI tree is delayed to the core tree's mean arrival. Run R35 gives
-426 ps of core clock latency at the top with 50 ps of skew.
+paths. Inside, the AXI tree is delayed to the core tree's mean arrival. Run R46 gives
+410 ps of core clock latency at the top at SS, from 388 to 429 ps.
 
 The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
 down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
-layout timed flat at 941 ps has +86.2 ps of setup slack (R35). Every latency is a
+layout timed flat at 941 ps has +60.7 ps of setup slack (R46). Every latency is a
 count of core cycles and is unchanged from release 1.5: the lookup round trip is 5
 cycles (4.44 ns at 888.9 ps), and the BIST takes 2,562 cycles. The AXI clock is half
 the core clock, 562.5 MHz at the grade.
@@ -264,14 +264,14 @@ as the layout session measures it from the clock source, with the SDC's driver:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``core_clk``
-     - 402.4 ps
-     - 240.6 ps
+     - 409.8 ps
+     - 244.4 ps
    * - ``axi_clk``
-     - 428.2 ps
-     - 245.9 ps
+     - 417.0 ps
+     - 239.3 ps
 
 The Insertion line of the view report is not this mean, because it also takes the SRAM
-and tile clock pins and leaves out the driver (392.2 ps at SS in R35). The SDC's derates apply
+and tile clock pins and leaves out the driver (399.3 ps at SS in R46). The SDC's derates apply
 to the wrapper as to the top. The view's delay arcs are written without derates and
 its setup and hold arcs with them. The chip must keep its 5% derates on the view's
 delays and put none on its checks.
@@ -292,14 +292,14 @@ the view's own session:
 
 Each move is the offset plus 1 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
 ``VIEW_OFFSET_SHARE``), so that the 5% derate on the moved delays cannot leave the view
-above the top. The largest offsets are 32.2 ps at SS and 18.1 ps at FF (R35). The chip must
+above the top. The largest offsets are 38.6 ps at SS and 18.1 ps at FF (R46). The chip must
 count the budgets from the mean arrival as in the table above, and it needs no margin
 of its own for this.
 
 ``make view-timing`` fails where the view gives more slack than the top at any port
 group, corner and check, or more than 10 ps less.
 
-.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R35)
+.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R46)
    :header-rows: 1
 
    * - Ports
@@ -311,51 +311,51 @@ group, corner and check, or more than 10 ps less.
    * - ``rx_*``
      - SS
      - setup
-     - 142.6
-     - 139.8
-     - -2.8
+     - 114.4
+     - 110.9
+     - -3.5
    * - ``hv*``
      - SS
      - setup
-     - 175.4
-     - 172.9
-     - -2.5
+     - 155.4
+     - 153.6
+     - -1.8
    * - ``s_axi_*``
      - SS
      - setup
-     - 350.7
-     - 348.0
+     - 405.2
+     - 402.5
      - -2.7
    * - test ports
      - SS
      - setup
-     - 53.3
-     - 50.2
-     - -3.1
+     - 59.2
+     - 55.6
+     - -3.6
    * - ``rx_*``
      - FF
      - hold
-     - 16.5
-     - 14.5
-     - -2.0
+     - 17.0
+     - 14.9
+     - -2.1
    * - ``hv*``
      - FF
      - hold
-     - 42.7
-     - 41.5
+     - 53.7
+     - 52.5
      - -1.2
    * - ``s_axi_*``
      - FF
      - hold
-     - 7.0
-     - 5.1
-     - -1.9
+     - 7.6
+     - 5.8
+     - -1.8
    * - test ports
      - FF
      - hold
-     - 14.9
-     - 13.3
-     - -1.6
+     - 15.0
+     - 13.0
+     - -2.0
 
 The test ports are ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
 ``mbist_*`` outputs, and ``rst_n`` is left out because it has only its bound.
@@ -408,23 +408,23 @@ at the full-load workload, measured from the bump sites. The block takes all of 
      - Measured
    * - Top, worst
      - 2.0% (14 mV at 0.7 V)
-     - VDD 0.81%, VSS 1.80% (12.6 mV), at bank 2's action SRAM
+     - VDD 0.80%, VSS 1.67% (11.7 mV)
    * - Top, at a tile's supply pins
      -
-     - VDD 0.23%, VSS 0.40%
+     - VDD 0.21%, VSS 0.34%
    * - Each tile, its own
      - 0.4% (2.8 mV)
-     - VDD 0.32%, VSS 0.26% (2.22 mV)
+     - VDD 0.16%, VSS 0.17% (1.18 mV)
    * - Sum at a tile's pins
      - 2.4% (16.8 mV)
-     - VDD 0.55%, VSS 0.66% (``make ir-sum``)
+     - VDD 0.36%, VSS 0.51% (``make ir-sum``)
 
-The figures are those of the sign-off IR checks of run R35 at the 888.9 ps grade, with
+The figures are those of the sign-off IR checks of run R46 at the 888.9 ps grade, with
 every 256x32 at 5.294 mW and every 32x46 at 2.118 mW (the specification's 5 and 2 mW
 scaled by 1,125 / 1,062.5), and each tile at its own sign-off power from the workload
-run of the tile's own bench (2.50 mW). Release 1.5 gave the top VDD 0.77% and VSS
-1.68% at 941 ps. The shares are at full load, so at 1.25 times full load the top's worst
-is 2.25% and the sum 0.83%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
+run of the tile's own bench (2.21 mW). Release 1.7 gave the top VDD 0.81% and VSS
+1.80%, and the sum 0.66%. The shares are at full load, so at 1.25 times full load the
+top's worst is 2.09% and the sum 0.64%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
 share.
 
 .. image:: img/ir_prs_top_VSS.png
@@ -451,70 +451,32 @@ the grade's 888.9 ps unless 941 ps is named, and the benches run at the period g
      - Value
      - Run
    * - Block at TT over the workload window, sign-off power
-     - 113.8 mW, of which SRAMs 96.3 mW in the sign-off setting
-     - R35
+     - 102.1 mW, of which SRAMs 86.2 mW in the sign-off setting
+     - R46
    * - Standard cells of the top and all tiles at TT, full load
-     - 34.37 mW at 888.9 ps and 32.47 mW at 941 ps, with the SRAMs' 50.5 and 47.8 mW
+     - 31.40 mW at 888.9 ps and 29.67 mW at 941 ps, with the SRAMs' 42.7 and 40.4 mW
        (Liberty) apart
-     - R35
+     - R46
    * - One tile at TT over the workload window, sign-off power
-     - 2.50 mW, from the workload run of the tile's own bench
-     - R35
+     - 2.21 mW, from the workload run of the tile's own bench
+     - R46
    * - Idle against full load (cells)
-     - 8.5% (2.94 mW), limit 15%; 8.6% (2.79 mW) at 941 ps
-     - R35
+     - 6.4% (2.00 mW), limit 15%; 6.4% (1.91 mW) at 941 ps
+     - R46
    * - Quarter rate against full load (cells)
-     - 38.0% (13.05 mW), limit 40%; 38.0% (12.34 mW) at 941 ps
-     - R35
+     - 34.9% (10.97 mW), limit 40%; 35.0% (10.38 mW) at 941 ps, where release 1.3's
+       target is 36%, and 39.5% for the top's own cells against 40%
+     - R46
 
-At 941 ps each load is within 1.1% of release 1.5's (32.41, 12.37 and 2.82 mW in R32).
-The grade added no flop, and the top's hold-repair cells fell from 6,006 to 5,899. What
-moved is the cells that repair took to faster sizes and thresholds, counted on the
-final netlists without fill and taps:
+Release 1.8 recovered power in the RTL (runs R42 to R45, and *Power recovery at release
+1.8* in the plan). At 941 ps the full load fell from 32.47 to 29.67 mW, the quarter rate
+from 12.34 to 10.38 mW and idle from 2.79 to 1.91 mW. The SRAMs' own power at a quarter
+rate fell from 35.7 to 11.8 mW in their Liberty view, because their clocks now tick only
+for a read or a write. The figures for IR (5 and 2 mW each when read every cycle) are
+the requirements' and did not change.
 
-.. list-table:: Cells by threshold, release 1.5 (R32) and 1.6 (R35)
-   :header-rows: 1
-
-   * - Level
-     - Cells
-     - RVT
-     - LVT
-     - SLVT
-     - Drive x2 and up
-     - Flops
-   * - Tile, 1.5
-     - 16,344
-     - 15,666
-     - 610
-     - 68
-     - 3,584
-     - 4,150
-   * - Tile, 1.6
-     - 16,174
-     - 15,429
-     - 660
-     - 85
-     - 3,410
-     - 4,150
-   * - Top, 1.5
-     - 65,880
-     - 53,075
-     - 5,636
-     - 7,169
-     - 39,674
-     - 8,981
-   * - Top, 1.6
-     - 64,336
-     - 49,800
-     - 6,140
-     - 8,396
-     - 38,689
-     - 8,983
-
-The top's flops differ by two because release 1.5's stretcher sat on spare flops and
-the spare groups follow placement. The tables below, of power per block and for the 64
-copies, are generated by ``make power-table`` from the power runs on the routed
-netlists of run R35, at each clock.
+The tables below, of power per block and for the 64 copies, are generated by ``make
+power-table`` from the power runs on the routed netlists of run R46, at each clock.
 
 .. include:: power_table_888.9.rst
 
@@ -652,7 +614,7 @@ chains of their clock, so no functional flop takes its scan input from a spare. 
 inverters, buffers and ties are dont_touch, so repair leaves them. The flops are not,
 because the tree builder rewires their clock pins.
 
-.. list-table:: Spares by level (run R35)
+.. list-table:: Spares by level (run R46)
    :header-rows: 1
 
    * - Level
@@ -663,15 +625,15 @@ because the tree builder rewires their clock pins.
    * - ``prs_tile``
      - 16: 12 over the contexts, one each for key issue, extract, result and the root
      - 272, 1.6% of the instances
-     - 34.5 um², 53.6% of the rows in cells with spares and 53.0% without
-     - 24.3 um
+     - 34.5 um², 53.9% of the rows in cells with spares and 53.3% without
+     - 23.3 um
    * - ``prs_top``
      - 29: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
        AXI slave 1, table and counters 1, BIST 1, reset 2 at the synchronizer's second
        stage, and 4 for reach (5 in release 1.4, whose placement differed)
      - 493, 0.7% of the instances
      - 62.6 um², 0.2% of the rows
-     - 48.6 um
+     - 47.5 um
 
 ``make spares`` prints the list with every group's place and fails on a loose, untied
 or incomplete group, or on reach beyond 30 um in the tile and 60 um in the top. The

@@ -1065,22 +1065,22 @@ integration by part and by kind, with the SRAMs apart.
 
    * - Figure
      - Limit
-     - Routed netlists (R17, R19, R22)
+     - Routed netlists of release 1.8, 888.9 ps (R46)
    * - Full load
      - \-
-     - 33.3 mW
+     - 31.40 mW
    * - Idle (clock running, no packets), against full load
      - at most 15%
-     - 2.88 mW, 8.6%
+     - 2.00 mW, 6.4%
    * - Quarter of the full-load packet rate, against full load
      - at most 40%
-     - 12.74 mW, 38.2%
+     - 10.97 mW, 34.9%
    * - SLVT instances
      - at most 28%
-     - 4.3% (tile 0.4%, top 11.9%)
+     - 6.3% (tile 0.7%, top 17.2%)
    * - Flops behind clock gates
      - at least 90%
-     - 98.4%
+     - 99.7%
    * - SRAM enables outside BIST
      - only in a cycle with a granted lookup or table write
      - checked in every bench run on the RTL
@@ -1091,8 +1091,8 @@ that follows the tile's busy time rather than its lookups therefore does not sca
 with the packet rate. We keep it small in two ways. The root gate shuts while every
 busy context waits on a lookup, and the registers that stay on the root clock are
 few. The retire register, each context's parse state and the result fields load only
-behind leaf gates. The largest parts left at a quarter of the rate are the top's clock
-root (1.7 mW, 87% of its full-load figure) and the tiles' own root trees (1.2 mW).
+behind leaf gates. The largest part left at a quarter of the rate is the top's clock
+root (0.83 mW at 941 ps, all of its full-load figure, R45).
 
 Power recovery at release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
