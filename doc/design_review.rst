@@ -1084,9 +1084,11 @@ path, and the reset terms of the window gate (92), the output gate (95) and the 
 gate (106), which the gate watch kills. At the top they are the request gate's enable
 stuck at 1 in tile 6 (18) and the window gate's reset term in tile 7 (100), both killed
 by the gate watch, while sign-off sets aside ``result`` taken as 1 for ``truncated`` in
-tile 3 (103) by its own rule and draws another. The own benches kill 29 of 30 and 15
-of 20 at the tile and 29 of 30 and 19 of 20 at the top; with the second benches 29 of
-30 and 18 of 20, and 30 of 30 and 20 of 20. Four mutants of the draw fell in the new
+tile 3 (103) by its own rule and draws another. In ``make signoff`` the own benches
+kill 29 of 30 and 15 of 20 at the tile and 29 of 30 and 19 of 20 at the top, and with
+the second benches 29 of 30 and 18 of 20, and 30 of 30 and 20 of 20. The release run
+of the tile proved one control mutant equivalent and drew another, and its own bench
+killed 16 of 20. Four mutants of the draw fell in the new
 logic, and the own benches killed each: the BIST gate's reset term at the top (12), and
 at the tile the vector port's flag stuck at 1 (2) or inverted at the AND (13) and the
 held select's ready term stuck at 0 (18).

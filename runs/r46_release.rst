@@ -94,7 +94,7 @@ fault). ``make view-timing`` passed, every view between 1.2 and 3.6 ps under the
      - 1,270 per kcycle, 5 cycles
    * - Mutants, own benches, tile and top
      - 28/30 15/20, 28/30 18/20
-     - 29/30 15/20, 29/30 19/20
+     - 29/30 16/20 (release run), 29/30 19/20
 
 The abstracts were compared with release 1.7's (``scripts/lef_compare.py`` on the two
 builds' LEF views). The top's abstract is equal in outline, pin names, directions,
