@@ -13,7 +13,7 @@ SRAM_MODELS := tb/models/fakeram7_256x32.v tb/models/fakeram_32x46.v
 
 include tools/sim.mk
 
-.PHONY: spares scan-sim scan-resets reset-sim bist-sim bist-resets gating power power-breakdown power-activity power-table flat-timing view-timing ir-sum ir-maps checks
+.PHONY: spares scan-sim scan-resets reset-sim bist-sim bist-resets gating power power-breakdown power-activity power-table flat-timing view-timing ir-sum ir-maps checks clock-tree
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -339,3 +339,27 @@ signoff:
 # The committed picture is the routed top's, cut down to 800 pixels wide.
 picture: build/prs_top/final.png
 	convert build/prs_top/final.png -resize 800x -colors 64 doc/img/layout.png
+
+# CLOCK TREE
+# The top's tree at one stage: insertion delay by group of sinks at SS and FF,
+# the tree's levels and buffers, its wire by layer, trunk and tap cells, hold
+# cells, and its power split from the power runs of both periods. Power is
+# taken from whichever of the two exists, and the check fails with neither.
+CLOCK_TREE_WORK := $(CHECKS_DIR)/clock-tree
+CLOCK_TREE_SPEF = $(if $(filter final,$(STAGE)),$(TOP_DIR)/final_$(1).spef)
+CLOCK_TREE_POWER ?= $(CHECKS_DIR)/power
+CLOCK_TREE_PERIODS := 941 888.9
+CLOCK_TREE_LEFS = $(foreach ram,$(FLAT_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TILE_DIR)/views/prs_tile.lef
+CLOCK_TREE_LIBS = $(FLAT_SRAM_LIBS) $(TILE_DIR)/views/prs_tile_$(1).lib
+
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_WORK)
+	@rm -f $(CLOCK_TREE_WORK)/$(STAGE).facts $(CLOCK_TREE_WORK)/$(STAGE).txt
+	@echo "clock tree of prs_top at $(STAGE)"
+	@INPUT=$(TOP_DIR)/$(STAGE) STAGE=$(STAGE) FACTS=$(CLOCK_TREE_WORK)/$(STAGE).facts SDC_FUNC=constraints/prs_top.func.sdc \
+	 EXTRA_LEFS="$(CLOCK_TREE_LEFS)" EXTRA_LIBS_SS="$(call CLOCK_TREE_LIBS,SS)" EXTRA_LIBS_FF="$(call CLOCK_TREE_LIBS,FF)" \
+	 SPEF_SS=$(call CLOCK_TREE_SPEF,SS) SPEF_FF=$(call CLOCK_TREE_SPEF,FF) \
+	 $(PNR_RUN) scripts/clock_tree.tcl > $(CLOCK_TREE_WORK)/$(STAGE).log 2>&1 || { tail -20 $(CLOCK_TREE_WORK)/$(STAGE).log; exit 1; }
+	python3 scripts/clock_tree.py --facts $(CLOCK_TREE_WORK)/$(STAGE).facts --stage $(STAGE) \
+	 $(foreach period,$(CLOCK_TREE_PERIODS),--power $(period)=$(CLOCK_TREE_POWER)/$(STAGE)_$(period) \
+	 --table $(period)=doc/power_table_$(period).rst) --output $(CLOCK_TREE_WORK)/$(STAGE).txt

@@ -3,6 +3,39 @@ import re
 import sys
 
 RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
+CLOCK_PATH_RUNS = [("func", "SS", "setup"), ("func", "FF", "hold")]
+CLOCK_PATH_SECTION = re.compile(r"CLOCKPATHS (\S+) (\S+) (setup|hold) (\d+) (propagated|ideal)")
+CLOCK_PATH = re.compile(
+    r"CLOCKPATH (?P<mode>\S+) (?P<corner>\S+) (?P<check>setup|hold) slack (?P<slack>\S+) "
+    r"start (?P<start>\S+) end (?P<end>\S+) common (?P<common>\S+) common_nominal (?P<common_nominal>\S+) "
+    r"launch_delay (?P<launch_delay>\S+) capture_delay (?P<capture_delay>\S+) "
+    r"launch_derate (?P<launch_derate>\S+) capture_derate (?P<capture_derate>\S+) crpr (?P<crpr>\S+) "
+    r"launch_cells (?P<launch_cells>\d+) capture_cells (?P<capture_cells>\d+) "
+    r"launch_gates (?P<launch_gates>\d+) capture_gates (?P<capture_gates>\d+) "
+    r"launch_tile (?P<launch_tile>\S+) capture_tile (?P<capture_tile>\S+)")
+NUMBERS = ["slack", "launch_delay", "capture_delay", "launch_derate", "capture_derate", "crpr"]
+
+
+def clock_path(line):
+    match = CLOCK_PATH.fullmatch(line)
+    if not match:
+        return None
+    entry = match.groupdict()
+    try:
+        for key in NUMBERS:
+            entry[key] = float(entry[key])
+        if entry["common"] == "none":
+            if entry["common_nominal"] != "-":
+                return None
+        else:
+            entry["common_nominal"] = float(entry["common_nominal"])
+    except ValueError:
+        return None
+    return entry
+
+
+def short_tile(name):
+    return name.removesuffix(".u_tile")
 
 
 def main():
@@ -11,6 +44,9 @@ def main():
     classes = {}
     groups = []
     shares = []
+    sections = {}
+    clock_paths = {}
+    unparsed = []
     for path in sys.argv[1:]:
         with open(path) as handle:
             text = handle.read()
@@ -26,6 +62,19 @@ def main():
         groups += re.findall(r"^GROUP (\S+) (\S+) (\S+) (\d+) (\S+) (.*?) (\S+) (\S+)$", text, re.M)
         shares += re.findall(r"^SHARE (\S+) (\S+) (\S+) (\S+) mean_clock (\S+) worst_path_share (\S+) slack (\S+) "
                              r"largest_share (\S+)$", text, re.M)
+        for line in text.splitlines():
+            if line.startswith("CLOCKPATHS"):
+                match = CLOCK_PATH_SECTION.fullmatch(line)
+                if match:
+                    sections[match.group(1, 2, 3)] = (int(match.group(4)), match.group(5))
+                else:
+                    unparsed.append((path, line))
+            elif line.startswith("CLOCKPATH"):
+                entry = clock_path(line)
+                if entry:
+                    clock_paths.setdefault((entry["mode"], entry["corner"], entry["check"]), []).append(entry)
+                else:
+                    unparsed.append((path, line))
 
     failures = []
     print(f"{'mode':<6} {'corner':<6} {'check':<6} {'WNS ps':>9} {'TNS ps':>11} wires")
@@ -56,6 +105,36 @@ def main():
     for mode, corner, tile, kind, mean, share, slack, largest in shares:
         print(f"  {tile:<18} {kind:<8} worst path {float(share):6.1f} (slack {float(slack):6.1f}), "
               f"largest {float(largest):6.1f}")
+
+    # Clock paths of the worst endpoints
+    print("clock paths of the worst endpoints in func, unshared parts in ps as launch/capture")
+    print(f"  {'check':<6} {'corner':<6} {'slack':>6} {'delay':>13} {'derate':>11} {'total':>6} {'crpr':>6} "
+          f"{'cells':>6} {'gates':>5}  {'tiles':<20} common pin (nominal arrival)")
+    for mode, corner, check in CLOCK_PATH_RUNS:
+        if (mode, corner, check) not in sections:
+            failures.append(f"{mode} at {corner}: no CLOCKPATH section for {check}")
+            continue
+        count, clocks = sections[(mode, corner, check)]
+        found = clock_paths.get((mode, corner, check), [])
+        if clocks == "ideal":
+            print(f"  {check:<6} {corner:<6} clocks ideal at this stage, so no clock path has a delay")
+        if count == 0 or len(found) != count:
+            failures.append(f"{mode} at {corner}: {len(found)} {check} clock paths parsed of {count}")
+        for entry in found:
+            delay = f"{entry['launch_delay']:.1f}/{entry['capture_delay']:.1f}"
+            derate = f"{entry['launch_derate']:.1f}/{entry['capture_derate']:.1f}"
+            cells = f"{entry['launch_cells']}/{entry['capture_cells']}"
+            gates = f"{entry['launch_gates']}/{entry['capture_gates']}"
+            tiles = f"{short_tile(entry['launch_tile'])}/{short_tile(entry['capture_tile'])}"
+            common = entry["common"]
+            if common != "none":
+                common += f" ({entry['common_nominal']:.1f})"
+            print(f"  {check:<6} {corner:<6} {entry['slack']:6.1f} {delay:>13} {derate:>11} "
+                  f"{entry['launch_derate'] + entry['capture_derate']:6.1f} {entry['crpr']:6.1f} {cells:>6} {gates:>5}  "
+                  f"{tiles:<20} {common}")
+            print(f"  {'':<13} {entry['start']} -> {entry['end']}")
+    for path, line in unparsed:
+        failures.append(f"{path}: unparsed line: {line[:120]}")
 
     for failure in failures:
         print(f"  {failure}")

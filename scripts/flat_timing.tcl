@@ -198,3 +198,133 @@ if {$check eq "max" && $mode eq "func"} {
         }
     }
 }
+
+# CLOCK PATHS OF THE WORST ENDPOINTS
+# The clock paths come from OpenSTA's path objects. The data path's pins run
+# back through the launching clock pin to the clock port, and the path end
+# holds the capture clock path. Each pin's arrival is that of the clock's own
+# path at the pin, read with the derates and again without them.
+proc clock_arrivals {pins min_max clock} {
+    set edge rise
+    set arrivals {}
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $pin direction] eq "output" \
+                && [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        # The clock's own path at the pin is told from data paths by its tag
+        set found {}
+        set iterator [[lindex [$pin vertices] 0] path_iterator $edge $min_max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[string match "* $clock ? (clock *" [$path tag]]} { lappend found [expr {[$path arrival] * 1e12}] }
+        }
+        $iterator finish
+        if {[llength $found] != 1} { error "[llength $found] $min_max paths of $clock at [get_full_name $pin]" }
+        lappend arrivals [lindex $found 0]
+    }
+    return $arrivals
+}
+
+proc unshared_part {pins common_tile tile_names} {
+    set cells 0
+    set gates 0
+    set tile -
+    foreach pin $pins {
+        set pin_tile [tile_of [get_full_name $pin] $tile_names]
+        if {$tile eq "-" && $pin_tile ne "" && $pin_tile ne $common_tile} { set tile $pin_tile }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+        incr cells
+        if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} { incr gates }
+    }
+    return [list $cells $gates $tile]
+}
+
+if {$mode eq "func"} {
+    if {$check eq "max"} {
+        set kind setup
+        set launch_min_max max
+        set capture_min_max min
+    } else {
+        set kind hold
+        set launch_min_max min
+        set capture_min_max max
+    }
+    # Ten worst endpoints
+    set paths {}
+    foreach path_end [lrange [find_timing_paths -path_delay $check -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack] 0 9] {
+        set start [$path_end startpoint]
+        set data_pins [lreverse [[$path_end path] pins]]
+        set launch_pins [lrange $data_pins 0 [expr {[lsearch -exact $data_pins $start] - 1}]]
+        set capture_path [$path_end target_clk_path]
+        set capture_pins {}
+        if {$capture_path ne "NULL" && $capture_path ne ""} { set capture_pins [lreverse [$capture_path pins]] }
+
+        # Last shared pin
+        set shared 0
+        while {$shared < [llength $launch_pins] && $shared < [llength $capture_pins]
+               && [lindex $launch_pins $shared] eq [lindex $capture_pins $shared]} { incr shared }
+        set common [expr {$shared - 1}]
+
+        set launch_clock [expr {[llength $launch_pins] ? [get_name [$path_end source_clk]] : ""}]
+        set capture_clock [expr {[llength $capture_pins] ? [get_name [$path_end target_clk]] : ""}]
+        set launch_arrivals [clock_arrivals $launch_pins $launch_min_max $launch_clock]
+        set capture_arrivals [clock_arrivals $capture_pins $capture_min_max $capture_clock]
+        if {[llength $capture_pins] && abs([lindex $capture_arrivals end] - [$capture_path arrival] * 1e12) > 0.05} {
+            error "capture clock arrival at [get_full_name [lindex $capture_pins end]] differs from its path's"
+        }
+        lappend paths [dict create slack [expr {[$path_end slack] * 1e12}] crpr [expr {abs([$path_end check_crpr]) * 1e12}] \
+            start [get_full_name $start] end [get_full_name [$path_end endpoint]] common $common \
+            launch_pins $launch_pins capture_pins $capture_pins launch_clock $launch_clock capture_clock $capture_clock \
+            launch_arrivals $launch_arrivals capture_arrivals $capture_arrivals]
+    }
+
+    # Nominal arrivals
+    # The path ends above are invalid once the derates change, so everything
+    # that they give is taken first. This must stay the last section.
+    unset_timing_derate
+    set clocks [expr {$::env(CLOCK_TREE_BUILT) ? "propagated" : "ideal"}]
+    puts [format "CLOCKPATHS %s %s %s %d %s" $mode $corner $kind [llength $paths] $clocks]
+    foreach path $paths {
+        dict with path {}
+        set launch_nominal [clock_arrivals $launch_pins $launch_min_max $launch_clock]
+        set capture_nominal [clock_arrivals $capture_pins $capture_min_max $capture_clock]
+        set delays {}
+        set costs {}
+        foreach pins [list $launch_pins $capture_pins] derated [list $launch_arrivals $capture_arrivals] \
+                nominal [list $launch_nominal $capture_nominal] min_max [list $launch_min_max $capture_min_max] {
+            if {[llength $pins] == 0} {
+                lappend delays 0.0
+                lappend costs 0.0
+                continue
+            }
+            set from [expr {$common < 0 ? 0.0 : [lindex $derated $common]}]
+            set from_nominal [expr {$common < 0 ? 0.0 : [lindex $nominal $common]}]
+            set delay [expr {[lindex $derated end] - $from}]
+            set delay_nominal [expr {[lindex $nominal end] - $from_nominal}]
+            lappend delays $delay
+            lappend costs [expr {$min_max eq "max" ? $delay - $delay_nominal : $delay_nominal - $delay}]
+        }
+        if {$common < 0} {
+            set common_name none
+            set common_tile ""
+            set common_arrival -
+        } else {
+            set common_name [get_full_name [lindex $launch_pins $common]]
+            set common_tile [tile_of $common_name $tile_names]
+            # Launch side, so late at SS and early at FF
+            set common_arrival [format %.1f [lindex $launch_nominal $common]]
+        }
+        set launch_part [unshared_part [lrange $launch_pins [expr {$common + 1}] end] $common_tile $tile_names]
+        set capture_part [unshared_part [lrange $capture_pins [expr {$common + 1}] end] $common_tile $tile_names]
+        puts [format "CLOCKPATH %s %s %s slack %.1f start %s end %s common %s common_nominal %s\
+                launch_delay %.1f capture_delay %.1f launch_derate %.1f capture_derate %.1f crpr %.1f\
+                launch_cells %d capture_cells %d launch_gates %d capture_gates %d launch_tile %s capture_tile %s" \
+            $mode $corner $kind $slack $start $end $common_name $common_arrival {*}$delays {*}$costs $crpr \
+            [lindex $launch_part 0] [lindex $capture_part 0] [lindex $launch_part 1] [lindex $capture_part 1] \
+            [lindex $launch_part 2] [lindex $capture_part 2]]
+    }
+}
