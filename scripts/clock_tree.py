@@ -313,8 +313,8 @@ def power_lines(folder, period, table, cells, spares):
         prefix = re.sub(r"(_?\d+)+$", "", name.split(".")[0])
         prefixes[prefix] = prefixes.get(prefix, 0) + 1
     lines += ["The split differs from the Clock column of the power table. The table counts every clock gate and",
-              "every cell named clkbuf_, clkinv_ or clkload, while the split counts the cells met on the walk from",
-              "the clock ports, whatever their names.",
+              "every cell with a clock cell's name, while the split counts the cells met on the walk from the",
+              "clock ports, whatever their names.",
               row("by the table's names", sorted(named)),
               row("named, not on the clock nets", off),
               row("on the clock nets, not named", extra)]

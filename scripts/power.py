@@ -182,8 +182,13 @@ def unit_of(name, tile):
     return "tile root" if re.match(r"(u_root_gate|root_enable|reset_n|credit_returned)", name) else "tile other"
 
 
+# Clock cells by name: the tree builder's, the top's trunk, taps and delay
+# buffers, and the AXI clock's delay buffers
+CLOCK_NAMES = ("clkbuf_", "clkload", "clkinv_", "clock_trunk", "clock_tap", "clock_receive", "axi_clock_delay")
+
+
 def kind_of(name, cell):
-    if cell.startswith("ICG") or name.startswith(("clkbuf_", "clkload", "clkinv_")):
+    if cell.startswith("ICG") or name.startswith(CLOCK_NAMES):
         return "clock"
     if cell.startswith(("DFF", "SDF", "ASYNC", "DHL", "DLL")):
         return "register"
@@ -211,6 +216,8 @@ def instance_sums(options, runs):
                 unit = unit_of(gate, tile) if gate else ("tile root" if tile else "top clock root")
                 if gate and "u_root_gate" in gate:
                     unit = "tile root gate tree"
+            elif kind == "clock" and not tile and not cell.startswith("ICG"):
+                unit = "top clock root"
             else:
                 unit = unit_of(local, tile)
                 if not tile and kind == "logic":
@@ -225,7 +232,8 @@ def instance_sums(options, runs):
 ADDED = (("repair", "placement and repair buffers",
           ("rebuffer", "split", "wire", "load_slew", "max_cap", "max_length", "remap", "input", "output")),
          ("hold", "hold buffers", ("hold",)),
-         ("clock tree", "clock tree", ("clkbuf", "clkinv", "clkload", "sram_clock", "axi_clock_delay")))
+         ("clock tree", "clock tree", ("clkbuf", "clkinv", "clkload", "sram_clock", "axi_clock_delay", "clock_trunk",
+                                       "clock_tap", "clock_receive")))
 ORIGINS = ("synthesized",) + tuple(key for key, _, _ in ADDED) + ("tie", "other")
 ORIGIN_LABELS = dict([("synthesized", "synthesized cells"), ("tie", "tie cells"), ("other", "other added")]
                      + [(key, label) for key, label, _ in ADDED])

@@ -6,6 +6,7 @@ source $common/clock_report.tcl
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_check.tcl]
 
+tighten_ports_for_flat
 source $common/global_route.tcl
 
 # CHECKPOINT

@@ -99,6 +99,29 @@ endif
 
 ifeq ($(LEVEL),prs_top)
 
+# CLOCK TRUNK
+# Cells of the trunk and its tile taps, and the longest trunk segment (um).
+TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
+TAP_BUFFER ?= BUFx12f_ASAP7_75t_L
+TRUNK_SPAN ?= 110
+# The tiles' registers sit TILE_INSERTION ps after their clock pins at SS, the
+# mean in the tile's final report, and the top's registers lead them by
+# TILE_LEAD ps.
+TILE_INSERTION ?= 226.8
+TILE_LEAD ?= 0
+# Delay buffers ahead of the register taps, the delay of one at SS (ps), and
+# the sizes from which each tap buffer is chosen to trim its column
+DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
+DELAY_STEP ?= 24
+TAP_TRIM_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Sizes for the receive pin gate's tap, the most that the pin registers may
+# lead the mean arrival (ps, at SS), and how far the core clock's port
+# registers may spread from their own mean
+RECEIVE_BUFFERS ?= BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L
+PIN_LEAD ?= 40
+PORT_SPREAD ?= 32
+
 # CLOCK TREE
 # The AXI tree is brought to the core tree's mean arrival with buffers at its
 # root, one at a time until it is within a step (ps). The aim is set early
@@ -107,10 +130,6 @@ ifeq ($(LEVEL),prs_top)
 AXI_DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
 AXI_BALANCE_STEP ?= 8
 AXI_BALANCE_AIM ?= -15
-# The pin registers may lead the mean arrival by this much (ps, at SS), and the
-# core clock's port registers may spread this far from their own mean.
-PIN_LEAD ?= 35
-PORT_SPREAD ?= 32
 
 # TIMING REPAIR
 # The scan inputs cross the whole spine to the far tiles, and sign-off timed
@@ -126,6 +145,14 @@ HOLD_SETUP_MARGIN := 35
 # FINAL VIEWS
 BLOCK_GDS := build/prs_tile/final.gds
 
+# PORTS IN FLAT TIMING
+# Extra input delay on test_mode and lower minimum delay on the test outputs
+# (ps) while the tree and route stages repair, for flat timing's reference
+FLAT_INPUT_MARGIN ?= 0
+FLAT_HOLD_MARGIN ?= 0
+
 export AXI_DELAY_BUFFER AXI_BALANCE_STEP AXI_BALANCE_AIM PIN_LEAD PORT_SPREAD
+export TRUNK_BUFFER TAP_BUFFER TRUNK_SPAN TILE_INSERTION TILE_LEAD DELAY_BUFFER DELAY_STEP TAP_TRIM_BUFFERS RECEIVE_BUFFERS
+export FLAT_INPUT_MARGIN FLAT_HOLD_MARGIN
 
 endif
