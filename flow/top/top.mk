@@ -108,7 +108,7 @@ TRUNK_SPAN ?= 110
 # mean in the tile's final report, and the top's registers lead them by
 # TILE_LEAD ps.
 TILE_INSERTION ?= 226.8
-TILE_LEAD ?= 0
+TILE_LEAD ?= 55
 # Delay buffers ahead of the register taps, the delay of one at SS (ps), and
 # the sizes from which each tap buffer is chosen to trim its column
 DELAY_BUFFER ?= BUFx4_ASAP7_75t_L
