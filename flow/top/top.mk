@@ -132,9 +132,11 @@ AXI_BALANCE_STEP ?= 8
 AXI_BALANCE_AIM ?= -15
 
 # TIMING REPAIR
-# The scan inputs cross the whole spine to the far tiles, and sign-off timed
-# the worst of them 4 ps worse than the flow, so repair keeps more in hand.
-SETUP_MARGIN := 20
+# The paths into the tiles lost up to 30 ps between the tree stage and the
+# routed, extracted layout, and the AXI address inputs ended 1 ps under a hold
+# margin of 6 ps, so repair keeps more in hand at the top.
+SETUP_MARGIN := 35
+HOLD_MARGIN := 8
 # Hold repair pads the SRAM address and write-data pins although they meet
 # hold, on nets that the long lookup and BIST paths into them share. With no
 # setup margin it took 85 ps of setup from the worst of them and left flat
@@ -148,8 +150,8 @@ BLOCK_GDS := build/prs_tile/final.gds
 # PORTS IN FLAT TIMING
 # Extra input delay on test_mode and lower minimum delay on the test outputs
 # (ps) while the tree and route stages repair, for flat timing's reference
-FLAT_INPUT_MARGIN ?= 0
-FLAT_HOLD_MARGIN ?= 0
+FLAT_INPUT_MARGIN ?= 60
+FLAT_HOLD_MARGIN ?= 25
 
 export AXI_DELAY_BUFFER AXI_BALANCE_STEP AXI_BALANCE_AIM PIN_LEAD PORT_SPREAD
 export TRUNK_BUFFER TAP_BUFFER TRUNK_SPAN TILE_INSERTION TILE_LEAD DELAY_BUFFER DELAY_STEP TAP_TRIM_BUFFERS RECEIVE_BUFFERS
