@@ -865,6 +865,12 @@ None of them hides a fault that a run has shown.
   stretcher passes the capture-edge run and fails the BIST reset run.
 * The four-state reset simulation watches the control outputs for 64 cycles after
   reset (R39).
+* The scan reset runs (``make scan-resets``) leave the 124 registers in the SRAMs'
+  read cones out of the capture comparison. They take SRAM read data, and whether a
+  bank's stage gate lets the first capture's edge through to its SRAMs depends on the
+  reset under test, so their captured values differ from the reference run in a way
+  that says nothing about the reset. A fault on those registers' reset is left to the
+  design's bench and the four-state reset simulation (R46).
 * The floorplan check reads the top routing layer of each level from its layout
   settings, not from the routed DEF, and compares chain lengths with each other (R39).
 * The SRAM enable rule is an assertion in ``tcam_bank``, so it runs on the RTL only.
