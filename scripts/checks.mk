@@ -255,13 +255,14 @@ view-timing:
 # The bench's workload, quarter and idle runs on the top's netlist with its
 # tiles, whatever LEVEL says, and power at TT over each run's steady window.
 # POWER_PERIOD (ps) sets the bench's clock and the constraints' together. The
-# requirements' clock also holds each load within 5% of release 1.8's, whose
-# RTL moved every load (R45).
+# requirements' clock also holds each load within 5% of release 1.9's, whose
+# designed clock trunk took the idle load down by 8% (its candidate, trial 9 of
+# R48).
 POWER_RUNS := workload quarter idle
 POWER_PERIOD ?= 888.9
 POWER_WORK = $(CHECKS_DIR)/power/$(STAGE)_$(POWER_PERIOD)
 POWER_TABLE = doc/power_table_$(POWER_PERIOD).rst
-POWER_REFERENCE_941 := workload=29.67,quarter=10.38,idle=1.91
+POWER_REFERENCE_941 := workload=29.41,quarter=10.24,idle=1.76
 POWER_REFERENCE = $(POWER_REFERENCE_$(POWER_PERIOD))
 
 power: $(CELL_MODELS)
