@@ -1022,6 +1022,101 @@ the other choice in each case, so no RTL changed, and the plan now states it.
      - ``make bist-sim`` with its planted stuck bit, and the ``top_bist_compare`` fault
        (R46)
 
+Review of the clock distribution
+--------------------------------
+
+The plan's clock sections of release 1.9 (*Clock distribution*, *Planned latencies*,
+*Receive pin registers*, *Shared and unshared clock paths* and *Port timing* in the plan)
+were written after the trials on the working tree (R48) and read by a reviewer who had
+no part in them and got only the requirements and those sections. The reviewer found no
+fault that needs the flow to change. Each finding made the plan say what the flow does
+and what the trials measured, and two of them (CK-2, CK-3) correct what the plan had
+claimed for the receive pin tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - CK-1
+     - medium as read
+     - The clock table gives 888.9 ps where the requirements give 941 ps, so every
+       budget would be 52 ps tight against a period that nobody signs off.
+     - No fault: 888.9 ps is the speed grade of release 1.6, which the plan sets out in
+       its own section and which sign-off uses, and the same layout is timed at 941 ps.
+       The clock section now says so.
+     - ``make flat-timing`` and the power runs at 941 ps in ``make checks`` (R50)
+   * - CK-2
+     - high as read
+     - The plan named four references for the port budgets. Counted from the port
+       registers' mean, of which the pin registers are 70%, a 40 ps lead of the pin
+       registers gains only 12 ps, and no lead within the 44 ps window covers the derate.
+     - The constraints count every budget from the register nearest the mean of all the
+       clock's registers of the timed netlist, the top's alone at sign-off of the top, and
+       the port registers' 44 ps window is a separate check. The plan now states the one
+       reference, with the pin registers 12% of the top's registers and 70% of the port
+       registers.
+     - sign-off's clock and port checks, the tree stage's report of the pin registers'
+       lead and the port window (R50)
+   * - CK-3
+     - medium
+     - The leads move hold onto the next stage: the pin registers' lead onto the paths
+       to the held registers (about 68 ps needed at SS), and the tiles' lead onto the
+       paths into the tiles (85 to 92 ps at SS, 55 ps at FF), and into the tiles' scan
+       links in shift.
+     - Measured, not budgeted before. The receive bus and its first stage took about
+       1,360 hold cells in the trials against 1,187 in R46, while the top's total fell.
+       The paths into the tiles took none, their shortest (the tile's reset register) at
+       +12.9 ps at FF against +47.0 ps. The plan now says both, and that the tap does not
+       remove the receive bus's hold cells.
+     - ``make clock-tree`` hold-cell counts and flat hold across the tile edge in both
+       modes (R48, R50)
+   * - CK-4
+     - medium as read
+     - The two clocks enter at opposite pins and share no clock path, so their
+       transfers carry about 38 ps of derate, which the plan's table left out.
+     - The table now has the row. The transfers are handshakes with a full core period
+       each way. In the release candidate their worst hold was +22.0 ps at FF and their
+       worst setup +54.4 ps. The integration notes already require the AXI clock's edges
+       on the core clock's at the pins.
+     - sign-off's timing between the related clocks, flat timing (R50)
+   * - CK-5
+     - low
+     - The flat offset was given as 25 ps at FF, where the plan's own ratio gives 27 ps,
+       and none at SS.
+     - Flat timing checks hold at FF only. The plan now gives 45 ps at SS and 27 ps at
+       FF, and the 25 ps margin with the 8 ps hold margin covers the FF figure.
+     - flat hold on the test outputs (R50)
+   * - CK-6
+     - low
+     - The register taps may end up to 24 ps from their target, which the port window
+       and the lead do not allow for.
+     - The tap buffer's size trims each column after the delay buffers, and the trials
+       left every column within 5 ps of its target. The plan now says so. Sign-off's
+       window check fails a layout whose port registers spread past 44 ps.
+     - the tree stage's per-column report and sign-off's clock check (R48, R50)
+   * - CK-7
+     - low, conditional
+     - The sections do not say what ``test_mode`` and ``rst_n`` are in shift, nor whether
+       gate enables are forced during reset.
+     - No fault: the plan's *Clocks*, *Resets* and *Scan and memory BIST* sections state
+       them (``test_mode`` 0 in ``func``, every gate's enable forced during its domain's
+       reset, the reset synchronizer's flops on no chain), outside the sections given to
+       the reviewer.
+     - ``make scan-sim``, ``make reset-sim`` and the reset runs (R50)
+   * - CK-8
+     - note
+     - Figures disagreed: the top's registers at 387 against 384.8 ps, two or three hold
+       cells a bit against one, 1,032 pin bits against 1,033, the FF case covered only in
+       part, and 37 against 35 ps for the late result gate.
+     - The tile pins sit at about 215 ps, which gives 387 ps. The other figures are
+       corrected, and the plan says which quantity each late-gate figure is.
+     - rereading
+
 Mutation survivors
 ------------------
 

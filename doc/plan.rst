@@ -368,11 +368,210 @@ as related clocks. In the worst phase a path between them gets one core period, 
 every transfer between them is a handshake that works in either phase, so no
 synchronizer and no timing exception sits on those paths.
 
+The periods are those of the 1,125 MHz speed grade (see `Speed grade at 1,125 MHz`_).
+The same layout must also meet the requirements' 941 ps, and the checks time it there
+too.
+
 ``core_clk`` enters on the west edge. One tree feeds the spine's registers, the 16
 SRAMs and the eight tile clock pins, each at the middle of its tile's spine edge. Each
-tile builds its own tree, and the top balances against the latency that the tile's
-timing view gives. Flat timing across both levels is the judge. The ``axi_clk`` tree is
-balanced against ``core_clk`` for the transfers between them.
+tile builds its own tree, and the top's tree is built from a trunk that follows the
+floorplan (see `Clock distribution`_). Flat timing across both levels is the judge. The
+``axi_clk`` tree is balanced against ``core_clk`` for the transfers between them.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.8 the top's tree was the tool's own, built with sink clustering from
+the clock pin, and a loop then moved the receive pin gate up one buffer at a time. It
+spread widely from one layout to the next (R43 to R45), and a bank's result stage
+gate came out 37 ps after the mean of the top's registers (R46). From release 1.9 the upper part of the tree is a
+trunk designed from the floorplan, and the tool builds only the trees below its taps.
+The tree stage finds every object by query (the clock pin, the tiles' clock pins, the
+gates and the registers) and types in no coordinate.
+
+The trunk runs from the west clock pin to the middle of the spine and then as a
+balanced tree to one node under each tile column. The four columns' clock pins sit at
+the same x in both rows, 50.3 um from the spine's centre line on either side, so a tap
+on that line reaches the north and the south pin with equal wire.
+
+.. list-table:: Trunk of ``core_clk``, planned arrival at the output at SS and FF
+   :header-rows: 1
+
+   * - Level
+     - Cells and place
+     - Drives
+     - SS, FF (ps)
+   * - Root
+     - BUFx16f beside the ``clk`` pin
+     - the feeder
+     - 46, 26
+   * - Feeder
+     - BUFx16f every at most 110 um (``TRUNK_SPAN``) on the way to the centre node,
+       one at the midpoint
+     - the centre node
+     - 83, 51
+   * - Centre node
+     - BUFx16f on the spine's centre line, midway between the two half nodes
+     - the west and east half nodes, 106 um each way
+     - 126, 77
+   * - Half nodes
+     - BUFx16f midway between the clock pins of columns 0 and 1, and of 2 and 3
+     - the taps of two columns, 53 um each way
+     - 170, 105
+   * - Tile taps
+     - BUFx12f on the centre line at the column's clock-pin x
+     - the column's two tile clock pins, 50.3 um north and south
+     - 205, 126
+   * - Register taps
+     - delay buffers (BUFx4) and then a tap buffer beside the tile tap
+     - the tool's tree for the gates and free registers whose nearest column this is
+     - 230, 142
+   * - Receive tap
+     - a buffer beside the west tile tap, on the west half node
+     - the receive pin gate alone
+     - 202, 125
+
+The trunk's nets, from the root to the tile taps, are routed on M6 and M7 at twice the
+width and spacing, and they and the trunk's cells are kept from later repair. Each
+level is buffer-bound (about 40 ps at SS), because a BUFx16f drives 110 um of wide M6 in
+about 8 ps. The tile clock pins arrive at about 215 ps at SS.
+
+Every clock gate is moved to the centroid of the registers and SRAM clock pins that it
+feeds before the tree is built, so that a gate's branch is short and its enable is timed
+against an arrival close to its registers'. The tool then builds the tree from each
+register tap down, through the gates, and balances it there.
+
+Planned latencies
+~~~~~~~~~~~~~~~~~
+
+The tile's own tree takes 226.8 ps at SS from its clock pin to the mean of its
+registers (``TILE_INSERTION``, the tile's final report in R46), so the tile's registers
+sit at about 442 ps. The top's registers are not balanced to them. They lead them by 55
+ps at SS (``TILE_LEAD``), because the paths into the tiles (results, windows, parse
+settings) are the deep ones, while the paths out (requests, done, vectors) had over
+100 ps in hand on the first layout with the trunk and no lead (R48). After the tree is
+built, each register tap gets delay buffers ahead of it until its column's registers
+are within half a buffer (24 ps, ``DELAY_STEP``) of that target, and the tap buffer's
+size is then chosen from BUFx8 to BUFx16f to come closest, which left each column
+within 5 ps of the target in the trials (R48). The top's registers so sit at about 387
+ps at SS, against 409.8 ps in R46.
+
+The lead costs the paths into the tiles hold in the same measure. Their shortest is
+the tile's reset register, fed from ``tile_rst_n``, and its flat hold slack at FF fell
+from +47.0 ps in R46 to +12.9 ps in the trials, while the paths out of the tiles gained
+(+29.0 to +48.9 ps). The window, result and settings paths into the tiles pass several
+levels of logic inside the tile and took no hold cells. In shift, hold does not depend
+on the period, and the links from the top's chains into the tiles hold the same figures
+as in functional timing.
+
+One reference serves the port budgets. The constraints count every core clock budget
+from the register whose clock arrives nearest the mean arrival of all the core clock's
+registers of the netlist that is timed, the top's own at sign-off of the top. Apart
+from that, sign-off checks that the port registers stay within 44 ps of their own mean,
+which is a window and no reference.
+
+``axi_clk`` keeps its own pin at the east end. Delay buffers at its root bring the mean
+of its registers to within 8 ps of 15 ps before the core registers' mean, as before.
+
+The lead moves that reference in flat timing, where the timed netlist holds both
+levels' registers and the 33,240 tile registers put the mean about 45 ps later at SS
+and 27 ps later at FF. Flat timing therefore gives ``test_mode``'s paths 45 ps less
+setup slack than sign-off of the top does, and the test outputs 27 ps less hold slack
+at FF. Flat timing checks hold at FF only, where the 25 ps below and the 8 ps hold
+margin cover it. The tree and
+route stages repair ``test_mode``'s paths against its 470 ps budget raised by 60 ps
+(``FLAT_INPUT_MARGIN``, the offset and the flat target over the repair margin), and
+the test outputs' hold against a minimum delay of -25 ps (``FLAT_HOLD_MARGIN``). The
+receive bus and the vector ports keep over 60 ps of setup and 40 ps of hold in hand on
+sign-off's reference, and the AXI ports count from the AXI clock's own mean.
+
+Repair at the top keeps 35 ps of setup (``SETUP_MARGIN``) and 8 ps of hold
+(``HOLD_MARGIN``) at the tree and route stages. The top's paths into the tiles lost up
+to 30 ps between the tree stage and the routed, extracted layout in the trials with 20
+ps, and its AXI address inputs ended at 6.3 ps of hold with 6 ps.
+
+Receive pin registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The receive bus has no hold time of its own, and its budget counts from the register
+nearest the mean clock arrival of the top's registers. That register shares only the
+trunk down to the west half node with the receive pin registers. The derate on the two
+unshared branches (about 215 ps each at SS) costs about 21 ps of hold at SS and 13 ps at
+FF, which with the 8 ps hold uncertainty is the cause of the receive bus's hold cells
+(1,187 in R46, about one a bit, counted with those on the paths from the pin registers
+on). The pin gate therefore has a tap of its own on the west half node, whose buffer
+size, and delay buffers if needed, are chosen so that the pin registers lead the mean
+of the top's registers by at most 40 ps at SS (``PIN_LEAD``), while the core clock's
+port registers stay within 32 ps of their own mean (``PORT_SPREAD``), against the 44 ps
+of sign-off's window. The 1,033 pin registers are about 12% of the top's registers, so
+they move the reference by about 5 ps, and 70% of the port registers, so a lead of 40
+ps puts the east port registers about 28 ps after the port registers' mean. The lead
+shrinks with the trunk to about 25 ps at FF, which covers the 21 ps.
+
+The lead does not remove the hold cells. It moves them one stage in, onto the paths
+from the pin registers to the held segment and window registers, which stay on their
+column's register tap and so see the lead as skew (about 68 ps of hold needed at SS and
+45 ps at FF, against about 29 and 21 ps at the port). This is what release 1.8's loop
+showed when it moved the held registers too (R45). The trials counted about 1,360 hold
+cells on the receive bus and its first stage, against 1,187 in R46, while the top's
+hold cells fell in all (R48). The tap replaces the loop of release 1.8, which could only
+move the gate within the tool's tree.
+
+Shared and unshared clock paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path's clock paths share the trunk down to the last node that both pass. The table
+gives the expected common node and the unshared parts for the flows that set the worst
+paths, from the planned latencies. The derate takes 5% of each unshared part, so
+about 0.05 times their sum from the slack. On R46 the worst flat path lost 30.3 ps in
+this way (336.8 and 271.8 ps unshared), and about 35 ps more because its launch came
+from the late result gate (R47).
+
+.. list-table:: Expected common node and unshared clock paths at SS
+   :header-rows: 1
+
+   * - Flow
+     - Common node (arrival)
+     - Unshared, launch and capture
+     - Derate
+   * - Results into the tiles (banks in columns 1 and 2)
+     - half node (170 ps) for a tile in the same half, centre node (126 ps) otherwise
+     - 217 and 270 ps, or 261 and 314 ps
+     - 24 to 29 ps
+   * - Parse settings and windows into the tiles
+     - as results
+     - as results
+     - 24 to 29 ps
+   * - The banks' results, SRAM to result registers
+     - inside the register tap's tree, 230 ps or later
+     - at most 157 ps each
+     - at most 16 ps
+   * - Crossbar grant count into the counters
+     - half or centre node
+     - 217 to 261 ps each
+     - 22 to 26 ps
+   * - Retire pick, within ``u_retire``
+     - inside the east register tap's tree
+     - at most 157 ps each
+     - at most 16 ps
+   * - Counters, within ``u_counters``
+     - inside a register tap's tree
+     - at most 157 ps each
+     - at most 16 ps
+   * - Handshakes between ``axi_clk`` and ``core_clk``
+     - none, since the clocks enter at their own pins
+     - about 370 and 387 ps
+     - about 38 ps
+
+The transfers between the two clocks share no clock path and carry the largest
+derate. They are handshakes that register on both sides, each with a full core period
+(see `Clocks`_). In the release candidate (trial 9 of R48) the worst hold between the
+clocks was +22.0 ps at FF (AXI write data into a parse setting) and the worst setup
++54.4 ps (an AXI spare flop at the end of a scan chain into ``scan_out``), so we leave
+them as they are. Among the paths
+of one clock, those into the tiles keep the largest share, because the tile's own tree
+(226.8 ps) is unshared with anything outside the tile. A shallower tile tree would need the tile laid
+out again, and the tile's outline, pins and clock pin stay as released, so we leave it.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``,
 both clocks run at 10 ns and ``scan_en`` is 1, which also opens every clock gate.
@@ -1236,20 +1435,21 @@ gate watch on an idle block.
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the port registers, so insertion
-delay does not come out of them (DR-11). The receive registers at the west end and the
-``hv`` and AXI registers at the east end must therefore stay within the clock check's
-window around that mean, and the tree treats them as one balanced group.
+Port budgets count from the mean clock arrival of the clock's registers, so insertion
+delay does not come out of them (DR-11, and `Planned latencies`_ for the reference).
+The receive registers at the west end and the ``hv`` and AXI registers at the east end
+must stay within the clock check's window of 44 ps around their own mean, and the tree
+stage keeps them within 32 ps.
 
 The receive bus has no hold time of its own, and its budget counts from the register
 nearest the mean, which shares little of the tree with the pin registers. The derates
-on the rest of both paths then cost each of the 1,032 pin bits two or three hold cells.
-After the tree is built, the pin gate's clock is taken from one buffer higher at a time,
-while the pin registers lead the mean of all registers by at most 35 ps at SS and the
-core clock's port registers stay within 32 ps of their own mean, against the check's
-44 ps. In release 1.8 one buffer was taken, which left one hold cell a bit (R45). The
-held segment and window registers behind the pin registers keep their own gates' clock,
-because moving them too only moved the hold cells to the dispatch's window registers.
+on the rest of both paths then cost each of the 1,033 pin bits about one hold cell.
+The pin gate has a tap of its own, which lets the pin registers lead the mean of all
+registers by up to 40 ps at SS while the core clock's port registers stay within 32 ps
+of their own mean, against the check's 44 ps (see `Receive pin registers`_). The held
+segment and window registers behind the pin registers keep their own gates' clock,
+because moving them too only moved the hold cells to the dispatch's window registers
+(R45).
 
 .. list-table::
    :header-rows: 1
@@ -1398,9 +1598,10 @@ between tiles, at the ports (+10.6 ps), or in the reset, BIST and test logic, an
 path out of an SRAM is among the 20,000 worst endpoints, so the SRAMs' own arcs take
 none of the shortfall.
 Every failing path is 15 to 24 levels of logic, and only the two into the tiles carry
-much wire. The skew of 57 to 90 ps on each is the 5% derate on the branches that the
-two registers do not share, larger on paths into a tile because its own tree adds to
-the top's.
+much wire. The skew of 57 to 90 ps on each holds the 30 ps setup uncertainty, the 5%
+derate on the branches that the two registers do not share, and the difference of their
+mean arrivals. The derate is the larger part only on paths into a tile, whose own tree
+adds to the top's (on R46's worst path 30.3 ps of 95 ps, run R47).
 
 The cause is common to all six groups. At 941 ps the repair of each level stops once
 every path meets the period with its margin (5 ps in the tile, 20 ps in the top), so
