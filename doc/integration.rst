@@ -114,8 +114,15 @@ its rising edges on every other rising edge of ``clk`` at the block's pins. The 
 times the two as related clocks and has no synchronizer between them, so they must
 never come from unrelated sources. In the worst phase a path between them gets one
 core period, and any offset between the two clocks at the pins comes out of those
-paths. Inside, the AXI tree is delayed to the core tree's mean arrival. Run R46 gives
-410 ps of core clock latency at the top at SS, from 388 to 429 ps.
+paths. Inside, the AXI tree is delayed to 15 ps before the core tree's mean arrival.
+
+From release 1.9 the top's core clock runs from ``clk`` along a designed trunk on the
+spine's centre line, on M6 and M7 at double width and spacing: a root buffer beside the
+pin, a feeder, a centre node and two half nodes, and under each tile column a tap for
+the two tiles' clock pins and a tap for the top's own registers, with the tool's tree
+below the latter (*Clock distribution* in the plan). The tiles' clock pins see the clock
+at about 218 ps at SS, and the top's registers at about 389 ps, 55 ps ahead of the
+tiles' registers on purpose, because the deep paths run into the tiles.
 
 The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
 down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
@@ -652,6 +659,12 @@ A metal-only change uses the spares as follows:
   go untimed in the flow.
 * Only the touched nets are routed again. The router also moves neighbouring wires and
   clock trunks, so a metal-only change is signed off again in full, clock tree included.
+* The designed trunk of the top (cells ``clock_trunk_*``, ``clock_tap_*`` and
+  ``clock_receive_*``, and the nets that they drive) is not for a metal-only change.
+  A change may connect a clock pin to a leaf net of the tool's tree below a register
+  tap, as a spare flop's move to another gate does, but never to a trunk or tap net,
+  whose latencies the plan sets. It may not move, resize or rewire a trunk cell, and a
+  change to the trunk needs the top laid out again from its tree stage.
 
 Release 1.5 took ten spares for the reset stretcher, all in the two reset groups. In
 release 1.6 the top is laid out from the RTL, which holds the stretcher, so every spare

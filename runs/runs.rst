@@ -706,3 +706,27 @@ stage did not produce the figure.
      - 0
      - 8,743
      - r46_release.rst
+   * - R47
+     - ``b52fdc0`` on R46's build
+     - top
+     - clock tree of release 1.8 measured: insertion by group, levels, wire, power split,
+       clock paths of the worst flat paths; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r47_clock_measure.rst
+   * - R48
+     - ``d0fa365``, trials T1 to T9 on the working tree
+     - both
+     - designed trunk, first attempt routed (registers balanced to the tiles): clock
+       4.10 mW at 941 ps, 5,100 hold cells; nine trials listed
+     - +8.8 (flat +8.6, at 941 ps +60.7)
+     - 0
+     - +8.3 (FF, flat +4.9)
+     - 0
+     - 0
+     - 8,931 (flow)
+     - r48_trunk_first.rst
