@@ -65,7 +65,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [microns $x] [microns $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
