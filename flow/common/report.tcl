@@ -108,6 +108,19 @@ proc stage_report {stage args} {
   report_line $out "Macros, illegal" "[llength $macros], $illegal"
   if {$illegal} { lappend faults "$illegal illegal macros" }
 
+  # NAMES
+  # A net and an instance of one name cannot stand in one Verilog module, and
+  # the sign-off's netlist reader stops on the written netlist.
+  set shared 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      incr shared
+      if {$shared <= 5} { puts $out "  net and instance named [$net getName]" }
+    }
+  }
+  report_line $out "Names of a net and an instance" $shared
+  if {$shared} { lappend faults "$shared names shared by a net and an instance" }
+
   # SUPPLIES
   set open_supply 0
   foreach inst [$block getInsts] {
