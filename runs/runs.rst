@@ -730,3 +730,27 @@ stage did not produce the figure.
      - 0
      - 8,931 (flow)
      - r48_trunk_first.rst
+   * - R49
+     - ``c27eac5``
+     - both
+     - designed trunk, second attempt routed (registers 55 ps ahead of the tiles'):
+       clock 3.98 mW at 941 ps, 5,425 hold cells; flat bound by ``test_mode``
+     - +28.6 (flat +6.0, at 941 ps +58.1)
+     - 0
+     - +7.9 (FF, flat +4.9)
+     - 0
+     - 0
+     - 8,888 (flow)
+     - r49_trunk_lead.rst
+   * - R50
+     - ``5b37706``
+     - both
+     - first release try of 1.9: tile SIGNOFF PASS (28); top stopped, a trunk net and
+       its buffer of one name in the netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r50_release_try.rst
