@@ -754,3 +754,29 @@ stage did not produce the figure.
      - \-
      - \-
      - r50_release_try.rst
+   * - R51
+     - ``916d8c5``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (28, 30) with faults at both levels;
+       release SIGNOFF PASS (29, 31, the top's run made again after a full disk);
+       view-timing PASS; release 1.9, designed clock trunk, clock 3.98 mW, 5,405 hold
+       cells
+     - +56.4 (flat +39.9, at 941 ps +92.0)
+     - 0
+     - +4.8 (FF, top +7.8, flat +4.9)
+     - 0
+     - 0
+     - 8,727
+     - r51_release.rst
+   * - R52
+     - ``916d8c5`` with a scratch change
+     - top
+     - metal-only ECO rehearsal on R51's top: six cells on spares, 14 nets routed
+       again, trunk untouched; frozen, equiv and routing PASS
+     - +35.6 (final stage)
+     - 0
+     - +8.3 (FF, final stage)
+     - 0
+     - 0
+     - \-
+     - r52_metal_eco_trunk.rst

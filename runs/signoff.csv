@@ -22,16 +22,16 @@ prs_top,bench_order_back_to_back_waves,588
 prs_top,bench_order_dual_retires,849
 prs_top,bench_sustained_packets_per_kcycle,1270
 prs_top,bench_table_write_response_cycles,16
-prs_top,cell_area_um2,8743.33
+prs_top,cell_area_um2,8726.92
 prs_top,core_area_um2,41317.2
 prs_top,die_area_um2,88887.9
 prs_top,excepted_endpoints,15
 prs_top,exceptions,7
-prs_top,hold_slack_ns,0.006961
+prs_top,hold_slack_ns,0.007803
 prs_top,max_delays_ns,0.8889
 prs_top,period_ns,0.8889
-prs_top,power_mw,102.115
-prs_top,setup_slack_ns,0.017919
+prs_top,power_mw,101.83
+prs_top,setup_slack_ns,0.056416
 prs_top,synth_cells,26452
 prs_top,timed_endpoints,55987
-prs_top,wire_length_um,1.63446e+06
+prs_top,wire_length_um,1.63087e+06
