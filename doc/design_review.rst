@@ -1187,3 +1187,7 @@ killed 16 of 20. Four mutants of the draw fell in the new
 logic, and the own benches killed each: the BIST gate's reset term at the top (12), and
 at the tile the vector port's flag stuck at 1 (2) or inverted at the AND (13) and the
 held select's ready term stuck at 0 (18).
+
+Release 1.9 has release 1.8's RTL, and its runs (R51) draw the same mutants and leave
+the same survivors: 29 of 30 and 15 of 20 at the tile and 29 of 30 and 19 of 20 at the
+top in ``make signoff``, and 16 of 20 in the tile's release run.

@@ -126,7 +126,7 @@ tiles' registers on purpose, because the deep paths run into the tiles.
 
 The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
 down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
-layout timed flat at 941 ps has +60.7 ps of setup slack (R46). Every latency is a
+layout timed flat at 941 ps has +92.0 ps of setup slack (R51). Every latency is a
 count of core cycles and is unchanged from release 1.5: the lookup round trip is 5
 cycles (4.44 ns at 888.9 ps), and the BIST takes 2,562 cycles. The AXI clock is half
 the core clock, 562.5 MHz at the grade.
@@ -271,14 +271,14 @@ as the layout session measures it from the clock source, with the SDC's driver:
      - Mean arrival at SS
      - Mean arrival at FF
    * - ``core_clk``
-     - 409.8 ps
-     - 244.4 ps
+     - 388.7 ps
+     - 237.3 ps
    * - ``axi_clk``
-     - 417.0 ps
-     - 239.3 ps
+     - 368.2 ps
+     - 211.2 ps
 
 The Insertion line of the view report is not this mean, because it also takes the SRAM
-and tile clock pins and leaves out the driver (399.3 ps at SS in R46). The SDC's derates apply
+and tile clock pins and leaves out the driver. The SDC's derates apply
 to the wrapper as to the top. The view's delay arcs are written without derates and
 its setup and hold arcs with them. The chip must keep its 5% derates on the view's
 delays and put none on its checks.
@@ -299,14 +299,14 @@ the view's own session:
 
 Each move is the offset plus 1 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
 ``VIEW_OFFSET_SHARE``), so that the 5% derate on the moved delays cannot leave the view
-above the top. The largest offsets are 38.6 ps at SS and 18.1 ps at FF (R46). The chip must
+above the top. The chip must
 count the budgets from the mean arrival as in the table above, and it needs no margin
 of its own for this.
 
 ``make view-timing`` fails where the view gives more slack than the top at any port
 group, corner and check, or more than 10 ps less.
 
-.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R46)
+.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R51)
    :header-rows: 1
 
    * - Ports
@@ -318,51 +318,51 @@ group, corner and check, or more than 10 ps less.
    * - ``rx_*``
      - SS
      - setup
-     - 114.4
-     - 110.9
-     - -3.5
+     - 127.7
+     - 125.5
+     - -2.2
    * - ``hv*``
      - SS
      - setup
-     - 155.4
-     - 153.6
+     - 153.7
+     - 151.9
      - -1.8
    * - ``s_axi_*``
      - SS
      - setup
-     - 405.2
-     - 402.5
-     - -2.7
+     - 388.7
+     - 386.1
+     - -2.6
    * - test ports
      - SS
      - setup
-     - 59.2
-     - 55.6
-     - -3.6
+     - 28.1
+     - 25.6
+     - -2.5
    * - ``rx_*``
      - FF
      - hold
-     - 17.0
-     - 14.9
-     - -2.1
+     - 13.5
+     - 11.6
+     - -1.9
    * - ``hv*``
      - FF
      - hold
-     - 53.7
-     - 52.5
-     - -1.2
+     - 52.0
+     - 50.9
+     - -1.1
    * - ``s_axi_*``
      - FF
      - hold
-     - 7.6
-     - 5.8
-     - -1.8
+     - 8.3
+     - 6.6
+     - -1.7
    * - test ports
      - FF
      - hold
-     - 15.0
-     - 13.0
-     - -2.0
+     - 16.5
+     - 14.8
+     - -1.7
 
 The test ports are ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
 ``mbist_*`` outputs, and ``rst_n`` is left out because it has only its bound.
@@ -426,11 +426,11 @@ at the full-load workload, measured from the bump sites. The block takes all of 
      - 2.4% (16.8 mV)
      - VDD 0.36%, VSS 0.51% (``make ir-sum``)
 
-The figures are those of the sign-off IR checks of run R46 at the 888.9 ps grade, with
+The figures are those of the sign-off IR checks of run R51 at the 888.9 ps grade, with
 every 256x32 at 5.294 mW and every 32x46 at 2.118 mW (the specification's 5 and 2 mW
 scaled by 1,125 / 1,062.5), and each tile at its own sign-off power from the workload
-run of the tile's own bench (2.21 mW). Release 1.7 gave the top VDD 0.81% and VSS
-1.80%, and the sum 0.66%. The shares are at full load, so at 1.25 times full load the
+run of the tile's own bench (2.21 mW). Release 1.8 gave the same worst figures, and
+release 1.7 the top VDD 0.81% and VSS 1.80%, and the sum 0.66%. The shares are at full load, so at 1.25 times full load the
 top's worst is 2.09% and the sum 0.64%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
 share.
 
@@ -458,22 +458,22 @@ the grade's 888.9 ps unless 941 ps is named, and the benches run at the period g
      - Value
      - Run
    * - Block at TT over the workload window, sign-off power
-     - 102.1 mW, of which SRAMs 86.2 mW in the sign-off setting
-     - R46
+     - 101.8 mW, of which SRAMs 86.2 mW in the sign-off setting
+     - R51
    * - Standard cells of the top and all tiles at TT, full load
-     - 31.40 mW at 888.9 ps and 29.67 mW at 941 ps, with the SRAMs' 42.7 and 40.4 mW
+     - 31.12 mW at 888.9 ps and 29.41 mW at 941 ps, with the SRAMs' 42.7 and 40.4 mW
        (Liberty) apart
-     - R46
+     - R51
    * - One tile at TT over the workload window, sign-off power
      - 2.21 mW, from the workload run of the tile's own bench
-     - R46
+     - R51
    * - Idle against full load (cells)
-     - 6.4% (2.00 mW), limit 15%; 6.4% (1.91 mW) at 941 ps
-     - R46
+     - 5.9% (1.85 mW), limit 15%; 6.0% (1.76 mW) at 941 ps
+     - R51
    * - Quarter rate against full load (cells)
-     - 34.9% (10.97 mW), limit 40%; 35.0% (10.38 mW) at 941 ps, where release 1.3's
-       target is 36%, and 39.5% for the top's own cells against 40%
-     - R46
+     - 34.8% (10.82 mW), limit 40%; 34.8% (10.24 mW) at 941 ps, where release 1.3's
+       target is 36%, and 39.2% for the top's own cells against 40%
+     - R51
 
 Release 1.8 recovered power in the RTL (runs R42 to R45, and *Power recovery at release
 1.8* in the plan). At 941 ps the full load fell from 32.47 to 29.67 mW, the quarter rate
@@ -483,7 +483,7 @@ for a read or a write. The figures for IR (5 and 2 mW each when read every cycle
 the requirements' and did not change.
 
 The tables below, of power per block and for the 64 copies, are generated by ``make
-power-table`` from the power runs on the routed netlists of run R46, at each clock.
+power-table`` from the power runs on the routed netlists of run R51, at each clock.
 
 .. include:: power_table_888.9.rst
 
@@ -664,7 +664,10 @@ A metal-only change uses the spares as follows:
   A change may connect a clock pin to a leaf net of the tool's tree below a register
   tap, as a spare flop's move to another gate does, but never to a trunk or tap net,
   whose latencies the plan sets. It may not move, resize or rewire a trunk cell, and a
-  change to the trunk needs the top laid out again from its tree stage.
+  change to the trunk needs the top laid out again from its tree stage. The metal-only
+  mode carried R30's reset change onto release 1.9's top with the trunk's 18 cells and
+  18 nets left exactly as they were, and sign-off's ``frozen``, ``equiv`` and
+  ``routing`` passed on the result (R52).
 
 Release 1.5 took ten spares for the reset stretcher, all in the two reset groups. In
 release 1.6 the top is laid out from the RTL, which holds the stretcher, so every spare
@@ -824,30 +827,34 @@ Open items
        either way and their slack is an estimate (flat +45.4 ps at SS, 888.9 ps).
      - R35
    * - Margin of the grade
-     - The grade's worst flat path now runs from a bank's result registers into a tile's
-       result fields (+8.6 ps). The result registers sit behind their own stage gate
-       since release 1.8, and that branch of the tree arrives 37 ps after the mean; in
-       release 1.7 the worst path was the crossbar's grant count at +34.1 ps. The RTL
-       retiming for each group is kept in the plan for a later grade. Two of the six
-       groups, the SRAM match addresses and the results into the tiles, have no
+     - The grade's worst flat path runs from the configuration unit's parse settings
+       into a tile's context (+39.9 ps at 888.9 ps, R51). It is one of the paths into the
+       tiles, which the top's registers lead by 55 ps for their sake, and whose clock
+       paths keep about 25 ps of derate on the tile's own tree below the common node.
+       The RTL retiming for each group is kept in the plan for a later grade. Two of
+       the six groups, the SRAM match addresses and the results into the tiles, have no
        retiming within the loop's 5 cycles that the plan could estimate.
-     - R33, R45
+     - R33, R51
    * - The reset stretcher's length
      - 5 cycles, exactly what the core needs, so a further register on the tiles'
        reset path needs a fifth flop in the stretcher.
      - R31
    * - The ECO stages' paths for new cells
-     - the metal-only mode maps a change onto spares and carried release 1.5; a new
-       flop behind another clock gate than its spare's is not handled, and spares are
-       chosen one cell at a time
-     - R30, R31
-   * - Run-to-run spread of the top's layout
-     - With no change aimed at them, the top's clock root moved between 0.82 and
-       1.23 mW and its hold cells between 5,708 and 7,766 from one layout to the next
-       (R43 to R45). Release 1.8's top has 0.5 points in hand on its 40% quarter share
-       and 191 hold cells under release 1.7's 5,899, so a change that lays the top out
-       again must check both.
-     - R45
+     - the metal-only mode maps a change onto spares and carried release 1.5 and a
+       change onto release 1.9's top; a new flop behind another clock gate than its
+       spare's is not handled, spares are chosen one cell at a time, and the connection
+       list follows a changed pin's cone six cells deep, of which the reset
+       stretcher's path to the second synchronizer stage already takes five
+     - R30, R31, R52
+   * - Layout spread of the top's paths
+     - The designed trunk repeats exactly where the placement does, and its figures
+       stayed within 2.3 ps of mean insertion, 0.004 mW of clock power and 51 hold
+       cells over five layouts (R48). The data paths still spread: one draw put a
+       bank's result path into a tile at +4.9 ps, against +39.8 ps for the next, with
+       repair at 20 ps. The top's repair now keeps 35 ps, and a change that lays the
+       top out again must still check flat setup, the hold cells (5,405 against
+       5,708) and the top's 40% quarter share (39.2%).
+     - R48, R51
 
 Limits of the verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -897,6 +904,10 @@ None of them hides a fault that a run has shown.
   register) and by the gate watch. Each failed once with its gate held open (R45), but
   the mutant runs leave the assertions out, so a mutant of these enables survives the
   design's own bench.
+* Sign-off's routing check holds the trunk's nets to the LEF's spacing, not to the
+  double width and spacing of their rule, so nothing checks that the router kept the
+  rule (R51). The trunk's latencies, which the rule serves, are measured by ``make
+  clock-tree`` on every layout.
 * No bench case starts BIST over AXI while a context is busy and then leaves the
   receive bus quiet, the case of review row PS-2. ``contexts_busy`` runs on the free
   clock, which the RTL shows and no run checks.

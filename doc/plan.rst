@@ -1264,19 +1264,19 @@ integration by part and by kind, with the SRAMs apart.
 
    * - Figure
      - Limit
-     - Routed netlists of release 1.8, 888.9 ps (R46)
+     - Routed netlists of release 1.9, 888.9 ps (R51)
    * - Full load
      - \-
-     - 31.40 mW
+     - 31.12 mW
    * - Idle (clock running, no packets), against full load
      - at most 15%
-     - 2.00 mW, 6.4%
+     - 1.85 mW, 5.9%
    * - Quarter of the full-load packet rate, against full load
      - at most 40%
-     - 10.97 mW, 34.9%
+     - 10.82 mW, 34.8%
    * - SLVT instances
      - at most 28%
-     - 6.3% (tile 0.7%, top 17.2%)
+     - 5.4% (tile 0.7%, top 14.8%)
    * - Flops behind clock gates
      - at least 90%
      - 99.7%
@@ -1291,7 +1291,9 @@ with the packet rate. We keep it small in two ways. The root gate shuts while ev
 busy context waits on a lookup, and the registers that stay on the root clock are
 few. The retire register, each context's parse state and the result fields load only
 behind leaf gates. The largest part left at a quarter of the rate is the top's clock
-root (0.83 mW at 941 ps, all of its full-load figure, R45).
+root (0.83 mW at 941 ps, all of its full-load figure, R45). Release 1.9's trunk took the
+part above the gates to 0.90 mW at 941 ps, against 1.00 mW counted the same way (R47,
+R51).
 
 Power recovery at release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1411,26 +1413,32 @@ gate watch on an idle block.
      - Target
      - R41
      - Release 1.8 (R45)
+     - Release 1.9 (R51)
    * - Full load
      - at most 30.0
      - 32.47
      - 29.67
+     - 29.41
    * - Quarter rate against full load
      - at most 36%
      - 38.0%
      - 35.0%
+     - 34.8%
    * - Top's own cells, quarter against their full load
      - at most 40%
      - 42.3%
      - 39.5%
+     - 39.2%
    * - Each tile, quarter against its full load
      - at most 40%
      - 33.4%
+     - 30.2%
      - 30.2%
    * - Idle
      - at most 2.79 and 15%
      - 2.79, 8.6%
      - 1.91, 6.4%
+     - 1.76, 6.0%
 
 Port timing
 -----------
