@@ -104,6 +104,13 @@ load_ff = 10
 figure = "bench_sustained_packets_per_kcycle"
 min = 1200
 
+# The receive bus has no backpressure, so the sustained rate is met only where
+# nothing is dropped at it: windows dropped while 64-byte three-lookup packets
+# are offered evenly paced at 1.2 a cycle (FIGURE sustained_drops)
+[[goal]]
+figure = "bench_max_sustained_drops"
+max = 0
+
 [[goal]]
 figure = "bench_max_lookup_round_trip_cycles"
 max = 7
