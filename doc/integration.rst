@@ -750,7 +750,8 @@ again.
 on the final netlists of the top and its tiles (R14, and again in R17, R19 and R22, ``make bist-sim
 STAGE=final``).
 The clean run ended with ``mbist_done`` 2,565 core cycles after ``rst_n`` rose and
-2,559 cycles after the ``CTRL`` write was answered, with ``BIST_FAIL_MAP`` at 0. With
+2,562 core cycles after the edge at which ``s_axi_bvalid`` of the ``CTRL`` write rose,
+with ``BIST_FAIL_MAP`` at 0. With
 one cell of bank 2's match SRAM 1 stuck at 1, both starts gave ``STATUS`` ``0x6`` and
 ``BIST_FAIL_MAP`` ``0x0200``, which is bit 9 alone.
 
