@@ -157,13 +157,13 @@ was, so a glitch on ``rst_n`` gives a full reset or none. At power-up the stretc
 flops start at random, which is why the first reset still needs 8 cycles. An AXI reset alone leaves parsing running. The first AXI access may start
 in the first AXI cycle after either reset ends. After an AXI reset the slave holds back
 its request to the core for 12 AXI cycles, so the first transfer is answered no earlier
-than that. After ``rst_n`` rises, the beat at the fourth ``clk`` edge is the first
-taken, or the one at the fifth when ``rst_n`` rises within the setup or hold window of
-the first edge. A table write answered SLVERR because of a core reset, or left without
-a response by an AXI reset just before a core reset, must be written again before
-``parse_enable`` is set, because the banks may differ. Every other word is kept. ``test_mode`` must
-be low when ``rst_n`` is released in functional use, because ``test_mode`` high at
-release starts BIST.
+than that, except for a transfer refused for its alignment or strobes. After ``rst_n``
+rises, the beat at the fourth ``clk`` edge is the first taken, or the one at the fifth
+when ``rst_n`` rises within the setup or hold window of the first edge. A table write
+answered SLVERR because of a core reset, or left without a response by an AXI reset
+just before a core reset, must be written again before ``parse_enable`` is set, because
+the banks may differ. Every other word is kept. ``test_mode`` must be low when ``rst_n``
+is released in functional use, because ``test_mode`` high at release starts BIST.
 
 Port timing
 -----------

@@ -176,7 +176,8 @@ reset, with the AXI reset ended, is answered as after a core reset alone.
 
 After either reset ends, the first access may start in the first AXI cycle. After an
 AXI reset alone the slave passes no request to the core for 12 AXI cycles, so the first
-response comes no earlier than that.
+response comes no earlier than that, except for a transfer refused for its alignment or
+strobes.
 
 Receive bus
 -----------
@@ -339,7 +340,8 @@ four banks. Each bank is written in a cycle in which the lookup allocator has le
 idle. After 8 cycles of waiting, the remaining banks are held idle for one cycle and
 written then. The write response is sent after all four banks hold the word.
 ``s_axi_bvalid`` rises at most 24 core cycles (12 AXI cycles) after the cycle in which
-``AW`` and ``W`` are taken, under any lookup load, and the core takes at most 16 of
+``AW`` and ``W`` are taken, or after the end of the hold that follows an AXI reset,
+whichever is later. This holds under any lookup load, and the core takes at most 16 of
 those cycles.
 
 A lookup that overlaps a table write may see the old or the new word, independently in
