@@ -124,10 +124,10 @@ Minimum reset lengths:
   release 1.4, so the 8 cycles that release 1.4 asked for at every reset still serve.
 * ``s_axi_aresetn`` must stay low for at least 2 cycles of ``s_axi_aclk``.
 
-A core reset alone clears every context, queue, window, lane, counter and the BIST
-controller, and sets the registers in the core domain to their reset values
-(``parse_enable`` is cleared). The SRAM contents are kept, so software sets
-``parse_enable`` again without writing the tables. There are three exceptions:
+A core reset alone clears every context, queue, window, lane and counter, the open
+packet and the BIST controller, and sets the registers in the core domain to their
+reset values (``parse_enable`` is cleared). The SRAM contents are kept, so software
+sets ``parse_enable`` again without writing the tables. There are three exceptions:
 
 * A table write that the reset cuts is answered SLVERR, and may have reached some banks
   and not others.
@@ -376,11 +376,11 @@ The slave has 32-bit data and a 16-bit byte address. It has no ``AxPROT`` inputs
      - out, in, out, out
      - Read data channel.
 
-The slave handles one transfer at a time. A write is taken when both ``AW`` and ``W``
-are valid. When a write and a read are both waiting in the same cycle, the write goes
-first. The slave raises ``awready`` and ``wready`` together for one cycle when it takes
-a write, and ``arready`` for one cycle when it takes a read. It keeps every ready low
-until the response of the previous transfer has been taken.
+The slave handles one transfer at a time. A write waits, and can be taken, once both
+``AW`` and ``W`` are valid. When a write and a read are both waiting in the same
+cycle, the write goes first. The slave raises ``awready`` and ``wready`` together for
+one cycle when it takes a write, and ``arready`` for one cycle when it takes a read. It
+keeps every ready low until the response of the previous transfer has been taken.
 
 Responses are OKAY (0) or SLVERR (2). SLVERR is returned, with no effect, for an
 address outside the map, a read of a write-only address, a write to a read-only
@@ -408,7 +408,7 @@ core enters reset. A read with SLVERR returns zero data.
      - ``PARSE_CFG``
      - RW
      - ``[7:0]`` ``START_STATE`` (reset 0), ``[13:8]`` ``START_OFFSET`` (reset 12),
-       ``[19:16]`` ``MAX_LOOKUPS`` (reset 4). Other bits read as 0.
+       ``[19:16]`` ``MAX_LOOKUPS`` (reset 4).
    * - ``0x000C``
      - ``STATUS``
      - RO
@@ -487,6 +487,8 @@ core enters reset. A read with SLVERR returns zero data.
      - WO
      - Action word ``(address - 0x2000) / 4``, bits ``[24:0]``. Bits ``[31:25]`` of
        the data are ignored and the reserved SRAM bits are written as zero.
+
+Bits not named read as 0.
 
 Every window formed is counted once, in ``WINDOWS``, ``DROP_NO_CONTEXT`` or
 ``DROP_DISABLED``. A window that arrives while ``parse_enable`` is clear and no context
@@ -634,6 +636,12 @@ Requests that meet
    * - Table write against a lookup
      - The lookup sees the old or the new word in each bank. Lookup load does not delay
        the write response past its bound.
+   * - ``parse_enable`` or ``PARSE_CFG`` written against windows
+     - A window whose beat is sampled before the edge at which ``AW`` and ``W`` are
+       taken uses the old value. One sampled at or after the edge at which
+       ``s_axi_bvalid`` rises uses the new. Windows in between take either.
+       ``parse_enable`` splits them at one point, and windows of one beat or of
+       neighbouring beats may take a ``PARSE_CFG`` change out of order.
    * - AXI read and write in the same cycle
      - The write goes first.
    * - BIST against traffic
