@@ -296,8 +296,9 @@ produces. An assertion in ``dispatch`` covers it in every run.
      - The table-write bound of 16 core cycles counts from the core's acceptance, which
        cannot be seen at the ports.
      - The interface bounds ``s_axi_bvalid`` at 24 core cycles (12 AXI cycles) after
-       the cycle in which ``AW`` and ``W`` are taken, under any lookup load, of which
-       the core takes at most 16.
+       the cycle in which ``AW`` and ``W`` are taken, or after the end of the hold that
+       follows an AXI reset, whichever is later, under any lookup load, of which the
+       core takes at most 16.
      - ``tablewrite`` run, ``FIGURE table_write_response_cycles`` (16 core cycles under
        saturating load, 6 on a quiet block)
    * - DR-27

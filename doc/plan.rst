@@ -636,7 +636,8 @@ After an AXI reset the core may still be finishing the write it took, and its la
 acknowledge must not be taken for the answer to a new transfer. The slave therefore
 raises no request for 12 AXI cycles after the reset, which covers the 16 core cycles of
 the longest table write. A transfer can still be accepted in the first AXI cycle after
-the reset, and it is answered after that hold.
+the reset, and it is answered after that hold, except for a transfer refused for its
+alignment or strobes, which the slave answers without the core.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
