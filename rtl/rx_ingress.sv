@@ -124,8 +124,9 @@ module rx_ingress (
   assign opening     = start & ~{1'b0, overflow, 1'b0};
 
   // FRAMING
-  // A dropped start (runt, extra or overflow) takes its own end flag with it and leaves the
-  // framing state alone.
+  // A runt is a start to the framing, so it closes an open packet as a framing error, but it
+  // opens none. Extra and overflow starts leave the framing state alone. Every dropped start
+  // takes its own end flag with it.
   logic       packet_open;
   logic [4:0] open_chain;
   logic [3:0] lone_end;
@@ -135,8 +136,8 @@ module rx_ingress (
   assign lone_end      = eop & ~sop;
 
   for (genvar i = 0; i < 4; i++) begin : g_frame
-    assign framing_error[i] = opening[i] ? open_chain[i] : (lone_end[i] & ~open_chain[i]);
-    assign open_chain[i+1]  = opening[i] | (open_chain[i] & ~lone_end[i]);
+    assign framing_error[i] = (opening[i] | runt[i]) ? open_chain[i] : (lone_end[i] & ~open_chain[i]);
+    assign open_chain[i+1]  = opening[i] | (open_chain[i] & ~lone_end[i] & ~runt[i]);
   end
 
   always_ff @(posedge clk) begin
