@@ -748,11 +748,13 @@ own bench checks the tile against them, with a model of the spine in their place
   and a miss in the result register does not hold back an issue from the ready
   contexts. After a load into a tile whose root gate is closed, the first issue can
   come one cycle later, while the gate opens.
-* **Done and retire.** ``ctx_done`` rises once the vector holds every extracted byte:
-  in the cycle after a load with start offset 63, two cycles after the ``res_valid``
-  of a miss, and three cycles after the ``res_valid`` of a hit that ends the parse. It
-  stays high until the cycle of ``ret_valid`` and is low from the next cycle. The
-  top retires done contexts in the order in which they were loaded, at most one a
-  cycle, with ``ret_valid`` and ``ret_ctx``. The record of that context is on
+* **Done and retire.** ``ctx_done`` rises when the parse ends: in the cycle after a
+  load with start offset 63, and two cycles after the ``res_valid`` of the result that
+  ends the parse, hit or miss. After a hit the vector takes its last bytes at the end
+  of the cycle in which ``ctx_done`` rises, so ``ret_valid`` for that context must
+  come in a later cycle. ``ctx_done`` stays high until the cycle of ``ret_valid`` and
+  is low from the next cycle. The top retires done contexts in the order in which they
+  were loaded, at most one a cycle, with ``ret_valid`` and ``ret_ctx``, at the
+  earliest two cycles after ``ctx_done`` rises. The record of that context is on
   ``hv_data`` in the next cycle, in the format of the header vector, and ``hv_data`` is
   zero in every other cycle.

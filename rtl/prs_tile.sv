@@ -274,6 +274,11 @@ module prs_tile #(
     rst_n && reset_n |-> !ret_valid || |(retire_target & ctx_done)
   );
 
+  retire_after_extract: assert property (
+    @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
+    rst_n && reset_n |-> !ret_valid || !(|(retire_target & extract_pending))
+  );
+
   credit_in_range: assert property (
     @(posedge clk) disable iff (!rst_n || !reset_n || !reset_seen)
     rst_n && reset_n |-> credit_count <= 3'd4

@@ -88,15 +88,17 @@ module tile_context (
     end
   end
 
-  // The done flag waits one more cycle after a hit, until the extract has written the vector.
-  // It is a register of its own because the spine leaves the output little time.
+  // The done flag rises with the status, one edge before the extract of a final hit has
+  // written the vector. The tile takes a retire command three edges after the flag at the
+  // earliest, so the port reads the vector complete. The flag is a register of its own because
+  // the spine leaves the output little time.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status <= IDLE;
       done <= 1'b0;
     end else begin
       status <= status_next;
-      done <= (status_next == DONE) & ~(result & result_hit);
+      done <= status_next == DONE;
     end
   end
 
