@@ -13,8 +13,10 @@ module dispatch #(
   input  logic [511:0]          cut1_data,
 
   // CONTEXT RELEASE
-  input  logic [7:0]            ret_valid_all,
-  input  logic [23:0]           ret_ctx_all,
+  input  logic [1:0]            release_valid,
+  input  logic [5:0]            release0,         // {tile, context}
+  input  logic [5:0]            release1,
+  input  logic                  commands_out,
   output logic                  contexts_busy,
 
   // ALLOCATION ORDER
@@ -39,7 +41,7 @@ module dispatch #(
 
   // CONTROL GATE
   // The busy map, the pick, the strobes and the event counts change only with a cut window, a
-  // retire command, or strobes and counts that are still to be cleared.
+  // context release, or strobes and counts that are still to be cleared.
   logic strobes_high;                     // load strobes are set this cycle
   logic control_clk;
 
@@ -53,7 +55,7 @@ module dispatch #(
 
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~rst_n | (|cut_valid) | (|ret_valid_all) | (|alloc_valid) | strobes_high
+    .enable      (~rst_n | (|cut_valid) | (|release_valid) | (|alloc_valid) | strobes_high
                   | (|ev_drop_no_context) | (|ev_drop_disabled)),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
@@ -162,7 +164,8 @@ module dispatch #(
       logic clear;
 
       assign set   = ((send[0] & older_tile[t]) | (send[1] & younger_tile[t])) & first_free[t][c];
-      assign clear = ret_valid_all[t] & (ret_ctx_all[3*t +: 3] == 3'(c));
+      assign clear = (release_valid[0] & (release0 == {3'(t), 3'(c)}))
+                     | (release_valid[1] & (release1 == {3'(t), 3'(c)}));
 
       always_ff @(posedge control_clk) begin
         if (!rst_n) begin
@@ -183,7 +186,8 @@ module dispatch #(
 
   // ANY CONTEXT BUSY
   // Registered for the long wire to the configuration block. The pick term keeps it high in the
-  // cycle after a load that parse_enable let through, and a release shows one cycle late.
+  // cycle after a load that parse_enable let through, and it falls once the last retire command
+  // has reached its tile.
   logic [7:0] tile_used;
 
   for (genvar t = 0; t < 8; t++) begin : g_used
@@ -194,7 +198,7 @@ module dispatch #(
     if (!rst_n) begin
       contexts_busy <= 1'b0;
     end else begin
-      contexts_busy <= (|tile_used) | send[0];
+      contexts_busy <= (|tile_used) | send[0] | commands_out;
     end
   end
 

@@ -107,6 +107,10 @@ module prs_top (
   logic [511:0]          west_win1;
   logic [7:0]            ret_valid_all;
   logic [23:0]           ret_ctx_all;
+  logic [1:0]            release_valid;
+  logic [5:0]            release0;
+  logic [5:0]            release1;
+  logic                  commands_out;
   logic [1:0]            ev_windows;
   logic [1:0]            ev_drop_no_context;
   logic [1:0]            ev_drop_disabled;
@@ -121,8 +125,10 @@ module prs_top (
     .cut_valid          (cut_valid),
     .cut0_data          (cut0_data),
     .cut1_data          (cut1_data),
-    .ret_valid_all      (ret_valid_all),
-    .ret_ctx_all        (ret_ctx_all),
+    .release_valid      (release_valid),
+    .release0           (release0),
+    .release1           (release1),
+    .commands_out       (commands_out),
     .contexts_busy      (contexts_busy),
     .alloc_valid        (alloc_valid),
     .alloc0             (alloc0),
@@ -261,6 +267,10 @@ module prs_top (
     .ctx_done_all   (ctx_done_all),
     .ret_valid_all  (ret_valid_all),
     .ret_ctx_all    (ret_ctx_all),
+    .release_valid  (release_valid),
+    .release0       (release0),
+    .release1       (release1),
+    .commands_out   (commands_out),
     .hv_data_all    (hv_data_all),
     .hv0_valid      (hv0_valid),
     .hv0_data       (hv0_data),

@@ -15,6 +15,10 @@ module retire #(
   input  logic [8*CONTEXTS-1:0] ctx_done_all,
   output logic [7:0]            ret_valid_all,
   output logic [23:0]           ret_ctx_all,
+  output logic [1:0]            release_valid,    // contexts freed for dispatch
+  output logic [5:0]            release0,         // {tile, context}
+  output logic [5:0]            release1,
+  output logic                  commands_out,     // retire commands still on their way to the tiles
   input  logic [1663:0]         hv_data_all,
 
   // HEADER-VECTOR PORTS
@@ -86,14 +90,25 @@ module retire #(
   end
 
   // DONE FLAGS
+  // Dispatch may load a released context again before its retire command has reached the tile,
+  // so a released context keeps its done flag low until the tile has dropped ctx_done.
   logic [C-1:0] done [8];
+  logic [C-1:0] released [8];
+  logic [C-1:0] release_hit [8];
 
   for (genvar t = 0; t < 8; t++) begin : g_done
+    for (genvar c = 0; c < C; c++) begin : g_hit
+      assign release_hit[t][c] = (release_valid[0] & (release0 == {3'(t), 3'(c)}))
+                                 | (release_valid[1] & (release1 == {3'(t), 3'(c)}));
+    end
+
     always_ff @(posedge control_clk) begin
       if (!rst_n) begin
-        done[t] <= '0;
+        done[t]     <= '0;
+        released[t] <= '0;
       end else begin
-        done[t] <= ctx_done_all[C*t +: C];
+        done[t]     <= ctx_done_all[C*t +: C] & ~release_hit[t] & ~released[t];
+        released[t] <= release_hit[t] | (released[t] & ctx_done_all[C*t +: C]);
       end
     end
   end
@@ -197,6 +212,15 @@ module retire #(
       end
     end
   end
+
+  // CONTEXT RELEASE
+  // A context is freed from the wave's first stage. Its next window reaches the tile at least
+  // one edge after the retire command does, in every column, because the load strobes pass two
+  // registers in dispatch and the east columns' repeater, and the command waits its column.
+  assign release_valid = wave_valid[0];
+  assign release0      = wave_slot[0][0];
+  assign release1      = wave_slot[0][1];
+  assign commands_out  = |{wave_valid[0], wave_valid[1], wave_valid[2], wave_valid[3]};
 
   // RETIRE COMMANDS
   for (genvar t = 0; t < 8; t++) begin : g_command
