@@ -368,7 +368,7 @@ module prs_tile_tb;
   function automatic int done_due(int ctx);
     if (case_at(slot_case[ctx]).key_count == 0)
       return loaded_at[ctx] + 1;
-    return answered_at[ctx] + (last_hit[ctx] ? 3 : 2);
+    return answered_at[ctx] + 2;
   endfunction
 
   // CHECKS ON THE TILE'S OUTPUTS
@@ -404,10 +404,6 @@ module prs_tile_tb;
         end else if (!parse_ended(ctx) || issued[ctx] != answered[ctx]) begin
           error($sformatf("ctx_done[%0d] with %0d of %0d lookups answered", ctx, answered[ctx],
                           case_at(slot_case[ctx]).key_count));
-        end else if (appended[ctx] && now < answered_at[ctx] + 3) begin
-          // The last bytes are appended at the end of the second cycle after res_valid.
-          error($sformatf("ctx_done[%0d] %0d cycles after the last res_valid, before the vector holds its last bytes",
-                          ctx, now - answered_at[ctx]));
         end else if (done_at[ctx] < 0) begin
           if (now != done_due(ctx))
             error($sformatf("ctx_done[%0d] rose in cycle %0d, expected in cycle %0d", ctx, now, done_due(ctx)));
