@@ -330,6 +330,8 @@ module prs_tile_tb;
   int full_queue_cycles = 0;
   int all_busy_cycles = 0;
   int loads_after_retire = 0;
+  int soonest_retires = 0;                 // in the cycle after ctx_done rose
+  int soonest_after_extract = 0;           // the same, after a final hit that wrote bytes
   int paired_loads = 0;
   int end_seen [4] = '{default: 0};
   int truncated_seen = 0;
@@ -707,8 +709,15 @@ module prs_tile_tb;
     begin
       int ctx = alloc_order[0];
       int delay = int'(case_at(slot_case[ctx]).retire_delay);
+      // Retire from the cycle after ctx_done rises, one cycle sooner than the top can. The
+      // extract of a final hit writes the vector in the cycle of the rise, so a tile that read
+      // the vector before its last bytes fails the record compare.
       if (done_at[ctx] < 0 || now < done_at[ctx] + 1 + delay)
         return;
+      if (now == done_at[ctx] + 1) begin
+        soonest_retires++;
+        soonest_after_extract += int'(appended[ctx]);
+      end
       ret_valid = 1'b1;
       ret_ctx = 3'(ctx);
       retire_pending = 1'b1;
@@ -945,6 +954,8 @@ module prs_tile_tb;
              contested_picks, wrapped_picks, directed_picks, starved_cycles, full_queue_cycles, all_busy_cycles);
     $display("ends: %0d final, %0d miss, %0d overrun, %0d limit, %0d truncated", end_seen[0], end_seen[1],
              end_seen[2], end_seen[3], truncated_seen);
+    $display("retires: %0d in the cycle after ctx_done rose, %0d of them after the extract of a final hit",
+             soonest_retires, soonest_after_extract);
     require(windows_checked + windows_lost == case_count,
             $sformatf("%0d windows checked and %0d lost, of %0d", windows_checked, windows_lost, case_count));
     require(next_event > event_count, "not every reset of the run took place");
@@ -955,8 +966,12 @@ module prs_tile_tb;
     end
 
     case (test_name)
-      "traffic":
+      "traffic": begin
         require(round_trip_samples >= 50 && paired_loads >= 20, "too few uncontended lookups or paired loads");
+        require(soonest_after_extract >= 20,
+                $sformatf("only %0d retires in the cycle after ctx_done rose on a final hit's extract",
+                          soonest_after_extract));
+      end
       "busy":
         require(all_busy_cycles >= 500, $sformatf("every context busy in only %0d cycles", all_busy_cycles));
       "credits":
