@@ -10,8 +10,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode: every chain shifts at 10 ns.
-set_case_analysis 1 [get_ports scan_en]
+# Every chain shifts at 10 ns. scan_en is timed as data, with no case analysis,
+# because it must reach every scan mux and clock-gate test enable between the
+# last shift edge and the capture edge, and back again.
 
 # DRIVERS AND LOADS
 set data_inputs [all_inputs -no_clocks]

@@ -18,7 +18,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # MODE
-# Scan shift is timed in its own mode, so functional timing holds scan_en low
+# scan_en is held low in functional use and changes only in shift, which is
+# timed in its own mode, so it has no functional budget
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -49,10 +50,12 @@ set_output_delay {*}$axi_ref -max 941 $axi_outputs
 set_output_delay {*}$axi_ref -min 0 $axi_outputs
 
 # TEST AND STATUS
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_inputs [get_ports {test_mode scan_in*}]
 set test_outputs [get_ports {mbist_done mbist_fail scan_out*}]
 set_input_delay {*}$core_ref -max 470 $test_inputs
 set_input_delay {*}$core_ref -min 0 $test_inputs
+# The layout's repair frees scan_en and checks its hold from this minimum, as in shift
+set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_output_delay {*}$core_ref -max 470 $test_outputs
 set_output_delay {*}$core_ref -min 0 $test_outputs
 

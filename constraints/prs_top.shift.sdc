@@ -12,8 +12,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # MODE
-# Shift mode holds every scan flop on its scan input and every clock gate open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed here as data, with no case analysis. It falls after the last
+# shift edge and must reach every scan mux and clock-gate test enable before the
+# capture edge, and rise again before the next shift, so it has the same budget
+# as the other test inputs. The capture edge times the functional paths at 10 ns.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -24,7 +26,7 @@ set core_ref [at_mean_arrival core_clk]
 set axi_ref [at_mean_arrival axi_clk]
 
 # PORTS
-set data_inputs [get_ports -filter "direction == input" {rx_* test_mode scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {rx_* test_mode scan_en scan_in*}]
 set_input_delay {*}$core_ref -max 3000 $data_inputs
 set_input_delay {*}$core_ref -min 0 $data_inputs
 set data_outputs [get_ports -filter "direction == output" {hv* mbist_* scan_out*}]

@@ -13,3 +13,14 @@ proc read_constraints {sdc} {
   read_sdc $sdc
   foreach query $queries { trace remove execution $query leave note_empty_query }
 }
+
+# scan_en is held at 0 in functional timing and changes only in shift, where
+# sign-off times it at 10 ns with a 3 ns input budget. The flow times one mode,
+# at the functional period, so it frees scan_en and times its paths within one
+# such period from an input delay of 0, well inside the 7 ns that shift leaves
+# them. Its hold is checked from the SDC's minimum delay, as in shift.
+proc free_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival core_clk] -max 0 $port
+}

@@ -17,5 +17,5 @@ read_db $::env(INPUT).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] constraints.tcl]
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }

@@ -38,9 +38,6 @@ read_spef $::env(INPUT).spef
 # TIMING VIEW
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   [file join $views $::env(LEVEL)_$corner.lib]
-# The report follows functional timing, in which scan_en is constant. The
-# model keeps its scan_en arcs for shift mode, which has a 10 ns period.
-set_false_path -setup -from [get_ports scan_en]
 set out [open [file join $views $::env(LEVEL)_$corner.rpt] w]
 set registers [all_registers -edge_triggered -clock_pins]
 set arrivals [dict values [clock_arrivals $registers]]

@@ -7,10 +7,7 @@ read_verilog $::env(INPUT).v
 link_design $::env(LEVEL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_constraints $::env(SDC_FUNC)
-
-# Shift paths are timed at the functional clock in every stage, so that
-# they get hold repair.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # OUTLINE
 set width $::env(TILE_WIDTH)

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # Port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $::env(CLOCK_SLEW) [all_clocks]
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ read_verilog $::env(INPUT).v
 link_design $::env(LEVEL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

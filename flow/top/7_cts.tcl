@@ -321,7 +321,7 @@ detailed_placement
 # Port delays count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 source [file join [file dirname [info script]] settings.tcl]
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $::env(CLOCK_SLEW) [all_clocks]

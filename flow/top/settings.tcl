@@ -2,12 +2,6 @@
 # The top routes M2 to M7. M8 and M9 carry only the supply.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# SCAN ENABLE
-# The flow leaves scan_en free so that shift paths get hold repair. Its setup
-# paths are cut here, because scan_en is constant in functional timing and has
-# 3 ns of its 10 ns period in shift.
-set_false_path -setup -from [get_ports scan_en]
-
 # PORTS IN FLAT TIMING
 # Flat timing counts the port budgets from the mean clock arrival of both
 # levels' registers. The tiles' registers sit TILE_LEAD ps after the top's, so
