@@ -13,6 +13,10 @@ CLOCK_PATH = re.compile(
     r"launch_cells (?P<launch_cells>\d+) capture_cells (?P<capture_cells>\d+) "
     r"launch_gates (?P<launch_gates>\d+) capture_gates (?P<capture_gates>\d+) "
     r"launch_tile (?P<launch_tile>\S+) capture_tile (?P<capture_tile>\S+)")
+SCAN_ENABLE = re.compile(r"SCANEN (\S+) (\S+) (flops|gates) (top|tiles) (?P<pins>\d+) (?P<tied>\d+) (?P<timed>\d+) "
+                         r"(?P<slack>none|-?\d+\.\d) ?(?P<end>\S*)")
+SCAN_ENABLE_KINDS = [(kind, side) for kind in ("flops", "gates") for side in ("top", "tiles")]
+OWNER = {"top": "top's", "tiles": "tiles'"}
 NUMBERS = ["slack", "launch_delay", "capture_delay", "launch_derate", "capture_derate", "crpr"]
 
 
@@ -46,6 +50,7 @@ def main():
     shares = []
     sections = {}
     clock_paths = {}
+    scan_enable = {}
     unparsed = []
     for path in sys.argv[1:]:
         with open(path) as handle:
@@ -60,6 +65,13 @@ def main():
                 r"^CLASS (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)", text, re.M):
             classes.setdefault((mode, corner), []).append((kind, float(slack), start, end))
         groups += re.findall(r"^GROUP (\S+) (\S+) (\S+) (\d+) (\S+) (.*?) (\S+) (\S+)$", text, re.M)
+        for line in text.splitlines():
+            if line.startswith("SCANEN"):
+                match = SCAN_ENABLE.fullmatch(line)
+                if match:
+                    scan_enable[match.group(1, 2, 3, 4)] = match.groupdict()
+                else:
+                    unparsed.append((path, line))
         shares += re.findall(r"^SHARE (\S+) (\S+) (\S+) (\S+) mean_clock (\S+) worst_path_share (\S+) slack (\S+) "
                              r"largest_share (\S+)$", text, re.M)
         for line in text.splitlines():
@@ -105,6 +117,28 @@ def main():
     for mode, corner, tile, kind, mean, share, slack, largest in shares:
         print(f"  {tile:<18} {kind:<8} worst path {float(share):6.1f} (slack {float(slack):6.1f}), "
               f"largest {float(largest):6.1f}")
+
+    # scan_en in shift, into every SE pin of the scan flops and clock gates
+    print("scan_en in shift into the SE pins, worst slack in ps")
+    for corner in ("SS", "FF"):
+        for kind, side in SCAN_ENABLE_KINDS:
+            entry = scan_enable.get(("shift", corner, kind, side))
+            if entry is None:
+                failures.append(f"shift at {corner}: no scan_en result for the {OWNER[side]} {kind}")
+                continue
+            pins, tied, timed = int(entry["pins"]), int(entry["tied"]), int(entry["timed"])
+            check = "setup" if corner == "SS" else "hold"
+            if timed == 0:
+                print(f"  {corner:<3} {check:<6} {kind:<6} {side:<6} {pins:>6} pins, none timed; {tied} spare pins tied off")
+                failures.append(f"shift at {corner}: scan_en reaches none of the {pins} SE pins of the {OWNER[side]} {kind}")
+                continue
+            slack = float(entry["slack"])
+            print(f"  {corner:<3} {check:<6} {kind:<6} {side:<6} {pins:>6} pins, {timed:>6} timed, worst {slack:8.1f} "
+                  f"at {entry['end']}; {tied} spare pins tied off")
+            if timed < pins:
+                failures.append(f"shift at {corner}: scan_en timed into {timed} of the {pins} SE pins of the {OWNER[side]} {kind}")
+            if slack < 0:
+                failures.append(f"shift at {corner}: scan_en into the {OWNER[side]} {kind}, slack {slack:.1f} ps")
 
     # Clock paths of the worst endpoints
     print("clock paths of the worst endpoints in func, unshared parts in ps as launch/capture")

@@ -158,6 +158,48 @@ dict for {group count} $groups {
     puts [format "GROUP %s %s %s %d %s" $mode $corner $group $count $split($group)]
 }
 
+# SCAN ENABLE
+# In shift mode scan_en is timed as data. Its worst path into the SE pins of the
+# scan flops and of the clock gates, in the top and in the tiles, with the
+# number of those pins that a timed path reaches. Spare cells' SE pins are tied
+# off and counted apart.
+proc is_tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -quiet -of_objects $driver]
+        if {$cell ne "" && [string match TIE* [get_property $cell ref_name]]} { return 1 }
+    }
+    return 0
+}
+
+if {$mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    foreach {kind pattern} {flops SDF* gates ICG*} {
+        set targets [dict create top {} tiles {}]
+        set tied [dict create top 0 tiles 0]
+        foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
+            set side [expr {[tile_of [get_full_name $cell] $tile_names] eq "" ? "top" : "tiles"}]
+            set pin [get_pins -of_objects $cell -filter "name == SE"]
+            if {[is_tied $pin]} {
+                dict incr tied $side
+            } else {
+                dict lappend targets $side $pin
+            }
+        }
+        dict for {side pins} $targets {
+            set ends [find_timing_paths -path_delay $check -from $scan_enable -to $pins -group_path_count [llength $pins] \
+                -endpoint_path_count 1 -sort_by_slack]
+            set counts [format "%d %d %d" [llength $pins] [dict get $tied $side] [llength $ends]]
+            if {[llength $ends] == 0} {
+                puts [format "SCANEN %s %s %s %s %s none" $mode $corner $kind $side $counts]
+                continue
+            }
+            set worst [lindex $ends 0]
+            puts [format "SCANEN %s %s %s %s %s %.1f %s" $mode $corner $kind $side $counts \
+                [get_property $worst slack] [get_full_name [$worst endpoint]]]
+        }
+    }
+}
+
 # TILE INPUT SHARES
 # The top's side of each tile input: the arrival at the first cell inside
 # the tile less the mean clock arrival at that tile's registers. For the

@@ -116,6 +116,15 @@ command = "make flat-timing STAGE=final"
 says = "func at SS: WNS -"
 needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/final.spef", "build/prs_tile/final.spef"]
 
+# Shift mode must time scan_en into every scan-enable pin, which flat timing
+# counts in both levels
+[[fault]]
+name = "top_flat_scan_en_constant"
+patch = "tests/faults/top_scan_en_constant.patch"
+command = "make flat-timing STAGE=final"
+says = "shift at SS: scan_en reaches none of the"
+needs = ["build/prs_top/final.v", "build/prs_tile/final.v", "build/prs_top/final.spef", "build/prs_tile/final.spef"]
+
 [[fault]]
 name = "top_gates_bypassed"
 build = "python3 tests/faults/top_gates_bypassed.py"
