@@ -89,7 +89,7 @@ module tile_context (
   end
 
   // The done flag rises with the status, one edge before the extract of a final hit has
-  // written the vector. The tile takes a retire command three edges after the flag at the
+  // written the vector. The top's retire command comes two cycles after the flag at the
   // earliest, so the port reads the vector complete. The flag is a register of its own because
   // the spine leaves the output little time.
   always_ff @(posedge clk) begin
