@@ -1102,6 +1102,40 @@ def run_errors():
     framing_counters()
     script.drain()
 
+    # runt alone in its beat, inside an open packet
+    a = segments_of(udp_vxlan(next_serial(), 160))
+    beat(0x1, 0x0, a[0:4])
+    beat(0x4, 0x4, [a[4], noise(), noise(), noise()])
+    framing_counters()
+    script.idle(10)
+    beat(0x0, 0x1, [noise(), None, None, None])
+    framing_counters()
+
+    # runt as the first of two starts
+    a = segments_of(udp_vxlan(next_serial(), 160))
+    b = segments_of(tcp(next_serial()))
+    beat(0x1, 0x0, a[0:4])
+    beat(0x5, 0x1, [noise(), a[4], b[0], b[1]])
+    framing_counters()
+    beat(0x0, 0x1, [noise(), None, None, None])
+    framing_counters()
+
+    # runt as the second of two starts
+    b = segments_of(tcp(next_serial()))
+    beat(0x3, 0x2, [b[0], b[1], noise(), noise()])
+    framing_counters()
+    beat(0x0, 0x1, [noise(), None, None, None])
+    framing_counters()
+
+    # runt in the segment that completes a held window
+    c = segments_of(udp_vxlan(next_serial()))
+    script.beat(0x8, 0x0, [None, None, None, c[0]])
+    beat(0x1, 0x1, [c[1], noise(), noise(), noise()])
+    framing_counters()
+    beat(0x0, 0x1, [noise(), None, None, None])
+    framing_counters()
+    script.drain()
+
     # gaps inside packets and after a segment-3 start
     long_packet = segments_of(udp_vxlan(next_serial(), 320))
     script.beat(0x4, 0x0, [None, None, long_packet[0], long_packet[1]])
