@@ -58,6 +58,8 @@ module prs_tb;
   localparam int MARK_CUT_END       = 8;
   localparam int MARK_REWRITE_BEGIN = 9;
   localparam int MARK_REWRITE_END   = 10;
+  localparam int MARK_PACED_BEGIN   = 11;
+  localparam int MARK_PACED_END     = 12;
 
   // REGISTERS
   localparam logic [15:0] REG_CTRL     = 16'h0004;
@@ -924,6 +926,9 @@ module prs_tb;
   int  measure_cycle = 0;
   int  measure_count = 0;
   bit  measured = 1'b0;
+  int  paced_first = 0;
+  int  paced_counted_before = 0;   // DROP_NO_CONTEXT at the start of the paced phase
+  bit  paced = 1'b0;
 
   task automatic drive_beat(logic [127:0] record);
     rx_valid = record[112];
@@ -1131,6 +1136,12 @@ module prs_tb;
                  (delivered_total - measure_count) * 1000 / (cycle - measure_cycle));
         measured = 1'b1;
       end
+      MARK_PACED_BEGIN: begin
+        paced_first = formed;
+        paced_counted_before = int'(captured[C_DROP_NO_CONTEXT]);
+      end
+      MARK_PACED_END:
+        report_paced();
       MARK_GROUP_BEGIN: begin
         group_on = 1'b1;
         group_version = '0;
@@ -1168,6 +1179,23 @@ module prs_tb;
   endtask
 
   // REPORTS
+  // Both marks of the paced phase follow a counter check, so the captured counters are current.
+  task automatic report_paced();
+    int missing = 0;
+    int counted = int'(captured[C_DROP_NO_CONTEXT]) - paced_counted_before;
+    for (int index = paced_first; index < formed; index++)
+      missing += int'(!arrived[index]);
+    $display("paced phase at 1.2 packets a cycle: %0d windows, %0d never delivered, DROP_NO_CONTEXT rose by %0d",
+             formed - paced_first, missing, counted);
+    $display("FIGURE sustained_drops %0d", missing);
+    if (formed == paced_first)
+      error("the paced phase formed no window");
+    if (counted != missing)
+      error($sformatf("DROP_NO_CONTEXT rose by %0d over the paced phase, but %0d windows were never delivered",
+                      counted, missing));
+    paced = 1'b1;
+  endtask
+
   task automatic report_latency();
     int reference [2][$];
     int in_context [$];
@@ -1424,6 +1452,8 @@ module prs_tb;
       report_latency();
     if (test_name == "saturate" && !measured)
       error("the saturate run measured nothing");
+    if (test_name == "saturate" && !paced)
+      error("the saturate run has no paced phase");
     if (test_name == "mixed")
       $display("FIGURE mixed_drops %0d", dropped_total);
     if (test_name == "tablewrite") begin

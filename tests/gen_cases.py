@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 
+import math
 import random
 import shutil
 import sys
 import tempfile
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -50,6 +52,8 @@ MARK_CUT_BEGIN = 7
 MARK_CUT_END = 8
 MARK_REWRITE_BEGIN = 9
 MARK_REWRITE_END = 10
+MARK_PACED_BEGIN = 11
+MARK_PACED_END = 12
 
 # table versions seen by the bench
 VERSION_OLD = 1
@@ -608,13 +612,46 @@ def run_workload():
     return script
 
 
+# Packet k of the paced phase starts at segment floor(k * 4 / 1.2) from the phase's first
+# beat. Every beat then holds one or two starts, some in segment 3, and none is idle.
+PACED_RATE = Fraction(6, 5)   # exact, so that no start slips a segment
+PACED_PACKETS = 3000
+
+
+def paced_beats(script, count, first_serial):
+    stream = Stream(script)
+    free = 0
+    for number in range(count):
+        position = math.floor(number * 4 / PACED_RATE)
+        stream.add(udp_vxlan(first_serial + number), skip=position - free)
+        free = position + 2
+    beats = stream.beats()
+    assert all(1 <= bin(sop).count("1") <= 2 for sop, *_ in beats), "a paced beat without one or two starts"
+    return beats
+
+
 def run_saturate():
     script = Script("saturate")
     script.setup(RUN_CONFIG)
     beats = line_rate_pairs(script, udp_vxlan, 3000, 1)
     hooks = {300: lambda s: s.mark(MARK_MEASURE_START), 1400: lambda s: s.mark(MARK_MEASURE_END)}
     play(script, beats, hooks=hooks)
-    finish_counters(script, checked=False)
+    script.drain()
+    script.check()
+
+    # paced phase from a drained block
+    first = len(script.expected)
+    beats = paced_beats(script, PACED_PACKETS, 3001)
+    script.mark(MARK_PACED_BEGIN)
+    play(script, beats)
+    vectors = [model.Vector.from_value(value) for value, _ in script.expected[first:]]
+    assert len(vectors) == PACED_PACKETS
+    assert all(vector.lookups == 3 and vector.end == model.END_FINAL for vector in vectors), \
+        "a paced packet without exactly three lookups"
+    script.drain()
+    script.check()
+    script.mark(MARK_PACED_END)
+    script.finish()
     return script
 
 
