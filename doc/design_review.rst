@@ -72,8 +72,9 @@ produces. An assertion in ``dispatch`` covers it in every run.
        first. A packet retired two cycles later from column 2 meets the column-0 vector
        in the same lane stage, and one of them is lost.
      - The retire command to column ``c`` is delayed by ``c`` cycles, so the vectors of
-       one retire cycle move east as one wave. A context's busy bit clears when its
-       delayed command reaches the tile.
+       one retire cycle move east as one wave. A context is freed from the wave's first
+       stage, and its next load reaches the tile after the command in every column
+       (HT-1).
      - ``order`` run, ``saturate`` run
    * - DR-05
      - high
@@ -225,7 +226,7 @@ produces. An assertion in ``dispatch`` covers it in every run.
        could start with it in flight.
      - None needed. Dispatch reads ``parse_enable`` from ``cfg_ctrl`` in the same cycle
        over one full-cycle path, and ``contexts_busy`` is a register of
-       ``|busy | pick``. In the first cycle after ``bist_start`` is taken it is already
+       ``|busy | pick | commands``, the last being retire commands on their way. In the first cycle after ``bist_start`` is taken it is already
        1 for a window picked in the cycle before. The plan now says so.
      - ``bist`` run: BIST started under traffic, and a lone window placed in each
        cycle from three before to four after the ``bist_start`` write is taken
@@ -1117,6 +1118,70 @@ claimed for the receive pin tap.
      - The tile pins sit at about 215 ps, which gives 387 ps. The other figures are
        corrected, and the plan says which quantity each late-gate figure is.
      - rereading
+
+Review of the context release
+-----------------------------
+
+Release 1.10 frees a context for dispatch from the retire wave's first stage and raises
+the tile's ``ctx_done`` one cycle earlier after a final hit, so that 64-byte packets
+offered evenly paced at 1.2 a cycle find a context (*Data flow*, step 6, and
+*Throughput* in the plan; *Done and retire* in the interface). The change was written
+into the RTL and the plan first and then read by a reviewer who had no part in it and
+got only the requirements and those parts of the plan and the interface. The reviewer
+counted the release as usable in the cycle of the wave's first stage, which the plan
+did not rule out, and found two faults that way. Neither is in the RTL. The plan now
+gives the cycles, and each case has a check in the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 35 32 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - HT-1
+     - high as read
+     - A context of column 3, freed in the cycle of the wave's first stage and picked
+       again at once, gets its load strobe on the tile's pins in the same cycle as its
+       retire command, which the tile does not allow.
+     - No fault: the busy bit clears at the end of that cycle, so the pick comes one
+       cycle later and column 3 sees the load one cycle after the command, columns 0 to
+       2 two or three. The plan now gives the cycle of each step.
+     - the tile's ``load_into_idle`` assertion in every run of the top's bench;
+       ``saturate`` with its paced phase
+   * - HT-2
+     - high as read
+     - A context is freed and loaded again while the tile still holds its old
+       ``ctx_done``. If the new window reaches the head of the retire order in that
+       time, the retire pick takes the old flag and retires the window before its parse.
+     - Retire holds a freed context's done flag low until the tile has dropped the old
+       ``ctx_done``. The plan now says so.
+     - directed case in the ``order`` run for each tile column, seen to fail with the
+       rule removed from the RTL
+   * - HT-3
+     - note
+     - ``ctx_done`` rises in the cycle at whose end the extract writes a final hit's last
+       bytes. A gate enable taken from the done status would lose them.
+     - No gate enable depends on the status: the vector's gate opens on a load or on the
+       extract's write.
+     - the tile's ``vector_gate_on_load_or_append`` and ``retire_after_extract``
+       assertions; the tile bench's record compare with retires in the cycle after
+       ``ctx_done`` (32 after a final hit)
+   * - HT-4
+     - note
+     - The plan did not say how many registers ``ctx_done`` passes from the eastern
+       columns, or whether the retire commands pass the window repeater.
+     - ``ctx_done`` goes from each tile's register straight to a register in front of
+       the retire pick, and the commands do not pass the repeater. The plan now says so.
+     - rereading
+   * - HT-5
+     - note
+     - The vectors of the windows that BIST waits for can leave on the header-vector
+       ports after BIST has started.
+     - As before this change. The interface now says so.
+     - ``bist`` run
 
 Mutation survivors
 ------------------

@@ -205,11 +205,16 @@ port registers of the top sit within 15.9 ps of that mean (R17).
      - 470 ps output
      - 10 fF
      - BIST controller's done and fail-map registers
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - ``core_clk``
      - 470 ps input and output
      - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
      - first and last flop of each chain
+   * - ``scan_en``
+     - ``core_clk``
+     - none in functional use, where it is held at 0; 3.0 ns input in shift, at 10 ns
+     - ``BUFx4_ASAP7_75t_R`` driver
+     - the scan-enable pins of every scan flop and clock gate, at both levels
    * - ``rst_n``
      - none
      - asynchronous, no input delay, bounded to one core period (888.9 ps) into the
@@ -222,8 +227,11 @@ port registers of the top sit within 15.9 ps of that mean (R17).
      - ``BUFx4_ASAP7_75t_R`` driver, 10 fF
      -
 
-``test_mode`` and ``scan_en`` are held at 0 in functional use and are constants in the
-functional mode's timing. Software reaches the block only through the AXI port.
+``test_mode`` and ``scan_en`` are held at 0 in functional use. ``scan_en`` is a
+constant in the functional mode's timing and changes only in shift, where sign-off and
+flat timing time it as data, from its last shift edge to the capture edge and back,
+into every scan flop and clock gate of the top and the tiles. Software reaches the
+block only through the AXI port.
 
 .. list-table:: Registers behind the AXI port
    :header-rows: 1

@@ -646,7 +646,8 @@ Requests that meet
      - The write goes first.
    * - BIST against traffic
      - New windows are dropped while BIST is pending or running; windows already in
-       contexts finish and retire before BIST starts.
+       contexts finish and retire before BIST starts. The vectors of the last of them
+       may still leave on the header-vector ports after BIST has started.
    * - BIST against AXI
      - Table writes get SLVERR; register reads and writes go on.
    * - Core reset in mid-transfer

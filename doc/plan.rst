@@ -77,8 +77,17 @@ both sides.
    one merge stage per tile column and end in the ``hv0`` and ``hv1`` output registers.
    The retire command to column ``c`` (column 0 at the west end) is delayed by ``c``
    cycles, so the vectors retired in one cycle travel east as one wave and leave
-   together, in order. A context's busy bit clears when its delayed command reaches
-   the tile.
+   together, in order. ``ctx_done`` comes straight from each tile's register to a
+   register in front of the retire pick, and the commands do not pass the window
+   repeater. A context is freed for dispatch from the wave's first stage, before its
+   command has reached the tile. With the pick in cycle P, the first stage holds it in
+   P+1 and the busy bit clears at the end of P+1, so dispatch can pick the context
+   again in P+2. That window's load strobe is on the tile's pins in P+4 in columns 0
+   and 1 and, through the repeater, in P+5 in columns 2 and 3, while the command is on
+   the pins of column c in P+1+c. Every column thus sees the load at least one cycle
+   after the command, as the tile requires. Until the tile has dropped the old
+   ``ctx_done``, the retire pick reads the freed context as not done, so a window
+   loaded into it again is never retired on its predecessor's flag.
 7. **Configuration** (``axi_regs`` on ``axi_clk``, ``cfg_ctrl``, ``counters`` and
    ``mbist`` on ``core_clk``). The AXI4-Lite slave writes the tables into all four
    banks, reads counters and status, and starts BIST.
@@ -199,17 +208,17 @@ number of contexts divided by the time that a packet holds one.
 
    * - Step
      - Cycles
-   * - Load strobe through the window repeater, first key
-     - 3
+   * - Pick, load strobes and the window repeater, first key
+     - 3 to 4
    * - Three lookups of 6 cycles (5-cycle loop and key forming)
      - 18
-   * - ``ctx_done``, retire pick and the delayed retire command (column 0 to 3)
-     - 3 to 4 on average
-   * - Uncontended total
-     - about 24 to 25
-   * - Crossbar wait, about one cycle per lookup at 90% bank load
-     - 3
-   * - Total under load
+   * - ``ctx_done``, its register in the top, retire pick and the wave's first stage
+     - 4
+   * - Uncontended total (25 and 26 measured in the west and east columns)
+     - 25 to 26
+   * - Crossbar wait and waiting for older packets to retire, at 90% bank load
+     - about 2
+   * - Total under load (27.1 measured at 1.2 packets a cycle)
      - about 27
 
 .. list-table:: Throughput bound of the contexts
@@ -263,15 +272,23 @@ set once in ``prs_pkg``, so the top instantiates the hardened tile without a par
 override. With five contexts the banks are the bound, and the saturate run reaches 95%
 of their 1.33 packets per cycle.
 
-Five contexts leave little room either. At 1,270 packets per kcycle a context is held
-about 40 / 1.27 = 31.5 cycles. One more loop cycle would make that 34.5 cycles and the
-bound 40 / 34.5 = 1.16, under 1.2 (DR-20).
+Five contexts leave little room either. At 1,290 packets per kcycle a context is held
+about 40 / 1.29 = 31.0 cycles. One more loop cycle would make that 34.0 cycles and the
+bound 40 / 34.0 = 1.18, under 1.2 (DR-20).
 
-At saturation with four contexts a context is held about 32 / 1.084 = 29.5 cycles per
-packet, not 27. The extra cycles come from the registered ``ctx_done`` in the top, the
-column delay of the retire command and the busy bit that clears only when that command
-reaches the tile. Each follows from a rule of this plan (DR-04, and a register at both
-ends of every long wire), so we kept them and took the fifth context.
+The receive bus has no backpressure, so the rate is sustained only where nothing is
+dropped at it. The saturate run therefore also offers 3,000 64-byte three-lookup
+packets evenly paced at 1.2 a cycle, packet ``k`` starting at segment position
+``floor(k x 4 / 1.2)``, and prints the windows that found no context as ``FIGURE
+sustained_drops``, which must be 0. Two rules keep the hold time down to what that
+needs. A context is freed from the retire wave's first stage rather than when the
+delayed command reaches its tile (Data flow, step 6), and ``ctx_done`` rises with the
+final result's status, one cycle before the extract writes the last bytes, since the
+retire command reaches the tile two cycles later at the earliest. Before these two
+rules a context was held 29.4 cycles a packet at 1.2, about 35 of the 40 contexts were
+busy on average, and 2 to 8 of 3,000 windows were dropped at each start phase. With
+them it is held 27.1 cycles, at most 38 contexts were busy at once, and none was
+dropped at 1.2 or at 1.25.
 
 Contexts retire in allocation order, so a long parse at the head holds every younger
 context. At line rate a packet that loops to 8 lookups holds the head about 30 extra
@@ -337,8 +354,10 @@ the tables and sets ``parse_enable`` again.
 No window can slip past the wait. Dispatch reads ``parse_enable`` from ``cfg_ctrl`` in
 the same cycle, over one full-cycle path with no extra register, so every window is
 dropped from the first cycle after the ``CTRL`` write is taken. ``contexts_busy`` is a
-register that includes the window picked in the same cycle (``|busy | pick``), so in
-that first cycle it is already 1 for a window picked in the cycle before (DR-19).
+register that includes the window picked in the same cycle and the retire commands
+still on their way to their tiles (``|busy | pick | commands``), so in that first cycle
+it is already 1 for a window picked in the cycle before (DR-19), and BIST waits until
+the last command has reached its tile.
 
 Clocks
 ------
@@ -574,7 +593,12 @@ of one clock, those into the tiles keep the largest share, because the tile's ow
 out again, and the tile's outline, pins and clock pin stay as released, so we leave it.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``,
-both clocks run at 10 ns and ``scan_en`` is 1, which also opens every clock gate.
+both clocks run at 10 ns. ``scan_en`` is 1 while the chains shift, which also opens
+every clock gate, and falls for the capture edge. Shift timing takes it as data with
+the 3.0 ns budget of every port in that mode, so its paths into the scan flops and the
+clock gates are timed at both levels and flat. The layout's repair works in one mode at the
+functional period, so it times ``scan_en``'s paths within one such period from an
+input delay of 0, well inside the 7 ns that shift leaves them.
 
 Resets
 ------
@@ -1650,8 +1674,8 @@ registers that the bench would have to show is invisible.
      - retiming inside cycle 2 of the loop, such as a one-hot round-robin pointer
        with precomputed masks, or the key mux selected from registered queue heads;
        gain not estimated. A registered grant is no fallback: one more loop cycle
-       holds a context about 34.5 cycles a packet (31.5 in the saturating run now),
-       40 / 34.5 = 1.16 packets a cycle, under 1.2 (DR-20), and it moves the result
+       holds a context about 34.0 cycles a packet (31.0 in the saturating run now),
+       40 / 34.0 = 1.18 packets a cycle, under 1.2 (DR-20), and it moves the result
        against the tile's credit, which the tile's root gate relies on
    * - crossbar grant count
      - +34.1 ps, the trial's worst path
@@ -1713,8 +1737,10 @@ checks order on both ports. All runs together stay under 40 seconds in the simul
      - 2,240 64-byte packets of three lookups at line rate
      - no drops, every vector checked, and the activity for full-load power
    * - ``saturate``
-     - 3,000 such packets, two starts in every beat
-     - ``FIGURE sustained_packets_per_kcycle``, at least 1,200
+     - 3,000 such packets, two starts in every beat; then 3,000 such packets evenly
+       paced at 1.2 a cycle
+     - ``FIGURE sustained_packets_per_kcycle``, at least 1,200; ``FIGURE
+       sustained_drops``, 0
    * - ``latency``
      - lone packets of two and three lookups on a quiet link, from each segment, and
        segment-3 starts completed after gaps of 1, 2 and 5 beats
