@@ -1445,8 +1445,10 @@ IDLE_AFTER = 14
 
 # Both resets at their minimum lengths, the core's exact level of one edge or a glitch and
 # the AXI reset of 2 AXI cycles, queued in each cycle of a register read and of a table
-# write from the cycle that queues it to past its response.
-TOGETHER_READ_CYCLES = 12
+# write from the cycle that queues it to past its response. A transfer starts at the next AXI
+# edge, so one queued between edges is answered a cycle later, and each sweep runs two cycles
+# past that later response.
+TOGETHER_READ_CYCLES = 14
 TOGETHER_WRITE_CYCLES = 16
 
 # Levels with an edge in the synchronizer's window: the one-edge minimum, the length that
