@@ -1372,6 +1372,12 @@ def order_packet(rng, serial):
     return mpls(serial, depth - 1)
 
 
+# Context reuse: A's retire pick comes 24 cycles after its dispatch in the west columns, and a
+# cycle later in the east, whose load strobes pass the repeater. B's beat follows the last
+# miss by the gap that dispatches B two cycles after that pick.
+REUSE_GAP = 22
+
+
 def run_order():
     script = Script("order")
     script.setup(DEEP_CONFIG)
@@ -1403,6 +1409,24 @@ def run_order():
         first, second = segments_of(tcp(serial)), segments_of(tcp(serial + 1))
         serial += 2
         script.beat(0x5, 0xA, first + second, tag=TAG_TOGETHER)
+        script.drain()
+
+    # A context loaded again before its tile has dropped the old ctx_done, in each column. The
+    # pointer is back at tile 0 after the 40 windows and the pairs above. Packet A of three
+    # lookups takes context 0 of the pointer's tile, and seven misses take the other tiles and
+    # retire right behind it. B then returns to A's tile two cycles after A's retire pick, takes
+    # context 0 again and heads the order while A's done flag may still be set. Each case moves
+    # the pointer on by one tile.
+    for tile in range(4):
+        head = segments_of(udp_vxlan(serial))
+        misses = [segments_of(ipv6(serial + 1 + index)) for index in range(7)]
+        again = segments_of(udp_vxlan(serial + 8))
+        serial += 9
+        script.beat(0x5, 0xA, head + misses[0], tag=TAG_DELIVER)
+        for index in range(1, 7, 2):
+            script.beat(0x5, 0xA, misses[index] + misses[index + 1], tag=TAG_DELIVER)
+        script.idle(REUSE_GAP + int(tile >= 2))
+        script.beat(0x1, 0x2, again + [None, None], tag=TAG_DELIVER)
         script.drain()
 
     # random bytes in every window position of every context, at a rate that fills them all
