@@ -1158,8 +1158,9 @@ gives the cycles, and each case has a check in the benches.
        time, the retire pick takes the old flag and retires the window before its parse.
      - Retire holds a freed context's done flag low until the tile has dropped the old
        ``ctx_done``. The plan now says so.
-     - directed case in the ``order`` run for each tile column, seen to fail with the
-       rule removed from the RTL
+     - directed case in the ``order`` run for each tile column, seen to fail in columns
+       2 and 3 with the rule removed from the RTL (in columns 0 and 1 the old flag has
+       fallen before the new window can head the order)
    * - HT-3
      - note
      - ``ctx_done`` rises in the cycle at whose end the extract writes a final hit's last

@@ -553,8 +553,8 @@ Scan
      - ``s_axi_aclk``
      - 92
 
-Scan is full, with muxed-D flops. In shift, both clocks run at 10 ns and ``scan_en``
-is 1, which also opens every clock gate. A full load of the longest chain takes
+Scan is full, with muxed-D flops. In shift, both clocks run at 10 ns. ``scan_en`` is 1
+while the chains shift, which also opens every clock gate, and 0 at the capture edge. A full load of the longest chain takes
 41.5 us. The scan flops have only an inverted output, so the data inverts along each
 chain, and pattern tools must take the chain contents from the final netlist. Each
 ``scan_out`` is driven by the last flop of its chain, so it follows that flop in
@@ -917,6 +917,12 @@ None of them hides a fault that a run has shown.
   double width and spacing of their rule, so nothing checks that the router kept the
   rule (R51). The trunk's latencies, which the rule serves, are measured by ``make
   clock-tree`` on every layout.
+* The sustained rate without loss is shown by one paced pattern at 1.2 packets a
+  cycle, starting at segment 0 (``saturate``). Other start phases, 1.25 packets a cycle
+  and a run of 8,000 packets dropped nothing either, but only in a scratch copy of the
+  bench (R53).
+* The capture edge is timed only at the shift clock's 10 ns, so nothing times a capture
+  at the functional clock.
 * No bench case starts BIST over AXI while a context is busy and then leaves the
   receive bus quiet, the case of review row PS-2. ``contexts_busy`` runs on the free
   clock, which the RTL shows and no run checks.
