@@ -780,3 +780,15 @@ stage did not produce the figure.
      - 0
      - \-
      - r52_metal_eco_trunk.rst
+   * - R53
+     - working tree, ``a9a4955`` for T4
+     - top
+     - RTL study of drops at 1.2 packets a cycle (5 of 3,000 before, 0 after); four
+       trial tops to global route for ``scan_en``'s timing in the flow, T4 kept
+     - +28.4 (T4, global route)
+     - 0
+     - +8.4 (FF, T4)
+     - 0
+     - \-
+     - \-
+     - r53_sustained_rate_scan_enable.rst
