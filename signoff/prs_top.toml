@@ -47,11 +47,12 @@ reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of every resp
 
 # The stretcher holds the second stage low until it has been low for five
 # cycles, so the second stage's own output and the last stretcher flop gate its
-# D pin. Both are core_clk registers behind the synchronizer.
+# D pin. Both are core_clk registers behind the synchronizer. Shift mode times
+# scan_en as data, so its capture edge takes rst_n the same way.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 gated_by = ["u_reset_sync.u_stage2", "u_reset_sync.u_held3"]
 reason = "asynchronous core reset from outside the block, into the D pin of reset_sync's first stage"
 
