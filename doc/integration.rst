@@ -305,9 +305,10 @@ the view's own session:
   shrink by its hold offset
 * a port that no functional path passes takes the largest offset of the check
 
-Each move is the offset plus 1 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
-``VIEW_OFFSET_SHARE``), so that the 5% derate on the moved delays cannot leave the view
-above the top. The chip must
+Each move is the offset plus 3 ps and 6% of its size (``VIEW_OFFSET_GUARD`` and
+``VIEW_OFFSET_SHARE``), so that neither the 5% derate on the moved delays nor the
+driver's delay into a model pin, up to 2.3 ps off its delay into the routed net, can
+leave the view above the top. The chip must
 count the budgets from the mean arrival as in the table above, and it needs no margin
 of its own for this.
 

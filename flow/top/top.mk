@@ -61,8 +61,10 @@ export BUMP_PITCH BUMP_STRAP_WIDTH BUMP_M9_WIDTH M5_PITCH M7_PITCH SRAM_M6_PITCH
 # counted from the reference register and from the mean clock arrival.
 VIEW_OFFSETS ?= 1
 # Guard (ps) and share of each offset added to its move. The share covers the
-# 5% derate on clock-to-output arcs, and the guard the view's own error.
-VIEW_OFFSET_GUARD ?= 1.0
+# 5% derate on clock-to-output arcs, and the guard the view's own error, of
+# which the driver's delay into a model pin against its delay into the routed
+# net took up to 2.3 ps (test_mode's hold, R54).
+VIEW_OFFSET_GUARD ?= 3.0
 VIEW_OFFSET_SHARE ?= 0.06
 export VIEW_OFFSETS VIEW_OFFSET_GUARD VIEW_OFFSET_SHARE
 
