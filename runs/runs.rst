@@ -792,3 +792,16 @@ stage did not produce the figure.
      - \-
      - \-
      - r53_sustained_rate_scan_enable.rst
+   * - R54
+     - ``c98a71c``
+     - both
+     - first attempt at 1.10, make signoff: SIGNOFF FAIL at both levels on the second
+       bench's ``shortreset``, an unlisted reset crossing in shift and the view's
+       ``test_mode`` hold 0.3 ps above the top; every layout check passed
+     - +53.2 (tile +28.2, flat +41.7, at 941 ps +93.8)
+     - 0
+     - +7.5 (FF, top +8.3, flat +7.8)
+     - 0
+     - 0
+     - 8,790
+     - r54_first_attempt_1_10.rst
