@@ -55,6 +55,8 @@ MARK_REWRITE_END = 10
 MARK_PACED_BEGIN = 11
 MARK_PACED_END = 12
 
+STATUS_BUSY = 0x08   # a context is busy
+
 # table versions seen by the bench
 VERSION_OLD = 1
 VERSION_DISABLED = 2
@@ -595,6 +597,8 @@ def finish_counters(script, checked=True):
     if checked:
         script.read_counters()
         script.read(model.REG_STATUS, mask=0x1F)
+    else:
+        script.read(model.REG_STATUS, mask=STATUS_BUSY)
     script.finish()
 
 
@@ -651,6 +655,7 @@ def run_saturate():
     script.drain()
     script.check()
     script.mark(MARK_PACED_END)
+    script.read(model.REG_STATUS, mask=STATUS_BUSY)
     script.finish()
     return script
 
