@@ -1227,6 +1227,18 @@ release. The numbers and figures are those of run R38.
        either, from a start of zeros or of ones.
      - The gate watch in the idle run of the top's second bench, in the mutants check
        of ``make signoff``.
+   * - Top, release 1.10: ``after_pick[3]`` inverted in tile 6's key former (29)
+     - It changes the order in which one tile's ready contexts issue, so a packet
+       leaves a cycle earlier or later. Vectors, their order and the ports' rules stay
+       as they are, and the top's bench times the round trip on lone packets only.
+     - The tile's bench checks the pick order at the tile's ports. With the same change
+       in a scratch copy of ``key_issue``, six of its nine runs fail on the pick order
+       (``traffic``, ``busy``, ``credits``, ``order``, ``resets``, ``idle``).
+   * - Top, release 1.10: the reset value of retire's ``released`` flags inverted (99)
+     - During reset the done flags are held low anyway, and the flags clear at the
+       first edge after reset, since no tile holds ``ctx_done`` then. No state is
+       reached in which the change shows.
+     - none; the survivor is equivalent in every reachable state
    * - Top: the request gate's enable stuck at 1 in tile 6 (18)
      - The request register then loads in cycles without a request, and the spine
        reads ``req_ctx`` and ``req_key`` only with ``req_valid``.
@@ -1258,3 +1270,12 @@ held select's ready term stuck at 0 (18).
 Release 1.9 has release 1.8's RTL, and its runs (R51) draw the same mutants and leave
 the same survivors: 29 of 30 and 15 of 20 at the tile and 29 of 30 and 19 of 20 at the
 top in ``make signoff``, and 16 of 20 in the tile's release run.
+
+Release 1.10's runs (R55) leave the tile's survivors as they were, and the design's own
+bench kills 29 of 30 and 16 of 20 at the tile's release. At the top it kills 27 of 30
+and 17 of 20 at the release, and with the second benches 29 of 30 and 18 of 20 in
+``make signoff``. Three survivors are new. Two are in the table above (29, 99). The
+third, the second lane's release term held at 0 for tile 1's context 4 in dispatch
+(10), leaves that context busy for good once it retires in a pair. The second bench's
+``shortreset`` run killed it in ``make signoff``, and the design's own bench now reads
+``STATUS`` after each heavy run drains, which kills it in four runs.

@@ -121,12 +121,12 @@ spine's centre line, on M6 and M7 at double width and spacing: a root buffer bes
 pin, a feeder, a centre node and two half nodes, and under each tile column a tap for
 the two tiles' clock pins and a tap for the top's own registers, with the tool's tree
 below the latter (*Clock distribution* in the plan). The tiles' clock pins see the clock
-at about 218 ps at SS, and the top's registers at about 389 ps, 55 ps ahead of the
+at about 221 ps at SS, and the top's registers at about 393 ps, 55 ps ahead of the
 tiles' registers on purpose, because the deep paths run into the tiles.
 
 The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
 down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
-layout timed flat at 941 ps has +92.0 ps of setup slack (R51). Every latency is a
+layout timed flat at 941 ps has +93.8 ps of setup slack (R55). Every latency is a
 count of core cycles and is unchanged from release 1.5: the lookup round trip is 5
 cycles (4.44 ns at 888.9 ps), and the BIST takes 2,562 cycles. The AXI clock is half
 the core clock, 562.5 MHz at the grade.
@@ -315,7 +315,7 @@ of its own for this.
 ``make view-timing`` fails where the view gives more slack than the top at any port
 group, corner and check, or more than 10 ps less.
 
-.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R51)
+.. list-table:: Worst port slack of the top and of its view at 888.9 ps (R55)
    :header-rows: 1
 
    * - Ports
@@ -327,50 +327,50 @@ group, corner and check, or more than 10 ps less.
    * - ``rx_*``
      - SS
      - setup
-     - 127.7
-     - 125.5
-     - -2.2
+     - 123.7
+     - 119.0
+     - -4.7
    * - ``hv*``
      - SS
      - setup
-     - 153.7
-     - 151.9
-     - -1.8
+     - 143.6
+     - 138.5
+     - -5.1
    * - ``s_axi_*``
      - SS
      - setup
-     - 388.7
-     - 386.1
-     - -2.6
+     - 412.0
+     - 407.4
+     - -4.6
    * - test ports
      - SS
      - setup
-     - 28.1
-     - 25.6
-     - -2.5
+     - 35.7
+     - 30.6
+     - -5.1
    * - ``rx_*``
      - FF
      - hold
-     - 13.5
+     - 15.7
      - 11.6
-     - -1.9
+     - -4.1
    * - ``hv*``
      - FF
      - hold
-     - 52.0
-     - 50.9
-     - -1.1
+     - 41.1
+     - 38.1
+     - -3.0
    * - ``s_axi_*``
      - FF
      - hold
-     - 8.3
-     - 6.6
-     - -1.7
+     - 10.6
+     - 6.9
+     - -3.7
    * - test ports
      - FF
      - hold
-     - 16.5
-     - 14.8
+     - 20.3
+     - 18.6
      - -1.7
 
 The test ports are ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
@@ -424,23 +424,23 @@ at the full-load workload, measured from the bump sites. The block takes all of 
      - Measured
    * - Top, worst
      - 2.0% (14 mV at 0.7 V)
-     - VDD 0.80%, VSS 1.67% (11.7 mV)
+     - VDD 0.79%, VSS 1.68% (11.8 mV)
    * - Top, at a tile's supply pins
      -
-     - VDD 0.21%, VSS 0.34%
+     - VDD 0.21%, VSS 0.36%
    * - Each tile, its own
      - 0.4% (2.8 mV)
-     - VDD 0.16%, VSS 0.17% (1.18 mV)
+     - VDD 0.18%, VSS 0.18% (1.27 mV)
    * - Sum at a tile's pins
      - 2.4% (16.8 mV)
-     - VDD 0.36%, VSS 0.51% (``make ir-sum``)
+     - VDD 0.39%, VSS 0.54% (``make ir-sum``)
 
-The figures are those of the sign-off IR checks of run R51 at the 888.9 ps grade, with
+The figures are those of the sign-off IR checks of run R55 at the 888.9 ps grade, with
 every 256x32 at 5.294 mW and every 32x46 at 2.118 mW (the specification's 5 and 2 mW
 scaled by 1,125 / 1,062.5), and each tile at its own sign-off power from the workload
-run of the tile's own bench (2.21 mW). Release 1.8 gave the same worst figures, and
-release 1.7 the top VDD 0.81% and VSS 1.80%, and the sum 0.66%. The shares are at full load, so at 1.25 times full load the
-top's worst is 2.09% and the sum 0.64%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
+run of the tile's own bench (2.27 mW). Release 1.7 gave the top VDD 0.81% and VSS
+1.80%, and the sum 0.66%. The shares are at full load, so at 1.25 times full load the
+top's worst is 2.10% and the sum 0.68%, against 3%. ``make ir-maps`` draws the maps below, red at each level's
 share.
 
 .. image:: img/ir_prs_top_VSS.png
@@ -467,22 +467,22 @@ the grade's 888.9 ps unless 941 ps is named, and the benches run at the period g
      - Value
      - Run
    * - Block at TT over the workload window, sign-off power
-     - 101.8 mW, of which SRAMs 86.2 mW in the sign-off setting
-     - R51
+     - 102.2 mW, of which SRAMs 86.7 mW in the sign-off setting
+     - R55
    * - Standard cells of the top and all tiles at TT, full load
-     - 31.12 mW at 888.9 ps and 29.41 mW at 941 ps, with the SRAMs' 42.7 and 40.4 mW
+     - 31.37 mW at 888.9 ps and 29.64 mW at 941 ps, with the SRAMs' 42.7 and 40.4 mW
        (Liberty) apart
-     - R51
+     - R55
    * - One tile at TT over the workload window, sign-off power
-     - 2.21 mW, from the workload run of the tile's own bench
-     - R51
+     - 2.27 mW, from the workload run of the tile's own bench
+     - R55
    * - Idle against full load (cells)
-     - 5.9% (1.85 mW), limit 15%; 6.0% (1.76 mW) at 941 ps
-     - R51
+     - 5.6% (1.76 mW), limit 15%; 5.7% (1.68 mW) at 941 ps
+     - R55
    * - Quarter rate against full load (cells)
-     - 34.8% (10.82 mW), limit 40%; 34.8% (10.24 mW) at 941 ps, where release 1.3's
+     - 34.5% (10.83 mW), limit 40%; 34.6% (10.25 mW) at 941 ps, where release 1.3's
        target is 36%, and 39.2% for the top's own cells against 40%
-     - R51
+     - R55
 
 Release 1.8 recovered power in the RTL (runs R42 to R45, and *Power recovery at release
 1.8* in the plan). At 941 ps the full load fell from 32.47 to 29.67 mW, the quarter rate
@@ -492,7 +492,7 @@ for a read or a write. The figures for IR (5 and 2 mW each when read every cycle
 the requirements' and did not change.
 
 The tables below, of power per block and for the 64 copies, are generated by ``make
-power-table`` from the power runs on the routed netlists of run R51, at each clock.
+power-table`` from the power runs on the routed netlists of run R55, at each clock.
 
 .. include:: power_table_888.9.rst
 
@@ -630,7 +630,7 @@ chains of their clock, so no functional flop takes its scan input from a spare. 
 inverters, buffers and ties are dont_touch, so repair leaves them. The flops are not,
 because the tree builder rewires their clock pins.
 
-.. list-table:: Spares by level (run R46)
+.. list-table:: Spares by level (run R55)
    :header-rows: 1
 
    * - Level
@@ -640,16 +640,16 @@ because the tree builder rewires their clock pins.
      - Farthest register from a spare of every kind
    * - ``prs_tile``
      - 16: 12 over the contexts, one each for key issue, extract, result and the root
-     - 272, 1.6% of the instances
-     - 34.5 um², 53.9% of the rows in cells with spares and 53.3% without
-     - 23.3 um
+     - 272, 1.7% of the instances
+     - 34.5 um², 53.7% of the rows in cells with spares and 53.0% without
+     - 24.7 um
    * - ``prs_top``
-     - 29: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
+     - 27: window cut 5, dispatch 2, repeaters 2, crossbar 2, one a bank, retire 5,
        AXI slave 1, table and counters 1, BIST 1, reset 2 at the synchronizer's second
-       stage, and 4 for reach (5 in release 1.4, whose placement differed)
-     - 493, 0.7% of the instances
-     - 62.6 um², 0.2% of the rows
-     - 47.5 um
+       stage, and 2 for reach (4 in release 1.9, whose placement differed)
+     - 459, 0.6% of the instances
+     - 58.3 um², 0.2% of the rows
+     - 49.0 um
 
 ``make spares`` prints the list with every group's place and fails on a loose, untied
 or incomplete group, or on reach beyond 30 um in the tile and 60 um in the top. The
@@ -834,17 +834,18 @@ Open items
      - Run
    * - SRAM timing
      - The SRAM views are typical only, so paths through the SRAMs carry 10% derates
-       either way and their slack is an estimate (flat +45.4 ps at SS, 888.9 ps).
-     - R35
+       either way and their slack is an estimate (flat +41.7 ps at SS, 888.9 ps, the
+       grade's worst path).
+     - R55
    * - Margin of the grade
-     - The grade's worst flat path runs from the configuration unit's parse settings
-       into a tile's context (+39.9 ps at 888.9 ps, R51). It is one of the paths into the
-       tiles, which the top's registers lead by 55 ps for their sake, and whose clock
-       paths keep about 25 ps of derate on the tile's own tree below the common node.
-       The RTL retiming for each group is kept in the plan for a later grade. Two of
-       the six groups, the SRAM match addresses and the results into the tiles, have no
-       retiming within the loop's 5 cycles that the plan could estimate.
-     - R33, R51
+     - The grade's worst flat path runs from the crossbar into a bank's SRAM (+41.7 ps
+       at 888.9 ps), and the worst without an SRAM from ``test_mode`` into the BIST
+       controller's gate (+43.0 ps), then the crossbar's own (+43.6 ps) and a tile's
+       key former (+49.0 ps, R55). The RTL retiming for each group is kept in the plan
+       for a later grade. Two of the six groups, the SRAM match addresses and the
+       results into the tiles, have no retiming within the loop's 5 cycles that the
+       plan could estimate.
+     - R33, R55
    * - The reset stretcher's length
      - 5 cycles, exactly what the core needs, so a further register on the tiles'
        reset path needs a fifth flop in the stretcher.
@@ -862,9 +863,9 @@ Open items
        cells over five layouts (R48). The data paths still spread: one draw put a
        bank's result path into a tile at +4.9 ps, against +39.8 ps for the next, with
        repair at 20 ps. The top's repair now keeps 35 ps, and a change that lays the
-       top out again must still check flat setup, the hold cells (5,405 against
+       top out again must still check flat setup, the hold cells (5,298 against
        5,708) and the top's 40% quarter share (39.2%).
-     - R48, R51
+     - R48, R55
 
 Limits of the verification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

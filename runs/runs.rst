@@ -805,3 +805,16 @@ stage did not produce the figure.
      - 0
      - 8,790
      - r54_first_attempt_1_10.rst
+   * - R55
+     - ``896c537``
+     - both
+     - make signoff at 888.9 ps, SIGNOFF PASS (28, 30) with faults at both levels;
+       release SIGNOFF PASS (29, 31); view-timing PASS; release 1.10, the layout of
+       R54 byte for byte
+     - +53.2 (tile +28.2, flat +41.7, at 941 ps +93.8)
+     - 0
+     - +7.5 (FF, top +8.3, flat +7.8)
+     - 0
+     - 0
+     - 8,790
+     - r55_release.rst
