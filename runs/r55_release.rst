@@ -105,6 +105,10 @@ top's are new with the RTL of 1.10:
 
       ERROR cycle 8153: read of 000c gave 0000000a, expected 00000002 under mask 00000008
 
+  ``signoff run signoff/prs_top.toml --only design,bench,coverage,mutants`` on that
+  commit then gives the top's own bench 28 of 30 and 17 of 20 of the same draw, with
+  mutant 10 caught by the ``order`` run, and coverage and both mutant bars pass.
+
 Not checked
 -----------
 
