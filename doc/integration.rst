@@ -127,7 +127,7 @@ tiles' registers on purpose, because the deep paths run into the tiles.
 The block is signed off at the 1,125 MHz grade. It may run at any slower core clock
 down to the requirements' 1,062.5 MHz with the same behaviour in cycles, and the same
 layout timed flat at 941 ps has +93.8 ps of setup slack (R55). Every latency is a
-count of core cycles and is unchanged from release 1.5: the lookup round trip is 5
+count of core cycles: the lookup round trip is 5
 cycles (4.44 ns at 888.9 ps), and the BIST takes 2,562 cycles. The AXI clock is half
 the core clock, 562.5 MHz at the grade.
 
